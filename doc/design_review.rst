@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the
+requirements and the plan. Each row is a fault shown by a concrete case, the fix taken into the
+specification, and the test or run that covers it. Bench runs are named by their plusargs and are
+described in the verification chapter. A row marked open has no covering result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A queue runs 4 waves and one ends, and its slot goes to another gang. With only counts kept, the
+       save sends 4 save commands, one of them to the finished wave. No lines return and every later
+       save waits behind it.
+     - serious
+     - A live bit for each of the 64 x 16 waves. Slot-free events name queue and wave. Only live waves
+       get a save command, and an ended event that crosses a save command counts as a save of no lines.
+     - bench ``test=review``: a wave retired mid-slice before a save, and an ended event crossing a
+       save command
+   * - DR-2
+     - Gang A is saved from unit 3 slot 0, gang B is then restored into slot 0, and A's restore command
+       names slot 0 again.
+     - serious
+     - A free-slot map beside each unit's counter. Each launch or restore takes the lowest free slot and
+       writes it back into the entry.
+     - bench ``test=review``: slot reused between save and resume; the shader-engine model fails on a
+       slot given twice
+   * - DR-3
+     - A resume of a gang that is still saving loads stale offsets and reads lines that are still in
+       the save buffer or posted in the fabric.
+     - serious
+     - Gang states. A resume of a draining or saving gang is held until idle or saved, and saved is set
+       only after the last line has left on ``mf_wr``. The fabric returns the latest earlier write.
+     - bench ``test=review``: suspend then resume at once with ``mf_wr`` credits held back
+   * - DR-4
+     - With one context in each direction, each gang boundary leaves 70 to 270 idle cycles, and the
+       restore side also loses the memory latency.
+     - serious
+     - The save line address is formed at ingress and travels with the line, from a line-address table
+       that is double-buffered by a handle bit. The restore request walker feeds the output walker
+       through a FIFO, so the next gang loads during the memory latency.
+     - bench ``test=workload``: throughput and gang gap figures, with a gang whose queues share a bank
+   * - DR-5
+     - After the remap change the contexts hold translated units, and the offset write-back (no write
+       mask) moves unit 5 to 6 and then to 7 on the next resume.
+     - serious
+     - Contexts keep raw units and write-backs are built from raw fields. Two translation points,
+       identity before the change, with slack for a 40-to-1 lookup.
+     - open: ECO bench with a chained remap, and slack at both points in the frozen run
+   * - DR-6
+     - Core reset alone: the AXI slave hands a write to a register file in reset. AXI reset alone: a
+       stale read answer is returned after release.
+     - serious
+     - The slave holds every READY low while either reset or the core release window is active. A
+       transaction cut by the core reset gets SLVERR, one cut by the AXI reset is dropped.
+     - bench ``test=reset_core`` and ``test=reset_axi``
+   * - DR-7
+     - Reset is registered and fanned out, so port logic leaves reset some cycles after the pin, and a
+       partner's first credit pulses are lost or counted twice.
+     - serious
+     - Every port counts from edge 4 after its reset is high at the pin, all logic is released by then,
+       and partners keep the same rule.
+     - bench ``test=credits``: pulses at edge 3 and edge 4, assertions on every credit counter
+   * - DR-8
+     - Two full contexts in flops take 91% of the north third and push the count to about 55,000 cells.
+     - serious
+     - About 40 bits a wave, contexts placed in the band regions, outline sized from the first synthesis.
+     - first synthesis count by unit and placement record in runs/
+   * - DR-9
+     - ``axi_clk`` reaches its pin up to 35 ps after ``clk`` at FF, so a hold failure from ``clk`` to
+       ``axi_clk`` is not seen if they are timed as coincident.
+     - serious
+     - A window of 50 ps either way at the pins, carried as early and late source latency.
+     - SDC of both modes; sign-off timing at SS and FF
+   * - DR-10
+     - M5 and M7 are vertical, so only M6 crosses the macros, and one band's crossing uses about 69% of
+       it before power vias.
+     - minor
+     - M6 named as the crossing layer, band gaps of 20 rows, M8 straps and via stacks over the gaps.
+     - open: global-route congestion map and M6 use over the bands
+   * - DR-11
+     - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
+     - minor
+     - Refused at load with an error.
+     - bench ``test=refuse``
+   * - DR-12
+     - A register write moves a busy queue to another gang or changes a limit, and incrementally kept
+       counts go stale.
+     - minor
+     - Descriptor and entry writes of a busy queue are refused with SLVERR. The limit compare is made at
+       expiry.
+     - bench ``test=refuse``: SLVERR on a busy queue, limit changed mid-slice
+   * - DR-13
+     - A gang saved with 128 waves of 64 lines is resumed with a 1,000-cycle slice. If the slice starts
+       at the grant, it expires while most restores are still in flight, and the waves restored after
+       the decision never get a save command.
+     - serious
+     - A restoring state from grant until the last command and restore line have left. The slice
+       starts, and a held suspend acts, only when the gang is running.
+     - bench ``test=cases``: expiry and suspend during a long restore
+   * - DR-14
+     - Every slot-free event clears the live bit, so once a gang is saved nothing records which waves
+       have a saved image. A resume then restores finished waves or none, and can lose slots.
+     - serious
+     - A saved bit for each wave, set by a saved event and cleared by its restore command. A saved gang
+       counts demand and restores only waves with the bit set.
+     - bench ``test=cases``: mixed save and drain with an ended wave, then resume
+   * - DR-15
+     - A drained queue polls a result from a queue of its gang that was saved, so its wave never ends
+       and the gang never reaches saved.
+     - serious
+     - ``DRAIN_TIME_LIMIT``. Draining queues still live that many cycles after expiry are saved through
+       the normal save path.
+     - bench ``test=cases``: a wave that never ends in a draining queue
+   * - DR-16
+     - The running sums of state sizes can exceed the queue's save area and overwrite the next queue's
+       state, with no error.
+     - serious
+     - At resume load, a member whose state sizes sum above its area size refuses the gang with
+       ``ERR_AREA``. The size field is protected like the base.
+     - bench ``test=refuse``
+   * - DR-17
+     - A remap write during a switch or while waves are live sends commands to the wrong unit and loses
+       slot counts.
+     - serious
+     - Remap writes are accepted only while no wave is live and no gang is pending, restoring, draining
+       or saving, and get SLVERR otherwise.
+     - open: part of the late change

@@ -1,0 +1,15 @@
+Bernina-CSE
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   microarchitecture
+   units/datapath
+   units/tables
+   units/control
+   verification
+   design_review
+   integration
