@@ -1,0 +1,556 @@
+module cse_resume_arb (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // restore context
+  input  logic          ctx_loaded,
+  input  logic [3:0]    ctx_error,
+  input  logic [3:0]    ctx_gang,
+  input  logic          ctx_saved,
+  input  logic          ctx_drained,
+  output logic          ctx_unload,
+  input  logic [3:0]    entry_valid,
+  input  logic [23:0]   entry_unit,
+  input  logic          wave_valid,
+  output logic          wave_ready,
+  input  logic [3:0]    wave_member,
+  input  logic [3:0]    wave_number,
+  input  logic [5:0]    wave_queue,
+  input  logic [41:0]   wave_base,
+  input  logic [3:0]    wave_priority,
+  input  logic [5:0]    wave_unit,
+  input  logic [9:0]    wave_lines,
+  input  logic [13:0]   wave_offset,
+
+  // outcome of a load, and started waves
+  output logic          refuse_valid,
+  output logic [3:0]    refuse_gang,
+  output logic [3:0]    refuse_code,
+  output logic          grant_valid,
+  output logic [3:0]    grant_gang,
+  output logic          start_valid,
+  output logic [5:0]    start_queue,
+  output logic [3:0]    start_wave,
+  output logic          start_restore,
+
+  // freed slots
+  input  logic          slot_return_valid,
+  input  logic [5:0]    slot_return_unit,
+  input  logic [4:0]    slot_return_slot,
+
+  // save commands
+  input  logic          save_command_valid,
+  output logic          save_command_accept,
+  input  logic [5:0]    save_command_unit,
+  input  logic [4:0]    save_command_slot,
+  input  logic [5:0]    save_command_queue,
+  input  logic [3:0]    save_command_wave,
+  input  logic [9:0]    save_command_handle,
+  input  logic [9:0]    save_command_lines,
+  input  logic [3:0]    save_command_priority,
+
+  // wave commands
+  output logic          se_cmd_valid,
+  output logic [63:0]   se_cmd_data,
+  input  logic          se_cmd_credit,
+
+  // slot write-back
+  output logic          write_valid,
+  input  logic          write_ready,
+  output logic [5:0]    write_queue,
+  output logic [3:0]    write_wave,
+  output logic [63:0]   write_data,
+
+  // waves to the restore mover
+  output logic          mover_valid,
+  input  logic          mover_ready,
+  output logic [9:0]    mover_handle,
+  output logic [41:0]   mover_base,
+  output logic [9:0]    mover_lines,
+  output logic          mover_marker,
+  output logic [3:0]    mover_gang,
+
+  // status
+  output logic [239:0]  unit_free,
+  output logic [1279:0] unit_map
+);
+
+  import cse_pkg::*;
+
+  localparam int UNITS = NUM_UNITS;
+  localparam int QUEUE_DEPTH = 4;
+
+  localparam logic [1:0] ARB_IDLE = 2'd0;
+  localparam logic [1:0] ARB_CHECK = 2'd1;
+  localparam logic [1:0] ARB_GRANT = 2'd2;
+  localparam logic [1:0] ARB_WALK = 2'd3;
+
+  // Compute-unit translation, the identity until the remap table is added. It is used at exactly two
+  // places, demand_unit and command_unit, each followed by a register so that a 40-entry lookup fits.
+  function automatic logic [5:0] unit_translate(input logic [5:0] raw_unit);
+    return raw_unit;
+  endfunction
+
+  function automatic logic [31:0] lowest_slot(input logic [31:0] value);
+    logic [31:0] below;
+    below = value << 1;
+    for (int step = 1; step < 32; step = step * 2)
+      below = below | (below << step);
+    return value & ~below;
+  endfunction
+
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // free-slot counters and maps
+  logic [5:0]  free_count [UNITS];
+  logic [31:0] free_map [UNITS];
+  logic [7:0]  demand [UNITS];
+  logic        grant;
+
+  // demand of the loaded gang
+  logic [3:0] demand_valid;
+  logic [5:0] demand_unit [4];
+  logic       demand_clear;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      demand_valid <= '0;
+    else
+      demand_valid <= entry_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++)
+      demand_unit[lane] <= unit_translate(entry_unit[lane*6 +: 6]);
+  end
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_demand
+    logic [2:0] hits;
+
+    always_comb begin
+      hits = '0;
+      for (int lane = 0; lane < 4; lane++)
+        hits = hits + 3'(demand_valid[lane] && demand_unit[lane] == 6'(unit));
+    end
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n || demand_clear)
+        demand[unit] <= '0;
+      else
+        demand[unit] <= demand[unit] + 8'(hits);
+    end
+  end
+
+  // load check and grant
+  logic [1:0]       arbiter_state;
+  logic             settle;
+  logic [UNITS-1:0] over;
+  logic [UNITS-1:0] fits;
+  logic             check_refuse;
+  logic             walk_done;
+  logic             marker_pending;
+  logic [3:0]       marker_gang;
+
+  always_comb begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      over[unit] = demand[unit] > 8'(SLOTS_PER_UNIT);
+      fits[unit] = {2'b00, free_count[unit]} >= demand[unit];
+    end
+  end
+
+  assign check_refuse = arbiter_state == ARB_CHECK && settle && (ctx_error != ERR_NONE || over != '0);
+  assign grant = arbiter_state == ARB_GRANT && !marker_pending && fits == '1;
+  assign walk_done = arbiter_state == ARB_WALK && ctx_drained;
+  assign ctx_unload = check_refuse || walk_done;
+  assign demand_clear = check_refuse || grant;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      arbiter_state <= ARB_IDLE;
+      settle <= 1'b0;
+    end else begin
+      case (arbiter_state)
+        ARB_IDLE: begin
+          settle <= 1'b0;
+          if (ctx_loaded)
+            arbiter_state <= ARB_CHECK;
+        end
+        ARB_CHECK: begin
+          settle <= 1'b1;
+          if (check_refuse)
+            arbiter_state <= ARB_IDLE;
+          else if (settle)
+            arbiter_state <= ARB_GRANT;
+        end
+        ARB_GRANT: begin
+          if (grant)
+            arbiter_state <= ARB_WALK;
+        end
+        default: begin
+          if (walk_done)
+            arbiter_state <= ARB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      refuse_valid <= 1'b0;
+      grant_valid <= 1'b0;
+    end else begin
+      refuse_valid <= check_refuse;
+      grant_valid <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refuse_gang <= ctx_gang;
+    refuse_code <= ctx_error != ERR_NONE ? ctx_error : ERR_DEMAND;
+    grant_gang <= ctx_gang;
+  end
+
+  // command pipeline: command stage, map row stage, then the se_cmd egress register
+  logic        credit_pulse;
+  logic [7:0]  credit_count;
+  logic        credit_ok;
+  logic        last_save;
+  logic        restore_room;
+  logic        take_save;
+  logic        take_restore;
+  logic        take;
+
+  logic        command_valid;
+  logic        command_save;
+  logic [1:0]  command_op;
+  logic [5:0]  command_unit;
+  logic [5:0]  command_raw_unit;
+  logic [4:0]  command_slot;
+  logic [5:0]  command_queue;
+  logic [3:0]  command_wave;
+  logic [9:0]  command_handle;
+  logic [9:0]  command_lines;
+  logic [3:0]  command_priority;
+  logic [41:0] command_address;
+  logic [13:0] command_offset;
+
+  logic        row_valid;
+  logic        row_save;
+  logic [1:0]  row_op;
+  logic [5:0]  row_unit;
+  logic [5:0]  row_raw_unit;
+  logic [4:0]  row_slot;
+  logic [5:0]  row_queue;
+  logic [3:0]  row_wave;
+  logic [9:0]  row_handle;
+  logic [9:0]  row_lines;
+  logic [3:0]  row_priority;
+  logic [41:0] row_address;
+  logic [13:0] row_offset;
+  logic [31:0] row_free;
+
+  logic        restore_handle_bit;
+  logic [2:0]  write_count;
+  logic [2:0]  mover_count;
+  logic [1:0]  restore_in_flight;
+  logic [1:0]  lines_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      credit_pulse <= 1'b0;
+    else
+      credit_pulse <= se_cmd_credit;
+  end
+
+  // A credit is spent when a command enters the command stage, so nothing stalls behind it.
+  assign credit_ok = credit_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      credit_count <= '0;
+    else
+      credit_count <= credit_count + 8'(credit_pulse) - 8'(take);
+  end
+
+  assign restore_in_flight = 2'(command_valid && !command_save) + 2'(row_valid && !row_save);
+  assign lines_in_flight = 2'(command_valid && command_op == CMD_RESTORE) + 2'(row_valid && row_op == CMD_RESTORE);
+  assign restore_room = 3'(write_count) + 3'(restore_in_flight) < 3'(QUEUE_DEPTH) && 3'(mover_count) + 3'(lines_in_flight) < 3'(QUEUE_DEPTH);
+
+  always_comb begin
+    take_save = 1'b0;
+    take_restore = 1'b0;
+    if (credit_ok) begin
+      if (save_command_valid && (last_save == 1'b0 || !(arbiter_state == ARB_WALK && wave_valid && restore_room)))
+        take_save = 1'b1;
+      else if (arbiter_state == ARB_WALK && wave_valid && restore_room)
+        take_restore = 1'b1;
+    end
+  end
+
+  assign take = take_save || take_restore;
+  assign save_command_accept = take_save;
+  assign wave_ready = take_restore;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      last_save <= 1'b0;
+    else if (take)
+      last_save <= take_save;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      command_valid <= 1'b0;
+    else
+      command_valid <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    command_save <= take_save;
+    if (take_save) begin
+      command_op <= CMD_SAVE;
+      command_unit <= unit_translate(save_command_unit);
+      command_raw_unit <= save_command_unit;
+      command_slot <= save_command_slot;
+      command_queue <= save_command_queue;
+      command_wave <= save_command_wave;
+      command_handle <= save_command_handle;
+      command_lines <= save_command_lines;
+      command_priority <= save_command_priority;
+    end else begin
+      command_op <= ctx_saved ? CMD_RESTORE : CMD_LAUNCH;
+      command_unit <= unit_translate(wave_unit);
+      command_raw_unit <= wave_unit;
+      command_slot <= '0;
+      command_queue <= wave_queue;
+      command_wave <= wave_number;
+      command_handle <= {restore_handle_bit, 1'b0, wave_member, wave_number};
+      command_lines <= wave_lines;
+      command_priority <= wave_priority;
+    end
+    command_address <= wave_base + 42'(wave_offset);
+    command_offset <= wave_offset;
+  end
+
+  // slot allocation
+  logic [31:0] allocate_onehot;
+  logic [4:0]  allocate_slot;
+  logic        allocate;
+  logic [31:0] return_onehot;
+  logic [31:0] map_row;
+
+  assign allocate = row_valid && !row_save;
+  assign allocate_onehot = lowest_slot(row_free);
+  assign return_onehot = 32'(1) << slot_return_slot;
+
+  always_comb begin
+    allocate_slot = '0;
+    for (int slot = 0; slot < 32; slot++)
+      if (allocate_onehot[slot])
+        allocate_slot = allocate_slot | 5'(slot);
+  end
+
+  // The row is read one cycle ahead of its allocation, so the allocation and return of that cycle are
+  // merged in here.
+  always_comb begin
+    map_row = '0;
+    for (int unit = 0; unit < UNITS; unit++)
+      if (command_unit == 6'(unit))
+        map_row = free_map[unit];
+    if (allocate && row_unit == command_unit)
+      map_row = map_row & ~allocate_onehot;
+    if (slot_return_valid && slot_return_unit == command_unit)
+      map_row = map_row | return_onehot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      row_valid <= 1'b0;
+    else
+      row_valid <= command_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    row_save <= command_save;
+    row_op <= command_op;
+    row_unit <= command_unit;
+    row_raw_unit <= command_raw_unit;
+    row_slot <= command_slot;
+    row_queue <= command_queue;
+    row_wave <= command_wave;
+    row_handle <= command_handle;
+    row_lines <= command_lines;
+    row_priority <= command_priority;
+    row_address <= command_address;
+    row_offset <= command_offset;
+    row_free <= map_row;
+  end
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+    logic allocate_here;
+    logic return_here;
+    logic grant_here;
+
+    assign allocate_here = allocate && row_unit == 6'(unit);
+    assign return_here = slot_return_valid && slot_return_unit == 6'(unit);
+    assign grant_here = grant;
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        free_count[unit] <= 6'(SLOTS_PER_UNIT);
+        free_map[unit] <= '1;
+      end else begin
+        free_count[unit] <= free_count[unit] - (grant_here ? demand[unit][5:0] : 6'd0) + 6'(return_here);
+        free_map[unit] <= (free_map[unit] | (return_here ? return_onehot : '0)) & ~(allocate_here ? allocate_onehot : '0);
+      end
+    end
+
+    assign unit_free[unit*6 +: 6] = free_count[unit];
+    assign unit_map[unit*32 +: 32] = free_map[unit];
+  end
+
+  // se_cmd egress register
+  wave_command_t egress_command;
+
+  always_comb begin
+    egress_command = '0;
+    egress_command.op = row_op;
+    egress_command.unit = row_unit;
+    egress_command.slot = row_save ? row_slot : allocate_slot;
+    egress_command.queue = row_queue;
+    egress_command.wave = row_wave;
+    egress_command.handle = row_handle;
+    egress_command.lines = row_lines;
+    egress_command.priority_level = row_priority;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      se_cmd_valid <= 1'b0;
+    else
+      se_cmd_valid <= row_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    se_cmd_data <= egress_command;
+  end
+
+  // started waves
+  assign start_valid = allocate;
+  assign start_queue = row_queue;
+  assign start_wave = row_wave;
+  assign start_restore = row_op == CMD_RESTORE;
+
+  // slot write-back queue, entries built from raw fields
+  list_entry_t write_entry;
+  logic [5:0]  write_queue_field [QUEUE_DEPTH];
+  logic [3:0]  write_wave_field [QUEUE_DEPTH];
+  logic [63:0] write_data_field [QUEUE_DEPTH];
+  logic [1:0]  write_head;
+  logic [1:0]  write_tail;
+  logic        write_pop;
+
+  always_comb begin
+    write_entry = '0;
+    write_entry.unit = row_raw_unit;
+    write_entry.slot = allocate_slot;
+    write_entry.lines = row_lines;
+    write_entry.offset = row_offset;
+  end
+
+  assign write_valid = write_count != '0;
+  assign write_pop = write_valid && write_ready;
+  assign write_queue = write_queue_field[write_head];
+  assign write_wave = write_wave_field[write_head];
+  assign write_data = write_data_field[write_head];
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      write_count <= '0;
+      write_head <= '0;
+      write_tail <= '0;
+    end else begin
+      write_count <= write_count + 3'(allocate) - 3'(write_pop);
+      if (allocate)
+        write_tail <= write_tail + 1'b1;
+      if (write_pop)
+        write_head <= write_head + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      write_queue_field[write_tail] <= row_queue;
+      write_wave_field[write_tail] <= row_wave;
+      write_data_field[write_tail] <= write_entry;
+    end
+  end
+
+  // wave queue to the restore mover, then the gang marker
+  logic        mover_push;
+  logic        marker_push;
+  logic        mover_pop;
+  logic [1:0]  mover_head;
+  logic [1:0]  mover_tail;
+  logic        mover_marker_field [QUEUE_DEPTH];
+  logic [9:0]  mover_handle_field [QUEUE_DEPTH];
+  logic [41:0] mover_base_field [QUEUE_DEPTH];
+  logic [9:0]  mover_lines_field [QUEUE_DEPTH];
+
+  assign mover_push = allocate && row_op == CMD_RESTORE;
+  assign marker_push = marker_pending && restore_in_flight == '0 && mover_count != 3'(QUEUE_DEPTH);
+  assign mover_valid = mover_count != '0;
+  assign mover_pop = mover_valid && mover_ready;
+  assign mover_marker = mover_marker_field[mover_head];
+  assign mover_handle = mover_handle_field[mover_head];
+  assign mover_base = mover_base_field[mover_head];
+  assign mover_lines = mover_lines_field[mover_head];
+  assign mover_gang = mover_handle[3:0];
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      mover_count <= '0;
+      mover_head <= '0;
+      mover_tail <= '0;
+    end else begin
+      mover_count <= mover_count + 3'(mover_push || marker_push) - 3'(mover_pop);
+      if (mover_push || marker_push)
+        mover_tail <= mover_tail + 1'b1;
+      if (mover_pop)
+        mover_head <= mover_head + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mover_push || marker_push) begin
+      mover_marker_field[mover_tail] <= marker_push;
+      mover_handle_field[mover_tail] <= marker_push ? {6'b000000, marker_gang} : row_handle;
+      mover_base_field[mover_tail] <= row_address;
+      mover_lines_field[mover_tail] <= marker_push ? '0 : row_lines;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      marker_pending <= 1'b0;
+      restore_handle_bit <= 1'b0;
+    end else begin
+      if (walk_done)
+        marker_pending <= 1'b1;
+      else if (marker_push)
+        marker_pending <= 1'b0;
+      if (marker_push)
+        restore_handle_bit <= !restore_handle_bit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_done)
+      marker_gang <= ctx_gang;
+  end
+
+endmodule
