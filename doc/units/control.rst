@@ -1,0 +1,285 @@
+Control core
+============
+
+The control core decides when a gang is restored, runs and is saved, and sends every wave command. It
+consists of ``cse_drain_ctrl``, ``cse_resume_arb`` and two instances of ``cse_switch_ctx``
+(``u_save_ctx`` and ``u_restore_ctx``). Each unit registers its copy of ``rst_n`` once more, so that its
+control registers leave reset at edge 3 and its port registers count from edge 4.
+
+Gang states
+-----------
+
+``cse_drain_ctrl`` keeps the state of each of the 16 gangs with the codes of ``GANG_STATUS``. A resume
+of an idle or saved gang enters the pending order at once. A resume of a draining or saving gang is
+held with its slice and takes effect in the cycle in which the gang reaches idle or saved. A suspend of
+a pending, restoring or running gang sets the held suspend bit, and a running gang with that bit set
+expires in the next cycle. A suspend of a running gang therefore expires its slice two cycles after it
+is sampled at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - Event
+     - To
+   * - idle, saved
+     - resume
+     - pending
+   * - pending
+     - load refused
+     - idle or saved, as before the resume
+   * - pending
+     - grant
+     - restoring
+   * - restoring
+     - the gang marker has left ``se_rs``
+     - running, timer loaded with slice - 1
+   * - running
+     - timer at 0, or held suspend
+     - saving if any member queue is saved, otherwise draining
+   * - draining, saving
+     - drain timer at 0 with a drained queue still live
+     - saving
+   * - draining
+     - gang total at 0
+     - idle, or pending with a held resume
+   * - saving
+     - gang total at 0 and no save of the gang open
+     - saved, or pending with a held resume
+
+A save of a gang is open while the gang waits in the save order, while the save sequencer works on it,
+and while a line-address buffer that it opened is not idle again.
+
+Wave bits and counts
+--------------------
+
+Each of the 64 x 16 waves has a live bit, a saved bit and a save-in-flight bit. Each queue has a live
+count, and each gang has a total of live waves. A started wave sets its live bit and counts up, and a
+restore command also clears the saved bit. A slot-free event is checked against the registers one cycle
+after the ``se_sf`` pins. An event for a wave that is not live, or of kind saved without a save in
+flight, is an error and changes nothing. Otherwise the event clears the live and in-flight bits, counts
+down, sets the saved bit for kind saved, and returns the slot one cycle later. A save command that is
+committed in the same cycle counts as in flight for the event. An event of kind ended with a save in
+flight sends a cancel to the line-address table, with the buffer and member index that were recorded
+for the queue at the commit.
+
+Decision at expiry
+------------------
+
+The decision uses only registers: the timers, the held suspend bits, the live counts, the gang totals
+and the membership copy of ``cse_qdt``. For every queue, the expiry bit of its gang, the compare of its
+live count against ``QUEUE_DRAIN_LIMIT`` and the compare of its gang total against
+``GANG_DRAIN_LIMIT`` give a save or drain mark in the expiry cycle. A 64-input masked OR for each gang
+gives the gang's next state in the same cycle, so that any number of gangs can expire together.
+
+When a gang expires, its timer is loaded with ``DRAIN_TIME_LIMIT`` - 1 and counts down while the gang
+drains or saves. At 0, the drained queues of the gang that are still live are marked for save, and the
+gang enters the save order again.
+
+Save sequencer
+--------------
+
+Gangs to save are served one at a time in order of expiry, kept in a 16 x 16 age matrix. Gangs that
+expire in the same cycle are served in ascending gang order. The sequencer starts a gang when
+``u_save_ctx`` is free and the next line-address buffer is idle. It then:
+
+#. loads ``u_save_ctx`` with the marked queues of the gang, and sends OPEN for the buffer,
+#. for each wave from the context stream, in member and then wave order, sends MEMBER with the member
+   base before the first command of that member,
+#. offers a save command for each wave that is still live, and at its commit sends WAVE with the
+   running offset of the queue, writes the entry back whole on write port 0 of ``cse_save_lists`` and
+   sets the in-flight bit,
+#. sends CLOSE, unloads the context and switches to the other buffer.
+
+A wave whose retire was processed in the previous cycle gets no command, because the context clears
+its live flag one cycle after the retire. The sequencer commits at most one command every two cycles,
+because the write-back register must be empty first.
+
+Restore path
+------------
+
+``cse_drain_ctrl`` loads ``u_restore_ctx`` with the oldest pending gang whenever the context is free.
+``cse_resume_arb`` then counts the demand of the waves to start on each unit, checks the load, grants,
+and walks the context.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - demand settles after the context reports loaded
+     - 2
+   * - refusal (``ERR_MEMBERS``, ``ERR_ENTRY``, ``ERR_AREA``, then ``ERR_DEMAND``), or wait for grant
+     - 1
+   * - grant: 40 compares of the free count against the demand, their AND, and the subtraction
+     - 1
+
+The grant compares the counters as they stand at the start of the cycle. A slot returned in the cycle
+of a grant counts from the next cycle. The grant waits until the marker of the previous restored gang
+has been queued for the restore mover, so that restore handles keep one context bit for each gang.
+
+Command pipeline
+----------------
+
+Save commands and restore or launch commands share one pipeline of three registers, which ends in the
+``se_cmd`` egress register. A command is taken into the command stage only while an ``se_cmd`` credit
+is held, and the credit is spent there, so nothing stalls behind the command stage. The two sources
+alternate when both are ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Contents
+   * - command stage
+     - command fields, unit through the command translation point, restore address base + offset
+   * - row stage
+     - free-slot map row of the unit, merged with the allocation and the return of the same cycle
+   * - egress
+     - ``se_cmd_data`` with the lowest free slot for a launch or restore
+
+At the egress load a launch or restore wave sets its live bit, its entry is queued for write port 1 of
+``cse_save_lists`` with the new slot, and a restore wave is queued for ``cse_restore_mover``. Both
+queues are four deep, and a restore wave is taken only while both have room for it and for the waves
+ahead of it in the pipeline. After the last wave of a gang the gang marker follows in the mover queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Edges
+   * - gang request sampled at the pins to the new state
+     - 1
+   * - grant cycle to ``se_cmd_valid``
+     - 4
+   * - commit of a save command to ``se_cmd_valid``
+     - 3
+   * - expiry to the first save command, gang of two members
+     - 21
+   * - resume sampled at the pins to the grant, gang of two members, idle fabric
+     - 20
+
+The last two rows depend on the bank and descriptor arbitration and were measured in a directed
+simulation.
+
+Unit translation
+----------------
+
+The compute-unit translation is the function ``unit_translate`` in ``cse_resume_arb``, the identity in
+this design. It is called at two places only. ``demand_unit`` holds the translated units of loaded
+entries for one cycle before the demand counters. ``command_unit`` in the command stage holds the unit
+of every command ahead of the map row read and the egress register. Both are followed by a register,
+which leaves a full cycle for a 40-entry lookup. The contexts hold raw units, and both write-backs are
+built from raw fields.
+
+Switch context
+--------------
+
+``cse_switch_ctx`` holds one gang switch. ``restore_mode`` is tied at the instance, so that the logic of
+the other mode is removed in synthesis. A load finds the members from the membership copy, one a cycle
+in ascending queue order, and reads their descriptors on its ``cse_qdt`` port. For each descriptor it
+selects the waves to start and the entries to read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Waves to start
+     - Entries read
+   * - save
+     - live waves of queues marked for save
+     - the waves to start
+   * - restore, idle gang
+     - every wave below the wave count
+     - every wave below the wave count
+   * - restore, saved gang
+     - waves with the saved bit set
+     - every wave below the wave count, for the area check
+
+Entries are read on four lanes, one for each bank, with up to four reads in flight on each lane. Each
+wave entry (raw unit, slot, state size, save offset) and each member (base, area size, priority) is a
+register group behind its own ``cse_clock_gate``. The restore context checks the wave count, the unit
+of each wave to start and the area sum of each member. Once loaded, the context gives its waves in
+member and then wave order through a registered valid and ready stream. The save context clears the
+live flag of a wave on a retire from ``cse_drain_ctrl``, also while the wave waits in the output
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1
+     - ``scan_en`` is the test enable of the clock gates
+   * - ``restore_mode``
+     - in
+     - 1
+     - 0 save context, 1 restore context, tied
+   * - ``load_valid``, ``load_ready``
+     - in, out
+     - 1
+     - start of a load, accepted while the context is idle
+   * - ``load_gang``, ``load_saved``, ``load_queues``
+     - in
+     - 4, 1, 64
+     - gang, whether it is saved (restore), queues marked for save (save)
+   * - ``loaded``, ``load_error``
+     - out
+     - 1, 4
+     - load finished, with ``ERR_NONE`` or the refusal code
+   * - ``context_gang``, ``context_saved``
+     - out
+     - 4, 1
+     - gang held and its saved flag
+   * - ``unload``
+     - in
+     - 1
+     - frees the context
+   * - ``queue_enable``, ``queue_gang``
+     - in
+     - 64, 256
+     - membership copy
+   * - ``wave_rows``
+     - in
+     - 1024
+     - live bits (save) or saved bits (restore) of every queue
+   * - ``desc_valid``, ``desc_ready``, ``desc_queue``, ``desc_rvalid``, ``desc_rdata``
+     - out, in, out, in, in
+     - 1, 1, 6, 1, 256
+     - one context port of ``cse_qdt``
+   * - ``read_valid``, ``read_ready``, ``read_row``, ``read_rvalid``, ``read_rdata``
+     - out, in, out, in, in
+     - 4, 4, 32, 4, 256
+     - four read lanes of ``cse_save_lists``
+   * - ``entry_valid``, ``entry_unit``
+     - out
+     - 4, 24
+     - raw unit of each loaded wave to start, for the demand count
+   * - ``retire_valid``, ``retire_queue``, ``retire_wave``
+     - in
+     - 1, 6, 4
+     - retired wave (save context)
+   * - ``wave_valid``, ``wave_ready``, ``wave_live``
+     - out, in, out
+     - 1
+     - wave stream, and whether the wave is still live
+   * - ``wave_member``, ``wave_number``, ``wave_queue``
+     - out
+     - 4, 4, 6
+     - position of the wave
+   * - ``wave_base``, ``wave_priority``
+     - out
+     - 42, 4
+     - from the member's descriptor
+   * - ``wave_unit``, ``wave_slot``, ``wave_lines``, ``wave_offset``
+     - out
+     - 6, 5, 10, 14
+     - raw entry fields
+   * - ``drained``
+     - out
+     - 1
+     - loaded, with no wave left to give
