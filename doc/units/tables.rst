@@ -1,0 +1,251 @@
+Tables and registers
+====================
+
+The descriptor table (``cse_qdt``) and the save-list banks (``cse_save_lists``) hold the state that
+software writes and that the switch contexts read. Software reaches both, and the register file
+(``cse_regs``), through the AXI4-Lite slave (``cse_axil_slave``). Every unit except the slave runs on
+``clk``.
+
+Every SRAM in these units is driven from pin registers and read into a register at the macro face, so a
+request granted in cycle t is held on the macro pins in cycle t + 1, the macro acts at the edge that
+ends t + 1, and the data is registered at the edge that ends t + 2. Each unit registers its reset pin
+once more, as the microarchitecture chapter describes, and grants nothing while that copy is low.
+
+Descriptor table
+----------------
+
+``cse_qdt`` holds one 256-bit word of ``cse_sram_64x256`` (instance ``u_sram``) for each queue. The
+single port is shared by three requesters in round-robin order: the register port and the two context
+ports (0 save, 1 restore). A requester waits behind at most two others, and the table grants nothing in
+the cycle in which a register write is decided, because that write takes the pin registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``reg_valid``, ``reg_ready``
+     - in, out
+     - 1, 1
+     - Register request. One is in progress at a time, so ``reg_ready`` stays low until the cycle of ``reg_done``.
+   * - ``reg_write``, ``reg_queue``, ``reg_word``
+     - in
+     - 1, 6, 3
+     - Read or write of word ``reg_word`` of the descriptor of ``reg_queue``.
+   * - ``reg_wdata``, ``reg_wstrb``
+     - in
+     - 32, 4
+     - Write data and byte strobes.
+   * - ``reg_done``, ``reg_refused``, ``reg_rdata``
+     - out
+     - 1, 1, 32
+     - One pulse for each register request. ``reg_rdata`` is 0 for a write.
+   * - ``ctx_valid``, ``ctx_ready``, ``ctx_queue``
+     - in, out, in
+     - 2, 2, 12
+     - Context reads, port p at ``ctx_queue[p*6 +: 6]``.
+   * - ``ctx_rvalid``, ``ctx_rdata``
+     - out
+     - 2, 512
+     - The whole descriptor, port p at ``ctx_rdata[p*256 +: 256]``, in request order. Both halves carry
+       the same read register, so the data is valid only with ``ctx_rvalid[p]``.
+   * - ``queue_enable``, ``queue_gang``
+     - out
+     - 64, 256
+     - Flop copy of the enable and gang fields of every queue. Reset to 0.
+   * - ``gang_idle``
+     - in
+     - 16
+     - Gangs in state idle.
+
+A register access is a read of the whole word followed, for a write, by a write of the merged word. The
+merge replaces the bytes of word ``reg_word`` selected by ``reg_wstrb``. The word is taken as the
+register port reads it, with bit 24 of word 3 (enable) taken from ``queue_enable``. A partial write of
+word 3 after a core reset therefore leaves the queue disabled unless it writes the enable byte.
+
+In the cycle in which the read data reaches the read register, the write is refused when the queue is
+busy (``queue_enable[q]`` and not ``gang_idle`` of its gang) or when the merged word has enable set and
+names a gang that is not idle. A refused write changes nothing. An accepted write of word 3 updates
+``queue_enable`` and ``queue_gang`` at the same edge as it loads the pin registers.
+
+A context read that is granted between the read and the write of a register access sees the old word.
+This is harmless, because an accepted write only ever touches a queue that is not a member of a busy
+gang, and the contexts read only members of the gang that they load.
+
+Save-list banks
+---------------
+
+``cse_save_lists`` holds four ``cse_sram_256x64`` banks (``u_bank0`` to ``u_bank3``). The entry of
+wave w of queue q is in bank q mod 4 at row {q / 4, w}. Each bank has its own pin registers, read
+register and round-robin arbiter over five requesters: the register port, read lane b of the save
+context, read lane b of the restore context (lanes b and 4 + b), and the two write-back ports when their
+queue falls in the bank. Lanes of different banks proceed in the same cycle, so a context reads four
+entries a cycle when its lanes hit four banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``reg_valid``, ``reg_ready``
+     - in, out
+     - 1, 1
+     - Register request, one at a time.
+   * - ``reg_write``, ``reg_queue``, ``reg_wave``, ``reg_word``
+     - in
+     - 1, 6, 4, 1
+     - Read or write of word ``reg_word`` of the entry of wave ``reg_wave`` of ``reg_queue``.
+   * - ``reg_wdata``, ``reg_wstrb``
+     - in
+     - 32, 4
+     - Write data and byte strobes.
+   * - ``reg_done``, ``reg_refused``, ``reg_rdata``
+     - out
+     - 1, 1, 32
+     - One pulse for each register request.
+   * - ``read_valid``, ``read_ready``, ``read_row``
+     - in, out, in
+     - 8, 8, 64
+     - Read lanes, lane l = port x 4 + bank, row at ``read_row[l*8 +: 8]``.
+   * - ``read_rvalid``, ``read_rdata``
+     - out
+     - 8, 512
+     - Entry of lane l at ``read_rdata[l*64 +: 64]``, in request order per lane. Lanes b and 4 + b carry
+       the same read register.
+   * - ``write_valid``, ``write_ready``
+     - in, out
+     - 2, 2
+     - Write-back ports, 0 save offsets, 1 restore slots.
+   * - ``write_queue``, ``write_wave``, ``write_data``
+     - in
+     - 12, 8, 128
+     - Queue, wave and whole 64-bit entry of port p.
+   * - ``queue_enable``, ``queue_gang``, ``gang_idle``
+     - in
+     - 64, 256, 16
+     - Membership and gang states for the busy rule.
+
+A register write reads the 64-bit entry, replaces the strobed bytes of the addressed 32-bit word and
+writes the whole entry back, because the macro has no write mask. The write is refused when the queue
+is busy, tested in the cycle that loads the write into the pin registers.
+
+A write-back that lands on the same entry between the read and the write of a register access would be
+overwritten by the register write. No logic guards against this. Write-backs are only issued for
+queues of a gang that is not idle, such a queue is busy, and a busy queue refuses the register write.
+This holds as long as a gang stays out of idle until its last write-back has been granted, which the
+control core must keep.
+
+Register file and AXI4-Lite slave
+---------------------------------
+
+``cse_axil_slave`` runs on ``axi_clk`` and serves one transaction at a time. It raises AWREADY and
+WREADY together for one cycle after it has seen both AWVALID and WVALID, and ARREADY for one cycle
+after ARVALID. A write and a read that wait together are taken in turn. The slave then holds
+``req_valid`` with the request until ``rsp_valid`` is seen, drops ``req_valid``, and presents the
+response on B or R until it is taken.
+
+``cse_regs`` runs on ``clk``. It holds ``rsp_valid`` with ``rsp_error`` and ``rsp_rdata`` from the
+response until ``req_valid`` falls. The two clocks are synchronous, so the handshake signals are
+sampled directly. Every handshake signal is held for at least one ``axi_clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slave port
+     - Dir
+     - Width
+     - Description
+   * - ``axi_clk``, ``axi_rst_n``
+     - in
+     - 1, 1
+     - AXI clock and the twice-registered AXI reset.
+   * - ``core_ready``
+     - in
+     - 1
+     - From ``cse_regs``. High while the core domain is out of reset.
+   * - ``s_axi_*``
+     -
+     -
+     - AXI4-Lite channels AW, W, B, AR and R, as at the top.
+   * - ``req_valid``, ``req_write``, ``req_addr``, ``req_wdata``, ``req_wstrb``
+     - out
+     - 1, 1, 16, 32, 4
+     - Request to ``cse_regs``, stable while ``req_valid`` is high.
+   * - ``rsp_valid``, ``rsp_error``, ``rsp_rdata``
+     - in
+     - 1, 1, 32
+     - Response from ``cse_regs``.
+
+Register reads and writes that name a local register are answered from ``cse_regs`` itself. Status
+reads select the word from the flat status vectors into the response register, so a status read is one
+``clk`` stage from the vectors. Descriptor and entry accesses are passed to ``cse_qdt`` and
+``cse_save_lists`` as 32-bit words with their strobes, and a refusal there becomes SLVERR.
+
+The following behaviour is not fixed by the interface chapter and is set here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write to a read-only register (``ID``, ``CONFIG``, ``ERROR_CODE``, ``ERROR_INFO``, status)
+     - Ignored, OKAY.
+   * - Address with bits 1:0 not zero
+     - Names no register, SLVERR (read data 0).
+   * - Write to ``ERROR_COUNT``
+     - Clears the bytes selected by the strobes. Errors of the same cycle are counted after the clear.
+   * - Write of ``IRQ_STATUS`` in a cycle with a new event
+     - The event wins. An error of that cycle is recorded as the first error.
+   * - Several error sources in one cycle
+     - All are counted. The lowest source gives ``ERROR_CODE`` and ``ERROR_INFO``.
+
+``irq`` is registered from ``IRQ_STATUS`` and ``IRQ_ENABLE``, so it follows a status change by one
+cycle.
+
+Resets
+~~~~~~
+
+``core_ready`` is the AND of ``rst_n`` and the local copy in ``cse_regs``. It rises at edge 3 of the
+core domain and falls in the cycle in which the twice-registered ``rst_n`` falls, so it is low for at
+least two ``clk`` cycles and the slave always sees it. The slave raises no READY while its own local
+reset copy or ``axi_rst_n`` is low, or while ``core_ready`` is low.
+
+A core reset alone clears ``cse_regs``, the tables' requests and the membership copy. A transaction that
+the slave has accepted and not answered is answered with SLVERR (read data 0) as soon as the slave
+sees ``core_ready`` low. The table contents are kept.
+
+An AXI reset alone resets the slave, which forgets its transaction. ``cse_regs`` samples ``axi_rst_n``
+on ``clk``. While it is low, ``rsp_valid`` is held low and a response in progress is abandoned. A table
+access that is already in flight runs to its end and its result is dropped. After the release,
+``cse_regs`` takes no request until ``axi_rst_n`` has been high for three ``clk`` edges, because the
+slave resets one ``axi_clk`` edge later than the pin copy and may show a request from before the reset
+until then.
+
+The slave follows the AXI reset pin three ``axi_clk`` edges late. A reset shorter than that leaves a
+response that was already on B or R visible until edge 3 after the release. The master ignores it,
+because by the counting rule of the interface chapter nothing is seen before edge 4.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - Context descriptor read, ``ctx_valid`` and ``ctx_ready`` high in cycle t
+     - ``ctx_rvalid`` in t + 3 (``clk``)
+   * - Save-list lane read, transfer in cycle t
+     - ``read_rvalid`` in t + 3 (``clk``)
+   * - Write-back, transfer in cycle t
+     - Written at the edge that ends t + 2. A read granted from t + 1 on sees it.
+   * - Register access of a table, transfer in cycle t
+     - ``reg_done`` in t + 4 (``clk``)
+   * - AXI read or write of a local or status register
+     - VALID of the response sampled at the 3rd ``axi_clk`` edge after the address transfer
+   * - AXI read or write of a descriptor or entry word
+     - VALID of the response sampled at the 5th ``axi_clk`` edge after the address transfer
