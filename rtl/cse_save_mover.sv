@@ -36,8 +36,8 @@ module cse_save_mover #(
   import cse_pkg::*;
 
   localparam int ENTRIES = GANG_WIDTH * WAVES_PER_QUEUE;
-  localparam int ENTRY_BITS = $clog2(ENTRIES);
-  localparam int MEMBER_INDEX_BITS = $clog2(GANG_WIDTH);
+  localparam int TABLE_ENTRIES = 2 * ENTRIES;
+  localparam int TABLE_MEMBERS = 2 * GANG_WIDTH;
   localparam int OUTSTANDING_BITS = 18;
 
   localparam logic [2:0] TABLE_OPEN = 3'd0;
@@ -67,10 +67,14 @@ module cse_save_mover #(
   assign close_command = table_valid && table_op == TABLE_CLOSE;
 
   // line-address table
-  logic        entry_valid [2][ENTRIES];
-  logic [13:0] entry_offset [2][ENTRIES];
-  logic [9:0]  entry_lines [2][ENTRIES];
-  logic [41:0] member_base [2][GANG_WIDTH];
+  // Entry b * ENTRIES + {member, wave} belongs to buffer b, and member base
+  // b * GANG_WIDTH + member likewise. Every read of the table is an AND-OR
+  // over a one-hot select, which takes about half the cells of a mux tree.
+  logic [TABLE_ENTRIES-1:0] entry_valid;
+  logic [TABLE_ENTRIES-1:0] command_hit;
+  logic [13:0]              entry_offset [TABLE_ENTRIES];
+  logic [9:0]               entry_lines [TABLE_ENTRIES];
+  logic [41:0]              member_base [TABLE_MEMBERS];
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -81,6 +85,7 @@ module cse_save_mover #(
       logic [9:0]  lines;
 
       assign hit = table_buffer == 1'(b) && table_index == 8'(e);
+      assign command_hit[b * ENTRIES + e] = hit;
 
       always_ff @(posedge clk) begin
         if (!local_rst_n)
@@ -105,9 +110,9 @@ module cse_save_mover #(
         lines <= table_lines;
       end
 
-      assign entry_valid[b][e] = valid;
-      assign entry_offset[b][e] = offset;
-      assign entry_lines[b][e] = lines;
+      assign entry_valid[b * ENTRIES + e] = valid;
+      assign entry_offset[b * ENTRIES + e] = offset;
+      assign entry_lines[b * ENTRIES + e] = lines;
     end
 
     for (genvar m = 0; m < GANG_WIDTH; m++) begin : g_member
@@ -125,14 +130,31 @@ module cse_save_mover #(
         base <= table_base;
       end
 
-      assign member_base[b][m] = base;
+      assign member_base[b * GANG_WIDTH + m] = base;
     end
   end
 
+  // stored lines of a cancelled entry
+  logic [9:0] cancel_read;
+
+  for (genvar i = 0; i < 10; i++) begin : g_cancel_read
+    logic [TABLE_ENTRIES-1:0] column;
+
+    always_comb begin
+      for (int e = 0; e < TABLE_ENTRIES; e++)
+        column[e] = entry_lines[e][i];
+    end
+
+    assign cancel_read[i] = (column & command_hit) != '0;
+  end
+
   // buffer state
-  // A cancel takes effect on the outstanding count one cycle late. Only a
-  // decrease is delayed, so the buffer never reads idle too early.
-  logic [ENTRY_BITS-1:0]       command_entry;
+  // The outstanding count takes a WAVE and a CANCEL one cycle after the
+  // command, to keep the table ports off the adder. A CLOSE always follows
+  // the last WAVE by a cycle or more, so the buffer never reads idle early.
+  logic                        wave_pending;
+  logic                        wave_buffer;
+  logic [9:0]                  wave_lines;
   logic                        cancel_pending;
   logic                        cancel_buffer;
   logic [9:0]                  cancel_lines;
@@ -142,18 +164,21 @@ module cse_save_mover #(
   logic                        leave_valid;
   logic                        leave_buffer;
 
-  assign command_entry = table_index[ENTRY_BITS-1:0];
-
   always_ff @(posedge clk) begin
-    if (!local_rst_n)
+    if (!local_rst_n) begin
+      wave_pending <= 1'b0;
       cancel_pending <= 1'b0;
-    else
-      cancel_pending <= cancel_command && entry_valid[table_buffer][command_entry];
+    end else begin
+      wave_pending <= wave_command;
+      cancel_pending <= cancel_command && (command_hit & entry_valid) != '0;
+    end
   end
 
   always_ff @(posedge clk) begin
+    wave_buffer <= table_buffer;
+    wave_lines <= table_lines;
     cancel_buffer <= table_buffer;
-    cancel_lines <= entry_lines[table_buffer][command_entry];
+    cancel_lines <= cancel_read;
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_state
@@ -163,7 +188,7 @@ module cse_save_mover #(
     logic                        left;
 
     assign open_this = open_command && table_buffer == 1'(b);
-    assign added = wave_command && table_buffer == 1'(b) ? OUTSTANDING_BITS'(table_lines) : '0;
+    assign added = wave_pending && wave_buffer == 1'(b) ? OUTSTANDING_BITS'(wave_lines) : '0;
     assign removed = cancel_pending && cancel_buffer == 1'(b) ? OUTSTANDING_BITS'(cancel_lines) : '0;
     assign left = leave_valid && leave_buffer == 1'(b);
 
@@ -214,30 +239,70 @@ module cse_save_mover #(
     ingress_tag <= se_sv_tag;
   end
 
-  // ingress check
-  logic                         tag_buffer;
-  logic [3:0]                   tag_member;
-  logic [ENTRY_BITS-1:0]        tag_entry;
-  logic [MEMBER_INDEX_BITS-1:0] tag_member_index;
-  logic [9:0]                   tag_index;
-  logic                         lookup_valid;
-  logic [13:0]                  lookup_offset;
-  logic [9:0]                   lookup_lines;
-  logic [41:0]                  lookup_base;
-  logic                         tag_ok;
-  logic                         index_ok;
-  logic                         accept;
+  // table lookup for the line in the ingress flop
+  logic                     tag_buffer;
+  logic [3:0]               tag_member;
+  logic [9:0]               tag_index;
+  logic [TABLE_ENTRIES-1:0] lookup_hit;
+  logic [TABLE_MEMBERS-1:0] base_hit;
+  logic                     lookup_valid;
+  logic [13:0]              lookup_offset;
+  logic [9:0]               lookup_lines;
+  logic [41:0]              lookup_base;
 
   assign tag_buffer = ingress_tag[19];
   assign tag_member = ingress_tag[17:14];
-  assign tag_entry = ingress_tag[10 +: ENTRY_BITS];
-  assign tag_member_index = ingress_tag[14 +: MEMBER_INDEX_BITS];
   assign tag_index = ingress_tag[9:0];
 
-  assign lookup_valid = entry_valid[tag_buffer][tag_entry];
-  assign lookup_offset = entry_offset[tag_buffer][tag_entry];
-  assign lookup_lines = entry_lines[tag_buffer][tag_entry];
-  assign lookup_base = member_base[tag_buffer][tag_member_index];
+  for (genvar b = 0; b < 2; b++) begin : g_lookup
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      assign lookup_hit[b * ENTRIES + e] = tag_buffer == 1'(b) && ingress_tag[17:10] == 8'(e);
+    end
+
+    for (genvar m = 0; m < GANG_WIDTH; m++) begin : g_member
+      assign base_hit[b * GANG_WIDTH + m] = tag_buffer == 1'(b) && tag_member == 4'(m);
+    end
+  end
+
+  assign lookup_valid = (lookup_hit & entry_valid) != '0;
+
+  for (genvar i = 0; i < 14; i++) begin : g_offset_read
+    logic [TABLE_ENTRIES-1:0] column;
+
+    always_comb begin
+      for (int e = 0; e < TABLE_ENTRIES; e++)
+        column[e] = entry_offset[e][i];
+    end
+
+    assign lookup_offset[i] = (column & lookup_hit) != '0;
+  end
+
+  for (genvar i = 0; i < 10; i++) begin : g_lines_read
+    logic [TABLE_ENTRIES-1:0] column;
+
+    always_comb begin
+      for (int e = 0; e < TABLE_ENTRIES; e++)
+        column[e] = entry_lines[e][i];
+    end
+
+    assign lookup_lines[i] = (column & lookup_hit) != '0;
+  end
+
+  for (genvar i = 0; i < 42; i++) begin : g_base_read
+    logic [TABLE_MEMBERS-1:0] column;
+
+    always_comb begin
+      for (int m = 0; m < TABLE_MEMBERS; m++)
+        column[m] = member_base[m][i];
+    end
+
+    assign lookup_base[i] = (column & base_hit) != '0;
+  end
+
+  // ingress check
+  logic tag_ok;
+  logic index_ok;
+  logic accept;
 
   assign tag_ok = !ingress_tag[18] && !idle[tag_buffer] && 32'(tag_member) < GANG_WIDTH && lookup_valid;
   assign index_ok = tag_index < lookup_lines;
@@ -277,13 +342,19 @@ module cse_save_mover #(
       available <= available + 8'(accept) - 8'(read_now);
   end
 
-  // line address, formed over two cycles
+  // line address
+  // It is formed in the lookup cycle, with the upper 27 bits picked by the
+  // carry out of the low 15, so the next cycle only fans it out to the 128
+  // array slots. The three low operands sum to less than 2^16.
+  logic [15:0] low_sum;
+  logic [26:0] high_next;
   logic        address_valid;
   logic [6:0]  address_slot;
   logic        address_buffer;
-  logic [41:0] address_base;
-  logic [14:0] address_offset;
   logic [41:0] line_address;
+
+  assign low_sum = 16'(lookup_base[14:0]) + 16'(lookup_offset) + 16'(tag_index);
+  assign high_next = lookup_base[41:15] + 27'd1;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n)
@@ -295,11 +366,8 @@ module cse_save_mover #(
   always_ff @(posedge clk) begin
     address_slot <= write_pointer;
     address_buffer <= tag_buffer;
-    address_base <= lookup_base;
-    address_offset <= 15'(lookup_offset) + 15'(tag_index);
+    line_address <= {low_sum[15] ? high_next : lookup_base[41:15], low_sum[14:0]};
   end
-
-  assign line_address = address_base + 42'(address_offset);
 
   // address array beside the buffer entries
   logic [42:0] slot_address [128];
@@ -354,10 +422,12 @@ module cse_save_mover #(
   end
 
   // stage buffer read, only with a write credit in hand
-  logic        read_valid1;
-  logic [6:0]  read_slot1;
-  logic        read_valid2;
-  logic [42:0] read_address2;
+  logic         read_valid1;
+  logic [6:0]   read_slot1;
+  logic         read_valid2;
+  logic [42:0]  read_address2;
+  logic [127:0] slot_hit;
+  logic [42:0]  slot_read;
 
   assign read_now = available != '0 && write_credits != '0;
 
@@ -380,7 +450,25 @@ module cse_save_mover #(
 
   always_ff @(posedge clk) begin
     read_slot1 <= read_pointer;
-    read_address2 <= slot_address[read_slot1];
+  end
+
+  for (genvar s = 0; s < 128; s++) begin : g_slot_hit
+    assign slot_hit[s] = read_slot1 == 7'(s);
+  end
+
+  for (genvar i = 0; i < 43; i++) begin : g_slot_read
+    logic [127:0] column;
+
+    always_comb begin
+      for (int s = 0; s < 128; s++)
+        column[s] = slot_address[s][i];
+    end
+
+    assign slot_read[i] = (column & slot_hit) != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    read_address2 <= slot_read;
   end
 
   // egress flop

@@ -64,10 +64,12 @@ when a write credit is held.
      - none (pins to flop)
    * - 2
      - stage buffer write
-     - table lookup, tag and index check, ``offset + index``
+     - table lookup, tag and index check, low 15 bits of
+       ``base + offset + index`` and their carry
    * - 3
      - stage buffer read
-     - ``base + offset + index``, written into the address array
+     - carry added into the upper 27 bits, address written into the
+       address array
    * - 4
      - read register
      - address array read at the slot being read
@@ -103,7 +105,8 @@ the edge that ends that cycle.
    * - 2
      - WAVE
      - entry ``table_index`` becomes valid with ``table_offset`` and
-       ``table_lines``. The outstanding count grows by ``table_lines``.
+       ``table_lines``. The outstanding count grows by ``table_lines``
+       one cycle later.
    * - 3
      - CANCEL
      - entry ``table_index`` becomes invalid, and its stored line count is
