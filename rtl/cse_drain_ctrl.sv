@@ -295,6 +295,14 @@ module cse_drain_ctrl #(
   assign start_gang_queue = start_queue;
   assign start_gang = gang_of[start_gang_queue];
 
+  logic [15:0] start_onehot;
+  logic [15:0] retire_onehot;
+  logic [15:0] commit_onehot;
+
+  assign start_onehot = 16'(1) << start_wave;
+  assign retire_onehot = 16'(1) << event_wave;
+  assign commit_onehot = 16'(1) << save_wave_number;
+
   for (genvar queue = 0; queue < 64; queue++) begin : g_queue
     logic [15:0] start_bits;
     logic [15:0] retire_bits;
@@ -304,9 +312,9 @@ module cse_drain_ctrl #(
 
     assign start_here = start_valid && start_queue == 6'(queue);
     assign retire_here = event_retire && event_queue == 6'(queue);
-    assign start_bits = start_here ? 16'(1) << start_wave : '0;
-    assign retire_bits = retire_here ? 16'(1) << event_wave : '0;
-    assign commit_bits = commit && save_wave_queue == 6'(queue) ? 16'(1) << save_wave_number : '0;
+    assign start_bits = start_here ? start_onehot : '0;
+    assign retire_bits = retire_here ? retire_onehot : '0;
+    assign commit_bits = commit && save_wave_queue == 6'(queue) ? commit_onehot : '0;
 
     always_ff @(posedge clk) begin
       if (!local_rst_n) begin

@@ -84,12 +84,32 @@ module cse_switch_ctx #(
     return value & ~below;
   endfunction
 
-  function automatic logic [ENTRIES-1:0] lowest_entry(input logic [ENTRIES-1:0] value);
-    logic [ENTRIES-1:0] below;
-    below = value << 1;
-    for (int step = 1; step < ENTRIES; step = step * 2)
+  // lowest set bit among the allowed members, then the lowest wave of that member
+  function automatic logic [ENTRY_BITS-1:0] first_entry(input logic [ENTRIES-1:0] value, input logic [GANG_WIDTH-1:0] allowed);
+    logic [GANG_WIDTH-1:0] present;
+    logic [GANG_WIDTH-1:0] below;
+    logic [INDEX_BITS-1:0] member;
+    logic [15:0]           row;
+    logic [15:0]           row_below;
+    logic [3:0]            wave;
+    for (int index = 0; index < GANG_WIDTH; index++)
+      present[index] = allowed[index] && value[index*16 +: 16] != '0;
+    below = present << 1;
+    for (int step = 1; step < GANG_WIDTH; step = step * 2)
       below = below | (below << step);
-    return value & ~below;
+    member = '0;
+    for (int index = 0; index < GANG_WIDTH; index++)
+      if (present[index] && !below[index])
+        member = member | INDEX_BITS'(index);
+    row = value[member*16 +: 16];
+    row_below = row << 1;
+    for (int step = 1; step < 16; step = step * 2)
+      row_below = row_below | (row_below << step);
+    wave = '0;
+    for (int index = 0; index < 16; index++)
+      if (row[index] && !row_below[index])
+        wave = wave | 4'(index);
+    return {member, wave};
   endfunction
 
   function automatic logic [15:0] count_mask(input logic [4:0] count);
@@ -324,8 +344,8 @@ module cse_switch_ctx #(
   list_entry_t           lane_response_data [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [ENTRIES-1:0]    candidates;
-    logic [ENTRIES-1:0]    pick;
+    logic [GANG_WIDTH-1:0] allowed;
+    logic [GANG_WIDTH-1:0] waiting;
     logic [ENTRY_BITS-1:0] pick_entry;
     logic                  fire;
     logic                  load_request;
@@ -334,23 +354,23 @@ module cse_switch_ctx #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
-      for (int member = 0; member < GANG_WIDTH; member++)
-        candidates[member*16 +: 16] = (COUNT_BITS'(member) < member_count && member_queue[member][1:0] == 2'(lane)) ? need_read[member*16 +: 16] : '0;
+      for (int member = 0; member < GANG_WIDTH; member++) begin
+        allowed[member] = COUNT_BITS'(member) < member_count && member_queue[member][1:0] == 2'(lane);
+        waiting[member] = allowed[member] && need_read[member*16 +: 16] != '0;
+      end
     end
 
-    assign pick = lowest_entry(candidates);
-
-    always_comb begin
-      pick_entry = '0;
-      for (int entry = 0; entry < ENTRIES; entry++)
-        if (pick[entry])
-          pick_entry = pick_entry | ENTRY_BITS'(entry);
-    end
-
+    assign pick_entry = first_entry(need_read, allowed);
     assign lane_queue = member_queue[pick_entry[ENTRY_BITS-1:4]];
     assign fire = read_valid[lane] && read_ready[lane];
-    assign load_request = loading && candidates != '0 && (!lane_request[lane] || fire);
-    assign lane_taken[lane] = load_request ? pick : '0;
+    assign load_request = loading && waiting != '0 && (!lane_request[lane] || fire);
+
+    always_comb begin
+      lane_taken[lane] = '0;
+      if (load_request)
+        lane_taken[lane][pick_entry] = 1'b1;
+    end
+
     assign read_valid[lane] = lane_request[lane] && tag_count[lane] != 3'(TAG_DEPTH);
     assign read_row[lane*8 +: 8] = lane_row[lane];
 
@@ -567,81 +587,75 @@ module cse_switch_ctx #(
     end
   end
 
-  // wave output register
-  logic [GANG_WIDTH-1:0] out_member;
+  // picked wave, then the wave output register
+  logic [ENTRY_BITS-1:0] out_entry;
+  logic                  pick_valid;
+  logic                  pick_live;
   logic [ENTRY_BITS-1:0] pick_entry;
-  logic [5:0]            pick_unit;
-  logic [4:0]            pick_slot;
-  logic [9:0]            pick_lines;
-  logic [13:0]           pick_offset;
-  logic [5:0]            pick_queue;
-  logic [41:0]           pick_base;
-  logic [3:0]            pick_priority;
+  logic [INDEX_BITS-1:0] pick_member;
+  logic                  pick_move;
+  logic                  pick_retired;
 
-  assign out_pick = lowest_entry(pending);
-  assign out_load = loaded && load_error == ERR_NONE && pending != '0 && (!wave_valid || wave_ready);
+  assign out_entry = first_entry(pending, '1);
+  assign pick_move = pick_valid && (!wave_valid || wave_ready);
+  assign out_load = loaded && load_error == ERR_NONE && pending != '0 && (!pick_valid || pick_move);
+  assign pick_member = pick_entry[ENTRY_BITS-1:4];
+  assign pick_retired = retire_valid && !restore_mode && retire_queue == member_queue[pick_member] && retire_wave == pick_entry[3:0];
 
   always_comb begin
-    pick_entry = '0;
-    pick_unit = '0;
-    pick_slot = '0;
-    pick_lines = '0;
-    pick_offset = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (out_pick[entry]) begin
-        pick_entry = pick_entry | ENTRY_BITS'(entry);
-        pick_unit = pick_unit | entry_unit_field[entry];
-        pick_slot = pick_slot | entry_slot_field[entry];
-        pick_lines = pick_lines | entry_lines_field[entry];
-        pick_offset = pick_offset | entry_offset_field[entry];
-      end
-    end
+    out_pick = '0;
+    if (out_load)
+      out_pick[out_entry] = 1'b1;
   end
 
-  always_comb begin
-    pick_queue = '0;
-    pick_base = '0;
-    pick_priority = '0;
-    for (int member = 0; member < GANG_WIDTH; member++) begin
-      out_member[member] = out_pick[member*16 +: 16] != '0;
-      if (out_member[member]) begin
-        pick_queue = pick_queue | member_queue[member];
-        pick_base = pick_base | member_base[member];
-        pick_priority = pick_priority | member_priority[member];
-      end
+  always_ff @(posedge clk) begin
+    if (!local_rst_n || unload)
+      pick_valid <= 1'b0;
+    else if (out_load)
+      pick_valid <= 1'b1;
+    else if (pick_move)
+      pick_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      pick_entry <= out_entry;
+      pick_live <= (out_pick & retire_hit) == '0;
+    end else if (pick_retired) begin
+      pick_live <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!local_rst_n || unload)
       wave_valid <= 1'b0;
-    else if (out_load)
+    else if (pick_move)
       wave_valid <= 1'b1;
     else if (wave_ready)
       wave_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (out_load)
-      wave_live <= (out_pick & retire_hit) == '0;
+    if (pick_move)
+      wave_live <= pick_live && !pick_retired;
     else if (retire_valid && !restore_mode && retire_queue == wave_queue && retire_wave == wave_number)
       wave_live <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      wave_member <= 4'(pick_entry[ENTRY_BITS-1:4]);
+    if (pick_move) begin
+      wave_member <= 4'(pick_member);
       wave_number <= pick_entry[3:0];
-      wave_queue <= pick_queue;
-      wave_base <= pick_base;
-      wave_priority <= pick_priority;
-      wave_unit <= pick_unit;
-      wave_slot <= pick_slot;
-      wave_lines <= pick_lines;
-      wave_offset <= pick_offset;
+      wave_queue <= member_queue[pick_member];
+      wave_base <= member_base[pick_member];
+      wave_priority <= member_priority[pick_member];
+      wave_unit <= entry_unit_field[pick_entry];
+      wave_slot <= entry_slot_field[pick_entry];
+      wave_lines <= entry_lines_field[pick_entry];
+      wave_offset <= entry_offset_field[pick_entry];
     end
   end
 
-  assign drained = loaded && (pending == '0 || load_error != ERR_NONE) && !wave_valid;
+  assign drained = loaded && (pending == '0 || load_error != ERR_NONE) && !pick_valid && !wave_valid;
 
 endmodule
