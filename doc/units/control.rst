@@ -200,7 +200,8 @@ Entries are read on four lanes, one for each bank, with up to four reads in flig
 wave entry (raw unit, slot, state size, save offset) and each member (base, area size, priority) is a
 register group behind its own ``cse_clock_gate``. The restore context checks the wave count, the unit
 of each wave to start and the area sum of each member. Once loaded, the context gives its waves in
-member and then wave order through a registered valid and ready stream. The save context clears the
+member and then wave order. The lowest pending wave is picked into a pick register, and its fields are
+read by index into the output register, which is a valid and ready stream of one wave a cycle. The save context clears the
 live flag of a wave on a retire from ``cse_drain_ctrl``, also while the wave waits in the output
 register.
 
