@@ -101,12 +101,12 @@ module cse_qdt (
   end
 
   always_comb begin
-    logic [1:0] index;
+    logic [2:0] index;
     grant = '0;
     for (int step = NUM_REQUESTERS - 1; step >= 0; step--) begin
-      index = 2'(next_index + 2'(step));
-      if (index >= 2'(NUM_REQUESTERS))
-        index = 2'(index - 2'(NUM_REQUESTERS));
+      index = 3'(next_index) + 3'(step);
+      if (index >= 3'(NUM_REQUESTERS))
+        index = index - 3'(NUM_REQUESTERS);
       if (request[index]) begin
         grant = '0;
         grant[index] = 1'b1;

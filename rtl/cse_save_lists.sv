@@ -155,12 +155,12 @@ module cse_save_lists (
     end
 
     always_comb begin
-      logic [2:0] index;
+      logic [3:0] index;
       grant[bank] = '0;
       for (int step = NUM_REQUESTERS - 1; step >= 0; step--) begin
-        index = 3'(next_index + 3'(step));
-        if (index >= 3'(NUM_REQUESTERS))
-          index = 3'(index - 3'(NUM_REQUESTERS));
+        index = 4'(next_index) + 4'(step);
+        if (index >= 4'(NUM_REQUESTERS))
+          index = index - 4'(NUM_REQUESTERS);
         if (request[index]) begin
           grant[bank] = '0;
           grant[bank][index] = 1'b1;
