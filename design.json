@@ -27,11 +27,13 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "bernina_cse_tb",
-    "files": ["tb/cse_tb_pkg.sv", "tb/cse_ref_model.sv", "tb/bernina_cse_tb.sv"],
-    "inc": [],
+    "files": ["tb/cse_tb_pkg.sv", "tb/cse_ref_model.sv", "tb/cse_tb_agents.sv", "tb/bernina_cse_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axi +axi_skew_ps=30", "+test=credit_reset",
+                 "+test=errors", "+test=review_save", "+test=review_resume", "+test=cases",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/cse_ref_model.sv",

@@ -107,9 +107,9 @@ module cse_qdt (
       index = 3'(next_index) + 3'(step);
       if (index >= 3'(NUM_REQUESTERS))
         index = index - 3'(NUM_REQUESTERS);
-      if (request[index]) begin
+      if (request[index[1:0]]) begin
         grant = '0;
-        grant[index] = 1'b1;
+        grant[index[1:0]] = 1'b1;
       end
     end
   end

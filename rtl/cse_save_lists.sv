@@ -161,9 +161,9 @@ module cse_save_lists (
         index = 4'(next_index) + 4'(step);
         if (index >= 4'(NUM_REQUESTERS))
           index = index - 4'(NUM_REQUESTERS);
-        if (request[index]) begin
+        if (request[index[2:0]]) begin
           grant[bank] = '0;
-          grant[bank][index] = 1'b1;
+          grant[bank][index[2:0]] = 1'b1;
         end
       end
     end
