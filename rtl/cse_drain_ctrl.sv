@@ -1,5 +1,5 @@
 module cse_drain_ctrl #(
-  parameter int GANG_WIDTH = 8
+  parameter int GANG_WIDTH = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -113,12 +113,31 @@ module cse_drain_ctrl #(
   import cse_pkg::*;
 
   localparam int GANGS = NUM_GANGS;
+  localparam int QUEUES = NUM_QUEUES;
+  localparam int WAVES = WAVES_PER_QUEUE;
 
   localparam logic [2:0] TABLE_OPEN = 3'd0;
   localparam logic [2:0] TABLE_MEMBER = 3'd1;
   localparam logic [2:0] TABLE_WAVE = 3'd2;
   localparam logic [2:0] TABLE_CANCEL = 3'd3;
   localparam logic [2:0] TABLE_CLOSE = 3'd4;
+
+  function automatic logic [GANGS-1:0] lowest_gang(input logic [GANGS-1:0] value);
+    logic [GANGS-1:0] below;
+    below = value << 1;
+    for (int step = 1; step < GANGS; step = step * 2)
+      below = below | (below << step);
+    return value & ~below;
+  endfunction
+
+  function automatic logic [3:0] gang_number(input logic [GANGS-1:0] onehot);
+    logic [3:0] number;
+    number = '0;
+    for (int gang = 0; gang < GANGS; gang++)
+      if (onehot[gang])
+        number = number | 4'(gang);
+    return number;
+  endfunction
 
   logic local_rst_n;
 
@@ -151,6 +170,37 @@ module cse_drain_ctrl #(
     free_event <= slot_free_t'(se_sf_data);
   end
 
+  // started and restored gangs, and the limits, registered
+  logic        started_valid;
+  logic [5:0]  started_queue;
+  logic [3:0]  started_wave;
+  logic        started_restore;
+  logic        restore_done;
+  logic [3:0]  restore_done_gang;
+  logic [9:0]  gang_limit;
+  logic [4:0]  queue_limit;
+  logic [23:0] drain_time_start;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      started_valid <= 1'b0;
+      restore_done <= 1'b0;
+    end else begin
+      started_valid <= start_valid;
+      restore_done <= restored_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    started_queue <= start_queue;
+    started_wave <= start_wave;
+    started_restore <= start_restore;
+    restore_done_gang <= restored_gang;
+    gang_limit <= gang_drain_limit;
+    queue_limit <= queue_drain_limit;
+    drain_time_start <= drain_time_limit == '0 ? '0 : drain_time_limit - 1'b1;
+  end
+
   // gang state
   gang_state_t      state [GANGS];
   logic [GANGS-1:0] held_resume;
@@ -162,11 +212,11 @@ module cse_drain_ctrl #(
   logic [7:0]       gang_total [GANGS];
 
   // decoded membership
-  logic [3:0]       gang_of [64];
-  logic [GANGS-1:0] member_of [64];
+  logic [3:0]       gang_of [QUEUES];
+  logic [GANGS-1:0] member_of [QUEUES];
 
   always_comb begin
-    for (int queue = 0; queue < 64; queue++) begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
       gang_of[queue] = queue_gang[queue*4 +: 4];
       for (int gang = 0; gang < GANGS; gang++)
         member_of[queue][gang] = queue_enable[queue] && gang_of[queue] == 4'(gang);
@@ -183,7 +233,6 @@ module cse_drain_ctrl #(
   logic [GANGS-1:0] resume_direct;
   logic [GANGS-1:0] resume_hold;
   logic [GANGS-1:0] suspend_hold;
-  logic [GANGS-1:0] suspend_accept;
 
   assign request_gang = request.gang[3:0];
   assign request_bad = !(request.op == GANG_OP_RESUME || request.op == GANG_OP_SUSPEND) || request.gang[5:4] != 2'b00 || (request.op == GANG_OP_RESUME && request.slice == '0);
@@ -194,56 +243,58 @@ module cse_drain_ctrl #(
     resume_direct = '0;
     resume_hold = '0;
     suspend_hold = '0;
-    suspend_accept = '0;
     for (int gang = 0; gang < GANGS; gang++) begin
       if (request_resume && request_gang == 4'(gang) && !held_resume[gang]) begin
         resume_direct[gang] = state[gang] == GANG_IDLE || state[gang] == GANG_SAVED;
         resume_hold[gang] = state[gang] == GANG_DRAINING || state[gang] == GANG_SAVING;
       end
-      if (request_suspend && request_gang == 4'(gang) && !held_suspend[gang]) begin
-        suspend_accept[gang] = state[gang] == GANG_RUNNING || state[gang] == GANG_PENDING || state[gang] == GANG_RESTORING;
-        suspend_hold[gang] = suspend_accept[gang];
-      end
+      if (request_suspend && request_gang == 4'(gang) && !held_suspend[gang])
+        suspend_hold[gang] = state[gang] == GANG_RUNNING || state[gang] == GANG_PENDING || state[gang] == GANG_RESTORING;
     end
   end
 
-  assign request_error = request_valid && (request_bad || (resume_direct | resume_hold | suspend_accept) == '0);
+  assign request_error = request_valid && (request_bad || (resume_direct | resume_hold | suspend_hold) == '0);
 
-  // slot-free event, first stage
-  logic [5:0]  event_queue;
-  logic [3:0]  event_wave;
-  logic [3:0]  event_gang;
-  logic [15:0] event_live_row;
-  logic [15:0] event_flight_row;
-  logic        event_live;
-  logic        event_in_flight;
-  logic        event_error;
-  logic        event_retire;
-  logic        event_cancel;
-  logic        commit;
-  logic        commit_hit;
+  // wave bits and live counts
+  logic [WAVES-1:0] live [QUEUES];
+  logic [WAVES-1:0] saved [QUEUES];
+  logic [WAVES-1:0] in_flight [QUEUES];
+  logic [4:0]       live_count [QUEUES];
 
-  logic [15:0] live [64];
-  logic [15:0] saved [64];
-  logic [15:0] in_flight [64];
-  logic [4:0]  live_count [64];
+  // slot-free event check, one row of each array picked by AND-OR
+  logic [QUEUES-1:0] event_row;
+  logic [WAVES-1:0]  event_column;
+  logic [WAVES-1:0]  event_live_row;
+  logic [WAVES-1:0]  event_flight_row;
+  logic [3:0]        event_gang;
+  logic              event_live;
+  logic              event_in_flight;
+  logic              event_error;
+  logic              event_retire;
+  logic              event_cancel;
+  logic              commit;
+  logic              commit_hit;
 
-  assign event_queue = free_event.queue;
-  assign event_wave = free_event.wave;
-  assign event_gang = gang_of[event_queue];
-  assign event_live_row = live[event_queue];
-  assign event_flight_row = in_flight[event_queue];
-  assign commit_hit = commit && save_wave_queue == event_queue && save_wave_number == event_wave;
-  assign event_live = event_live_row[event_wave];
-  assign event_in_flight = event_flight_row[event_wave] || commit_hit;
+  always_comb begin
+    event_live_row = '0;
+    event_flight_row = '0;
+    event_gang = '0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      event_row[queue] = free_event.queue == 6'(queue);
+      event_live_row = event_live_row | (live[queue] & {WAVES{event_row[queue]}});
+      event_flight_row = event_flight_row | (in_flight[queue] & {WAVES{event_row[queue]}});
+      event_gang = event_gang | (gang_of[queue] & {4{event_row[queue]}});
+    end
+    for (int wave = 0; wave < WAVES; wave++)
+      event_column[wave] = free_event.wave == 4'(wave);
+  end
+
+  assign commit_hit = commit && save_wave_queue == free_event.queue && save_wave_number == free_event.wave;
+  assign event_live = (event_live_row & event_column) != '0;
+  assign event_in_flight = (event_flight_row & event_column) != '0 || commit_hit;
   assign event_error = event_valid && (!event_live || (free_event.kind == SF_SAVED && !event_in_flight));
   assign event_retire = event_valid && !event_error;
   assign event_cancel = event_retire && free_event.kind == SF_ENDED && event_in_flight;
-
-  // save position of each queue, for cancels
-  logic       table_select;
-  logic       queue_buffer [64];
-  logic [3:0] queue_member [64];
 
   // registered retire, to the save context and for the commit check
   always_ff @(posedge clk) begin
@@ -254,8 +305,25 @@ module cse_drain_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    retire_queue <= event_queue;
-    retire_wave <= event_wave;
+    retire_queue <= free_event.queue;
+    retire_wave <= free_event.wave;
+  end
+
+  // The save context registers the retire once more, so the sequencer checks the last two.
+  logic       retire_late_valid;
+  logic [5:0] retire_late_queue;
+  logic [3:0] retire_late_wave;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      retire_late_valid <= 1'b0;
+    else
+      retire_late_valid <= retire_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    retire_late_queue <= retire_queue;
+    retire_late_wave <= retire_wave;
   end
 
   // slot return
@@ -271,10 +339,87 @@ module cse_drain_ctrl #(
     slot_return_slot <= free_event.slot;
   end
 
+  // row and column selects of the three wave arrays; reset clears every row through the clear terms
+  logic [QUEUES-1:0] start_row;
+  logic [QUEUES-1:0] retire_row;
+  logic [QUEUES-1:0] clear_row;
+  logic [QUEUES-1:0] saved_row;
+  logic [QUEUES-1:0] unsave_row;
+  logic [QUEUES-1:0] commit_row;
+  logic [WAVES-1:0]  start_column;
+  logic [WAVES-1:0]  clear_column;
+  logic [WAVES-1:0]  saved_column;
+  logic [WAVES-1:0]  unsave_column;
+  logic [WAVES-1:0]  commit_column;
+  logic              event_saved;
+
+  assign event_saved = event_retire && free_event.kind == SF_SAVED;
+
+  always_comb begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      start_column[wave] = local_rst_n && started_wave == 4'(wave);
+      clear_column[wave] = !local_rst_n || event_column[wave];
+      saved_column[wave] = local_rst_n && event_column[wave];
+      unsave_column[wave] = !local_rst_n || started_wave == 4'(wave);
+      commit_column[wave] = local_rst_n && save_wave_number == 4'(wave);
+    end
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      start_row[queue] = started_valid && started_queue == 6'(queue);
+      retire_row[queue] = event_retire && event_row[queue];
+      clear_row[queue] = !local_rst_n || retire_row[queue];
+      saved_row[queue] = event_saved && event_row[queue];
+      unsave_row[queue] = !local_rst_n || (start_row[queue] && started_restore);
+      commit_row[queue] = commit && save_wave_queue == 6'(queue);
+    end
+  end
+
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
+    always_ff @(posedge clk) begin
+      live[queue] <= (live[queue] | (start_column & {WAVES{start_row[queue]}})) & ~(clear_column & {WAVES{clear_row[queue]}});
+      in_flight[queue] <= (in_flight[queue] | (commit_column & {WAVES{commit_row[queue]}})) & ~(clear_column & {WAVES{clear_row[queue]}});
+      saved[queue] <= (saved[queue] | (saved_column & {WAVES{saved_row[queue]}})) & ~(unsave_column & {WAVES{unsave_row[queue]}});
+    end
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n)
+        live_count[queue] <= '0;
+      else if (start_row[queue] != retire_row[queue])
+        live_count[queue] <= start_row[queue] ? live_count[queue] + 1'b1 : live_count[queue] - 1'b1;
+    end
+
+    assign queue_live[queue*16 +: 16] = live[queue];
+    assign queue_saved[queue*16 +: 16] = saved[queue];
+  end
+
+  // save position of each queue, for cancels
+  logic       table_select;
+  logic       queue_buffer [QUEUES];
+  logic [3:0] queue_member [QUEUES];
+
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_position
+    always_ff @(posedge clk) begin
+      if (commit_row[queue]) begin
+        queue_buffer[queue] <= table_select;
+        queue_member[queue] <= save_wave_member;
+      end
+    end
+  end
+
   // cancel of a crossed save command
   logic       cancel_pending;
   logic       cancel_buffer;
   logic [7:0] cancel_index;
+  logic       event_buffer;
+  logic [3:0] event_member;
+
+  always_comb begin
+    event_buffer = 1'b0;
+    event_member = '0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      event_buffer = event_buffer | (queue_buffer[queue] && event_row[queue]);
+      event_member = event_member | (queue_member[queue] & {4{event_row[queue]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!local_rst_n)
@@ -284,164 +429,117 @@ module cse_drain_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    cancel_buffer <= queue_buffer[event_queue];
-    cancel_index <= {queue_member[event_queue], event_wave};
+    cancel_buffer <= event_buffer;
+    cancel_index <= {event_member, free_event.wave};
   end
 
-  // wave bits and live counts
-  logic [5:0] start_gang_queue;
-  logic [3:0] start_gang;
+  // gang of the started wave
+  logic [3:0] started_gang;
 
-  assign start_gang_queue = start_queue;
-  assign start_gang = gang_of[start_gang_queue];
-
-  logic [15:0] start_onehot;
-  logic [15:0] retire_onehot;
-  logic [15:0] commit_onehot;
-
-  assign start_onehot = 16'(1) << start_wave;
-  assign retire_onehot = 16'(1) << event_wave;
-  assign commit_onehot = 16'(1) << save_wave_number;
-
-  for (genvar queue = 0; queue < 64; queue++) begin : g_queue
-    logic [15:0] start_bits;
-    logic [15:0] retire_bits;
-    logic [15:0] commit_bits;
-    logic        start_here;
-    logic        retire_here;
-
-    assign start_here = start_valid && start_queue == 6'(queue);
-    assign retire_here = event_retire && event_queue == 6'(queue);
-    assign start_bits = start_here ? start_onehot : '0;
-    assign retire_bits = retire_here ? retire_onehot : '0;
-    assign commit_bits = commit && save_wave_queue == 6'(queue) ? commit_onehot : '0;
-
-    always_ff @(posedge clk) begin
-      if (!local_rst_n) begin
-        live[queue] <= '0;
-        saved[queue] <= '0;
-        in_flight[queue] <= '0;
-        live_count[queue] <= '0;
-      end else begin
-        live[queue] <= (live[queue] | start_bits) & ~retire_bits;
-        if (free_event.kind == SF_SAVED)
-          saved[queue] <= (saved[queue] | retire_bits) & ~(start_restore ? start_bits : '0);
-        else
-          saved[queue] <= saved[queue] & ~(start_restore ? start_bits : '0);
-        in_flight[queue] <= (in_flight[queue] | commit_bits) & ~retire_bits;
-        live_count[queue] <= live_count[queue] + 5'(start_here) - 5'(retire_here);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (commit && save_wave_queue == 6'(queue)) begin
-        queue_buffer[queue] <= table_select;
-        queue_member[queue] <= save_wave_member;
-      end
-    end
-
-    assign queue_live[queue*16 +: 16] = live[queue];
-    assign queue_saved[queue*16 +: 16] = saved[queue];
+  always_comb begin
+    started_gang = '0;
+    for (int queue = 0; queue < QUEUES; queue++)
+      started_gang = started_gang | (gang_of[queue] & {4{started_queue == 6'(queue)}});
   end
 
   // decision at expiry
-  logic [GANGS-1:0] expire;
-  logic [GANGS-1:0] gang_over;
-  logic [GANGS-1:0] any_save;
-  logic [63:0]      queue_save;
-  logic [63:0]      queue_drain;
+  logic [GANGS-1:0]  timer_zero;
+  logic [GANGS-1:0]  expire;
+  logic [GANGS-1:0]  gang_over;
+  logic [GANGS-1:0]  queue_over_any;
+  logic [GANGS-1:0]  any_save;
+  logic [QUEUES-1:0] queue_over;
+  logic [QUEUES-1:0] expiring;
+  logic [QUEUES-1:0] forced;
+  logic [QUEUES-1:0] queue_save;
+  logic [QUEUES-1:0] queue_drain;
 
   always_comb begin
     for (int gang = 0; gang < GANGS; gang++) begin
-      expire[gang] = state[gang] == GANG_RUNNING && (timer[gang] == '0 || held_suspend[gang]);
-      gang_over[gang] = {2'b00, gang_total[gang]} > gang_drain_limit;
+      timer_zero[gang] = timer[gang] == '0;
+      expire[gang] = state[gang] == GANG_RUNNING && (timer_zero[gang] || held_suspend[gang]);
+      gang_over[gang] = {2'b00, gang_total[gang]} > gang_limit;
     end
-  end
-
-  always_comb begin
-    for (int queue = 0; queue < 64; queue++) begin
-      logic expiring;
-      logic over;
-      expiring = queue_enable[queue] && expire[gang_of[queue]];
-      over = live_count[queue] > queue_drain_limit || gang_over[gang_of[queue]];
-      queue_save[queue] = expiring && over;
-      queue_drain[queue] = expiring && !over;
-    end
-  end
-
-  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++)
+      queue_over[queue] = live_count[queue] > queue_limit;
     for (int gang = 0; gang < GANGS; gang++) begin
-      any_save[gang] = 1'b0;
-      for (int queue = 0; queue < 64; queue++)
-        if (member_of[queue][gang] && queue_save[queue])
-          any_save[gang] = 1'b1;
+      queue_over_any[gang] = 1'b0;
+      for (int queue = 0; queue < QUEUES; queue++)
+        queue_over_any[gang] = queue_over_any[gang] | (member_of[queue][gang] && queue_over[queue]);
+      any_save[gang] = gang_over[gang] || queue_over_any[gang];
+    end
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      expiring[queue] = (member_of[queue] & expire) != '0;
+      forced[queue] = (member_of[queue] & expire & gang_over) != '0;
+      queue_save[queue] = forced[queue] || (expiring[queue] && queue_over[queue]);
+      queue_drain[queue] = expiring[queue] && !queue_save[queue];
     end
   end
 
-  // drain time limit
-  logic [23:0]      drain_time_start;
-  logic [GANGS-1:0] drain_timeout;
-  logic [63:0]      timeout_save;
-  logic [63:0]      timeout_clear;
-  logic [GANGS-1:0] timeout_any;
-  logic [63:0]      save_mark;
-  logic [63:0]      drain_mark;
-
-  always_ff @(posedge clk) begin
-    drain_time_start <= drain_time_limit == '0 ? '0 : drain_time_limit - 1'b1;
-  end
+  // Drain time limit, one gang a cycle. A gang whose drain timer reached 0 stays armed until it is
+  // served, so that the member compare below is against a single gang.
+  logic [GANGS-1:0]  drain_timeout;
+  logic [GANGS-1:0]  timeout_first;
+  logic [3:0]        timeout_gang;
+  logic              timeout_any;
+  logic [QUEUES-1:0] timeout_row;
+  logic [QUEUES-1:0] timeout_save;
+  logic [QUEUES-1:0] save_mark;
+  logic [QUEUES-1:0] drain_mark;
 
   always_comb begin
     for (int gang = 0; gang < GANGS; gang++)
-      drain_timeout[gang] = (state[gang] == GANG_DRAINING || state[gang] == GANG_SAVING) && drain_armed[gang] && timer[gang] == '0;
-    for (int queue = 0; queue < 64; queue++) begin
-      timeout_clear[queue] = queue_enable[queue] && drain_timeout[gang_of[queue]];
-      timeout_save[queue] = timeout_clear[queue] && drain_mark[queue] && live_count[queue] != '0;
-    end
-    for (int gang = 0; gang < GANGS; gang++) begin
-      timeout_any[gang] = 1'b0;
-      for (int queue = 0; queue < 64; queue++)
-        if (member_of[queue][gang] && timeout_save[queue])
-          timeout_any[gang] = 1'b1;
+      drain_timeout[gang] = (state[gang] == GANG_DRAINING || state[gang] == GANG_SAVING) && drain_armed[gang] && timer_zero[gang];
+  end
+
+  assign timeout_first = lowest_gang(drain_timeout);
+  assign timeout_gang = gang_number(timeout_first);
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      timeout_row[queue] = drain_timeout != '0 && queue_enable[queue] && gang_of[queue] == timeout_gang;
+      timeout_save[queue] = timeout_row[queue] && drain_mark[queue] && live_count[queue] != '0;
     end
   end
+
+  assign timeout_any = timeout_save != '0;
 
   // save requests in order of expiry
-  logic [GANGS-1:0] save_request;
-  logic [GANGS-1:0] save_set;
-  logic [GANGS-1:0] save_older [GANGS];
-  logic [GANGS-1:0] save_first;
-  logic [3:0]       save_gang_pick;
-  logic             save_take;
-  logic [63:0]      save_taken;
+  logic [GANGS-1:0]  save_request;
+  logic [GANGS-1:0]  save_set;
+  logic [GANGS-1:0]  save_older [GANGS];
+  logic [GANGS-1:0]  save_first;
+  logic [3:0]        save_gang_pick;
+  logic              save_take;
+  logic [QUEUES-1:0] save_taken;
 
-  assign save_set = (expire & any_save) | (drain_timeout & timeout_any);
+  assign save_set = (expire & any_save) | (timeout_any ? timeout_first : '0);
 
   always_comb begin
-    save_gang_pick = '0;
-    for (int gang = 0; gang < GANGS; gang++) begin
+    for (int gang = 0; gang < GANGS; gang++)
       save_first[gang] = save_request[gang] && (save_older[gang] & save_request) == '0;
-      if (save_first[gang])
-        save_gang_pick = save_gang_pick | 4'(gang);
-    end
   end
 
-  always_ff @(posedge clk) begin
-    for (int gang = 0; gang < GANGS; gang++)
-      if (save_set[gang] && (!save_request[gang] || (save_take && save_gang_pick == 4'(gang))))
-        save_older[gang] <= save_request | (save_set & ((16'(1) << gang) - 1'b1));
+  assign save_gang_pick = gang_number(save_first);
+
+  // A gang never counts as older than itself, so that one set again in the cycle it is taken is served.
+  for (genvar gang = 0; gang < GANGS; gang++) begin : g_save_order
+    always_ff @(posedge clk) begin
+      if (save_set[gang] && (!save_request[gang] || (save_take && save_first[gang])))
+        save_older[gang] <= (save_request | (save_set & GANGS'((1 << gang) - 1))) & ~GANGS'(1 << gang);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!local_rst_n)
       save_request <= '0;
     else
-      save_request <= (save_request & ~(save_take ? 16'(1) << save_gang_pick : '0)) | save_set;
+      save_request <= (save_request & ~(save_take ? save_first : '0)) | save_set;
   end
 
   always_comb begin
-    for (int queue = 0; queue < 64; queue++)
-      save_taken[queue] = save_take && member_of[queue][save_gang_pick] && save_mark[queue];
+    for (int queue = 0; queue < QUEUES; queue++)
+      save_taken[queue] = save_take && queue_enable[queue] && gang_of[queue] == save_gang_pick;
   end
 
   always_ff @(posedge clk) begin
@@ -450,43 +548,54 @@ module cse_drain_ctrl #(
       drain_mark <= '0;
     end else begin
       save_mark <= (save_mark & ~save_taken) | queue_save | timeout_save;
-      drain_mark <= (drain_mark & ~timeout_clear & ~queue_save) | queue_drain;
+      drain_mark <= (drain_mark & ~timeout_row & ~queue_save) | queue_drain;
     end
   end
+
+  // the save context keeps only the marks of its own members
+  assign save_load_queues = save_mark;
 
   // pending resumes in order
   logic [GANGS-1:0] pending_request;
   logic [GANGS-1:0] pending_set;
   logic [GANGS-1:0] pending_older [GANGS];
   logic [GANGS-1:0] pending_first;
-  logic [3:0]       pending_pick;
   logic             pending_take;
+  logic [23:0]      load_slice;
 
   always_comb begin
-    pending_pick = '0;
-    for (int gang = 0; gang < GANGS; gang++) begin
+    for (int gang = 0; gang < GANGS; gang++)
       pending_first[gang] = pending_request[gang] && (pending_older[gang] & pending_request) == '0;
-      if (pending_first[gang])
-        pending_pick = pending_pick | 4'(gang);
-    end
   end
 
   assign restore_load_valid = pending_request != '0;
-  assign restore_load_gang = pending_pick;
-  assign restore_load_saved = was_saved[pending_pick];
+  assign restore_load_gang = gang_number(pending_first);
+  assign restore_load_saved = (pending_first & was_saved) != '0;
   assign pending_take = restore_load_valid && restore_load_ready;
 
-  always_ff @(posedge clk) begin
-    for (int gang = 0; gang < GANGS; gang++)
+  for (genvar gang = 0; gang < GANGS; gang++) begin : g_pending_order
+    always_ff @(posedge clk) begin
       if (pending_set[gang])
-        pending_older[gang] <= pending_request | (pending_set & ((16'(1) << gang) - 1'b1));
+        pending_older[gang] <= (pending_request | (pending_set & GANGS'((1 << gang) - 1))) & ~GANGS'(1 << gang);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!local_rst_n)
       pending_request <= '0;
     else
-      pending_request <= (pending_request & ~(pending_take ? 16'(1) << pending_pick : '0)) | pending_set;
+      pending_request <= (pending_request & ~(pending_take ? pending_first : '0)) | pending_set;
+  end
+
+  // Slice of the loaded gang. It is copied into the gang's timer at the grant, and it stays until the
+  // next load, which cannot start before the grant or refusal of this one has been reported.
+  always_ff @(posedge clk) begin
+    if (pending_take) begin
+      load_slice <= '0;
+      for (int gang = 0; gang < GANGS; gang++)
+        if (pending_first[gang])
+          load_slice <= slice[gang];
+    end
   end
 
   // save sequencer
@@ -499,30 +608,30 @@ module cse_drain_ctrl #(
   logic       announced;
   logic [3:0] announced_member;
   logic [13:0] running_offset;
+  logic       wave_consumed;
+  logic       wave_present;
   logic       wave_retired;
   logic       wave_skip;
+  logic       wave_usable;
   logic       member_step;
   logic       close_step;
   logic       open_step;
 
-  assign wave_retired = retire_valid && retire_queue == save_wave_queue && retire_wave == save_wave_number;
-  assign wave_skip = sequencer_active && save_wave_valid && (!save_wave_live || wave_retired);
-  assign member_step = sequencer_active && save_wave_valid && !wave_skip && !cancel_pending && (!announced || announced_member != save_wave_member);
-  assign save_command_valid = sequencer_active && save_wave_valid && !wave_skip && !cancel_pending && announced && announced_member == save_wave_member && !write_valid;
+  // The context wave is taken one cycle after the decision on it, so that the ready is a register.
+  assign wave_present = sequencer_active && save_wave_valid && !wave_consumed;
+  assign wave_retired = (retire_valid && retire_queue == save_wave_queue && retire_wave == save_wave_number) || (retire_late_valid && retire_late_queue == save_wave_queue && retire_late_wave == save_wave_number);
+  assign wave_skip = wave_present && (!save_wave_live || wave_retired);
+  assign wave_usable = wave_present && !wave_skip && !cancel_pending;
+  assign member_step = wave_usable && (!announced || announced_member != save_wave_member);
+  assign save_command_valid = wave_usable && announced && announced_member == save_wave_member && !write_valid;
   assign commit = save_command_valid && save_command_accept;
-  assign save_wave_ready = wave_skip || commit;
+  assign save_wave_ready = wave_consumed;
   assign close_step = sequencer_active && save_drained && !cancel_pending;
-  assign save_unload = close_step;
 
   assign save_load_valid = !sequencer_active && save_request != '0 && !buffer_busy[table_select] && !cancel_pending;
   assign save_load_gang = save_gang_pick;
   assign save_take = save_load_valid && save_load_ready;
   assign open_step = save_take;
-
-  always_comb begin
-    for (int queue = 0; queue < 64; queue++)
-      save_load_queues[queue] = member_of[queue][save_gang_pick] && save_mark[queue];
-  end
 
   assign save_command_unit = save_wave_unit;
   assign save_command_slot = save_wave_slot;
@@ -537,6 +646,8 @@ module cse_drain_ctrl #(
       sequencer_active <= 1'b0;
       table_select <= 1'b0;
       announced <= 1'b0;
+      wave_consumed <= 1'b0;
+      save_unload <= 1'b0;
     end else begin
       if (open_step) begin
         sequencer_active <= 1'b1;
@@ -547,6 +658,8 @@ module cse_drain_ctrl #(
       end
       if (member_step)
         announced <= 1'b1;
+      wave_consumed <= commit || wave_skip;
+      save_unload <= close_step;
     end
   end
 
@@ -653,16 +766,6 @@ module cse_drain_ctrl #(
       save_busy[gang] = save_request[gang] || (sequencer_active && sequencer_gang == 4'(gang)) || (buffer_busy[0] && buffer_gang[0] == 4'(gang)) || (buffer_busy[1] && buffer_gang[1] == 4'(gang));
   end
 
-  // gang totals
-  logic [3:0] retire_gang;
-
-  assign retire_gang = event_gang;
-
-  // slice of a restored gang
-  logic [23:0] restored_slice;
-
-  assign restored_slice = slice[restored_gang] - 1'b1;
-
   // gang state
   logic [GANGS-1:0] became_saved;
   logic [GANGS-1:0] became_idle;
@@ -673,15 +776,17 @@ module cse_drain_ctrl #(
     logic restored_here;
     logic rest_reached;
     logic hold_resume;
+    logic timer_count;
 
     assign grant_here = grant_valid && grant_gang == 4'(gang);
     assign refuse_here = refuse_valid && refuse_gang == 4'(gang);
-    assign restored_here = restored_valid && restored_gang == 4'(gang);
+    assign restored_here = restore_done && restore_done_gang == 4'(gang);
     assign hold_resume = held_resume[gang] || resume_hold[gang];
-    assign rest_reached = (state[gang] == GANG_DRAINING && !drain_timeout[gang] && gang_total[gang] == '0) || (state[gang] == GANG_SAVING && !save_busy[gang] && gang_total[gang] == '0);
+    assign rest_reached = gang_total[gang] == '0 && (state[gang] == GANG_DRAINING || (state[gang] == GANG_SAVING && !save_busy[gang]));
     assign pending_set[gang] = resume_direct[gang] || (rest_reached && hold_resume);
     assign became_saved[gang] = state[gang] == GANG_SAVING && rest_reached;
     assign became_idle[gang] = state[gang] == GANG_DRAINING && rest_reached;
+    assign timer_count = (state[gang] == GANG_RESTORING && restored_here) || (!timer_zero[gang] && (state[gang] == GANG_RUNNING || drain_armed[gang]));
 
     always_ff @(posedge clk) begin
       if (!local_rst_n) begin
@@ -715,9 +820,9 @@ module cse_drain_ctrl #(
             end
           end
           default: begin
-            if (drain_timeout[gang])
+            if (timeout_first[gang])
               drain_armed[gang] <= 1'b0;
-            if (drain_timeout[gang] && timeout_any[gang])
+            if (timeout_first[gang] && timeout_any)
               state[gang] <= GANG_SAVING;
             else if (rest_reached)
               state[gang] <= hold_resume ? GANG_PENDING : (state[gang] == GANG_SAVING ? GANG_SAVED : GANG_IDLE);
@@ -743,15 +848,15 @@ module cse_drain_ctrl #(
         was_saved[gang] <= state[gang] == GANG_SAVING;
     end
 
-    // time slice, then drain timer
+    // slice from the grant, counted down from the restore, then the drain timer
     always_ff @(posedge clk) begin
       if (!local_rst_n)
         timer[gang] <= '0;
-      else if (state[gang] == GANG_RESTORING && restored_here)
-        timer[gang] <= restored_slice;
+      else if (grant_here)
+        timer[gang] <= load_slice;
       else if (expire[gang])
         timer[gang] <= drain_time_start;
-      else if (timer[gang] != '0 && (state[gang] == GANG_RUNNING || drain_armed[gang]))
+      else if (timer_count)
         timer[gang] <= timer[gang] - 1'b1;
     end
 
@@ -759,7 +864,7 @@ module cse_drain_ctrl #(
       if (!local_rst_n)
         gang_total[gang] <= '0;
       else
-        gang_total[gang] <= gang_total[gang] + 8'(start_valid && start_gang == 4'(gang)) - 8'(event_retire && retire_gang == 4'(gang));
+        gang_total[gang] <= gang_total[gang] + 8'(started_valid && started_gang == 4'(gang)) - 8'(event_retire && event_gang == 4'(gang));
     end
 
     assign gang_idle[gang] = state[gang] == GANG_IDLE;
@@ -783,7 +888,7 @@ module cse_drain_ctrl #(
     error_code <= {refuse_code, ERR_SLOT_FREE, ERR_GANG_REQUEST};
     error_info[31:0] <= request[31:0];
     error_info[63:32] <= free_event;
-    error_info[95:64] <= {slice[refuse_gang], 2'b00, refuse_gang, GANG_OP_RESUME};
+    error_info[95:64] <= {load_slice, 2'b00, refuse_gang, GANG_OP_RESUME};
   end
 
 endmodule

@@ -108,7 +108,7 @@ module cse_resume_arb (
   // free-slot counters and maps
   logic [5:0]  free_count [UNITS];
   logic [31:0] free_map [UNITS];
-  logic [7:0]  demand [UNITS];
+  logic [5:0]  demand [UNITS];
   logic        grant;
 
   // demand of the loaded gang
@@ -137,11 +137,16 @@ module cse_resume_arb (
         hits = hits + 3'(demand_valid[lane] && demand_unit[lane] == 6'(unit));
     end
 
+    // saturates at 33, which is enough to refuse
+    logic [5:0] sum;
+
+    assign sum = demand[unit] + 6'(hits);
+
     always_ff @(posedge clk) begin
       if (!local_rst_n || demand_clear)
         demand[unit] <= '0;
       else
-        demand[unit] <= demand[unit] + 8'(hits);
+        demand[unit] <= sum > 6'(SLOTS_PER_UNIT + 1) ? 6'(SLOTS_PER_UNIT + 1) : sum;
     end
   end
 
@@ -157,15 +162,23 @@ module cse_resume_arb (
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      over[unit] = demand[unit] > 8'(SLOTS_PER_UNIT);
-      fits[unit] = {2'b00, free_count[unit]} >= demand[unit];
+      over[unit] = demand[unit] > 6'(SLOTS_PER_UNIT);
+      fits[unit] = free_count[unit] >= demand[unit];
     end
   end
 
   assign check_refuse = arbiter_state == ARB_CHECK && settle && (ctx_error != ERR_NONE || over != '0);
   assign grant = arbiter_state == ARB_GRANT && !marker_pending && fits == '1;
   assign walk_done = arbiter_state == ARB_WALK && ctx_drained;
-  assign ctx_unload = check_refuse || walk_done;
+
+  // The unload is registered, so the context still reports loaded for one cycle after it.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      ctx_unload <= 1'b0;
+    else
+      ctx_unload <= check_refuse || walk_done;
+  end
+
   assign demand_clear = check_refuse || grant;
 
   always_ff @(posedge clk) begin
@@ -176,7 +189,7 @@ module cse_resume_arb (
       case (arbiter_state)
         ARB_IDLE: begin
           settle <= 1'b0;
-          if (ctx_loaded)
+          if (ctx_loaded && !ctx_unload)
             arbiter_state <= ARB_CHECK;
         end
         ARB_CHECK: begin
@@ -218,7 +231,8 @@ module cse_resume_arb (
   logic        credit_pulse;
   logic [7:0]  credit_count;
   logic        credit_ok;
-  logic        last_save;
+  logic        restore_turn;
+  logic        restore_present;
   logic        restore_room;
   logic        take_save;
   logic        take_restore;
@@ -235,7 +249,7 @@ module cse_resume_arb (
   logic [9:0]  command_handle;
   logic [9:0]  command_lines;
   logic [3:0]  command_priority;
-  logic [41:0] command_address;
+  logic [41:0] command_base;
   logic [13:0] command_offset;
 
   logic        row_valid;
@@ -280,26 +294,24 @@ module cse_resume_arb (
   assign lines_in_flight = 2'(command_valid && command_op == CMD_RESTORE) + 2'(row_valid && row_op == CMD_RESTORE);
   assign restore_room = 3'(write_count) + 3'(restore_in_flight) < 3'(QUEUE_DEPTH) && 3'(mover_count) + 3'(lines_in_flight) < 3'(QUEUE_DEPTH);
 
-  always_comb begin
-    take_save = 1'b0;
-    take_restore = 1'b0;
-    if (credit_ok) begin
-      if (save_command_valid && (last_save == 1'b0 || !(arbiter_state == ARB_WALK && wave_valid && restore_room)))
-        take_save = 1'b1;
-      else if (arbiter_state == ARB_WALK && wave_valid && restore_room)
-        take_restore = 1'b1;
-    end
-  end
-
+  // Both readies come from registers only. The turn passes to the other source after each command
+  // it waits behind, so neither starves.
+  assign restore_present = arbiter_state == ARB_WALK && wave_valid && restore_room;
+  assign save_command_accept = credit_ok && !restore_turn;
+  assign wave_ready = credit_ok && restore_turn && arbiter_state == ARB_WALK && restore_room;
+  assign take_save = save_command_valid && save_command_accept;
+  assign take_restore = wave_valid && wave_ready;
   assign take = take_save || take_restore;
-  assign save_command_accept = take_save;
-  assign wave_ready = take_restore;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n)
-      last_save <= 1'b0;
-    else if (take)
-      last_save <= take_save;
+      restore_turn <= 1'b0;
+    else if (take_save)
+      restore_turn <= restore_present;
+    else if (take_restore)
+      restore_turn <= !save_command_valid;
+    else if (save_command_valid != restore_present)
+      restore_turn <= restore_present;
   end
 
   always_ff @(posedge clk) begin
@@ -332,20 +344,38 @@ module cse_resume_arb (
       command_lines <= wave_lines;
       command_priority <= wave_priority;
     end
-    command_address <= wave_base + 42'(wave_offset);
+    command_base <= wave_base;
     command_offset <= wave_offset;
   end
 
+  // slot returns, registered
+  logic       return_valid;
+  logic [5:0] return_unit;
+  logic [4:0] return_slot;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      return_valid <= 1'b0;
+    else
+      return_valid <= slot_return_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    return_unit <= slot_return_unit;
+    return_slot <= slot_return_slot;
+  end
+
   // slot allocation
-  logic [31:0] allocate_onehot;
-  logic [4:0]  allocate_slot;
-  logic        allocate;
-  logic [31:0] return_onehot;
-  logic [31:0] map_row;
+  logic [31:0]      allocate_onehot;
+  logic [4:0]       allocate_slot;
+  logic             allocate;
+  logic [31:0]      return_onehot;
+  logic [31:0]      map_row;
+  logic [UNITS-1:0] command_row;
 
   assign allocate = row_valid && !row_save;
   assign allocate_onehot = lowest_slot(row_free);
-  assign return_onehot = 32'(1) << slot_return_slot;
+  assign return_onehot = 32'(1) << return_slot;
 
   always_comb begin
     allocate_slot = '0;
@@ -358,12 +388,13 @@ module cse_resume_arb (
   // merged in here.
   always_comb begin
     map_row = '0;
-    for (int unit = 0; unit < UNITS; unit++)
-      if (command_unit == 6'(unit))
-        map_row = free_map[unit];
+    for (int unit = 0; unit < UNITS; unit++) begin
+      command_row[unit] = command_unit == 6'(unit);
+      map_row = map_row | (free_map[unit] & {32{command_row[unit]}});
+    end
     if (allocate && row_unit == command_unit)
       map_row = map_row & ~allocate_onehot;
-    if (slot_return_valid && slot_return_unit == command_unit)
+    if (return_valid && return_unit == command_unit)
       map_row = map_row | return_onehot;
   end
 
@@ -385,28 +416,36 @@ module cse_resume_arb (
     row_handle <= command_handle;
     row_lines <= command_lines;
     row_priority <= command_priority;
-    row_address <= command_address;
+    row_address <= command_base + 42'(command_offset);
     row_offset <= command_offset;
     row_free <= map_row;
   end
 
+  // reset sets every map through the set terms
+  logic [31:0] set_column;
+  logic [31:0] clear_column;
+
+  assign set_column = return_onehot | {32{!local_rst_n}};
+  assign clear_column = allocate_onehot & {32{local_rst_n}};
+
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
     logic allocate_here;
     logic return_here;
-    logic grant_here;
+    logic set_here;
 
     assign allocate_here = allocate && row_unit == 6'(unit);
-    assign return_here = slot_return_valid && slot_return_unit == 6'(unit);
-    assign grant_here = grant;
+    assign return_here = return_valid && return_unit == 6'(unit);
+    assign set_here = return_here || !local_rst_n;
 
     always_ff @(posedge clk) begin
-      if (!local_rst_n) begin
+      if (!local_rst_n)
         free_count[unit] <= 6'(SLOTS_PER_UNIT);
-        free_map[unit] <= '1;
-      end else begin
-        free_count[unit] <= free_count[unit] - (grant_here ? demand[unit][5:0] : 6'd0) + 6'(return_here);
-        free_map[unit] <= (free_map[unit] | (return_here ? return_onehot : '0)) & ~(allocate_here ? allocate_onehot : '0);
-      end
+      else
+        free_count[unit] <= free_count[unit] - (grant ? demand[unit] : 6'd0) + 6'(return_here);
+    end
+
+    always_ff @(posedge clk) begin
+      free_map[unit] <= (free_map[unit] | (set_column & {32{set_here}})) & ~(clear_column & {32{allocate_here}});
     end
 
     assign unit_free[unit*6 +: 6] = free_count[unit];

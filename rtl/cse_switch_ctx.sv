@@ -1,5 +1,5 @@
 module cse_switch_ctx #(
-  parameter int GANG_WIDTH = 8
+  parameter int GANG_WIDTH = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -123,6 +123,23 @@ module cse_switch_ctx #(
 
   always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
+  end
+
+  // retired waves, registered
+  logic       retire_seen;
+  logic [5:0] retire_seen_queue;
+  logic [3:0] retire_seen_wave;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      retire_seen <= 1'b0;
+    else
+      retire_seen <= retire_valid && !restore_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    retire_seen_queue <= retire_queue;
+    retire_seen_wave <= retire_wave;
   end
 
   logic [1:0] state;
@@ -307,7 +324,12 @@ module cse_switch_ctx #(
   logic               count_error;
 
   assign context_saved = saved_gang;
-  assign response_row = wave_rows[response_queue*16 +: 16];
+  always_comb begin
+    response_row = '0;
+    for (int queue = 0; queue < 64; queue++)
+      response_row = response_row | (wave_rows[queue*16 +: 16] & {16{response_queue == 6'(queue)}});
+  end
+
   assign response_mask = count_mask(response_count);
 
   always_comb begin
@@ -320,11 +342,16 @@ module cse_switch_ctx #(
     end
   end
 
+  logic [GANG_WIDTH-1:0] member_retired;
+  logic [15:0]           retired_column;
+
   always_comb begin
-    retire_hit = '0;
     for (int member = 0; member < GANG_WIDTH; member++)
-      if (retire_valid && !restore_mode && COUNT_BITS'(member) < member_count && member_queue[member] == retire_queue)
-        retire_hit[member*16 + int'(retire_wave)] = 1'b1;
+      member_retired[member] = retire_seen && COUNT_BITS'(member) < member_count && member_queue[member] == retire_seen_queue;
+    for (int wave = 0; wave < 16; wave++)
+      retired_column[wave] = retire_seen_wave == 4'(wave);
+    for (int member = 0; member < GANG_WIDTH; member++)
+      retire_hit[member*16 +: 16] = retired_column & {16{member_retired[member]}};
   end
 
   // lane requests
@@ -433,7 +460,7 @@ module cse_switch_ctx #(
 
   // entry write, one clock gate per wave entry
   logic [ENTRIES-1:0] entry_write;
-  logic [ENTRIES-1:0] lane_start [4];
+  logic [3:0]         lane_pending;
   logic [5:0]         entry_unit_field [ENTRIES];
   logic [4:0]         entry_slot_field [ENTRIES];
   logic [9:0]         entry_lines_field [ENTRIES];
@@ -441,37 +468,48 @@ module cse_switch_ctx #(
   logic               unit_error;
 
   always_comb begin
-    entry_write = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_start[lane] = '0;
-      if (lane_response[lane]) begin
-        entry_write[lane_response_entry[lane]] = 1'b1;
-        lane_start[lane][lane_response_entry[lane]] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
     unit_error = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
-      entry_valid[lane] = restore_mode && lane_response[lane] && (lane_start[lane] & pending) != '0;
-      entry_unit[lane*6 +: 6] = lane_response_data[lane].unit;
-      if (entry_valid[lane] && lane_response_data[lane].unit >= 6'(NUM_UNITS))
+      lane_pending[lane] = restore_mode && lane_response[lane] && pending[lane_response_entry[lane]];
+      if (lane_pending[lane] && lane_response_data[lane].unit >= 6'(NUM_UNITS))
         unit_error = 1'b1;
     end
   end
 
+  // registered for the demand count in the resume arbiter
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      entry_valid <= '0;
+    else
+      entry_valid <= lane_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++)
+      entry_unit[lane*6 +: 6] <= lane_response_data[lane].unit;
+  end
+
+  // area sums of restored members
+  logic [14:0]           area_sum [GANG_WIDTH];
+  logic [GANG_WIDTH-1:0] area_over;
+
   for (genvar member = 0; member < GANG_WIDTH; member++) begin : g_member_entries
     /* verilator lint_off UNUSEDSIGNAL */
     list_entry_t member_data;
+    logic [ENTRY_BITS-1:0] member_entry;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0]  bank;
+    logic        member_hit;
 
     assign bank = member_queue[member][1:0];
     assign member_data = lane_response_data[bank];
+    assign member_entry = lane_response_entry[bank];
+    assign member_hit = lane_response[bank] && member_entry[ENTRY_BITS-1:4] == INDEX_BITS'(member);
 
     for (genvar wave = 0; wave < 16; wave++) begin : g_wave
       logic entry_clk;
+
+      assign entry_write[member*16 + wave] = member_hit && member_entry[3:0] == 4'(wave);
 
       cse_clock_gate u_gate (
         .clk         (clk),
@@ -497,22 +535,12 @@ module cse_switch_ctx #(
       assign entry_lines_field[member*16 + wave] = lines;
       assign entry_offset_field[member*16 + wave] = offset;
     end
-  end
-
-  // area sums of restored members
-  logic [14:0]           area_sum [GANG_WIDTH];
-  logic [GANG_WIDTH-1:0] area_over;
-
-  for (genvar member = 0; member < GANG_WIDTH; member++) begin : g_area
-    logic [1:0] bank;
-
-    assign bank = member_queue[member][1:0];
 
     always_ff @(posedge clk) begin
       if (start_load)
         area_sum[member] <= '0;
-      else if (entry_write[member*16 +: 16] != '0)
-        area_sum[member] <= area_sum[member] + 15'(lane_response_data[bank].lines);
+      else if (member_hit)
+        area_sum[member] <= area_sum[member] + 15'(member_data.lines);
     end
 
     assign area_over[member] = COUNT_BITS'(member) < member_count && {1'b0, area_sum[member]} > member_area[member];
@@ -600,7 +628,7 @@ module cse_switch_ctx #(
   assign pick_move = pick_valid && (!wave_valid || wave_ready);
   assign out_load = loaded && load_error == ERR_NONE && pending != '0 && (!pick_valid || pick_move);
   assign pick_member = pick_entry[ENTRY_BITS-1:4];
-  assign pick_retired = retire_valid && !restore_mode && retire_queue == member_queue[pick_member] && retire_wave == pick_entry[3:0];
+  assign pick_retired = member_retired[pick_member] && retired_column[pick_entry[3:0]];
 
   always_comb begin
     out_pick = '0;
@@ -638,8 +666,29 @@ module cse_switch_ctx #(
   always_ff @(posedge clk) begin
     if (pick_move)
       wave_live <= pick_live && !pick_retired;
-    else if (retire_valid && !restore_mode && retire_queue == wave_queue && retire_wave == wave_number)
+    else if (retire_seen && retire_seen_queue == wave_queue && retire_seen_wave == wave_number)
       wave_live <= 1'b0;
+  end
+
+  // fields of the picked entry, AND-OR over its decoded index
+  logic [ENTRIES-1:0] pick_select;
+  logic [5:0]         pick_unit;
+  logic [4:0]         pick_slot;
+  logic [9:0]         pick_lines;
+  logic [13:0]        pick_offset;
+
+  always_comb begin
+    pick_unit = '0;
+    pick_slot = '0;
+    pick_lines = '0;
+    pick_offset = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pick_select[entry] = pick_entry == ENTRY_BITS'(entry);
+      pick_unit = pick_unit | (entry_unit_field[entry] & {6{pick_select[entry]}});
+      pick_slot = pick_slot | (entry_slot_field[entry] & {5{pick_select[entry]}});
+      pick_lines = pick_lines | (entry_lines_field[entry] & {10{pick_select[entry]}});
+      pick_offset = pick_offset | (entry_offset_field[entry] & {14{pick_select[entry]}});
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -649,10 +698,10 @@ module cse_switch_ctx #(
       wave_queue <= member_queue[pick_member];
       wave_base <= member_base[pick_member];
       wave_priority <= member_priority[pick_member];
-      wave_unit <= entry_unit_field[pick_entry];
-      wave_slot <= entry_slot_field[pick_entry];
-      wave_lines <= entry_lines_field[pick_entry];
-      wave_offset <= entry_offset_field[pick_entry];
+      wave_unit <= pick_unit;
+      wave_slot <= pick_slot;
+      wave_lines <= pick_lines;
+      wave_offset <= pick_offset;
     end
   end
 
