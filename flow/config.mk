@@ -1,0 +1,59 @@
+export CSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = bernina_cse
+export DESIGN_NICKNAME = bernina_cse
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+CSE_RTL ?= $(CSE_ROOT)/rtl/cse_pkg.sv \
+  $(filter-out %/cse_pkg.sv,$(sort $(wildcard $(CSE_ROOT)/rtl/*.sv))) \
+  $(sort $(wildcard $(CSE_ROOT)/rtl/macros/*.sv))
+export VERILOG_FILES = $(CSE_RTL)
+# the width nearest the planned cell count after the first synthesis
+GANG_WIDTH ?= 4
+export VERILOG_TOP_PARAMS = GANG_WIDTH $(GANG_WIDTH)
+export SDC_FILE = $(CSE_ROOT)/constraints/bernina_cse.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# macros
+CSE_MACROS = fakeram7_64x256 fakeram_256x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(CSE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(CSE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export DIE_AREA = 0 0 211.572 295.38
+export CORE_AREA = 1.08 1.08 210.492 294.30
+export FOOTPRINT_TCL = $(CSE_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CSE_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(CSE_ROOT)/flow/pdn.tcl
+export PRE_FLOORPLAN_TCL = $(CSE_ROOT)/flow/check_constraints.tcl
+export POST_FLOORPLAN_TCL = $(CSE_ROOT)/flow/scan_replace.tcl
+export POST_PDN_TCL = $(CSE_ROOT)/flow/check_grid.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(CSE_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(CSE_ROOT)/flow/post_place.tcl
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow drops SDC_FILE after synthesis, so the hooks read the constraints under this name.
+export CSE_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(CSE_ROOT)/flow/post_cts.tcl
