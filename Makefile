@@ -1,0 +1,77 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+WORK_HOME := $(ROOT)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/bernina_cse/$(FLOW_VARIANT)
+CHECKS := $(WORK_HOME)/checks/$(FLOW_VARIANT)
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so it is given here.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' TMPDIR=/tmp
+flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): *//p')
+
+.PHONY: synth floorplan place cts route final clean-flow
+synth floorplan place cts route final:
+	$(ORFS) $@
+
+clean-flow:
+	$(ORFS) clean_all
+
+# cells by unit after synthesis
+.PHONY: cell-count
+cell-count:
+	CSE_ODB=$(RESULTS)/1_synth.odb openroad -no_init -no_splash -exit $(ROOT)/scripts/count_cells.tcl
+
+# floorplan and scan targets on the placed design, and the same check on a faulty copy
+FLOORPLAN_CHECK = CSE_ODB=$(RESULTS)/3_place.odb \
+  CSE_MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+  CSE_HALO_X=$(call flow_setting,MACRO_ROWS_HALO_X) CSE_HALO_Y=$(call flow_setting,MACRO_ROWS_HALO_Y) \
+  openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-fault
+check-floorplan:
+	$(FLOORPLAN_CHECK)
+
+check-floorplan-fault:
+	mkdir -p $(CHECKS)
+	! CSE_MUTATE=$(ROOT)/tests/cases/floorplan_faults.tcl $(FLOORPLAN_CHECK) > $(CHECKS)/floorplan_faults.log 2>&1
+	grep "^FAIL macro_orientation" $(CHECKS)/floorplan_faults.log
+	grep "^FAIL pins" $(CHECKS)/floorplan_faults.log
+	grep "^FAIL scan_chains" $(CHECKS)/floorplan_faults.log
+
+# the flow's own traps, each on a faulty input that must stop it
+.PHONY: check-flow-traps
+check-flow-traps:
+	mkdir -p $(CHECKS)
+	! $(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/constraint_trap.tcl \
+	  CSE_SDC=$(ROOT)/tests/cases/unmatched_port.sdc > $(CHECKS)/unmatched_port.log 2>&1
+	grep "FLW-0930.*STA-" $(CHECKS)/unmatched_port.log
+	! $(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/constraint_trap.tcl \
+	  CSE_SDC=$(ROOT)/tests/cases/unconstrained_output.sdc > $(CHECKS)/unconstrained_output.log 2>&1
+	grep "FLW-0932" $(CHECKS)/unconstrained_output.log
+	! $(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/macro_overlap.tcl > $(CHECKS)/macro_overlap.log 2>&1
+	grep "FLW-0914" $(CHECKS)/macro_overlap.log
+	! $(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/supply_gap.tcl > $(CHECKS)/supply_gap.log 2>&1
+	grep "PSM-0069" $(CHECKS)/supply_gap.log
+
+# constraints and taps before routing
+.PHONY: signoff-early
+signoff-early:
+	signoff run signoff/bernina_cse.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+# continuous integration: sources, then the flow through placement and its checks
+.PHONY: ci ci-flow
+ci:
+	signoff run signoff/bernina_cse.toml --only lock,design,bench
+	$(MAKE) ci-flow
+
+ci-flow:
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fault
+	$(MAKE) check-flow-traps
+	$(MAKE) signoff-early
