@@ -49,8 +49,9 @@ for {set band 0} {$band < $band_count} {incr band} {
 }
 
 # west control, stream tags low and wave commands beside the save lists
+set bank_master [[ord::get_db] findMaster fakeram_256x64]
 set control_low [expr {$datapath_top + $half_gap}]
-set control_high [expr {$core_uy - $half_gap}]
+set control_high [expr {$control_base + [$bank_master getHeight] / double($dbu) + $pin_channel}]
 set west [concat se_sv_valid [bus_bits se_sv_tag 20] se_sv_credit \
   se_rs_valid [bus_bits se_rs_tag 20] se_rs_credit \
   se_sf_valid [bus_bits se_sf_data 32] \
@@ -58,6 +59,8 @@ set west [concat se_sv_valid [bus_bits se_sv_tag 20] se_sv_credit \
 place_edge_pins $west west {M4 M6} $control_low $control_high
 
 # east control, request addresses beside the descriptor table
+set table_master [[ord::get_db] findMaster fakeram7_64x256]
+set control_high [expr {$control_base + [$table_master getHeight] / double($dbu) + $pin_channel}]
 set east [concat mf_wr_valid mf_wr_credit mf_rd_valid mf_rd_credit \
   mf_rq_valid [bus_bits mf_rq_addr 48] mf_rq_credit \
   [bus_bits mf_wr_addr 48]]
