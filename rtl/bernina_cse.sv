@@ -1,5 +1,5 @@
 module bernina_cse #(
-  parameter int GANG_WIDTH = 8
+  parameter int GANG_WIDTH = 4
 ) (
   // clocks and resets
   input  logic         clk,

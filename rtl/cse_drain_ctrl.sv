@@ -450,9 +450,6 @@ module cse_drain_ctrl #(
   logic [GANGS-1:0]  any_save;
   logic [QUEUES-1:0] queue_over;
   logic [QUEUES-1:0] expiring;
-  logic [QUEUES-1:0] forced;
-  logic [QUEUES-1:0] queue_save;
-  logic [QUEUES-1:0] queue_drain;
 
   always_comb begin
     for (int gang = 0; gang < GANGS; gang++) begin
@@ -460,20 +457,30 @@ module cse_drain_ctrl #(
       expire[gang] = state[gang] == GANG_RUNNING && (timer_zero[gang] || held_suspend[gang]);
       gang_over[gang] = {2'b00, gang_total[gang]} > gang_limit;
     end
-    for (int queue = 0; queue < QUEUES; queue++)
+    for (int queue = 0; queue < QUEUES; queue++) begin
       queue_over[queue] = live_count[queue] > queue_limit;
+      expiring[queue] = queue_enable[queue] && expire[gang_of[queue]];
+    end
     for (int gang = 0; gang < GANGS; gang++) begin
       queue_over_any[gang] = 1'b0;
       for (int queue = 0; queue < QUEUES; queue++)
         queue_over_any[gang] = queue_over_any[gang] | (member_of[queue][gang] && queue_over[queue]);
       any_save[gang] = gang_over[gang] || queue_over_any[gang];
     end
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      expiring[queue] = (member_of[queue] & expire) != '0;
-      forced[queue] = (member_of[queue] & expire & gang_over) != '0;
-      queue_save[queue] = forced[queue] || (expiring[queue] && queue_over[queue]);
-      queue_drain[queue] = expiring[queue] && !queue_save[queue];
-    end
+  end
+
+  // The decision of each queue is kept as its compare at expiry and the gang's compare, and turned
+  // into queue marks only for the one gang that is loaded or timed out.
+  logic [QUEUES-1:0] over_snapshot;
+  logic [GANGS-1:0]  forced_snapshot;
+
+  always_ff @(posedge clk) begin
+    for (int queue = 0; queue < QUEUES; queue++)
+      if (expiring[queue])
+        over_snapshot[queue] <= queue_over[queue];
+    for (int gang = 0; gang < GANGS; gang++)
+      if (expire[gang])
+        forced_snapshot[gang] <= gang_over[gang];
   end
 
   // Drain time limit, one gang a cycle. A gang whose drain timer reached 0 stays armed until it is
@@ -481,11 +488,9 @@ module cse_drain_ctrl #(
   logic [GANGS-1:0]  drain_timeout;
   logic [GANGS-1:0]  timeout_first;
   logic [3:0]        timeout_gang;
+  logic              timeout_forced;
   logic              timeout_any;
-  logic [QUEUES-1:0] timeout_row;
   logic [QUEUES-1:0] timeout_save;
-  logic [QUEUES-1:0] save_mark;
-  logic [QUEUES-1:0] drain_mark;
 
   always_comb begin
     for (int gang = 0; gang < GANGS; gang++)
@@ -494,24 +499,27 @@ module cse_drain_ctrl #(
 
   assign timeout_first = lowest_gang(drain_timeout);
   assign timeout_gang = gang_number(timeout_first);
+  assign timeout_forced = (timeout_first & forced_snapshot) != '0;
 
   always_comb begin
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      timeout_row[queue] = drain_timeout != '0 && queue_enable[queue] && gang_of[queue] == timeout_gang;
-      timeout_save[queue] = timeout_row[queue] && drain_mark[queue] && live_count[queue] != '0;
-    end
+    for (int queue = 0; queue < QUEUES; queue++)
+      timeout_save[queue] = drain_timeout != '0 && queue_enable[queue] && gang_of[queue] == timeout_gang && !over_snapshot[queue] && !timeout_forced && live_count[queue] != '0;
   end
 
   assign timeout_any = timeout_save != '0;
 
   // save requests in order of expiry
-  logic [GANGS-1:0]  save_request;
-  logic [GANGS-1:0]  save_set;
-  logic [GANGS-1:0]  save_older [GANGS];
-  logic [GANGS-1:0]  save_first;
-  logic [3:0]        save_gang_pick;
-  logic              save_take;
-  logic [QUEUES-1:0] save_taken;
+  logic [GANGS-1:0] save_request;
+  logic [GANGS-1:0] save_set;
+  logic [GANGS-1:0] save_older [GANGS];
+  logic [GANGS-1:0] save_first;
+  logic [GANGS-1:0] expiry_save;
+  logic [GANGS-1:0] late_save;
+  logic [3:0]       save_gang_pick;
+  logic             save_take;
+  logic             pick_expiry;
+  logic             pick_late;
+  logic             pick_forced;
 
   assign save_set = (expire & any_save) | (timeout_any ? timeout_first : '0);
 
@@ -531,29 +539,29 @@ module cse_drain_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n)
-      save_request <= '0;
-    else
-      save_request <= (save_request & ~(save_take ? save_first : '0)) | save_set;
-  end
-
-  always_comb begin
-    for (int queue = 0; queue < QUEUES; queue++)
-      save_taken[queue] = save_take && queue_enable[queue] && gang_of[queue] == save_gang_pick;
-  end
-
-  always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      save_mark <= '0;
-      drain_mark <= '0;
+      save_request <= '0;
+      expiry_save <= '0;
+      late_save <= '0;
     end else begin
-      save_mark <= (save_mark & ~save_taken) | queue_save | timeout_save;
-      drain_mark <= (drain_mark & ~timeout_row & ~queue_save) | queue_drain;
+      save_request <= (save_request & ~(save_take ? save_first : '0)) | save_set;
+      expiry_save <= (expiry_save & ~(save_take ? save_first : '0)) | (expire & any_save);
+      late_save <= (late_save & ~(save_take ? save_first : '0)) | (timeout_any ? timeout_first : '0);
     end
   end
 
-  // the save context keeps only the marks of its own members
-  assign save_load_queues = save_mark;
+  // queues of the picked gang to save: those over a limit at expiry, then those drained at expiry
+  assign pick_expiry = (save_first & expiry_save) != '0;
+  assign pick_late = (save_first & late_save) != '0;
+  assign pick_forced = (save_first & forced_snapshot) != '0;
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      logic decided_save;
+      decided_save = over_snapshot[queue] || pick_forced;
+      save_load_queues[queue] = queue_enable[queue] && gang_of[queue] == save_gang_pick && ((pick_expiry && decided_save) || (pick_late && !decided_save));
+    end
+  end
 
   // pending resumes in order
   logic [GANGS-1:0] pending_request;

@@ -285,7 +285,6 @@ module cse_switch_ctx #(
 
   // member fields, one clock gate per member
   logic [41:0] member_base [GANG_WIDTH];
-  logic [15:0] member_area [GANG_WIDTH];
   logic [3:0]  member_priority [GANG_WIDTH];
 
   for (genvar member = 0; member < GANG_WIDTH; member++) begin : g_member
@@ -299,17 +298,14 @@ module cse_switch_ctx #(
     );
 
     logic [41:0] base;
-    logic [15:0] area;
     logic [3:0]  priority_level;
 
     always_ff @(posedge member_clk) begin
       base <= response_base;
-      area <= response_area;
       priority_level <= response_priority;
     end
 
     assign member_base[member] = base;
-    assign member_area[member] = area;
     assign member_priority[member] = priority_level;
   end
 
@@ -370,32 +366,59 @@ module cse_switch_ctx #(
   logic [ENTRY_BITS-1:0] lane_response_entry [4];
   list_entry_t           lane_response_data [4];
 
+  // lowest wave to read of each member, shared by the lanes
+  logic [GANG_WIDTH-1:0] member_waiting;
+  logic [15:0]           member_first [GANG_WIDTH];
+  logic [3:0]            member_first_wave [GANG_WIDTH];
+
+  always_comb begin
+    for (int member = 0; member < GANG_WIDTH; member++) begin
+      logic [15:0] row;
+      logic [15:0] below;
+      row = need_read[member*16 +: 16];
+      below = row << 1;
+      for (int step = 1; step < 16; step = step * 2)
+        below = below | (below << step);
+      member_first[member] = row & ~below;
+      member_waiting[member] = COUNT_BITS'(member) < member_count && row != '0;
+      member_first_wave[member] = '0;
+      for (int wave = 0; wave < 16; wave++)
+        if (member_first[member][wave])
+          member_first_wave[member] = member_first_wave[member] | 4'(wave);
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [GANG_WIDTH-1:0] allowed;
     logic [GANG_WIDTH-1:0] waiting;
+    logic [GANG_WIDTH-1:0] waiting_below;
+    logic [GANG_WIDTH-1:0] chosen;
     logic [ENTRY_BITS-1:0] pick_entry;
+    logic [5:0]            lane_queue;
     logic                  fire;
     logic                  load_request;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [5:0]            lane_queue;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
-      for (int member = 0; member < GANG_WIDTH; member++) begin
-        allowed[member] = COUNT_BITS'(member) < member_count && member_queue[member][1:0] == 2'(lane);
-        waiting[member] = allowed[member] && need_read[member*16 +: 16] != '0;
-      end
+      for (int member = 0; member < GANG_WIDTH; member++)
+        waiting[member] = member_waiting[member] && member_queue[member][1:0] == 2'(lane);
+      waiting_below = waiting << 1;
+      for (int step = 1; step < GANG_WIDTH; step = step * 2)
+        waiting_below = waiting_below | (waiting_below << step);
+      chosen = waiting & ~waiting_below;
+      pick_entry = '0;
+      lane_queue = '0;
+      for (int member = 0; member < GANG_WIDTH; member++)
+        if (chosen[member]) begin
+          pick_entry = pick_entry | {INDEX_BITS'(member), member_first_wave[member]};
+          lane_queue = lane_queue | member_queue[member];
+        end
     end
 
-    assign pick_entry = first_entry(need_read, allowed);
-    assign lane_queue = member_queue[pick_entry[ENTRY_BITS-1:4]];
     assign fire = read_valid[lane] && read_ready[lane];
     assign load_request = loading && waiting != '0 && (!lane_request[lane] || fire);
 
     always_comb begin
-      lane_taken[lane] = '0;
-      if (load_request)
-        lane_taken[lane][pick_entry] = 1'b1;
+      for (int member = 0; member < GANG_WIDTH; member++)
+        lane_taken[lane][member*16 +: 16] = member_first[member] & {16{load_request && chosen[member]}};
     end
 
     assign read_valid[lane] = lane_request[lane] && tag_count[lane] != 3'(TAG_DEPTH);
@@ -490,7 +513,7 @@ module cse_switch_ctx #(
   end
 
   // area sums of restored members
-  logic [14:0]           area_sum [GANG_WIDTH];
+  logic [16:0]           area_left [GANG_WIDTH];
   logic [GANG_WIDTH-1:0] area_over;
 
   for (genvar member = 0; member < GANG_WIDTH; member++) begin : g_member_entries
@@ -537,13 +560,14 @@ module cse_switch_ctx #(
     end
 
     always_ff @(posedge clk) begin
-      if (start_load)
-        area_sum[member] <= '0;
+      if (desc_response && desc_done == COUNT_BITS'(member))
+        area_left[member] <= {1'b0, response_area};
       else if (member_hit)
-        area_sum[member] <= area_sum[member] + 15'(member_data.lines);
+        area_left[member] <= area_left[member] - 17'(member_data.lines);
     end
 
-    assign area_over[member] = COUNT_BITS'(member) < member_count && {1'b0, area_sum[member]} > member_area[member];
+    // counted down from the area size, so a negative count is an overrun
+    assign area_over[member] = COUNT_BITS'(member) < member_count && area_left[member][16];
   end
 
   // load errors

@@ -33,7 +33,7 @@ is sampled at the pins.
      - restoring
    * - restoring
      - the gang marker has left ``se_rs``
-     - running, timer loaded with slice - 1
+     - running, timer counts down from the slice
    * - running
      - timer at 0, or held suspend
      - saving if any member queue is saved, otherwise draining
@@ -49,6 +49,11 @@ is sampled at the pins.
 
 A save of a gang is open while the gang waits in the save order, while the save sequencer works on it,
 and while a line-address buffer that it opened is not idle again.
+
+The slice of a resume is held for each gang. It is copied into a single load register when the gang
+is loaded into ``u_restore_ctx``, and from there into the gang's timer at the grant, so the timer
+holds the slice while the gang restores. The restored report of ``cse_restore_mover`` is registered
+once, and the timer starts to count in the cycle after it.
 
 Wave bits and counts
 --------------------
@@ -72,9 +77,15 @@ live count against ``QUEUE_DRAIN_LIMIT`` and the compare of its gang total again
 ``GANG_DRAIN_LIMIT`` give a save or drain mark in the expiry cycle. A 64-input masked OR for each gang
 gives the gang's next state in the same cycle, so that any number of gangs can expire together.
 
+The limits are registered once before the compares. In the expiry cycle each member queue keeps its
+compare against ``QUEUE_DRAIN_LIMIT``, and the gang keeps its compare against ``GANG_DRAIN_LIMIT``. A
+queue is saved when either compare is true. The queues to save are formed from these bits only for the
+one gang that is loaded, so no per-queue marks are kept.
+
 When a gang expires, its timer is loaded with ``DRAIN_TIME_LIMIT`` - 1 and counts down while the gang
-drains or saves. At 0, the drained queues of the gang that are still live are marked for save, and the
-gang enters the save order again.
+drains or saves. At 0 the gang waits to be served by the timeout step, which takes the lowest such gang
+in each cycle. If a queue of that gang was drained at expiry and is still live, the gang becomes saving
+and enters the save order again, and its drained queues are saved.
 
 Save sequencer
 --------------
@@ -83,7 +94,7 @@ Gangs to save are served one at a time in order of expiry, kept in a 16 x 16 age
 expire in the same cycle are served in ascending gang order. The sequencer starts a gang when
 ``u_save_ctx`` is free and the next line-address buffer is idle. It then:
 
-#. loads ``u_save_ctx`` with the marked queues of the gang, and sends OPEN for the buffer,
+#. loads ``u_save_ctx`` with the queues of the gang to save, and sends OPEN for the buffer,
 #. for each wave from the context stream, in member and then wave order, sends MEMBER with the member
    base before the first command of that member,
 #. offers a save command for each wave that is still live, and at its commit sends WAVE with the
@@ -91,9 +102,11 @@ expire in the same cycle are served in ascending gang order. The sequencer start
    sets the in-flight bit,
 #. sends CLOSE, unloads the context and switches to the other buffer.
 
-A wave whose retire was processed in the previous cycle gets no command, because the context clears
-its live flag one cycle after the retire. The sequencer commits at most one command every two cycles,
-because the write-back register must be empty first.
+The sequencer decides on the context wave in one cycle and takes it with ``wave_ready`` in the next,
+so that the ready is a register. It therefore commits at most one command every two cycles, which
+keeps up with the line stream for waves of two lines or more. ``u_save_ctx`` registers each retire
+once more before it clears the live flag of the wave, so the sequencer also checks the retires of the
+last two cycles against the offered wave, and a wave retired before its commit cycle gets no command.
 
 Restore path
 ------------
@@ -108,23 +121,26 @@ and walks the context.
    * - Step
      - Cycles
    * - demand settles after the context reports loaded
-     - 2
+     - 2, the context registers each loaded unit before the count
    * - refusal (``ERR_MEMBERS``, ``ERR_ENTRY``, ``ERR_AREA``, then ``ERR_DEMAND``), or wait for grant
      - 1
    * - grant: 40 compares of the free count against the demand, their AND, and the subtraction
      - 1
 
-The grant compares the counters as they stand at the start of the cycle. A slot returned in the cycle
-of a grant counts from the next cycle. The grant waits until the marker of the previous restored gang
-has been queued for the restore mover, so that restore handles keep one context bit for each gang.
+The grant compares the counters as they stand at the start of the cycle. Slot returns from
+``cse_drain_ctrl`` are registered once, and a returned slot counts from the cycle after that register.
+The grant waits until the marker of the previous restored gang has been queued for the restore mover,
+so that restore handles keep one context bit for each gang. The unload of ``u_restore_ctx`` after a
+refusal or the walk is registered, and the arbiter does not start a new check in that cycle.
 
 Command pipeline
 ----------------
 
 Save commands and restore or launch commands share one pipeline of three registers, which ends in the
 ``se_cmd`` egress register. A command is taken into the command stage only while an ``se_cmd`` credit
-is held, and the credit is spent there, so nothing stalls behind the command stage. The two sources
-alternate when both are ready.
+is held, and the credit is spent there, so nothing stalls behind the command stage. A turn register
+decides which source is ready, so both readies are registers. The turn passes to the other source
+after every command for which it was waiting, so the two alternate when both have commands.
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +148,10 @@ alternate when both are ready.
    * - Register
      - Contents
    * - command stage
-     - command fields, unit through the command translation point, restore address base + offset
+     - command fields, unit through the command translation point, base and offset
    * - row stage
-     - free-slot map row of the unit, merged with the allocation and the return of the same cycle
+     - free-slot map row of the unit, merged with the allocation and the return of the same cycle,
+       and the restore address base + offset
    * - egress
      - ``se_cmd_data`` with the lowest free slot for a launch or restore
 
@@ -155,7 +172,7 @@ ahead of it in the pipeline. After the last wave of a gang the gang marker follo
    * - commit of a save command to ``se_cmd_valid``
      - 3
    * - expiry to the first save command, gang of two members
-     - 21
+     - 24
    * - resume sampled at the pins to the grant, gang of two members, idle fabric
      - 20
 
@@ -197,13 +214,14 @@ selects the waves to start and the entries to read:
      - every wave below the wave count, for the area check
 
 Entries are read on four lanes, one for each bank, with up to four reads in flight on each lane. Each
-wave entry (raw unit, slot, state size, save offset) and each member (base, area size, priority) is a
-register group behind its own ``cse_clock_gate``. The restore context checks the wave count, the unit
-of each wave to start and the area sum of each member. Once loaded, the context gives its waves in
-member and then wave order. The lowest pending wave is picked into a pick register, and its fields are
-read by index into the output register, which is a valid and ready stream of one wave a cycle. The save context clears the
-live flag of a wave on a retire from ``cse_drain_ctrl``, also while the wave waits in the output
-register.
+wave entry (raw unit, slot, state size, save offset) and each member (base, priority) is a register
+group behind its own ``cse_clock_gate``. The restore context checks the wave count and the unit of
+each wave to start, and counts the area size of each member down by the state sizes of its entries,
+so that a negative count is an area overrun. Once loaded, the context gives its waves in
+member and then wave order. The lowest pending wave is picked into a pick register, and its fields
+are read by AND-OR over the decoded index into the output register, which is a valid and ready stream
+of one wave a cycle. The save context registers each retire from ``cse_drain_ctrl`` and then clears
+the live flag of the wave, also while the wave waits in the output register.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +277,7 @@ register.
    * - ``entry_valid``, ``entry_unit``
      - out
      - 4, 24
-     - raw unit of each loaded wave to start, for the demand count
+     - raw unit of each loaded wave to start, registered, for the demand count
    * - ``retire_valid``, ``retire_queue``, ``retire_wave``
      - in
      - 1, 6, 4
