@@ -179,6 +179,7 @@ module cse_drain_ctrl #(
   logic [3:0]  restore_done_gang;
   logic [9:0]  gang_limit;
   logic [4:0]  queue_limit;
+  logic [23:0] drain_time;
   logic [23:0] drain_time_start;
 
   always_ff @(posedge clk) begin
@@ -198,7 +199,8 @@ module cse_drain_ctrl #(
     restore_done_gang <= restored_gang;
     gang_limit <= gang_drain_limit;
     queue_limit <= queue_drain_limit;
-    drain_time_start <= drain_time_limit == '0 ? '0 : drain_time_limit - 1'b1;
+    drain_time <= drain_time_limit;
+    drain_time_start <= drain_time == '0 ? '0 : drain_time - 1'b1;
   end
 
   // gang state

@@ -163,7 +163,6 @@ module cse_resume_arb (
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
       over[unit] = demand[unit] > 6'(SLOTS_PER_UNIT);
-      fits[unit] = free_count[unit] >= demand[unit];
     end
   end
 
@@ -429,9 +428,14 @@ module cse_resume_arb (
   assign clear_column = allocate_onehot & {32{local_rst_n}};
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
-    logic allocate_here;
-    logic return_here;
-    logic set_here;
+    logic       allocate_here;
+    logic       return_here;
+    logic       set_here;
+    logic [6:0] remaining;
+
+    // one subtraction gives both the compare and the count after the grant
+    assign remaining = {1'b0, free_count[unit]} - {1'b0, demand[unit]};
+    assign fits[unit] = !remaining[6];
 
     assign allocate_here = allocate && row_unit == 6'(unit);
     assign return_here = return_valid && return_unit == 6'(unit);
@@ -441,7 +445,7 @@ module cse_resume_arb (
       if (!local_rst_n)
         free_count[unit] <= 6'(SLOTS_PER_UNIT);
       else
-        free_count[unit] <= free_count[unit] - (grant ? demand[unit] : 6'd0) + 6'(return_here);
+        free_count[unit] <= (grant ? remaining[5:0] : free_count[unit]) + 6'(return_here);
     end
 
     always_ff @(posedge clk) begin
