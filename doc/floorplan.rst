@@ -1,0 +1,130 @@
+Floorplan and flow
+==================
+
+The block is built by OpenROAD-flow-scripts on the ASAP7 platform, driven by the top-level
+``Makefile`` with ``flow/config.mk``. The scripts under ``flow/`` are hooks of that flow and find
+every macro and port by its master and name, never by a fixed coordinate.
+
+Outline
+-------
+
+The outline follows from the first synthesis at ``GANG_WIDTH`` 4, which gave 28,234 um2 of cell area
+including 8,859 um2 of macros. At 46% starting utilization the core needs 61,378 um2, and at a height
+of 1.4 times the width that is 209.4 um by 293.1 um. Rounded to whole sites (0.054 um) and rows
+(0.27 um) the core is 209.412 um by 293.22 um, which gives 46.0%. The die adds 1.08 um on each side
+for the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 211.572 x 295.38 um
+   * - core
+     - (1.08, 1.08) to (210.492, 294.30) um
+   * - synthesized cell area
+     - 19,375 um2 standard cells, 8,859 um2 macros
+   * - starting utilization
+     - 46.0%
+
+Datapath bands
+--------------
+
+A staging slice (``fakeregfile_128x64``) is 8.36 um wide and 33.6 um tall, which rounds up to 125
+rows. With the 20-row gap the band pitch is 145 rows (39.15 um). Band 0 starts 20 rows above the
+south edge of the core, so the four bands fill the core from 5.4 um to 156.45 um. The control
+region begins one pitch above band 3, at 162.0 um. The datapath thus takes the south 55% of the core
+rather than two thirds, because the control units hold more than half of the cells and need the
+larger north region.
+
+Each band is placed symmetrically about the centre line of the core. The channel between the two
+save slices and the channel between the two restore slices face slice pins and are 10.8 um wide.
+The centre channel between the inner save and restore slices carries the clock trunk and is also
+10.8 um wide. A band is then 65.84 um wide, and 71.8 um remain on each side for the west and east
+regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Pins face
+   * - save slice 2b
+     - R0
+     - west region
+   * - save slice 2b + 1
+     - R0
+     - save channel
+   * - restore slice 2b + 1
+     - MY
+     - restore channel
+   * - restore slice 2b
+     - MY
+     - east region
+
+The keep-out around each macro is 1.08 um to the east and west and 0.54 um to the north and south
+(``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``), which leaves 18 rows of each band gap for cells.
+
+Control region
+--------------
+
+The four save-list banks stand at the bottom of the control region, west of the centre, in two
+facing pairs. Bank 0 (R0) faces the west edge across a 10.8 um channel, banks 1 (MY) and 2 (R0)
+face each other across a 10.8 um channel, and bank 3 (MY) faces east into the free area that is
+kept for the remap table. The banks of a pair stand 1.08 um apart back to back. The descriptor
+table (MY) stands 10.8 um from the east edge, its pins toward the ``mf_*`` address pins.
+
+Pins
+----
+
+Band b holds the pins of bits 128b to 128b + 127 of both streams on each side, spread over the
+band's pitch centred on its slices. The 256 pins of a side alternate between M4 (save data in,
+restore read data in) and M6 (restore data out, save write data out), 0.153 um apart, so that pins
+on one layer are 0.306 um apart (6.4 M4 tracks or 4.8 M6 tracks). The west control pins (tags,
+credits, ``se_sf`` and ``se_cmd``) and the east control pins (credits and both addresses) share the
+remaining height above band 3 in the same way.
+
+On the north edge, on M5, ``clk`` stands at the centre, the queue-scheduler pins and ``rst_n`` west
+of it and the AXI4-Lite pins, ``axi_clk``, ``axi_rst_n`` and ``irq`` east of it. The scan pins stand
+on the south edge on M5, as pairs ``scan_in[k]``, ``scan_out[k]`` from west to east with
+``scan_en`` in the middle.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width, spacing, pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018, -, 0.54
+   * - M5
+     - straps over the whole core, the macros too
+     - 0.12, 0.072, 4.32
+   * - M8
+     - one pair in each band gap, below band 0 and every 10.8 um above the north macros
+     - 1.6, 0.4, -
+   * - M9
+     - straps over the whole core, with the block's supply pins
+     - 1.6, 0.4, 21.6
+
+The macros' supply pins are M4 strips across their full width, so two M5 pairs cross each staging
+slice and join it by M4 to M5 vias. An M8 pair needs 3.6 um and a band gap is 5.55 um, so the M8
+straps and their M5 to M8 via stacks stay clear of the macros and of M6 over them. The M5 to M8
+stacks use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, against the via spacing
+rules of the kit.
+
+Scan
+----
+
+After the floorplan, every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of the same drive and
+threshold voltage, with its scan enable on ``scan_en``. ``DFFHQx4``, which has no scan twin, is kept
+out of synthesis. After global placement the flops are stitched by location into 16 chains. Chain 15
+holds the ``axi_clk`` flops. The ``clk`` flops are split by x into 15 stripes of equal count, in the
+order of the scan pins, and each chain runs north through the west half of its stripe and back
+south through the east half. ``SDFH`` has only an inverted output, so every chain inverts at each
+flop. The chain order is written to ``scan_chains.txt`` in the flow's reports.
