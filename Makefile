@@ -26,6 +26,11 @@ clean-flow:
 cell-count:
 	CSE_ODB=$(RESULTS)/1_synth.odb openroad -no_init -no_splash -exit $(ROOT)/scripts/count_cells.tcl
 
+# setup slack of the placed design by class of path
+.PHONY: report-paths
+report-paths:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/report_paths.tcl
+
 # floorplan and scan targets on the placed design, and the same check on a faulty copy
 FLOORPLAN_CHECK = CSE_ODB=$(RESULTS)/3_place.odb \
   CSE_MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \

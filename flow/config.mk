@@ -10,9 +10,10 @@ CSE_RTL ?= $(CSE_ROOT)/rtl/cse_pkg.sv \
   $(filter-out %/cse_pkg.sv,$(sort $(wildcard $(CSE_ROOT)/rtl/*.sv))) \
   $(sort $(wildcard $(CSE_ROOT)/rtl/macros/*.sv))
 export VERILOG_FILES = $(CSE_RTL)
-# the width nearest the planned cell count after the first synthesis
-GANG_WIDTH ?= 4
+# trial widths only; the design's width is the RTL default
+ifdef GANG_WIDTH
 export VERILOG_TOP_PARAMS = GANG_WIDTH $(GANG_WIDTH)
+endif
 export SDC_FILE = $(CSE_ROOT)/constraints/bernina_cse.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export CORNER = WC
