@@ -564,4 +564,6 @@ other streams too, across wave and gang boundaries, as long as the partners retu
 
 Handles are not to be interpreted by the shader engines beyond matching. The context bit of save
 handles alternates with each gang save, and that of restore handles with each gang restore, both
-starting at 0 after a core reset.
+starting at 0 after a core reset. A handle is never given to a new command while a line of an earlier
+command with the same handle can still arrive on ``se_sv`` or leave on ``se_rs``. A restore therefore
+waits, before its first command, until the restore two gangs earlier has sent its last line.
