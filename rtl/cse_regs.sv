@@ -3,6 +3,7 @@ module cse_regs #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // requests from the AXI4-Lite slave (axi_clk side, timed synchronously)
   input  logic          axi_rst_n,
@@ -113,13 +114,20 @@ module cse_regs #(
   logic [31:0] held_wdata;
   logic [3:0]  held_wstrb;
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_IDLE) begin
-      held_write <= req_write;
-      held_addr <= req_addr;
-      held_wdata <= req_wdata;
-      held_wstrb <= req_wstrb;
-    end
+  logic capture_clk;
+
+  cse_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (state == STATE_IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    held_write <= req_write;
+    held_addr <= req_addr;
+    held_wdata <= req_wdata;
+    held_wstrb <= req_wstrb;
   end
 
   // address decode
@@ -237,18 +245,48 @@ module cse_regs #(
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       irq_status <= '0;
-      first_code <= '0;
-      first_info <= '0;
       error_count <= '0;
       irq <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~status_clear) | status_set;
-      if (any_error && (!irq_status[0] || status_clear[0])) begin
-        first_code <= lowest_code;
-        first_info <= lowest_info;
-      end
       error_count <= count_sum[16] ? 16'hFFFF : count_sum[15:0];
       irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  logic first_load;
+  logic first_clk;
+
+  assign first_load = !local_rst_n || (any_error && (!irq_status[0] || status_clear[0]));
+
+  cse_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_code <= local_rst_n ? lowest_code : '0;
+    first_info <= local_rst_n ? lowest_info : '0;
+  end
+
+  // status words as one-hot AND-OR
+  logic [63:0] index_select;
+  logic [31:0] status_rdata;
+
+  always_comb begin
+    for (int index = 0; index < 64; index++)
+      index_select[index] = status_index == 6'(index);
+    status_rdata = '0;
+    for (int gang = 0; gang < 16; gang++)
+      status_rdata |= {32{select_gang && index_select[gang]}} & 32'(gang_status[gang*10 +: 10]);
+    for (int queue = 0; queue < 64; queue++)
+      status_rdata |= {32{select_queue && index_select[queue]}}
+                      & {queue_saved[queue*16 +: 16], queue_live[queue*16 +: 16]};
+    for (int unit = 0; unit < NUM_UNITS; unit++) begin
+      status_rdata |= {32{select_unit_free && index_select[unit]}} & 32'(unit_free[unit*6 +: 6]);
+      status_rdata |= {32{select_unit_map && index_select[unit]}} & unit_map[unit*32 +: 32];
     end
   end
 
@@ -256,7 +294,7 @@ module cse_regs #(
   logic [31:0] local_rdata;
 
   always_comb begin
-    local_rdata = '0;
+    local_rdata = status_rdata;
     case ({held_addr[15:2], 2'b00})
       ADDR_ID: local_rdata = BLOCK_ID;
       ADDR_CONFIG: local_rdata = 32'(GANG_WIDTH);
@@ -270,14 +308,6 @@ module cse_regs #(
       ADDR_ERROR_COUNT: local_rdata = 32'(error_count);
       default: ;
     endcase
-    if (select_gang)
-      local_rdata = 32'(gang_status[status_index[3:0]*10 +: 10]);
-    if (select_queue)
-      local_rdata = {queue_saved[status_index*16 +: 16], queue_live[status_index*16 +: 16]};
-    if (select_unit_free)
-      local_rdata = 32'(unit_free[status_index*6 +: 6]);
-    if (select_unit_map)
-      local_rdata = unit_map[status_index*32 +: 32];
   end
 
   // table requests
@@ -355,12 +385,23 @@ module cse_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic response_load;
+  logic response_clk;
+
+  assign response_load = state == STATE_LOCAL || (state == STATE_WAIT && table_done);
+
+  cse_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (state == STATE_LOCAL) begin
       rsp_error <= !select_local;
       rsp_rdata <= select_local && !held_write ? local_rdata : '0;
-    end
-    if (state == STATE_WAIT) begin
+    end else begin
       rsp_error <= qdt_refused || list_refused;
       rsp_rdata <= qdt_done ? qdt_rdata : list_rdata;
     end
