@@ -1,6 +1,7 @@
 module cse_qdt (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // register access, one 32-bit word of a descriptor
   input  logic          reg_valid,
@@ -57,7 +58,6 @@ module cse_qdt (
   logic                      pin_valid;
   logic                      pin_write;
   logic [5:0]                pin_address;
-  logic [255:0]              pin_wdata;
   logic [NUM_REQUESTERS-1:0] pin_source;
 
   // access in the macro, then the read register at the macro face
@@ -76,27 +76,30 @@ module cse_qdt (
   logic [5:0]                grant_queue;
 
   // register decision
+  logic [63:0]  queue_select;
+  logic [7:0]   word_select;
+  logic [31:0]  lane_select;
+  logic         held_enable;
+  logic [3:0]   held_gang;
   logic [255:0] current_word;
   logic [31:0]  old_word;
-  logic [31:0]  merged_word;
-  logic [255:0] merged_descriptor;
   logic         merged_enable;
   logic [3:0]   merged_gang;
-  logic [3:0]   held_gang;
   logic         queue_busy;
   logic         merged_busy;
   logic         refuse;
   logic         accept_write;
 
   // requests and their round-robin grant
-  // The register decision takes the pin registers for its write, so nothing is granted in that cycle.
+  // Nothing is granted while a register access is pending. Its word must stay in the read register
+  // from the decision until the write or the response, and its write takes the pins after the decision.
   assign decide = read_valid && read_source[REQ_REG];
 
   always_comb begin
-    request[REQ_REG] = reg_valid && !reg_pending;
+    request[REQ_REG] = reg_valid;
     request[REQ_SAVE] = ctx_valid[0];
     request[REQ_RESTORE] = ctx_valid[1];
-    if (!local_rst_n || decide)
+    if (!local_rst_n || reg_pending)
       request = '0;
   end
 
@@ -146,13 +149,40 @@ module cse_qdt (
       reg_pending <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (grant[REQ_REG]) begin
-      held_write <= reg_write;
-      held_queue <= reg_queue;
-      held_word <= reg_word;
-      held_wdata <= reg_wdata;
-      held_wstrb <= reg_wstrb;
+  logic held_clk;
+
+  cse_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (grant[REQ_REG]),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_write <= reg_write;
+    held_queue <= reg_queue;
+    held_word <= reg_word;
+    held_wdata <= reg_wdata;
+    held_wstrb <= reg_wstrb;
+  end
+
+  // one-hot selects of the held request
+  always_comb begin
+    for (int queue = 0; queue < 64; queue++)
+      queue_select[queue] = held_queue == 6'(queue);
+    for (int word = 0; word < 8; word++)
+      word_select[word] = held_word == 3'(word);
+    for (int lane = 0; lane < 32; lane++)
+      lane_select[lane] = word_select[lane / 4] && held_wstrb[lane % 4];
+  end
+
+  // membership of the held queue
+  always_comb begin
+    held_enable = 1'b0;
+    held_gang = '0;
+    for (int queue = 0; queue < 64; queue++) begin
+      held_enable |= queue_select[queue] && queue_enable[queue];
+      held_gang |= {4{queue_select[queue]}} & queue_gang[queue*4 +: 4];
     end
   end
 
@@ -161,19 +191,16 @@ module cse_qdt (
   // core reset even though the table still holds its old descriptor.
   always_comb begin
     current_word = read_data;
-    current_word[ENABLE_BIT] = queue_enable[held_queue];
-    old_word = current_word[held_word*32 +: 32];
-    for (int lane = 0; lane < 4; lane++)
-      merged_word[lane*8 +: 8] = held_wstrb[lane] ? held_wdata[lane*8 +: 8] : old_word[lane*8 +: 8];
-    merged_descriptor = current_word;
-    merged_descriptor[held_word*32 +: 32] = merged_word;
+    current_word[ENABLE_BIT] = held_enable;
+    old_word = '0;
+    for (int word = 0; word < 8; word++)
+      old_word |= {32{word_select[word]}} & current_word[word*32 +: 32];
   end
 
   // busy rule on the state in the cycle of the write
-  assign merged_enable = merged_descriptor[ENABLE_BIT];
-  assign merged_gang = merged_descriptor[GANG_LSB +: 4];
-  assign held_gang = queue_gang[held_queue*4 +: 4];
-  assign queue_busy = queue_enable[held_queue] && !gang_idle[held_gang];
+  assign merged_enable = lane_select[ENABLE_BIT / 8] ? held_wdata[ENABLE_BIT % 32] : held_enable;
+  assign merged_gang = lane_select[GANG_LSB / 8] ? held_wdata[GANG_LSB % 32 +: 4] : read_data[GANG_LSB +: 4];
+  assign queue_busy = held_enable && !gang_idle[held_gang];
   assign merged_busy = merged_enable && !gang_idle[merged_gang];
   assign refuse = held_write && (queue_busy || merged_busy);
   assign accept_write = decide && held_write && !refuse;
@@ -190,22 +217,17 @@ module cse_qdt (
   end
 
   always_ff @(posedge clk) begin
-    if (accept_write) begin
-      pin_write <= 1'b1;
-      pin_address <= held_queue;
-      pin_wdata <= merged_descriptor;
-    end else begin
-      pin_write <= 1'b0;
-      pin_address <= grant_queue;
-    end
+    pin_write <= accept_write;
+    pin_address <= accept_write ? held_queue : grant_queue;
   end
 
+  // the read register also holds the merged word for the write
   cse_sram_64x256 u_sram (
     .clk          (clk),
     .enable       (pin_valid),
     .write_enable (pin_write),
     .address      (pin_address),
-    .write_data   (pin_wdata),
+    .write_data   (read_data),
     .read_data    (macro_rdata)
   );
 
@@ -224,8 +246,42 @@ module cse_qdt (
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_data <= macro_rdata;
+  // read register by byte lane
+  // A write loads its strobed lanes, and the enable lane for the flop copy of bit 24, the others keep
+  // the word that was read.
+  localparam int ENABLE_LANE = ENABLE_BIT / 8;
+
+  logic [31:0]  lane_load;
+  logic [255:0] read_next;
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      lane_load[lane] = macro_valid || (accept_write && lane_select[lane]);
+      read_next[lane*8 +: 8] = macro_valid ? macro_rdata[lane*8 +: 8] : held_wdata[(lane % 4)*8 +: 8];
+    end
+    lane_load[ENABLE_LANE] = macro_valid || accept_write;
+    if (!macro_valid && !lane_select[ENABLE_LANE])
+      read_next[ENABLE_LANE*8 +: 8] = read_data[ENABLE_LANE*8 +: 8];
+    if (!macro_valid)
+      read_next[ENABLE_BIT] = merged_enable;
+  end
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+    logic       lane_clk;
+    logic [7:0] lane_data;
+
+    cse_clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (lane_load[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_data <= read_next[lane*8 +: 8];
+    end
+
+    assign read_data[lane*8 +: 8] = lane_data;
   end
 
   assign ctx_rvalid = read_source[REQ_RESTORE:REQ_SAVE] & {2{read_valid}};
@@ -242,20 +298,38 @@ module cse_qdt (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide)
-      reg_rdata <= held_write ? '0 : old_word;
-  end
+  assign reg_rdata = held_write ? '0 : old_word;
 
-  // membership copy
-  always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
-      queue_enable <= '0;
-      queue_gang <= '0;
-    end else if (accept_write && held_word == 3'd3) begin
-      queue_enable[held_queue] <= merged_enable;
-      queue_gang[held_queue*4 +: 4] <= merged_gang;
+  // membership copy, one clock gate per queue
+  // The reset is folded into the shared data and every gate opens while the local reset is low.
+  logic       member_write;
+  logic       member_enable;
+  logic [3:0] member_gang;
+
+  assign member_write = accept_write && word_select[3];
+  assign member_enable = local_rst_n && merged_enable;
+  assign member_gang = local_rst_n ? merged_gang : '0;
+
+  for (genvar queue = 0; queue < 64; queue++) begin : g_member
+    logic member_clk;
+
+    cse_clock_gate u_member_gate (
+      .clk         (clk),
+      .enable      (!local_rst_n || (member_write && queue_select[queue])),
+      .test_enable (scan_en),
+      .gated_clk   (member_clk)
+    );
+
+    logic       enable;
+    logic [3:0] gang;
+
+    always_ff @(posedge member_clk) begin
+      enable <= member_enable;
+      gang <= member_gang;
     end
+
+    assign queue_enable[queue] = enable;
+    assign queue_gang[queue*4 +: 4] = gang;
   end
 
 endmodule
