@@ -1,6 +1,7 @@
 module cse_save_lists (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // register access, one 32-bit word of an entry
   input  logic          reg_valid,
@@ -44,6 +45,7 @@ module cse_save_lists (
   localparam int REQ_WRITE_SAVE = 3;
   localparam int REQ_WRITE_RESTORE = 4;
   localparam int NUM_REQUESTERS = 5;
+  localparam int NUM_READERS = 3;
 
   logic local_rst_n;
 
@@ -64,10 +66,15 @@ module cse_save_lists (
   logic [NUM_REQUESTERS-1:0] grant [NUM_BANKS];
   logic [NUM_BANKS-1:0]      decide;
   logic [63:0]               bank_data [NUM_BANKS];
+  logic [3:0]                bank_select;
+  logic [7:0]                low_select;
+  logic [7:0]                high_select;
+  logic [7:0]                lane_select;
+  logic                      held_enable;
+  logic [3:0]                held_gang;
   logic [63:0]               old_entry;
   logic [63:0]               merged_entry;
   logic [31:0]               old_word;
-  logic [31:0]               merged_word;
   logic                      refuse;
   logic                      any_decide;
 
@@ -91,53 +98,96 @@ module cse_save_lists (
       reg_pending <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (reg_ready) begin
-      held_write <= reg_write;
-      held_queue <= reg_queue;
-      held_wave <= reg_wave;
-      held_word <= reg_word;
-      held_wdata <= reg_wdata;
-      held_wstrb <= reg_wstrb;
-    end
+  logic held_clk;
+
+  cse_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (reg_ready),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_write <= reg_write;
+    held_queue <= reg_queue;
+    held_wave <= reg_wave;
+    held_word <= reg_word;
+    held_wdata <= reg_wdata;
+    held_wstrb <= reg_wstrb;
   end
 
-  // register merge
+  // one-hot selects of the held request
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      bank_select[bank] = held_bank == 2'(bank);
+    for (int index = 0; index < 8; index++) begin
+      low_select[index] = held_queue[2:0] == 3'(index);
+      high_select[index] = held_queue[5:3] == 3'(index);
+    end
+    for (int lane = 0; lane < 8; lane++)
+      lane_select[lane] = held_word == 1'(lane / 4) && held_wstrb[lane % 4];
+  end
+
+  // register merge by byte lane
   // The busy test is made in the cycle that loads the write, so a write-back granted between the read
   // and this cycle can only belong to a queue that is still busy, and the register write is refused.
   always_comb begin
-    old_entry = bank_data[held_bank];
+    old_entry = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      old_entry |= {64{bank_select[bank]}} & bank_data[bank];
     old_word = held_word ? old_entry[63:32] : old_entry[31:0];
-    for (int lane = 0; lane < 4; lane++)
-      merged_word[lane*8 +: 8] = held_wstrb[lane] ? held_wdata[lane*8 +: 8] : old_word[lane*8 +: 8];
-    merged_entry = old_entry;
-    if (held_word)
-      merged_entry[63:32] = merged_word;
-    else
-      merged_entry[31:0] = merged_word;
+    for (int lane = 0; lane < 8; lane++)
+      merged_entry[lane*8 +: 8] = lane_select[lane] ? held_wdata[(lane % 4)*8 +: 8] : old_entry[lane*8 +: 8];
   end
 
-  assign refuse = held_write && queue_enable[held_queue] && !gang_idle[queue_gang[held_queue*4 +: 4]];
+  // membership of the held queue, registered
+  // It is taken one cycle before the decision. The membership copy changes only through register
+  // writes of the descriptor table, and those never overlap an access to these banks.
+  logic [4:0] member_next;
+
+  always_comb begin
+    member_next = '0;
+    for (int queue = 0; queue < 64; queue++)
+      member_next |= {5{low_select[queue % 8] && high_select[queue / 8]}}
+                     & {queue_enable[queue], queue_gang[queue*4 +: 4]};
+  end
+
+  always_ff @(posedge clk) begin
+    {held_enable, held_gang} <= member_next;
+  end
+
+  assign refuse = held_write && held_enable && !gang_idle[held_gang];
 
   // banks
+  function automatic logic [NUM_REQUESTERS-1:0] first_request(input logic [NUM_REQUESTERS-1:0] bits);
+    first_request = '0;
+    for (int index = NUM_REQUESTERS - 1; index >= 0; index--) begin
+      if (bits[index]) begin
+        first_request = '0;
+        first_request[index] = 1'b1;
+      end
+    end
+  endfunction
+
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     logic [NUM_REQUESTERS-1:0] request;
-    logic [2:0]                next_index;
+    logic [NUM_REQUESTERS-1:0] after_last;
+    logic [NUM_REQUESTERS-1:0] next_after;
     logic                      accept_write;
 
     logic                      pin_valid;
     logic                      pin_write;
     logic [7:0]                pin_address;
     logic [63:0]               pin_wdata;
-    logic [NUM_REQUESTERS-1:0] pin_source;
+    logic [NUM_READERS-1:0]    pin_source;
     logic [7:0]                grant_address;
     logic [63:0]               grant_wdata;
 
     logic                      macro_valid;
-    logic [NUM_REQUESTERS-1:0] macro_source;
+    logic [NUM_READERS-1:0]    macro_source;
     logic [63:0]               macro_rdata;
     logic                      data_valid;
-    logic [NUM_REQUESTERS-1:0] data_source;
+    logic [NUM_READERS-1:0]    data_source;
     logic [63:0]               data;
 
     // requests and their round-robin grant
@@ -154,44 +204,37 @@ module cse_save_lists (
         request = '0;
     end
 
+    // the first requester after the last one granted, else the first one
     always_comb begin
-      logic [3:0] index;
-      grant[bank] = '0;
-      for (int step = NUM_REQUESTERS - 1; step >= 0; step--) begin
-        index = 4'(next_index) + 4'(step);
-        if (index >= 4'(NUM_REQUESTERS))
-          index = index - 4'(NUM_REQUESTERS);
-        if (request[index[2:0]]) begin
-          grant[bank] = '0;
-          grant[bank][index[2:0]] = 1'b1;
-        end
+      logic masked_any;
+      logic seen;
+      masked_any = |(request & after_last);
+      grant[bank] = first_request(masked_any ? request & after_last : request);
+      seen = 1'b0;
+      for (int index = 0; index < NUM_REQUESTERS; index++) begin
+        next_after[index] = seen;
+        seen |= grant[bank][index];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!local_rst_n) begin
-        next_index <= '0;
-      end else begin
-        for (int index = 0; index < NUM_REQUESTERS; index++) begin
-          if (grant[bank][index])
-            next_index <= (index == NUM_REQUESTERS - 1) ? 3'd0 : 3'(index + 1);
-        end
-      end
+      if (!local_rst_n)
+        after_last <= '0;
+      else if (|grant[bank])
+        after_last <= next_after;
     end
 
+    // pin data as one-hot AND-OR, the register write excludes every grant
     always_comb begin
-      grant_address = {reg_queue[5:2], reg_wave};
-      grant_wdata = write_data[63:0];
-      if (grant[bank][REQ_READ_SAVE])
-        grant_address = read_row[bank*8 +: 8];
-      if (grant[bank][REQ_READ_RESTORE])
-        grant_address = read_row[(NUM_BANKS + bank)*8 +: 8];
-      if (grant[bank][REQ_WRITE_SAVE])
-        grant_address = {write_queue[5:2], write_wave[3:0]};
-      if (grant[bank][REQ_WRITE_RESTORE]) begin
-        grant_address = {write_queue[11:8], write_wave[7:4]};
-        grant_wdata = write_data[127:64];
-      end
+      grant_address = {8{accept_write}} & {held_queue[5:2], held_wave};
+      grant_address |= {8{grant[bank][REQ_REG]}} & {reg_queue[5:2], reg_wave};
+      grant_address |= {8{grant[bank][REQ_READ_SAVE]}} & read_row[bank*8 +: 8];
+      grant_address |= {8{grant[bank][REQ_READ_RESTORE]}} & read_row[(NUM_BANKS + bank)*8 +: 8];
+      grant_address |= {8{grant[bank][REQ_WRITE_SAVE]}} & {write_queue[5:2], write_wave[3:0]};
+      grant_address |= {8{grant[bank][REQ_WRITE_RESTORE]}} & {write_queue[11:8], write_wave[7:4]};
+      grant_wdata = {64{accept_write}} & merged_entry;
+      grant_wdata |= {64{grant[bank][REQ_WRITE_SAVE]}} & write_data[63:0];
+      grant_wdata |= {64{grant[bank][REQ_WRITE_RESTORE]}} & write_data[127:64];
     end
 
     // macro pin registers
@@ -203,18 +246,13 @@ module cse_save_lists (
       end else begin
         pin_valid <= |grant[bank] || accept_write;
         pin_write <= accept_write || grant[bank][REQ_WRITE_SAVE] || grant[bank][REQ_WRITE_RESTORE];
-        pin_source <= accept_write ? '0 : grant[bank];
+        pin_source <= accept_write ? '0 : grant[bank][NUM_READERS-1:0];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (accept_write) begin
-        pin_address <= {held_queue[5:2], held_wave};
-        pin_wdata <= merged_entry;
-      end else begin
-        pin_address <= grant_address;
-        pin_wdata <= grant_wdata;
-      end
+      pin_address <= grant_address;
+      pin_wdata <= grant_wdata;
     end
 
     assign bank_enable[bank] = pin_valid;
@@ -302,9 +340,17 @@ module cse_save_lists (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (any_decide)
-      reg_rdata <= held_write ? '0 : old_word;
+  logic response_clk;
+
+  cse_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (any_decide),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    reg_rdata <= held_write ? '0 : old_word;
   end
 
 endmodule
