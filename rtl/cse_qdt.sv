@@ -71,7 +71,8 @@ module cse_qdt (
   // arbitration
   logic [NUM_REQUESTERS-1:0] request;
   logic [NUM_REQUESTERS-1:0] grant;
-  logic [1:0]                next_index;
+  logic [NUM_REQUESTERS-1:0] after_last;
+  logic [NUM_REQUESTERS-1:0] next_after;
   logic                      decide;
   logic [5:0]                grant_queue;
 
@@ -103,17 +104,24 @@ module cse_qdt (
       request = '0;
   end
 
+  // the first requester after the last one granted, else the first one
   always_comb begin
-    logic [2:0] index;
+    logic [NUM_REQUESTERS-1:0] masked;
+    logic                      seen;
+    masked = request & after_last;
+    if (masked == '0)
+      masked = request;
     grant = '0;
-    for (int step = NUM_REQUESTERS - 1; step >= 0; step--) begin
-      index = 3'(next_index) + 3'(step);
-      if (index >= 3'(NUM_REQUESTERS))
-        index = index - 3'(NUM_REQUESTERS);
-      if (request[index[1:0]]) begin
+    for (int index = NUM_REQUESTERS - 1; index >= 0; index--) begin
+      if (masked[index]) begin
         grant = '0;
-        grant[index[1:0]] = 1'b1;
+        grant[index] = 1'b1;
       end
+    end
+    seen = 1'b0;
+    for (int index = 0; index < NUM_REQUESTERS; index++) begin
+      next_after[index] = seen;
+      seen |= grant[index];
     end
   end
 
@@ -121,22 +129,17 @@ module cse_qdt (
   assign ctx_ready = grant[REQ_RESTORE:REQ_SAVE];
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
-      next_index <= '0;
-    end else begin
-      for (int index = 0; index < NUM_REQUESTERS; index++) begin
-        if (grant[index])
-          next_index <= (index == NUM_REQUESTERS - 1) ? 2'd0 : 2'(index + 1);
-      end
-    end
+    if (!local_rst_n)
+      after_last <= '0;
+    else if (|grant)
+      after_last <= next_after;
   end
 
   always_comb begin
-    grant_queue = reg_queue;
-    if (grant[REQ_SAVE])
-      grant_queue = ctx_queue[5:0];
-    if (grant[REQ_RESTORE])
-      grant_queue = ctx_queue[11:6];
+    grant_queue = {6{grant[REQ_REG]}} & reg_queue;
+    grant_queue |= {6{grant[REQ_SAVE]}} & ctx_queue[5:0];
+    grant_queue |= {6{grant[REQ_RESTORE]}} & ctx_queue[11:6];
+    grant_queue |= {6{accept_write}} & held_queue;
   end
 
   // register request capture
@@ -176,14 +179,18 @@ module cse_qdt (
       lane_select[lane] = word_select[lane / 4] && held_wstrb[lane % 4];
   end
 
-  // membership of the held queue
+  // membership of the held queue, registered
+  // It is taken one cycle before the decision, and only an accepted write of this port changes it.
+  logic [4:0] member_next;
+
   always_comb begin
-    held_enable = 1'b0;
-    held_gang = '0;
-    for (int queue = 0; queue < 64; queue++) begin
-      held_enable |= queue_select[queue] && queue_enable[queue];
-      held_gang |= {4{queue_select[queue]}} & queue_gang[queue*4 +: 4];
-    end
+    member_next = '0;
+    for (int queue = 0; queue < 64; queue++)
+      member_next |= {5{queue_select[queue]}} & {queue_enable[queue], queue_gang[queue*4 +: 4]};
+  end
+
+  always_ff @(posedge clk) begin
+    {held_enable, held_gang} <= member_next;
   end
 
   // word as the register port sees it
@@ -218,7 +225,7 @@ module cse_qdt (
 
   always_ff @(posedge clk) begin
     pin_write <= accept_write;
-    pin_address <= accept_write ? held_queue : grant_queue;
+    pin_address <= grant_queue;
   end
 
   // the read register also holds the merged word for the write
