@@ -271,23 +271,33 @@ module cse_regs #(
     first_info <= local_rst_n ? lowest_info : '0;
   end
 
-  // status words as one-hot AND-OR
+  // status words as one-hot AND-OR, the address group applied last
   logic [63:0] index_select;
+  logic [9:0]  gang_word;
+  logic [31:0] queue_word;
+  logic [5:0]  free_word;
+  logic [31:0] map_word;
   logic [31:0] status_rdata;
 
   always_comb begin
     for (int index = 0; index < 64; index++)
       index_select[index] = status_index == 6'(index);
-    status_rdata = '0;
+    gang_word = '0;
+    queue_word = '0;
+    free_word = '0;
+    map_word = '0;
     for (int gang = 0; gang < 16; gang++)
-      status_rdata |= {32{select_gang && index_select[gang]}} & 32'(gang_status[gang*10 +: 10]);
+      gang_word |= {10{index_select[gang]}} & gang_status[gang*10 +: 10];
     for (int queue = 0; queue < 64; queue++)
-      status_rdata |= {32{select_queue && index_select[queue]}}
-                      & {queue_saved[queue*16 +: 16], queue_live[queue*16 +: 16]};
+      queue_word |= {32{index_select[queue]}} & {queue_saved[queue*16 +: 16], queue_live[queue*16 +: 16]};
     for (int unit = 0; unit < NUM_UNITS; unit++) begin
-      status_rdata |= {32{select_unit_free && index_select[unit]}} & 32'(unit_free[unit*6 +: 6]);
-      status_rdata |= {32{select_unit_map && index_select[unit]}} & unit_map[unit*32 +: 32];
+      free_word |= {6{index_select[unit]}} & unit_free[unit*6 +: 6];
+      map_word |= {32{index_select[unit]}} & unit_map[unit*32 +: 32];
     end
+    status_rdata = {32{select_gang}} & 32'(gang_word);
+    status_rdata |= {32{select_queue}} & queue_word;
+    status_rdata |= {32{select_unit_free}} & 32'(free_word);
+    status_rdata |= {32{select_unit_map}} & map_word;
   end
 
   // read data of local and status registers
