@@ -6,18 +6,26 @@ software writes and that the switch contexts read. Software reaches both, and th
 (``cse_regs``), through the AXI4-Lite slave (``cse_axil_slave``). Every unit except the slave runs on
 ``clk``.
 
-Every SRAM in these units is driven from pin registers and read into a register at the macro face, so a
+Every SRAM in these units is driven from registers and read into a register at the macro face, so a
 request granted in cycle t is held on the macro pins in cycle t + 1, the macro acts at the edge that
 ends t + 1, and the data is registered at the edge that ends t + 2. Each unit registers its reset pin
 once more, as the microarchitecture chapter describes, and grants nothing while that copy is low.
+
+Rows of flops that load only on an event are clocked through ``cse_clock_gate`` with its test enable
+on ``scan_en``: the held register requests, the response words, the read register lanes and the
+membership copy of the descriptor table, and the first-error record. Arbiters are round robin. Each
+grants the first requester after the one granted last, in the order of the requester numbers, and
+starts again from the first when none follows.
 
 Descriptor table
 ----------------
 
 ``cse_qdt`` holds one 256-bit word of ``cse_sram_64x256`` (instance ``u_sram``) for each queue. The
 single port is shared by three requesters in round-robin order: the register port and the two context
-ports (0 save, 1 restore). A requester waits behind at most two others, and the table grants nothing in
-the cycle in which a register write is decided, because that write takes the pin registers.
+ports (0 save, 1 restore). The table grants nothing while a register access is pending, from the cycle
+after its grant up to the cycle of its decision. A register access therefore holds the port for four
+cycles, and a context read waits at most five cycles, behind one register access and the other
+context.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +49,8 @@ the cycle in which a register write is decided, because that write takes the pin
    * - ``reg_done``, ``reg_refused``, ``reg_rdata``
      - out
      - 1, 1, 32
-     - One pulse for each register request. ``reg_rdata`` is 0 for a write.
+     - One pulse for each register request. ``reg_rdata`` is valid with ``reg_done`` and is 0 for a
+       write.
    * - ``ctx_valid``, ``ctx_ready``, ``ctx_queue``
      - in, out, in
      - 2, 2, 12
@@ -59,16 +68,28 @@ the cycle in which a register write is decided, because that write takes the pin
      - in
      - 16
      - Gangs in state idle.
+   * - ``scan_en``
+     - in
+     - 1
+     - Test enable of the clock gates.
 
 A register access is a read of the whole word followed, for a write, by a write of the merged word. The
 merge replaces the bytes of word ``reg_word`` selected by ``reg_wstrb``. The word is taken as the
 register port reads it, with bit 24 of word 3 (enable) taken from ``queue_enable``. A partial write of
 word 3 after a core reset therefore leaves the queue disabled unless it writes the enable byte.
 
+The merge is made in the read register, which is clocked by byte lane. An accepted write loads its
+strobed lanes from the write data and the lane of bit 24 with the merged enable, the other lanes keep
+the word that was read, and the macro writes the read register in the next cycle. The read register
+keeps the word from the decision until ``reg_done``, because no read is in flight behind a register
+access, so ``reg_rdata`` is selected from it without a register of its own.
+
 In the cycle in which the read data reaches the read register, the write is refused when the queue is
 busy (``queue_enable[q]`` and not ``gang_idle`` of its gang) or when the merged word has enable set and
 names a gang that is not idle. A refused write changes nothing. An accepted write of word 3 updates
-``queue_enable`` and ``queue_gang`` at the same edge as it loads the pin registers.
+``queue_enable`` and ``queue_gang`` at the same edge as it loads the pin registers. The membership of
+the held queue is registered one cycle before the decision, which is exact because only an accepted
+write of the register port changes it. ``gang_idle`` is taken in the cycle of the decision.
 
 A context read that is granted between the read and the write of a register access sees the old word.
 This is harmless, because an accepted write only ever touches a queue that is not a member of a busy
@@ -128,10 +149,17 @@ entries a cycle when its lanes hit four banks.
      - in
      - 64, 256, 16
      - Membership and gang states for the busy rule.
+   * - ``scan_en``
+     - in
+     - 1
+     - Test enable of the clock gates.
 
 A register write reads the 64-bit entry, replaces the strobed bytes of the addressed 32-bit word and
 writes the whole entry back, because the macro has no write mask. The write is refused when the queue
-is busy, tested in the cycle that loads the write into the pin registers.
+is busy, tested in the cycle that loads the write into the pin registers. ``gang_idle`` is taken in
+that cycle and the membership of the held queue one cycle earlier. The membership copy changes only
+through register writes of the descriptor table, and the register file never has an access to both
+tables in flight, so the earlier copy is the same.
 
 A write-back that lands on the same entry between the read and the write of a register access would be
 overwritten by the register write. No logic guards against this. Write-backs are only issued for
@@ -148,8 +176,8 @@ after ARVALID. A write and a read that wait together are taken in turn. The slav
 ``req_valid`` with the request until ``rsp_valid`` is seen, drops ``req_valid``, and presents the
 response on B or R until it is taken.
 
-``cse_regs`` runs on ``clk``. It holds ``rsp_valid`` with ``rsp_error`` and ``rsp_rdata`` from the
-response until ``req_valid`` falls. The two clocks are synchronous, so the handshake signals are
+``cse_regs`` runs on ``clk`` and has a ``scan_en`` input for its clock gates. It holds ``rsp_valid``
+with ``rsp_error`` and ``rsp_rdata`` from the response until ``req_valid`` falls. The two clocks are synchronous, so the handshake signals are
 sampled directly. Every handshake signal is held for at least one ``axi_clk`` cycle.
 
 .. list-table::
@@ -182,7 +210,8 @@ sampled directly. Every handshake signal is held for at least one ``axi_clk`` cy
 
 Register reads and writes that name a local register are answered from ``cse_regs`` itself. Status
 reads select the word from the flat status vectors into the response register, so a status read is one
-``clk`` stage from the vectors. Descriptor and entry accesses are passed to ``cse_qdt`` and
+``clk`` stage from the vectors. The word is selected by a one-hot decode of the address index in each
+status group, and the group is applied last. Descriptor and entry accesses are passed to ``cse_qdt`` and
 ``cse_save_lists`` as 32-bit words with their strobes, and a refusal there becomes SLVERR.
 
 The following behaviour is not fixed by the interface chapter and is set here:
