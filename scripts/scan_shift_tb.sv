@@ -173,7 +173,7 @@ module scan_shift_tb;
       if (found >= 0) begin
         $display(", scan_out follows scan_in after %0d cycles with parity %0d", found, found_parity);
       end else begin
-        $display(", scan_out follows scan_in at no delay");
+        $display(", scan_out follows scan_in at none of the delays tried");
       end
     end
 
