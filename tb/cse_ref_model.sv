@@ -1,0 +1,957 @@
+package cse_ref_model_pkg;
+  import cse_tb_pkg::*;
+
+  typedef struct {
+    int queue;
+    int wave;
+    int op;
+    int unit;
+    int lines;
+    int priority_level;
+    int handle_low;
+  } expected_command_t;
+
+  typedef struct {
+    int queue;
+    int wave;
+    int lines;
+    bit [41:0] line_base;
+    int gang;
+    int received;
+  } save_flight_t;
+
+  typedef struct {
+    int queue;
+    int wave;
+    int lines;
+    bit [41:0] line_base;
+    int gang;
+    int next_index;
+    longint command_cycle;
+  } restore_flight_t;
+
+  typedef struct {
+    line_t data;
+    longint input_cycle;
+    int gang;
+  } expected_write_t;
+
+  // one gang save carried out by the save context
+  class save_job;
+    int gang;
+    int group;
+    bit queue_in[QUEUES];
+    bit todo[QUEUES][WAVES];
+    int last_wave[QUEUES];
+    int offset[QUEUES];
+    int context_bit;
+    bit started;
+    longint created;
+
+    function new(int gang_number, int group_number, longint cycle);
+      gang = gang_number;
+      group = group_number;
+      created = cycle;
+      context_bit = -1;
+      for (int q = 0; q < QUEUES; q++) begin
+        last_wave[q] = -1;
+        offset[q] = 0;
+      end
+    endfunction
+  endclass
+
+  class cse_ref_model;
+    int gang_width;
+    int window = 16;
+    bit verbose;
+    longint cycle;
+
+    // register file
+    bit [31:0] desc[QUEUES][8];
+    bit enable_cleared[QUEUES];
+    bit [31:0] entry[QUEUES][WAVES][2];
+    bit [31:0] gang_drain_limit;
+    bit [31:0] queue_drain_limit;
+    bit [31:0] drain_time_limit;
+    bit [31:0] irq_status;
+    bit [31:0] irq_enable;
+    bit [31:0] error_code;
+    bit [31:0] error_info;
+    bit [31:0] error_count;
+    int errors_seen[int];
+
+    // gangs
+    int state[GANGS];
+    int prior_state[GANGS];
+    bit resume_held[GANGS];
+    int held_slice[GANGS];
+    bit suspend_held[GANGS];
+    int slice[GANGS];
+    bit [31:0] request_bits[GANGS];
+    longint expiry_at[GANGS];
+    longint expired_cycle[GANGS];
+    longint running_cycle[GANGS];
+    longint last_change[GANGS];
+    bit commands_done[GANGS];
+    int restore_lines_left[GANGS];
+    int writes_left[GANGS];
+    bit drain_watch[QUEUES];
+    longint drain_deadline[QUEUES];
+
+    // waves
+    bit live[QUEUES][WAVES];
+    bit saved[QUEUES][WAVES];
+    int wave_unit[QUEUES][WAVES];
+    int wave_slot[QUEUES][WAVES];
+    longint ended_at[QUEUES][WAVES];
+    int save_handle[QUEUES][WAVES];
+
+    // units
+    bit [31:0] free_map[UNITS];
+    longint freed_at[UNITS][SLOTS];
+    int unit_free[UNITS];
+
+    // restore sequencing
+    int pending[$];
+    int restore_gang;
+    bit restore_granted;
+    expected_command_t restore_commands[$];
+    int demand[UNITS];
+    restore_flight_t restore_flight[int];
+    int read_expect[bit [47:0]];
+
+    // save sequencing
+    save_job jobs[$];
+    int group_counter;
+    int save_jobs_since_reset;
+    save_flight_t save_flight[int];
+    expected_write_t expected_write[bit [47:0]][$];
+    line_t memory[bit [41:0]];
+
+    // counters for the report
+    int commands_seen;
+    int writes_seen;
+    int restore_lines_seen;
+    int save_lines_seen;
+
+    function new(int width);
+      gang_width = width;
+      for (int q = 0; q < QUEUES; q++) begin
+        for (int k = 0; k < 8; k++) desc[q][k] = '0;
+        for (int w = 0; w < WAVES; w++) begin
+          entry[q][w][0] = '0;
+          entry[q][w][1] = '0;
+        end
+      end
+      core_reset();
+      irq_enable = 32'h1;
+    endfunction
+
+    // a core reset alone; the register values of the core domain return to their reset values
+    function void core_reset();
+      for (int g = 0; g < GANGS; g++) begin
+        state[g] = ST_IDLE;
+        prior_state[g] = ST_IDLE;
+        resume_held[g] = 0;
+        suspend_held[g] = 0;
+        held_slice[g] = 0;
+        slice[g] = 0;
+        commands_done[g] = 0;
+        restore_lines_left[g] = 0;
+        writes_left[g] = 0;
+        last_change[g] = cycle;
+      end
+      for (int q = 0; q < QUEUES; q++) begin
+        enable_cleared[q] = 1;
+        drain_watch[q] = 0;
+        for (int w = 0; w < WAVES; w++) begin
+          live[q][w] = 0;
+          saved[q][w] = 0;
+          save_handle[q][w] = -1;
+          ended_at[q][w] = -1000;
+        end
+      end
+      for (int u = 0; u < UNITS; u++) begin
+        free_map[u] = '1;
+        unit_free[u] = SLOTS;
+        demand[u] = 0;
+        for (int s = 0; s < SLOTS; s++) freed_at[u][s] = -1000;
+      end
+      pending.delete();
+      restore_gang = -1;
+      restore_granted = 0;
+      restore_commands.delete();
+      restore_flight.delete();
+      read_expect.delete();
+      jobs.delete();
+      save_flight.delete();
+      expected_write.delete();
+      save_jobs_since_reset = 0;
+      gang_drain_limit = 0;
+      queue_drain_limit = 0;
+      drain_time_limit = 32'h010000;
+      irq_status = 0;
+      irq_enable = 32'h1;
+      error_code = 0;
+      error_info = 0;
+      error_count = 0;
+    endfunction
+
+    // descriptor fields
+    function bit enabled(int q);
+      return desc[q][3][24] && !enable_cleared[q];
+    endfunction
+
+    function int gang_of(int q);
+      return int'(desc[q][3][11:8]);
+    endfunction
+
+    function int wave_count(int q);
+      return int'(desc[q][3][4:0]);
+    endfunction
+
+    function int priority_of(int q);
+      return int'(desc[q][3][19:16]);
+    endfunction
+
+    function bit [41:0] base_of(int q);
+      return {desc[q][1][9:0], desc[q][0]};
+    endfunction
+
+    function int area_of(int q);
+      return int'(desc[q][2][15:0]);
+    endfunction
+
+    function int entry_unit(int q, int w);
+      return int'(entry[q][w][0][5:0]);
+    endfunction
+
+    function int entry_lines(int q, int w);
+      return int'(entry[q][w][0][25:16]);
+    endfunction
+
+    function int entry_offset(int q, int w);
+      return int'(entry[q][w][1][13:0]);
+    endfunction
+
+    function void members(int g, ref int list[$]);
+      list.delete();
+      for (int q = 0; q < QUEUES; q++)
+        if (enabled(q) && gang_of(q) == g) list.push_back(q);
+    endfunction
+
+    function int member_index(int q);
+      int list[$];
+      members(gang_of(q), list);
+      foreach (list[i]) if (list[i] == q) return i;
+      return -1;
+    endfunction
+
+    function bit busy(int q);
+      return enabled(q) && state[gang_of(q)] != ST_IDLE;
+    endfunction
+
+    function int queue_live(int q);
+      int count = 0;
+      for (int w = 0; w < WAVES; w++) count += live[q][w];
+      return count;
+    endfunction
+
+    function int gang_live(int g);
+      int list[$];
+      int count = 0;
+      members(g, list);
+      foreach (list[i]) count += queue_live(list[i]);
+      return count;
+    endfunction
+
+    function void set_state(int g, int value);
+      if (verbose) $display("%0d model gang %0d state %0d -> %0d", cycle, g, state[g], value);
+      state[g] = value;
+      last_change[g] = cycle;
+    endfunction
+
+    function void record_error(int code, bit [31:0] info);
+      errors_seen[code] = errors_seen.exists(code) ? errors_seen[code] + 1 : 1;
+      if (error_count < 32'hFFFF) error_count++;
+      if (!irq_status[0]) begin
+        error_code = code;
+        error_info = info;
+        irq_status[0] = 1;
+      end
+    endfunction
+
+    function bit irq_expected();
+      return |(irq_status[2:0] & irq_enable[2:0]);
+    endfunction
+
+    // gang requests
+    function void gang_transfer(bit [63:0] data);
+      int op = int'(data[1:0]);
+      int g = int'(data[7:2]);
+      int length = int'(data[31:8]);
+      if (op == 0 || op == 3 || g >= GANGS || (op == GANG_RESUME && length == 0)) begin
+        record_error(E_GANG_REQUEST, data[31:0]);
+        return;
+      end
+      if (op == GANG_RESUME) begin
+        case (state[g])
+          ST_IDLE, ST_SAVED: begin
+            if (resume_held[g]) record_error(E_GANG_REQUEST, data[31:0]);
+            else begin
+              prior_state[g] = state[g];
+              slice[g] = length;
+              request_bits[g] = data[31:0];
+              set_state(g, ST_PENDING);
+              pending.push_back(g);
+            end
+          end
+          ST_DRAINING, ST_SAVING: begin
+            if (resume_held[g]) record_error(E_GANG_REQUEST, data[31:0]);
+            else begin
+              resume_held[g] = 1;
+              held_slice[g] = length;
+              request_bits[g] = data[31:0];
+            end
+          end
+          default: record_error(E_GANG_REQUEST, data[31:0]);
+        endcase
+      end else begin
+        case (state[g])
+          ST_RUNNING: expire(g, group_counter++);
+          ST_PENDING, ST_RESTORING: begin
+            if (suspend_held[g]) record_error(E_GANG_REQUEST, data[31:0]);
+            else suspend_held[g] = 1;
+          end
+          default: record_error(E_GANG_REQUEST, data[31:0]);
+        endcase
+      end
+    endfunction
+
+    // drain-or-save decision in the expiry cycle
+    function void expire(int g, int group);
+      int list[$];
+      int total;
+      bit any_saved = 0;
+      save_job job;
+      members(g, list);
+      total = gang_live(g);
+      job = new(g, group, cycle);
+      foreach (list[i]) begin
+        int q = list[i];
+        if (total <= int'(gang_drain_limit[9:0]) && queue_live(q) <= int'(queue_drain_limit[4:0])) begin
+          drain_watch[q] = 1;
+          drain_deadline[q] = cycle + longint'(drain_time_limit[23:0]);
+        end else begin
+          any_saved = 1;
+          job.queue_in[q] = 1;
+          for (int w = 0; w < WAVES; w++) job.todo[q][w] = live[q][w];
+        end
+      end
+      expired_cycle[g] = cycle;
+      if (any_saved) begin
+        jobs.push_back(job);
+        set_state(g, ST_SAVING);
+      end else begin
+        set_state(g, ST_DRAINING);
+      end
+    endfunction
+
+    // loading of the next pending gang; refusals are decided here
+    function void load_next();
+      while (restore_gang < 0 && pending.size() > 0) begin
+        int g = pending.pop_front();
+        int list[$];
+        int code = 0;
+        int load[UNITS];
+        bit from_saved = prior_state[g] == ST_SAVED;
+        members(g, list);
+        for (int u = 0; u < UNITS; u++) load[u] = 0;
+        if (list.size() > gang_width) code = E_MEMBERS;
+        if (code == 0)
+          foreach (list[i]) begin
+            int q = list[i];
+            int count = wave_count(q);
+            int area_sum = 0;
+            if (count > WAVES) begin
+              code = E_ENTRY;
+              break;
+            end
+            for (int w = 0; w < count; w++) begin
+              area_sum += entry_lines(q, w);
+              if (!from_saved || saved[q][w]) begin
+                if (entry_unit(q, w) >= UNITS) code = E_ENTRY;
+                else load[entry_unit(q, w)]++;
+              end
+            end
+            if (code != 0) break;
+            if (area_sum > area_of(q)) begin
+              code = E_AREA;
+              break;
+            end
+          end
+        if (code == 0)
+          for (int u = 0; u < UNITS; u++)
+            if (load[u] > SLOTS) code = E_DEMAND;
+        if (code != 0) begin
+          record_error(code, request_bits[g]);
+          set_state(g, prior_state[g]);
+          continue;
+        end
+        restore_commands.delete();
+        foreach (list[i]) begin
+          int q = list[i];
+          for (int w = 0; w < wave_count(q); w++)
+            if (!from_saved || saved[q][w]) begin
+              expected_command_t command;
+              command.queue = q;
+              command.wave = w;
+              command.op = from_saved ? OP_RESTORE : OP_LAUNCH;
+              command.unit = entry_unit(q, w);
+              command.lines = entry_lines(q, w);
+              command.priority_level = priority_of(q);
+              command.handle_low = handle_low(i, w);
+              restore_commands.push_back(command);
+            end
+        end
+        for (int u = 0; u < UNITS; u++) demand[u] = load[u];
+        restore_gang = g;
+        restore_granted = 0;
+        commands_done[g] = 0;
+        restore_lines_left[g] = 0;
+        if (restore_commands.size() == 0) begin
+          // nothing to start, so the gang runs at once
+          for (int u = 0; u < UNITS; u++) unit_free[u] -= demand[u];
+          commands_done[g] = 1;
+          restore_gang = -1;
+          set_state(g, ST_RESTORING);
+          check_running(g);
+        end
+      end
+    endfunction
+
+    function void check_running(int g);
+      if (state[g] == ST_RESTORING && commands_done[g] && restore_lines_left[g] == 0) begin
+        set_state(g, ST_RUNNING);
+        running_cycle[g] = cycle;
+        expiry_at[g] = cycle + longint'(slice[g]);
+      end
+    endfunction
+
+    // lowest free slot, allowing for slots freed too recently for the block to have seen
+    function void check_slot(int u, int s, string what);
+      if (!free_map[u][s]) begin
+        bench_fail($sformatf("%s: unit %0d slot %0d is not free", what, u, s));
+        return;
+      end
+      for (int k = 0; k < s; k++)
+        if (free_map[u][k] && freed_at[u][k] < cycle - window)
+          bench_fail($sformatf("%s: slot %0d of unit %0d is not the lowest free slot (%0d)", what, s, u, k));
+    endfunction
+
+    function void observe_command(bit [63:0] data);
+      command_t command = decode_command(data);
+      commands_seen++;
+      if (data[63:47] != 0) bench_fail($sformatf("command %h has reserved bits set", data));
+      if (command.op == OP_SAVE) observe_save_command(command);
+      else if (command.op == OP_LAUNCH || command.op == OP_RESTORE) observe_start_command(command);
+      else bench_fail($sformatf("command %h has op 3", data));
+    endfunction
+
+    function void observe_start_command(command_t command);
+      expected_command_t expected;
+      int g;
+      int q = command.queue;
+      int w = command.wave;
+      string what = $sformatf("%s command q%0d w%0d", command.op == OP_LAUNCH ? "launch" : "restore", q, w);
+      if (restore_gang < 0 || restore_commands.size() == 0) begin
+        bench_fail($sformatf("%s not expected (raw %h)", what, command.raw));
+        return;
+      end
+      g = restore_gang;
+      expected = restore_commands.pop_front();
+      if (command.queue != expected.queue || command.wave != expected.wave || command.op != expected.op ||
+          command.unit != expected.unit || command.lines != expected.lines ||
+          command.priority_level != expected.priority_level || (command.handle & 10'h1FF) != expected.handle_low)
+        bench_fail($sformatf("%s (raw %h) differs from expected op %0d q%0d w%0d unit %0d lines %0d priority %0d handle %03h",
+                             what, command.raw, expected.op, expected.queue, expected.wave, expected.unit,
+                             expected.lines, expected.priority_level, expected.handle_low));
+      q = expected.queue;
+      w = expected.wave;
+      if (!restore_granted) begin
+        for (int u = 0; u < UNITS; u++)
+          if ($countones(free_map[u]) < demand[u])
+            bench_fail($sformatf("gang %0d granted while unit %0d has %0d free slots for a demand of %0d",
+                                 g, u, $countones(free_map[u]), demand[u]));
+        for (int u = 0; u < UNITS; u++) unit_free[u] -= demand[u];
+        restore_granted = 1;
+        set_state(g, ST_RESTORING);
+      end
+      if (command.unit < UNITS) begin
+        check_slot(command.unit, command.slot, what);
+        free_map[command.unit][command.slot] = 0;
+      end
+      live[q][w] = 1;
+      wave_unit[q][w] = command.unit;
+      wave_slot[q][w] = command.slot;
+      entry[q][w][0] = entry_word0(entry_unit(q, w), command.slot, entry_lines(q, w));
+      entry[q][w][1] = {18'd0, entry[q][w][1][13:0]};
+      if (expected.op == OP_RESTORE) begin
+        restore_flight_t flight;
+        saved[q][w] = 0;
+        if (restore_flight.exists(command.handle))
+          bench_fail($sformatf("%s reuses restore handle %03h while q%0d w%0d has %0d of %0d lines to come", what,
+                               command.handle, restore_flight[command.handle].queue, restore_flight[command.handle].wave,
+                               restore_flight[command.handle].lines - restore_flight[command.handle].next_index,
+                               restore_flight[command.handle].lines));
+        flight.queue = q;
+        flight.wave = w;
+        flight.lines = expected.lines;
+        flight.line_base = base_of(q) + 42'(entry_offset(q, w));
+        flight.gang = g;
+        flight.next_index = 0;
+        flight.command_cycle = cycle;
+        if (expected.lines > 0) begin
+          restore_flight[command.handle] = flight;
+          restore_lines_left[g] += expected.lines;
+          for (int i = 0; i < expected.lines; i++) begin
+            bit [47:0] address = {flight.line_base + 42'(i), 6'd0};
+            read_expect[address] = read_expect.exists(address) ? read_expect[address] + 1 : 1;
+          end
+        end
+      end
+      if (restore_commands.size() == 0) begin
+        commands_done[g] = 1;
+        restore_gang = -1;
+        check_running(g);
+      end
+    endfunction
+
+    // the save job that a save command belongs to
+    function int find_job(int q);
+      forever begin
+        int front_group;
+        int found = -1;
+        if (jobs.size() == 0) return -1;
+        front_group = jobs[0].group;
+        foreach (jobs[i]) begin
+          if (jobs[i].group != front_group) break;
+          if (jobs[i].queue_in[q] && found < 0) found = i;
+        end
+        foreach (jobs[i]) begin
+          if (jobs[i].group != front_group) break;
+          if (i != found && jobs[i].started && !job_commands_done(jobs[i])) begin
+            bench_fail($sformatf("save command for queue %0d while the save of gang %0d is unfinished", q, jobs[i].gang));
+            return found;
+          end
+        end
+        if (found >= 0) return found;
+        foreach (jobs[i]) begin
+          if (jobs[i].group != front_group) break;
+          if (!job_commands_done(jobs[i])) begin
+            bench_fail($sformatf("save command for queue %0d ahead of the save of gang %0d", q, jobs[i].gang));
+            return -1;
+          end
+        end
+        while (jobs.size() > 0 && jobs[0].group == front_group) void'(jobs.pop_front());
+      end
+    endfunction
+
+    function bit job_commands_done(save_job job);
+      for (int q = 0; q < QUEUES; q++)
+        if (job.queue_in[q])
+          for (int w = job.last_wave[q] + 1; w < WAVES; w++)
+            if (job.todo[q][w] && live[q][w]) return 0;
+      return 1;
+    endfunction
+
+    function void observe_save_command(command_t command);
+      int q = command.queue;
+      int w = command.wave;
+      int index;
+      save_job job;
+      bit crossing = 0;
+      string what = $sformatf("save command q%0d w%0d", q, w);
+      index = find_job(q);
+      if (index < 0) begin
+        bench_fail($sformatf("%s not expected (raw %h)", what, command.raw));
+        return;
+      end
+      job = jobs[index];
+      if (!job.todo[q][w] || w <= job.last_wave[q]) begin
+        bench_fail($sformatf("%s out of wave order or for a wave not live at expiry", what));
+        return;
+      end
+      for (int k = job.last_wave[q] + 1; k < w; k++)
+        if (job.todo[q][k] && live[q][k])
+          bench_fail($sformatf("%s skips live wave %0d", what, k));
+      if (!live[q][w]) begin
+        if (ended_at[q][w] >= cycle - window) crossing = 1;
+        else bench_fail($sformatf("%s for a wave that ended at cycle %0d", what, ended_at[q][w]));
+      end
+      if (command.unit != wave_unit[q][w] || command.slot != wave_slot[q][w] || command.lines != entry_lines(q, w) ||
+          command.priority_level != priority_of(q) || (command.handle & 10'h1FF) != handle_low(member_index(q), w))
+        bench_fail($sformatf("%s (raw %h) differs from expected unit %0d slot %0d lines %0d priority %0d handle %03h",
+                             what, command.raw, wave_unit[q][w], wave_slot[q][w], entry_lines(q, w), priority_of(q),
+                             handle_low(member_index(q), w)));
+      if (!job.started) begin
+        job.started = 1;
+        job.context_bit = (command.handle >> 9) & 1;
+        if (job.context_bit != (save_jobs_since_reset & 1))
+          bench_fail($sformatf("%s: context bit %0d in gang save %0d since reset", what, job.context_bit,
+                               save_jobs_since_reset));
+        save_jobs_since_reset++;
+      end else if (((command.handle >> 9) & 1) != job.context_bit)
+        bench_fail($sformatf("%s: context bit changed within one gang save", what));
+      if (save_flight.exists(command.handle))
+        bench_fail($sformatf("%s reuses save handle %03h while in flight", what, command.handle));
+      job.last_wave[q] = w;
+      entry[q][w][1] = 32'(job.offset[q]);
+      entry[q][w][0] = entry_word0(entry_unit(q, w), wave_slot[q][w], entry_lines(q, w));
+      if (!crossing) begin
+        save_flight_t flight;
+        flight.queue = q;
+        flight.wave = w;
+        flight.lines = entry_lines(q, w);
+        flight.line_base = base_of(q) + 42'(job.offset[q]);
+        flight.gang = job.gang;
+        flight.received = 0;
+        save_flight[command.handle] = flight;
+        save_handle[q][w] = command.handle;
+      end
+      job.offset[q] += entry_lines(q, w);
+    endfunction
+
+    function void observe_slot_free(bit [31:0] data);
+      int kind = int'(data[0]);
+      int q = int'(data[6:1]);
+      int w = int'(data[10:7]);
+      int u = int'(data[16:11]);
+      int s = int'(data[21:17]);
+      bit in_flight = save_handle[q][w] >= 0;
+      if (!live[q][w] || (kind == SF_SAVED && !in_flight)) begin
+        record_error(E_SLOT_FREE, data);
+        return;
+      end
+      if (u != wave_unit[q][w] || s != wave_slot[q][w])
+        bench_note($sformatf("slot-free event q%0d w%0d names unit %0d slot %0d, wave holds %0d/%0d",
+                             q, w, u, s, wave_unit[q][w], wave_slot[q][w]));
+      live[q][w] = 0;
+      if (u < UNITS) begin
+        free_map[u][s] = 1;
+        freed_at[u][s] = cycle;
+        unit_free[u]++;
+      end
+      if (kind == SF_SAVED) saved[q][w] = 1;
+      else ended_at[q][w] = cycle;
+      if (in_flight) begin
+        save_flight.delete(save_handle[q][w]);
+        save_handle[q][w] = -1;
+      end
+    endfunction
+
+    function void observe_save_line(bit [19:0] tag, line_t data);
+      int handle = int'(tag[19:10]);
+      int index = int'(tag[9:0]);
+      save_flight_t flight;
+      bit [41:0] line;
+      bit [47:0] address;
+      expected_write_t write;
+      save_lines_seen++;
+      if (!save_flight.exists(handle)) begin
+        record_error(E_SAVE_TAG, {12'd0, tag});
+        return;
+      end
+      flight = save_flight[handle];
+      if (index >= flight.lines) begin
+        record_error(E_SAVE_INDEX, {12'd0, tag});
+        return;
+      end
+      line = flight.line_base + 42'(index);
+      address = {line, 6'd0};
+      write.data = data;
+      write.input_cycle = cycle;
+      write.gang = flight.gang;
+      expected_write[address].push_back(write);
+      memory[line] = data;
+      writes_left[flight.gang]++;
+      save_flight[handle].received++;
+    endfunction
+
+    // returns the pin-to-pin latency of the line, or -1
+    function longint observe_write(bit [47:0] address, line_t data);
+      expected_write_t write;
+      writes_seen++;
+      if (!expected_write.exists(address) || expected_write[address].size() == 0) begin
+        bench_fail($sformatf("write to %h not expected (token %h)", address, data[63:0]));
+        return -1;
+      end
+      write = expected_write[address].pop_front();
+      if (expected_write[address].size() == 0) expected_write.delete(address);
+      if (write.data != data)
+        bench_fail($sformatf("write to %h carries token %h, expected %h", address, data[63:0], write.data[63:0]));
+      writes_left[write.gang]--;
+      return cycle - write.input_cycle;
+    endfunction
+
+    function void observe_read_request(bit [47:0] address);
+      if (address[5:0] != 0) bench_fail($sformatf("read request %h not line aligned", address));
+      if (!read_expect.exists(address)) begin
+        bench_fail($sformatf("read request %h not expected", address));
+        return;
+      end
+      read_expect[address]--;
+      if (read_expect[address] == 0) read_expect.delete(address);
+    endfunction
+
+    function line_t memory_line(bit [41:0] line);
+      return memory.exists(line) ? memory[line] : memory_default(line);
+    endfunction
+
+    function void observe_restore_line(bit [19:0] tag, line_t data);
+      int handle = int'(tag[19:10]);
+      int index = int'(tag[9:0]);
+      restore_flight_t flight;
+      line_t expected;
+      restore_lines_seen++;
+      if (!restore_flight.exists(handle)) begin
+        bench_fail($sformatf("restore line with tag %05h names no restore in flight", tag));
+        return;
+      end
+      flight = restore_flight[handle];
+      if (flight.command_cycle >= cycle)
+        bench_fail($sformatf("restore line %05h left with or before its command", tag));
+      if (index != flight.next_index)
+        bench_fail($sformatf("restore line q%0d w%0d index %0d, expected %0d", flight.queue, flight.wave, index,
+                             flight.next_index));
+      expected = memory_line(flight.line_base + 42'(index));
+      if (data != expected)
+        bench_fail($sformatf("restore line q%0d w%0d index %0d carries token %h, expected %h", flight.queue, flight.wave,
+                             index, data[63:0], expected[63:0]));
+      restore_flight[handle].next_index++;
+      if (restore_flight[handle].next_index == flight.lines) begin
+        restore_flight.delete(handle);
+        restore_lines_left[flight.gang] = restore_lines_left[flight.gang] - flight.lines;
+        check_running(flight.gang);
+      end
+    endfunction
+
+    function bit gang_has_open_saves(int g);
+      foreach (save_flight[h]) if (save_flight[h].gang == g) return 1;
+      return 0;
+    endfunction
+
+    // internal progress, once a cycle after the pins have been observed
+    function void tick(longint now);
+      int group = -1;
+      cycle = now;
+      for (int g = 0; g < GANGS; g++) begin
+        if (state[g] == ST_RUNNING && suspend_held[g]) begin
+          suspend_held[g] = 0;
+          if (group < 0) group = group_counter++;
+          expire(g, group);
+        end else if (state[g] == ST_RUNNING && cycle >= expiry_at[g]) begin
+          if (group < 0) group = group_counter++;
+          expire(g, group);
+        end
+      end
+      for (int g = 0; g < GANGS; g++) begin
+        save_job job;
+        int list[$];
+        if (state[g] != ST_DRAINING && state[g] != ST_SAVING) continue;
+        members(g, list);
+        foreach (list[i]) begin
+          int q = list[i];
+          if (drain_watch[q] && cycle >= drain_deadline[q]) begin
+            drain_watch[q] = 0;
+            if (queue_live(q) > 0) begin
+              if (job == null) begin
+                if (group < 0) group = group_counter++;
+                job = new(g, group, cycle);
+              end
+              job.queue_in[q] = 1;
+              for (int w = 0; w < WAVES; w++) job.todo[q][w] = live[q][w];
+            end
+          end
+        end
+        if (job != null) begin
+          jobs.push_back(job);
+          set_state(g, ST_SAVING);
+        end
+      end
+      for (int g = 0; g < GANGS; g++) begin
+        if (state[g] == ST_DRAINING && gang_live(g) == 0) begin
+          finish_switch(g, ST_IDLE);
+          irq_status[2] = 1;
+        end else if (state[g] == ST_SAVING && gang_live(g) == 0 && writes_left[g] == 0 && !gang_has_open_saves(g)) begin
+          finish_switch(g, ST_SAVED);
+          irq_status[1] = 1;
+        end
+      end
+      load_next();
+    endfunction
+
+    function void finish_switch(int g, int value);
+      int list[$];
+      members(g, list);
+      foreach (list[i]) drain_watch[list[i]] = 0;
+      for (int i = jobs.size() - 1; i >= 0; i--)
+        if (jobs[i].gang == g) jobs.delete(i);
+      set_state(g, value);
+      if (resume_held[g]) begin
+        resume_held[g] = 0;
+        prior_state[g] = value;
+        slice[g] = held_slice[g];
+        set_state(g, ST_PENDING);
+        pending.push_back(g);
+      end
+    endfunction
+
+    // no transition is due within margin cycles and nothing is in flight
+    function bit settled(int margin);
+      if (pending.size() > 0 || restore_gang >= 0 || restore_flight.size() > 0 || save_flight.size() > 0 ||
+          expected_write.size() > 0 || read_expect.size() > 0)
+        return 0;
+      foreach (jobs[i]) if (!job_commands_done(jobs[i])) return 0;
+      for (int g = 0; g < GANGS; g++) begin
+        if (state[g] == ST_PENDING || state[g] == ST_RESTORING || state[g] == ST_SAVING) return 0;
+        if (state[g] == ST_RUNNING && expiry_at[g] - cycle < margin) return 0;
+        if (cycle - last_change[g] < window) return 0;
+      end
+      for (int q = 0; q < QUEUES; q++)
+        if (drain_watch[q] && drain_deadline[q] - cycle < margin && queue_live(q) > 0) return 0;
+      return 1;
+    endfunction
+
+    // a change of the live count of queue q near now could meet a decision of the block
+    function bit decision_near(int q, int margin);
+      int g = gang_of(q);
+      if (!enabled(q)) return 0;
+      if (state[g] == ST_RUNNING && expiry_at[g] - cycle < margin) return 1;
+      if (state[g] == ST_RUNNING && suspend_held[g]) return 1;
+      if (drain_watch[q] && drain_deadline[q] - cycle < margin && drain_deadline[q] - cycle > -margin) return 1;
+      if ((state[g] == ST_DRAINING || state[g] == ST_SAVING) && cycle - expired_cycle[g] < margin) return 1;
+      return 0;
+    endfunction
+
+    // registers
+    function bit [1:0] reg_read(bit [15:0] address, output bit [31:0] data);
+      data = '0;
+      if (address[1:0] != 0) return RESP_SLVERR;
+      if (address >= REG_ENTRY && address < REG_ENTRY + 16'h2000) begin
+        int offset = int'(address - REG_ENTRY);
+        data = entry[offset / 128][(offset % 128) / 8][(offset % 8) / 4];
+        return RESP_OKAY;
+      end
+      if (address >= REG_DESC && address < REG_DESC + 16'h0800) begin
+        int offset = int'(address - REG_DESC);
+        int q = offset / 32;
+        int k = (offset % 32) / 4;
+        data = desc[q][k];
+        if (k == 3 && enable_cleared[q]) data[24] = 0;
+        return RESP_OKAY;
+      end
+      if (address >= REG_GANG_STATUS && address < REG_GANG_STATUS + 16'd64) begin
+        int g = int'(address - REG_GANG_STATUS) / 4;
+        data = 32'(state[g]) | (32'(resume_held[g]) << 8) | (32'(suspend_held[g]) << 9);
+        return RESP_OKAY;
+      end
+      if (address >= REG_QUEUE_STATUS && address < REG_QUEUE_STATUS + 16'd256) begin
+        int q = int'(address - REG_QUEUE_STATUS) / 4;
+        for (int w = 0; w < WAVES; w++) begin
+          data[w] = live[q][w];
+          data[16 + w] = saved[q][w];
+        end
+        return RESP_OKAY;
+      end
+      if (address >= REG_UNIT_FREE && address < REG_UNIT_FREE + 16'd160) begin
+        data = 32'(unit_free[int'(address - REG_UNIT_FREE) / 4]);
+        return RESP_OKAY;
+      end
+      if (address >= REG_UNIT_MAP && address < REG_UNIT_MAP + 16'd160) begin
+        data = free_map[int'(address - REG_UNIT_MAP) / 4];
+        return RESP_OKAY;
+      end
+      case (address)
+        REG_ID: data = ID_VALUE;
+        REG_CONFIG: data = 32'(gang_width);
+        REG_GANG_DRAIN_LIMIT: data = gang_drain_limit;
+        REG_QUEUE_DRAIN_LIMIT: data = queue_drain_limit;
+        REG_DRAIN_TIME_LIMIT: data = drain_time_limit;
+        REG_IRQ_STATUS: data = irq_status;
+        REG_IRQ_ENABLE: data = irq_enable;
+        REG_ERROR_CODE: data = error_code;
+        REG_ERROR_INFO: data = error_info;
+        REG_ERROR_COUNT: data = error_count;
+        default: return RESP_SLVERR;
+      endcase
+      return RESP_OKAY;
+    endfunction
+
+    // bits of a read that are checked
+    function bit [31:0] reg_mask(bit [15:0] address);
+      if (address == REG_CONFIG) return 32'hF;
+      if (address == REG_ERROR_CODE) return irq_status[0] ? 32'hF : 32'h0;
+      if (address == REG_ERROR_INFO) return irq_status[0] ? 32'hFFFFFFFF : 32'h0;
+      return 32'hFFFFFFFF;
+    endfunction
+
+    function bit [31:0] merge(bit [31:0] old, bit [31:0] data, bit [3:0] strobe);
+      bit [31:0] result = old;
+      for (int b = 0; b < 4; b++) if (strobe[b]) result[b*8 +: 8] = data[b*8 +: 8];
+      return result;
+    endfunction
+
+    function bit [1:0] reg_write(bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
+      if (address[1:0] != 0) return RESP_SLVERR;
+      if (address >= REG_ENTRY && address < REG_ENTRY + 16'h2000) begin
+        int offset = int'(address - REG_ENTRY);
+        int q = offset / 128;
+        int w = (offset % 128) / 8;
+        int k = (offset % 8) / 4;
+        if (busy(q)) return RESP_SLVERR;
+        entry[q][w][k] = merge(entry[q][w][k], data, strobe);
+        return RESP_OKAY;
+      end
+      if (address >= REG_DESC && address < REG_DESC + 16'h0800) begin
+        int offset = int'(address - REG_DESC);
+        int q = offset / 32;
+        int k = (offset % 32) / 4;
+        bit [31:0] word;
+        if (busy(q)) return RESP_SLVERR;
+        word = merge(desc[q][k], data, strobe);
+        if (k == 3 && word[24] && state[int'(word[11:8])] != ST_IDLE) return RESP_SLVERR;
+        desc[q][k] = word;
+        if (k == 3) enable_cleared[q] = 0;
+        return RESP_OKAY;
+      end
+      case (address)
+        REG_GANG_DRAIN_LIMIT: gang_drain_limit = merge(gang_drain_limit, data, strobe) & 32'h3FF;
+        REG_QUEUE_DRAIN_LIMIT: queue_drain_limit = merge(queue_drain_limit, data, strobe) & 32'h1F;
+        REG_DRAIN_TIME_LIMIT: drain_time_limit = merge(drain_time_limit, data, strobe) & 32'hFFFFFF;
+        REG_IRQ_STATUS: irq_status = irq_status & ~(merge(32'd0, data, strobe) & 32'h7);
+        REG_IRQ_ENABLE: irq_enable = merge(irq_enable, data, strobe) & 32'h7;
+        REG_ERROR_COUNT: error_count = 0;
+        default: return RESP_SLVERR;
+      endcase
+      return RESP_OKAY;
+    endfunction
+
+    // left over at the end of a run
+    function void final_check();
+      if (restore_commands.size() > 0)
+        bench_fail($sformatf("%0d launch or restore commands never seen", restore_commands.size()));
+      if (pending.size() > 0) bench_fail($sformatf("%0d gangs still pending", pending.size()));
+      foreach (restore_flight[h])
+        bench_fail($sformatf("restore of q%0d w%0d stopped at line %0d of %0d", restore_flight[h].queue,
+                             restore_flight[h].wave, restore_flight[h].next_index, restore_flight[h].lines));
+      foreach (expected_write[a])
+        bench_fail($sformatf("%0d writes to %h never seen", expected_write[a].size(), a));
+      foreach (read_expect[a]) bench_fail($sformatf("read request %h never seen", a));
+      foreach (jobs[i])
+        if (!job_commands_done(jobs[i])) bench_fail($sformatf("save of gang %0d has waves without a save command", jobs[i].gang));
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,739 @@
+  // sustained save and restore streams across gang boundaries
+  task automatic test_workload();
+    int queues[4][$];
+    longint first;
+    longint last;
+    int lines;
+    longint window;
+    max_cycles = 40000;
+    queues[0] = '{0, 1, 2, 3};
+    queues[1] = '{4, 8, 12, 16};
+    queues[2] = '{5, 6, 7, 9};
+    queues[3] = '{20, 24, 28, 32};
+    fabric.latency = 48;
+    shader.in_order = 1;
+    shader.saved_delay_max = 0;
+    start_block();
+    for (int g = 0; g < 4; g++)
+      foreach (queues[g][i]) configure_gang_queue(queues[g][i], g, 5, 64, (queues[g][i] * 5) % UNITS, area_base(queues[g][i]));
+
+    // saved images of gangs 2 and 3
+    gang(GANG_RESUME, 2, 100000);
+    gang(GANG_RESUME, 3, 100000);
+    wait_state(2, ST_RUNNING);
+    wait_state(3, ST_RUNNING);
+    gang(GANG_SUSPEND, 2, 0);
+    gang(GANG_SUSPEND, 3, 0);
+    wait_state(2, ST_SAVED);
+    wait_state(3, ST_SAVED);
+    gang(GANG_RESUME, 0, 100000);
+    gang(GANG_RESUME, 1, 100000);
+    wait_state(0, ST_RUNNING);
+    wait_state(1, ST_RUNNING);
+    settle();
+
+    // both streams at once
+    clear_measurement();
+    measure = 1;
+    qs_requests.push_back(gang_request(GANG_SUSPEND, 0, 0));
+    qs_requests.push_back(gang_request(GANG_SUSPEND, 1, 0));
+    qs_requests.push_back(gang_request(GANG_RESUME, 2, 100000));
+    gang(GANG_RESUME, 3, 100000);
+    wait_state(0, ST_SAVED);
+    wait_state(1, ST_SAVED);
+    wait_state(2, ST_RUNNING);
+    wait_state(3, ST_RUNNING);
+    measure = 0;
+
+    first = write_first[0] < write_first[1] ? write_first[0] : write_first[1];
+    last = write_last[0] > write_last[1] ? write_last[0] : write_last[1];
+    lines = write_count[0] + write_count[1];
+    window = last - first + 1;
+    $display("save window: cycles %0d to %0d, %0d lines, %0d cycles without mf_wr credit", first, last, lines,
+             write_credit_empty_cycles);
+    if (lines != 2 * 4 * 5 * 64 || window < 2000) bench_fail($sformatf("save stream of %0d lines over %0d cycles", lines, window));
+    $display("FIGURE save_lines_per_kcycle %0d", longint'(lines) * 1000 / window);
+    $display("FIGURE save_gang_gap_cycles %0d", write_first[1] - write_last[0] - 1);
+    $display("FIGURE save_latency_cycles %0d", save_latency_max);
+    $display("save latency from %0d to %0d cycles", save_latency_min, save_latency_max);
+
+    first = restore_first[2] < restore_first[3] ? restore_first[2] : restore_first[3];
+    last = restore_last[2] > restore_last[3] ? restore_last[2] : restore_last[3];
+    lines = restore_count[2] + restore_count[3];
+    window = last - first + 1;
+    $display("restore window: cycles %0d to %0d, %0d lines, %0d cycles without se_rs credit", first, last, lines,
+             restore_credit_empty_cycles);
+    if (lines != 2 * 4 * 5 * 64 || window < 2000)
+      bench_fail($sformatf("restore stream of %0d lines over %0d cycles", lines, window));
+    $display("FIGURE restore_lines_per_kcycle %0d", longint'(lines) * 1000 / window);
+    $display("FIGURE restore_gang_gap_cycles %0d", restore_first[3] - restore_last[2] - 1);
+    $display("FIGURE restore_latency_cycles %0d", restore_latency_max);
+    $display("restore latency from %0d to %0d cycles", restore_latency_min, restore_latency_max);
+    if (save_latency_max > 7 || restore_latency_max > 7) bench_fail("latency above 7 cycles");
+
+    check_status('{0, 1, 2, 3}, '{0, 4, 20}, '{0, 5, 20});
+  endtask
+
+  // a core reset alone in mid-traffic, then a gang request at edge 4
+  task automatic test_reset_core();
+    bit [63:0] request;
+    int id;
+    int read_id;
+    axi_result_t result;
+    max_cycles = 30000;
+    fabric.latency = 100;
+    start_block();
+    configure_gang_queue(0, 0, 4, 32, 0, area_base(0));
+    configure_gang_queue(1, 0, 4, 32, 4, area_base(1));
+    configure_gang_queue(2, 1, 4, 32, 8, area_base(2));
+    configure_gang_queue(3, 1, 4, 32, 12, area_base(3));
+    gang(GANG_RESUME, 1, 100000);
+    wait_state(1, ST_RUNNING);
+    gang(GANG_SUSPEND, 1, 0);
+    wait_state(1, ST_SAVED);
+    gang(GANG_RESUME, 0, 100000);
+    wait_state(0, ST_RUNNING);
+    settle();
+
+    // both streams running, an AXI read outstanding
+    gang(GANG_SUSPEND, 0, 0);
+    gang(GANG_RESUME, 1, 100000);
+    while (sv_sent < 60 || rs_seen < 10) @(core_done);
+    axi_submit(0, REG_ID, 0, 0, 1, -1, id);
+    cycles(2);
+    core_reset_request = 10;
+    cycles(4);
+    axi_submit(0, REG_ID, 0, 0, 1, -1, read_id);
+    request = gang_request(0, 5, 0);
+    qs_requests.push_back(request);
+    axi_wait_result(id, result);
+    while (core_edge < 6) @(core_done);
+    if (qs_requests.size() != 0 || qs_transfer_edge != 4)
+      bench_fail($sformatf("gang request presented from edge 4 taken at edge %0d", qs_transfer_edge));
+    axi_wait_result(read_id, result);
+    if (result.aborted || result.response != RESP_OKAY) bench_fail("read issued during the core reset not answered OKAY");
+    expect_error(E_GANG_REQUEST, request[31:0]);
+
+    // everything back to its reset state, tables kept
+    for (int g = 0; g < GANGS; g++) reg_check(REG_GANG_STATUS + 16'(4 * g));
+    for (int q = 0; q < 4; q++) begin
+      reg_check(REG_QUEUE_STATUS + 16'(4 * q));
+      reg_check(desc_address(q, 0));
+      reg_check(desc_address(q, 3));
+    end
+    for (int u = 0; u < 16; u++) begin
+      reg_check(REG_UNIT_FREE + 16'(4 * u));
+      reg_check(REG_UNIT_MAP + 16'(4 * u));
+    end
+    reg_check(REG_ERROR_COUNT);
+    reg_check(REG_DRAIN_TIME_LIMIT);
+
+    // the block works again once the descriptors are enabled
+    for (int q = 0; q < 4; q++) reg_write(desc_address(q, 3), desc_word3(4, q / 2, q % 16, 1));
+    reg_write(REG_ERROR_COUNT, 0);
+    gang(GANG_RESUME, 0, 100000);
+    gang(GANG_RESUME, 1, 100000);
+    wait_state(0, ST_RUNNING);
+    wait_state(1, ST_RUNNING);
+    gang(GANG_SUSPEND, 0, 0);
+    wait_state(0, ST_SAVED);
+    gang(GANG_RESUME, 0, 100000);
+    wait_state(0, ST_RUNNING);
+    check_status('{0, 1}, '{0, 2}, '{0, 8});
+  endtask
+
+  // an AXI reset alone in mid-traffic, then an access at the first axi_clk edge
+  task automatic test_reset_axi();
+    int id;
+    int read_id;
+    axi_result_t result;
+    max_cycles = 30000;
+    fabric.latency = 150;
+    start_block();
+    configure_gang_queue(0, 0, 4, 48, 0, area_base(0));
+    configure_gang_queue(1, 0, 4, 48, 4, area_base(1));
+    gang(GANG_RESUME, 0, 100000);
+    wait_state(0, ST_RUNNING);
+    settle();
+    gang(GANG_SUSPEND, 0, 0);
+    while (sv_sent < 40) @(core_done);
+
+    // a write cut by the reset, and a read issued as the reset ends
+    axi_submit(1, REG_GANG_DRAIN_LIMIT, 32'd5, 4'hF, 0, -1, id);
+    repeat (3) @(posedge axi_clk);
+    axi_reset_request = 6;
+    axi_wait_result(id, result);
+    if (!result.aborted) bench_note("write finished before the AXI reset");
+    axi_submit(0, REG_ID, 0, 0, 1, -1, read_id);
+    axi_wait_result(read_id, result);
+    if (result.aborted) bench_fail("read issued at the end of the AXI reset was dropped");
+
+    // the core domain kept going
+    wait_state(0, ST_SAVED);
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'd5);
+    reg_check(REG_GANG_DRAIN_LIMIT);
+    check_status('{0}, '{0, 1}, '{0, 4});
+
+    // a read cut by a second reset, while a restore streams
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'd0);
+    gang(GANG_RESUME, 0, 100000);
+    while (rs_seen < 20) @(core_done);
+    axi_submit(0, REG_GANG_STATUS, 0, 0, 0, -1, id);
+    repeat (2) @(posedge axi_clk);
+    axi_reset_request = 5;
+    axi_wait_result(id, result);
+    axi_submit(1, REG_IRQ_ENABLE, 32'h7, 4'hF, 0, -1, read_id);
+    axi_wait_result(read_id, result);
+    if (result.aborted) bench_fail("write issued at the end of the AXI reset was dropped");
+    reg_check(REG_IRQ_ENABLE);
+    wait_state(0, ST_RUNNING);
+    check_status('{0}, '{0, 1}, '{0, 4});
+  endtask
+
+  // pulses and transfers at edges 3 and 4 after a reset
+  task automatic test_credit_reset();
+    bit [31:0] first_event = slot_free_event(SF_ENDED, 0, 0, 0, 0);
+    bit [31:0] second_event = slot_free_event(SF_ENDED, 1, 1, 1, 1);
+    bit [63:0] request = gang_request(0, 3, 0);
+    max_cycles = 30000;
+    fabric.latency = 50;
+    manual_links = 4'hF;
+    // a drive set after edge k is sampled at edge k + 2
+    while (core_edge != 1) @(core_done);
+    manual_pulse = 4'hF;
+    manual_event = first_event;
+    manual_event_valid = 1;
+    @(core_done);
+    manual_pulse = 4'hF;
+    manual_event = second_event;
+    manual_event_valid = 1;
+    start_block();
+    expect_error(E_SLOT_FREE, second_event);
+    reg_check(REG_ERROR_COUNT);
+
+    // one se_cmd credit: one command
+    configure_gang_queue(0, 0, 3, 8, 0, area_base(0));
+    gang(GANG_RESUME, 0, 100000);
+    cycles(200);
+    if (cmd_seen != 1) bench_fail($sformatf("%0d commands with one se_cmd credit", cmd_seen));
+    manual_pulse[0] = 1;
+    cycles(100);
+    if (cmd_seen != 2) bench_fail($sformatf("%0d commands with two se_cmd credits", cmd_seen));
+    credit_auto(shader.command_credits, 0);
+    wait_state(0, ST_RUNNING);
+
+    // one mf_wr credit: one write
+    gang(GANG_SUSPEND, 0, 0);
+    cycles(300);
+    if (fabric.writes != 1) bench_fail($sformatf("%0d writes with one mf_wr credit", fabric.writes));
+    credit_auto(fabric.write_credits, 2);
+    wait_state(0, ST_SAVED);
+
+    // one mf_rq and one se_rs credit: one request, one line
+    gang(GANG_RESUME, 0, 100000);
+    cycles(300);
+    if (fabric.reads != 1) bench_fail($sformatf("%0d read requests with one mf_rq credit", fabric.reads));
+    if (rs_seen != 1) bench_fail($sformatf("%0d restore lines with one se_rs credit", rs_seen));
+    credit_auto(fabric.request_credits, 3);
+    cycles(300);
+    if (rs_seen != 1) bench_fail($sformatf("%0d restore lines with one se_rs credit", rs_seen));
+    credit_auto(shader.restore_credits, 1);
+    wait_state(0, ST_RUNNING);
+    settle();
+
+    // a gang request presented at edge 3 of a second reset
+    core_reset_request = 8;
+    while (rst_n) @(core_done);
+    qs_hold_until_edge3 = 1;
+    qs_requests.push_back(request);
+    while (core_edge < 8) @(core_done);
+    qs_hold_until_edge3 = 0;
+    if (qs_edge3_transfer) bench_note("qs_gang_ready was high at edge 3; the request must have been dropped");
+    else bench_note("qs_gang_ready was low at edge 3; the request is taken at edge 4");
+    cycles(20);
+    check_errors();
+    reg_write(desc_address(0, 3), desc_word3(3, 0, 0, 1));
+    gang(GANG_RESUME, 0, 100000);
+    wait_state(0, ST_RUNNING);
+  endtask
+
+  // bad requests, bad lines, bad events and register errors
+  task automatic test_errors();
+    bit [63:0] bad[$];
+    bit [31:0] event_data;
+    bit [63:0] request;
+    int handle;
+    max_cycles = 40000;
+    start_block();
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+
+    // malformed gang requests
+    bad.push_back(gang_request(0, 1, 100));
+    bad.push_back(gang_request(3, 1, 100));
+    bad.push_back(gang_request(GANG_RESUME, 16, 100));
+    bad.push_back(gang_request(GANG_RESUME, 63, 100));
+    bad.push_back(gang_request(GANG_RESUME, 2, 0));
+    bad.push_back(gang_request(GANG_SUSPEND, 2, 0));
+    foreach (bad[i]) begin
+      gang_raw(bad[i]);
+      expect_error(E_GANG_REQUEST, bad[i][31:0]);
+    end
+    reg_check(REG_ERROR_COUNT);
+    reg_write(REG_ERROR_COUNT, 32'h1234);
+    reg_check(REG_ERROR_COUNT);
+
+    // an error with its interrupt disabled, then enabled
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    gang_raw(bad[0]);
+    cycles(30);
+    reg_check(REG_IRQ_STATUS);
+    if (irq !== 0) bench_fail("irq raised while disabled");
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    cycles(8);
+    if (irq !== 1) bench_fail("irq not raised once enabled");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    cycles(8);
+    check_errors();
+
+    // refusals at resume
+    for (int i = 0; i <= gang_width; i++) begin
+      configure_queue(40 + i, area_base(40 + i), 4, 1, 7, 0);
+      configure_wave(40 + i, 0, i, 4);
+    end
+    request = gang_request(GANG_RESUME, 7, 500);
+    gang_raw(request);
+    expect_error(E_MEMBERS, request[31:0]);
+    configure_queue(56, area_base(56), 400, 17, 8, 0);
+    for (int w = 0; w < WAVES; w++) configure_wave(56, w, w, 4);
+    request = gang_request(GANG_RESUME, 8, 500);
+    gang_raw(request);
+    expect_error(E_ENTRY, request[31:0]);
+    configure_queue(57, area_base(57), 8, 2, 9, 0);
+    configure_wave(57, 0, 3, 4);
+    configure_wave(57, 1, 40, 4);
+    request = gang_request(GANG_RESUME, 9, 500);
+    gang_raw(request);
+    expect_error(E_ENTRY, request[31:0]);
+    configure_queue(58, area_base(58), 19, 2, 10, 0);
+    configure_wave(58, 0, 3, 10);
+    configure_wave(58, 1, 4, 10);
+    request = gang_request(GANG_RESUME, 10, 500);
+    gang_raw(request);
+    expect_error(E_AREA, request[31:0]);
+    check_status('{7, 8, 9, 10}, '{56}, '{3, 4});
+
+    // a running gang: second resume, then bad slot-free events
+    configure_gang_queue(10, 5, 2, 16, 20, area_base(10));
+    gang(GANG_RESUME, 5, 100000);
+    wait_state(5, ST_RUNNING);
+    request = gang_request(GANG_RESUME, 5, 100);
+    gang_raw(request);
+    expect_error(E_GANG_REQUEST, request[31:0]);
+    event_data = slot_free_event(SF_SAVED, 10, 0, model.wave_unit[10][0], model.wave_slot[10][0]);
+    manual_event = event_data;
+    manual_event_valid = 1;
+    expect_error(E_SLOT_FREE, event_data);
+    event_data = slot_free_event(SF_ENDED, 10, 5, 20, 0);
+    manual_event = event_data;
+    manual_event_valid = 1;
+    expect_error(E_SLOT_FREE, event_data);
+    check_status('{5}, '{10}, '{20, 21});
+
+    // save lines with a foreign handle and an index beyond the state
+    shader.send_enable = 0;
+    gang(GANG_SUSPEND, 5, 0);
+    while (model.save_handle[10][1] < 0) @(core_done);
+    cycles(10);
+    handle = model.save_handle[10][0];
+    injected_tags.push_back(line_tag(handle ^ 10'h200, 3));
+    expect_error(E_SAVE_TAG, {12'd0, line_tag(handle ^ 10'h200, 3)});
+    injected_tags.push_back(line_tag(handle | 10'h0F0, 0));
+    expect_error(E_SAVE_TAG, {12'd0, line_tag(handle | 10'h0F0, 0)});
+    injected_tags.push_back(line_tag(handle, 16));
+    expect_error(E_SAVE_INDEX, {12'd0, line_tag(handle, 16)});
+    shader.send_enable = 1;
+    wait_state(5, ST_SAVED);
+    event_data = slot_free_event(SF_ENDED, 10, 0, 20, 0);
+    manual_event = event_data;
+    manual_event_valid = 1;
+    expect_error(E_SLOT_FREE, event_data);
+    check_status('{5}, '{10}, '{20, 21});
+    gang(GANG_RESUME, 5, 100000);
+    wait_state(5, ST_RUNNING);
+
+    // register map
+    reg_check(16'h0008);
+    reg_check(16'h0034);
+    reg_check(16'h0140);
+    reg_check(16'h03A0);
+    reg_check(16'h04A0);
+    reg_check(16'h0800);
+    reg_check(16'h1800);
+    reg_check(16'h4000);
+    reg_check(16'hFFFC);
+    reg_write(16'h0008, 32'h1);
+    reg_write(16'h0800, 32'h1);
+    reg_write(16'h4000, 32'h1);
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'h12345678, 4'b0001);
+    reg_check(REG_GANG_DRAIN_LIMIT);
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'h0000AB00, 4'b0010);
+    reg_check(REG_GANG_DRAIN_LIMIT);
+    reg_write(REG_DRAIN_TIME_LIMIT, 32'hFFFFFFFF);
+    reg_check(REG_DRAIN_TIME_LIMIT);
+    reg_write(REG_DRAIN_TIME_LIMIT, 32'h00000000, 4'b0100);
+    reg_check(REG_DRAIN_TIME_LIMIT);
+    reg_write(REG_QUEUE_DRAIN_LIMIT, 32'hFFFFFFFF);
+    reg_check(REG_QUEUE_DRAIN_LIMIT);
+    reg_write(desc_address(60, 5), 32'hA5A5A5A5);
+    reg_write(desc_address(60, 5), 32'h3C3C3C3C, 4'b1010);
+    reg_check(desc_address(60, 5));
+    reg_write(desc_address(60, 7), 32'h01020304);
+    reg_check(desc_address(60, 7));
+    reg_write(entry_address(60, 15, 1), 32'h00001234, 4'b0001);
+    reg_check(entry_address(60, 15, 1));
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'h0);
+    reg_write(REG_QUEUE_DRAIN_LIMIT, 32'h0);
+    reg_write(REG_DRAIN_TIME_LIMIT, 32'h010000);
+    gang(GANG_SUSPEND, 5, 0);
+    wait_state(5, ST_SAVED);
+    check_status('{5}, '{10}, '{20});
+  endtask
+
+  // design-review cases of the save side: DR-1, DR-2, DR-3
+  task automatic test_review_save();
+    max_cycles = 40000;
+    fabric.latency = 80;
+    start_block();
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+
+    // a wave retired mid-slice, then expiry into a save
+    configure_gang_queue(0, 1, 4, 12, 3, area_base(0));
+    gang(GANG_RESUME, 1, 800);
+    wait_state(1, ST_RUNNING);
+    cycles(100);
+    shader.end_wave(0, 1, cycle);
+    wait_state(1, ST_SAVED);
+    check_status('{1}, '{0}, '{3, 4, 5, 6});
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    gang(GANG_RESUME, 1, 100000);
+    wait_state(1, ST_RUNNING);
+    check_status('{1}, '{0}, '{3, 4, 5, 6});
+    gang(GANG_SUSPEND, 1, 0);
+    wait_state(1, ST_SAVED);
+
+    // ended events crossing save commands
+    configure_gang_queue(1, 2, 4, 12, 8, area_base(1));
+    gang(GANG_RESUME, 2, 100000);
+    wait_state(2, ST_RUNNING);
+    settle();
+    shader.end_on_save[1 * WAVES + 2] = 1;
+    gang(GANG_SUSPEND, 2, 0);
+    while (model.save_handle[1][0] < 0) @(core_done);
+    shader.end_wave(1, 3, cycle);
+    wait_state(2, ST_SAVED);
+    check_status('{2}, '{1}, '{8, 9, 10, 11});
+    gang(GANG_RESUME, 2, 100000);
+    wait_state(2, ST_RUNNING);
+    check_status('{2}, '{1}, '{8, 9, 10, 11});
+
+    // a slot reused by another gang between save and resume
+    configure_queue(2, area_base(2), 20, 2, 3, 2);
+    configure_wave(2, 0, 10, 10);
+    configure_wave(2, 1, 10, 10);
+    configure_queue(3, area_base(3), 30, 3, 4, 3);
+    for (int w = 0; w < 3; w++) configure_wave(3, w, 10, 10);
+    gang(GANG_RESUME, 3, 100000);
+    wait_state(3, ST_RUNNING);
+    gang(GANG_SUSPEND, 3, 0);
+    wait_state(3, ST_SAVED);
+    gang(GANG_RESUME, 4, 100000);
+    wait_state(4, ST_RUNNING);
+    gang(GANG_RESUME, 3, 100000);
+    wait_state(3, ST_RUNNING);
+    check_status('{3, 4}, '{2, 3}, '{10});
+    gang(GANG_SUSPEND, 4, 0);
+    wait_state(4, ST_SAVED);
+    shader.end_wave(2, 0, cycle);
+    cycles(40);
+    gang(GANG_RESUME, 4, 100000);
+    wait_state(4, ST_RUNNING);
+    check_status('{3, 4}, '{2, 3}, '{10});
+
+    // suspend then resume at once while mf_wr credits are held back
+    configure_gang_queue(4, 5, 2, 100, 30, area_base(4));
+    gang(GANG_RESUME, 5, 100000);
+    wait_state(5, ST_RUNNING);
+    settle();
+    fabric.write_credits.hold = 1;
+    qs_requests.push_back(gang_request(GANG_SUSPEND, 5, 0));
+    gang(GANG_RESUME, 5, 100000);
+    cycles(600);
+    if (model.state[5] != ST_SAVING || !model.resume_held[5]) bench_fail("gang 5 not saving with its resume held");
+    reg_check(REG_GANG_STATUS + 16'(4 * 5));
+    reg_check(REG_QUEUE_STATUS + 16'(4 * 4));
+    fabric.write_credits.hold = 0;
+    wait_state(5, ST_RUNNING);
+    check_status('{5}, '{4}, '{30, 31});
+  endtask
+
+  // design-review cases of the resume side: DR-11, DR-12, several expiries at once
+  task automatic test_review_resume();
+    bit [63:0] request;
+    int list[$];
+    max_cycles = 40000;
+    fabric.latency = 60;
+    start_block();
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+
+    // an oversubscribed gang is refused and the next one proceeds
+    configure_queue(10, area_base(10), 64, 16, 6, 1);
+    configure_queue(11, area_base(11), 64, 16, 6, 1);
+    configure_queue(12, area_base(12), 4, 1, 6, 1);
+    for (int w = 0; w < WAVES; w++) begin
+      configure_wave(10, w, 7, 4);
+      configure_wave(11, w, 7, 4);
+    end
+    configure_wave(12, 0, 7, 4);
+    configure_gang_queue(13, 7, 2, 8, 7, area_base(13));
+    request = gang_request(GANG_RESUME, 6, 100000);
+    qs_requests.push_back(request);
+    gang(GANG_RESUME, 7, 100000);
+    wait_state(7, ST_RUNNING);
+    expect_error(E_DEMAND, request[31:0]);
+    check_status('{6, 7}, '{13}, '{7});
+
+    // writes to a busy queue are refused
+    reg_write(desc_address(13, 0), 32'h1234, 4'hF);
+    reg_write(desc_address(13, 3), desc_word3(2, 7, 1, 0));
+    reg_write(desc_address(13, 5), 32'h55);
+    reg_write(entry_address(13, 0, 0), entry_word0(9, 0, 8));
+    reg_write(entry_address(13, 1, 1), 32'h10);
+    configure_queue(14, area_base(14), 8, 1, 8, 0);
+    reg_write(desc_address(14, 3), desc_word3(1, 7, 0, 1));
+    reg_write(entry_address(15, 0, 0), entry_word0(9, 0, 8));
+    reg_check(desc_address(13, 0));
+    reg_check(desc_address(13, 3));
+    reg_check(desc_address(13, 5));
+    reg_check(desc_address(14, 3));
+    check_status('{7, 8}, '{13}, '{7, 8});
+
+    // a drain limit raised mid-slice, then lowered mid-slice
+    gang(GANG_SUSPEND, 7, 0);
+    wait_state(7, ST_SAVED);
+    gang(GANG_RESUME, 7, 1500);
+    wait_state(7, ST_RUNNING);
+    cycles(300);
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'd16);
+    reg_write(REG_QUEUE_DRAIN_LIMIT, 32'd16);
+    wait_state(7, ST_DRAINING);
+    check_status('{7}, '{13}, '{7, 8});
+    shader.end_wave(13, 0, cycle);
+    cycles(20);
+    shader.end_wave(13, 1, cycle);
+    wait_state(7, ST_IDLE);
+    check_status('{7}, '{13}, '{7, 8});
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    gang(GANG_RESUME, 7, 1500);
+    wait_state(7, ST_RUNNING);
+    cycles(300);
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'd0);
+    wait_state(7, ST_SAVED);
+    check_status('{7}, '{13}, '{7, 8});
+
+    // two gangs expiring in the same cycle
+    configure_gang_queue(20, 9, 3, 6, 20, area_base(20));
+    configure_gang_queue(21, 10, 3, 6, 24, area_base(21));
+    qs_requests.push_back(gang_request(GANG_RESUME, 9, 603));
+    gang(GANG_RESUME, 10, 600);
+    wait_state(10, ST_RUNNING);
+    if (model.expiry_at[9] != model.expiry_at[10])
+      bench_note($sformatf("expiries at %0d and %0d", model.expiry_at[9], model.expiry_at[10]));
+    wait_state(9, ST_SAVED);
+    wait_state(10, ST_SAVED);
+    check_status('{9, 10}, '{20, 21}, '{20, 24});
+  endtask
+
+  // restore-side cases: expiry and suspend during a long restore, mixed save and drain, drain time limit
+  task automatic test_cases();
+    max_cycles = 50000;
+    fabric.latency = 300;
+    start_block();
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+
+    // a long restore with a suspend held during it, then a slice that ends during it
+    configure_gang_queue(20, 8, 3, 150, 5, area_base(20));
+    gang(GANG_RESUME, 8, 100000);
+    wait_state(8, ST_RUNNING);
+    gang(GANG_SUSPEND, 8, 0);
+    wait_state(8, ST_SAVED);
+    gang(GANG_RESUME, 8, 100000);
+    wait_state(8, ST_RESTORING);
+    gang(GANG_SUSPEND, 8, 0);
+    cycles(50);
+    if (model.state[8] != ST_RESTORING) bench_fail("restore of gang 8 too short for the case");
+    reg_check(REG_GANG_STATUS + 16'(4 * 8));
+    wait_state(8, ST_SAVED);
+    check_status('{8}, '{20}, '{5, 6, 7});
+    gang(GANG_RESUME, 8, 5);
+    wait_state(8, ST_RESTORING);
+    cycles(100);
+    reg_check(REG_GANG_STATUS + 16'(4 * 8));
+    wait_state(8, ST_SAVED);
+    check_status('{8}, '{20}, '{5, 6, 7});
+
+    // one queue drained and one saved, with a wave ended before expiry
+    fabric.latency = 120;
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'd16);
+    reg_write(REG_QUEUE_DRAIN_LIMIT, 32'd1);
+    configure_gang_queue(21, 9, 1, 10, 12, area_base(21));
+    configure_gang_queue(22, 9, 3, 10, 14, area_base(22));
+    gang(GANG_RESUME, 9, 1200);
+    wait_state(9, ST_RUNNING);
+    cycles(200);
+    shader.end_wave(22, 1, cycle);
+    wait_state(9, ST_SAVING);
+    cycles(200);
+    reg_check(REG_QUEUE_STATUS + 16'(4 * 21));
+    shader.end_wave(21, 0, cycle);
+    wait_state(9, ST_SAVED);
+    check_status('{9}, '{21, 22}, '{12, 14, 15, 16});
+    gang(GANG_RESUME, 9, 100000);
+    wait_state(9, ST_RUNNING);
+    check_status('{9}, '{21, 22}, '{12, 14, 15, 16});
+
+    // a draining queue whose waves never end is saved after the drain time limit
+    reg_write(REG_QUEUE_DRAIN_LIMIT, 32'd16);
+    reg_write(REG_DRAIN_TIME_LIMIT, 32'd400);
+    configure_gang_queue(23, 10, 2, 20, 30, area_base(23));
+    gang(GANG_RESUME, 10, 300);
+    wait_state(10, ST_DRAINING);
+    cycles(100);
+    reg_check(REG_GANG_STATUS + 16'(4 * 10));
+    wait_state(10, ST_SAVED);
+    check_status('{10}, '{23}, '{30, 31});
+    gang(GANG_RESUME, 10, 100000);
+    wait_state(10, ST_RUNNING);
+    check_status('{10}, '{23}, '{30, 31});
+  endtask
+
+  // seeded mix of everything at small sizes
+  task automatic test_random();
+    int members[GANGS][$];
+    int gangs_used = 6;
+    int next_queue = 0;
+    int steps = 0;
+    longint next_check;
+    max_cycles = 60000;
+    fabric.latency = $urandom_range(300, 30);
+    fabric.write_credits.return_delay = $urandom_range(20, 1);
+    shader.restore_credits.return_delay = $urandom_range(6, 0);
+    shader.command_credits.return_delay = $urandom_range(6, 0);
+    shader.cross_percent = 15;
+    shader.save_rate_percent = $urandom_range(100, 60);
+    shader.saved_delay_max = 10;
+    shader.end_min = 150;
+    shader.end_max = $urandom_range(2500, 600);
+    axi_ready_percent = 50;
+    $display("fabric latency %0d, waves end within %0d cycles", fabric.latency, shader.end_max);
+    start_block();
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    reg_write(REG_GANG_DRAIN_LIMIT, $urandom_range(6));
+    reg_write(REG_QUEUE_DRAIN_LIMIT, $urandom_range(3));
+    reg_write(REG_DRAIN_TIME_LIMIT, $urandom_range(1500, 200));
+
+    for (int g = 0; g < gangs_used; g++) begin
+      int count = $urandom_range(3, 1);
+      for (int i = 0; i < count; i++) begin
+        int q = next_queue;
+        int waves = $urandom_range(6, 1);
+        int area = 0;
+        next_queue += $urandom_range(3, 1);
+        members[g].push_back(q);
+        reg_write(desc_address(q, 0), area_base(q) & 32'hFFFFFFFF);
+        reg_write(desc_address(q, 1), 32'd0);
+        for (int w = 0; w < waves; w++) begin
+          int lines = $urandom_range(24, 1);
+          area += lines;
+          configure_wave(q, w, $urandom_range(7) + 8 * (g % 4), lines);
+        end
+        reg_write(desc_address(q, 2), area + $urandom_range(3));
+        reg_write(desc_address(q, 3), desc_word3(waves, g, $urandom_range(15), 1));
+      end
+    end
+
+    next_check = cycle + 3000;
+    while (cycle < 40000) begin
+      int g = $urandom_range(gangs_used - 1);
+      int action = $urandom_range(99);
+      steps++;
+      if (action < 35) begin
+        if ((model.state[g] == ST_IDLE || model.state[g] == ST_SAVED) && cycle - model.last_change[g] > 40)
+          gang(GANG_RESUME, g, $urandom_range(1500, 150));
+      end else if (action < 55) begin
+        if (model.state[g] == ST_RUNNING && model.expiry_at[g] - cycle > 40 && !recent_end(g))
+          gang(GANG_SUSPEND, g, 0);
+      end else if (action < 58) begin
+        gang_raw(gang_request($urandom_range(3) == 0 ? 0 : 3, g, 10));
+      end else if (action < 62) begin
+        if (no_decision_near(100)) begin
+          reg_write(REG_GANG_DRAIN_LIMIT, $urandom_range(6));
+          reg_write(REG_QUEUE_DRAIN_LIMIT, $urandom_range(3));
+        end
+      end else if (action < 66) begin
+        int q = members[g][0];
+        if (cycle - model.last_change[g] > 40 && model.state[g] != ST_PENDING && model.state[g] != ST_DRAINING &&
+            model.state[g] != ST_SAVING)
+          reg_write(desc_address(q, 6), $urandom());
+      end else if (action < 68 && cycle >= next_check) begin
+        random_check(members, gangs_used);
+        next_check = cycle + 3000;
+      end else begin
+        cycles($urandom_range(120, 5));
+      end
+    end
+
+    // wind down: every gang ends idle or saved
+    shader.end_max = 0;
+    for (int g = 0; g < gangs_used; g++) begin
+      int waited = 0;
+      while (model.state[g] != ST_IDLE && model.state[g] != ST_SAVED && waited < 20000) begin
+        if (model.state[g] == ST_RUNNING && !model.suspend_held[g] && !recent_end(g)) gang(GANG_SUSPEND, g, 0);
+        cycles(20);
+        waited += 20;
+      end
+    end
+    random_check(members, gangs_used);
+    $display("random steps %0d", steps);
+  endtask
+
+  function automatic bit recent_end(int g);
+    for (int q = 0; q < QUEUES; q++)
+      if (model.enabled(q) && model.gang_of(q) == g)
+        for (int w = 0; w < WAVES; w++)
+          if (model.ended_at[q][w] > cycle - 40) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit no_decision_near(int margin);
+    for (int q = 0; q < QUEUES; q++) if (model.decision_near(q, margin)) return 0;
+    for (int g = 0; g < GANGS; g++)
+      if (model.state[g] == ST_DRAINING || model.state[g] == ST_SAVING || model.state[g] == ST_PENDING ||
+          model.state[g] == ST_RESTORING)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic random_check(int members[GANGS][$], int gangs_used);
+    int waited = 0;
+    while (!model.settled(1500) && waited < 4000) begin
+      @(core_done);
+      waited++;
+    end
+    if (!model.settled(1500)) return;
+    for (int g = 0; g < gangs_used; g++) begin
+      reg_check(REG_GANG_STATUS + 16'(4 * g));
+      foreach (members[g][i]) reg_check(REG_QUEUE_STATUS + 16'(4 * members[g][i]));
+    end
+    for (int u = 0; u < 32; u += 3) reg_check(REG_UNIT_FREE + 16'(4 * u));
+    check_errors();
+  endtask
