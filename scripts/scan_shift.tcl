@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 
 # chains traced back from each scan output
 set scan_flops 0
+set instances [llength [$block getInsts]]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
@@ -36,7 +37,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set invert 0
   set start ""
   set problem ""
+  set steps 0
   while {$problem eq ""} {
+    if {[incr steps] > $instances} {
+      set problem "the path from scan_out loops through buffers"
+      break
+    }
     set port ""
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
