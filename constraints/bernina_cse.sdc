@@ -72,8 +72,9 @@ set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
 # south edge, scan
 # Chain 15 runs on axi_clk and the others on clk, so each scan port takes its chain's clock.
-# Every scan port has half the clk period.
-set scan_delay [expr {$clk_period / 2}]
+# The flow leaves scan_en free and so times it at the functional period, where its tree to every
+# scan flop needs most of the cycle. The scan ports are therefore given a quarter of the period.
+set scan_delay [expr {$clk_period / 4}]
 set scan_core_inputs [get_ports scan_en]
 set scan_core_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
