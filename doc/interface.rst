@@ -562,8 +562,7 @@ n + 5, and a read data line sampled at the ``mf_rd`` pins at edge n leaves on ``
 The specification's bound is 7 cycles each way. Each direction sustains one line a cycle while the
 other streams too, across wave and gang boundaries, as long as the partners return credits.
 
-Handles are not to be interpreted by the shader engines beyond matching. The context bit of save
-handles alternates with each gang save, and that of restore handles with each gang restore, both
-starting at 0 after a core reset. A handle is never given to a new command while a line of an earlier
+Handles are not to be interpreted by the shader engines beyond matching. The block chooses the
+context bit of each gang save and each gang restore, so its value is not specified. A handle is never given to a new command while a line of an earlier
 command with the same handle can still arrive on ``se_sv`` or leave on ``se_rs``. A restore therefore
 waits, before its first command, until the restore two gangs earlier has sent its last line.
