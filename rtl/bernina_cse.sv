@@ -253,6 +253,8 @@ module bernina_cse #(
   logic [3:0]    mover_gang;
   logic          restored_valid;
   logic [3:0]    restored_gang;
+  logic          launched_valid;
+  logic [3:0]    launched_gang;
 
   // outputs that this configuration leaves open
   /* verilator lint_off UNUSEDSIGNAL */
@@ -271,6 +273,7 @@ module bernina_cse #(
   cse_qdt u_qdt (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .reg_valid    (qdt_valid),
     .reg_ready    (qdt_ready),
     .reg_write    (qdt_write),
@@ -294,6 +297,7 @@ module bernina_cse #(
   cse_save_lists u_save_lists (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .reg_valid    (list_valid),
     .reg_ready    (list_ready),
     .reg_write    (list_write),
@@ -425,6 +429,7 @@ module bernina_cse #(
   ) u_drain_ctrl (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .qs_gang_valid         (qs_gang_valid),
     .qs_gang_ready         (qs_gang_ready),
     .qs_gang_data          (qs_gang_data),
@@ -450,6 +455,8 @@ module bernina_cse #(
     .start_restore         (start_restore),
     .restored_valid        (restored_valid),
     .restored_gang         (restored_gang),
+    .launched_valid        (launched_valid),
+    .launched_gang         (launched_gang),
     .slot_return_valid     (slot_return_valid),
     .slot_return_unit      (slot_return_unit),
     .slot_return_slot      (slot_return_slot),
@@ -509,6 +516,7 @@ module bernina_cse #(
   cse_resume_arb u_resume_arb (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .ctx_loaded            (restore_loaded),
     .ctx_error             (restore_error),
     .ctx_gang              (restore_gang),
@@ -536,9 +544,13 @@ module bernina_cse #(
     .start_queue           (start_queue),
     .start_wave            (start_wave),
     .start_restore         (start_restore),
+    .launched_valid        (launched_valid),
+    .launched_gang         (launched_gang),
     .slot_return_valid     (slot_return_valid),
     .slot_return_unit      (slot_return_unit),
     .slot_return_slot      (slot_return_slot),
+    .restored_valid        (restored_valid),
+    .restored_gang         (restored_gang),
     .save_command_valid    (save_command_valid),
     .save_command_accept   (save_command_accept),
     .save_command_unit     (save_command_unit),
@@ -656,6 +668,7 @@ module bernina_cse #(
   ) u_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .axi_rst_n         (axi_core_rst_n),
     .req_valid         (req_valid),
     .req_write         (req_write),

@@ -3,6 +3,7 @@ module cse_drain_ctrl #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // gang requests
   input  logic          qs_gang_valid,
@@ -40,6 +41,8 @@ module cse_drain_ctrl #(
   input  logic          start_restore,
   input  logic          restored_valid,
   input  logic [3:0]    restored_gang,
+  input  logic          launched_valid,
+  input  logic [3:0]    launched_gang,
 
   // freed slots
   output logic          slot_return_valid,
@@ -170,33 +173,27 @@ module cse_drain_ctrl #(
     free_event <= slot_free_t'(se_sf_data);
   end
 
-  // started and restored gangs, and the limits, registered
+  // started waves and the limits, registered
   logic        started_valid;
   logic [5:0]  started_queue;
   logic [3:0]  started_wave;
   logic        started_restore;
-  logic        restore_done;
-  logic [3:0]  restore_done_gang;
   logic [9:0]  gang_limit;
   logic [4:0]  queue_limit;
   logic [23:0] drain_time;
   logic [23:0] drain_time_start;
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!local_rst_n)
       started_valid <= 1'b0;
-      restore_done <= 1'b0;
-    end else begin
+    else
       started_valid <= start_valid;
-      restore_done <= restored_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
     started_queue <= start_queue;
     started_wave <= start_wave;
     started_restore <= start_restore;
-    restore_done_gang <= restored_gang;
     gang_limit <= gang_drain_limit;
     queue_limit <= queue_drain_limit;
     drain_time <= drain_time_limit;
@@ -235,6 +232,7 @@ module cse_drain_ctrl #(
   logic [GANGS-1:0] resume_direct;
   logic [GANGS-1:0] resume_hold;
   logic [GANGS-1:0] suspend_hold;
+  logic [GANGS-1:0] suspend_now;
 
   assign request_gang = request.gang[3:0];
   assign request_bad = !(request.op == GANG_OP_RESUME || request.op == GANG_OP_SUSPEND) || request.gang[5:4] != 2'b00 || (request.op == GANG_OP_RESUME && request.slice == '0);
@@ -246,6 +244,7 @@ module cse_drain_ctrl #(
     resume_hold = '0;
     suspend_hold = '0;
     for (int gang = 0; gang < GANGS; gang++) begin
+      suspend_now[gang] = request_suspend && request_gang == 4'(gang);
       if (request_resume && request_gang == 4'(gang) && !held_resume[gang]) begin
         resume_direct[gang] = state[gang] == GANG_IDLE || state[gang] == GANG_SAVED;
         resume_hold[gang] = state[gang] == GANG_DRAINING || state[gang] == GANG_SAVING;
@@ -256,6 +255,16 @@ module cse_drain_ctrl #(
   end
 
   assign request_error = request_valid && (request_bad || (resume_direct | resume_hold | suspend_hold) == '0);
+
+  // save command offer, loaded from the context stream
+  logic        offer_valid;
+  logic [5:0]  offer_unit;
+  logic [4:0]  offer_slot;
+  logic [5:0]  offer_queue;
+  logic [3:0]  offer_wave;
+  logic [3:0]  offer_member;
+  logic [9:0]  offer_lines;
+  logic [3:0]  offer_priority;
 
   // wave bits and live counts
   logic [WAVES-1:0] live [QUEUES];
@@ -275,7 +284,6 @@ module cse_drain_ctrl #(
   logic              event_retire;
   logic              event_cancel;
   logic              commit;
-  logic              commit_hit;
 
   always_comb begin
     event_live_row = '0;
@@ -291,9 +299,8 @@ module cse_drain_ctrl #(
       event_column[wave] = free_event.wave == 4'(wave);
   end
 
-  assign commit_hit = commit && save_wave_queue == free_event.queue && save_wave_number == free_event.wave;
   assign event_live = (event_live_row & event_column) != '0;
-  assign event_in_flight = (event_flight_row & event_column) != '0 || commit_hit;
+  assign event_in_flight = (event_flight_row & event_column) != '0;
   assign event_error = event_valid && (!event_live || (free_event.kind == SF_SAVED && !event_in_flight));
   assign event_retire = event_valid && !event_error;
   assign event_cancel = event_retire && free_event.kind == SF_ENDED && event_in_flight;
@@ -363,7 +370,7 @@ module cse_drain_ctrl #(
       clear_column[wave] = !local_rst_n || event_column[wave];
       saved_column[wave] = local_rst_n && event_column[wave];
       unsave_column[wave] = !local_rst_n || started_wave == 4'(wave);
-      commit_column[wave] = local_rst_n && save_wave_number == 4'(wave);
+      commit_column[wave] = local_rst_n && offer_wave == 4'(wave);
     end
     for (int queue = 0; queue < QUEUES; queue++) begin
       start_row[queue] = started_valid && started_queue == 6'(queue);
@@ -371,7 +378,7 @@ module cse_drain_ctrl #(
       clear_row[queue] = !local_rst_n || retire_row[queue];
       saved_row[queue] = event_saved && event_row[queue];
       unsave_row[queue] = !local_rst_n || (start_row[queue] && started_restore);
-      commit_row[queue] = commit && save_wave_queue == 6'(queue);
+      commit_row[queue] = commit && offer_queue == 6'(queue);
     end
   end
 
@@ -382,12 +389,25 @@ module cse_drain_ctrl #(
       saved[queue] <= (saved[queue] | (saved_column & {WAVES{saved_row[queue]}})) & ~(unsave_column & {WAVES{unsave_row[queue]}});
     end
 
-    always_ff @(posedge clk) begin
+    logic count_clk;
+
+    cse_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (!local_rst_n || start_row[queue] != retire_row[queue]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    logic [4:0] count;
+
+    always_ff @(posedge count_clk) begin
       if (!local_rst_n)
-        live_count[queue] <= '0;
-      else if (start_row[queue] != retire_row[queue])
-        live_count[queue] <= start_row[queue] ? live_count[queue] + 1'b1 : live_count[queue] - 1'b1;
+        count <= '0;
+      else
+        count <= start_row[queue] ? count + 1'b1 : count - 1'b1;
     end
+
+    assign live_count[queue] = count;
 
     assign queue_live[queue*16 +: 16] = live[queue];
     assign queue_saved[queue*16 +: 16] = saved[queue];
@@ -399,12 +419,25 @@ module cse_drain_ctrl #(
   logic [3:0] queue_member [QUEUES];
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_position
-    always_ff @(posedge clk) begin
-      if (commit_row[queue]) begin
-        queue_buffer[queue] <= table_select;
-        queue_member[queue] <= save_wave_member;
-      end
+    logic position_clk;
+
+    cse_clock_gate u_position_gate (
+      .clk         (clk),
+      .enable      (commit_row[queue]),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk)
+    );
+
+    logic       buffer;
+    logic [3:0] member;
+
+    always_ff @(posedge position_clk) begin
+      buffer <= table_select;
+      member <= offer_member;
     end
+
+    assign queue_buffer[queue] = buffer;
+    assign queue_member[queue] = member;
   end
 
   // cancel of a crossed save command
@@ -435,13 +468,13 @@ module cse_drain_ctrl #(
     cancel_index <= {event_member, free_event.wave};
   end
 
-  // gang of the started wave
+  // Every started wave belongs to the gang granted last, because a grant waits until the walk of the
+  // gang before it has left the command pipeline.
   logic [3:0] started_gang;
 
-  always_comb begin
-    started_gang = '0;
-    for (int queue = 0; queue < QUEUES; queue++)
-      started_gang = started_gang | (gang_of[queue] & {4{started_queue == 6'(queue)}});
+  always_ff @(posedge clk) begin
+    if (grant_valid)
+      started_gang <= grant_gang;
   end
 
   // decision at expiry
@@ -456,7 +489,7 @@ module cse_drain_ctrl #(
   always_comb begin
     for (int gang = 0; gang < GANGS; gang++) begin
       timer_zero[gang] = timer[gang] == '0;
-      expire[gang] = state[gang] == GANG_RUNNING && (timer_zero[gang] || held_suspend[gang]);
+      expire[gang] = state[gang] == GANG_RUNNING && (timer_zero[gang] || held_suspend[gang] || suspend_now[gang]);
       gang_over[gang] = {2'b00, gang_total[gang]} > gang_limit;
     end
     for (int queue = 0; queue < QUEUES; queue++) begin
@@ -522,6 +555,10 @@ module cse_drain_ctrl #(
   logic             pick_expiry;
   logic             pick_late;
   logic             pick_forced;
+  logic             pick_valid;
+  logic [GANGS-1:0] pick_first;
+  logic [3:0]       pick_gang;
+  logic [63:0]      pick_queues;
 
   assign save_set = (expire & any_save) | (timeout_any ? timeout_first : '0);
 
@@ -534,10 +571,22 @@ module cse_drain_ctrl #(
 
   // A gang never counts as older than itself, so that one set again in the cycle it is taken is served.
   for (genvar gang = 0; gang < GANGS; gang++) begin : g_save_order
-    always_ff @(posedge clk) begin
-      if (save_set[gang] && (!save_request[gang] || (save_take && save_first[gang])))
-        save_older[gang] <= (save_request | (save_set & GANGS'((1 << gang) - 1))) & ~GANGS'(1 << gang);
+    logic order_clk;
+
+    cse_clock_gate u_order_gate (
+      .clk         (clk),
+      .enable      (save_set[gang] && (!save_request[gang] || (save_take && pick_first[gang]))),
+      .test_enable (scan_en),
+      .gated_clk   (order_clk)
+    );
+
+    logic [GANGS-1:0] older;
+
+    always_ff @(posedge order_clk) begin
+      older <= (save_request | (save_set & GANGS'((1 << gang) - 1))) & ~GANGS'(1 << gang);
     end
+
+    assign save_older[gang] = older;
   end
 
   always_ff @(posedge clk) begin
@@ -546,9 +595,9 @@ module cse_drain_ctrl #(
       expiry_save <= '0;
       late_save <= '0;
     end else begin
-      save_request <= (save_request & ~(save_take ? save_first : '0)) | save_set;
-      expiry_save <= (expiry_save & ~(save_take ? save_first : '0)) | (expire & any_save);
-      late_save <= (late_save & ~(save_take ? save_first : '0)) | (timeout_any ? timeout_first : '0);
+      save_request <= (save_request & ~(save_take ? pick_first : '0)) | save_set;
+      expiry_save <= (expiry_save & ~(save_take ? pick_first : '0)) | (expire & any_save);
+      late_save <= (late_save & ~(save_take ? pick_first : '0)) | (timeout_any ? timeout_first : '0);
     end
   end
 
@@ -561,8 +610,23 @@ module cse_drain_ctrl #(
     for (int queue = 0; queue < QUEUES; queue++) begin
       logic decided_save;
       decided_save = over_snapshot[queue] || pick_forced;
-      save_load_queues[queue] = queue_enable[queue] && gang_of[queue] == save_gang_pick && ((pick_expiry && decided_save) || (pick_late && !decided_save));
+      pick_queues[queue] = queue_enable[queue] && gang_of[queue] == save_gang_pick && ((pick_expiry && decided_save) || (pick_late && !decided_save));
     end
+  end
+
+  // The pick is registered for the load. It is held back for a cycle after any change of the save
+  // requests, so that the registered pick always equals the oldest request.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      pick_valid <= 1'b0;
+    else
+      pick_valid <= save_request != '0 && !save_take && save_set == '0;
+  end
+
+  always_ff @(posedge clk) begin
+    pick_first <= save_first;
+    pick_gang <= save_gang_pick;
+    save_load_queues <= pick_queues;
   end
 
   // pending resumes in order
@@ -584,10 +648,22 @@ module cse_drain_ctrl #(
   assign pending_take = restore_load_valid && restore_load_ready;
 
   for (genvar gang = 0; gang < GANGS; gang++) begin : g_pending_order
-    always_ff @(posedge clk) begin
-      if (pending_set[gang])
-        pending_older[gang] <= (pending_request | (pending_set & GANGS'((1 << gang) - 1))) & ~GANGS'(1 << gang);
+    logic order_clk;
+
+    cse_clock_gate u_order_gate (
+      .clk         (clk),
+      .enable      (pending_set[gang]),
+      .test_enable (scan_en),
+      .gated_clk   (order_clk)
+    );
+
+    logic [GANGS-1:0] older;
+
+    always_ff @(posedge order_clk) begin
+      older <= (pending_request | (pending_set & GANGS'((1 << gang) - 1))) & ~GANGS'(1 << gang);
     end
+
+    assign pending_older[gang] = older;
   end
 
   always_ff @(posedge clk) begin
@@ -599,88 +675,138 @@ module cse_drain_ctrl #(
 
   // Slice of the loaded gang. It is copied into the gang's timer at the grant, and it stays until the
   // next load, which cannot start before the grant or refusal of this one has been reported.
-  always_ff @(posedge clk) begin
-    if (pending_take) begin
-      load_slice <= '0;
-      for (int gang = 0; gang < GANGS; gang++)
-        if (pending_first[gang])
-          load_slice <= slice[gang];
-    end
+  logic [23:0] picked_slice;
+  logic        load_slice_clk;
+
+  always_comb begin
+    picked_slice = '0;
+    for (int gang = 0; gang < GANGS; gang++)
+      picked_slice = picked_slice | (slice[gang] & {24{pending_first[gang]}});
+  end
+
+  cse_clock_gate u_load_slice_gate (
+    .clk         (clk),
+    .enable      (pending_take),
+    .test_enable (scan_en),
+    .gated_clk   (load_slice_clk)
+  );
+
+  always_ff @(posedge load_slice_clk) begin
+    load_slice <= picked_slice;
   end
 
   // save sequencer
-  logic       sequencer_active;
-  logic [3:0] sequencer_gang;
-  logic [1:0] buffer_busy;
-  logic [1:0] buffer_closed;
-  logic [3:0] buffer_gang [2];
-  logic [1:0] buffer_guard [2];
-  logic       announced;
-  logic [3:0] announced_member;
+  logic        sequencer_active;
+  logic [3:0]  sequencer_gang;
+  logic [1:0]  buffer_busy;
+  logic [1:0]  buffer_closed;
+  logic [3:0]  buffer_gang [2];
+  logic [1:0]  buffer_guard [2];
+  logic        announced;
+  logic        save_sent;
+  logic [3:0]  announced_member;
   logic [13:0] running_offset;
-  logic       wave_consumed;
-  logic       wave_present;
-  logic       wave_retired;
-  logic       wave_skip;
-  logic       wave_usable;
-  logic       member_step;
-  logic       close_step;
-  logic       open_step;
+  logic        wave_consumed;
+  logic        wave_present;
+  logic        wave_retired;
+  logic        wave_skip;
+  logic        wave_usable;
+  logic        offer_load;
+  logic        offer_stale;
+  logic        offer_hit;
+  logic        member_step;
+  logic        close_step;
+  logic        open_step;
 
   // The context wave is taken one cycle after the decision on it, so that the ready is a register.
   assign wave_present = sequencer_active && save_wave_valid && !wave_consumed;
   assign wave_retired = (retire_valid && retire_queue == save_wave_queue && retire_wave == save_wave_number) || (retire_late_valid && retire_late_queue == save_wave_queue && retire_late_wave == save_wave_number);
   assign wave_skip = wave_present && (!save_wave_live || wave_retired);
-  assign wave_usable = wave_present && !wave_skip && !cancel_pending;
+  assign wave_usable = wave_present && !wave_skip && !offer_valid && !cancel_pending;
   assign member_step = wave_usable && (!announced || announced_member != save_wave_member);
-  assign save_command_valid = wave_usable && announced && announced_member == save_wave_member && !write_valid;
-  assign commit = save_command_valid && save_command_accept;
+  assign offer_load = wave_usable && announced && announced_member == save_wave_member;
   assign save_wave_ready = wave_consumed;
-  assign close_step = sequencer_active && save_drained && !cancel_pending;
 
-  assign save_load_valid = !sequencer_active && save_request != '0 && !buffer_busy[table_select] && !cancel_pending;
-  assign save_load_gang = save_gang_pick;
+  // An offered wave retired in the cycle before is dropped. An event that names the offered wave holds
+  // the commit back for that cycle, so that a commit never meets an event of its own wave.
+  assign offer_stale = retire_valid && retire_queue == offer_queue && retire_wave == offer_wave;
+  assign offer_hit = event_valid && free_event.queue == offer_queue && free_event.wave == offer_wave;
+  assign save_command_valid = offer_valid && !offer_stale && !offer_hit && !cancel_pending && !write_valid;
+  assign commit = save_command_valid && save_command_accept;
+  assign close_step = sequencer_active && save_drained && !offer_valid && !cancel_pending;
+
+  assign save_load_valid = !sequencer_active && pick_valid && !buffer_busy[table_select] && !cancel_pending;
+  assign save_load_gang = pick_gang;
   assign save_take = save_load_valid && save_load_ready;
   assign open_step = save_take;
 
-  assign save_command_unit = save_wave_unit;
-  assign save_command_slot = save_wave_slot;
-  assign save_command_queue = save_wave_queue;
-  assign save_command_wave = save_wave_number;
-  assign save_command_handle = {table_select, 1'b0, save_wave_member, save_wave_number};
-  assign save_command_lines = save_wave_lines;
-  assign save_command_priority = save_wave_priority;
+  assign save_command_unit = offer_unit;
+  assign save_command_slot = offer_slot;
+  assign save_command_queue = offer_queue;
+  assign save_command_wave = offer_wave;
+  assign save_command_handle = {table_select, 1'b0, offer_member, offer_wave};
+  assign save_command_lines = offer_lines;
+  assign save_command_priority = offer_priority;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       sequencer_active <= 1'b0;
       table_select <= 1'b0;
       announced <= 1'b0;
+      save_sent <= 1'b0;
       wave_consumed <= 1'b0;
+      offer_valid <= 1'b0;
       save_unload <= 1'b0;
     end else begin
+      // A save that sent no command keeps its buffer and context bit for the next gang.
       if (open_step) begin
         sequencer_active <= 1'b1;
         announced <= 1'b0;
+        save_sent <= 1'b0;
       end else if (close_step) begin
         sequencer_active <= 1'b0;
-        table_select <= !table_select;
+        table_select <= table_select ^ save_sent;
       end
+      if (commit)
+        save_sent <= 1'b1;
       if (member_step)
         announced <= 1'b1;
-      wave_consumed <= commit || wave_skip;
+      wave_consumed <= offer_load || wave_skip;
+      if (offer_load)
+        offer_valid <= 1'b1;
+      else if (commit || offer_stale)
+        offer_valid <= 1'b0;
       save_unload <= close_step;
     end
   end
 
+  logic offer_clk;
+
+  cse_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (offer_load),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    offer_unit <= save_wave_unit;
+    offer_slot <= save_wave_slot;
+    offer_queue <= save_wave_queue;
+    offer_wave <= save_wave_number;
+    offer_member <= save_wave_member;
+    offer_lines <= save_wave_lines;
+    offer_priority <= save_wave_priority;
+  end
+
   always_ff @(posedge clk) begin
     if (open_step)
-      sequencer_gang <= save_gang_pick;
+      sequencer_gang <= pick_gang;
     if (member_step) begin
       announced_member <= save_wave_member;
       running_offset <= '0;
     end else if (commit) begin
-      running_offset <= running_offset + 14'(save_wave_lines);
+      running_offset <= running_offset + 14'(offer_lines);
     end
   end
 
@@ -706,7 +832,7 @@ module cse_drain_ctrl #(
 
     always_ff @(posedge clk) begin
       if (open_step && table_select == 1'(buffer))
-        buffer_gang[buffer] <= save_gang_pick;
+        buffer_gang[buffer] <= pick_gang;
     end
   end
 
@@ -720,10 +846,10 @@ module cse_drain_ctrl #(
 
   always_ff @(posedge clk) begin
     table_buffer <= table_select;
-    table_index <= {save_wave_member, save_wave_number};
+    table_index <= {offer_member, offer_wave};
     table_base <= save_wave_base;
     table_offset <= running_offset;
-    table_lines <= save_wave_lines;
+    table_lines <= offer_lines;
     if (cancel_pending) begin
       table_op <= TABLE_CANCEL;
       table_buffer <= cancel_buffer;
@@ -745,9 +871,9 @@ module cse_drain_ctrl #(
 
   always_comb begin
     write_entry = '0;
-    write_entry.unit = save_wave_unit;
-    write_entry.slot = save_wave_slot;
-    write_entry.lines = save_wave_lines;
+    write_entry.unit = offer_unit;
+    write_entry.slot = offer_slot;
+    write_entry.lines = offer_lines;
     write_entry.offset = running_offset;
   end
 
@@ -762,8 +888,8 @@ module cse_drain_ctrl #(
 
   always_ff @(posedge clk) begin
     if (commit) begin
-      write_queue <= save_wave_queue;
-      write_wave <= save_wave_number;
+      write_queue <= offer_queue;
+      write_wave <= offer_wave;
       write_data <= write_entry;
     end
   end
@@ -790,7 +916,7 @@ module cse_drain_ctrl #(
 
     assign grant_here = grant_valid && grant_gang == 4'(gang);
     assign refuse_here = refuse_valid && refuse_gang == 4'(gang);
-    assign restored_here = restore_done && restore_done_gang == 4'(gang);
+    assign restored_here = (restored_valid && restored_gang == 4'(gang)) || (launched_valid && launched_gang == 4'(gang));
     assign hold_resume = held_resume[gang] || resume_hold[gang];
     assign rest_reached = gang_total[gang] == '0 && (state[gang] == GANG_DRAINING || (state[gang] == GANG_SAVING && !save_busy[gang]));
     assign pending_set[gang] = resume_direct[gang] || (rest_reached && hold_resume);
@@ -849,9 +975,26 @@ module cse_drain_ctrl #(
       end
     end
 
+    logic slice_clk;
+    logic timer_clk;
+
+    cse_clock_gate u_slice_gate (
+      .clk         (clk),
+      .enable      (resume_direct[gang] || resume_hold[gang]),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    logic [23:0] slice_value;
+    logic [23:0] timer_value;
+
+    always_ff @(posedge slice_clk) begin
+      slice_value <= request.slice;
+    end
+
+    assign slice[gang] = slice_value;
+
     always_ff @(posedge clk) begin
-      if (resume_direct[gang] || resume_hold[gang])
-        slice[gang] <= request.slice;
       if (resume_direct[gang])
         was_saved[gang] <= state[gang] == GANG_SAVED;
       else if (rest_reached && hold_resume)
@@ -859,16 +1002,25 @@ module cse_drain_ctrl #(
     end
 
     // slice from the grant, counted down from the restore, then the drain timer
-    always_ff @(posedge clk) begin
+    cse_clock_gate u_timer_gate (
+      .clk         (clk),
+      .enable      (!local_rst_n || grant_here || expire[gang] || timer_count),
+      .test_enable (scan_en),
+      .gated_clk   (timer_clk)
+    );
+
+    always_ff @(posedge timer_clk) begin
       if (!local_rst_n)
-        timer[gang] <= '0;
+        timer_value <= '0;
       else if (grant_here)
-        timer[gang] <= load_slice;
+        timer_value <= load_slice;
       else if (expire[gang])
-        timer[gang] <= drain_time_start;
-      else if (timer_count)
-        timer[gang] <= timer[gang] - 1'b1;
+        timer_value <= drain_time_start;
+      else
+        timer_value <= timer_value - 1'b1;
     end
+
+    assign timer[gang] = timer_value;
 
     always_ff @(posedge clk) begin
       if (!local_rst_n)

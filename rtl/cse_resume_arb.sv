@@ -1,6 +1,7 @@
 module cse_resume_arb (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // restore context
   input  logic          ctx_loaded,
@@ -32,11 +33,17 @@ module cse_resume_arb (
   output logic [5:0]    start_queue,
   output logic [3:0]    start_wave,
   output logic          start_restore,
+  output logic          launched_valid,
+  output logic [3:0]    launched_gang,
 
   // freed slots
   input  logic          slot_return_valid,
   input  logic [5:0]    slot_return_unit,
   input  logic [4:0]    slot_return_slot,
+
+  // gang restores whose last line has left
+  input  logic          restored_valid,
+  input  logic [3:0]    restored_gang,
 
   // save commands
   input  logic          save_command_valid,
@@ -159,6 +166,7 @@ module cse_resume_arb (
   logic             walk_done;
   logic             marker_pending;
   logic [3:0]       marker_gang;
+  logic             marker_saved;
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
@@ -271,6 +279,7 @@ module cse_resume_arb (
   logic [2:0]  mover_count;
   logic [1:0]  restore_in_flight;
   logic [1:0]  lines_in_flight;
+  logic        handles_free;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n)
@@ -295,9 +304,9 @@ module cse_resume_arb (
 
   // Both readies come from registers only. The turn passes to the other source after each command
   // it waits behind, so neither starves.
-  assign restore_present = arbiter_state == ARB_WALK && wave_valid && restore_room;
+  assign restore_present = arbiter_state == ARB_WALK && wave_valid && restore_room && handles_free;
   assign save_command_accept = credit_ok && !restore_turn;
-  assign wave_ready = credit_ok && restore_turn && arbiter_state == ARB_WALK && restore_room;
+  assign wave_ready = credit_ok && restore_turn && arbiter_state == ARB_WALK && restore_room && handles_free;
   assign take_save = save_command_valid && save_command_accept;
   assign take_restore = wave_valid && wave_ready;
   assign take = take_save || take_restore;
@@ -525,17 +534,34 @@ module cse_resume_arb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      write_queue_field[write_tail] <= row_queue;
-      write_wave_field[write_tail] <= row_wave;
-      write_data_field[write_tail] <= write_entry;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_write_entry
+    logic        entry_clk;
+    logic [5:0]  queue;
+    logic [3:0]  wave;
+    logic [63:0] data;
+
+    cse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate && write_tail == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue <= row_queue;
+      wave <= row_wave;
+      data <= write_entry;
     end
+
+    assign write_queue_field[entry] = queue;
+    assign write_wave_field[entry] = wave;
+    assign write_data_field[entry] = data;
   end
 
   // wave queue to the restore mover, then the gang marker
   logic        mover_push;
   logic        marker_push;
+  logic        marker_queue;
   logic        mover_pop;
   logic [1:0]  mover_head;
   logic [1:0]  mover_tail;
@@ -545,7 +571,10 @@ module cse_resume_arb (
   logic [9:0]  mover_lines_field [QUEUE_DEPTH];
 
   assign mover_push = allocate && row_op == CMD_RESTORE;
-  assign marker_push = marker_pending && restore_in_flight == '0 && mover_count != 3'(QUEUE_DEPTH);
+  // Only a restored gang sends its marker through the restore mover. A launched gang has no lines, so
+  // it is reported here once its last command has left se_cmd.
+  assign marker_push = marker_pending && restore_in_flight == '0 && (mover_count != 3'(QUEUE_DEPTH) || !marker_saved);
+  assign marker_queue = marker_push && marker_saved;
   assign mover_valid = mover_count != '0;
   assign mover_pop = mover_valid && mover_ready;
   assign mover_marker = mover_marker_field[mover_head];
@@ -560,21 +589,39 @@ module cse_resume_arb (
       mover_head <= '0;
       mover_tail <= '0;
     end else begin
-      mover_count <= mover_count + 3'(mover_push || marker_push) - 3'(mover_pop);
-      if (mover_push || marker_push)
+      mover_count <= mover_count + 3'(mover_push || marker_queue) - 3'(mover_pop);
+      if (mover_push || marker_queue)
         mover_tail <= mover_tail + 1'b1;
       if (mover_pop)
         mover_head <= mover_head + 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mover_push || marker_push) begin
-      mover_marker_field[mover_tail] <= marker_push;
-      mover_handle_field[mover_tail] <= marker_push ? {6'b000000, marker_gang} : row_handle;
-      mover_base_field[mover_tail] <= row_address;
-      mover_lines_field[mover_tail] <= marker_push ? '0 : row_lines;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_mover_entry
+    logic        entry_clk;
+    logic        marker;
+    logic [9:0]  handle;
+    logic [41:0] base;
+    logic [9:0]  lines;
+
+    cse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((mover_push || marker_queue) && mover_tail == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      marker <= marker_queue;
+      handle <= marker_queue ? {6'b000000, marker_gang} : row_handle;
+      base <= row_address;
+      lines <= marker_queue ? '0 : row_lines;
     end
+
+    assign mover_marker_field[entry] = marker;
+    assign mover_handle_field[entry] = handle;
+    assign mover_base_field[entry] = base;
+    assign mover_lines_field[entry] = lines;
   end
 
   always_ff @(posedge clk) begin
@@ -592,8 +639,57 @@ module cse_resume_arb (
   end
 
   always_ff @(posedge clk) begin
-    if (walk_done)
+    if (walk_done) begin
       marker_gang <= ctx_gang;
+      marker_saved <= ctx_saved;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      launched_valid <= 1'b0;
+    else
+      launched_valid <= marker_push && !marker_saved;
+  end
+
+  always_ff @(posedge clk) begin
+    launched_gang <= marker_gang;
+  end
+
+  // Restore handles repeat every second gang. Each context bit is busy from the marker of a restored
+  // gang until its restored report, and a walk sends no command while its own bit is busy.
+  logic       restored_seen;
+  logic [3:0] restored_seen_gang;
+  logic [1:0] handle_busy;
+  logic [3:0] handle_gang [2];
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n)
+      restored_seen <= 1'b0;
+    else
+      restored_seen <= restored_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    restored_seen_gang <= restored_gang;
+  end
+
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_handle
+    always_ff @(posedge clk) begin
+      if (!local_rst_n)
+        handle_busy[bit_index] <= 1'b0;
+      else if (marker_queue && restore_handle_bit == 1'(bit_index))
+        handle_busy[bit_index] <= 1'b1;
+      else if (restored_seen && restored_seen_gang == handle_gang[bit_index])
+        handle_busy[bit_index] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (marker_queue && restore_handle_bit == 1'(bit_index))
+        handle_gang[bit_index] <= marker_gang;
+    end
+  end
+
+  assign handles_free = !handle_busy[restore_handle_bit];
 
 endmodule

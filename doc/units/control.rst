@@ -12,9 +12,9 @@ Gang states
 ``cse_drain_ctrl`` keeps the state of each of the 16 gangs with the codes of ``GANG_STATUS``. A resume
 of an idle or saved gang enters the pending order at once. A resume of a draining or saving gang is
 held with its slice and takes effect in the cycle in which the gang reaches idle or saved. A suspend of
-a pending, restoring or running gang sets the held suspend bit, and a running gang with that bit set
-expires in the next cycle. A suspend of a running gang therefore expires its slice two cycles after it
-is sampled at the pins.
+a running gang expires its slice in the cycle after it is sampled at the pins, which is the cycle in
+which the request register is decoded. A suspend of a pending or restoring gang sets the held suspend
+bit, and a running gang with that bit set expires at once.
 
 .. list-table::
    :header-rows: 1
@@ -52,21 +52,30 @@ and while a line-address buffer that it opened is not idle again.
 
 The slice of a resume is held for each gang. It is copied into a single load register when the gang
 is loaded into ``u_restore_ctx``, and from there into the gang's timer at the grant, so the timer
-holds the slice while the gang restores. The restored report of ``cse_restore_mover`` is registered
-once, and the timer starts to count in the cycle after it.
+holds the slice while the gang restores. The restored report of ``cse_restore_mover`` rises in the
+cycle after the last line has left ``se_rs``. The timer counts its first cycle there and the gang is
+running from the next edge, so the expiry cycle comes exactly slice cycles after the line has left.
 
 Wave bits and counts
 --------------------
 
 Each of the 64 x 16 waves has a live bit, a saved bit and a save-in-flight bit. Each queue has a live
 count, and each gang has a total of live waves. A started wave sets its live bit and counts up, and a
-restore command also clears the saved bit. A slot-free event is checked against the registers one cycle
-after the ``se_sf`` pins. An event for a wave that is not live, or of kind saved without a save in
-flight, is an error and changes nothing. Otherwise the event clears the live and in-flight bits, counts
-down, sets the saved bit for kind saved, and returns the slot one cycle later. A save command that is
-committed in the same cycle counts as in flight for the event. An event of kind ended with a save in
-flight sends a cancel to the line-address table, with the buffer and member index that were recorded
-for the queue at the commit.
+restore command also clears the saved bit. The gang of a started wave is the gang granted last. A
+slot-free event is checked against the registers one cycle after the ``se_sf`` pins. An event for a
+wave that is not live, or of kind saved without a save in flight, is an error and changes nothing.
+Otherwise the event clears the live and in-flight bits, counts down, sets the saved bit for kind saved,
+and returns the slot one cycle later. An event of kind ended with a save in flight sends a cancel to
+the line-address table, with the buffer and member index that were recorded for the queue at the
+commit.
+
+The check uses no signal of the save sequencer. Instead, a save command is not committed in a cycle in
+which the event register names its wave. Every command that has left ``se_cmd`` was committed at
+least three cycles earlier, so an event that meets the command at the pins, or arrives after it, finds
+the in-flight bit set.
+
+The per-queue live counts and save positions, the timers, the held slices and the rows of both age
+matrices are registers behind ``cse_clock_gate`` instances, with ``scan_en`` as the test enable.
 
 Decision at expiry
 ------------------
@@ -100,13 +109,21 @@ expire in the same cycle are served in ascending gang order. The sequencer start
 #. offers a save command for each wave that is still live, and at its commit sends WAVE with the
    running offset of the queue, writes the entry back whole on write port 0 of ``cse_save_lists`` and
    sets the in-flight bit,
-#. sends CLOSE, unloads the context and switches to the other buffer.
+#. sends CLOSE, unloads the context and switches to the other buffer if at least one command was
+   committed. A save that sent no command keeps its buffer and its context bit for the next gang.
+
+The oldest request and its queues to save are registered before the load. The registered pick is
+held back for one cycle after any change of the save requests, so that it always names the oldest
+request.
 
 The sequencer decides on the context wave in one cycle and takes it with ``wave_ready`` in the next,
-so that the ready is a register. It therefore commits at most one command every two cycles, which
-keeps up with the line stream for waves of two lines or more. ``u_save_ctx`` registers each retire
-once more before it clears the live flag of the wave, so the sequencer also checks the retires of the
-last two cycles against the offered wave, and a wave retired before its commit cycle gets no command.
+so that the ready is a register. A wave to save is first copied into an offer register, and the save
+command is offered from there, so every command field and ``save_command_valid`` come from registers.
+A new wave is taken into the offer register only while it is empty, so the sequencer commits at most
+one command every two cycles, which keeps up with the line stream for waves of two lines or more.
+``u_save_ctx`` registers each retire once more before it clears the live flag of the wave, so the
+sequencer checks the retires of the last two cycles against the context wave, and the retire of the
+last cycle against the offer register. A wave retired before its commit cycle gets no command.
 
 Restore path
 ------------
@@ -130,7 +147,10 @@ and walks the context.
 The grant compares the counters as they stand at the start of the cycle. Slot returns from
 ``cse_drain_ctrl`` are registered once, and a returned slot counts from the cycle after that register.
 The grant waits until the marker of the previous restored gang has been queued for the restore mover,
-so that restore handles keep one context bit for each gang. The unload of ``u_restore_ctx`` after a
+so that restore handles keep one context bit for each gang. Handles therefore repeat every second
+gang. The arbiter counts the gang markers queued for ``cse_restore_mover`` against its restored
+reports, and the walk of a granted gang sends no command while two earlier gangs still have lines to
+send. The unload of ``u_restore_ctx`` after a
 refusal or the walk is registered, and the arbiter does not start a new check in that cycle.
 
 Command pipeline
@@ -158,7 +178,10 @@ after every command for which it was waiting, so the two alternate when both hav
 At the egress load a launch or restore wave sets its live bit, its entry is queued for write port 1 of
 ``cse_save_lists`` with the new slot, and a restore wave is queued for ``cse_restore_mover``. Both
 queues are four deep, and a restore wave is taken only while both have room for it and for the waves
-ahead of it in the pipeline. After the last wave of a gang the gang marker follows in the mover queue.
+ahead of it in the pipeline. After the last wave of a restored gang the gang marker follows in the mover queue, and the restored
+report of ``cse_restore_mover`` ends the restoring state. A launched gang has no lines and sends no
+marker. The arbiter reports it to ``cse_drain_ctrl`` in the cycle after its last command has left
+``se_cmd``, so that its slice does not wait for the lines of an earlier restored gang.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +195,7 @@ ahead of it in the pipeline. After the last wave of a gang the gang marker follo
    * - commit of a save command to ``se_cmd_valid``
      - 3
    * - expiry to the first save command, gang of two members
-     - 24
+     - 26
    * - resume sampled at the pins to the grant, gang of two members, idle fabric
      - 20
 
