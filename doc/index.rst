@@ -11,5 +11,7 @@ Bernina-CSE
    units/tables
    units/control
    verification
+   verification_gates
+   floorplan
    design_review
    integration
