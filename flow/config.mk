@@ -58,3 +58,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The flow drops SDC_FILE after synthesis, so the hooks read the constraints under this name.
 export CSE_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(CSE_ROOT)/flow/post_cts.tcl
+
+# reports
+# The stage reports took half of detailed placement at this size, so they are left out and
+# make report-paths gives the slack instead.
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is the worst setup slack at the slow corner with placement
+parasitics, before the clock tree, so hold is not yet meaningful there. Area is the standard-cell
+area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - first synthesis
+     - ``GANG_WIDTH`` 8
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 187,612
+     - 25,212
+   * - width trial
+     - ``GANG_WIDTH`` 4
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 145,006
+     - 19,375
+   * - width trial, later RTL
+     - ``GANG_WIDTH`` 4
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 130,767
+     - 18,321
+   * - first placement (``place_gang4``)
+     - ``GANG_WIDTH`` 4
+     - detailed placement
+     - -92.6 (``scan_en`` only), -0.9 otherwise
+     - -104,031
+     - -94.5 before the tree
+     - congestion 1.048 estimated by the placer
+     - -
+     - 139,145
+     - 20,509
