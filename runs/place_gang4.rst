@@ -111,3 +111,10 @@ port lookup in ``flow/check_constraints.tcl``).
 The early sign-off run on this database passed lock, placement (taps), exceptions and constrained,
 and failed sdc, because the configuration gives no port limits for the scan ports, the clock ports'
 drivers or any port in ``shift`` mode.
+With three more port entries in a copy of the configuration (scan ports in ``func``, every port in
+``shift`` and the clock drivers), the same early run passed all five checks:
+
+.. code-block:: text
+
+   PASS  sdc          21 of 21 items passed, 253 s
+   SIGNOFF PARTIAL bernina_cse (not signed off): 5 passed; not run: design, bench, ...
