@@ -15,6 +15,30 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan ports in functional mode, held by case analysis but still given delays
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.294]
+output_ns = [0.0, 0.294]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# clock ports
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# every port in scan shift mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
