@@ -703,7 +703,6 @@ module cse_drain_ctrl #(
   logic [3:0]  buffer_gang [2];
   logic [1:0]  buffer_guard [2];
   logic        announced;
-  logic        save_sent;
   logic [3:0]  announced_member;
   logic [13:0] running_offset;
   logic        wave_consumed;
@@ -753,22 +752,17 @@ module cse_drain_ctrl #(
       sequencer_active <= 1'b0;
       table_select <= 1'b0;
       announced <= 1'b0;
-      save_sent <= 1'b0;
       wave_consumed <= 1'b0;
       offer_valid <= 1'b0;
       save_unload <= 1'b0;
     end else begin
-      // A save that sent no command keeps its buffer and context bit for the next gang.
       if (open_step) begin
         sequencer_active <= 1'b1;
         announced <= 1'b0;
-        save_sent <= 1'b0;
       end else if (close_step) begin
         sequencer_active <= 1'b0;
-        table_select <= table_select ^ save_sent;
+        table_select <= !table_select;
       end
-      if (commit)
-        save_sent <= 1'b1;
       if (member_step)
         announced <= 1'b1;
       wave_consumed <= offer_load || wave_skip;

@@ -109,8 +109,7 @@ expire in the same cycle are served in ascending gang order. The sequencer start
 #. offers a save command for each wave that is still live, and at its commit sends WAVE with the
    running offset of the queue, writes the entry back whole on write port 0 of ``cse_save_lists`` and
    sets the in-flight bit,
-#. sends CLOSE, unloads the context and switches to the other buffer if at least one command was
-   committed. A save that sent no command keeps its buffer and its context bit for the next gang.
+#. sends CLOSE, unloads the context and switches to the other buffer.
 
 The oldest request and its queues to save are registered before the load. The registered pick is
 held back for one cycle after any change of the save requests, so that it always names the oldest
