@@ -75,6 +75,22 @@ face each other across a 10.8 um channel, and bank 3 (MY) faces east into the fr
 kept for the remap table. The banks of a pair stand 1.08 um apart back to back. The descriptor
 table (MY) stands 10.8 um from the east edge, its pins toward the ``mf_*`` address pins.
 
+Switch contexts
+---------------
+
+The save context (``u_save_ctx``) is placed in the west region of the bands, beside the save
+ingress, and the restore context (``u_restore_ctx``) in the east region, beside the request walker
+and below the descriptor table. ``flow/context_regions.tcl`` fences each context before global
+placement. A fence keeps the 10.8 um channel along the core edge free for the port registers and
+the one along the outer slice faces for the read registers and hold buffers. It reaches from the
+top of band 3 down as far as the context needs at 40% of the fence area, so a context of
+1,700 um2 gets about 85 um of the band height.
+
+Both fences are removed right after global placement (``flow/post_global_place.tcl``). The
+legalizer moves every cell that is not a member out of a fence, and the repair and clock buffers
+of the later steps are members of none. Without a fence the contexts keep their places through
+legalization, and the buffers stand where the resizer and the clock tree put them.
+
 Pins
 ----
 
@@ -128,3 +144,36 @@ holds the ``axi_clk`` flops. The ``clk`` flops are split by x into 15 stripes of
 order of the scan pins, and each chain runs north through the west half of its stripe and back
 south through the east half. ``SDFH`` has only an inverted output, so every chain inverts at each
 flop. The chain order is written to ``scan_chains.txt`` in the flow's reports.
+
+Checks
+------
+
+``make ci`` takes the flow through global placement (``make place-global``, which ends with
+``3_3_place_gp.odb``) and runs its checks on that database. Repair, legalization and detailed
+placement are left to the full flow, because together they took 26 of the 68 minutes to a placed
+database at ``GANG_WIDTH`` 4 and change nothing that the checks judge apart from the cells in the
+macro keep-outs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Judges
+   * - ``check-floorplan``
+     - outline, utilization, macro count, orientation and bands, keep-outs, context regions, pin
+       edges and layers, routing layers, scan flops, scan enable and chains
+   * - ``check-floorplan-fault``
+     - the same check on a copy with a turned slice, a moved pin, a cut chain and a moved context,
+       which must fail on each
+   * - ``check-flow-traps``
+     - the flow's stops on a constraint that matches nothing, a port without a delay, overlapping
+       macros and a macro cut off its supply
+   * - ``signoff-early``
+     - the constraints in both modes and the tap distance, by the sign-off command
+
+Global placement lets cells overlap the macros until legalization, so on that database the keep-out
+check judges the rows, which must stay clear of every keep-out, and not the cells
+(``PLACED_STAGE=global``). The cells are judged by ``make check-floorplan`` on ``3_place.odb``. The
+supply connection of the standard cells is checked after detailed placement alone
+(``flow/post_place.tcl``), so continuous integration checks the grid and the macros' supply pins
+at the floorplan but not the cells' own.

@@ -49,7 +49,8 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(CSE_ROOT)/flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(CSE_ROOT)/flow/context_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(CSE_ROOT)/flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CSE_ROOT)/flow/post_place.tcl
 
 # clock tree and repair

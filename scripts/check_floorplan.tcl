@@ -118,22 +118,86 @@ foreach band {0 1 2 3} {
 }
 judge macro_bands [expr {[llength $misplaced] == 0}] [join $misplaced ", "]
 
-set intruders {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
+proc in_keepout {box} {
+  upvar macros macros halo_x halo_x halo_y halo_y
   foreach macro $macros {
     set keep [$macro getBBox]
     if {[$box xMin] < [$keep xMax] + $halo_x && [$box xMax] > [$keep xMin] - $halo_x &&
         [$box yMin] < [$keep yMax] + $halo_y && [$box yMax] > [$keep yMin] - $halo_y} {
-      lappend intruders "[$inst getName] at [$macro getName]"
+      return [$macro getName]
     }
   }
+  return ""
 }
-judge macro_keepout [expr {[llength $intruders] == 0}] "[llength $intruders] cells inside a keep-out, such as [lindex $intruders 0]"
+
+set intruders {}
+foreach row [$block getRows] {
+  set macro [in_keepout [$row getBBox]]
+  if {$macro ne ""} {
+    lappend intruders "row [$row getName] at $macro"
+  }
+}
+judge macro_keepout_rows [expr {[llength $intruders] == 0}] "[llength $intruders] rows inside a keep-out, such as [lindex $intruders 0]"
+
+# Global placement lets cells overlap the macros, which only legalization resolves, so cells are
+# judged on a legalized database alone.
+if {[info exists ::env(CSE_STAGE)] && $::env(CSE_STAGE) eq "global"} {
+  puts "SKIP macro_keepout: cells are not legalized after global placement, only the rows are judged"
+} else {
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set macro [in_keepout [$inst getBBox]]
+    if {$macro ne ""} {
+      lappend intruders "[$inst getName] at $macro"
+    }
+  }
+  judge macro_keepout [expr {[llength $intruders] == 0}] "[llength $intruders] cells inside a keep-out, such as [lindex $intruders 0]"
+}
+
+# switch contexts in the band regions beside their movers
+set west_face [$core xMax]
+set east_face [$core xMin]
+set control_base [$core yMax]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[[$macro getMaster] getName] eq "fakeregfile_128x64"} {
+    set west_face [expr {min($west_face, [$box xMin])}]
+    set east_face [expr {max($east_face, [$box xMax])}]
+  } else {
+    set control_base [expr {min($control_base, [$box yMin])}]
+  }
+}
+set total {u_save_ctx 0.0 u_restore_ctx 0.0}
+set inside $total
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_save_ctx|u_restore_ctx)[./]} [$inst getName] -> context]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+  dict set total $context [expr {[dict get $total $context] + $area}]
+  if {$y < $control_base && ($context eq "u_save_ctx" ? $x < $west_face : $x > $east_face)} {
+    dict set inside $context [expr {[dict get $inside $context] + $area}]
+  }
+}
+set strays {}
+foreach {context region} {u_save_ctx west u_restore_ctx east} {
+  if {[dict get $total $context] == 0} {
+    lappend strays "$context has no cells"
+    continue
+  }
+  set share [expr {100 * [dict get $inside $context] / [dict get $total $context]}]
+  puts [format "%s: %.1f%% of its cell area in the %s region" $context $share $region]
+  if {$share < 90} {
+    lappend strays [format "%s %.1f%% in the %s region" $context $share $region]
+  }
+}
+judge context_regions [expr {[llength $strays] == 0}] "[join $strays {, }], wanted 90% at least"
 
 # pins: edge, layer and band
 set misplaced {}

@@ -1,4 +1,5 @@
-# a restore slice turned to face west, a west pin moved to the east edge and a scan chain cut
+# a restore slice turned to face west, a west pin moved to the east edge, a scan chain cut and the
+# restore context moved to the west edge
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[regexp {^u_restore_mover[./].*u_slice3[./]u_macro$} [$inst getName]]} {
@@ -22,5 +23,12 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     [$inst findITerm SI] disconnect
     break
+  }
+}
+
+set west [expr {[[$block getCoreArea] xMin] + 2 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {[string match u_restore_ctx* [$inst getName]]} {
+    $inst setLocation $west [lindex [$inst getLocation] 1]
   }
 }
