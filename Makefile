@@ -5,6 +5,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 WORK_HOME := $(ROOT)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/bernina_cse/$(FLOW_VARIANT)
 CHECKS := $(WORK_HOME)/checks/$(FLOW_VARIANT)
+include $(ROOT)/flow/checks.mk
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so it is given here.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -17,6 +18,11 @@ flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): *//p')
 .PHONY: synth floorplan place cts route final clean-flow
 synth floorplan place cts route final:
 	$(ORFS) $@
+
+# global placement with scan stitched, ahead of repair and legalization
+.PHONY: place-global
+place-global:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 clean-flow:
 	$(ORFS) clean_all
@@ -32,7 +38,9 @@ report-paths:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/report_paths.tcl
 
 # floorplan and scan targets on the placed design, and the same check on a faulty copy
-FLOORPLAN_CHECK = CSE_ODB=$(RESULTS)/3_place.odb \
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+PLACED_STAGE ?= detailed
+FLOORPLAN_CHECK = CSE_ODB=$(PLACED_ODB) CSE_STAGE=$(PLACED_STAGE) \
   CSE_MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
   CSE_HALO_X=$(call flow_setting,MACRO_ROWS_HALO_X) CSE_HALO_Y=$(call flow_setting,MACRO_ROWS_HALO_Y) \
   openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
@@ -47,6 +55,7 @@ check-floorplan-fault:
 	grep "^FAIL macro_orientation" $(CHECKS)/floorplan_faults.log
 	grep "^FAIL pins" $(CHECKS)/floorplan_faults.log
 	grep "^FAIL scan_chains" $(CHECKS)/floorplan_faults.log
+	grep "^FAIL context_regions" $(CHECKS)/floorplan_faults.log
 
 # the flow's own traps, each on a faulty input that must stop it
 .PHONY: check-flow-traps
@@ -66,17 +75,28 @@ check-flow-traps:
 # constraints and taps before routing
 .PHONY: signoff-early
 signoff-early:
-	signoff run signoff/bernina_cse.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+	signoff run signoff/bernina_cse.toml --early $(PLACED_ODB) --out build/signoff_early
 
-# continuous integration: sources, then the flow through placement and its checks
+# continuous integration: sources, then the flow through global placement and its checks
 .PHONY: ci ci-flow
 ci:
 	signoff run signoff/bernina_cse.toml --only lock,design,bench
 	$(MAKE) ci-flow
 
+CI_PLACED = PLACED_ODB=$(RESULTS)/3_3_place_gp.odb PLACED_STAGE=global
 ci-flow:
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-fault
+	$(MAKE) place-global
+	$(MAKE) check-floorplan $(CI_PLACED)
+	$(MAKE) check-floorplan-fault $(CI_PLACED)
 	$(MAKE) check-flow-traps
-	$(MAKE) signoff-early
+	$(MAKE) signoff-early $(CI_PLACED)
+
+# Sign-off from a clean build: the flow to the final database, the command, and the gate-level
+# checks on that database. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) final
+	status=0; \
+	signoff run signoff/bernina_cse.toml --out build/signoff/full || status=1; \
+	$(MAKE) check-gates check-four-state-final SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status

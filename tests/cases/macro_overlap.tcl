@@ -1,6 +1,6 @@
-# one save slice moved onto its neighbour in the placed design
+# one save slice moved onto its neighbour in the floorplan
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 2_floorplan.odb 2_floorplan.sdc
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[regexp {^u_save_mover[./].*u_slice0[./]u_macro$} [$inst getName]]} {

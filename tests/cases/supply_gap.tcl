@@ -1,6 +1,6 @@
-# the vias that join one save slice to the VDD straps removed from the placed design
+# the vias that join one save slice to the VDD straps removed from the floorplan
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 2_floorplan.odb 2_floorplan.sdc
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[regexp {^u_save_mover[./].*u_slice0[./]u_macro$} [$inst getName]]} {
@@ -19,4 +19,4 @@ foreach swire [[$block findNet VDD] getSWires] {
   }
 }
 utl::info FLW 950 "$removed vias removed over [$macro_inst getName]"
-source $::env(CSE_ROOT)/flow/post_place.tcl
+source $::env(CSE_ROOT)/flow/check_grid.tcl
