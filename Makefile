@@ -37,9 +37,19 @@ cell-count:
 report-paths:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/report_paths.tcl
 
-# floorplan and scan targets on the placed design, and the same check on a faulty copy
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 PLACED_STAGE ?= detailed
+
+# cell area by unit and region, and a picture of the placed design
+LAYOUT_PNG ?= $(ROOT)/runs/place_$(FLOW_VARIANT).png
+.PHONY: report-regions layout-png
+report-regions:
+	CSE_ODB=$(PLACED_ODB) openroad -no_init -no_splash -exit $(ROOT)/scripts/report_regions.tcl
+
+layout-png:
+	openroad -python -no_init -no_splash $(ROOT)/scripts/layout_png.py $(PLACED_ODB) $(LAYOUT_PNG)
+
+# floorplan and scan targets on the placed design, and the same check on a faulty copy
 FLOORPLAN_CHECK = CSE_ODB=$(PLACED_ODB) CSE_STAGE=$(PLACED_STAGE) \
   CSE_MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
   CSE_HALO_X=$(call flow_setting,MACRO_ROWS_HALO_X) CSE_HALO_Y=$(call flow_setting,MACRO_ROWS_HALO_Y) \
