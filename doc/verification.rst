@@ -217,8 +217,10 @@ The interface chapter leaves the points below open. The bench takes the reading 
    * - ``ERROR_CODE`` and ``ERROR_INFO`` while ``IRQ_STATUS`` bit 0 is clear
      - Not checked.
    * - Context bit of save handles
-     - The first gang save after a core reset uses 0 and every gang save, a drain-time save included,
-       flips it. Restore handles are only checked for uniqueness among waves whose lines are in flight.
+     - Every gang save flips it, a drain-time save and a save that sends no command included. Because a
+       save that sends no command may not take place in the block when its waves end near the decision,
+       the bit is compared only between two gang saves that follow each other with nothing between.
+       Restore handles are only checked for uniqueness among waves whose lines are in flight.
    * - Which write re-enables a queue after a core reset
      - A write of descriptor word 3. The bench writes no other word to re-enable.
    * - Drain limits, drain time limit and ``IRQ_ENABLE`` after a core reset alone

@@ -47,6 +47,8 @@ package cse_ref_model_pkg;
     int context_bit;
     bit started;
     longint created;
+    int order;
+    int group_size = 1;
 
     function new(int gang_number, int group_number, longint cycle);
       gang = gang_number;
@@ -97,6 +99,7 @@ package cse_ref_model_pkg;
     int writes_left[GANGS];
     bit drain_watch[QUEUES];
     longint drain_deadline[QUEUES];
+    longint drain_fired[QUEUES];
 
     // waves
     bit live[QUEUES][WAVES];
@@ -124,6 +127,8 @@ package cse_ref_model_pkg;
     save_job jobs[$];
     int group_counter;
     int save_jobs_since_reset;
+    int last_started_order;
+    int last_started_bit;
     save_flight_t save_flight[int];
     expected_write_t expected_write[bit [47:0]][$];
     line_t memory[bit [41:0]];
@@ -164,6 +169,7 @@ package cse_ref_model_pkg;
       for (int q = 0; q < QUEUES; q++) begin
         enable_cleared[q] = 1;
         drain_watch[q] = 0;
+        drain_fired[q] = -1000;
         for (int w = 0; w < WAVES; w++) begin
           live[q][w] = 0;
           saved[q][w] = 0;
@@ -187,6 +193,8 @@ package cse_ref_model_pkg;
       save_flight.delete();
       expected_write.delete();
       save_jobs_since_reset = 0;
+      last_started_order = -1;
+      last_started_bit = 1;
       gang_drain_limit = 0;
       queue_drain_limit = 0;
       drain_time_limit = 32'h010000;
@@ -350,7 +358,7 @@ package cse_ref_model_pkg;
       end
       expired_cycle[g] = cycle;
       if (any_saved) begin
-        jobs.push_back(job);
+        add_job(job);
         set_state(g, ST_SAVING);
       end else begin
         set_state(g, ST_DRAINING);
@@ -360,19 +368,25 @@ package cse_ref_model_pkg;
     // loading of the next pending gang; refusals are decided here
     function void load_next();
       while (restore_gang < 0 && pending.size() > 0) begin
-        int g = pending.pop_front();
+        int g;
         int list[$];
-        int code = 0;
+        int code;
         int load[UNITS];
-        bit from_saved = prior_state[g] == ST_SAVED;
+        bit from_saved;
+        g = pending.pop_front();
+        code = 0;
+        from_saved = prior_state[g] == ST_SAVED;
         members(g, list);
         for (int u = 0; u < UNITS; u++) load[u] = 0;
         if (list.size() > gang_width) code = E_MEMBERS;
         if (code == 0)
           foreach (list[i]) begin
-            int q = list[i];
-            int count = wave_count(q);
-            int area_sum = 0;
+            int q;
+            int count;
+            int area_sum;
+            q = list[i];
+            count = wave_count(q);
+            area_sum = 0;
             if (count > WAVES) begin
               code = E_ENTRY;
               break;
@@ -541,7 +555,8 @@ package cse_ref_model_pkg;
         foreach (jobs[i]) begin
           if (jobs[i].group != front_group) break;
           if (i != found && jobs[i].started && !job_commands_done(jobs[i])) begin
-            bench_fail($sformatf("save command for queue %0d while the save of gang %0d is unfinished", q, jobs[i].gang));
+            bench_fail($sformatf("save command for queue %0d while the save of gang %0d is unfinished (%s)", q,
+                                 jobs[i].gang, job_left(jobs[i])));
             return found;
           end
         end
@@ -549,12 +564,36 @@ package cse_ref_model_pkg;
         foreach (jobs[i]) begin
           if (jobs[i].group != front_group) break;
           if (!job_commands_done(jobs[i])) begin
-            bench_fail($sformatf("save command for queue %0d ahead of the save of gang %0d", q, jobs[i].gang));
+            bench_fail($sformatf("save command for queue %0d ahead of the save of gang %0d (%s)", q, jobs[i].gang,
+                                 job_left(jobs[i])));
             return -1;
           end
         end
         while (jobs.size() > 0 && jobs[0].group == front_group) void'(jobs.pop_front());
       end
+    endfunction
+
+    // every gang save takes the next context bit, whether or not it sends a command
+    function void add_job(save_job job);
+      int count = 0;
+      job.order = save_jobs_since_reset++;
+      jobs.push_back(job);
+      foreach (jobs[i]) if (jobs[i].group == job.group) count++;
+      foreach (jobs[i]) if (jobs[i].group == job.group) jobs[i].group_size = count;
+    endfunction
+
+    // jobs of gangs that expired in the same cycle may be served in either order
+    function bit group_shared(save_job job);
+      return job.group_size > 1;
+    endfunction
+
+    function string job_left(save_job job);
+      string text = "waiting:";
+      for (int q = 0; q < QUEUES; q++)
+        if (job.queue_in[q])
+          for (int w = job.last_wave[q] + 1; w < WAVES; w++)
+            if (job.todo[q][w] && live[q][w]) text = {text, $sformatf(" q%0d w%0d", q, w)};
+      return text;
     endfunction
 
     function bit job_commands_done(save_job job);
@@ -597,10 +636,13 @@ package cse_ref_model_pkg;
       if (!job.started) begin
         job.started = 1;
         job.context_bit = (command.handle >> 9) & 1;
-        if (job.context_bit != (save_jobs_since_reset & 1))
-          bench_fail($sformatf("%s: context bit %0d in gang save %0d since reset", what, job.context_bit,
-                               save_jobs_since_reset));
-        save_jobs_since_reset++;
+        // a gang save that sent no command may or may not have happened in the block, so the bit is
+        // checked only against the gang save just before
+        if (!group_shared(job) && job.order == last_started_order + 1 && job.context_bit == last_started_bit)
+          bench_fail($sformatf("%s: context bit %0d again in gang save %0d since reset", what, job.context_bit,
+                               job.order));
+        last_started_order = job.order;
+        last_started_bit = job.context_bit;
       end else if (((command.handle >> 9) & 1) != job.context_bit)
         bench_fail($sformatf("%s: context bit changed within one gang save", what));
       if (save_flight.exists(command.handle))
@@ -758,12 +800,14 @@ package cse_ref_model_pkg;
       for (int g = 0; g < GANGS; g++) begin
         save_job job;
         int list[$];
+        job = null;
         if (state[g] != ST_DRAINING && state[g] != ST_SAVING) continue;
         members(g, list);
         foreach (list[i]) begin
           int q = list[i];
           if (drain_watch[q] && cycle >= drain_deadline[q]) begin
             drain_watch[q] = 0;
+            drain_fired[q] = cycle;
             if (queue_live(q) > 0) begin
               if (job == null) begin
                 if (group < 0) group = group_counter++;
@@ -775,7 +819,7 @@ package cse_ref_model_pkg;
           end
         end
         if (job != null) begin
-          jobs.push_back(job);
+          add_job(job);
           set_state(g, ST_SAVING);
         end
       end
@@ -829,7 +873,8 @@ package cse_ref_model_pkg;
       if (!enabled(q)) return 0;
       if (state[g] == ST_RUNNING && expiry_at[g] - cycle < margin) return 1;
       if (state[g] == ST_RUNNING && suspend_held[g]) return 1;
-      if (drain_watch[q] && drain_deadline[q] - cycle < margin && drain_deadline[q] - cycle > -margin) return 1;
+      if (drain_watch[q] && drain_deadline[q] - cycle < margin) return 1;
+      if (drain_fired[q] > cycle - margin) return 1;
       if ((state[g] == ST_DRAINING || state[g] == ST_SAVING) && cycle - expired_cycle[g] < margin) return 1;
       return 0;
     endfunction

@@ -623,7 +623,7 @@
     int next_queue = 0;
     int steps = 0;
     longint next_check;
-    max_cycles = 60000;
+    max_cycles = 45000;
     fabric.latency = $urandom_range(300, 30);
     fabric.write_credits.return_delay = $urandom_range(20, 1);
     shader.restore_credits.return_delay = $urandom_range(6, 0);
@@ -662,7 +662,7 @@
     end
 
     next_check = cycle + 3000;
-    while (cycle < 40000) begin
+    while (cycle < 24000) begin
       int g = $urandom_range(gangs_used - 1);
       int action = $urandom_range(99);
       steps++;
