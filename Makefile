@@ -20,9 +20,12 @@ synth floorplan place cts route final:
 	$(ORFS) $@
 
 # global placement with scan stitched, ahead of repair and legalization
-.PHONY: place-global
+.PHONY: place-global route-global
 place-global:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+route-global:
+	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 clean-flow:
 	$(ORFS) clean_all
@@ -48,6 +51,14 @@ report-regions:
 
 layout-png:
 	openroad -python -no_init -no_splash $(ROOT)/scripts/layout_png.py $(PLACED_ODB) $(LAYOUT_PNG)
+
+# use of each routing layer after global routing, and a picture of one of them
+CONGESTION_LAYER ?= M6
+CONGESTION_PNG ?= $(ROOT)/runs/route_$(FLOW_VARIANT)_$(CONGESTION_LAYER).png
+.PHONY: congestion-png
+congestion-png:
+	openroad -python -no_init -no_splash $(ROOT)/scripts/congestion_png.py $(RESULTS)/5_1_grt.odb \
+	  $(CONGESTION_PNG) $(CONGESTION_LAYER)
 
 # floorplan and scan targets on the placed design, and the same check on a faulty copy
 FLOORPLAN_CHECK = CSE_ODB=$(PLACED_ODB) CSE_STAGE=$(PLACED_STAGE) \

@@ -58,6 +58,7 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow drops SDC_FILE after synthesis, so the hooks read the constraints under this name.
 export CSE_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(CSE_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(CSE_ROOT)/flow/post_cts.tcl
 
 # reports

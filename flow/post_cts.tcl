@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] sram_clocks.tcl]
+
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again
 # before timing repair, which the clock tree step itself skips.
 set ::clock_tree_built 1
@@ -6,4 +8,3 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
