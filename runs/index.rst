@@ -58,3 +58,13 @@ area without macros.
      - -
      - 139,145
      - 20,509
+   * - placement with context fences (``place_base``)
+     - ``GANG_WIDTH`` 4, control core committed
+     - detailed placement
+     - 10.5
+     - 0
+     - -95.1 before the tree
+     - congestion 1.164 estimated by the placer
+     - -
+     - 115,732
+     - 19,577
