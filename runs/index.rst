@@ -66,5 +66,5 @@ area without macros.
      - -95.1 before the tree
      - congestion 1.164 estimated by the placer
      - -
-     - 115,732
+     - 127,225
      - 19,577

@@ -70,8 +70,9 @@ Each fence took its whole context, and global placement again ended above its co
    [INFO GPL-1012] Total routability artificial inflation: 965.76 (+4.83%)
    [INFO GPL-0056] Minimum observed routing congestion: 1.1640
 
-The placed design has 115,732 standard cells (12.1% SLVT) and 19,577 um2 of cell area, which with
-the macros fills 46.3% of the core. Legalization moved cells by 0.2 um on average and 19 um at most.
+The placed design has 127,225 instances, of which 115,732 are logic cells (12.1% SLVT), and
+19,577 um2 of cell area, which with the macros fills 46.3% of the core. Legalization moved cells by
+0.2 um on average and 19 um at most.
 ``make report-regions`` gives the use of each region, macros included:
 
 .. list-table::
