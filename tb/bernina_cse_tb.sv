@@ -718,7 +718,7 @@ module bernina_cse_tb;
     data = result.data;
   endtask
 
-  // helpers of the tests
+  // test utilities
   task automatic cycles(int count);
     repeat (count) @(core_done);
   endtask

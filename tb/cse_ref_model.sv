@@ -583,7 +583,7 @@ package cse_ref_model_pkg;
     endfunction
 
     // jobs of gangs that expired in the same cycle may be served in either order
-    function bit group_shared(save_job job);
+    function bit in_group(save_job job);
       return job.group_size > 1;
     endfunction
 
@@ -638,7 +638,7 @@ package cse_ref_model_pkg;
         job.context_bit = (command.handle >> 9) & 1;
         // a gang save that sent no command may or may not have happened in the block, so the bit is
         // checked only against the gang save just before
-        if (!group_shared(job) && job.order == last_started_order + 1 && job.context_bit == last_started_bit)
+        if (!in_group(job) && job.order == last_started_order + 1 && job.context_bit == last_started_bit)
           bench_fail($sformatf("%s: context bit %0d again in gang save %0d since reset", what, job.context_bit,
                                job.order));
         last_started_order = job.order;

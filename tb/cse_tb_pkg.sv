@@ -74,7 +74,7 @@ package cse_tb_pkg;
     bit [63:0] raw;
   } command_t;
 
-  // failure record shared by every part of the bench
+  // failure record of the whole bench
   longint unsigned bench_cycle;
   int unsigned bench_failures;
   int unsigned bench_fail_print_limit = 20;
