@@ -15,14 +15,14 @@ Structure
    * - File
      - Contents
    * - ``tb/cse_tb_pkg.sv``
-     - Sizes, register offsets, field encoders, line contents and the shared failure record.
+     - Sizes, register offsets, field encoders, line contents and the failure record of the whole bench.
    * - ``tb/cse_ref_model.sv``
      - Reference model, used as the scoreboard.
    * - ``tb/cse_tb_agents.sv``
      - Credit sources, the shader-engine model and the memory-fabric model.
    * - ``tb/bernina_cse_tb.sv``
      - Clocks, resets, the design, the per-cycle sampling and driving, the AXI4-Lite master and its
-       checks, and the helpers of the tests.
+       checks, and the utilities of the tests.
    * - ``tb/cse_tb_tests.svh``
      - The tests, one task for each ``+test`` name.
 
