@@ -34,7 +34,7 @@ partners share ``rst_n`` and keep the same rule.
 
 A core reset alone (``rst_n`` low, ``axi_rst_n`` high) returns every gang to idle and clears every live
 bit, saved bit, timer, slot map (all slots free), demand count, held request, error record and credit
-counter. Lines in flight inside the block are lost. The descriptor table and the save-list banks keep
+counter, and returns every register to its reset value. Lines in flight inside the block are lost. The descriptor table and the save-list banks keep
 their contents, but every queue counts as disabled until its descriptor is written again. The AXI
 slave answers a transaction that it had accepted and not yet answered with SLVERR, and accepts nothing
 new until the core domain has left reset.
@@ -50,6 +50,7 @@ Ports
 Every credit link works the same way. The sender keeps a credit counter that resets to zero and sends a
 transfer only while it holds a credit. The receiver pulses its ``_credit`` line once for each buffer
 entry that it frees. After its reset, a receiver grants its whole depth by pulses, at most one a cycle.
+The block's own credit counters hold at most 255 credits, so a partner's depth must not exceed that.
 
 .. list-table::
    :header-rows: 1
@@ -312,18 +313,20 @@ restoring.
 
 For each wave to start, in member order and then wave order, one command is sent on ``se_cmd``: launch
 for an idle gang, restore for a saved gang. The command takes the lowest free slot of its unit, and the
-slot is written back into the wave's save-list entry. Each command sets the wave's live bit, and a
+slot is written back into the wave's save-list entry. A slot freed by an event less than 16 cycles
+before the command leaves may not be counted yet, so a higher slot can be taken in its place. Each command sets the wave's live bit, and a
 restore command clears its saved bit. For a restore, the wave's lines are read from memory at line
 address base + offset + i, for i from 0 to lines - 1, and sent on ``se_rs`` with index i, in order.
 The restore command of a wave leaves ``se_cmd`` before its first line leaves ``se_rs``.
 
-The gang becomes running once its last command has left and its last restore line has left ``se_rs``.
-Its time slice starts then, and expires slice cycles later.
+The gang becomes running once its last command has left and its last restore line has left ``se_rs``,
+or, for a gang with no restore line, once its last command has left. Its time slice starts then, and
+expires slice cycles later.
 
 Expiry, drain and save
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A suspend of a running gang expires its slice at once. A suspend of a pending or restoring gang is
+A suspend of a running gang expires its slice within two cycles of its transfer. A suspend of a pending or restoring gang is
 held, and the slice expires in the first cycle in which the gang is running.
 
 At expiry, each member queue q is drained when the gang's total of live waves is at most
@@ -332,7 +335,8 @@ The limits in force in the expiry cycle are used. A gang with a saved queue beco
 draining. Any number of gangs can expire in the same cycle.
 
 Saves are carried out one gang at a time, in the order of expiry. The order among gangs that expire in
-the same cycle is free. Every live wave of each saved queue receives one save command, in wave order.
+the same cycle is free. Every live wave of each saved queue receives one save command, in wave order
+within the queue. The order among the saved queues of one gang is free.
 A wave that is no longer live when its turn comes gets none. The save offset of a wave is the sum of
 the state sizes of the waves of the same queue that received a save command before it in that save,
 and is written back into its save-list entry. The shader engine returns the wave's lines on ``se_sv``,
@@ -340,7 +344,7 @@ in any order among waves and among a wave's lines, each tagged with the command'
 index. The block writes line i of the wave to memory at line address base + offset + i.
 
 A drained queue waits for its waves to end. When a draining queue still has live waves
-``DRAIN_TIME_LIMIT`` cycles after expiry, those waves are saved through the same path, and the gang
+``DRAIN_TIME_LIMIT`` cycles after expiry (the value in force at expiry), those waves are saved through the same path, and the gang
 becomes saving.
 
 A gang becomes saved when every save that it started has written its last line on ``mf_wr`` and no wave
@@ -447,12 +451,14 @@ is not idle, is refused.
      - ``ERROR_CODE``
      - RO
      - 0
-     - Bits 3:0, the first error since ``IRQ_STATUS`` bit 0 was last cleared.
+     - Bits 3:0, the first error since ``IRQ_STATUS`` bit 0 was last cleared. Kept after the clear until
+       the next error.
    * - 0x002C
      - ``ERROR_INFO``
      - RO
      - 0
-     - Detail of that error: the gang request bits 31:0, the line tag, or the slot-free event, by code.
+     - Detail of that error: bits 31:0 of the gang request (codes 1 to 5), the line tag (6, 7), or the
+       slot-free event (8).
    * - 0x0030
      - ``ERROR_COUNT``
      - RW
@@ -517,7 +523,7 @@ Descriptor words, held in the descriptor table:
      - priority
    * - 3
      - 24
-     - enable. It reads as 0 after a core reset until the descriptor is written again.
+     - enable. It reads as 0 after a core reset until word 3 is written again.
    * - 4 to 7
      -
      - reserved, stored as written
