@@ -35,10 +35,11 @@ clean-flow:
 cell-count:
 	CSE_ODB=$(RESULTS)/1_synth.odb openroad -no_init -no_splash -exit $(ROOT)/scripts/count_cells.tcl
 
-# setup slack of the placed design by class of path
+# setup slack by class of path at a stage of the flow, and the clock tree once built
+PATHS_STAGE ?= 3_place
 .PHONY: report-paths
 report-paths:
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/report_paths.tcl
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/report_paths.tcl CSE_PATHS_STAGE=$(PATHS_STAGE)
 
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 PLACED_STAGE ?= detailed

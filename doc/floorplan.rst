@@ -145,6 +145,22 @@ order of the scan pins, and each chain runs north through the west half of its s
 south through the east half. ``SDFH`` has only an inverted output, so every chain inverts at each
 flop. The chain order is written to ``scan_chains.txt`` in the flow's reports.
 
+Clock tree
+----------
+
+The tree is built by the flow's tree builder from ``clk`` at the north centre. The trunk down the
+centre channel that the plan describes is not built by hand, so the builder's own tree from the pin
+is used. Clock wires are estimated on M5, where the trunk and branches run, instead of at the
+platform's mean clock resistance, which is more than twice as high.
+
+The tree builder would give the SRAMs a tree of their own, balanced apart from the registers they
+exchange data with. Their 37 clock pins (``clk``, and ``rclk`` and ``wclk`` on the staging slices)
+are therefore taken off the clock before the tree is built (``flow/pre_cts.tcl``). Afterwards each
+is connected to the leaf net of the register nearest to it (``flow/sram_clocks.tcl``), so that an
+SRAM is clocked together with the registers around it. The constraints are then read again, so that
+the port budgets count from the mean register arrival, and setup and hold are repaired at both
+corners with a hold margin of 10 ps (``flow/post_cts.tcl``).
+
 Checks
 ------
 

@@ -1,7 +1,13 @@
-# setup slack of the placed design by class of path, with placement parasitics
+# setup slack by class of path, with placement parasitics, or global routing ones after that step
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage $::env(CSE_PATHS_STAGE)
+load_design $stage.odb $stage.sdc
+if {$stage eq "5_1_grt"} {
+  read_guides $::env(RESULTS_DIR)/route.guide
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set macros [get_cells -hierarchical -filter "ref_name =~ fake*" *]
 group_path -name macro_read -from $macros
@@ -37,3 +43,10 @@ foreach group {macro_read macro_write input output clk axi_clk} {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# clock tree, once built
+if {$stage ne "3_place"} {
+  report_clock_skew -setup
+  report_clock_skew -hold
+  report_clock_latency
+}
