@@ -386,6 +386,8 @@ Where requests meet
      - Held until the gang is running.
    * - A slot-free event in the cycle of a grant
      - The grant compares the free counts before the event. The freed slot counts from the next cycle.
+   * - A slot-free event of a gang's wave within two cycles of that gang's expiry or suspend
+     - The decision may count the wave as live or as retired. Both outcomes are allowed.
    * - A slot-free event for a wave in the cycle in which its save command is sent
      - The command is sent. The event then counts as crossing that command.
    * - A register write to a busy queue's descriptor or save-list entry
