@@ -22,23 +22,23 @@ described in the verification chapter. A row marked open has no covering result 
      - serious
      - A live bit for each of the 64 x 16 waves. Slot-free events name queue and wave. Only live waves
        get a save command, and an ended event that crosses a save command counts as a save of no lines.
-     - bench ``test=review``: a wave retired mid-slice before a save, and an ended event crossing a
-       save command
+     - bench ``test=review_save``: a wave retired mid-slice before a save, and an ended event crossing
+       a save command. Also ``test=cases`` and the random runs
    * - DR-2
      - Gang A is saved from unit 3 slot 0, gang B is then restored into slot 0, and A's restore command
        names slot 0 again.
      - serious
      - A free-slot map beside each unit's counter. Each launch or restore takes the lowest free slot and
        writes it back into the entry.
-     - bench ``test=review``: slot reused between save and resume; the shader-engine model fails on a
-       slot given twice
+     - bench ``test=review_save``: slot reused between save and resume; the shader-engine model fails
+       on a slot given twice in every run
    * - DR-3
      - A resume of a gang that is still saving loads stale offsets and reads lines that are still in
        the save buffer or posted in the fabric.
      - serious
      - Gang states. A resume of a draining or saving gang is held until idle or saved, and saved is set
        only after the last line has left on ``mf_wr``. The fabric returns the latest earlier write.
-     - bench ``test=review``: suspend then resume at once with ``mf_wr`` credits held back
+     - bench ``test=review_save``: suspend then resume one cycle apart with ``mf_wr`` credits held back
    * - DR-4
      - With one context in each direction, each gang boundary leaves 70 to 270 idle cycles, and the
        restore side also loses the memory latency.
@@ -46,7 +46,8 @@ described in the verification chapter. A row marked open has no covering result 
      - The save line address is formed at ingress and travels with the line, from a line-address table
        that is double-buffered by a handle bit. The restore request walker feeds the output walker
        through a FIFO, so the next gang loads during the memory latency.
-     - bench ``test=workload``: throughput and gang gap figures, with a gang whose queues share a bank
+     - bench ``test=workload``: 1,000 lines per 1,000 cycles each way and a gang gap of 0 cycles, with
+       gangs whose queues all share bank 0
    * - DR-5
      - After the remap change the contexts hold translated units, and the offset write-back (no write
        mask) moves unit 5 to 6 and then to 7 on the next resume.
@@ -67,18 +68,21 @@ described in the verification chapter. A row marked open has no covering result 
      - serious
      - Every port counts from edge 4 after its reset is high at the pin, all logic is released by then,
        and partners keep the same rule.
-     - bench ``test=credits``: pulses at edge 3 and edge 4, assertions on every credit counter
+     - bench ``test=credit_reset``: pulses and an event at edge 3 and edge 4 on every link, and
+       ``test=reset_core``: a gang request taken at edge 4
    * - DR-8
      - Two full contexts in flops take 91% of the north third and push the count to about 55,000 cells.
      - serious
      - About 40 bits a wave, contexts placed in the band regions, outline sized from the first synthesis.
-     - first synthesis count by unit and placement record in runs/
+     - first synthesis count by unit (run records ``first_synthesis`` and ``place_base``), contexts
+       fenced west and east of the bands, use of each region in ``place_base``
    * - DR-9
      - ``axi_clk`` reaches its pin up to 35 ps after ``clk`` at FF, so a hold failure from ``clk`` to
        ``axi_clk`` is not seen if they are timed as coincident.
      - serious
      - A window of 50 ps either way at the pins, carried as early and late source latency.
-     - SDC of both modes; sign-off timing at SS and FF
+     - SDC of both modes, held by the early sign-off run in CI. Open: sign-off timing at SS and FF,
+       which needs the routed design
    * - DR-10
      - M5 and M7 are vertical, so only M6 crosses the macros, and one band's crossing uses about 69% of
        it before power vias.
@@ -89,14 +93,16 @@ described in the verification chapter. A row marked open has no covering result 
      - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
      - minor
      - Refused at load with an error.
-     - bench ``test=refuse``
+     - bench ``test=review_resume``: 33 waves on one unit refused with ``ERR_DEMAND``, next gang
+       proceeds
    * - DR-12
      - A register write moves a busy queue to another gang or changes a limit, and incrementally kept
        counts go stale.
      - minor
      - Descriptor and entry writes of a busy queue are refused with SLVERR. The limit compare is made at
        expiry.
-     - bench ``test=refuse``: SLVERR on a busy queue, limit changed mid-slice
+     - bench ``test=review_resume``: SLVERR on a busy queue's descriptor and entry, limits changed
+       mid-slice
    * - DR-13
      - A gang saved with 128 waves of 64 lines is resumed with a 1,000-cycle slice. If the slice starts
        at the grant, it expires while most restores are still in flight, and the waves restored after
@@ -104,28 +110,29 @@ described in the verification chapter. A row marked open has no covering result 
      - serious
      - A restoring state from grant until the last command and restore line have left. The slice
        starts, and a held suspend acts, only when the gang is running.
-     - bench ``test=cases``: expiry and suspend during a long restore
+     - bench ``test=cases``: a held suspend and a 5-cycle slice during a long restore
    * - DR-14
      - Every slot-free event clears the live bit, so once a gang is saved nothing records which waves
        have a saved image. A resume then restores finished waves or none, and can lose slots.
      - serious
      - A saved bit for each wave, set by a saved event and cleared by its restore command. A saved gang
        counts demand and restores only waves with the bit set.
-     - bench ``test=cases``: mixed save and drain with an ended wave, then resume
+     - bench ``test=cases``: one queue drained and one saved with a wave ended before expiry, then
+       resume
    * - DR-15
      - A drained queue polls a result from a queue of its gang that was saved, so its wave never ends
        and the gang never reaches saved.
      - serious
      - ``DRAIN_TIME_LIMIT``. Draining queues still live that many cycles after expiry are saved through
        the normal save path.
-     - bench ``test=cases``: a wave that never ends in a draining queue
+     - bench ``test=cases``: a draining queue whose waves never end, saved after the limit
    * - DR-16
      - The running sums of state sizes can exceed the queue's save area and overwrite the next queue's
        state, with no error.
      - serious
      - At resume load, a member whose state sizes sum above its area size refuses the gang with
        ``ERR_AREA``. The size field is protected like the base.
-     - bench ``test=refuse``
+     - bench ``test=errors``: refusal by ``ERR_AREA``
    * - DR-17
      - A remap write during a switch or while waves are live sends commands to the wrong unit and loses
        slot counts.
