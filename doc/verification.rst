@@ -63,7 +63,15 @@ jobs and the handles in flight. From these it predicts and checks:
 The block's internal latencies are not specified, so the model places an expiry at the pin cycle of the
 gang's last command or restore line plus the slice, and a drain deadline at the expiry plus
 ``DRAIN_TIME_LIMIT``. The shader-engine model holds back a planned ended event while a decision of the
-wave's gang is within 64 cycles, so that the outcome does not depend on these latencies. Volatile
+wave's gang is within 64 cycles, so that the outcome does not depend on these latencies.
+
+An ended event within two cycles of its gang's expiry or suspend may be counted as live or as retired
+by the decision. The model predicts one outcome only, so the bench keeps such events away from the
+decision. In the random runs the queue scheduler announces a suspend 8 cycles before it presents it,
+and the shader engine holds back ended events of that gang from the announcement on. The suspend is
+presented only once no ended event of the gang has been queued, driven or sampled for 40 cycles, and
+after its transfer the 64-cycle hold-back applies. For the same reason a descriptor write in the random
+runs is made only while its gang is idle or saved, or running with at least 200 cycles to its expiry. Volatile
 registers (gang, queue and unit status) are compared only once the model has had no transition and no
 transfer in flight for 24 cycles, and no expiry is due within the margin of the test.
 
@@ -87,7 +95,8 @@ Models of the partners
        300 elsewhere), only while it holds credits counted from ``mf_rd_credit`` (depth 128). Write
        credits can be held back by a test.
    * - Queue scheduler
-     - Presents requests on ``qs_gang`` in order and holds each until it is taken.
+     - Presents requests on ``qs_gang`` in order and holds each until it is taken. In the random runs it
+       announces each suspend to the shader engine ahead of time.
    * - AXI4-Lite master
      - One transaction at a time, AW and W together, BREADY and RREADY at random.
 
@@ -239,7 +248,9 @@ Not covered
 * The late compute-unit remap table.
 * Exact internal timing of expiries, drain deadlines and grants beyond the tolerances above, and the
   timing of status changes between settled points.
-* A suspend or resume request in the same cycle as an ended event of the gang.
+* A slot-free event within two cycles of its gang's expiry or suspend, where either outcome is allowed.
+  The bench keeps ended events out of that window, so neither outcome is exercised.
+* A descriptor write that meets its gang's change between busy and idle.
 * Writes to read-only registers, and unaligned addresses.
 * The order of memory writes, and reads of lines that a save of another gang writes at the same time.
 * Save lines sent after a wave's saved event, duplicated line indices, and slot-free events whose unit

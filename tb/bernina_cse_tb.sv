@@ -161,6 +161,7 @@ module bernina_cse_tb;
 
   // gang requests
   bit [63:0] qs_requests[$];
+  bit suspend_coming[GANGS];
   int qs_transfers = 0;
   int qs_transfer_edge = 0;
   bit qs_hold_until_edge3 = 0;
@@ -417,7 +418,8 @@ module bernina_cse_tb;
       int id = shader.planned[i];
       if (shader.end_at[id] < 0 || !shader.wave_here[id] || shader.saving[id]) shader.planned.delete(i);
       else if (shader.end_at[id] <= cycle && !shader.restoring[id]) begin
-        if (model.decision_near(id / WAVES, 64)) shader.end_at[id] = cycle + 80;
+        if (model.decision_near(id / WAVES, 64) || suspend_coming[model.gang_of(id / WAVES)])
+          shader.end_at[id] = cycle + 80;
         else begin
           shader.end_wave(id / WAVES, id % WAVES, cycle);
           shader.planned.delete(i);

@@ -872,7 +872,7 @@ package cse_ref_model_pkg;
       int g = gang_of(q);
       if (!enabled(q)) return 0;
       if (state[g] == ST_RUNNING && expiry_at[g] - cycle < margin) return 1;
-      if (state[g] == ST_RUNNING && suspend_held[g]) return 1;
+      if (suspend_held[g]) return 1;
       if (drain_watch[q] && drain_deadline[q] - cycle < margin) return 1;
       if (drain_fired[q] > cycle - margin) return 1;
       if ((state[g] == ST_DRAINING || state[g] == ST_SAVING) && cycle - expired_cycle[g] < margin) return 1;

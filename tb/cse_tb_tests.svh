@@ -670,8 +670,8 @@
         if ((model.state[g] == ST_IDLE || model.state[g] == ST_SAVED) && cycle - model.last_change[g] > 40)
           gang(GANG_RESUME, g, $urandom_range(1500, 150));
       end else if (action < 55) begin
-        if (model.state[g] == ST_RUNNING && model.expiry_at[g] - cycle > 40 && !recent_end(g))
-          gang(GANG_SUSPEND, g, 0);
+        if (model.state[g] == ST_RUNNING && model.expiry_at[g] - cycle > 40 && !end_near(g))
+          announced_suspend(g);
       end else if (action < 58) begin
         gang_raw(gang_request($urandom_range(3) == 0 ? 0 : 3, g, 10));
       end else if (action < 62) begin
@@ -681,8 +681,11 @@
         end
       end else if (action < 66) begin
         int q = members[g][0];
-        if (cycle - model.last_change[g] > 40 && model.state[g] != ST_PENDING && model.state[g] != ST_DRAINING &&
-            model.state[g] != ST_SAVING)
+        // a write that meets a change between busy and idle may be answered either way, so the gang must
+        // stay in its state for the whole transaction
+        if (cycle - model.last_change[g] > 40 &&
+            (model.state[g] == ST_IDLE || model.state[g] == ST_SAVED ||
+             (model.state[g] == ST_RUNNING && !model.suspend_held[g] && model.expiry_at[g] - cycle > 200)))
           reg_write(desc_address(q, 6), $urandom());
       end else if (action < 68 && cycle >= next_check) begin
         random_check(members, gangs_used);
@@ -697,7 +700,7 @@
     for (int g = 0; g < gangs_used; g++) begin
       int waited = 0;
       while (model.state[g] != ST_IDLE && model.state[g] != ST_SAVED && waited < 20000) begin
-        if (model.state[g] == ST_RUNNING && !model.suspend_held[g] && !recent_end(g)) gang(GANG_SUSPEND, g, 0);
+        if (model.state[g] == ST_RUNNING && !model.suspend_held[g] && !end_near(g)) announced_suspend(g);
         cycles(20);
         waited += 20;
       end
@@ -705,6 +708,33 @@
     random_check(members, gangs_used);
     $display("random steps %0d", steps);
   endtask
+
+  // The scheduler announces a suspend and sends it only after no ended event of the gang has been due
+  // for 40 cycles. Within two cycles of the decision either outcome of such an event is allowed, and the
+  // model predicts only one.
+  task automatic announced_suspend(int g);
+    int waited = 0;
+    suspend_coming[g] = 1;
+    cycles(8);
+    while (end_near(g) && waited < 400) begin
+      @(core_done);
+      waited++;
+    end
+    if (model.state[g] == ST_RUNNING && !model.suspend_held[g] && model.expiry_at[g] - cycle > 40 && !end_near(g))
+      gang(GANG_SUSPEND, g, 0);
+    suspend_coming[g] = 0;
+  endtask
+
+  // an ended event of the gang's waves queued, driven or seen in the last 40 cycles
+  function automatic bit end_near(int g);
+    foreach (shader.events[i])
+      if (shader.events[i].data[0] == SF_ENDED && model.gang_of(int'(shader.events[i].data[6:1])) == g) return 1;
+    for (int q = 0; q < QUEUES; q++)
+      if (model.enabled(q) && model.gang_of(q) == g)
+        for (int w = 0; w < WAVES; w++)
+          if (shader.ended_cycle[q * WAVES + w] > cycle - 40) return 1;
+    return recent_end(g);
+  endfunction
 
   function automatic bit recent_end(int g);
     for (int q = 0; q < QUEUES; q++)
