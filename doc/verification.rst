@@ -152,6 +152,9 @@ Runs
        clearing, refusals by ``ERR_MEMBERS``, ``ERR_ENTRY`` (wave count 17 and unit 40) and ``ERR_AREA``,
        save lines with a foreign handle and with an index beyond the state size, slot-free events for a
        wave that is not live and of kind saved without a save command, unmapped addresses, byte strobes.
+       A gang of two 16-wave queues is saved twice, so that both context bits are used, with a line one
+       beyond the state size for every wave of each save, and a saved event for every wave after each
+       restore. Each must be refused with an error.
      - DR-12
    * - ``+test=review_save``
      - A wave retired mid-slice, then expiry into a save and a restore of the other waves. An ended
@@ -166,8 +169,8 @@ Runs
      - DR-11, DR-12
    * - ``+test=cases``
      - A suspend held during a long restore, and a 5-cycle slice given to a long restore, both of which
-       must start only once restoring ends and must save every wave. A gang with one queue drained and
-       one saved, and a wave ended before expiry, of which only the saved waves are restored. A draining
+       must start only once restoring ends and must save every wave. A gang with one queue drained (queue
+       49) and one saved, and a wave ended before expiry, of which only the saved waves are restored. A draining
        queue whose waves never end, saved after ``DRAIN_TIME_LIMIT``.
      - DR-1
    * - ``+test=random +seed=1``, ``+test=random +seed=2``

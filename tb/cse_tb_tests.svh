@@ -337,6 +337,10 @@
     manual_event = event_data;
     manual_event_valid = 1;
     expect_error(E_SLOT_FREE, event_data);
+    event_data = slot_free_event(SF_ENDED, 10, 3, 20, 0);
+    manual_event = event_data;
+    manual_event_valid = 1;
+    expect_error(E_SLOT_FREE, event_data);
     check_status('{5}, '{10}, '{20, 21});
 
     // save lines with a foreign handle and an index beyond the state
@@ -360,6 +364,36 @@
     check_status('{5}, '{10}, '{20, 21});
     gang(GANG_RESUME, 5, 100000);
     wait_state(5, ST_RUNNING);
+
+    // every wave column in both save contexts: a line beyond the state, and a saved event after the restore
+    configure_gang_queue(62, 11, 16, 2, 0, area_base(62));
+    configure_gang_queue(63, 11, 16, 2, 16, area_base(63));
+    gang(GANG_RESUME, 11, 100000);
+    wait_state(11, ST_RUNNING);
+    for (int pass = 0; pass < 2; pass++) begin
+      shader.send_enable = 0;
+      gang(GANG_SUSPEND, 11, 0);
+      while (!all_saves_sent(62, 63)) @(core_done);
+      cycles(10);
+      for (int q = 62; q < 64; q++)
+        for (int w = 0; w < WAVES; w++) injected_tags.push_back(line_tag(model.save_handle[q][w], 2));
+      while (injected_tags.size() > 0) @(core_done);
+      cycles(10);
+      shader.send_enable = 1;
+      wait_state(11, ST_SAVED);
+      check_errors();
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      gang(GANG_RESUME, 11, 100000);
+      wait_state(11, ST_RUNNING);
+      for (int q = 62; q < 64; q++)
+        for (int w = 0; w < WAVES; w++) begin
+          manual_event = slot_free_event(SF_SAVED, q, w, model.wave_unit[q][w], model.wave_slot[q][w]);
+          manual_event_valid = 1;
+          cycles(2);
+        end
+      check_status('{11}, '{62, 63}, '{0, 16});
+      reg_write(REG_IRQ_STATUS, 32'h1);
+    end
 
     // register map
     reg_check(16'h0008);
@@ -398,6 +432,13 @@
     wait_state(5, ST_SAVED);
     check_status('{5}, '{10}, '{20});
   endtask
+
+  function automatic bit all_saves_sent(int first, int last);
+    for (int q = first; q <= last; q++)
+      for (int w = 0; w < model.wave_count(q); w++)
+        if (model.save_handle[q][w] < 0) return 0;
+    return 1;
+  endfunction
 
   // design-review cases of the save side: DR-1, DR-2, DR-3
   task automatic test_review_save();
@@ -585,7 +626,7 @@
     fabric.latency = 120;
     reg_write(REG_GANG_DRAIN_LIMIT, 32'd16);
     reg_write(REG_QUEUE_DRAIN_LIMIT, 32'd1);
-    configure_gang_queue(21, 9, 1, 10, 12, area_base(21));
+    configure_gang_queue(49, 9, 1, 10, 12, area_base(49));
     configure_gang_queue(22, 9, 3, 10, 14, area_base(22));
     gang(GANG_RESUME, 9, 1200);
     wait_state(9, ST_RUNNING);
@@ -593,13 +634,13 @@
     shader.end_wave(22, 1, cycle);
     wait_state(9, ST_SAVING);
     cycles(200);
-    reg_check(REG_QUEUE_STATUS + 16'(4 * 21));
-    shader.end_wave(21, 0, cycle);
+    reg_check(REG_QUEUE_STATUS + 16'(4 * 49));
+    shader.end_wave(49, 0, cycle);
     wait_state(9, ST_SAVED);
-    check_status('{9}, '{21, 22}, '{12, 14, 15, 16});
+    check_status('{9}, '{22, 49}, '{12, 14, 15, 16});
     gang(GANG_RESUME, 9, 100000);
     wait_state(9, ST_RUNNING);
-    check_status('{9}, '{21, 22}, '{12, 14, 15, 16});
+    check_status('{9}, '{22, 49}, '{12, 14, 15, 16});
 
     // a draining queue whose waves never end is saved after the drain time limit
     reg_write(REG_QUEUE_DRAIN_LIMIT, 32'd16);
