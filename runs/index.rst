@@ -68,3 +68,13 @@ area without macros.
      - -
      - 127,225
      - 19,577
+   * - clock tree (``cts_base``)
+     - ``GANG_WIDTH`` 4, control core committed
+     - clock tree, stopped in hold repair
+     - 0.5 after the tree
+     - 0
+     - -321.2, 18,643 endpoints before repair
+     - -
+     - -
+     - -
+     - -
