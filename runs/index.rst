@@ -78,3 +78,13 @@ area without macros.
      - -
      - -
      - -
+   * - global route, separate session (``route_base``)
+     - ``GANG_WIDTH`` 4, control core committed
+     - global route, stopped with overflow
+     - -
+     - -
+     - -
+     - overflow after the first pass, not measured
+     - -
+     - -
+     - -
