@@ -258,3 +258,12 @@ Not covered
 * The order of memory writes, and reads of lines that a save of another gang writes at the same time.
 * Save lines sent after a wave's saved event, duplicated line indices, and slot-free events whose unit
   or slot differs from the wave's.
+
+Planned for the late change
+---------------------------
+
+The compute-unit remap is not built, so these cases wait for its bench. A chained remap (unit 5 to 6,
+then 6 to 7) over two save and restore round trips must send every command to the translated unit
+while each entry keeps its raw unit. A remap write while a wave is live, or while a gang is pending,
+restoring, draining or saving, must get SLVERR and leave the table unchanged. The frozen design's
+timing report must show the slack at both translation points.

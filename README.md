@@ -1,0 +1,84 @@
+# Bernina-CSE
+
+Bernina-CSE is the gang context-switch engine of one GPU compute die. It saves the wave state of every
+queue of a gang of co-scheduled compute queues to memory, and restores it, as one operation: 64
+queues, 16 waves a queue, 40 compute units, one 64-byte line a cycle in each direction at once. The
+block is one flat level, `bernina_cse`, in ASAP7 at 850 MHz, with 21 SRAM macros, built with
+OpenROAD-flow-scripts and the project's own Tcl hooks.
+
+![Placed layout](runs/place_base.png)
+
+The picture is the placed design of run `place_base` (cell density, the four datapath bands of
+staging slices, the save-list banks and descriptor table in the north, the save context fenced west
+and the restore context east).
+
+## Targets and results
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| save throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `2630111` |
+| restore throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `2630111` |
+| save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `2630111` |
+| restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `2630111` |
+| gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `2630111` |
+| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 117,196 after synthesis (size check passes), 115,732 logic cells placed | run `place_base`, RTL at `2630111` |
+| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack +10.5 ps, no failing path | run `place_base`, placement parasitics, ideal clocks |
+| hold at SS and FF | no violation | not yet judged | needs the clock tree |
+| SLVT share | at most 32% of cells | 12.1% of logic cells after placement | run `place_base`; not judged on a routed design |
+| static IR drop | at most 2% per rail | not yet measured | needs the routed design |
+| outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
+
+Figures from the placed design rest on typical-only SRAM views and are estimates.
+
+## Status
+
+The RTL, the testbench with its reference model, the constraints of both modes and the flow through
+detailed placement are in place. The design is not signed off. The routed layout, GDS, the whole
+`signoff run` in both modes, coverage and the late remap change are still to come. Open items are
+listed in `signoff/pending` and in the run records under `runs/`.
+
+Closed: the specification and review table; every unit and all 21 macros at full size; the testbench
+and its reference model, written from the specification, with ten runs that pass on the RTL and
+meet the mutant bars (`signoff run --only design,bench,mutants`); `GANG_WIDTH` set to 4 from the
+first cell count; both modes' SDC; the flow through detailed placement with the floorplan, power
+grid, scan replacement and stitching (16 chains) and context fences; the early sign-off run and the
+floorplan and scan check in CI.
+
+Open: the clock tree, routing and GDS; the whole sign-off run in both modes and at both corners;
+coverage; hold; IR drop; the RTL freeze; and the late remap change. The cell count is more than
+twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its lowest allowed value. The
+placed block holds about 28,700 flops, most of them storage that the specification calls for (three
+bits for each of 1,024 waves, two switch contexts, the double-buffered line-address table and the
+128-entry address array), so it cannot come near the estimate without dropping a function.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is
+signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_HOME`), Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: `signoff run` on lock, design, bench and mutants, then the flow through global placement with the floorplan and scan check, its failing case, the flow's traps on faulty inputs, and `signoff run --early` on the placed database. `.ci/run` calls it. |
+| `make synth`, `make floorplan`, `make place` | The flow up to each stage, into `build/flow`. |
+| `make cell-count`, `make report-paths` | Cells by unit after synthesis, slack by class of path after placement. |
+| `make check-gates` | The scan shift simulation through every chain and the four-state simulation of the netlist, each with its failing case. |
+| `make signoff` | The flow to the final database, then `signoff run signoff/bernina_cse.toml` and the gate-level checks. Takes hours. |
+
+`build/` is the only output folder.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | The RTL, one module per file, and `rtl/macros/` with the behavioural models of the three SRAM macros |
+| `tb/` | The testbench and its reference model |
+| `constraints/` | SDC of the `func` and `shift` modes and of the flow |
+| `flow/` | `config.mk` and the flow's Tcl hooks |
+| `scripts/` | The project's own checks and reports |
+| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `doc/` | The specification, interface, microarchitecture, verification, floorplan, design review and integration notes |
+| `runs/` | The run table and records |
+| `tests/cases/` | Faulty inputs for the project's own checks |
