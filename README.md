@@ -35,21 +35,24 @@ Figures from the placed design rest on typical-only SRAM views and are estimates
 The RTL, the testbench with its reference model, the constraints of both modes and the flow through
 detailed placement are in place. The design is not signed off. The routed layout, GDS, the whole
 `signoff run` in both modes, coverage and the late remap change are still to come. Open items are
-listed in `signoff/pending` and in the run records under `runs/`.
+listed here and in the run records under `runs/`.
 
 Closed: the specification and review table; every unit and all 21 macros at full size; the testbench
 and its reference model, written from the specification, with ten runs that pass on the RTL and
-meet the mutant bars (`signoff run --only design,bench,mutants`); `GANG_WIDTH` set to 4 from the
+meet the mutant bars, 28 of 30 and 17 of 20 caught (`signoff run --only design,bench,mutants`); `GANG_WIDTH` set to 4 from the
 first cell count; both modes' SDC; the flow through detailed placement with the floorplan, power
 grid, scan replacement and stitching (16 chains) and context fences; the early sign-off run and the
 floorplan and scan check in CI.
 
-Open: the clock tree, routing and GDS; the whole sign-off run in both modes and at both corners;
+Open: the clock tree (a first try repaired setup but missed hold, since the `axi_clk` tree came out
+about 300 ps ahead of `clk`, see `runs/cts_base.rst`), routing and GDS; the whole sign-off run in both modes and at both corners;
 coverage; hold; IR drop; the RTL freeze; and the late remap change. The cell count is more than
 twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its lowest allowed value. The
 placed block holds about 28,700 flops, most of them storage that the specification calls for (three
 bits for each of 1,024 waves, two switch contexts, the double-buffered line-address table and the
-128-entry address array), so it cannot come near the estimate without dropping a function.
+128-entry address array), so it cannot come near the estimate without dropping a function. Five
+drawn mutants survive without a sharper test yet, and the testbench avoids two races that the
+specification allows either way instead of accepting both outcomes (`doc/verification.rst`).
 
 ## Tools
 
@@ -78,7 +81,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `constraints/` | SDC of the `func` and `shift` modes and of the flow |
 | `flow/` | `config.mk` and the flow's Tcl hooks |
 | `scripts/` | The project's own checks and reports |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | The specification, interface, microarchitecture, verification, floorplan, design review and integration notes |
 | `runs/` | The run table and records |
 | `tests/cases/` | Faulty inputs for the project's own checks |
