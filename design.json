@@ -32,8 +32,9 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axi +axi_skew_ps=30", "+test=credit_reset",
-                 "+test=errors", "+test=review_save", "+test=review_resume", "+test=cases",
-                 "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=errors", "+test=review_save", "+test=review_resume", "+test=cases", "+test=sweep",
+                 "+test=random +seed=1", "+test=random +seed=2 +races",
+                 "+test=random +seed=3 +races"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/cse_ref_model.sv",

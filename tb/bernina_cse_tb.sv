@@ -139,6 +139,8 @@ module bernina_cse_tb;
 
   // bench state
   cse_ref_model model;
+  cse_ref_model worlds[$];
+  bit race_mode = 0;
   shader_model shader;
   fabric_model fabric;
   string test_name = "workload";
@@ -249,7 +251,7 @@ module bernina_cse_tb;
       core_reset_age = 0;
     end
     core_stamp = $realtime;
-    if (model != null) model.cycle = cycle;
+    foreach (worlds[i]) worlds[i].cycle = cycle;
 
     if (core_reset_request > 0) begin
       core_reset_request--;
@@ -258,7 +260,7 @@ module bernina_cse_tb;
 
     if (!rst_n) begin
       if (!core_was_reset && model != null) begin
-        model.core_reset();
+        foreach (worlds[i]) worlds[i].core_reset();
         shader.reset();
         fabric.reset();
         rd_cycle.delete();
@@ -277,8 +279,52 @@ module bernina_cse_tb;
       core_was_reset = 0;
       core_step();
     end
+    if (model != null) prune_worlds();
     -> core_done;
   end
+
+  // copies of the model made at a race, and the removal of those that the pins contradict
+  function automatic void tick_worlds();
+    int count = worlds.size();
+    for (int i = 0; i < count; i++) worlds[i].tick(cycle);
+    for (int i = 0; i < count; i++)
+      while (worlds[i].spawned.size() > 0) worlds.push_back(worlds[i].spawned.pop_front());
+    model_worlds = worlds.size();
+  endfunction
+
+  function automatic void prune_worlds();
+    cse_ref_model alive[$];
+    foreach (worlds[i]) if (!worlds[i].dead) alive.push_back(worlds[i]);
+    if (alive.size() == 0) begin
+      bench_fail(worlds[0].death);
+      worlds[0].dead = 0;
+      alive.push_back(worlds[0]);
+    end
+    if (verbose && alive.size() != worlds.size())
+      foreach (worlds[i]) if (worlds[i].dead) $display("%0d model copy dropped: %s", cycle, worlds[i].death);
+    worlds = alive;
+    model = worlds[0];
+    model_worlds = worlds.size();
+    if (worlds.size() > 16) begin
+      bench_fail($sformatf("%0d copies of the model disagree on the outcome of races", worlds.size()));
+      while (worlds.size() > 1) void'(worlds.pop_back());
+      model_worlds = 1;
+    end
+  endfunction
+
+  function automatic void report_races();
+    int counts[5] = '{0, 0, 0, 0, 0};
+    foreach (model.race_outcome[id]) begin
+      bit agreed = 1;
+      foreach (worlds[i]) if (!worlds[i].race_outcome.exists(id) || worlds[i].race_outcome[id] != model.race_outcome[id]) agreed = 0;
+      if (agreed) counts[model.race_outcome[id]]++;
+      else counts[4]++;
+    end
+    $display("races: %0d ended events within two cycles of a suspend, in %0d decisions: %0d counted live, %0d counted retired, %0d mixed, %0d same decision either way, %0d not told apart",
+             model.race_events, model.race_outcome.num(), counts[1], counts[0], counts[2], counts[3], counts[4]);
+    $display("races: %0d descriptor or entry writes met a change between busy and idle: %0d answered OKAY, %0d SLVERR",
+             model.write_races_okay + model.write_races_refused, model.write_races_okay, model.write_races_refused);
+  endfunction
 
   task automatic core_step();
     bit allowed = core_edge >= 3;
@@ -308,13 +354,13 @@ module bernina_cse_tb;
     if (core_edge >= 1 && se_cmd_valid) begin
       if ($isunknown(se_cmd_data)) bench_fail("se_cmd_data unknown while valid");
       if (verbose) $display("%0d cmd %h", cycle, se_cmd_data);
-      model.observe_command(se_cmd_data);
+      foreach (worlds[i]) worlds[i].observe_command(se_cmd_data);
       shader.take_command(se_cmd_data, cycle);
       cmd_seen++;
     end
     if (core_edge >= 1 && se_rs_valid) begin
       int g = restore_gang_of(se_rs_tag);
-      model.observe_restore_line(se_rs_tag, se_rs_data);
+      foreach (worlds[i]) worlds[i].observe_restore_line(se_rs_tag, se_rs_data);
       shader.take_restore_line(se_rs_tag, cycle);
       rs_seen++;
       if (rd_cycle.exists(se_rs_data[63:0])) begin
@@ -336,7 +382,7 @@ module bernina_cse_tb;
       int g = -1;
       if (model.expected_write.exists(mf_wr_addr) && model.expected_write[mf_wr_addr].size() > 0)
         g = model.expected_write[mf_wr_addr][0].gang;
-      latency = model.observe_write(mf_wr_addr, mf_wr_data);
+      for (int i = worlds.size() - 1; i >= 0; i--) latency = worlds[i].observe_write(mf_wr_addr, mf_wr_data);
       fabric.take_write(mf_wr_addr, mf_wr_data, cycle);
       if (latency >= 0 && measure) begin
         if (latency > save_latency_max) save_latency_max = latency;
@@ -349,7 +395,7 @@ module bernina_cse_tb;
       end
     end
     if (core_edge >= 1 && mf_rq_valid) begin
-      model.observe_read_request(mf_rq_addr);
+      foreach (worlds[i]) worlds[i].observe_read_request(mf_rq_addr);
       fabric.take_request(mf_rq_addr, cycle);
     end
     if (measure && fabric.write_credits.held_by_block == 0) write_credit_empty_cycles++;
@@ -357,12 +403,12 @@ module bernina_cse_tb;
 
     // inputs sampled at this edge
     if (se_sv_valid) begin
-      if (core_edge >= 4) model.observe_save_line(se_sv_tag, se_sv_data);
+      if (core_edge >= 4) foreach (worlds[i]) worlds[i].observe_save_line(se_sv_tag, se_sv_data);
       else bench_fail("bench sent a save line before edge 4");
     end
     if (se_sf_valid) begin
       if (verbose) $display("%0d slot-free %h", cycle, se_sf_data);
-      if (core_edge >= 4) model.observe_slot_free(se_sf_data);
+      if (core_edge >= 4) foreach (worlds[i]) worlds[i].observe_slot_free(se_sf_data);
       else bench_note($sformatf("slot-free event %h at edge %0d, dropped by rule", se_sf_data, core_edge));
     end
     if (qs_gang_valid && qs_gang_ready) begin
@@ -370,7 +416,7 @@ module bernina_cse_tb;
       qs_transfers++;
       qs_transfer_edge = core_edge;
       if (verbose) $display("%0d gang request %h", cycle, request);
-      if (core_edge >= 4) model.gang_transfer(request);
+      if (core_edge >= 4) foreach (worlds[i]) worlds[i].gang_transfer(request);
       else begin
         qs_edge3_transfer = 1;
         bench_note($sformatf("gang request %h transferred at edge %0d, dropped by rule", request, core_edge));
@@ -378,7 +424,7 @@ module bernina_cse_tb;
     end
     if (mf_rd_valid) rd_cycle[mf_rd_data[63:0]].push_back(cycle);
 
-    model.tick(cycle);
+    tick_worlds();
 
     // credits granted by the shader engine and the fabric
     se_cmd_credit <= credit_drive(shader.command_credits, 0, allowed);
@@ -498,6 +544,7 @@ module bernina_cse_tb;
   bit axi_address_done;
   bit axi_data_done;
   int axi_wait;
+  longint axi_issue_cycle;
   int axi_reset_request = 12;
   int axi_edge = 0;
   int axi_reset_age = 0;
@@ -579,6 +626,7 @@ module bernina_cse_tb;
   task automatic axi_start();
     axi_active = axi_queue.pop_front();
     axi_current = axi_next_issue++;
+    axi_issue_cycle = cycle;
     axi_address_done = 0;
     axi_data_done = 0;
     axi_cut_by_core = 0;
@@ -647,19 +695,23 @@ module bernina_cse_tb;
       if (response != RESP_SLVERR && response != RESP_OKAY)
         bench_fail($sformatf("AXI access to %h cut by the core reset answered %0d", axi_active.address, response));
     end else if (axi_active.write) begin
-      expected = model.reg_write(axi_active.address, axi_active.data, axi_active.strobe);
-      if (axi_active.expect_response >= 0) expected = 2'(axi_active.expect_response);
-      if (response != expected)
-        bench_fail($sformatf("write %h to %h answered %0d, expected %0d", axi_active.data, axi_active.address,
-                             response, expected));
+      foreach (worlds[i]) begin
+        expected = worlds[i].reg_write(axi_active.address, axi_active.data, axi_active.strobe, axi_issue_cycle, response);
+        if (axi_active.expect_response >= 0) expected = 2'(axi_active.expect_response);
+        if (response != expected)
+          worlds[i].fail($sformatf("write %h to %h answered %0d, expected %0d", axi_active.data, axi_active.address,
+                                   response, expected));
+      end
     end else begin
-      expected = model.reg_read(axi_active.address, model_data);
-      mask = model.reg_mask(axi_active.address);
-      if (axi_active.expect_response >= 0) expected = 2'(axi_active.expect_response);
-      if (response != expected)
-        bench_fail($sformatf("read of %h answered %0d, expected %0d", axi_active.address, response, expected));
-      else if (axi_active.check_data && ((data ^ model_data) & mask) != 0)
-        bench_fail($sformatf("read of %h gave %h, expected %h", axi_active.address, data, model_data));
+      foreach (worlds[i]) begin
+        expected = worlds[i].reg_read(axi_active.address, model_data);
+        mask = worlds[i].reg_mask(axi_active.address);
+        if (axi_active.expect_response >= 0) expected = 2'(axi_active.expect_response);
+        if (response != expected)
+          worlds[i].fail($sformatf("read of %h answered %0d, expected %0d", axi_active.address, response, expected));
+        else if (axi_active.check_data && ((data ^ model_data) & mask) != 0)
+          worlds[i].fail($sformatf("read of %h gave %h, expected %h", axi_active.address, data, model_data));
+      end
       if (response == RESP_SLVERR && data != 0)
         bench_fail($sformatf("read of %h answered SLVERR with data %h", axi_active.address, data));
     end
@@ -892,8 +944,10 @@ module bernina_cse_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
+    race_mode = $test$plusargs("races");
     model = new(8);
     model.verbose = $test$plusargs("verbose");
+    worlds.push_back(model);
     shader = new();
     fabric = new();
     clear_measurement();
@@ -907,6 +961,7 @@ module bernina_cse_tb;
       "review_save": test_review_save();
       "review_resume": test_review_resume();
       "cases": test_cases();
+      "sweep": test_sweep();
       "random": test_random();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
@@ -915,7 +970,8 @@ module bernina_cse_tb;
 
   task automatic finish_run();
     settle(20000, 0);
-    model.final_check();
+    foreach (worlds[i]) worlds[i].final_check();
+    prune_worlds();
     if (shader.save_credits != SAVE_CREDIT_DEPTH)
       bench_fail($sformatf("shader engine holds %0d save credits at the end, expected 128", shader.save_credits));
     if (fabric.read_credits != READ_CREDIT_DEPTH)
@@ -924,6 +980,7 @@ module bernina_cse_tb;
              model.commands_seen, model.save_lines_seen, model.writes_seen, model.restore_lines_seen,
              shader.launched_count, shader.restored_count, shader.saved_count, shader.ended_count);
     foreach (model.errors_seen[code]) $display("error code %0d raised %0d times", code, model.errors_seen[code]);
+    report_races();
     $display("cycles %0d", cycle);
     if (bench_failures > 0) begin
       $display("first failure: %s", bench_first_failure);

@@ -1,6 +1,9 @@
 package cse_ref_model_pkg;
   import cse_tb_pkg::*;
 
+  // number of model copies still consistent with the pins
+  int model_worlds = 1;
+
   typedef struct {
     int queue;
     int wave;
@@ -59,6 +62,11 @@ package cse_ref_model_pkg;
         last_wave[q] = -1;
         offset[q] = 0;
       end
+    endfunction
+
+    function save_job copy();
+      save_job job = new this;
+      return job;
     endfunction
   endclass
 
@@ -133,6 +141,19 @@ package cse_ref_model_pkg;
     expected_write_t expected_write[bit [47:0]][$];
     line_t memory[bit [41:0]];
 
+    // races the specification leaves open
+    longint decide_at[GANGS];
+    longint suspend_at[GANGS];
+    longint idle_edge[GANGS];
+    longint unsure_lag[GANGS];
+    int race_outcome[longint];
+    int race_events;
+    int write_races_okay;
+    int write_races_refused;
+    cse_ref_model spawned[$];
+    bit dead;
+    string death;
+
     // counters for the report
     int commands_seen;
     int writes_seen;
@@ -141,6 +162,7 @@ package cse_ref_model_pkg;
 
     function new(int width);
       gang_width = width;
+      for (int g = 0; g < GANGS; g++) idle_edge[g] = -1000;
       for (int q = 0; q < QUEUES; q++) begin
         for (int k = 0; k < 8; k++) desc[q][k] = '0;
         for (int w = 0; w < WAVES; w++) begin
@@ -165,6 +187,8 @@ package cse_ref_model_pkg;
         restore_lines_left[g] = 0;
         writes_left[g] = 0;
         last_change[g] = cycle;
+        decide_at[g] = -1;
+        unsure_lag[g] = 0;
       end
       for (int q = 0; q < QUEUES; q++) begin
         enable_cleared[q] = 1;
@@ -203,6 +227,23 @@ package cse_ref_model_pkg;
       error_code = 0;
       error_info = 0;
       error_count = 0;
+    endfunction
+
+    // With several copies alive, a mismatch only drops this copy; the bench fails when none is left.
+    function void fail(string message);
+      if (model_worlds <= 1) bench_fail(message);
+      else if (!dead) begin
+        dead = 1;
+        death = message;
+      end
+    endfunction
+
+    function cse_ref_model copy();
+      cse_ref_model world = new this;
+      world.jobs = {};
+      foreach (jobs[i]) world.jobs.push_back(jobs[i].copy());
+      world.spawned = {};
+      return world;
     endfunction
 
     // descriptor fields
@@ -275,6 +316,7 @@ package cse_ref_model_pkg;
 
     function void set_state(int g, int value);
       if (verbose) $display("%0d model gang %0d state %0d -> %0d", cycle, g, state[g], value);
+      if ((state[g] == ST_IDLE) != (value == ST_IDLE)) idle_edge[g] = cycle;
       state[g] = value;
       last_change[g] = cycle;
     endfunction
@@ -303,7 +345,8 @@ package cse_ref_model_pkg;
         return;
       end
       if (op == GANG_RESUME) begin
-        case (state[g])
+        // a resume right behind a suspend finds the gang past its expiry
+        case (decide_at[g] >= 0 ? ST_SAVING : state[g])
           ST_IDLE, ST_SAVED: begin
             if (resume_held[g]) record_error(E_GANG_REQUEST, data[31:0]);
             else begin
@@ -326,7 +369,13 @@ package cse_ref_model_pkg;
         endcase
       end else begin
         case (state[g])
-          ST_RUNNING: expire(g, group_counter++);
+          ST_RUNNING: begin
+            if (decide_at[g] >= 0) record_error(E_GANG_REQUEST, data[31:0]);
+            else begin
+              suspend_at[g] = cycle;
+              decide_at[g] = cycle + 2;
+            end
+          end
           ST_PENDING, ST_RESTORING: begin
             if (suspend_held[g]) record_error(E_GANG_REQUEST, data[31:0]);
             else suspend_held[g] = 1;
@@ -336,33 +385,117 @@ package cse_ref_model_pkg;
       end
     endfunction
 
-    // drain-or-save decision in the expiry cycle
-    function void expire(int g, int group);
+    // drain-or-save decision in the expiry cycle; extra counts waves as live that have already retired
+    function bit [QUEUES-1:0] decision(int g, int extra[QUEUES]);
       int list[$];
-      int total;
+      int total = 0;
+      bit [QUEUES-1:0] saved_queues = '0;
+      members(g, list);
+      foreach (list[i]) total += queue_live(list[i]) + extra[list[i]];
+      foreach (list[i]) begin
+        int q = list[i];
+        if (!(total <= int'(gang_drain_limit[9:0]) && queue_live(q) + extra[q] <= int'(queue_drain_limit[4:0])))
+          saved_queues[q] = 1;
+      end
+      return saved_queues;
+    endfunction
+
+    function void expire(int g, int group);
+      int extra[QUEUES];
+      bit racing[QUEUES][WAVES];
+      foreach (extra[q]) extra[q] = 0;
+      foreach (racing[q, w]) racing[q][w] = 0;
+      apply_decision(g, group, decision(g, extra), racing, cycle);
+    endfunction
+
+    function void apply_decision(int g, int group, bit [QUEUES-1:0] saved_queues, bit racing[QUEUES][WAVES],
+                                 longint expired);
+      int list[$];
       bit any_saved = 0;
       save_job job;
       members(g, list);
-      total = gang_live(g);
       job = new(g, group, cycle);
       foreach (list[i]) begin
         int q = list[i];
-        if (total <= int'(gang_drain_limit[9:0]) && queue_live(q) <= int'(queue_drain_limit[4:0])) begin
+        if (!saved_queues[q]) begin
           drain_watch[q] = 1;
-          drain_deadline[q] = cycle + longint'(drain_time_limit[23:0]);
+          drain_deadline[q] = expired + longint'(drain_time_limit[23:0]);
         end else begin
           any_saved = 1;
           job.queue_in[q] = 1;
-          for (int w = 0; w < WAVES; w++) job.todo[q][w] = live[q][w];
+          for (int w = 0; w < WAVES; w++) job.todo[q][w] = live[q][w] || racing[q][w];
         end
       end
-      expired_cycle[g] = cycle;
+      expired_cycle[g] = expired;
       if (any_saved) begin
         add_job(job);
         set_state(g, ST_SAVING);
       end else begin
         set_state(g, ST_DRAINING);
       end
+    endfunction
+
+    // The decision of a suspend is taken two cycles after its transfer. An ended event of the gang's waves
+    // within two cycles of the transfer may be counted as live or as retired, so every distinct decision
+    // gets its own copy of the model, and the pins tell later which copies were right.
+    function void decide_suspends();
+      for (int g = 0; g < GANGS; g++)
+        if (decide_at[g] >= 0 && cycle >= decide_at[g]) begin
+          decide_at[g] = -1;
+          if (state[g] == ST_RUNNING) decide_suspend(g);
+        end
+    endfunction
+
+    function void decide_suspend(int g);
+      int list[$];
+      int race_queue[$];
+      int race_wave[$];
+      bit racing[QUEUES][WAVES];
+      int extra[QUEUES];
+      bit [QUEUES-1:0] outcomes[$];
+      int labels[$];
+      longint id;
+      foreach (racing[q, w]) racing[q][w] = 0;
+      members(g, list);
+      foreach (list[i])
+        for (int w = 0; w < WAVES; w++)
+          if (!live[list[i]][w] && ended_at[list[i]][w] >= suspend_at[g] - 2 && ended_at[list[i]][w] <= suspend_at[g] + 2) begin
+            racing[list[i]][w] = 1;
+            if (race_queue.size() < 3) begin
+              race_queue.push_back(list[i]);
+              race_wave.push_back(w);
+            end
+          end
+      race_events += race_queue.size();
+      for (int mask = 0; mask < (1 << race_queue.size()); mask++) begin
+        bit [QUEUES-1:0] outcome;
+        int label;
+        int found = -1;
+        foreach (extra[q]) extra[q] = 0;
+        foreach (race_queue[i]) if (mask[i]) extra[race_queue[i]]++;
+        outcome = decision(g, extra);
+        label = mask == 0 ? 0 : mask == (1 << race_queue.size()) - 1 ? 1 : 2;
+        foreach (outcomes[k]) if (outcomes[k] == outcome) found = k;
+        if (found < 0) begin
+          outcomes.push_back(outcome);
+          labels.push_back(label);
+        end else if (labels[found] != label && label < 2 && labels[found] == 2) labels[found] = label;
+      end
+      id = suspend_at[g] * GANGS + g;
+      if (race_queue.size() > 0 && outcomes.size() == 1) race_outcome[id] = 3;
+      for (int k = 1; k < outcomes.size(); k++) begin
+        cse_ref_model world = copy();
+        world.race_outcome[id] = labels[k];
+        world.apply_decision(g, group_counter, outcomes[k], racing, suspend_at[g]);
+        world.group_counter++;
+        world.decide_suspends();
+        world.tick_body();
+        spawned.push_back(world);
+        foreach (world.spawned[i]) spawned.push_back(world.spawned[i]);
+        world.spawned = {};
+      end
+      if (outcomes.size() > 1) race_outcome[id] = labels[0];
+      apply_decision(g, group_counter++, outcomes[0], racing, suspend_at[g]);
     endfunction
 
     // loading of the next pending gang; refusals are decided here
@@ -433,8 +566,11 @@ package cse_ref_model_pkg;
         restore_granted = 0;
         commands_done[g] = 0;
         restore_lines_left[g] = 0;
+        unsure_lag[g] = 0;
         if (restore_commands.size() == 0) begin
-          // nothing to start, so the gang runs at once
+          // Nothing to start, so the model runs the gang at once. The block must load it first, and
+          // may wait for the restore context and for earlier restore lines, so its slice starts later.
+          unsure_lag[g] = 96;
           for (int u = 0; u < UNITS; u++) unit_free[u] -= demand[u];
           commands_done[g] = 1;
           restore_gang = -1;
@@ -455,21 +591,21 @@ package cse_ref_model_pkg;
     // lowest free slot, allowing for slots freed too recently for the block to have seen
     function void check_slot(int u, int s, string what);
       if (!free_map[u][s]) begin
-        bench_fail($sformatf("%s: unit %0d slot %0d is not free", what, u, s));
+        fail($sformatf("%s: unit %0d slot %0d is not free", what, u, s));
         return;
       end
       for (int k = 0; k < s; k++)
         if (free_map[u][k] && freed_at[u][k] < cycle - window)
-          bench_fail($sformatf("%s: slot %0d of unit %0d is not the lowest free slot (%0d)", what, s, u, k));
+          fail($sformatf("%s: slot %0d of unit %0d is not the lowest free slot (%0d)", what, s, u, k));
     endfunction
 
     function void observe_command(bit [63:0] data);
       command_t command = decode_command(data);
       commands_seen++;
-      if (data[63:47] != 0) bench_fail($sformatf("command %h has reserved bits set", data));
+      if (data[63:47] != 0) fail($sformatf("command %h has reserved bits set", data));
       if (command.op == OP_SAVE) observe_save_command(command);
       else if (command.op == OP_LAUNCH || command.op == OP_RESTORE) observe_start_command(command);
-      else bench_fail($sformatf("command %h has op 3", data));
+      else fail($sformatf("command %h has op 3", data));
     endfunction
 
     function void observe_start_command(command_t command);
@@ -479,7 +615,7 @@ package cse_ref_model_pkg;
       int w = command.wave;
       string what = $sformatf("%s command q%0d w%0d", command.op == OP_LAUNCH ? "launch" : "restore", q, w);
       if (restore_gang < 0 || restore_commands.size() == 0) begin
-        bench_fail($sformatf("%s not expected (raw %h)", what, command.raw));
+        fail($sformatf("%s not expected (raw %h)", what, command.raw));
         return;
       end
       g = restore_gang;
@@ -487,7 +623,7 @@ package cse_ref_model_pkg;
       if (command.queue != expected.queue || command.wave != expected.wave || command.op != expected.op ||
           command.unit != expected.unit || command.lines != expected.lines ||
           command.priority_level != expected.priority_level || (command.handle & 10'h1FF) != expected.handle_low)
-        bench_fail($sformatf("%s (raw %h) differs from expected op %0d q%0d w%0d unit %0d lines %0d priority %0d handle %03h",
+        fail($sformatf("%s (raw %h) differs from expected op %0d q%0d w%0d unit %0d lines %0d priority %0d handle %03h",
                              what, command.raw, expected.op, expected.queue, expected.wave, expected.unit,
                              expected.lines, expected.priority_level, expected.handle_low));
       q = expected.queue;
@@ -495,7 +631,7 @@ package cse_ref_model_pkg;
       if (!restore_granted) begin
         for (int u = 0; u < UNITS; u++)
           if ($countones(free_map[u]) < demand[u])
-            bench_fail($sformatf("gang %0d granted while unit %0d has %0d free slots for a demand of %0d",
+            fail($sformatf("gang %0d granted while unit %0d has %0d free slots for a demand of %0d",
                                  g, u, $countones(free_map[u]), demand[u]));
         for (int u = 0; u < UNITS; u++) unit_free[u] -= demand[u];
         restore_granted = 1;
@@ -514,7 +650,7 @@ package cse_ref_model_pkg;
         restore_flight_t flight;
         saved[q][w] = 0;
         if (restore_flight.exists(command.handle))
-          bench_fail($sformatf("%s reuses restore handle %03h while q%0d w%0d has %0d of %0d lines to come", what,
+          fail($sformatf("%s reuses restore handle %03h while q%0d w%0d has %0d of %0d lines to come", what,
                                command.handle, restore_flight[command.handle].queue, restore_flight[command.handle].wave,
                                restore_flight[command.handle].lines - restore_flight[command.handle].next_index,
                                restore_flight[command.handle].lines));
@@ -555,7 +691,7 @@ package cse_ref_model_pkg;
         foreach (jobs[i]) begin
           if (jobs[i].group != front_group) break;
           if (i != found && jobs[i].started && !job_commands_done(jobs[i])) begin
-            bench_fail($sformatf("save command for queue %0d while the save of gang %0d is unfinished (%s)", q,
+            fail($sformatf("save command for queue %0d while the save of gang %0d is unfinished (%s)", q,
                                  jobs[i].gang, job_left(jobs[i])));
             return found;
           end
@@ -564,7 +700,7 @@ package cse_ref_model_pkg;
         foreach (jobs[i]) begin
           if (jobs[i].group != front_group) break;
           if (!job_commands_done(jobs[i])) begin
-            bench_fail($sformatf("save command for queue %0d ahead of the save of gang %0d (%s)", q, jobs[i].gang,
+            fail($sformatf("save command for queue %0d ahead of the save of gang %0d (%s)", q, jobs[i].gang,
                                  job_left(jobs[i])));
             return -1;
           end
@@ -613,24 +749,24 @@ package cse_ref_model_pkg;
       string what = $sformatf("save command q%0d w%0d", q, w);
       index = find_job(q);
       if (index < 0) begin
-        bench_fail($sformatf("%s not expected (raw %h)", what, command.raw));
+        fail($sformatf("%s not expected (raw %h)", what, command.raw));
         return;
       end
       job = jobs[index];
       if (!job.todo[q][w] || w <= job.last_wave[q]) begin
-        bench_fail($sformatf("%s out of wave order or for a wave not live at expiry", what));
+        fail($sformatf("%s out of wave order or for a wave not live at expiry", what));
         return;
       end
       for (int k = job.last_wave[q] + 1; k < w; k++)
         if (job.todo[q][k] && live[q][k])
-          bench_fail($sformatf("%s skips live wave %0d", what, k));
+          fail($sformatf("%s skips live wave %0d", what, k));
       if (!live[q][w]) begin
         if (ended_at[q][w] >= cycle - window) crossing = 1;
-        else bench_fail($sformatf("%s for a wave that ended at cycle %0d", what, ended_at[q][w]));
+        else fail($sformatf("%s for a wave that ended at cycle %0d", what, ended_at[q][w]));
       end
       if (command.unit != wave_unit[q][w] || command.slot != wave_slot[q][w] || command.lines != entry_lines(q, w) ||
           command.priority_level != priority_of(q) || (command.handle & 10'h1FF) != handle_low(member_index(q), w))
-        bench_fail($sformatf("%s (raw %h) differs from expected unit %0d slot %0d lines %0d priority %0d handle %03h",
+        fail($sformatf("%s (raw %h) differs from expected unit %0d slot %0d lines %0d priority %0d handle %03h",
                              what, command.raw, wave_unit[q][w], wave_slot[q][w], entry_lines(q, w), priority_of(q),
                              handle_low(member_index(q), w)));
       if (!job.started) begin
@@ -639,14 +775,14 @@ package cse_ref_model_pkg;
         // a gang save that sent no command may or may not have happened in the block, so the bit is
         // checked only against the gang save just before
         if (!in_group(job) && job.order == last_started_order + 1 && job.context_bit == last_started_bit)
-          bench_fail($sformatf("%s: context bit %0d again in gang save %0d since reset", what, job.context_bit,
+          fail($sformatf("%s: context bit %0d again in gang save %0d since reset", what, job.context_bit,
                                job.order));
         last_started_order = job.order;
         last_started_bit = job.context_bit;
       end else if (((command.handle >> 9) & 1) != job.context_bit)
-        bench_fail($sformatf("%s: context bit changed within one gang save", what));
+        fail($sformatf("%s: context bit changed within one gang save", what));
       if (save_flight.exists(command.handle))
-        bench_fail($sformatf("%s reuses save handle %03h while in flight", what, command.handle));
+        fail($sformatf("%s reuses save handle %03h while in flight", what, command.handle));
       job.last_wave[q] = w;
       entry[q][w][1] = 32'(job.offset[q]);
       entry[q][w][0] = entry_word0(entry_unit(q, w), wave_slot[q][w], entry_lines(q, w));
@@ -725,21 +861,21 @@ package cse_ref_model_pkg;
       expected_write_t write;
       writes_seen++;
       if (!expected_write.exists(address) || expected_write[address].size() == 0) begin
-        bench_fail($sformatf("write to %h not expected (token %h)", address, data[63:0]));
+        fail($sformatf("write to %h not expected (token %h)", address, data[63:0]));
         return -1;
       end
       write = expected_write[address].pop_front();
       if (expected_write[address].size() == 0) expected_write.delete(address);
       if (write.data != data)
-        bench_fail($sformatf("write to %h carries token %h, expected %h", address, data[63:0], write.data[63:0]));
+        fail($sformatf("write to %h carries token %h, expected %h", address, data[63:0], write.data[63:0]));
       writes_left[write.gang]--;
       return cycle - write.input_cycle;
     endfunction
 
     function void observe_read_request(bit [47:0] address);
-      if (address[5:0] != 0) bench_fail($sformatf("read request %h not line aligned", address));
+      if (address[5:0] != 0) fail($sformatf("read request %h not line aligned", address));
       if (!read_expect.exists(address)) begin
-        bench_fail($sformatf("read request %h not expected", address));
+        fail($sformatf("read request %h not expected", address));
         return;
       end
       read_expect[address]--;
@@ -757,18 +893,18 @@ package cse_ref_model_pkg;
       line_t expected;
       restore_lines_seen++;
       if (!restore_flight.exists(handle)) begin
-        bench_fail($sformatf("restore line with tag %05h names no restore in flight", tag));
+        fail($sformatf("restore line with tag %05h names no restore in flight", tag));
         return;
       end
       flight = restore_flight[handle];
       if (flight.command_cycle >= cycle)
-        bench_fail($sformatf("restore line %05h left with or before its command", tag));
+        fail($sformatf("restore line %05h left with or before its command", tag));
       if (index != flight.next_index)
-        bench_fail($sformatf("restore line q%0d w%0d index %0d, expected %0d", flight.queue, flight.wave, index,
+        fail($sformatf("restore line q%0d w%0d index %0d, expected %0d", flight.queue, flight.wave, index,
                              flight.next_index));
       expected = memory_line(flight.line_base + 42'(index));
       if (data != expected)
-        bench_fail($sformatf("restore line q%0d w%0d index %0d carries token %h, expected %h", flight.queue, flight.wave,
+        fail($sformatf("restore line q%0d w%0d index %0d carries token %h, expected %h", flight.queue, flight.wave,
                              index, data[63:0], expected[63:0]));
       restore_flight[handle].next_index++;
       if (restore_flight[handle].next_index == flight.lines) begin
@@ -785,14 +921,23 @@ package cse_ref_model_pkg;
 
     // internal progress, once a cycle after the pins have been observed
     function void tick(longint now);
-      int group = -1;
       cycle = now;
+      decide_suspends();
+      tick_body();
+    endfunction
+
+    function void tick_body();
+      int group = -1;
+      for (int g = 0; g < GANGS; g++)
+        if (unsure_lag[g] > 0 && cycle < running_cycle[g] + unsure_lag[g] &&
+            (read_expect.size() > 0 || restore_flight.size() > 0))
+          unsure_lag[g] = cycle - running_cycle[g] + 96;
       for (int g = 0; g < GANGS; g++) begin
         if (state[g] == ST_RUNNING && suspend_held[g]) begin
           suspend_held[g] = 0;
           if (group < 0) group = group_counter++;
           expire(g, group);
-        end else if (state[g] == ST_RUNNING && cycle >= expiry_at[g]) begin
+        end else if (state[g] == ST_RUNNING && cycle >= expiry_at[g] && decide_at[g] < 0) begin
           if (group < 0) group = group_counter++;
           expire(g, group);
         end
@@ -860,6 +1005,7 @@ package cse_ref_model_pkg;
       for (int g = 0; g < GANGS; g++) begin
         if (state[g] == ST_PENDING || state[g] == ST_RESTORING || state[g] == ST_SAVING) return 0;
         if (state[g] == ST_RUNNING && expiry_at[g] - cycle < margin) return 0;
+        if (decide_at[g] >= 0 || start_unsure(g)) return 0;
         if (cycle - last_change[g] < window) return 0;
       end
       for (int q = 0; q < QUEUES; q++)
@@ -867,12 +1013,20 @@ package cse_ref_model_pkg;
       return 1;
     endfunction
 
+    // the start and the expiry of a gang that had nothing to start, as far as the block may lag the model
+    function bit start_unsure(int g);
+      if (unsure_lag[g] == 0) return 0;
+      if (cycle >= running_cycle[g] && cycle < running_cycle[g] + unsure_lag[g]) return 1;
+      if (state[g] == ST_RUNNING) return 0;
+      return expired_cycle[g] >= running_cycle[g] && cycle < expired_cycle[g] + unsure_lag[g] + 32;
+    endfunction
+
     // a change of the live count of queue q near now could meet a decision of the block
     function bit decision_near(int q, int margin);
       int g = gang_of(q);
       if (!enabled(q)) return 0;
       if (state[g] == ST_RUNNING && expiry_at[g] - cycle < margin) return 1;
-      if (suspend_held[g]) return 1;
+      if (suspend_held[g] || decide_at[g] >= 0 || start_unsure(g)) return 1;
       if (drain_watch[q] && drain_deadline[q] - cycle < margin) return 1;
       if (drain_fired[q] > cycle - margin) return 1;
       if ((state[g] == ST_DRAINING || state[g] == ST_SAVING) && cycle - expired_cycle[g] < margin) return 1;
@@ -947,14 +1101,29 @@ package cse_ref_model_pkg;
       return result;
     endfunction
 
-    function bit [1:0] reg_write(bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
+    // A write issued less than 64 cycles before a change of the gang between idle and busy in the model, or
+    // during it, may meet the change on either side in the block, so its response decides.
+    function bit meets_change(int g, longint issued);
+      return issued >= 0 && idle_edge[g] >= issued - 64;
+    endfunction
+
+    function bit [1:0] table_write(bit refused, bit racing, bit [1:0] response);
+      if (!racing) return refused ? RESP_SLVERR : RESP_OKAY;
+      if (response == RESP_OKAY) write_races_okay++;
+      else write_races_refused++;
+      return response == RESP_OKAY ? RESP_OKAY : RESP_SLVERR;
+    endfunction
+
+    function bit [1:0] reg_write(bit [15:0] address, bit [31:0] data, bit [3:0] strobe, longint issued = -1,
+                                 bit [1:0] response = RESP_OKAY);
       if (address[1:0] != 0) return RESP_SLVERR;
       if (address >= REG_ENTRY && address < REG_ENTRY + 16'h2000) begin
         int offset = int'(address - REG_ENTRY);
         int q = offset / 128;
         int w = (offset % 128) / 8;
         int k = (offset % 8) / 4;
-        if (busy(q)) return RESP_SLVERR;
+        if (table_write(busy(q), enabled(q) && meets_change(gang_of(q), issued), response) != RESP_OKAY)
+          return RESP_SLVERR;
         entry[q][w][k] = merge(entry[q][w][k], data, strobe);
         return RESP_OKAY;
       end
@@ -963,9 +1132,12 @@ package cse_ref_model_pkg;
         int q = offset / 32;
         int k = (offset % 32) / 4;
         bit [31:0] word;
-        if (busy(q)) return RESP_SLVERR;
+        bit refused;
+        bit racing;
         word = merge(desc[q][k], data, strobe);
-        if (k == 3 && word[24] && state[int'(word[11:8])] != ST_IDLE) return RESP_SLVERR;
+        refused = busy(q) || (k == 3 && word[24] && state[int'(word[11:8])] != ST_IDLE);
+        racing = (enabled(q) && meets_change(gang_of(q), issued)) || (k == 3 && word[24] && meets_change(int'(word[11:8]), issued));
+        if (table_write(refused, racing, response) != RESP_OKAY) return RESP_SLVERR;
         desc[q][k] = word;
         if (k == 3) enable_cleared[q] = 0;
         return RESP_OKAY;
@@ -985,16 +1157,16 @@ package cse_ref_model_pkg;
     // left over at the end of a run
     function void final_check();
       if (restore_commands.size() > 0)
-        bench_fail($sformatf("%0d launch or restore commands never seen", restore_commands.size()));
-      if (pending.size() > 0) bench_fail($sformatf("%0d gangs still pending", pending.size()));
+        fail($sformatf("%0d launch or restore commands never seen", restore_commands.size()));
+      if (pending.size() > 0) fail($sformatf("%0d gangs still pending", pending.size()));
       foreach (restore_flight[h])
-        bench_fail($sformatf("restore of q%0d w%0d stopped at line %0d of %0d", restore_flight[h].queue,
+        fail($sformatf("restore of q%0d w%0d stopped at line %0d of %0d", restore_flight[h].queue,
                              restore_flight[h].wave, restore_flight[h].next_index, restore_flight[h].lines));
       foreach (expected_write[a])
-        bench_fail($sformatf("%0d writes to %h never seen", expected_write[a].size(), a));
-      foreach (read_expect[a]) bench_fail($sformatf("read request %h never seen", a));
+        fail($sformatf("%0d writes to %h never seen", expected_write[a].size(), a));
+      foreach (read_expect[a]) fail($sformatf("read request %h never seen", a));
       foreach (jobs[i])
-        if (!job_commands_done(jobs[i])) bench_fail($sformatf("save of gang %0d has waves without a save command", jobs[i].gang));
+        if (!job_commands_done(jobs[i])) fail($sformatf("save of gang %0d has waves without a save command", jobs[i].gang));
     endfunction
 
   endclass

@@ -174,11 +174,19 @@
     reg_check(REG_GANG_DRAIN_LIMIT);
     check_status('{0}, '{0, 1}, '{0, 4});
 
-    // a read cut by a second reset, while a restore streams
+    // table reads against the block's own loads, then a table read cut by a second reset, while a
+    // restore streams
     reg_write(REG_GANG_DRAIN_LIMIT, 32'd0);
+    configure_wave(4, 0, 9, 3);
+    configure_wave(5, 0, 10, 5);
     gang(GANG_RESUME, 0, 100000);
+    for (int i = 0; i < 6; i++) begin
+      reg_check(entry_address(4, 0, i % 2));
+      reg_check(entry_address(5, 0, i % 2));
+      reg_check(desc_address(i % 2, i / 2));
+    end
     while (rs_seen < 20) @(core_done);
-    axi_submit(0, REG_GANG_STATUS, 0, 0, 0, -1, id);
+    axi_submit(0, desc_address(1, 0), 0, 0, 0, -1, id);
     repeat (2) @(posedge axi_clk);
     axi_reset_request = 5;
     axi_wait_result(id, result);
@@ -357,6 +365,11 @@
     expect_error(E_SAVE_INDEX, {12'd0, line_tag(handle, 16)});
     shader.send_enable = 1;
     wait_state(5, ST_SAVED);
+
+    // a line of the save just finished, once its buffer has closed
+    cycles(20);
+    injected_tags.push_back(line_tag(handle, 1));
+    expect_error(E_SAVE_TAG, {12'd0, line_tag(handle, 1)});
     event_data = slot_free_event(SF_ENDED, 10, 0, 20, 0);
     manual_event = event_data;
     manual_event_valid = 1;
@@ -529,12 +542,13 @@
     // an oversubscribed gang is refused and the next one proceeds
     configure_queue(10, area_base(10), 64, 16, 6, 1);
     configure_queue(11, area_base(11), 64, 16, 6, 1);
-    configure_queue(12, area_base(12), 4, 1, 6, 1);
+    configure_queue(12, area_base(12), 8, 2, 6, 1);
     for (int w = 0; w < WAVES; w++) begin
       configure_wave(10, w, 7, 4);
       configure_wave(11, w, 7, 4);
     end
     configure_wave(12, 0, 7, 4);
+    configure_wave(12, 1, 7, 4);
     configure_gang_queue(13, 7, 2, 8, 7, area_base(13));
     request = gang_request(GANG_RESUME, 6, 100000);
     qs_requests.push_back(request);
@@ -657,6 +671,86 @@
     check_status('{10}, '{23}, '{30, 31});
   endtask
 
+  // every wave of every queue through a drain, a drain-time save, a restore and a save
+  task automatic test_sweep();
+    bit [31:0] event_data;
+    int errors_before;
+    max_cycles = 80000;
+    fabric.latency = 40;
+    start_block();
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    reg_write(REG_DRAIN_TIME_LIMIT, 32'd250);
+    for (int q = 0; q < QUEUES; q++) begin
+      configure_queue(q, area_base(q), 16, WAVES, q / 4, q % 16);
+      for (int w = 0; w < WAVES; w++)
+        reg_write(entry_address(q, w, 0), entry_word0((q * WAVES + w) % UNITS, 0, (q + w) % 5 == 0 ? 1 : 0));
+    end
+
+    for (int g = 0; g < GANGS; g++) begin
+      // writes to the members while idle beside saved gangs, then while running beside idle gangs
+      for (int q = 4 * g; q < 4 * g + 4; q++) begin
+        reg_write(desc_address(q, 6), {16'(g), 16'(q)});
+        reg_write(entry_address(q, WAVES - 1, 1), 32'(q));
+      end
+
+      // drained at the suspend, then the limits drop to 0; the limits in force at expiry still apply
+      reg_write(REG_GANG_DRAIN_LIMIT, 32'h3FF);
+      reg_write(REG_QUEUE_DRAIN_LIMIT, 32'h1F);
+      gang(GANG_RESUME, g, 100000);
+      wait_state(g, ST_RUNNING);
+      cycles(80);
+      for (int q = 4 * g; q < 4 * g + 4; q++) begin
+        reg_write(desc_address(q, 6), 32'hFFFF0000);
+        reg_write(entry_address(q, 0, 1), 32'h55);
+        reg_check(desc_address(q, 6));
+      end
+      gang(GANG_SUSPEND, g, 0);
+      wait_state(g, ST_DRAINING);
+      cycles(30);
+      reg_write(REG_GANG_DRAIN_LIMIT, 32'h0);
+      reg_write(REG_QUEUE_DRAIN_LIMIT, 32'h0);
+      if (model.state[g] != ST_DRAINING) bench_fail($sformatf("gang %0d left draining before its drain time limit", g));
+      wait_state(g, ST_SAVED);
+
+      // a saved event for every restored wave, none of which has a save command
+      gang(GANG_RESUME, g, 100000);
+      wait_state(g, ST_RUNNING);
+      errors_before = model.error_count;
+      for (int q = 4 * g; q < 4 * g + 4; q++)
+        for (int w = 0; w < WAVES; w++) begin
+          event_data = slot_free_event(SF_SAVED, q, w, model.wave_unit[q][w], model.wave_slot[q][w]);
+          manual_event = event_data;
+          manual_event_valid = 1;
+          cycles(2);
+        end
+      cycles(4);
+      if (model.error_count != errors_before + 4 * WAVES)
+        bench_fail($sformatf("gang %0d: %0d saved events refused by the model, expected %0d", g,
+                             model.error_count - errors_before, 4 * WAVES));
+      reg_check(REG_ERROR_COUNT);
+      reg_check(REG_QUEUE_STATUS + 16'(4 * (4 * g + g % 4)));
+      gang(GANG_SUSPEND, g, 0);
+      wait_state(g, ST_SAVED);
+    end
+
+    begin
+      int gangs[$];
+      int queues[$];
+      int units[$];
+      for (int g = 0; g < GANGS; g++) gangs.push_back(g);
+      for (int q = 0; q < QUEUES; q++) queues.push_back(q);
+      for (int u = 0; u < UNITS; u++) units.push_back(u);
+      settle();
+      foreach (gangs[i]) reg_check(REG_GANG_STATUS + 16'(4 * gangs[i]));
+      foreach (queues[i]) reg_check(REG_QUEUE_STATUS + 16'(4 * queues[i]));
+      foreach (units[i]) begin
+        reg_check(REG_UNIT_FREE + 16'(4 * units[i]));
+        reg_check(REG_UNIT_MAP + 16'(4 * units[i]));
+      end
+      check_errors();
+    end
+  endtask
+
   // seeded mix of everything at small sizes
   task automatic test_random();
     int members[GANGS][$];
@@ -693,7 +787,7 @@
         reg_write(desc_address(q, 0), area_base(q) & 32'hFFFFFFFF);
         reg_write(desc_address(q, 1), 32'd0);
         for (int w = 0; w < waves; w++) begin
-          int lines = $urandom_range(24, 1);
+          int lines = $urandom_range(9) == 0 ? 0 : $urandom_range(24, 1);
           area += lines;
           configure_wave(q, w, $urandom_range(7) + 8 * (g % 4), lines);
         end
@@ -708,11 +802,14 @@
       int action = $urandom_range(99);
       steps++;
       if (action < 35) begin
-        if ((model.state[g] == ST_IDLE || model.state[g] == ST_SAVED) && cycle - model.last_change[g] > 40)
+        if ((model.state[g] == ST_IDLE || model.state[g] == ST_SAVED) && cycle - model.last_change[g] > 40 &&
+            !model.start_unsure(g))
           gang(GANG_RESUME, g, $urandom_range(1500, 150));
       end else if (action < 55) begin
-        if (model.state[g] == ST_RUNNING && model.expiry_at[g] - cycle > 40 && !end_near(g))
-          announced_suspend(g);
+        if (model.state[g] == ST_RUNNING && model.expiry_at[g] - cycle > 40 && !end_near(g) && !model.start_unsure(g)) begin
+          if (race_mode && $urandom_range(1) == 0) racing_suspend(g);
+          else announced_suspend(g);
+        end
       end else if (action < 58) begin
         gang_raw(gang_request($urandom_range(3) == 0 ? 0 : 3, g, 10));
       end else if (action < 62) begin
@@ -722,9 +819,11 @@
         end
       end else if (action < 66) begin
         int q = members[g][0];
-        // a write that meets a change between busy and idle may be answered either way, so the gang must
+        // without races, a write that meets a change between busy and idle is avoided, since the gang must
         // stay in its state for the whole transaction
-        if (cycle - model.last_change[g] > 40 &&
+        if (model.start_unsure(g)) cycles(5);
+        else if (race_mode) racing_write(g, q);
+        else if (cycle - model.last_change[g] > 40 &&
             (model.state[g] == ST_IDLE || model.state[g] == ST_SAVED ||
              (model.state[g] == ST_RUNNING && !model.suspend_held[g] && model.expiry_at[g] - cycle > 200)))
           reg_write(desc_address(q, 6), $urandom());
@@ -749,6 +848,110 @@
     random_check(members, gangs_used);
     $display("random steps %0d", steps);
   endtask
+
+  // An ended event of one of the gang's waves is placed from three cycles before to three cycles after the
+  // suspend transfer, with the drain limits set, where that is safe, so that the one wave decides between
+  // drain and save.
+  task automatic racing_suspend(int g);
+    int waited = 0;
+    int choice[$];
+    int offset;
+    int q;
+    int w;
+    suspend_coming[g] = 1;
+    cycles(8);
+    while (end_near(g) && waited < 400) begin
+      @(core_done);
+      waited++;
+    end
+    for (int queue = 0; queue < QUEUES; queue++)
+      if (model.enabled(queue) && model.gang_of(queue) == g)
+        for (int wave = 0; wave < WAVES; wave++)
+          if (model.live[queue][wave] && shader.wave_here[queue * WAVES + wave] && !shader.restoring[queue * WAVES + wave])
+            choice.push_back(queue * WAVES + wave);
+    if (choice.size() > 0 && limits_safe(120)) begin
+      int pick = choice[$urandom_range(choice.size() - 1)];
+      if ($urandom_range(1) == 0) begin
+        reg_write(REG_GANG_DRAIN_LIMIT, model.gang_live(g) - 1);
+        reg_write(REG_QUEUE_DRAIN_LIMIT, 32'h1F);
+      end else begin
+        reg_write(REG_GANG_DRAIN_LIMIT, 32'h3FF);
+        reg_write(REG_QUEUE_DRAIN_LIMIT, model.queue_live(pick / WAVES) - 1);
+      end
+    end
+    if (choice.size() == 0 || model.state[g] != ST_RUNNING || model.suspend_held[g] || model.decide_at[g] >= 0 ||
+        model.expiry_at[g] - cycle < 60 || end_near(g)) begin
+      suspend_coming[g] = 0;
+      return;
+    end
+    choice.shuffle();
+    q = choice[0] / WAVES;
+    w = choice[0] % WAVES;
+    offset = $urandom_range(6) - 3;
+    if (offset >= 0) begin
+      qs_requests.push_back(gang_request(GANG_SUSPEND, g, 0));
+      cycles(offset);
+      shader.end_wave(q, w, cycle);
+    end else begin
+      shader.end_wave(q, w, cycle);
+      cycles(-offset);
+      qs_requests.push_back(gang_request(GANG_SUSPEND, g, 0));
+    end
+    while (qs_requests.size() > 0) @(core_done);
+    cycles(4);
+    suspend_coming[g] = 0;
+  endtask
+
+  // no expiry can take the drain limits within margin cycles
+  function automatic bit limits_safe(int margin);
+    for (int g = 0; g < GANGS; g++) begin
+      if (model.state[g] == ST_RUNNING && model.expiry_at[g] - cycle < margin) return 0;
+      if (model.suspend_held[g] || model.decide_at[g] >= 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // A descriptor write placed on purpose against a resume of an idle gang, or against the last ended
+  // events of a draining gang. Its response decides, and a read-back shows whether it took effect.
+  task automatic racing_write(int g, int q);
+    int id;
+    axi_result_t result;
+    bit [31:0] value = $urandom();
+    if (model.state[g] == ST_IDLE && !model.resume_held[g] && cycle - model.last_change[g] > 40) begin
+      axi_submit(1, desc_address(q, 6), value, 4'hF, 0, -1, id);
+      cycles($urandom_range(14));
+      gang(GANG_RESUME, g, $urandom_range(1500, 150));
+      axi_wait_result(id, result);
+      reg_check(desc_address(q, 6));
+    end else if (model.state[g] == ST_DRAINING && drain_can_end(g)) begin
+      int ending = 0;
+      for (int queue = 0; queue < QUEUES; queue++)
+        if (model.enabled(queue) && model.gang_of(queue) == g)
+          for (int wave = 0; wave < WAVES; wave++)
+            if (model.live[queue][wave]) begin
+              shader.end_wave(queue, wave, cycle);
+              ending++;
+            end
+      cycles(ending + $urandom_range(14) - 6);
+      axi_submit(1, desc_address(q, 6), value, 4'hF, 0, -1, id);
+      axi_wait_result(id, result);
+      reg_check(desc_address(q, 6));
+    end else begin
+      reg_write(desc_address(q, 6), value);
+    end
+  endtask
+
+  function automatic bit drain_can_end(int g);
+    for (int q = 0; q < QUEUES; q++)
+      if (model.enabled(q) && model.gang_of(q) == g) begin
+        if (model.decision_near(q, 64)) return 0;
+        for (int w = 0; w < WAVES; w++)
+          if (model.live[q][w] && (!shader.wave_here[q * WAVES + w] || shader.saving[q * WAVES + w] ||
+                                   shader.restoring[q * WAVES + w]))
+            return 0;
+      end
+    return 1;
+  endfunction
 
   // The scheduler announces a suspend and sends it only after no ended event of the gang has been due
   // for 40 cycles. Within two cycles of the decision either outcome of such an event is allowed, and the
