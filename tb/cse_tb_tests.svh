@@ -194,6 +194,16 @@
     axi_wait_result(read_id, result);
     if (result.aborted) bench_fail("write issued at the end of the AXI reset was dropped");
     reg_check(REG_IRQ_ENABLE);
+
+    // two more resets cut a status read, one core cycle apart in phase
+    for (int phase = 0; phase < 2; phase++) begin
+      cycles(1 + phase);
+      axi_submit(0, REG_GANG_STATUS, 0, 0, 0, -1, id);
+      repeat (2) @(posedge axi_clk);
+      axi_reset_request = 5;
+      axi_wait_result(id, result);
+      reg_check(REG_IRQ_ENABLE);
+    end
     wait_state(0, ST_RUNNING);
     check_status('{0}, '{0, 1}, '{0, 4});
   endtask
@@ -731,6 +741,25 @@
       reg_check(REG_QUEUE_STATUS + 16'(4 * (4 * g + g % 4)));
       gang(GANG_SUSPEND, g, 0);
       wait_state(g, ST_SAVED);
+    end
+
+    // each gang restored, ended and drained to idle, then written while the gangs after it are saved
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'h3FF);
+    reg_write(REG_QUEUE_DRAIN_LIMIT, 32'h1F);
+    for (int g = 0; g < GANGS; g++) begin
+      gang(GANG_RESUME, g, 100000);
+      wait_state(g, ST_RUNNING);
+      for (int q = 4 * g; q < 4 * g + 4; q++)
+        for (int w = 0; w < WAVES; w++) shader.end_wave(q, w, cycle);
+      while (model.gang_live(g) > 0) @(core_done);
+      cycles(80);
+      gang(GANG_SUSPEND, g, 0);
+      wait_state(g, ST_IDLE);
+      cycles(80);
+      for (int q = 4 * g; q < 4 * g + 4; q++) begin
+        reg_write(desc_address(q, 7), {16'(q), 16'(g)});
+        reg_check(desc_address(q, 7));
+      end
     end
 
     begin
