@@ -102,7 +102,7 @@ signoff-early:
 # continuous integration: sources, then the flow through global placement and its checks
 .PHONY: ci ci-flow
 ci:
-	signoff run signoff/bernina_cse.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci
+	signoff run signoff/bernina_cse.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 	$(MAKE) ci-flow
 
 CI_PLACED = PLACED_ODB=$(RESULTS)/3_3_place_gp.odb PLACED_STAGE=global
@@ -111,6 +111,7 @@ ci-flow:
 	$(MAKE) check-floorplan $(CI_PLACED)
 	$(MAKE) check-floorplan-fault $(CI_PLACED)
 	$(MAKE) check-flow-traps
+	$(MAKE) check-vt-share-fault FINAL_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) signoff-early $(CI_PLACED)
 
 # Sign-off from a clean build: the flow to the final database, the command, and the gate-level
@@ -121,4 +122,28 @@ signoff:
 	status=0; \
 	signoff run signoff/bernina_cse.toml --out build/signoff/full || status=1; \
 	$(MAKE) check-gates check-four-state-final SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) check-vt-share check-vt-share-fault clock-report || status=1; \
 	exit $$status
+
+# clock insertion delay and skew at the port and crossing registers
+CLOCK_STAGE ?= 6_final
+.PHONY: clock-report
+clock-report:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl CSE_CLOCK_STAGE=$(CLOCK_STAGE) \
+	  RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE)
+
+# one stage of the flow on the results already built, whatever their dates (do-cts, do-route, do-final)
+do-%:
+	$(ORFS) do-$*
+
+# timing ECO on the routed database of base, into the eco variant, then its final report and GDS
+ECO_START = $(WORK_HOME)/results/asap7/bernina_cse/base
+.PHONY: eco eco-stage
+eco:
+	$(MAKE) eco-stage FLOW_VARIANT=eco
+
+eco-stage:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CSE_ECO_START=$(ECO_START) RUN_LOG_NAME_STEM=6_0_eco
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report
+	$(ORFS) do-gds

@@ -28,6 +28,15 @@ for the pins.
    * - starting utilization
      - 46.0%
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2630111``. Its outline is the one above: a die of 211.572 um by
+295.38 um (62,494 um2), with a core of 209.412 um by 293.22 um (61,404 um2) at the 46% starting
+utilization. A later change to ``rtl/`` needs a reason from a timing or sign-off report, a row of the
+design review or a failing test, and the run record that follows it names that reason. The late
+remap change is the first such change that is planned.
+
 Datapath bands
 --------------
 

@@ -38,3 +38,15 @@ check-four-state-fault:
 
 .PHONY: check-gates
 check-gates: check-scan-shift check-scan-shift-fault check-four-state check-four-state-fault
+
+# threshold flavours and utilization of the final database
+VT_SHARE = CSE_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit $(ROOT)/scripts/vt_share.tcl
+
+.PHONY: check-vt-share check-vt-share-fault
+check-vt-share:
+	$(VT_SHARE)
+
+check-vt-share-fault:
+	mkdir -p $(SIM_CHECKS)
+	! CSE_MUTATE=$(ROOT)/tests/cases/slvt_swap.tcl $(VT_SHARE) > $(SIM_CHECKS)/vt_share_fault.log 2>&1
+	grep "^FAIL slvt_share" $(SIM_CHECKS)/vt_share_fault.log

@@ -61,6 +61,14 @@ export CSE_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(CSE_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(CSE_ROOT)/flow/post_cts.tcl
 
+# routing
+# Timing repair at global routing took longer than the clock tree step's at this size. It is left
+# to the ECO stage on the routed database, where the parasitics are extracted.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(CSE_ROOT)/flow/pre_final_report.tcl
+
 # reports
 # The stage reports took half of detailed placement at this size, so they are left out and
 # make report-paths gives the slack instead.

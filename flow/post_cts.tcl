@@ -4,7 +4,21 @@ source [file join [file dirname [info script]] sram_clocks.tcl]
 # before timing repair, which the clock tree step itself skips.
 set ::clock_tree_built 1
 read_sdc $::env(CSE_SDC)
+
+source [file join [file dirname [info script]] axi_clock_balance.tcl]
+
+# the AXI port budgets follow the delayed axi_clk tree
+read_sdc $::env(CSE_SDC)
+
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# The platform bars the HB delay cells with its *xp* pattern. Hold repair is given them, since they
+# give several buffers' delay for the area and routing of one.
+set delay_cells [get_lib_cells HB*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+
 detailed_placement
 check_placement -verbose

@@ -88,3 +88,13 @@ area without macros.
      - -
      - -
      - -
+   * - clock tree, ``axi_clk`` balanced (``cts_balance``)
+     - RTL ``2630111``
+     - clock tree with setup and hold repair
+     - -3.7
+     - -6.1
+     - -61.5, total -1,325 after 10,289 hold buffers
+     - -
+     - -
+     - -
+     - 6.2% more than before hold repair
