@@ -147,3 +147,9 @@ eco-stage:
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report
 	$(ORFS) do-gds
+
+# setup slack at the translation points of the late remap change (design review row DR-5)
+.PHONY: remap-points
+remap-points:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/remap_points.tcl CSE_PATHS_STAGE=$(CLOCK_STAGE) \
+	  RUN_LOG_NAME_STEM=remap_points_$(CLOCK_STAGE)

@@ -38,8 +38,15 @@ proc endpoints {paths side} {
   return [dict keys $cells]
 }
 
+# data ports only: clocks, resets and the scan enable reach nearly every register
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![string match *clk [get_name $port]] && [get_name $port] ni {rst_n axi_rst_n scan_en}} {
+    lappend data_inputs $port
+  }
+}
 set port_registers [concat \
-  [endpoints [find_timing_paths -from [all_inputs] -group_path_count 1000000 -endpoint_path_count 1 \
+  [endpoints [find_timing_paths -from $data_inputs -group_path_count 1000000 -endpoint_path_count 1 \
     -unique_paths_to_endpoint] endpoint] \
   [endpoints [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1 \
     -unique_paths_to_endpoint] startpoint]]
