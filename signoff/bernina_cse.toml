@@ -62,3 +62,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# throughput and latency of the workload run
+[[goal]]
+figure = "bench_save_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_restore_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_save_latency_cycles"
+max = 7
+
+[[goal]]
+figure = "bench_restore_latency_cycles"
+max = 7
