@@ -102,7 +102,7 @@ signoff-early:
 # continuous integration: sources, then the flow through global placement and its checks
 .PHONY: ci ci-flow
 ci:
-	signoff run signoff/bernina_cse.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
+	signoff run signoff/bernina_cse.toml --only lock,design,bench,coverage,mutants,goals -j 6 --out build/signoff/ci
 	$(MAKE) ci-flow
 
 CI_PLACED = PLACED_ODB=$(RESULTS)/3_3_place_gp.odb PLACED_STAGE=global
