@@ -1,8 +1,9 @@
 Verification
 ============
 
-The testbench ``bernina_cse_tb`` drives one instance of ``bernina_cse`` (``dut``) from its ports alone. It
-was written from the interface chapter and the field formats, without the RTL. It reads ``GANG_WIDTH``
+The testbench ``bernina_cse_tb`` drives one instance of ``bernina_cse`` (``dut``) from its ports alone. Its
+checks come from the interface chapter and the field formats alone. The RTL was read later only to aim
+stimulus at code that no run reached and at mutant survivors. It reads ``GANG_WIDTH``
 from ``CONFIG`` and makes no hierarchical reference into the design. Every run is one entry of the
 ``bench`` plusargs in ``design.json`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -63,17 +64,80 @@ jobs and the handles in flight. From these it predicts and checks:
 The block's internal latencies are not specified, so the model places an expiry at the pin cycle of the
 gang's last command or restore line plus the slice, and a drain deadline at the expiry plus
 ``DRAIN_TIME_LIMIT``. The shader-engine model holds back a planned ended event while a decision of the
-wave's gang is within 64 cycles, so that the outcome does not depend on these latencies.
-
-An ended event within two cycles of its gang's expiry or suspend may be counted as live or as retired
-by the decision. The model predicts one outcome only, so the bench keeps such events away from the
-decision. In the random runs the queue scheduler announces a suspend 8 cycles before it presents it,
-and the shader engine holds back ended events of that gang from the announcement on. The suspend is
-presented only once no ended event of the gang has been queued, driven or sampled for 40 cycles, and
-after its transfer the 64-cycle hold-back applies. For the same reason a descriptor write in the random
-runs is made only while its gang is idle or saved, or running with at least 200 cycles to its expiry. Volatile
+wave's gang is within 64 cycles, so that the outcome does not depend on these latencies. Volatile
 registers (gang, queue and unit status) are compared only once the model has had no transition and no
 transfer in flight for 24 cycles, and no expiry is due within the margin of the test.
+
+Races
+-----
+
+The interface chapter allows two outcomes where requests meet, and the model accepts both.
+
+A suspend of a running gang is decided by the model two cycles after its transfer. An ended event of one
+of the gang's waves sampled from two cycles before to two cycles after the transfer may be counted as
+live or as retired. The model works out the decision for each way of counting such events (up to three of
+them) and, where the decisions differ, continues with one copy of itself for each. Every copy observes
+the same pins and register reads. A copy is dropped at its first mismatch, and the run fails only when
+no copy is left, with the message of the first copy. An event three cycles away from the transfer has
+one outcome, and the runs place events there too. A resume presented within those two cycles finds the
+gang past its expiry and is held.
+
+A write to a descriptor or save-list entry whose gang changed between idle and busy in the model from
+64 cycles before the write was issued until its response may meet the change on either side, so its
+response decides whether the model applies it. The 64 cycles cover the block's lag behind the model at
+a resume and at the end of a drain. A refusal at load can lag further, since the block may load a gang
+later than the model, and no run writes against one. A read-back of the word shows whether the write
+took effect.
+
+The random runs with ``+races`` produce both races on purpose. Half of their suspends place an ended
+event of one live wave from three cycles before to three cycles after the transfer, with the drain
+limits first set, where no other expiry is near, so that this wave decides between drain and save. A
+descriptor write to an idle gang is issued together with its resume, and one to a draining gang
+together with the last ended events of its waves. Writes to gangs in other states are made at any time.
+At the end each run prints how often each race happened and which outcome
+the pins showed, for example from ``+test=random +seed=2 +races``::
+
+   races: 13 ended events within two cycles of a suspend, in 13 decisions: 4 counted live, 2 counted retired, 0 mixed, 6 same decision either way, 1 not told apart
+   races: 6 descriptor or entry writes met a change between busy and idle: 3 answered OKAY, 3 SLVERR
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Ended events in the window
+     - Counted live
+     - Counted retired
+     - Same either way
+     - Not told apart
+     - Racing writes
+     - OKAY
+     - SLVERR
+   * - ``+test=random +seed=2 +races``
+     - 13
+     - 4
+     - 2
+     - 6
+     - 1
+     - 6
+     - 3
+     - 3
+   * - ``+test=random +seed=3 +races``
+     - 11
+     - 6
+     - 2
+     - 3
+     - 0
+     - 8
+     - 4
+     - 4
+
+"Same decision either way" means that the event could not change the decision, and "not told apart"
+that the copies still disagreed only in state that no later observation reached. A scratch copy of the
+model without the two-cycle window fails both runs on a save command that it did not expect, so the
+block does take both outcomes. Scratch copies that count the gang limit one too low, or that refuse
+every racing write, fail as well. Without ``+races`` the
+random run keeps ended events away from every decision and descriptor writes away from changes between
+busy and idle, so that it checks a single predicted outcome.
 
 Models of the partners
 ----------------------
@@ -139,7 +203,10 @@ Runs
    * - ``+test=reset_axi +axi_skew_ps=30``
      - An AXI reset alone with a write in flight during a save, and with a read in flight during a
        restore. A transaction issued in the first ``axi_clk`` cycle after each reset completes, no stale
-       response appears, and the core domain finishes its switch. ``axi_clk`` lags ``clk`` by 30 ps.
+       response appears, and the core domain finishes its switch. Descriptor and entry reads meet the
+       block's own table accesses while a gang loads, the second reset cuts a descriptor read and two more
+       cut status reads.
+       ``axi_clk`` lags ``clk`` by 30 ps.
      - DR-6
    * - ``+test=credit_reset``
      - Credit pulses on ``se_cmd``, ``se_rs``, ``mf_wr`` and ``mf_rq`` and a slot-free event at edges 3
@@ -154,7 +221,8 @@ Runs
        wave that is not live and of kind saved without a save command, unmapped addresses, byte strobes.
        A gang of two 16-wave queues is saved twice, so that both context bits are used, with a line one
        beyond the state size for every wave of each save, and a saved event for every wave after each
-       restore. Each must be refused with an error.
+       restore. A line of a finished save, sent once the gang is saved, must get ``ERR_SAVE_TAG``. Each
+       must be refused with an error.
      - DR-12
    * - ``+test=review_save``
      - A wave retired mid-slice, then expiry into a save and a restore of the other waves. An ended
@@ -163,7 +231,7 @@ Runs
        back, so the resume must be held until the gang is saved.
      - DR-1, DR-2, DR-3
    * - ``+test=review_resume``
-     - A gang with 33 waves on one unit refused with ``ERR_DEMAND`` while the next gang proceeds. Writes
+     - A gang with 34 waves on one unit refused with ``ERR_DEMAND`` while the next gang proceeds. Writes
        to a busy queue's descriptor and entry, and one that would join a busy gang, refused with SLVERR.
        Drain limits raised and lowered mid-slice. Two gangs expiring in the same cycle.
      - DR-11, DR-12
@@ -173,11 +241,25 @@ Runs
        49) and one saved, and a wave ended before expiry, of which only the saved waves are restored. A draining
        queue whose waves never end, saved after ``DRAIN_TIME_LIMIT``.
      - DR-1
-   * - ``+test=random +seed=1``, ``+test=random +seed=2``
-     - Six gangs of one to three queues with one to six waves of 1 to 24 lines on clustered units, random
+   * - ``+test=sweep``
+     - Every wave of all 64 queues, in 16 gangs of four 16-wave queues. Each gang is drained at a suspend,
+       the drain limits are then lowered to 0, and every queue must still be saved at
+       ``DRAIN_TIME_LIMIT`` as a drained queue. Descriptor and entry writes to each queue must be accepted
+       while its gang is idle beside saved gangs and refused while it runs beside idle gangs. After the
+       restore a saved event for each of the 64 waves,
+       none with a save command, must be refused with ``ERR_SLOT_FREE``, and the gang is saved once more.
+       In a second pass each gang is restored, its waves end, it drains to idle, and its descriptors are
+       written while the gangs after it are still saved. Every gang, queue and unit status is then read
+       back.
+     - DR-1, DR-12
+   * - ``+test=random +seed=1``
+     - Six gangs of one to three queues with one to six waves of 0 to 24 lines on clustered units, random
        drain limits, slices, requests (some malformed), ended events, crossings, line order, credit
        return delays, fabric latency and AXI ready delays, with status reads at settled points.
      - DR-1, DR-2, DR-3, DR-4
+   * - ``+test=random +seed=2 +races``, ``+test=random +seed=3 +races``
+     - The same mix, with both races of the section above produced on purpose and counted.
+     - DR-1, DR-12
 
 Figures
 -------
@@ -210,6 +292,63 @@ output link.
 The run fails when either window is shorter than 2,000 cycles, misses lines, or shows a latency above
 7 cycles. The throughput targets themselves are judged by sign-off from the figures.
 
+Coverage
+--------
+
+``signoff run signoff/bernina_cse.toml --only coverage`` over the twelve runs reaches 99.8% of the RTL's
+lines (1,656 of 1,660) and 99.2% of its branches (587 of 592), with no exclusion and no pragma. The
+places not reached are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Reason
+   * - ``cse_regs.sv`` lines 166 to 169
+     - A register address that is not a multiple of 4. The interface chapter does not say how it is
+       answered, so no run sends one.
+   * - ``cse_regs.sv`` line 252, saturation of ``ERROR_COUNT``
+     - Needs 65,536 errors, about 65,000 cycles of bad events, which the time allowed for the runs
+       does not cover.
+   * - ``cse_drain_ctrl.sv`` line 935, a refusal at load of a gang that was saved
+     - No legal input reaches it. The descriptors and entries of a saved gang's queues cannot be written,
+       no queue can join a saved gang, and its saved waves are a subset of the waves that passed the
+       same checks at its launch.
+   * - ``cse_restore_mover.sv`` lines 386 and 387, a gang marker joining the output pipeline one or two
+       stages behind its last line
+     - Needs a marker to reach the head of the wave FIFO one or two cycles after the last line ahead of
+       it was read, which no run produces.
+
+Mutants
+-------
+
+``signoff run signoff/bernina_cse.toml --only design,bench,mutants -j 6`` caught 29 of the 30
+mutants drawn over all modules and 19 of the 20 drawn in control logic, with the twelve runs taking
+about 17 s together. Three survivors of the earlier draw are now caught: the clear of wave 14 of queue 16
+in the save-in-flight array and the over-limit snapshot of queue 7 (both by ``+test=sweep``), and the
+tag check of an idle save buffer (by ``+test=errors``). The membership bit of queue 2 at a register
+write, which the random runs had caught only by chance, is caught by ``+test=sweep`` as well. The
+survivors below change no behaviour at the ports under any legal input, by the reasoning given. The
+mutant check's own proof did not decide either of them in its time, so this rests on reading the RTL.
+They are weaknesses of the draw and are kept as survivors, not excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ``cse_resume_arb.sv`` line 156: the saturation value of a unit's demand becomes 37 instead of 33
+     - Every demand above 32 refuses the gang, and the loader adds at most 4 a cycle, so the count stays
+       below 64 with either value and the refusal is the same. ``+test=review_resume`` reaches the
+       saturation with 34 waves on one unit.
+   * - ``cse_restore_mover.sv`` line 298: a gang marker at the head of the wave FIFO is taken as a wave
+     - Taken as a wave, the marker would read a line only if the staging buffer held data for the waves
+       behind it.
+       The next restored gang is granted only after the marker has been queued, its read requests
+       follow its own commands, and a marker at the head leaves in the same cycle. A gang two restores
+       later waits for this marker's report before its first command. So the buffer is empty whenever
+       a marker is at the head, and the output walker reads nothing.
+
 Interpretations
 ---------------
 
@@ -241,6 +380,13 @@ The interface chapter leaves the points below open. The bench takes the reading 
      - 32 for ``se_cmd`` and 128 for ``se_rs``, ``mf_wr`` and ``mf_rq``.
    * - Start of the slice of a gang with no restore lines
      - At its last command, whatever other gang's lines are still leaving.
+   * - Start of the slice of a gang with nothing to start (no wave below its wave counts, or a saved
+       gang without a saved wave)
+     - Not anchored to any pin. The model starts it at its load, and no status is compared and no
+       request is made for the gang until 96 cycles after the last read request and the last restore
+       line of other gangs, to allow for the block's load.
+   * - A resume presented within two cycles after a suspend of the same running gang
+     - Held, as for a draining or saving gang.
    * - ``qs_gang_ready`` at edge 3
      - Either level. A request taken at edge 3 must have no effect.
 
@@ -251,9 +397,17 @@ Not covered
 * The late compute-unit remap table.
 * Exact internal timing of expiries, drain deadlines and grants beyond the tolerances above, and the
   timing of status changes between settled points.
-* A slot-free event within two cycles of its gang's expiry or suspend, where either outcome is allowed.
-  The bench keeps ended events out of that window, so neither outcome is exercised.
-* A descriptor write that meets its gang's change between busy and idle.
+* A slot-free event within two cycles of an expiry at the end of a slice, or of a held suspend. The model
+  does not know the cycle of such an expiry in the block, so the bench keeps ended events 64 cycles
+  away from it. Only suspends of running gangs are raced.
+* Writes racing a change between busy and idle are made to descriptor word 6 only, and only against a
+  resume and the end of a drain (not against a refusal at load).
+* A restored gang whose waves have no lines, granted while lines of an earlier gang are still leaving
+  ``se_rs``. The block reports it as restoring, and starts its slice, only once those lines have left.
+  A directed case kept outside the runs (restore lines of the earlier gang held back by ``se_rs``
+  credits) reads ``GANG_STATUS`` 2 for 1,300 cycles after the gang's last command, against 3 in the
+  reading of the table above. No run produces the case on purpose. The model keeps that reading, so a
+  run that met it would fail.
 * Writes to read-only registers, and unaligned addresses.
 * The order of memory writes, and reads of lines that a save of another gang writes at the same time.
 * Save lines sent after a wave's saved event, duplicated line indices, and slot-free events whose unit
