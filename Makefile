@@ -1,5 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# Detailed routing is half of the flow's time and scales with threads. Each count is fixed, since
+# results repeat exactly only at the same count.
+ROUTE_CORES ?= 14
 FLOW_VARIANT ?= base
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 WORK_HOME := $(ROOT)/build/flow
@@ -16,8 +19,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): *//p')
 
 .PHONY: synth floorplan place cts route final clean-flow
-synth floorplan place cts route final:
+synth floorplan place cts:
 	$(ORFS) $@
+
+route final:
+	$(MAKE) cts
+	$(ORFS) $@ NUM_CORES=$(ROUTE_CORES)
 
 # global placement with scan stitched, ahead of repair and legalization
 .PHONY: place-global route-global
@@ -133,6 +140,9 @@ clock-report:
 	  RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE)
 
 # one stage of the flow on the results already built, whatever their dates (do-cts, do-route, do-final)
+do-route do-5_2_route do-final do-gds:
+	$(ORFS) $@ NUM_CORES=$(ROUTE_CORES)
+
 do-%:
 	$(ORFS) do-$*
 
@@ -143,10 +153,11 @@ eco:
 	$(MAKE) eco-stage FLOW_VARIANT=eco
 
 eco-stage:
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CSE_ECO_START=$(ECO_START) RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CSE_ECO_START=$(ECO_START) RUN_LOG_NAME_STEM=6_0_eco \
+	  NUM_CORES=$(ROUTE_CORES)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report
-	$(ORFS) do-gds
+	$(ORFS) do-gds NUM_CORES=$(ROUTE_CORES)
 
 # setup slack at the translation points of the late remap change (design review row DR-5)
 .PHONY: remap-points
