@@ -822,6 +822,18 @@ module bernina_cse_tb;
     end
   endtask
 
+  task automatic wait_restore_commands(int g, int limit = 20000);
+    int waited = 0;
+    while (!((model.state[g] == ST_RESTORING || model.state[g] == ST_RUNNING) && model.commands_done[g])) begin
+      @(core_done);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("commands of gang %0d not sent after %0d cycles (state %0d)", g, limit, model.state[g]));
+        return;
+      end
+    end
+  endtask
+
   // what the block itself reports
   task automatic report_block(int g);
     bit [31:0] value;

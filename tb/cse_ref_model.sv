@@ -31,6 +31,7 @@ package cse_ref_model_pkg;
     int gang;
     int next_index;
     longint command_cycle;
+    int order;
   } restore_flight_t;
 
   typedef struct {
@@ -104,6 +105,8 @@ package cse_ref_model_pkg;
     longint last_change[GANGS];
     bit commands_done[GANGS];
     int restore_lines_left[GANGS];
+    int restore_order[GANGS];
+    bit from_saved_load[GANGS];
     int writes_left[GANGS];
     bit drain_watch[QUEUES];
     longint drain_deadline[QUEUES];
@@ -124,6 +127,7 @@ package cse_ref_model_pkg;
 
     // restore sequencing
     int pending[$];
+    int restore_sequence;
     int restore_gang;
     bit restore_granted;
     expected_command_t restore_commands[$];
@@ -563,14 +567,17 @@ package cse_ref_model_pkg;
         end
         for (int u = 0; u < UNITS; u++) demand[u] = load[u];
         restore_gang = g;
+        restore_order[g] = ++restore_sequence;
+        from_saved_load[g] = from_saved;
         restore_granted = 0;
         commands_done[g] = 0;
         restore_lines_left[g] = 0;
         unsure_lag[g] = 0;
         if (restore_commands.size() == 0) begin
-          // Nothing to start, so the model runs the gang at once. The block must load it first, and
-          // may wait for the restore context and for earlier restore lines, so its slice starts later.
+          // Nothing to start, so the model moves the gang on at once. The block must load it first and
+          // may wait for the restore context, so its slice can start later.
           unsure_lag[g] = 96;
+          running_cycle[g] = cycle;
           for (int u = 0; u < UNITS; u++) unit_free[u] -= demand[u];
           commands_done[g] = 1;
           restore_gang = -1;
@@ -580,9 +587,18 @@ package cse_ref_model_pkg;
       end
     endfunction
 
+    // restored gangs become running in restore order, so one without lines also waits for earlier
+    // restores; a launched gang has no lines and does not wait
+    function bit earlier_lines_left(int g);
+      if (!from_saved_load[g]) return 0;
+      foreach (restore_flight[h]) if (restore_flight[h].order < restore_order[g]) return 1;
+      return 0;
+    endfunction
+
     function void check_running(int g);
-      if (state[g] == ST_RESTORING && commands_done[g] && restore_lines_left[g] == 0) begin
+      if (state[g] == ST_RESTORING && commands_done[g] && restore_lines_left[g] == 0 && !earlier_lines_left(g)) begin
         set_state(g, ST_RUNNING);
+        if (unsure_lag[g] > 0) unsure_lag[g] = 96;
         running_cycle[g] = cycle;
         expiry_at[g] = cycle + longint'(slice[g]);
       end
@@ -661,6 +677,7 @@ package cse_ref_model_pkg;
         flight.gang = g;
         flight.next_index = 0;
         flight.command_cycle = cycle;
+        flight.order = restore_order[g];
         if (expected.lines > 0) begin
           restore_flight[command.handle] = flight;
           restore_lines_left[g] += expected.lines;
@@ -910,7 +927,7 @@ package cse_ref_model_pkg;
       if (restore_flight[handle].next_index == flight.lines) begin
         restore_flight.delete(handle);
         restore_lines_left[flight.gang] = restore_lines_left[flight.gang] - flight.lines;
-        check_running(flight.gang);
+        for (int k = 0; k < GANGS; k++) check_running(k);
       end
     endfunction
 

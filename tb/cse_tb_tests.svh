@@ -618,8 +618,10 @@
     check_status('{9, 10}, '{20, 21}, '{20, 24});
   endtask
 
-  // restore-side cases: expiry and suspend during a long restore, mixed save and drain, drain time limit
+  // restore-side cases: expiry and suspend during a long restore, mixed save and drain, drain time limit,
+  // a restore without lines behind another
   task automatic test_cases();
+    longint commands_left;
     max_cycles = 50000;
     fabric.latency = 300;
     start_block();
@@ -679,6 +681,39 @@
     gang(GANG_RESUME, 10, 100000);
     wait_state(10, ST_RUNNING);
     check_status('{10}, '{23}, '{30, 31});
+
+    // a restore without lines behind the held lines of an earlier restore
+    fabric.latency = 60;
+    configure_gang_queue(24, 11, 4, 100, 0, area_base(24));
+    configure_gang_queue(25, 12, 2, 0, 8, area_base(25));
+    gang(GANG_RESUME, 11, 100000);
+    gang(GANG_RESUME, 12, 100000);
+    wait_state(11, ST_RUNNING);
+    wait_state(12, ST_RUNNING);
+    gang(GANG_SUSPEND, 11, 0);
+    gang(GANG_SUSPEND, 12, 0);
+    wait_state(11, ST_SAVED);
+    wait_state(12, ST_SAVED);
+    settle();
+    shader.restore_credits.hold = 1;
+    gang(GANG_RESUME, 11, 100000);
+    gang(GANG_RESUME, 12, 400);
+    wait_restore_commands(12);
+    commands_left = cycle;
+    cycles(1000);
+    if (model.restore_lines_left[11] == 0) bench_fail("lines of gang 11 not held back for the case");
+    reg_check(REG_GANG_STATUS + 16'(4 * 12));
+    reg_check(REG_GANG_STATUS + 16'(4 * 11));
+    shader.restore_credits.hold = 0;
+    wait_state(12, ST_RUNNING);
+    $display("gang 12 running %0d cycles after its last command, behind the lines of gang 11", cycle - commands_left);
+    cycles(100);
+    reg_check(REG_GANG_STATUS + 16'(4 * 12));
+    reg_check(REG_GANG_STATUS + 16'(4 * 11));
+    wait_state(12, ST_SAVED);
+    gang(GANG_SUSPEND, 11, 0);
+    wait_state(11, ST_SAVED);
+    check_status('{11, 12}, '{24, 25}, '{0, 3, 8, 9});
   endtask
 
   // every wave of every queue through a drain, a drain-time save, a restore and a save
