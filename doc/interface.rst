@@ -319,9 +319,11 @@ restore command clears its saved bit. For a restore, the wave's lines are read f
 address base + offset + i, for i from 0 to lines - 1, and sent on ``se_rs`` with index i, in order.
 The restore command of a wave leaves ``se_cmd`` before its first line leaves ``se_rs``.
 
-The gang becomes running once its last command has left and its last restore line has left ``se_rs``,
-or, for a gang with no restore line, once its last command has left. Its time slice starts then, and
-expires slice cycles later.
+A gang resumed from idle becomes running once its last command has left. Gangs resumed from saved
+become running in the order in which they were granted. Such a gang becomes running once its last
+command has left and its last restore line has left ``se_rs``, or, when it has no restore line, once its
+last command has left and every line of earlier restores has left ``se_rs``. The time slice starts when
+the gang becomes running, and expires slice cycles later.
 
 Expiry, drain and save
 ~~~~~~~~~~~~~~~~~~~~~~
