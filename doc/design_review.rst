@@ -140,3 +140,16 @@ described in the verification chapter. A row marked open has no covering result 
      - Remap writes are accepted only while no wave is live and no gang is pending, restoring, draining
        or saving, and get SLVERR otherwise.
      - open: part of the late change
+   * - DR-18
+     - A gang resumed from saved whose waves have no restore lines is granted while the lines of the gang
+       restored before it are held back by ``se_rs`` credits. The block keeps it restoring, with its
+       slice not started, until those lines have left, where the specification had it running at its
+       last command.
+     - minor
+     - Specification amended to restore order, RTL unchanged. Gangs resumed from saved become running in
+       the order in which they were granted, and one without restore lines once its last command and
+       every line of earlier restores have left. State changes stay in restore order, which is what the
+       scheduler sees for gangs with lines too. No line or command is affected, only the start of that
+       gang's slice.
+     - bench ``test=cases``: a gang without lines restored behind a gang whose lines are held back,
+       ``GANG_STATUS`` read before and after those lines leave

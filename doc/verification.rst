@@ -61,12 +61,21 @@ jobs and the handles in flight. From these it predicts and checks:
 * register reads and write responses for the whole map, including byte strobes, SLVERR for a busy
   queue and for an address that names no register.
 
-The block's internal latencies are not specified, so the model places an expiry at the pin cycle of the
-gang's last command or restore line plus the slice, and a drain deadline at the expiry plus
+The block's internal latencies are not specified, so the model places an expiry at the pin cycle in
+which the gang becomes running plus the slice, and a drain deadline at the expiry plus
 ``DRAIN_TIME_LIMIT``. The shader-engine model holds back a planned ended event while a decision of the
 wave's gang is within 64 cycles, so that the outcome does not depend on these latencies. Volatile
 registers (gang, queue and unit status) are compared only once the model has had no transition and no
 transfer in flight for 24 cycles, and no expiry is due within the margin of the test.
+
+A gang resumed from idle becomes running in the model at its last command. A gang resumed from saved
+becomes running at its last restore line, or at its last command when it has none, and never before
+the last line of an earlier restore has left ``se_rs``. A scratch copy of the model in which a gang
+without lines runs at its last command fails ``+test=cases`` at the first ``GANG_STATUS`` read of gang
+12, which gives 2 where the copy expects 5 from a slice already expired. A copy that also holds gangs
+resumed from idle behind earlier restore lines fails ``+test=random +seed=1`` and
+``+test=random +seed=3 +races`` on save commands that come before it expects them, so the block does
+run such gangs at their last command.
 
 Races
 -----
@@ -239,8 +248,12 @@ Runs
      - A suspend held during a long restore, and a 5-cycle slice given to a long restore, both of which
        must start only once restoring ends and must save every wave. A gang with one queue drained (queue
        49) and one saved, and a wave ended before expiry, of which only the saved waves are restored. A draining
-       queue whose waves never end, saved after ``DRAIN_TIME_LIMIT``.
-     - DR-1
+       queue whose waves never end, saved after ``DRAIN_TIME_LIMIT``. Gang 12, whose two waves have no
+       lines, restored behind gang 11 (four 100-line waves) while ``se_rs`` credits are held back.
+       ``GANG_STATUS`` of gang 12 must read 2 (restoring) 1,000 cycles after its last command, and 3
+       (running) once the lines of gang 11 have left. Its 400-cycle slice then expires into a drain, and it
+       is saved at ``DRAIN_TIME_LIMIT``.
+     - DR-1, DR-18
    * - ``+test=sweep``
      - Every wave of all 64 queues, in 16 gangs of four 16-wave queues. Each gang is drained at a suspend,
        the drain limits are then lowered to 0, and every queue must still be saved at
@@ -378,13 +391,12 @@ The interface chapter leaves the points below open. The bench takes the reading 
      - Taken as returning to their reset values. The bench rewrites them before it relies on them.
    * - Depth that the block's credit counters accept from its partners
      - 32 for ``se_cmd`` and 128 for ``se_rs``, ``mf_wr`` and ``mf_rq``.
-   * - Start of the slice of a gang with no restore lines
-     - At its last command, whatever other gang's lines are still leaving.
    * - Start of the slice of a gang with nothing to start (no wave below its wave counts, or a saved
        gang without a saved wave)
-     - Not anchored to any pin. The model starts it at its load, and no status is compared and no
-       request is made for the gang until 96 cycles after the last read request and the last restore
-       line of other gangs, to allow for the block's load.
+     - Not anchored to any pin. The model starts it at its load, or for a saved gang once the lines of
+       earlier restores have left, and no status is compared and no request is made for the gang until
+       96 cycles after the last read request and the last restore line of other gangs, to allow for the
+       block's load.
    * - A resume presented within two cycles after a suspend of the same running gang
      - Held, as for a draining or saving gang.
    * - ``qs_gang_ready`` at edge 3
@@ -402,12 +414,6 @@ Not covered
   away from it. Only suspends of running gangs are raced.
 * Writes racing a change between busy and idle are made to descriptor word 6 only, and only against a
   resume and the end of a drain (not against a refusal at load).
-* A restored gang whose waves have no lines, granted while lines of an earlier gang are still leaving
-  ``se_rs``. The block reports it as restoring, and starts its slice, only once those lines have left.
-  A directed case kept outside the runs (restore lines of the earlier gang held back by ``se_rs``
-  credits) reads ``GANG_STATUS`` 2 for 1,300 cycles after the gang's last command, against 3 in the
-  reading of the table above. No run produces the case on purpose. The model keeps that reading, so a
-  run that met it would fail.
 * Writes to read-only registers, and unaligned addresses.
 * The order of memory writes, and reads of lines that a save of another gang writes at the same time.
 * Save lines sent after a wave's saved event, duplicated line indices, and slot-free events whose unit
