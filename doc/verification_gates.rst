@@ -34,6 +34,14 @@ that expects that failure.
      - ``scripts/xcheck.tcl``
      - ``FOUR_STATE_NETLIST`` after ``tests/cases/reset_loss.tcl``
      - fail on ``irq`` alone
+   * - ``check-vt-share``
+     - ``scripts/vt_share.tcl``
+     - ``FINAL_ODB``
+     - pass, with at most 32% of the standard cells in SLVT
+   * - ``check-vt-share-fault``
+     - ``scripts/vt_share.tcl``
+     - ``FINAL_ODB`` after ``tests/cases/slvt_swap.tcl``
+     - fail on the SLVT share
 
 The targets are defined in ``flow/checks.mk`` and take ``FLOW_VARIANT`` from the top-level
 ``Makefile``. ``check-gates`` runs all of them except the one on the final database. Each run works in
@@ -43,6 +51,13 @@ name a later database, such as ``6_final.odb``. Every script prints one
 failure, including a missing file, a compile error and a run that ends without results. At
 ``GANG_WIDTH`` 4 (about 129,000 placed cells and 28,700 scan flops) the scan shift check takes about
 four minutes, most of it in the Verilator compile, and the four-state run takes about 75 seconds.
+
+The SLVT share counts every standard cell but taps, fill and decap by the flavour in its name, and
+fails on a cell of no known flavour. It also prints the utilization of the core, macros included.
+``make clock-report`` and ``make remap-points`` are reports, not checks. The first gives the insertion
+delay and skew of each clock at all registers, at the registers on data-port paths and at the
+registers that cross between ``clk`` and ``axi_clk``. The second gives the setup slack at the two
+registers where the late remap change will translate the unit field.
 
 Cell models
 -----------
