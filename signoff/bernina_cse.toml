@@ -2,6 +2,9 @@ include = "signoff/bernina_cse.limits.toml"
 design = "design.json"
 patience = 4
 
+# axi_clk is divided synchronously from clk, and each edge lies within 50 ps of a clk edge
+related_clocks = [["axi_clk", "clk"]]
+
 [files]
 synth = "build/flow/results/asap7/bernina_cse/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/bernina_cse/base/6_final.odb"
@@ -79,3 +82,24 @@ max = 7
 [[goal]]
 figure = "bench_restore_latency_cycles"
 max = 7
+
+[[allow]]
+what = "constant_output"
+names = ["mf_rq_addr[0]", "mf_rq_addr[1]", "mf_rq_addr[2]", "mf_rq_addr[3]", "mf_rq_addr[4]", "mf_rq_addr[5]",
+         "mf_wr_addr[0]", "mf_wr_addr[1]", "mf_wr_addr[2]", "mf_wr_addr[3]", "mf_wr_addr[4]", "mf_wr_addr[5]"]
+reason = "memory addresses are byte addresses of 64-byte lines"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only"
+
+[[allow]]
+what = "constant_output"
+names = ["se_cmd_data[47]", "se_cmd_data[48]", "se_cmd_data[49]", "se_cmd_data[50]", "se_cmd_data[51]", "se_cmd_data[52]", "se_cmd_data[53]", "se_cmd_data[54]", "se_cmd_data[55]", "se_cmd_data[56]", "se_cmd_data[57]", "se_cmd_data[58]", "se_cmd_data[59]", "se_cmd_data[60]", "se_cmd_data[61]", "se_cmd_data[62]", "se_cmd_data[63]"]
+reason = "reserved bits of the wave command are driven as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["qs_gang_data[32]", "qs_gang_data[33]", "qs_gang_data[34]", "qs_gang_data[35]", "qs_gang_data[36]", "qs_gang_data[37]", "qs_gang_data[38]", "qs_gang_data[39]", "qs_gang_data[40]", "qs_gang_data[41]", "qs_gang_data[42]", "qs_gang_data[43]", "qs_gang_data[44]", "qs_gang_data[45]", "qs_gang_data[46]", "qs_gang_data[47]", "qs_gang_data[48]", "qs_gang_data[49]", "qs_gang_data[50]", "qs_gang_data[51]", "qs_gang_data[52]", "qs_gang_data[53]", "qs_gang_data[54]", "qs_gang_data[55]", "qs_gang_data[56]", "qs_gang_data[57]", "qs_gang_data[58]", "qs_gang_data[59]", "qs_gang_data[60]", "qs_gang_data[61]", "qs_gang_data[62]", "qs_gang_data[63]"]
+reason = "reserved bits of the gang request are ignored"
