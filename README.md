@@ -23,7 +23,9 @@ and the restore context east).
 | gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `2630111` |
 | cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 117,196 after synthesis (size check passes), 115,732 logic cells placed | run `place_base`, RTL at `2630111` |
 | core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack +10.5 ps, no failing path | run `place_base`, placement parasitics, ideal clocks |
-| hold at SS and FF | no violation | not yet judged | needs the clock tree |
+| hold at SS and FF | no violation | -61.5 ps at one endpoint, -1,325 ps in total, after 10,289 hold buffers | run `cts_balance`, placement parasitics |
+| coverage | at least 90% of lines and branches | 99.8% of lines, 99.2% of branches | `signoff run --only coverage`, twelve bench runs |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run --only mutants` |
 | SLVT share | at most 32% of cells | 12.1% of logic cells after placement | run `place_base`; not judged on a routed design |
 | static IR drop | at most 2% per rail | not yet measured | needs the routed design |
 | outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
@@ -64,7 +66,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run` on lock, design, bench and mutants, then the flow through global placement with the floorplan and scan check, its failing case, the flow's traps on faulty inputs, and `signoff run --early` on the placed database. `.ci/run` calls it. |
+| `make ci` | The test command: `signoff run` on lock, design, bench, coverage, mutants and goals, then the flow through global placement with the floorplan and scan check, its failing case, the flow's traps on faulty inputs, and `signoff run --early` on the placed database. `.ci/run` calls it. |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into `build/flow`. |
 | `make cell-count`, `make report-paths` | Cells by unit after synthesis, slack by class of path after placement. |
 | `make check-gates` | The scan shift simulation through every chain and the four-state simulation of the netlist, each with its failing case. |
