@@ -54,7 +54,9 @@ described in the verification chapter. A row marked open has no covering result 
      - serious
      - Contexts keep raw units and write-backs are built from raw fields. Two translation points,
        identity before the change, with slack for a 40-to-1 lookup.
-     - open: ECO bench with a chained remap, and slack at both points in the frozen run
+     - ``make remap-points`` after the tree of run ``cts_balance``: 1,000 ps of setup slack into
+       ``demand_unit`` and 231 ps into the command's unit register. Open: the same at sign-off, and
+       the ECO bench with a chained remap
    * - DR-6
      - Core reset alone: the AXI slave hands a write to a register file in reset. AXI reset alone: a
        stale read answer is returned after release.
@@ -88,7 +90,10 @@ described in the verification chapter. A row marked open has no covering result 
        it before power vias.
      - minor
      - M6 named as the crossing layer, band gaps of 20 rows, M8 straps and via stacks over the gaps.
-     - open: global-route congestion map and M6 use over the bands
+     - Global routing of run ``route_first``. With the router's usual 25% margin on every layer,
+       8,317 routing cells still overflowed after 5 iterations, nearly all over the datapath bands
+       and at the band edge below the control region. M6 was given a 10% margin there. Open: the
+       layer use over the bands after routing
    * - DR-11
      - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
      - minor
