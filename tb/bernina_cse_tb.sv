@@ -589,6 +589,7 @@ module bernina_cse_tb;
 
     if (!axi_rst_n) begin
       if (axi_current >= 0 && axi_reset_age == 1) begin
+        if (axi_active.write) foreach (worlds[i]) worlds[i].forget_write(axi_active.address, axi_active.strobe);
         axi_results[axi_current].aborted = 1;
         axi_results[axi_current].done = 1;
         axi_current = -1;
@@ -694,6 +695,7 @@ module bernina_cse_tb;
     if (axi_cut_by_core) begin
       if (response != RESP_SLVERR && response != RESP_OKAY)
         bench_fail($sformatf("AXI access to %h cut by the core reset answered %0d", axi_active.address, response));
+      if (axi_active.write) foreach (worlds[i]) worlds[i].forget_write(axi_active.address, axi_active.strobe);
     end else if (axi_active.write) begin
       foreach (worlds[i]) begin
         expected = worlds[i].reg_write(axi_active.address, axi_active.data, axi_active.strobe, axi_issue_cycle, response);
@@ -710,7 +712,8 @@ module bernina_cse_tb;
         if (response != expected)
           worlds[i].fail($sformatf("read of %h answered %0d, expected %0d", axi_active.address, response, expected));
         else if (axi_active.check_data && ((data ^ model_data) & mask) != 0)
-          worlds[i].fail($sformatf("read of %h gave %h, expected %h", axi_active.address, data, model_data));
+          worlds[i].fail($sformatf("read of %h gave %h, expected %h in bits %h", axi_active.address, data,
+                                   model_data & mask, mask));
       end
       if (response == RESP_SLVERR && data != 0)
         bench_fail($sformatf("read of %h answered SLVERR with data %h", axi_active.address, data));

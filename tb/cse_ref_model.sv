@@ -81,6 +81,10 @@ package cse_ref_model_pkg;
     bit [31:0] desc[QUEUES][8];
     bit enable_cleared[QUEUES];
     bit [31:0] entry[QUEUES][WAVES][2];
+
+    // table bits written since power-up; the rest are unknown
+    bit [31:0] desc_known[QUEUES][8];
+    bit [31:0] entry_known[QUEUES][WAVES][2];
     bit [31:0] gang_drain_limit;
     bit [31:0] queue_drain_limit;
     bit [31:0] drain_time_limit;
@@ -168,10 +172,15 @@ package cse_ref_model_pkg;
       gang_width = width;
       for (int g = 0; g < GANGS; g++) idle_edge[g] = -1000;
       for (int q = 0; q < QUEUES; q++) begin
-        for (int k = 0; k < 8; k++) desc[q][k] = '0;
+        for (int k = 0; k < 8; k++) begin
+          desc[q][k] = '0;
+          desc_known[q][k] = '0;
+        end
         for (int w = 0; w < WAVES; w++) begin
           entry[q][w][0] = '0;
           entry[q][w][1] = '0;
+          entry_known[q][w][0] = '0;
+          entry_known[q][w][1] = '0;
         end
       end
       core_reset();
@@ -250,40 +259,58 @@ package cse_ref_model_pkg;
       return world;
     endfunction
 
+    // A prediction that needs a table field never written since power-up is a fault of the test, which
+    // must write the field first.
+    function void need(bit [31:0] known, bit [31:0] bits, string what);
+      if ((known & bits) != bits)
+        fail($sformatf("%s is unknown in bits %h (never written since power-up)", what, bits & ~known));
+    endfunction
+
     // descriptor fields
     function bit enabled(int q);
-      return desc[q][3][24] && !enable_cleared[q];
+      if (enable_cleared[q]) return 0;
+      need(desc_known[q][3], 32'h0100_0000, $sformatf("enable of queue %0d", q));
+      return desc[q][3][24];
     endfunction
 
     function int gang_of(int q);
+      if (enabled(q)) need(desc_known[q][3], 32'h0000_0F00, $sformatf("gang of queue %0d", q));
       return int'(desc[q][3][11:8]);
     endfunction
 
     function int wave_count(int q);
+      need(desc_known[q][3], 32'h0000_001F, $sformatf("wave count of queue %0d", q));
       return int'(desc[q][3][4:0]);
     endfunction
 
     function int priority_of(int q);
+      need(desc_known[q][3], 32'h000F_0000, $sformatf("priority of queue %0d", q));
       return int'(desc[q][3][19:16]);
     endfunction
 
     function bit [41:0] base_of(int q);
+      need(desc_known[q][0], 32'hFFFF_FFFF, $sformatf("base of queue %0d", q));
+      need(desc_known[q][1], 32'h0000_03FF, $sformatf("base of queue %0d", q));
       return {desc[q][1][9:0], desc[q][0]};
     endfunction
 
     function int area_of(int q);
+      need(desc_known[q][2], 32'h0000_FFFF, $sformatf("area size of queue %0d", q));
       return int'(desc[q][2][15:0]);
     endfunction
 
     function int entry_unit(int q, int w);
+      need(entry_known[q][w][0], 32'h0000_003F, $sformatf("unit of q%0d w%0d", q, w));
       return int'(entry[q][w][0][5:0]);
     endfunction
 
     function int entry_lines(int q, int w);
+      need(entry_known[q][w][0], 32'h03FF_0000, $sformatf("state size of q%0d w%0d", q, w));
       return int'(entry[q][w][0][25:16]);
     endfunction
 
     function int entry_offset(int q, int w);
+      need(entry_known[q][w][1], 32'h0000_3FFF, $sformatf("save offset of q%0d w%0d", q, w));
       return int'(entry[q][w][1][13:0]);
     endfunction
 
@@ -662,6 +689,8 @@ package cse_ref_model_pkg;
       wave_slot[q][w] = command.slot;
       entry[q][w][0] = entry_word0(entry_unit(q, w), command.slot, entry_lines(q, w));
       entry[q][w][1] = {18'd0, entry[q][w][1][13:0]};
+      entry_known[q][w][0] = '1;
+      entry_known[q][w][1] |= 32'hFFFF_C000;
       if (expected.op == OP_RESTORE) begin
         restore_flight_t flight;
         saved[q][w] = 0;
@@ -803,6 +832,8 @@ package cse_ref_model_pkg;
       job.last_wave[q] = w;
       entry[q][w][1] = 32'(job.offset[q]);
       entry[q][w][0] = entry_word0(entry_unit(q, w), wave_slot[q][w], entry_lines(q, w));
+      entry_known[q][w][0] = '1;
+      entry_known[q][w][1] = '1;
       if (!crossing) begin
         save_flight_t flight;
         flight.queue = q;
@@ -1040,8 +1071,9 @@ package cse_ref_model_pkg;
 
     // a change of the live count of queue q near now could meet a decision of the block
     function bit decision_near(int q, int margin);
-      int g = gang_of(q);
+      int g;
       if (!enabled(q)) return 0;
+      g = gang_of(q);
       if (state[g] == ST_RUNNING && expiry_at[g] - cycle < margin) return 1;
       if (suspend_held[g] || decide_at[g] >= 0 || start_unsure(g)) return 1;
       if (drain_watch[q] && drain_deadline[q] - cycle < margin) return 1;
@@ -1106,6 +1138,16 @@ package cse_ref_model_pkg;
 
     // bits of a read that are checked
     function bit [31:0] reg_mask(bit [15:0] address);
+      if (address[1:0] == 0 && address >= REG_ENTRY && address < REG_ENTRY + 16'h2000) begin
+        int offset = int'(address - REG_ENTRY);
+        return entry_known[offset / 128][(offset % 128) / 8][(offset % 8) / 4];
+      end
+      if (address[1:0] == 0 && address >= REG_DESC && address < REG_DESC + 16'h0800) begin
+        int offset = int'(address - REG_DESC);
+        int q = offset / 32;
+        int k = (offset % 32) / 4;
+        return desc_known[q][k] | (k == 3 && enable_cleared[q] ? 32'h0100_0000 : 32'h0);
+      end
       if (address == REG_CONFIG) return 32'hF;
       if (address == REG_ERROR_CODE) return irq_status[0] ? 32'hF : 32'h0;
       if (address == REG_ERROR_INFO) return irq_status[0] ? 32'hFFFFFFFF : 32'h0;
@@ -1116,6 +1158,28 @@ package cse_ref_model_pkg;
       bit [31:0] result = old;
       for (int b = 0; b < 4; b++) if (strobe[b]) result[b*8 +: 8] = data[b*8 +: 8];
       return result;
+    endfunction
+
+    function bit [31:0] byte_mask(bit [3:0] strobe);
+      return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    endfunction
+
+    // a table write that may or may not have taken effect leaves its bytes unknown
+    function void forget_write(bit [15:0] address, bit [3:0] strobe);
+      if (address[1:0] != 0) return;
+      if (address >= REG_ENTRY && address < REG_ENTRY + 16'h2000) begin
+        int offset = int'(address - REG_ENTRY);
+        entry_known[offset / 128][(offset % 128) / 8][(offset % 8) / 4] &= ~byte_mask(strobe);
+      end else if (address >= REG_DESC && address < REG_DESC + 16'h0800) begin
+        int offset = int'(address - REG_DESC);
+        int q = offset / 32;
+        int k = (offset % 32) / 4;
+        desc_known[q][k] &= ~byte_mask(strobe);
+        if (k == 3 && enable_cleared[q]) begin
+          enable_cleared[q] = 0;
+          desc_known[q][k][24] = 0;
+        end
+      end
     endfunction
 
     // A write issued less than 64 cycles before a change of the gang between idle and busy in the model, or
@@ -1142,6 +1206,7 @@ package cse_ref_model_pkg;
         if (table_write(busy(q), enabled(q) && meets_change(gang_of(q), issued), response) != RESP_OKAY)
           return RESP_SLVERR;
         entry[q][w][k] = merge(entry[q][w][k], data, strobe);
+        entry_known[q][w][k] |= byte_mask(strobe);
         return RESP_OKAY;
       end
       if (address >= REG_DESC && address < REG_DESC + 16'h0800) begin
@@ -1152,10 +1217,16 @@ package cse_ref_model_pkg;
         bit refused;
         bit racing;
         word = merge(desc[q][k], data, strobe);
+        if (k == 3) begin
+          bit [31:0] known = desc_known[q][k] | byte_mask(strobe);
+          need(known, 32'h0100_0000, $sformatf("enable of queue %0d", q));
+          if (word[24]) need(known, 32'h0000_0F00, $sformatf("gang of queue %0d", q));
+        end
         refused = busy(q) || (k == 3 && word[24] && state[int'(word[11:8])] != ST_IDLE);
         racing = (enabled(q) && meets_change(gang_of(q), issued)) || (k == 3 && word[24] && meets_change(int'(word[11:8]), issued));
         if (table_write(refused, racing, response) != RESP_OKAY) return RESP_SLVERR;
         desc[q][k] = word;
+        desc_known[q][k] |= byte_mask(strobe);
         if (k == 3) enable_cleared[q] = 0;
         return RESP_OKAY;
       end

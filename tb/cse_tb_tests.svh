@@ -446,6 +446,7 @@
     reg_check(desc_address(60, 5));
     reg_write(desc_address(60, 7), 32'h01020304);
     reg_check(desc_address(60, 7));
+    reg_write(entry_address(60, 15, 1), 32'hA5A5A5A5);
     reg_write(entry_address(60, 15, 1), 32'h00001234, 4'b0001);
     reg_check(entry_address(60, 15, 1));
     reg_write(REG_GANG_DRAIN_LIMIT, 32'h0);
@@ -560,6 +561,7 @@
     configure_wave(12, 0, 7, 4);
     configure_wave(12, 1, 7, 4);
     configure_gang_queue(13, 7, 2, 8, 7, area_base(13));
+    reg_write(desc_address(13, 5), 32'hA5A5A5A5);
     request = gang_request(GANG_RESUME, 6, 100000);
     qs_requests.push_back(request);
     gang(GANG_RESUME, 7, 100000);
@@ -857,6 +859,7 @@
         end
         reg_write(desc_address(q, 2), area + $urandom_range(3));
         reg_write(desc_address(q, 3), desc_word3(waves, g, $urandom_range(15), 1));
+        reg_write(desc_address(q, 6), {16'(g), 16'(q)});
       end
     end
 
