@@ -449,6 +449,8 @@
     reg_write(entry_address(60, 15, 1), 32'hA5A5A5A5);
     reg_write(entry_address(60, 15, 1), 32'h00001234, 4'b0001);
     reg_check(entry_address(60, 15, 1));
+    reg_write(entry_address(61, 15, 1), 32'h00001234, 4'b0001);
+    reg_check(entry_address(61, 15, 1));
     reg_write(REG_GANG_DRAIN_LIMIT, 32'h0);
     reg_write(REG_QUEUE_DRAIN_LIMIT, 32'h0);
     reg_write(REG_DRAIN_TIME_LIMIT, 32'h010000);
