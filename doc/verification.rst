@@ -61,6 +61,69 @@ jobs and the handles in flight. From these it predicts and checks:
 * register reads and write responses for the whole map, including byte strobes, SLVERR for a busy
   queue and for an address that names no register.
 
+Tables after power-up
+~~~~~~~~~~~~~~~~~~~~~
+
+The contents of the descriptor table and the save-list banks are unknown after power-up, and a core
+reset keeps them. The model therefore keeps, beside each descriptor and entry word, the set of bits
+that are known. A register write marks the bytes of its strobes as known. The block's write-back at a
+launch or restore makes entry word 0 known and the reserved bits of word 1 known as 0, and its
+write-back at a save makes both words known. A table write cut by either reset, which may or may not
+have taken effect, makes its bytes unknown again. A read of a table word is compared in its known bits
+only, and bit 24 of descriptor word 3 is known as 0 after a core reset until word 3 is written again.
+A field that a prediction needs (enable, gang, wave count, priority, base, area size, unit, state size
+or save offset) must be known, and a run that uses an unknown one fails with a message that names it,
+as a fault of the test. Where a test needs a known value to check something else, it writes the word in
+full first. Examples are the byte-strobe write in ``+test=errors``, the refused write to a busy queue's
+descriptor in ``+test=review_resume`` and the racing writes of the random runs. ``+test=errors`` also
+writes byte 0 alone of an entry word that was never written, and its read-back is checked in that
+byte only.
+
+Before this was tracked, the model took every table word as 0 at power-up. Gate simulation, which
+starts memories and flops at random or at all ones, then failed ``+test=errors``, ``+test=review_resume``
+and both random runs with ``+races`` on reads of words that had never been written, for example::
+
+   BENCH FAIL cycle 11090: read of 3e7c gave 8c796434, expected 00000034
+
+The same failures come from the RTL when the Verilator build (``--x-initial unique``) is run with
+``+verilator+rand+reset+2``, which starts the macro models and every flop at random. With the known
+bits tracked, all twelve runs pass in the RTL from random starts (two seeds) and from all ones
+(``+verilator+rand+reset+1``), and sign-off's gate simulation passes all 96 runs: the twelve runs from
+three random starts and from all ones, on the synthesized netlist and on the netlist after the clock
+tree. Scratch copies of the model, not kept, show each part of the check
+failing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch change
+     - Run
+     - First failure
+   * - Every table bit taken as known (0 where never written)
+     - ``+test=errors``, memories at random
+     - ``read of 3efc gave 8fc5c234, expected 00000034 in bits ffffffff``
+   * - The same
+     - ``+test=errors``, memories at all ones
+     - ``read of 3efc gave ffffff34, expected 00000034 in bits ffffffff``
+   * - The same
+     - ``+test=errors``, memories at 0
+     - None (the run passes, as the old model did)
+   * - Byte strobes ignored by the model
+     - ``+test=errors``, memories at random
+     - ``read of 3e7c gave a5a5a534, expected 00001234 in bits ffffffff`` (a known byte is still
+       checked), after earlier failures on the drain limits
+   * - Area size of each queue left unwritten by the test
+     - ``+test=random +seed=1``, memories at random
+     - ``area size of queue 5 is unknown in bits 0000ffff (never written since power-up)``
+
+The bench judges no output before the first clock edge at which ``rst_n`` is sampled high, and no
+AXI4-Lite output before ``axi_rst_n`` is, so the flop contents before reset are not relied on. Every
+other register it reads has a reset value in the interface chapter, except ``CONFIG`` above bit 3 and
+``ERROR_CODE`` and ``ERROR_INFO`` while ``IRQ_STATUS`` bit 0 is clear, which are not compared.
+
+Timing tolerances
+~~~~~~~~~~~~~~~~~
+
 The block's internal latencies are not specified, so the model places an expiry at the pin cycle in
 which the gang becomes running plus the slice, and a drain deadline at the expiry plus
 ``DRAIN_TIME_LIMIT``. The shader-engine model holds back a planned ended event while a decision of the
@@ -96,7 +159,7 @@ A write to a descriptor or save-list entry whose gang changed between idle and b
 response decides whether the model applies it. The 64 cycles cover the block's lag behind the model at
 a resume and at the end of a drain. A refusal at load can lag further, since the block may load a gang
 later than the model, and no run writes against one. A read-back of the word shows whether the write
-took effect.
+took effect. The random runs write that word at configuration, so its value is known.
 
 The random runs with ``+races`` produce both races on purpose. Half of their suspends place an ended
 event of one live wave from three cycles before to three cycles after the transfer, with the drain
@@ -227,7 +290,8 @@ Runs
      - Malformed gang requests, a resume of a running gang, ``IRQ_ENABLE`` masking, ``ERROR_COUNT``
        clearing, refusals by ``ERR_MEMBERS``, ``ERR_ENTRY`` (wave count 17 and unit 40) and ``ERR_AREA``,
        save lines with a foreign handle and with an index beyond the state size, slot-free events for a
-       wave that is not live and of kind saved without a save command, unmapped addresses, byte strobes.
+       wave that is not live and of kind saved without a save command, unmapped addresses, byte strobes
+       (over words written in full first).
        A gang of two 16-wave queues is saved twice, so that both context bits are used, with a line one
        beyond the state size for every wave of each save, and a saved event for every wave after each
        restore. A line of a finished save, sent once the gang is saved, must get ``ERR_SAVE_TAG``. Each
@@ -241,7 +305,8 @@ Runs
      - DR-1, DR-2, DR-3
    * - ``+test=review_resume``
      - A gang with 34 waves on one unit refused with ``ERR_DEMAND`` while the next gang proceeds. Writes
-       to a busy queue's descriptor and entry, and one that would join a busy gang, refused with SLVERR.
+       to a busy queue's descriptor and entry, and one that would join a busy gang, refused with SLVERR
+       and leaving words written before the gang ran unchanged.
        Drain limits raised and lowered mid-slice. Two gangs expiring in the same cycle.
      - DR-11, DR-12
    * - ``+test=cases``
@@ -385,6 +450,9 @@ The interface chapter leaves the points below open. The bench takes the reading 
        save that sends no command may not take place in the block when its waves end near the decision,
        the bit is compared only between two gang saves that follow each other with nothing between.
        Restore handles are only checked for uniqueness among waves whose lines are in flight.
+   * - Entry words after the block's write-back at a launch or restore
+     - Word 0 is built from the unit, the new slot and the state size. Word 1 keeps its save offset and
+       reads 0 in its reserved bits.
    * - Which write re-enables a queue after a core reset
      - A write of descriptor word 3. The bench writes no other word to re-enable.
    * - Drain limits, drain time limit and ``IRQ_ENABLE`` after a core reset alone
@@ -418,6 +486,10 @@ Not covered
 * The order of memory writes, and reads of lines that a save of another gang writes at the same time.
 * Save lines sent after a wave's saved event, duplicated line indices, and slot-free events whose unit
   or slot differs from the wave's.
+* Random starts of the tables in the bench step of sign-off, whose RTL models start at 0. Only gate
+  simulation, and RTL runs with ``+verilator+rand+reset+2`` made by hand, start them at random.
+* A table write cut by a reset. The model makes its bytes unknown even when its address had not yet been
+  accepted, and no run cuts one, so this path is untested.
 
 Planned for the late change
 ---------------------------
