@@ -68,8 +68,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Timing repair at global routing took longer than the clock tree step's at this size. It is left
 # to the ECO stage on the routed database, where the parasitics are extracted.
 export SKIP_INCREMENTAL_REPAIR = 1
-# A route that has not converged by then has a cause that more iterations will not remove.
-export DETAILED_ROUTE_END_ITERATION = 20
+# The first pass stops early and leaves what violations remain to be read, so that every later
+# check runs once.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(CSE_ROOT)/flow/pre_final_report.tcl

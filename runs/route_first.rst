@@ -1,0 +1,51 @@
+First routing of the whole block
+================================
+
+The clocked database of ``cts_balance`` was routed by the flow's own steps (``make do-route``, 14
+threads): pin access, global routing, detailed routing and filler cells. Timing repair at global
+routing is left out (``SKIP_INCREMENTAL_REPAIR``), because the repair after the tree took 72 minutes
+at this size. What timing misses remain goes to the ECO stage.
+
+Global routing
+--------------
+
+A first try used the platform's margin of 25% on every layer. After 5 of its 30 iterations, 8,317
+routing cells still overflowed, and after 10 of them 5,238. Counted in squares of 30 um, they lay
+over the datapath bands and where band 3 meets the control region:
+
+.. code-block:: text
+
+   y (um)    x:  0   30   60   90  120  150  180
+   270-300       0    0    0    0    0   40    0
+   240-270       8  339    0    0    0  420    0
+   210-240       3  107    0    0    0   80    1
+   180-210       0    0    0    0    0    0    0
+   150-180       0    0  232  329   39    0    0
+   120-150     121    0  749 1454  675    0    0
+    90-120       3    0  763  948  277   55    8
+    60-90        0    0  641   95  365    0    0
+    30-60        0    0  456   14   95    0    0
+     0-30        0    0    0    0    0    0    0
+
+Nearly all of it was horizontal, on nets that cross the bands (``queue_gang``, ``queue_saved``,
+context and save-list nets) and on the slices' own data. The staging slices block M2 to M4, so M6 is
+the only horizontal layer over them, as design review row DR-10 expected. That try was stopped, and
+``flow/pre_global_route.tcl`` lowers the margin of M6 alone to 10%. The router is also allowed to
+finish with what overflow remains (``-allow_congestion``), so that this first pass reaches every
+later check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routing cells that overflow
+     - M6 margin 25%
+     - M6 margin 10%
+   * - after 5 iterations
+     - 8,317
+     - -
+   * - after 10 iterations
+     - 5,238
+     - 181
+   * - after 20 iterations
+     - -
+     - 62
