@@ -64,7 +64,7 @@ export POST_CTS_TCL = $(CSE_ROOT)/flow/post_cts.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CSE_ROOT)/flow/pre_global_route.tcl
 # The first pass is routed with what overflow remains, so that every later check runs once.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Timing repair at global routing took longer than the clock tree step's at this size. It is left
 # to the ECO stage on the routed database, where the parasitics are extracted.
 export SKIP_INCREMENTAL_REPAIR = 1
