@@ -49,3 +49,10 @@ later check.
    * - after 20 iterations
      - -
      - 62
+
+With the lower M6 margin the router came down to 62 overflowing routing cells after 20 iterations and
+then no further. At its last iteration it dropped the clock tree's double-spacing rule from one
+net (``GRT-0273``) and started its 30 iterations again, which ended the same way and dropped the rule
+from one more net. Each round took about 40 minutes. That run was stopped, and the rule is now taken
+off every net before routing (``flow/pre_global_route.tcl``), with 15 iterations. Clock nets are
+therefore routed at the usual spacing in this pass.
