@@ -34,27 +34,39 @@ Figures from the placed design rest on typical-only SRAM views and are estimates
 
 ## Status
 
-The RTL, the testbench with its reference model, the constraints of both modes and the flow through
-detailed placement are in place. The design is not signed off. The routed layout, GDS, the whole
-`signoff run` in both modes, coverage and the late remap change are still to come. Open items are
-listed here and in the run records under `runs/`.
+The RTL is frozen at commit `2630111`, with a die of 211.572 x 295.38 um (62,494 um2) from the 46%
+starting utilization (`doc/floorplan.rst`). The design is not signed off: the first full pass of the
+flow has reached routing, and the whole `signoff run` has not yet run on a final database. Open items
+are listed here, in `signoff/pending` and in the run records under `runs/`.
 
-Closed: the specification and review table; every unit and all 21 macros at full size; the testbench
-and its reference model, written from the specification, with ten runs that pass on the RTL and
-meet the mutant bars, 28 of 30 and 17 of 20 caught (`signoff run --only design,bench,mutants`); `GANG_WIDTH` set to 4 from the
-first cell count; both modes' SDC; the flow through detailed placement with the floorplan, power
-grid, scan replacement and stitching (16 chains) and context fences; the early sign-off run and the
-floorplan and scan check in CI.
+Closed: the specification and review table (DR-1 to DR-18); every unit and all 21 macros at full
+size; the testbench and its reference model, written from the specification, with twelve runs
+that pass on the RTL, accept both outcomes of the two races that the specification leaves open,
+cover 99.8% of the lines and 99.2% of the branches and catch 29 of 30 and 19 of 20 mutants; both
+modes' SDC; full scan with 16 chains and the own scan shift and four-state simulations; the clock
+tree with `axi_clk` delayed to the `clk` registers that cross between the clocks, and setup and
+hold repaired after it (`runs/cts_balance.rst`); CI with the sign-off of the sources and the flow
+through global placement.
 
-Open: the clock tree (a first try repaired setup but missed hold, since the `axi_clk` tree came out
-about 300 ps ahead of `clk`, see `runs/cts_base.rst`), routing and GDS; the whole sign-off run in both modes and at both corners;
-coverage; hold; IR drop; the RTL freeze; and the late remap change. The cell count is more than
-twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its lowest allowed value. The
-placed block holds about 28,700 flops, most of them storage that the specification calls for (three
-bits for each of 1,024 waves, two switch contexts, the double-buffered line-address table and the
-128-entry address array), so it cannot come near the estimate without dropping a function. Five
-drawn mutants survive without a sharper test yet, and the testbench avoids two races that the
-specification allows either way instead of accepting both outcomes (`doc/verification.rst`).
+Open:
+
+- Routing and GDS. Global routing overflowed over the datapath bands, where M6 is the only
+  horizontal layer (design review row DR-10). With a lower M6 margin it came close to converging,
+  and detailed routing of this first pass has not finished (`runs/route_first.rst`).
+- The whole sign-off run in both modes at SS and FF, IR drop and power, and the ECO stage
+  (`make eco`, written and not yet run) that is to repair the last timing misses on the routed
+  database. A trial of the logic checks on the clocked netlist passed size, structure, crossings
+  and equiv; rtl fails because synthesis names the bits of two-dimensional register arrays in
+  another order than the check's own reading (`signoff/pending`).
+- Hold after the tree: one endpoint at -61.5 ps and 10,289 hold buffers, most of them for scan
+  inputs next to registers on another branch of the tree. Chains stitched in the order of the
+  tree's leaves would need far fewer.
+- `make signoff` has not yet run from a clean checkout.
+- The cell count is more than twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its
+  lowest allowed value. The placed block holds about 28,700 flops, most of them storage that the
+  specification calls for (three bits for each of 1,024 waves, two switch contexts, the
+  double-buffered line-address table and the 128-entry address array).
+- The late remap change, with design review rows DR-5 and DR-17.
 
 ## Tools
 
@@ -69,6 +81,11 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make ci` | The test command: `signoff run` on lock, design, bench, coverage, mutants and goals, then the flow through global placement with the floorplan and scan check, its failing case, the flow's traps on faulty inputs, and `signoff run --early` on the placed database. `.ci/run` calls it. |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into `build/flow`. |
 | `make cell-count`, `make report-paths` | Cells by unit after synthesis, slack by class of path after placement. |
+| `make cts`, `make route`, `make final` | The clock tree with its repair, routing, and the final database with its GDS. Routing and the steps after it run at 14 threads (`ROUTE_CORES`), the others at 8. |
+| `make do-cts`, `make do-route`, `make do-final`, `make do-gds` | One stage again on the results already built, whatever their dates. |
+| `make eco` | Timing repair on the routed database with its extracted parasitics, routed again where it changed, into the `eco` variant. |
+| `make clock-report`, `make remap-points` | Insertion delay and skew of both clocks at all, port and crossing registers; setup slack at the two translation points of the late remap. `CLOCK_STAGE` names the database (default `6_final`). |
+| `make check-vt-share` | SLVT share (at most 32%) and utilization of `FINAL_ODB`, with its failing case `check-vt-share-fault`. |
 | `make check-gates` | The scan shift simulation through every chain and the four-state simulation of the netlist, each with its failing case. |
 | `make signoff` | The flow to the final database, then `signoff run signoff/bernina_cse.toml` and the gate-level checks. Takes hours. |
 
