@@ -261,56 +261,57 @@ package cse_ref_model_pkg;
 
     // A prediction that needs a table field never written since power-up is a fault of the test, which
     // must write the field first.
-    function void need(bit [31:0] known, bit [31:0] bits, string what);
+    function void need(bit [31:0] known, bit [31:0] bits, string what, int q, int w = -1);
       if ((known & bits) != bits)
-        fail($sformatf("%s is unknown in bits %h (never written since power-up)", what, bits & ~known));
+        fail($sformatf("%s of %s is unknown in bits %h (never written since power-up)", what,
+                       w < 0 ? $sformatf("queue %0d", q) : $sformatf("q%0d w%0d", q, w), bits & ~known));
     endfunction
 
     // descriptor fields
     function bit enabled(int q);
       if (enable_cleared[q]) return 0;
-      need(desc_known[q][3], 32'h0100_0000, $sformatf("enable of queue %0d", q));
+      need(desc_known[q][3], 32'h0100_0000, "enable", q);
       return desc[q][3][24];
     endfunction
 
     function int gang_of(int q);
-      if (enabled(q)) need(desc_known[q][3], 32'h0000_0F00, $sformatf("gang of queue %0d", q));
+      if (enabled(q)) need(desc_known[q][3], 32'h0000_0F00, "gang", q);
       return int'(desc[q][3][11:8]);
     endfunction
 
     function int wave_count(int q);
-      need(desc_known[q][3], 32'h0000_001F, $sformatf("wave count of queue %0d", q));
+      need(desc_known[q][3], 32'h0000_001F, "wave count", q);
       return int'(desc[q][3][4:0]);
     endfunction
 
     function int priority_of(int q);
-      need(desc_known[q][3], 32'h000F_0000, $sformatf("priority of queue %0d", q));
+      need(desc_known[q][3], 32'h000F_0000, "priority", q);
       return int'(desc[q][3][19:16]);
     endfunction
 
     function bit [41:0] base_of(int q);
-      need(desc_known[q][0], 32'hFFFF_FFFF, $sformatf("base of queue %0d", q));
-      need(desc_known[q][1], 32'h0000_03FF, $sformatf("base of queue %0d", q));
+      need(desc_known[q][0], 32'hFFFF_FFFF, "base", q);
+      need(desc_known[q][1], 32'h0000_03FF, "base", q);
       return {desc[q][1][9:0], desc[q][0]};
     endfunction
 
     function int area_of(int q);
-      need(desc_known[q][2], 32'h0000_FFFF, $sformatf("area size of queue %0d", q));
+      need(desc_known[q][2], 32'h0000_FFFF, "area size", q);
       return int'(desc[q][2][15:0]);
     endfunction
 
     function int entry_unit(int q, int w);
-      need(entry_known[q][w][0], 32'h0000_003F, $sformatf("unit of q%0d w%0d", q, w));
+      need(entry_known[q][w][0], 32'h0000_003F, "unit", q, w);
       return int'(entry[q][w][0][5:0]);
     endfunction
 
     function int entry_lines(int q, int w);
-      need(entry_known[q][w][0], 32'h03FF_0000, $sformatf("state size of q%0d w%0d", q, w));
+      need(entry_known[q][w][0], 32'h03FF_0000, "state size", q, w);
       return int'(entry[q][w][0][25:16]);
     endfunction
 
     function int entry_offset(int q, int w);
-      need(entry_known[q][w][1], 32'h0000_3FFF, $sformatf("save offset of q%0d w%0d", q, w));
+      need(entry_known[q][w][1], 32'h0000_3FFF, "save offset", q, w);
       return int'(entry[q][w][1][13:0]);
     endfunction
 
@@ -1219,8 +1220,8 @@ package cse_ref_model_pkg;
         word = merge(desc[q][k], data, strobe);
         if (k == 3) begin
           bit [31:0] known = desc_known[q][k] | byte_mask(strobe);
-          need(known, 32'h0100_0000, $sformatf("enable of queue %0d", q));
-          if (word[24]) need(known, 32'h0000_0F00, $sformatf("gang of queue %0d", q));
+          need(known, 32'h0100_0000, "enable", q);
+          if (word[24]) need(known, 32'h0000_0F00, "gang", q);
         end
         refused = busy(q) || (k == 3 && word[24] && state[int'(word[11:8])] != ST_IDLE);
         racing = (enabled(q) && meets_change(gang_of(q), issued)) || (k == 3 && word[24] && meets_change(int'(word[11:8]), issued));
