@@ -169,8 +169,8 @@ together with the last ended events of its waves. Writes to gangs in other state
 At the end each run prints how often each race happened and which outcome
 the pins showed, for example from ``+test=random +seed=2 +races``::
 
-   races: 13 ended events within two cycles of a suspend, in 13 decisions: 4 counted live, 2 counted retired, 0 mixed, 6 same decision either way, 1 not told apart
-   races: 6 descriptor or entry writes met a change between busy and idle: 3 answered OKAY, 3 SLVERR
+   races: 12 ended events within two cycles of a suspend, in 12 decisions: 2 counted live, 6 counted retired, 0 mixed, 4 same decision either way, 0 not told apart
+   races: 8 descriptor or entry writes met a change between busy and idle: 2 answered OKAY, 6 SLVERR
 
 .. list-table::
    :header-rows: 1
@@ -185,23 +185,23 @@ the pins showed, for example from ``+test=random +seed=2 +races``::
      - OKAY
      - SLVERR
    * - ``+test=random +seed=2 +races``
-     - 13
+     - 12
+     - 2
+     - 6
      - 4
-     - 2
-     - 6
-     - 1
-     - 6
-     - 3
-     - 3
-   * - ``+test=random +seed=3 +races``
-     - 11
-     - 6
-     - 2
-     - 3
      - 0
      - 8
-     - 4
-     - 4
+     - 2
+     - 6
+   * - ``+test=random +seed=3 +races``
+     - 16
+     - 8
+     - 3
+     - 5
+     - 0
+     - 8
+     - 5
+     - 3
 
 "Same decision either way" means that the event could not change the decision, and "not told apart"
 that the copies still disagreed only in state that no later observation reached. A scratch copy of the
@@ -374,7 +374,7 @@ Coverage
 --------
 
 ``signoff run signoff/bernina_cse.toml --only coverage`` over the twelve runs reaches 99.8% of the RTL's
-lines (1,656 of 1,660) and 99.2% of its branches (587 of 592), with no exclusion and no pragma. The
+lines (1,656 of 1,660) and 99.0% of its branches (586 of 592), with no exclusion and no pragma. The
 places not reached are listed below.
 
 .. list-table::
@@ -396,13 +396,18 @@ places not reached are listed below.
        stages behind its last line
      - Needs a marker to reach the head of the wave FIFO one or two cycles after the last line ahead of
        it was read, which no run produces.
+   * - ``cse_regs.sv`` line 368, a register access to a table that waits a cycle for its grant
+     - Needs the access to meet the save and the restore context on the descriptor table, or another
+       requester of a save-list bank, with the round-robin turn against it. Only ``+test=random +seed=3
+       +races`` reached it, once and by chance, before the random runs also wrote descriptor word 6 at
+       configuration. No directed case aims at it yet.
 
 Mutants
 -------
 
-``signoff run signoff/bernina_cse.toml --only design,bench,coverage,mutants,goals -j 4`` caught 29 of
+``signoff run signoff/bernina_cse.toml --only design,bench,coverage,mutants,goals -j 3`` caught 29 of
 the 30 mutants drawn over all modules and 19 of the 20 drawn in control logic, with the twelve runs
-taking about 16 s together. Three survivors of the earlier draw are now caught: the clear of wave 14 of queue 16
+taking about 16 s together, one after another. Three survivors of the earlier draw are now caught: the clear of wave 14 of queue 16
 in the save-in-flight array and the over-limit snapshot of queue 7 (both by ``+test=sweep``), and the
 tag check of an idle save buffer (by ``+test=errors``). The membership bit of queue 2 at a register
 write, which the random runs had caught only by chance, is caught by ``+test=sweep`` as well. The
