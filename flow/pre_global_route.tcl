@@ -12,3 +12,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 975 "non-default rule taken off $ndr_nets nets"
+
+# The flow routes again after its power recovery without -allow_congestion, which stops on the
+# overflow that this pass keeps. That call is given the flag too.
+rename global_route cse_global_route
+proc global_route {args} {
+  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  cse_global_route {*}$args
+}
