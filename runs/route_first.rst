@@ -56,3 +56,26 @@ net (``GRT-0273``) and started its 30 iterations again, which ended the same way
 from one more net. Each round took about 40 minutes. That run was stopped, and the rule is now taken
 off every net before routing (``flow/pre_global_route.tcl``), with 15 iterations. Clock nets are
 therefore routed at the usual spacing in this pass.
+
+Without the rule, 15 iterations ended at 426 overflowing routing cells over all layers, and the
+router kept them (``-allow_congestion``):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   ---------------------------------------------------------------------------------------
+   M2             1301551        495813           38.09%             2 /  0 / 15
+   M3             1827343        845388           46.26%             0 /  0 /  0
+   M4             1412275        496450           35.15%             2 /  0 / 31
+   M5             1438313        440597           30.63%             1 /  6 / 228
+   M6             1488450        405446           27.24%             3 /  0 / 107
+   M7             1151004         82236            7.14%             0 /  2 / 45
+   ---------------------------------------------------------------------------------------
+   Total          8618936       2765930           32.09%             8 /  8 / 426
+
+   [INFO GRT-0018] Total wirelength: 1917885 um
+   [INFO GRT-0014] Routed nets: 142110
+
+That step then stopped in the flow's incremental route after power recovery, which is called
+without ``-allow_congestion`` (``GRT-0116``), before the database was written. The hook now gives
+that call the flag as well.
