@@ -24,7 +24,7 @@ and the restore context east).
 | cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 117,196 after synthesis (size check passes), 115,732 logic cells placed | run `place_base`, RTL at `2630111` |
 | core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack +10.5 ps, no failing path | run `place_base`, placement parasitics, ideal clocks |
 | hold at SS and FF | no violation | -61.5 ps at one endpoint, -1,325 ps in total, after 10,289 hold buffers | run `cts_balance`, placement parasitics |
-| coverage | at least 90% of lines and branches | 99.8% of lines, 99.2% of branches | `signoff run --only coverage`, twelve bench runs |
+| coverage | at least 90% of lines and branches | 99.8% of lines, 99.0% of branches | `signoff run --only coverage`, twelve bench runs |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run --only mutants` |
 | SLVT share | at most 32% of cells | 12.1% of logic cells after placement | run `place_base`; not judged on a routed design |
 | static IR drop | at most 2% per rail | not yet measured | needs the routed design |
@@ -42,7 +42,7 @@ are listed here, in `signoff/pending` and in the run records under `runs/`.
 Closed: the specification and review table (DR-1 to DR-18); every unit and all 21 macros at full
 size; the testbench and its reference model, written from the specification, with twelve runs
 that pass on the RTL, accept both outcomes of the two races that the specification leaves open,
-cover 99.8% of the lines and 99.2% of the branches and catch 29 of 30 and 19 of 20 mutants; both
+cover 99.8% of the lines and 99.0% of the branches, catch 29 of 30 and 19 of 20 mutants, and pass on the synthesized and the clocked netlists from random and all-ones starts (gatesim on the clocked database); both
 modes' SDC; full scan with 16 chains and the own scan shift and four-state simulations; the clock
 tree with `axi_clk` delayed to the `clk` registers that cross between the clocks, and setup and
 hold repaired after it (`runs/cts_balance.rst`); CI with the sign-off of the sources and the flow
