@@ -98,3 +98,13 @@ area without macros.
      - -
      - -
      - 6.2% more than before hold repair
+   * - first routing (``route_first``)
+     - RTL ``2630111``
+     - global route; detailed route not finished
+     - -
+     - -
+     - -
+     - 426 routing cells after 15 iterations, M6 margin 10%, no clock rule
+     - -
+     - -
+     - -
