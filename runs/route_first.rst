@@ -76,6 +76,18 @@ router kept them (``-allow_congestion``):
    [INFO GRT-0018] Total wirelength: 1917885 um
    [INFO GRT-0014] Routed nets: 142110
 
-That step then stopped in the flow's incremental route after power recovery, which is called
-without ``-allow_congestion`` (``GRT-0116``), before the database was written. The hook now gives
-that call the flag as well.
+That step then stopped in the flow's incremental route around its power recovery, which is called
+without ``-allow_congestion`` (``GRT-0116``), before the database was written. Given the flag, the
+same call ended the next try with the same congestion, but dropped the routes, so that the
+parasitic estimate after it stopped (``EST-0005``). Power recovery and the repair before it are off
+in this flow, so nothing changes between the two incremental calls, and the hook now skips them. A
+third run of the step was started with that change. Detailed routing has not run in this stop.
+
+Open
+----
+
+- The global route database, and detailed routing with its violations after 8 iterations.
+- The layer use over the bands (DR-10) from ``make congestion-png`` on the global route database.
+- The 426 overflowing routing cells, most of them on M5 and M6 over the bands. Wider band gaps, or
+  slices turned so that their pins face a shared channel, would give the crossings more room. That
+  needs the floorplan again.
