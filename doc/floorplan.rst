@@ -170,6 +170,25 @@ SRAM is clocked together with the registers around it. The constraints are then 
 the port budgets count from the mean register arrival, and setup and hold are repaired at both
 corners with a hold margin of 10 ps (``flow/post_cts.tcl``).
 
+The tree builder balances each clock on its own. The ``axi_clk`` tree of about a hundred registers
+came out some 360 ps shorter than the ``clk`` tree, which the registers that cross between the clocks
+cannot absorb. A chain of ``BUFx4`` buffers is therefore inserted at the ``axi_clk`` root
+(``flow/axi_clock_balance.tcl``). Its length is found from a trial of eight stages, so that the mean
+latency of the ``axi_clk`` registers that cross matches that of the ``clk`` registers they exchange
+data with. The constraints are read once more after it, since the AXI port budgets follow that
+tree. Hold repair may use the HB delay cells, which the platform otherwise bars.
+
+Routing
+-------
+
+Signals are routed on M2 to M7. The staging slices block M2 to M4, so M6 is the only horizontal
+layer over the bands, and the global router's margin on M6 is 10% instead of the usual 25%
+(``flow/pre_global_route.tcl``). The same hook takes the clock tree's double-spacing rule off every
+net, since the router otherwise drops it from one net at a time and restarts its iterations.
+Timing repair at global routing is left out, because it takes longer than at the tree at this size.
+The misses that remain are repaired by ``make eco`` on the routed database, with the parasitics
+extracted from it, and only the changed nets are routed again.
+
 Checks
 ------
 
