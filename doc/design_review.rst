@@ -92,8 +92,9 @@ described in the verification chapter. A row marked open has no covering result 
      - M6 named as the crossing layer, band gaps of 20 rows, M8 straps and via stacks over the gaps.
      - Global routing of run ``route_first``. With the router's usual 25% margin on every layer,
        8,317 routing cells still overflowed after 5 iterations, nearly all over the datapath bands
-       and at the band edge below the control region. M6 was given a 10% margin there. Open: the
-       layer use over the bands after routing
+       and at the band edge below the control region. With a 10% margin on M6 and no clock spacing
+       rule, 426 cells remained after 15 iterations, 228 of them on M5 and 107 on M6. Open: the
+       layer use over the bands after routing, and more room for the crossings
    * - DR-11
      - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
      - minor
