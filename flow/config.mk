@@ -68,6 +68,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # Timing repair at global routing took longer than the clock tree step's at this size. It is left
 # to the ECO stage on the routed database, where the parasitics are extracted.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The technology has no antenna rules. With overflow kept, the repair step also left the global
+# routes unreadable for the parasitic estimate after it (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
 # The first pass stops early and leaves what violations remain to be read, so that every later
 # check runs once.
 export DETAILED_ROUTE_END_ITERATION = 8
