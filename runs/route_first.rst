@@ -80,8 +80,35 @@ That step then stopped in the flow's incremental route around its power recovery
 without ``-allow_congestion`` (``GRT-0116``), before the database was written. Given the flag, the
 same call ended the next try with the same congestion, but dropped the routes, so that the
 parasitic estimate after it stopped (``EST-0005``). Power recovery and the repair before it are off
-in this flow, so nothing changes between the two incremental calls, and the hook now skips them. A
-third run of the step was started with that change. Detailed routing has not run in this stop.
+in this flow, so nothing changes between the two incremental calls, and the hook now skips them.
+The third try ended global routing in 18 minutes with the same congestion and skipped the pair, and
+then stopped at the same estimate (``EST-0005``), after the flow's antenna repair, which had found
+nothing to repair. Antenna repair was also the step between the route and the failing estimate in
+the second try. The technology has no antenna rules, so the repair is now left out
+(``SKIP_ANTENNA_REPAIR``). A fourth try with that setting was started at the end of this record and
+has no result here. Detailed routing has not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Global routing
+     - Stopped at
+   * - M6 margin 25%, 30 iterations
+     - 5,238 cells overflowing after 10 iterations
+     - stopped by hand
+   * - M6 margin 10%, 30 iterations
+     - 62 after 20, then restarted twice on the clock rule
+     - stopped by hand
+   * - no clock rule, 15 iterations
+     - 426
+     - incremental route after power recovery (``GRT-0116``)
+   * - the same, incremental route with ``-allow_congestion``
+     - 426
+     - parasitic estimate after antenna repair (``EST-0005``)
+   * - the same, incremental pair skipped
+     - 426
+     - parasitic estimate after antenna repair (``EST-0005``)
 
 Open
 ----
