@@ -100,7 +100,7 @@ area without macros.
      - 6.2% more than before hold repair
    * - first routing (``route_first``)
      - RTL ``2630111``
-     - global route; detailed route not finished
+     - global route, which stopped in the flow's steps after it, so no database
      - -
      - -
      - -

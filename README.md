@@ -52,9 +52,10 @@ Open:
 
 - Routing and GDS. Global routing overflowed over the datapath bands, where M6 is the only
   horizontal layer (design review row DR-10). With a 10% margin on M6 and the clock tree's spacing
-  rule taken off, 426 routing cells still overflow after 15 iterations, most on M5 and M6. Two
-  tries stopped in the flow's incremental route after it, and detailed routing has not run yet
-  (`runs/route_first.rst`).
+  rule taken off, 426 routing cells still overflow after 15 iterations, most on M5 and M6. Three
+  tries stopped in the flow's own steps after the route (incremental routing, then the parasitic
+  estimate after antenna repair), so no global route database was written, and detailed routing
+  has not run (`runs/route_first.rst`).
 - The whole sign-off run in both modes at SS and FF, IR drop and power, and the ECO stage
   (`make eco`, written and not yet run) that is to repair the last timing misses on the routed
   database. A trial of the logic checks on the clocked netlist passed size, structure, crossings
