@@ -85,36 +85,58 @@ The third try ended global routing in 18 minutes with the same congestion and sk
 then stopped at the same estimate (``EST-0005``), after the flow's antenna repair, which had found
 nothing to repair. Antenna repair was also the step between the route and the failing estimate in
 the second try. The technology has no antenna rules, so the repair is now left out
-(``SKIP_ANTENNA_REPAIR``). A fourth try with that setting was started at the end of this record and
-has no result here. Detailed routing has not run.
+(``SKIP_ANTENNA_REPAIR``). The fourth try, with that setting, wrote the global route database
+(``5_1_grt.odb``) after 30 minutes, with the same 426 overflowing routing cells.
 
-.. list-table::
-   :header-rows: 1
+Layer use over the bands
+------------------------
 
-   * - Try
-     - Global routing
-     - Stopped at
-   * - M6 margin 25%, 30 iterations
-     - 5,238 cells overflowing after 10 iterations
-     - stopped by hand
-   * - M6 margin 10%, 30 iterations
-     - 62 after 20, then restarted twice on the clock rule
-     - stopped by hand
-   * - no clock rule, 15 iterations
-     - 426
-     - incremental route after power recovery (``GRT-0116``)
-   * - the same, incremental route with ``-allow_congestion``
-     - 426
-     - parasitic estimate after antenna repair (``EST-0005``)
-   * - the same, incremental pair skipped
-     - 426
-     - parasitic estimate after antenna repair (``EST-0005``)
+``make congestion-png`` reads the router's counts from the global route database. In them, tracks
+under macros and supply straps count as used, so the shares are higher than in the router's own
+report above. Over the datapath bands (between the faces of the outer staging slices, south of the
+north macros) M2 to M5 are 74 to 83% used and M6 58%:
+
+.. code-block:: text
+
+   layer   capacity     usage  use %  bands %  full gcells
+   M2       2809583   1996277   71.1     80.3        47619
+   M3       3044286   2056459   67.6     83.2        39788
+   M4       2283502   1361527   59.6     73.5        34745
+   M5       2283344   1281224   56.1     75.1        12537
+   M6       1712165    624547   36.5     58.3         4007
+   M7       1712508    640437   37.4     42.0          636
+
+.. image:: route_base_M6.png
+
+The picture (``runs/route_base_M6.png``) shows M6 by routing cell, white when empty and red when
+full. The supply straps show as the rows of short red marks. The busiest M6 lies in the gaps between
+the slice columns and at the band ends, where the crossing nets turn up to it.
+
+Detailed routing
+----------------
+
+At 14 threads, the first iteration of the detailed router grew to 46 GB and was stopped by the kernel
+halfway through, on a machine of 48 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:02:37, memory = 19058.00 (MB).
+       Completing 30% with 17024 violations.
+       elapsed time = 00:08:13, memory = 40119.28 (MB).
+       Completing 50% with 17024 violations.
+       elapsed time = 00:14:44, memory = 43656.22 (MB).
+   Command terminated by signal 9
+
+Each thread routes a region of its own, so routing now runs at 8 threads (``ROUTE_CORES`` in the
+``Makefile``). With this much overflow the later iterations cannot converge, so the first pass stops
+after 4 of them (``DETAILED_ROUTE_END_ITERATION``) and leaves the rest to be read.
 
 Open
 ----
 
-- The global route database, and detailed routing with its violations after 8 iterations.
-- The layer use over the bands (DR-10) from ``make congestion-png`` on the global route database.
+- Detailed routing and its violations after 4 iterations.
 - The 426 overflowing routing cells, most of them on M5 and M6 over the bands. Wider band gaps, or
   slices turned so that their pins face a shared channel, would give the crossings more room. That
   needs the floorplan again.

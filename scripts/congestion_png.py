@@ -64,7 +64,7 @@ for layer in block.getTech().getLayers():
     if capacity == 0:
         continue
     band_share = 100 * band_usage / band_capacity if band_capacity else 0.0
-    print(f"{layer.getName():6} {capacity:9d} {usage:9d} {100 * usage / capacity:6.1f} {band_share:8.1f} {full:12d}")
+    print(f"{layer.getName():6} {capacity:9.0f} {usage:9.0f} {100 * usage / capacity:6.1f} {band_share:8.1f} {full:12d}")
 if not use:
     sys.exit(f"no layer {layer_name}")
 
