@@ -1,9 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-# Detailed routing is half of the flow's time and scales with threads, but at 14 threads its first
-# iteration grew past the machine's 48 GB and was stopped by the kernel. Each count is fixed, since
+# Detailed routing is half of the flow's time and scales with threads. Each count is fixed, since
 # results repeat exactly only at the same count.
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 14
 FLOW_VARIANT ?= base
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 WORK_HOME := $(ROOT)/build/flow

@@ -71,9 +71,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The technology has no antenna rules. With overflow kept, the repair step also left the global
 # routes unreadable for the parasitic estimate after it (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
-# The first pass stops early and leaves what violations remain to be read, so that every later
-# check runs once.
-export DETAILED_ROUTE_END_ITERATION = 4
+# The first pass stops after two iterations of the router (it counts from 0) and leaves their
+# violations to be read, so that every later check runs once. The router takes about 47 GB here.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(CSE_ROOT)/flow/pre_final_report.tcl

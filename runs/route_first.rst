@@ -129,14 +129,29 @@ halfway through, on a machine of 48 GB:
        elapsed time = 00:14:44, memory = 43656.22 (MB).
    Command terminated by signal 9
 
-Each thread routes a region of its own, so routing now runs at 8 threads (``ROUTE_CORES`` in the
-``Makefile``). With this much overflow the later iterations cannot converge, so the first pass stops
-after 4 of them (``DETAILED_ROUTE_END_ITERATION``) and leaves the rest to be read.
+A second try at 8 threads grew just as fast (31.9 GB at 20%, 42.7 GB at 50%), so the memory follows
+the routed part of the design and not the thread count. It finished the first iteration only with a
+32 GB swap file added to the machine, at 46 GB resident and 16 GB swapped:
+
+.. code-block:: text
+
+       Completing 100% with 54053 violations.
+       elapsed time = 01:04:04, memory = 45540.71 (MB).
+   [INFO DRT-0199]   Number of violations = 73003.
+   [INFO DRT-0267] cpu time = 07:52:00, elapsed time = 01:04:16, memory = 45506.14 (MB), peak = 46068.84 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 73003 violations.
+       elapsed time = 00:05:36, memory = 45086.16 (MB).
+
+The second iteration would have taken about another hour, and the two after it about as long, so
+that try was stopped. The first pass stops after two iterations (``DETAILED_ROUTE_END_ITERATION`` of
+1, since the router counts from 0), at 14 threads again, and carries its violations into sign-off. Routing this database needs about 62 GB
+of memory, more than the machine has without swap.
 
 Open
 ----
 
-- Detailed routing and its violations after 4 iterations.
+- Detailed routing beyond the first iteration, and its 73,003 violations.
 - The 426 overflowing routing cells, most of them on M5 and M6 over the bands. Wider band gaps, or
   slices turned so that their pins face a shared channel, would give the crossings more room. That
   needs the floorplan again.
