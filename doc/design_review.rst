@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the
-requirements and the plan. Each row is a fault shown by a concrete case, the fix taken into the
-specification, and the test or run that covers it. Bench runs are named by their plusargs and are
+Each row is a fault in the plan, shown by a concrete case, with the fix taken into the
+specification and the test or run that covers it. Bench runs are named by their plusargs and are
 described in the verification chapter. A row marked open has no covering result yet.
 
 .. list-table::
