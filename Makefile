@@ -60,6 +60,13 @@ report-regions:
 layout-png:
 	openroad -python -no_init -no_splash $(ROOT)/scripts/layout_png.py $(PLACED_ODB) $(LAYOUT_PNG)
 
+# signal wiring of the final GDS on M4 to M7
+GDS_PNG ?= $(ROOT)/runs/final_$(FLOW_VARIANT).png
+.PHONY: gds-png
+gds-png:
+	$$PYTHON_EXE $(ROOT)/scripts/gds_png.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  $(GDS_PNG)
+
 # use of each routing layer after global routing, and a picture of one of them
 CONGESTION_LAYER ?= M6
 CONGESTION_PNG ?= $(ROOT)/runs/route_$(FLOW_VARIANT)_$(CONGESTION_LAYER).png

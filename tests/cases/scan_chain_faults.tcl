@@ -4,7 +4,7 @@ proc scan_loads {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] && [$iterm isInputSignal]} {
+    if {([string match BUF* $master] || [string match HB* $master]) && [$iterm isInputSignal]} {
       lappend loads {*}[scan_loads [[$inst findITerm Y] getNet]]
     } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend loads $inst
