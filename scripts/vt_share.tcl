@@ -21,9 +21,12 @@ foreach inst [$block getInsts] {
   if {![string match CORE* [$master getType]]} {
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
   set name [$master getName]
-  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match TAPCELL* $name]} {
     continue
   }
   if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
@@ -44,7 +47,7 @@ foreach flavour {L R SL} {
 }
 set core [$block getCoreArea]
 set core_area [expr {([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin]) / $dbu / $dbu}]
-puts [format "utilization %.1f%% (cells with taps and fill %.0f um2, macros %.0f um2, core %.0f um2)" \
+puts [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
 set share [expr {100.0 * [dict get $counts SL] / $total}]
