@@ -54,8 +54,9 @@ described in the verification chapter. A row marked open has no covering result 
      - Contexts keep raw units and write-backs are built from raw fields. Two translation points,
        identity before the change, with slack for a 40-to-1 lookup.
      - ``make remap-points`` after the tree of run ``cts_balance``: 1,000 ps of setup slack into
-       ``demand_unit`` and 231 ps into the command's unit register. Open: the same at sign-off, and
-       the ECO bench with a chained remap
+       ``demand_unit`` and 231 ps into the command's unit register. On the final database of run
+       ``route_first``, with extracted parasitics and no repair after the tree, 997.5 ps and 81.0 ps.
+       Open: the same after the ECO stage, and the ECO bench with a chained remap
    * - DR-6
      - Core reset alone: the AXI slave hands a write to a register file in reset. AXI reset alone: a
        stale read answer is returned after release.
@@ -82,8 +83,11 @@ described in the verification chapter. A row marked open has no covering result 
        ``axi_clk`` is not seen if they are timed as coincident.
      - serious
      - A window of 50 ps either way at the pins, carried as early and late source latency.
-     - SDC of both modes, held by the early sign-off run in CI. Open: sign-off timing at SS and FF,
-       which needs the routed design
+     - SDC of both modes, held by the early sign-off run in CI, and sign-off timing at SS and FF of
+       run ``signoff_first``. The latency also applies between ``axi_clk`` and itself, so the AXI
+       input ports' hold paths carry both halves of the window (-60.9 ps at FF at
+       ``s_axi_araddr[2]``), which repair after the tree did not mend. Open: the window carried
+       between the two clocks only
    * - DR-10
      - M5 and M7 are vertical, so only M6 crosses the macros, and one band's crossing uses about 69% of
        it before power vias.
@@ -92,8 +96,10 @@ described in the verification chapter. A row marked open has no covering result 
      - Global routing of run ``route_first``. With the router's usual 25% margin on every layer,
        8,317 routing cells still overflowed after 5 iterations, nearly all over the datapath bands
        and at the band edge below the control region. With a 10% margin on M6 and no clock spacing
-       rule, 426 cells remained after 15 iterations, 228 of them on M5 and 107 on M6. Open: the
-       layer use over the bands after routing, and more room for the crossings
+       rule, 426 cells remained after 15 iterations, 228 of them on M5 and 107 on M6. Over the bands
+       M2 to M5 are 74 to 83% used and M6 58% (``make congestion-png``). Detailed routing left
+       15,836 violations after two iterations, and LVS finds 798 shorts. Open: more room for the
+       crossings, which needs the floorplan again
    * - DR-11
      - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
      - minor
