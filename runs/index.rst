@@ -98,13 +98,13 @@ area without macros.
      - -
      - -
      - 6.2% more than before hold repair
-   * - first routing (``route_first``)
+   * - first routing (``route_first``), judged by sign-off (``signoff_first``)
      - RTL ``2630111``
-     - global route, which stopped in the flow's steps after it, so no database
-     - -
-     - -
-     - -
+     - GDS, after two iterations of detailed routing
+     - -591.7, extracted, no repair after the tree
+     - -234,500
+     - -81.4 at FF, 1,234 endpoints
      - 426 routing cells after 15 iterations, M6 margin 10%, no clock rule
-     - -
-     - -
-     - -
+     - 15,836 router violations, 798 LVS shorts
+     - 141,063
+     - 23,282 with taps

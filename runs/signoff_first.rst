@@ -152,3 +152,7 @@ Open
   review row DR-10). More room there needs the floorplan again.
 - IR drop: M8 over the bands, or wider M5 straps there.
 - The DR-9 window between the two clocks only, in place of the source latency of ``axi_clk``.
+- Synthesis with ``flow/synth.tcl`` (memories mapped word by word, for the rtl check). A trial of it
+  through the clock tree step, in a variant of its own at 6 placement threads, needed 19,019 hold
+  buffers against 10,289 here, and left the same AXI input endpoint at -59.9 ps. Its routing and
+  timing are not known.
