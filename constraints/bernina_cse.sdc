@@ -14,13 +14,18 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # axi clock
 create_clock -name axi_clk -period $axi_clk_period [get_ports axi_clk]
 
-# The divider outside the block places each axi_clk edge within 50 ps of its clk edge at the pins.
-set_clock_latency -source -early -50 [get_clocks axi_clk]
-set_clock_latency -source -late 50 [get_clocks axi_clk]
-
 # margins
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# The divider outside the block places each axi_clk edge within 50 ps of its clk edge at the pins.
+# The window is added to the margins between the two clocks only, so that paths from axi_clk to
+# axi_clk (the AXI ports among them) do not carry it.
+set crossing_window 50
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -setup [expr {35 + $crossing_window}] -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold [expr {8 + $crossing_window}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -72,7 +72,7 @@ proc add_root_delay {count} {
   }
 }
 
-set ::axi_source_latency 50.0
+set ::axi_source_latency 0.0
 set ::axi_delay_stages 0
 set ::axi_delay_cell BUFx4_ASAP7_75t_L
 set trial_stages 8

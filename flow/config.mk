@@ -22,6 +22,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# memories mapped word by word, so that register arrays keep the RTL's names
+export SYNTH_SCRIPT = $(CSE_ROOT)/flow/synth.tcl
 
 # macros
 CSE_MACROS = fakeram7_64x256 fakeram_256x64 fakeregfile_128x64

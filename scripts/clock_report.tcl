@@ -13,7 +13,7 @@ if {[file exists $::env(RESULTS_DIR)/6_final.spef] && $stage eq "6_final"} {
   set parasitics "placement estimate"
 }
 
-set source_latency {clk 0.0 axi_clk 50.0}
+set source_latency {clk 0.0 axi_clk 0.0}
 
 # register clock pins reached by each clock
 set registers {}
