@@ -16,7 +16,7 @@ Results
    * - Check
      - Result
      - Figure
-   * - lock, design, bench, coverage, mutants, goals
+   * - lock, design, bench, coverage, mutants
      - pass
      - as in CI
    * - gatesim
@@ -27,13 +27,14 @@ Results
      - equiv compared with ``scan_en`` at 0
    * - placement, macros, grid, parasitics, corners, power
      - pass
-     - SEE_POWER
+     - power 193.5 mW (runs/signoff.csv)
    * - rtl
-     - SEE_RTL
-     - SEE_RTL_FIGURE
+     - fail
+     - 6,786 of 27,323 registers do not pair with the RTL (register arrays widened by synthesis),
+       two outputs follow from them, and 8 macro write enables were left undecided
    * - routing
-     - SEE_ROUTING
-     - SEE_ROUTING_FIGURE
+     - not read
+     - see below
    * - lvs
      - fail
      - 798 shorts, among them VDD to VSS and clock nets to data nets
@@ -51,9 +52,14 @@ Results
    * - electrical
      - fail
      - 1,930 pins over the 320 ps slew limit at SS (worst 1.256 ns), 3 over capacitance
-   * - clocks, sdc, constrained, exceptions
-     - SEE_TIMING_REST
-     - SEE_TIMING_REST_FIGURE
+   * - clocks, sdc, constrained, exceptions, goals, record
+     - not read
+     - see below
+
+The run went on for more than 90 minutes after the lines above were printed, and it wrote
+``runs/signoff.csv``, so it reached its end. Its report and the lines for routing, clocks, sdc,
+constrained, exceptions, goals and record were lost with the machine before they were read. Those
+checks are therefore counted as not run in this record; the run ``signoff_clean`` judges them.
 
 Timing
 ------
