@@ -82,12 +82,17 @@ described in the verification chapter. A row marked open has no covering result 
      - ``axi_clk`` reaches its pin up to 35 ps after ``clk`` at FF, so a hold failure from ``clk`` to
        ``axi_clk`` is not seen if they are timed as coincident.
      - serious
-     - A window of 50 ps either way at the pins, carried as early and late source latency.
+     - A window of 50 ps either way at the pins, added to the setup and hold uncertainty between
+       ``clk`` and ``axi_clk`` only, so that paths from ``axi_clk`` to itself do not carry it.
      - SDC of both modes, held by the early sign-off run in CI, and sign-off timing at SS and FF of
-       run ``signoff_first``. The latency also applies between ``axi_clk`` and itself, so the AXI
-       input ports' hold paths carry both halves of the window (-60.9 ps at FF at
-       ``s_axi_araddr[2]``), which repair after the tree did not mend. Open: the window carried
-       between the two clocks only
+       runs ``signoff_first`` and ``signoff_clean``. In ``signoff_first`` the window was early and
+       late source latency of ``axi_clk``, which also applied between ``axi_clk`` and itself, so the
+       AXI input ports' hold paths carried both halves of it (-60.9 ps at FF at
+       ``s_axi_araddr[2]``). In ``signoff_clean``, with the window as uncertainty between the clocks,
+       every hold path from an AXI input meets at FF (the worst by 10.5 ps, ``s_axi_arvalid``), every
+       hold path into ``u_axil_slave``, the crossing paths from ``clk`` among them, meets by 8.9 ps
+       or more (both read from the command's FF slack table), and the ``axi_clk`` registers reach their clock
+       within 14.0 ps of the ``clk`` registers that they exchange data with (``make clock-report``)
    * - DR-10
      - M5 and M7 are vertical, so only M6 crosses the macros, and one band's crossing uses about 69% of
        it before power vias.

@@ -62,8 +62,17 @@ foreach inst $changed {
     }
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The routed design keeps the overflow of its global route, so the incremental route is allowed to
+# end with it too, and the router runs as many iterations as the flow's detailed routing step.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# checkpoint ahead of the router, which takes most of the stage's time and memory
+write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -108,3 +108,13 @@ area without macros.
      - 15,836 router violations, 798 LVS shorts
      - 141,063
      - 23,282 with taps
+   * - whole flow from a clean checkout (``route_clean``), judged by sign-off (``signoff_clean``)
+     - RTL ``2630111``, flow ``e3ab8bd`` (synthesis script, DR-9 window between the clocks)
+     - GDS, after two iterations of detailed routing
+     - -415.6, extracted, no repair after routing
+     - -119,800
+     - -132.9 at FF, 681 endpoints, after 18,830 hold buffers at the tree
+     - 455 routing cells after 15 iterations
+     - 14,928 router violations, 832 LVS shorts
+     - 140,123
+     - 22,922

@@ -5,10 +5,15 @@ patience = 4
 # axi_clk is divided synchronously from clk, and each edge lies within 50 ps of a clk edge
 related_clocks = [["axi_clk", "clk"]]
 
+# the flow variant whose final database is judged (-D variant=eco after make eco); synthesis is
+# always that of base, which the ECO starts from
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/bernina_cse/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bernina_cse/base/6_final.odb"
-gds = "build/flow/results/asap7/bernina_cse/base/6_final.gds"
+odb = "build/flow/results/asap7/bernina_cse/$variant/6_final.odb"
+gds = "build/flow/results/asap7/bernina_cse/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
