@@ -68,4 +68,17 @@ Global routing
    Total          8618719       2743765           31.83%             7 /  8 / 455
 
 The overflow is that of ``route_first`` (426) within 7%, over the same datapath bands (design
-review row DR-10), although the synthesis script added 8,541 hold buffers over that run's count.
+review row DR-10), although hold repair put in 8,541 more buffers than in that run. A trial of the
+synthesis script through the clock tree had needed 19,019, so the rise follows the new netlist; why
+it needs more was not analysed.
+
+Clock slew at the save-list holding registers
+---------------------------------------------
+
+The clocks check of run ``signoff_clean`` found 81 of 28,601 clock pins over the 60 ps slew limit at
+TT, the worst on ``u_save_lists/held_wave[0]``. A timing session on this run's final database and
+SPEF (the flow's fast corner) shows the leaf ``clknet_2_0_0_u_save_lists/held_clk``: a BUFx24 at
+(92, 160) drives 15 pins, 50.5 fF, with 11.4 ps of slew at its output, and the wire to the four
+``held_wave`` flops at (65 to 68, 148 to 149) adds 121.9 ps of delay and reaches them at 405.3 ps of
+slew. The distance is about 30 um, so the wire is far more resistive than a direct route. The route
+of that net has not been examined yet.
