@@ -118,3 +118,13 @@ area without macros.
      - 14,928 router violations, 832 LVS shorts
      - 140,123
      - 22,922
+   * - ECO on ``route_clean`` (``eco_clean``), judged by a partial sign-off run
+     - RTL ``2630111``, flow ``42d0ac5``
+     - GDS of the ``eco`` variant, after two router iterations on the changed nets
+     - -220.8, extracted
+     - -39,700
+     - -3.8 at FF, 2 endpoints
+     - incremental
+     - 15,442 router violations, 1,018 LVS shorts
+     - -
+     - -

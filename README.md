@@ -8,10 +8,10 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](runs/final_base.png)
 
-The picture is the signal wiring on M4 (blue), M5 (red), M6 (green) and M7 (orange) of the final
-GDS of run `route_first` (`make gds-png`). M6 carries the horizontal wiring over the four datapath
-bands of staging slices in the south, and the save-list banks and descriptor table sit in the
-north. The placed design of run `place_base` is in `runs/place_base.png`.
+The picture is the signal wiring on M4 (blue), M5 (red), M6 (green) and M7 (orange) of the final GDS
+of run `route_clean` (`make gds-png`). M6 carries the horizontal wiring over the four datapath bands
+of staging slices in the south, and the save-list banks and descriptor table sit in the north. The
+placed design of run `place_base` is in `runs/place_base.png`.
 
 ## Targets and results
 
@@ -22,13 +22,13 @@ north. The placed design of run `place_base` is in `runs/place_base.png`.
 | save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `2630111` |
 | restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `2630111` |
 | gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `2630111` |
-| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 117,196 after synthesis (size check passes), 115,732 logic cells placed | run `place_base`, RTL at `2630111` |
-| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -591.7 ps, 3,079 endpoints missed, no repair after the tree | `signoff run`, run `signoff_first`, extracted parasitics |
-| hold at SS and FF | no violation | -81.4 ps at FF, 1,234 endpoints, the worst on a scan input | `signoff run`, run `signoff_first`, extracted parasitics |
+| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,247 after synthesis (size check passes), 140,123 placed after the tree, repair and routing | `signoff run`, run `signoff_clean` |
+| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -415.6 ps, 910 endpoints missed, no repair after routing | `signoff run`, run `signoff_clean`, extracted parasitics |
+| hold at SS and FF | no violation | -120.1 ps at SS, -132.9 ps at FF (681 endpoints), the worst on a scan input | `signoff run`, run `signoff_clean`, extracted parasitics |
 | coverage | at least 90% of lines and branches | 99.8% of lines, 99.0% of branches | `signoff run --only coverage`, twelve bench runs |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run --only mutants` |
-| SLVT share | at most 32% of cells | 10.4% of 141,063 cells | `make check-vt-share`, run `route_first` |
-| static IR drop | at most 2% per rail | not yet measured | needs the routed design |
+| SLVT share | at most 32% of cells | 11.5% of 140,123 cells | `make check-vt-share`, run `route_clean` |
+| static IR drop | at most 2% per rail | 7.74% on VDD, 7.03% on VSS | `signoff run`, run `signoff_clean` |
 | outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
 
 Figures from the placed design rest on typical-only SRAM views and are estimates.
@@ -36,42 +36,51 @@ Figures from the placed design rest on typical-only SRAM views and are estimates
 ## Status
 
 The RTL is frozen at commit `2630111`, with a die of 211.572 x 295.38 um (62,494 um2) from the 46%
-starting utilization (`doc/floorplan.rst`). The design is not signed off. The first full pass of the
-flow has reached GDS (run `route_first`), and the whole `signoff run` has judged it once (run
-`signoff_first`): the sources, the bench, gatesim on the final netlist, the logic checks but rtl, and
-placement, macros, grid, parasitics, corners and power pass. Timing, routing and the checks that
-follow from routing fail. Each miss is listed in `signoff/pending` with its figure, and the run
-records under `runs/` give the commit and run of every figure.
+starting utilization (`doc/floorplan.rst`). The design is not signed off. `make signoff` has run
+once from a clean checkout (commit `e3ab8bd`, runs `route_clean` and `signoff_clean`): the flow to
+GDS in 2 h 5 min, then every check of `signoff run` in both modes at SS, TT and FF with extracted
+parasitics, then the project's own checks. Its verdict is SIGNOFF FAIL: 19 checks pass (the
+sources, the bench, coverage, mutants, gatesim on both netlists, equiv, structure, crossings, size,
+placement, macros, grid, parasitics, corners, power, sdc, constrained, exceptions, goals); rtl,
+slack, electrical, clocks, routing, drc, lvs, ir and record miss. Each miss is listed in
+`signoff/pending` with its figure, and the run records under `runs/` give the commit and run of
+every figure. The own checks (scan shift through all 16 chains, four-state simulation, SLVT share
+and utilization, clock report) pass on the same database.
 
 Closed: the specification and review table (DR-1 to DR-18); every unit and all 21 macros at full
 size; the testbench and its reference model, written from the specification, with twelve runs that
 pass on the RTL, accept both outcomes of the two races that the specification leaves open, cover
 99.8% of the lines and 99.0% of the branches, catch 29 of 30 and 19 of 20 mutants, and pass on the
-synthesized and the final netlists from random and all-ones starts; both modes' SDC; full scan with
-16 chains, with the own scan shift simulation through every chain and the four-state simulation
+synthesized and the final netlists from random and all-ones starts; both modes' SDC, with the
+clock window of design review row DR-9 carried between the two clocks only; full scan with 16
+chains, with the own scan shift simulation through every chain and the four-state simulation
 passing on the final database; the clock tree with `axi_clk` delayed to the `clk` registers that
-cross between the clocks (`runs/cts_balance.rst`); a first route and GDS; CI with the sign-off of
-the sources and the flow through global placement.
+cross between the clocks (within 14.0 ps of them on the final database); synthesis that keeps the
+register arrays' names (`flow/synth.tcl`); a route and GDS from a clean checkout; CI with the
+sign-off of the sources and the flow through global placement.
 
 Open:
 
-- Routing. Global routing keeps 426 overflowing routing cells over the datapath bands, where M6 is
-  the only horizontal layer (design review row DR-10). Detailed routing needs about 62 GB at this
-  size, more than the machine's 48 GB without swap, and was stopped after two iterations with
-  15,836 violations, which LVS sees as 798 shorts (`runs/route_first.rst`). More room for the
+- Routing. Global routing keeps 455 overflowing routing cells over the datapath bands, where M6 is
+  the only horizontal layer (design review row DR-10). Detailed routing takes about 49 GB at 14
+  threads, so the machine needs swap beside its 48 GB, and is stopped after two iterations with
+  14,928 violations, which LVS sees as 832 shorts (`runs/route_clean.rst`). More room for the
   crossings needs the floorplan again.
-- Timing. No repair ran after the clock tree, and routing lengthened many nets: setup misses by
-  591.7 ps at SS, hold by 81.4 ps at FF, and 1,930 pins exceed the slew limit
-  (`runs/signoff_first.rst`). The ECO stage (`make eco`) that is to repair them on the routed
-  database has not yet run.
-- rtl check. Synthesis widens register arrays into a few wide words, so 6,786 of 27,323 registers
-  did not pair with the RTL in a trial. `flow/synth.tcl` maps memories word by word ahead of the
-  stock script. In a trial at the floorplan it left 2 registers that differ (`u_regs.first_code`,
-  fed by error-code bits that synthesis holds constant) and 8 macro inputs undecided. It is to be
-  taken into the next pass as the flow's `SYNTH_SCRIPT`.
-- Hold buffers: 10,289 after the tree, most of them for scan inputs next to registers on another
+- Timing. Setup misses by 415.6 ps at SS and hold by 132.9 ps at FF after routing, and 1,600 pins
+  exceed the slew limit at SS (`runs/signoff_clean.rst`), with no repair after routing in
+  `make signoff`. The ECO stage (`make eco`, run `eco_clean`) took setup to -220.8 ps, hold to
+  -3.8 ps and the slew misses to 859 pins, judged by a partial `signoff run`; the rest of setup
+  most likely comes from the router's detours over the bands.
+- Clock slew. 81 of 28,601 clock pins exceed the 60 ps limit at TT, the worst 419.4 ps on the
+  four `u_save_lists/held_wave` flops, whose leaf wire has 122 ps of wire delay at FF over about
+  30 um. Why that wire is so resistive is not yet known.
+- IR drop, 7.74% against 2%, at staging slice macros inside the bands, where M8 has no straps.
+- rtl check: 2 of 29,022 registers (`u_regs.first_code[2:1]`, whose partners synthesis holds
+  constant) and 8 macro write enables undecided through them.
+- Sign-off record: `runs/signoff.csv` holds the figures of run `signoff_first`; a whole run with
+  `--record` on the design to be signed off is to replace it.
+- Hold buffers: 18,830 after the tree, most of them for scan inputs next to registers on another
   branch of the tree. Chains stitched in the order of the tree's leaves would need far fewer.
-- `make signoff` has not yet run from a clean checkout. Its steps ran one by one in this pass.
 - The cell count is more than twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its
   lowest allowed value. The placed block holds about 28,700 flops, most of them storage that the
   specification calls for (three bits for each of 1,024 waves, two switch contexts, the
