@@ -75,6 +75,15 @@ congestion-png:
 	openroad -python -no_init -no_splash $(ROOT)/scripts/congestion_png.py $(RESULTS)/5_1_grt.odb \
 	  $(CONGESTION_PNG) $(CONGESTION_LAYER)
 
+# global route of the placed design without the clock tree, and its use by layer, to judge a floorplan
+TRIAL_STAGE ?= 3_place
+.PHONY: route-trial
+route-trial:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/route_trial.tcl CSE_TRIAL_STAGE=$(TRIAL_STAGE) \
+	  RUN_LOG_NAME_STEM=5_0_route_trial
+	openroad -python -no_init -no_splash $(ROOT)/scripts/congestion_png.py $(RESULTS)/5_0_trial.odb \
+	  $(ROOT)/runs/trial_$(FLOW_VARIANT)_$(CONGESTION_LAYER).png $(CONGESTION_LAYER)
+
 # floorplan and scan targets on the placed design, and the same check on a faulty copy
 FLOORPLAN_CHECK = CSE_ODB=$(PLACED_ODB) CSE_STAGE=$(PLACED_STAGE) \
   CSE_MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
@@ -115,8 +124,10 @@ signoff-early:
 
 # continuous integration: sources, then the flow through global placement and its checks
 .PHONY: ci ci-flow
+# The goals include the outline, which only the whole run measures, so CI prints the bench's figures.
 ci:
-	signoff run signoff/bernina_cse.toml --only lock,design,bench,coverage,mutants,goals -j 6 --out build/signoff/ci
+	signoff run signoff/bernina_cse.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
+	python3 scripts/bench_figures.py build/signoff/ci/report.json
 	$(MAKE) ci-flow
 
 CI_PLACED = PLACED_ODB=$(RESULTS)/3_3_place_gp.odb PLACED_STAGE=global

@@ -102,3 +102,15 @@ max = 7
 [[goal]]
 figure = "bench_restore_latency_cycles"
 max = 7
+
+# outline, fixed at RTL freeze: a die of 211.572 x 295.38 um from the 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 62490
+max = 62500
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.35
+max = 1.45
