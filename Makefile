@@ -60,6 +60,17 @@ report-regions:
 layout-png:
 	openroad -python -no_init -no_splash $(ROOT)/scripts/layout_png.py $(PLACED_ODB) $(LAYOUT_PNG)
 
+# Static drop of the grid that GRID_PDN builds on a placed database, before routing, with the
+# tracks that it takes over each staging slice. GRID_PDN empty judges the database's own grid.
+GRID_ODB ?= $(RESULTS)/3_place.odb
+GRID_PDN ?= $(ROOT)/flow/pdn.tcl
+.PHONY: grid-drop
+grid-drop:
+	CSE_ODB=$(GRID_ODB) CSE_SDC=$(GRID_ODB:.odb=.sdc) CSE_PDN=$(GRID_PDN) FLOW_HOME=$(FLOW_HOME) \
+	  CSE_LIMITS=$(ROOT)/signoff/bernina_cse.limits.toml \
+	  CSE_REPORTS=$(WORK_HOME)/reports/asap7/bernina_cse/$(FLOW_VARIANT)/grid \
+	  openroad -no_init -no_splash -threads 4 -exit $(ROOT)/scripts/grid_drop.tcl
+
 # signal wiring of the final GDS on M4 to M7
 GDS_PNG ?= $(ROOT)/runs/final_$(FLOW_VARIANT).png
 .PHONY: gds-png

@@ -118,6 +118,77 @@ on the south edge on M5, as pairs ``scan_in[k]``, ``scan_out[k]`` from west to e
 Power grid
 ----------
 
+The grid is sized from the current of each region at the typical supply of 0.7 V, so that the
+static drop stays under 2% (14 mV) on each rail. The supply enters on the M9 straps, which are the
+block's pins and are held at the supply over their length, as the sign-off command feeds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Count
+     - Power each (mW)
+     - Current each (mA)
+     - Area each (um2)
+   * - staging slice (``fakeregfile_128x64``)
+     - 16
+     - 4.72 Liberty + 3.0 locked
+     - 11.0
+     - 281
+   * - save-list bank (``fakeram_256x64``)
+     - 4
+     - 2.44 Liberty + 4.0 locked
+     - 9.2
+     - 702
+   * - descriptor table (``fakeram7_64x256``)
+     - 1
+     - 2.43 Liberty + 5.0 locked
+     - 10.6
+     - 1,556
+   * - standard cells
+     - about 140,000
+     - 36.7 in all (workload of run ``signoff_clean``), 73 at the default activity
+     - 1.0 to 2.0 uA/um2
+     - 52,500 in all
+
+A slice draws 39 uA/um2, some forty times the density of the cells, and the slices sit in four
+bands in the south 55% of the core. Nearly all of a macro's Liberty power is the energy of its clock
+pins at 850 MHz, so it changes little with the workload.
+
+The technology LEF states no resistance. Sheet resistances come from the platform's extraction
+rules (resistance per micron at the minimum width), and cut resistances from the platform's RC
+settings, since the rules give none. The sign-off command takes the RC settings for M1 to M7, which
+are higher on M1 and M2, and M7's value for M8 and M9, which the platform leaves at zero. The budget
+uses the higher figure of each layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Extraction rules (ohm/sq)
+     - Sign-off (ohm/sq)
+     - Cut below (ohm a cut)
+   * - M1, M2
+     - 0.563, 0.535
+     - 1.268, 0.832
+     - 17.2 (V1)
+   * - M4, M5
+     - 0.433, 0.456
+     - 0.487, 0.463
+     - 17.2 (V3), 11.8 (V4)
+   * - M6, M7
+     - 0.380, 0.400
+     - 0.380, 0.401
+     - 11.8 (V5), 8.2 (V6)
+   * - M8, M9
+     - 0.338, 0.356
+     - 0.401, 0.401
+     - 8.2 (V7), 6.3 (V8)
+
+The sign-off's solver draws a macro's whole current from the middle of each of its M4 supply strips,
+not from the whole array, so the current of a slice reaches the grid mostly through the M5 straps
+nearest its middle. The grid below is built for that.
+
 .. list-table::
    :header-rows: 1
 
@@ -127,21 +198,102 @@ Power grid
    * - M1, M2
      - rails on the rows
      - 0.018, -, 0.54
-   * - M5
-     - straps over the whole core, the macros too
+   * - M5, cells
+     - straps over the rows of cells
      - 0.12, 0.072, 4.32
+   * - M5, macros
+     - straps over each macro, a VDD and VSS pair straddling the middle of a slice
+     - 0.504, 0.504, 2.784 (three pairs a slice)
    * - M8
-     - one pair in each band gap, below band 0 and every 10.8 um above the north macros
-     - 1.6, 0.4, -
+     - pairs across the core width: six over each row of slices, one in each band gap, about one
+       every 5.4 um in the control region
+     - 1.71 over the slices (1.2 to 1.7 elsewhere), 1.0, 5.43 over the slices
    * - M9
      - straps over the whole core, with the block's supply pins
-     - 1.6, 0.4, 21.6
+     - 1.6, 1.0, 10.8
 
-The macros' supply pins are M4 strips across their full width, so two M5 pairs cross each staging
-slice and join it by M4 to M5 vias. An M8 pair needs 3.6 um and a band gap is 5.55 um, so the M8
-straps and their M5 to M8 via stacks stay clear of the macros and of M6 over them. The M5 to M8
-stacks use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, against the via spacing
-rules of the kit.
+M5 straps join M8 by stacks of one row of cuts (0.08 um pitch), with six cuts in a layer over a
+macro strap and one over a cell strap. M8 joins M9 by arrays at 0.114 um pitch, some 200 cuts at a
+crossing. The spacing of 1.0 um between M8 and between M9 straps follows the kit's rule for wide
+metal with long edges.
+
+The drop of a slice is budgeted layer by layer, for the worst case of a slice midway between two
+VDD straps on M9.
+
+- M4 supply strips and V4: 0.24 mA a strip from the middle of the slice to the strap 0.5 um away
+  (2.6 ohm of strip and 1.5 ohm of eight V4 cuts), with a weaker path to the strap 2.3 um away on the
+  other side, give 0.7 mV.
+- M5 to M8 stacks: the middle strap takes about 4.3 mA of the 11 mA over six stacks of 4.7 ohm
+  (11.8 + 8.2 + 8.2 ohm over six cuts), 3.4 mV. Its neighbours carry the rest.
+- M5: 4.3 mA spread over 33.6 um of a 0.504 um strap (0.92 ohm/um) between stacks 5.4 um apart,
+  and up to 3.2 um beyond the last stack at each end, 1.0 mV.
+- M8: 1.8 mA a strap from one slice, reaching M9 5.4 um away on both sides through 1.71 um of M8
+  (0.23 ohm/um), 1.2 mV.
+- V8: at most 3.7 mA through some 200 cuts, 0.1 mV.
+
+Cells draw their current through the rails, the M2 to M5 cuts (20 ohm a stack), the cell straps on
+M5 and a single-cut stack of 28.2 ohm to M8, with 46 uA a stack at the default activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Slice, estimate (mV)
+     - Slice, budget (mV)
+     - Cells, estimate (mV)
+     - Cells, budget (mV)
+   * - M9 (pins, held by the die's grid)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - V8 and M8
+     - 1.3
+     - 2.0
+     - 0.1 and M8 shared with the slices
+     - 1.7
+   * - M5 to M8 stacks (V5, V6, V7)
+     - 3.4
+     - 4.5
+     - 1.3
+     - 3.0
+   * - M5
+     - 1.0
+     - 1.2
+     - 0.1
+     - 0.5
+   * - M4 supply strips of the macros and V4
+     - 0.7
+     - 1.0
+     - -
+     - -
+   * - M2 and M1 rails and their cuts to M5
+     - -
+     - -
+     - 0.2
+     - 0.5
+   * - total
+     - 6.4 (0.91%)
+     - 8.7 (1.24%)
+     - 1.7 (0.24%)
+     - 5.7 (0.81%)
+
+The estimates spread a slice's current evenly over the stacks of a strap and leave out the current
+of the neighbouring slices on the same M8 straps, so the budget holds some 2 mV above them. It leaves
+5 mV of the 14 mV for a floorplan that moves the slices or changes the band heights and for hot spots
+of cells. The flow's drop analysis of the placed design (``make grid-drop``) reads 8.0 mV on VDD and
+8.1 mV on VSS at the slices, 5.2 mV at cells and 3.2 mV at the banks.
+
+Every strap over the macros is placed from the macros found in the database. The M8 pairs are
+spread over each row of slices, found from the slices' height, and over the intervals between the
+rows, so the grid follows the slices if they move across the core or the bands change height. The M5
+straps of a macro count from its own edge.
+
+Each stack takes one row of M6 and M7 pads about 0.05 um high, so a strap row takes two or three M6
+tracks of the 525 that cross a slice. Over each slice the grid takes 28 to 30 M6 tracks (6%) and
+49 or 50 of the 130 M7 tracks (38%), where the six M5 straps take 0.43 um of M7 each. The previous
+grid took none, and its slices dropped 7.7% in sign-off. A second row of cuts in each stack took the
+drop to 5.2 mV for 42 M6 tracks a slice and was not kept.
 
 Scan
 ----

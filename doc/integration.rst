@@ -17,7 +17,8 @@ its supply mesh.
 Supply
 ------
 
-VDD and VSS are M9 straps of the block's mesh. The static drop limit of 2% per rail is measured from
+VDD and VSS are M9 straps of the block's mesh, 1.6 um wide and 1.0 um apart, a pair every 10.8 um
+across the whole width. The static drop limit of 2% per rail is measured from
 these pins and is taken by the block alone, so the drop of the die's grid up to the pins needs a budget
 of its own at the die level. The SRAM powers used for analysis are 4 mW for each save-list bank, 3 mW for each
 stage-buffer slice and 5 mW for the descriptor table.

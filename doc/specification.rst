@@ -158,8 +158,8 @@ north to south. Both streams cross on M6 over the macros and on M4 and M6 in the
 M1 to M7. West and east pins are on M4 and M6, north and south pins on M5.
 
 The power grid has M1 and M2 rails, M5 straps over the macros to reach their M4 pins, and an M8 and M9
-mesh with the supply pins on M9. The M8 straps and their via stacks stand over the band gaps, not over
-the macros, to keep M6 free there. ``clk`` enters at the north centre and runs down a trunk in the
+mesh with the supply pins on M9. The M8 straps cross the bands too, and their via stacks to M5 have a
+single row of cuts, so that they take few of the M6 tracks over the macros. ``clk`` enters at the north centre and runs down a trunk in the
 centre channel to each band, and the SRAM clock pins hang on the register tree.
 
 Sizing

@@ -118,6 +118,16 @@ area without macros.
      - 14,928 router violations, 832 LVS shorts
      - 140,123
      - 22,922
+   * - power grid rebuilt on the placed design (``grid_place``), drop analysis
+     - RTL ``2630111``, flow ``fee9744``
+     - detailed placement, grid of M8 over the bands
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ECO on ``route_clean`` (``eco_clean``), judged by a partial sign-off run
      - RTL ``2630111``, flow ``42d0ac5``
      - GDS of the ``eco`` variant, after two router iterations on the changed nets

@@ -28,7 +28,7 @@ placed design of run `place_base` is in `runs/place_base.png`.
 | coverage | at least 90% of lines and branches | 99.8% of lines, 99.0% of branches | `signoff run --only coverage`, twelve bench runs |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run --only mutants` |
 | SLVT share | at most 32% of cells | 11.5% of 140,123 cells | `make check-vt-share`, run `route_clean` |
-| static IR drop | at most 2% per rail | 7.74% on VDD, 7.03% on VSS | `signoff run`, run `signoff_clean` |
+| static IR drop | at most 2% per rail | 7.74% on VDD, 7.03% on VSS; with the new grid 1.14% and 1.16% on the placed design, not yet signed off | `signoff run`, run `signoff_clean`; `make grid-drop`, run `grid_place` |
 | outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
 
 Figures from the placed design rest on typical-only SRAM views and are estimates.
@@ -74,7 +74,11 @@ Open:
 - Clock slew. 81 of 28,601 clock pins exceed the 60 ps limit at TT, the worst 419.4 ps on the
   four `u_save_lists/held_wave` flops, whose leaf wire has 122 ps of wire delay at FF over about
   30 um. Why that wire is so resistive is not yet known.
-- IR drop, 7.74% against 2%, at staging slice macros inside the bands, where M8 has no straps.
+- IR drop. Sign-off read 7.74% against 2% at the staging slices, where the former grid had no M8.
+  The grid now has M8 pairs over the bands and wide M5 over every macro, and the flow's drop analysis
+  of the placed design reads 1.14% on VDD and 1.16% on VSS (run `grid_place`). Its stacks take 28 to
+  30 of the 525 M6 tracks and about 50 of the 130 M7 tracks over each slice. It has not yet been
+  routed or signed off.
 - rtl check: 2 of 29,022 registers (`u_regs.first_code[2:1]`, whose partners synthesis holds
   constant) and 8 macro write enables undecided through them.
 - Sign-off record: `runs/signoff.csv` holds the figures of run `signoff_first`; a whole run with
@@ -104,6 +108,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make do-cts`, `make do-route`, `make do-final`, `make do-gds` | One stage again on the results already built, whatever their dates. |
 | `make eco` | Timing repair on the routed database with its extracted parasitics, routed again where it changed, into the `eco` variant. |
 | `make clock-report`, `make remap-points` | Insertion delay and skew of both clocks at all, port and crossing registers; setup slack at the two translation points of the late remap. `CLOCK_STAGE` names the database (default `6_final`). |
+| `make grid-drop` | The grid of `flow/pdn.tcl` built on the placed database, its static drop on both rails before routing, and the M6 and M7 tracks that it takes over each slice (`GRID_PDN=` judges the database's own grid). |
 | `make check-vt-share` | SLVT share (at most 32%) and utilization of `FINAL_ODB`, with its failing case `check-vt-share-fault`. |
 | `make check-gates` | The scan shift simulation through every chain and the four-state simulation of the netlist, each with its failing case. |
 | `make gds-png`, `make congestion-png` | Pictures of the final GDS's signal wiring and of one layer's use after global routing, into `runs/`. |
