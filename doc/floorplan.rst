@@ -157,18 +157,42 @@ flop. The chain order is written to ``scan_chains.txt`` in the flow's reports.
 Clock tree
 ----------
 
-The tree is built by the flow's tree builder from ``clk`` at the north centre. The trunk down the
-centre channel that the plan describes is not built by hand, so the builder's own tree from the pin
-is used. Clock wires are estimated on M5, where the trunk and branches run, instead of at the
-platform's mean clock resistance, which is more than twice as high.
+``clk`` drives 28,500 registers, 721 clock gates and the 37 SRAM clock pins, and ``axi_clk`` drives
+101 registers. Of the ``clk`` registers, 12,361 are clocked directly and 16,139 sit behind the gates,
+in gated nets of 5 to 63 registers (most of them 5, 21, 24 or 43). A register clock pin loads
+0.49 fF, a gate 2.27 fF and an SRAM clock pin 25 fF.
 
-The tree builder would give the SRAMs a tree of their own, balanced apart from the registers they
-exchange data with. Their 37 clock pins (``clk``, and ``rclk`` and ``wclk`` on the staging slices)
-are therefore taken off the clock before the tree is built (``flow/pre_cts.tcl``). Afterwards each
-is connected to the leaf net of the register nearest to it (``flow/sram_clocks.tcl``), so that an
-SRAM is clocked together with the registers around it. The constraints are then read again, so that
-the port budgets count from the mean register arrival, and setup and hold are repaired at both
-corners with a hold margin of 10 ps (``flow/post_cts.tcl``).
+The tree is built by the flow's tree builder with the settings of ``CTS_ARGS`` in
+``flow/config.mk``. Its root buffer (``BUFx24``) stands at the ``clk`` pin at the north centre, and
+the trunk runs straight down the centre line of the core to the root of the register tree in the
+middle of the registers, about 150 um below the pin, where the tree branches out. Clock wires are
+estimated on M5, where the trunk and branches run, instead of at the platform's mean clock
+resistance, which is more than twice as high. The tree uses ``BUFx12``, ``BUFx16f`` and ``BUFx24`` of
+the first threshold voltage (LVT), and keeps the builder's double-spacing rule on its nets.
+
+The sign-off limit on clock pin slew is 60 ps at TT. A leaf holds at most 20 registers within a
+diameter of 20 um. Its load is then about 20 fF: 9.8 fF of clock pins and about 60 um of M5 wire at
+0.17 fF/um. The leaf buffer is inferred from its maximum capacitance derated to 0.2, which gives
+``BUFx12`` (74 fF derated). With 20 ps at its input, a ``BUFx12`` drives 23 fF with 22 ps of slew
+at TT and 32 ps at SS. The RC delay of 20 um of M5 is about 1 ps, so the leaf pins are expected at
+about 25 ps at TT, and the margin of more than two to the limit is kept for routes that leave M5 or
+detour. The stock settings gave leaves of up to 50 um under a ``BUFx24``, and the leaf of the
+save-list holding registers came out at 419 ps after routing. The clock gates are clustered in
+groups of at most 8 within 30 um (18 fF of pins), in place of the builder's 4 within 94 um.
+
+Every gated net gets a tree of its own below its gate, and the builder balances each gated tree
+against the free registers with delay buffers at the root. The skew target is 60 ps at SS over the
+``clk`` registers, the sign-off bound on port registers being 5% of the period (58.8 ps).
+
+An SRAM tree of its own would be clocked well ahead of the registers the SRAMs exchange data with,
+so the SRAM clock pins (``clk``, and ``rclk`` and ``wclk`` on the staging slices) are taken off the
+clock before the tree is built (``flow/pre_cts.tcl``). Afterwards each is driven by a buffer of its
+own, a copy of the leaf buffer of the nearest register, fed from the branch that feeds that leaf
+(``flow/sram_clocks.tcl``). An SRAM then shares the insertion delay of the registers around it,
+and its 25 fF stay off the register leaf, where two of them gave 92 ps of slew at TT. The
+constraints are then read again, so that the port budgets count from the mean register arrival,
+and setup and hold are repaired at both corners with a hold margin of 10 ps
+(``flow/post_cts.tcl``).
 
 The tree builder balances each clock on its own. The ``axi_clk`` tree of about a hundred registers
 came out some 360 ps shorter than the ``clk`` tree, which the registers that cross between the clocks

@@ -1,5 +1,6 @@
-# SRAM clock pins back on the clock, each on the leaf net of the register tree that clocks the
-# nearest flop, so that the SRAMs share the registers' insertion delay.
+# SRAM clock pins back on the clock, each through a buffer of its own on the branch that feeds the
+# leaf of the nearest flop, so that the SRAMs share the registers' insertion delay. An SRAM clock pin
+# loads 25 fF, as much as a whole leaf of registers, so it is not hung on the leaf itself.
 proc clock_leaves {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -22,6 +23,7 @@ proc clock_leaves {net} {
 
 set block [ord::get_db_block]
 set leaves_of {}
+set index 0
 foreach {iterm net_name} $::sram_clock_pins {
   if {![dict exists $leaves_of $net_name]} {
     dict set leaves_of $net_name [clock_leaves [$block findNet $net_name]]
@@ -42,6 +44,20 @@ foreach {iterm net_name} $::sram_clock_pins {
       set nearest $net
     }
   }
-  $iterm connect $nearest
+  set driver [$nearest getFirstOutput]
+  if {$driver eq "NULL"} {
+    $iterm connect $nearest
+    continue
+  }
+  set leaf_buffer [$driver getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$index"]
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set net [odb::dbNet_create $block "sram_clock_net_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
 }
-utl::info FLW 972 "[expr {[llength $::sram_clock_pins] / 2}] SRAM clock pins hung on the register tree"
+utl::info FLW 972 "[expr {[llength $::sram_clock_pins] / 2}] SRAM clock pins hung on the register tree through $index buffers"
