@@ -152,7 +152,20 @@ out of synthesis. After global placement the flops are stitched by location into
 holds the ``axi_clk`` flops. The ``clk`` flops are split by x into 15 stripes of equal count, in the
 order of the scan pins, and each chain runs north through the west half of its stripe and back
 south through the east half. ``SDFH`` has only an inverted output, so every chain inverts at each
-flop. The chain order is written to ``scan_chains.txt`` in the flow's reports.
+flop.
+
+Once the clock tree is built, the chains are stitched again in the order of its leaves, ahead of
+hold repair (``flow/scan_restitch.tcl``). A scan hop between two flops of one leaf sees no skew,
+while a hop between two branches needs hold buffers for their skew. The flops are grouped by
+their leaf net, and each leaf is placed at the mean of its flops. The leaves are split into the
+same 15 stripes and two halves by that mean, whole leaves to a stripe, and each half is run north
+or south leaf by leaf. Chain 15 takes the ``axi_clk`` leaves in the same way. The chains keep their
+ports and the buffers at them. No chain ends on a flop whose data input comes straight from an
+input port, the first stage of any synchronizer, and the design has none. On the placed database
+of the current floorplan, the hops between leaves fell from 21,567 to 2,559 of 28,585, and the
+hold misses before repair from 11,232 endpoints (9,220 of them scan inputs) to 2,281 (285). The
+chain order is written to ``scan_chains.txt`` in the flow's reports, after placement and again
+after the tree.
 
 Clock tree
 ----------

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again
 # before timing repair, which the clock tree step itself skips.

@@ -20,7 +20,8 @@ proc trace_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    set master_name [[$inst getMaster] getName]
+    if {[string match BUF* $master_name] || [string match HB* $master_name]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend loads {*}[trace_loads $output]
