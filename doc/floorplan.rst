@@ -197,6 +197,15 @@ Every gated net gets a tree of its own below its gate, and the builder balances 
 against the free registers with delay buffers at the root. The skew target is 60 ps at SS over the
 ``clk`` registers, the sign-off bound on port registers being 5% of the period (58.8 ps).
 
+A gate sees the clock one gated level ahead of its registers, and so of the registers that drive
+its enable, which leaves the enable the shortest time of any path. The tree builder moves every
+gate to the middle of its registers, where the small gate that drives the enable then sees up to
+50 um of wire. Each gate is therefore placed halfway between the driver of its enable and the mean
+of its registers, legalized, and held there through the tree (``flow/pre_cts.tcl``). On the
+placed database this took the worst enable slack before repair from -270.7 to -231.3 ps and the
+failing enables from 83 to 80. The rest of those paths is logic depth in ``u_drain_ctrl``, which
+timing repair takes up.
+
 An SRAM tree of its own would be clocked well ahead of the registers the SRAMs exchange data with,
 so the SRAM clock pins (``clk``, and ``rclk`` and ``wclk`` on the staging slices) are taken off the
 clock before the tree is built (``flow/pre_cts.tcl``). Afterwards each is driven by a buffer of its

@@ -1,4 +1,12 @@
 source [file join [file dirname [info script]] sram_clocks.tcl]
+
+# clock gates free again for the legalizer
+foreach gate [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    $gate setPlacementStatus PLACED
+  }
+}
+
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again
