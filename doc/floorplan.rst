@@ -195,7 +195,10 @@ groups of at most 8 within 30 um (18 fF of pins), in place of the builder's 4 wi
 
 Every gated net gets a tree of its own below its gate, and the builder balances each gated tree
 against the free registers with delay buffers at the root. The skew target is 60 ps at SS over the
-``clk`` registers, the sign-off bound on port registers being 5% of the period (58.8 ps).
+``clk`` registers, the sign-off bound on port registers being 5% of the period (58.8 ps). The
+tree misses it so far: the free registers lie within 27 ps of each other, but the gated trees,
+from one level for 5 registers to three for 43, spread over 67 ps, and the skew is 80 ps at SS
+with clock wires on M5.
 
 A gate sees the clock one gated level ahead of its registers, and so of the registers that drive
 its enable, which leaves the enable the shortest time of any path. The tree builder moves every

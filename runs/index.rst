@@ -128,3 +128,13 @@ area without macros.
      - 15,442 router violations, 1,018 LVS shorts
      - -
      - -
+   * - designed clock tree, leaf-order chains, placed gates (``cts_designed``)
+     - RTL ``2630111``, old floorplan
+     - clock tree with repair
+     - +0.1 after repair
+     - 0
+     - +10.0 after 1,332 hold buffers, 3,625 endpoints before repair
+     - -
+     - -
+     - -
+     - -

@@ -71,16 +71,21 @@ Open:
   `make signoff`. The ECO stage (`make eco`, run `eco_clean`) took setup to -220.8 ps, hold to
   -3.8 ps and the slew misses to 859 pins, judged by a partial `signoff run`; the rest of setup
   most likely comes from the router's detours over the bands.
-- Clock slew. 81 of 28,601 clock pins exceed the 60 ps limit at TT, the worst 419.4 ps on the
-  four `u_save_lists/held_wave` flops, whose leaf wire has 122 ps of wire delay at FF over about
-  30 um. Why that wire is so resistive is not yet known.
+- Clock slew. 81 of 28,601 clock pins exceed the 60 ps limit at TT on the final database of run
+  `signoff_clean`, the worst 419.4 ps on the four `u_save_lists/held_wave` flops, whose leaf wire has
+  122 ps of wire delay at FF over about 30 um. The designed tree (run `cts_designed`) keeps every
+  clock pin under 45 ps at TT with placement parasitics (64.7 ps before); its routed figure is not
+  yet measured. Its skew, 109.8 ps at SS by the clock report, misses the 60 ps target, mostly
+  between gated branches.
 - IR drop, 7.74% against 2%, at staging slice macros inside the bands, where M8 has no straps.
 - rtl check: 2 of 29,022 registers (`u_regs.first_code[2:1]`, whose partners synthesis holds
   constant) and 8 macro write enables undecided through them.
 - Sign-off record: `runs/signoff.csv` holds the figures of run `signoff_first`; a whole run with
   `--record` on the design to be signed off is to replace it.
-- Hold buffers: 18,830 after the tree, most of them for scan inputs next to registers on another
-  branch of the tree. Chains stitched in the order of the tree's leaves would need far fewer.
+- Hold buffers: 18,830 after the stock tree, most of them for scan inputs next to registers on
+  another branch. With the chains stitched again in leaf order after the designed tree, and the
+  clock gates placed, the same step inserts 1,332 (run `cts_designed`); a route of that database
+  is still to come.
 - The cell count is more than twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its
   lowest allowed value. The placed block holds about 28,700 flops, most of them storage that the
   specification calls for (three bits for each of 1,024 waves, two switch contexts, the
