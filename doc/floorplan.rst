@@ -304,23 +304,72 @@ out of synthesis. After global placement the flops are stitched by location into
 holds the ``axi_clk`` flops. The ``clk`` flops are split by x into 15 stripes of equal count, in the
 order of the scan pins, and each chain runs north through the west half of its stripe and back
 south through the east half. ``SDFH`` has only an inverted output, so every chain inverts at each
-flop. The chain order is written to ``scan_chains.txt`` in the flow's reports.
+flop.
+
+Once the clock tree is built, the chains are stitched again in the order of its leaves, ahead of
+hold repair (``flow/scan_restitch.tcl``). A scan hop between two flops of one leaf sees no skew,
+while a hop between two branches needs hold buffers for their skew. The flops are grouped by
+their leaf net, and each leaf is placed at the mean of its flops. The leaves are split into the
+same 15 stripes and two halves by that mean, whole leaves to a stripe, and each half is run north
+or south leaf by leaf. Chain 15 takes the ``axi_clk`` leaves in the same way. The chains keep their
+ports and the buffers at them. No chain ends on a flop whose data input comes straight from an
+input port, the first stage of any synchronizer, and the design has none. On the placed database
+of the current floorplan, the hops between leaves fell from 21,567 to 2,559 of 28,585, and the
+hold misses before repair from 11,232 endpoints (9,220 of them scan inputs) to 2,281 (285). The
+chain order is written to ``scan_chains.txt`` in the flow's reports, after placement and again
+after the tree.
 
 Clock tree
 ----------
 
-The tree is built by the flow's tree builder from ``clk`` at the north centre. The trunk down the
-centre channel that the plan describes is not built by hand, so the builder's own tree from the pin
-is used. Clock wires are estimated on M5, where the trunk and branches run, instead of at the
-platform's mean clock resistance, which is more than twice as high.
+``clk`` drives 28,500 registers, 721 clock gates and the 37 SRAM clock pins, and ``axi_clk`` drives
+101 registers. Of the ``clk`` registers, 12,361 are clocked directly and 16,139 sit behind the gates,
+in gated nets of 5 to 63 registers (most of them 5, 21, 24 or 43). A register clock pin loads
+0.49 fF, a gate 2.27 fF and an SRAM clock pin 25 fF.
 
-The tree builder would give the SRAMs a tree of their own, balanced apart from the registers they
-exchange data with. Their 37 clock pins (``clk``, and ``rclk`` and ``wclk`` on the staging slices)
-are therefore taken off the clock before the tree is built (``flow/pre_cts.tcl``). Afterwards each
-is connected to the leaf net of the register nearest to it (``flow/sram_clocks.tcl``), so that an
-SRAM is clocked together with the registers around it. The constraints are then read again, so that
-the port budgets count from the mean register arrival, and setup and hold are repaired at both
-corners with a hold margin of 10 ps (``flow/post_cts.tcl``).
+The tree is built by the flow's tree builder with the settings of ``CTS_ARGS`` in
+``flow/config.mk``. Its root buffer (``BUFx24``) stands at the ``clk`` pin at the north centre, and
+the trunk runs straight down the centre line of the core to the root of the register tree in the
+middle of the registers, about 150 um below the pin, where the tree branches out. Clock wires are
+estimated on M5, where the trunk and branches run, instead of at the platform's mean clock
+resistance, which is more than twice as high. The tree uses ``BUFx12``, ``BUFx16f`` and ``BUFx24`` of
+the first threshold voltage (LVT), and keeps the builder's double-spacing rule on its nets.
+
+The sign-off limit on clock pin slew is 60 ps at TT. A leaf holds at most 20 registers within a
+diameter of 20 um. Its load is then about 20 fF: 9.8 fF of clock pins and about 60 um of M5 wire at
+0.17 fF/um. The leaf buffer is inferred from its maximum capacitance derated to 0.2, which gives
+``BUFx12`` (74 fF derated). With 20 ps at its input, a ``BUFx12`` drives 23 fF with 22 ps of slew
+at TT and 32 ps at SS. The RC delay of 20 um of M5 is about 1 ps, so the leaf pins are expected at
+about 25 ps at TT, and the margin of more than two to the limit is kept for routes that leave M5 or
+detour. The stock settings gave leaves of up to 50 um under a ``BUFx24``, and the leaf of the
+save-list holding registers came out at 419 ps after routing. The clock gates are clustered in
+groups of at most 8 within 30 um (18 fF of pins), in place of the builder's 4 within 94 um.
+
+Every gated net gets a tree of its own below its gate, and the builder balances each gated tree
+against the free registers with delay buffers at the root. The skew target is 60 ps at SS over the
+``clk`` registers, the sign-off bound on port registers being 5% of the period (58.8 ps). The
+tree misses it so far: the free registers lie within 27 ps of each other, but the gated trees,
+from one level for 5 registers to three for 43, spread over 67 ps, and the skew is 80 ps at SS
+with clock wires on M5.
+
+A gate sees the clock one gated level ahead of its registers, and so of the registers that drive
+its enable, which leaves the enable the shortest time of any path. The tree builder moves every
+gate to the middle of its registers, where the small gate that drives the enable then sees up to
+50 um of wire. Each gate is therefore placed halfway between the driver of its enable and the mean
+of its registers, legalized, and held there through the tree (``flow/pre_cts.tcl``). On the
+placed database this took the worst enable slack before repair from -270.7 to -231.3 ps and the
+failing enables from 83 to 80. The rest of those paths is logic depth in ``u_drain_ctrl``, which
+timing repair takes up.
+
+An SRAM tree of its own would be clocked well ahead of the registers the SRAMs exchange data with,
+so the SRAM clock pins (``clk``, and ``rclk`` and ``wclk`` on the staging slices) are taken off the
+clock before the tree is built (``flow/pre_cts.tcl``). Afterwards each is driven by a buffer of its
+own, a copy of the leaf buffer of the nearest register, fed from the branch that feeds that leaf
+(``flow/sram_clocks.tcl``). An SRAM then shares the insertion delay of the registers around it,
+and its 25 fF stay off the register leaf, where two of them gave 92 ps of slew at TT. The
+constraints are then read again, so that the port budgets count from the mean register arrival,
+and setup and hold are repaired at both corners with a hold margin of 10 ps
+(``flow/post_cts.tcl``).
 
 The tree builder balances each clock on its own. The ``axi_clk`` tree of about a hundred registers
 came out some 360 ps shorter than the ``clk`` tree, which the registers that cross between the clocks
