@@ -65,7 +65,8 @@ described in the verification chapter. A row marked open has no covering result 
      - serious
      - The slave holds every READY low while either reset or the core release window is active. A
        transaction cut by the core reset gets SLVERR, one cut by the AXI reset is dropped.
-     - bench ``test=reset_core`` and ``test=reset_axi``
+     - bench ``test=reset_core`` and ``test=reset_axi``, each ending with a reset entered while every
+       input is held valid
    * - DR-7
      - Reset is registered and fanned out, so port logic leaves reset some cycles after the pin, and a
        partner's first credit pulses are lost or counted twice.
@@ -73,7 +74,8 @@ described in the verification chapter. A row marked open has no covering result 
      - Every port counts from edge 4 after its reset is high at the pin, all logic is released by then,
        and partners keep the same rule.
      - bench ``test=credit_reset``: pulses and an event at edge 3 and edge 4 on every link, and
-       ``test=reset_core``: a gang request taken at edge 4
+       ``test=reset_core``: a gang request taken at edge 4, and credit pulses held high across the entry
+       of a core reset, none of which may count after it
    * - DR-8
      - Two full contexts in flops take 91% of the north third and push the count to about 55,000 cells.
      - serious

@@ -240,14 +240,62 @@ Each credit source grants its whole depth from edge 4 after ``rst_n`` and counts
 its credits. A transfer without a credit fails, and so does a count above the partner's depth. At the end
 of every run the shader engine and the fabric must hold all 128 of the block's credits.
 
+Reset entry
+-----------
+
+Entry edge 1 of a reset is the first rising edge of its clock at which the reset is sampled low, after
+it was sampled high at the edge before. Values are those sampled at the edge, as everywhere in the
+bench, so an output that must be low at entry edge 1 cannot come from a register that takes the reset
+at that edge. From entry edge 1 of a core reset, ``qs_gang_ready``, ``se_sv_credit`` and
+``mf_rd_credit`` must be low until edge 4 after the release, and from entry edge 1 of an AXI reset so
+must ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``. Each high level fails with its entry
+edge, for example ``qs_gang_ready high at entry edge 2 of the core reset``, and a gang request or an AXI
+address or data taken then fails as taken.
+
+Two cases hold every input valid across a reset entry. In the core case the bench drives, from entry
+edge 1 to entry edge 6, ``qs_gang_valid`` (with a request already presented at the two edges before),
+``se_sv_valid`` with the tag of a line still due, ``se_sf_valid``, ``mf_rd_valid``, and
+``se_cmd_credit``, ``se_rs_credit``, ``mf_wr_credit`` and ``mf_rq_credit``, while a save and a restore
+stream and an AXI write and read are in flight. After the release no error may be recorded, and the
+links stay under manual control, so that a single credit pulse on each link must give exactly one
+command, one write, one read request and one restore line. A credit sent during the entry that the block
+had counted would show as a second transfer. In the AXI case AW, W and AR are valid from the edge before
+entry edge 1 to entry edge 6, with a write of ``GANG_DRAIN_LIMIT`` and a read of ``ID``, while a save
+streams. ``GANG_DRAIN_LIMIT`` must then read its earlier value, unless the write was taken at the edge
+before the reset. Each case prints a line that counts the edges at which the inputs were held, those at
+which a ready or credit was high, and the transfers taken.
+
+Against the RTL before the reset-entry change, ``signoff run --only design,bench`` failed
+``+test=reset_core``, ``+test=reset_axi +axi_skew_ps=30`` and ``+test=credit_reset``. The core case
+gave::
+
+   BENCH FAIL cycle 4165: gang request 0000000000000014 taken at entry edge 1 of the core reset
+   BENCH FAIL cycle 4165: se_sv_credit pulse at entry edge 1 of the core reset
+   BENCH FAIL cycle 4165: mf_rd_credit pulse at entry edge 1 of the core reset
+   BENCH FAIL cycle 4166: gang request 0000000000000014 taken at entry edge 2 of the core reset
+   BENCH FAIL cycle 4167: gang request 0000000000000014 taken at entry edge 3 of the core reset
+   core reset entry: inputs held valid at 6 edges, ready or credit high at 4 edges, 3 gang requests taken, 0 AXI handshakes in the reset
+
+and the AXI case::
+
+   BENCH FAIL cycle 2743: s_axi_arready high at entry edge 1 of the AXI reset, read address taken
+   AXI reset entry: READY high at 1 edges, 1 handshakes in the reset, 0 before it
+
+The same assertions also failed the earlier resets of these runs, which meet no held input.
+``qs_gang_ready`` was high at entry edges 1 to 3 of every core reset, and ``s_axi_arready`` at entry
+edge 1 of the first two AXI resets of ``+test=reset_axi``.
+
 Assertions and protocol checks
 ------------------------------
 
 * No control output of the core domain is unknown from edge 4 after ``rst_n``, and no AXI4-Lite
   control output is unknown while ``axi_rst_n`` is high.
-* ``se_sv_credit`` and ``mf_rd_credit`` never pulse at edges 1 to 3 after ``rst_n``.
-* No AXI4-Lite handshake takes place at ``axi_clk`` edges 1 to 3 after ``axi_rst_n``, at core edges 1 to
-  3 after ``rst_n``, or more than four cycles into either reset.
+* ``qs_gang_ready``, ``se_sv_credit`` and ``mf_rd_credit`` are low from entry edge 1 of a core reset to
+  edge 3 after its release.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from entry edge 1 of an AXI reset to
+  ``axi_clk`` edge 3 after its release.
+* No AXI4-Lite handshake takes place at core edges 1 to 3 after ``rst_n``, or more than four cycles into
+  the core reset.
 * BVALID and RVALID appear only for a transaction that waits for them, and stay with a stable payload
   until taken. A SLVERR read returns data 0.
 * A watchdog ends every run at its cycle limit with ``BENCH FAIL``.
@@ -270,21 +318,22 @@ Runs
      - A core reset alone while a save and a restore stream and an AXI read is outstanding. An AXI read
        issued during the reset must wait for edge 4 and answer OKAY. A bad gang request presented from
        edge 4 must be taken at edge 4 and recorded. Every gang, queue and unit returns to its reset
-       state, descriptors keep their contents with enable read as 0, and the block works again.
+       state, descriptors keep their contents with enable read as 0, and the block works again. Then the
+       core case of the reset entry section above.
      - DR-6, DR-7
    * - ``+test=reset_axi +axi_skew_ps=30``
      - An AXI reset alone with a write in flight during a save, and with a read in flight during a
        restore. A transaction issued in the first ``axi_clk`` cycle after each reset completes, no stale
        response appears, and the core domain finishes its switch. Descriptor and entry reads meet the
        block's own table accesses while a gang loads, the second reset cuts a descriptor read and two more
-       cut status reads.
+       cut status reads. Then the AXI case of the reset entry section above.
        ``axi_clk`` lags ``clk`` by 30 ps.
      - DR-6
    * - ``+test=credit_reset``
      - Credit pulses on ``se_cmd``, ``se_rs``, ``mf_wr`` and ``mf_rq`` and a slot-free event at edges 3
        and 4. Exactly one credit of each link must count (one command, one write, one read request, one
        restore line), and only the edge-4 event may raise ``ERR_SLOT_FREE``. A gang request presented at
-       edge 3 of a second reset must be dropped if it is taken then.
+       edge 3 of a second reset must not be taken before edge 4.
      - DR-7
    * - ``+test=errors``
      - Malformed gang requests, a resume of a running gang, ``IRQ_ENABLE`` masking, ``ERROR_COUNT``
@@ -472,8 +521,6 @@ The interface chapter leaves the points below open. The bench takes the reading 
        block's load.
    * - A resume presented within two cycles after a suspend of the same running gang
      - Held, as for a draining or saving gang.
-   * - ``qs_gang_ready`` at edge 3
-     - Either level. A request taken at edge 3 must have no effect.
 
 Not covered
 -----------

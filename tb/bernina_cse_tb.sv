@@ -161,6 +161,16 @@ module bernina_cse_tb;
   bit [31:0] manual_event = '0;
   bit manual_event_valid = 0;
 
+  // reset entry: inputs held valid, and what the block took while in reset
+  bit core_ran = 0;
+  bit core_entry_hold = 0;
+  int entry_hold_edges = 6;
+  bit [63:0] entry_request = '0;
+  bit [19:0] entry_save_tag = '0;
+  int entry_held_edges = 0;
+  int entry_grant_edges = 0;
+  int entry_transfers = 0;
+
   // gang requests
   bit [63:0] qs_requests[$];
   bit suspend_coming[GANGS];
@@ -234,6 +244,7 @@ module bernina_cse_tb;
 
   // core clock: observe the pins, advance the model, drive the next cycle
   always @(posedge clk) begin
+    bit entering;
     cycle++;
     bench_cycle = cycle;
     if (cycle > max_cycles) begin
@@ -249,6 +260,7 @@ module bernina_cse_tb;
     end else begin
       core_edge++;
       core_reset_age = 0;
+      core_ran = 1;
     end
     core_stamp = $realtime;
     foreach (worlds[i]) worlds[i].cycle = cycle;
@@ -257,8 +269,10 @@ module bernina_cse_tb;
       core_reset_request--;
       rst_n <= core_reset_request == 0;
     end
+    entering = rst_n && core_reset_request > 0;
 
     if (!rst_n) begin
+      if (core_ran) watch_core_reset();
       if (!core_was_reset && model != null) begin
         foreach (worlds[i]) worlds[i].core_reset();
         shader.reset();
@@ -279,9 +293,45 @@ module bernina_cse_tb;
       core_was_reset = 0;
       core_step();
     end
+    if (core_entry_hold && (entering || (!rst_n && core_reset_age < entry_hold_edges))) hold_core_inputs(entering);
     if (model != null) prune_worlds();
     -> core_done;
   end
+
+  // From the first edge at which rst_n is sampled low, no ready or credit of the core domain may be high.
+  function automatic void watch_core_reset();
+    string where = $sformatf("at entry edge %0d of the core reset", core_reset_age);
+    if (qs_gang_valid && se_sv_valid && se_sf_valid && mf_rd_valid && se_cmd_credit && se_rs_credit &&
+        mf_wr_credit && mf_rq_credit)
+      entry_held_edges++;
+    if (qs_gang_ready || se_sv_credit || mf_rd_credit) entry_grant_edges++;
+    if (qs_gang_ready && qs_gang_valid) begin
+      entry_transfers++;
+      bench_fail($sformatf("gang request %h taken %s", qs_gang_data, where));
+    end else if (qs_gang_ready) begin
+      bench_fail({"qs_gang_ready high ", where});
+    end
+    if (se_sv_credit) bench_fail({"se_sv_credit pulse ", where});
+    if (mf_rd_credit) bench_fail({"mf_rd_credit pulse ", where});
+  endfunction
+
+  // every core input valid and every credit high, from the entry edge on
+  function automatic void hold_core_inputs(bit entering);
+    if (entering) entry_save_tag = shader.save_lines.size() > 0 ? shader.save_lines[0].tag : line_tag(0, 0);
+    qs_gang_valid <= 1;
+    qs_gang_data <= entry_request;
+    se_sv_valid <= 1;
+    se_sv_tag <= entry_save_tag;
+    se_sv_data <= line_from_token(shader.next_token());
+    se_sf_valid <= 1;
+    se_sf_data <= slot_free_event(SF_ENDED, 0, 0, 0, 0);
+    mf_rd_valid <= 1;
+    mf_rd_data <= line_from_token(shader.next_token());
+    se_cmd_credit <= 1;
+    se_rs_credit <= 1;
+    mf_wr_credit <= 1;
+    mf_rq_credit <= 1;
+  endfunction
 
   // copies of the model made at a race, and the removal of those that the pins contradict
   function automatic void tick_worlds();
@@ -333,6 +383,7 @@ module bernina_cse_tb;
     save_line_t line;
 
     if (core_edge >= 4 && control_unknown()) bench_fail("control output unknown after reset");
+    if (core_edge < 4 && qs_gang_ready) bench_fail($sformatf("qs_gang_ready high at edge %0d", core_edge));
 
     // block credits
     if (se_sv_credit) begin
@@ -554,6 +605,14 @@ module bernina_cse_tb;
   bit r_held = 0;
   bit [1:0] b_last;
   bit [33:0] r_last;
+  bit axi_ran = 0;
+  bit axi_entry_hold = 0;
+  bit axi_entry_taken_before = 0;
+  int axi_entry_ready_edges = 0;
+  int axi_entry_handshakes = 0;
+  int axi_core_reset_handshakes = 0;
+  event axi_done;
+  localparam bit [31:0] AXI_ENTRY_MARK = 32'h2A5;
 
   function automatic int core_edge_now();
     if (core_stamp == $realtime) return core_edge;
@@ -571,6 +630,7 @@ module bernina_cse_tb;
     end else begin
       axi_edge++;
       axi_reset_age = 0;
+      axi_ran = 1;
     end
 
     if (axi_reset_request > 0) begin
@@ -582,12 +642,16 @@ module bernina_cse_tb;
     if (handshake) begin
       if (axi_rst_n && axi_edge < 4)
         bench_fail($sformatf("AXI handshake at axi_clk edge %0d after the AXI reset", axi_edge));
-      if (!axi_rst_n && axi_reset_age > 4) bench_fail("AXI handshake during the AXI reset");
       if (!rst_n && core_age > 4) bench_fail("AXI handshake during the core reset");
+      if (!rst_n && core_age >= 1) axi_core_reset_handshakes++;
       if (ce >= 1 && ce < 4) bench_fail($sformatf("AXI handshake at core edge %0d after the core reset", ce));
+      if (axi_rst_n && axi_entry_hold) axi_entry_taken_before = 1;
     end
+    if (axi_rst_n && axi_edge < 4 && (s_axi_awready || s_axi_wready || s_axi_arready))
+      bench_fail($sformatf("AXI READY high at axi_clk edge %0d after the AXI reset", axi_edge));
 
     if (!axi_rst_n) begin
+      if (axi_ran) watch_axi_reset();
       if (axi_current >= 0 && axi_reset_age == 1) begin
         if (axi_active.write) foreach (worlds[i]) worlds[i].forget_write(axi_active.address, axi_active.strobe);
         axi_results[axi_current].aborted = 1;
@@ -607,7 +671,30 @@ module bernina_cse_tb;
       axi_monitor();
       axi_step();
     end
+    if (!axi_rst_n && axi_reset_age >= entry_hold_edges) axi_entry_hold = 0;
+    if (axi_entry_hold) begin
+      s_axi_awvalid <= 1;
+      s_axi_awaddr <= REG_GANG_DRAIN_LIMIT;
+      s_axi_wvalid <= 1;
+      s_axi_wdata <= AXI_ENTRY_MARK;
+      s_axi_wstrb <= 4'hF;
+      s_axi_arvalid <= 1;
+      s_axi_araddr <= REG_ID;
+    end
+    -> axi_done;
   end
+
+  // From the first axi_clk edge at which axi_rst_n is sampled low, no READY may be high.
+  function automatic void watch_axi_reset();
+    string where = $sformatf("at entry edge %0d of the AXI reset", axi_reset_age);
+    if (s_axi_awready || s_axi_wready || s_axi_arready) axi_entry_ready_edges++;
+    if (s_axi_awvalid && s_axi_awready) axi_entry_handshakes++;
+    if (s_axi_wvalid && s_axi_wready) axi_entry_handshakes++;
+    if (s_axi_arvalid && s_axi_arready) axi_entry_handshakes++;
+    if (s_axi_awready) bench_fail({"s_axi_awready high ", where, s_axi_awvalid ? ", write address taken" : ""});
+    if (s_axi_wready) bench_fail({"s_axi_wready high ", where, s_axi_wvalid ? ", write data taken" : ""});
+    if (s_axi_arready) bench_fail({"s_axi_arready high ", where, s_axi_arvalid ? ", read address taken" : ""});
+  endfunction
 
   task automatic axi_monitor();
     if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))

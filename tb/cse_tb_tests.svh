@@ -140,6 +140,7 @@
     gang(GANG_RESUME, 0, 100000);
     wait_state(0, ST_RUNNING);
     check_status('{0, 1}, '{0, 2}, '{0, 8});
+    reset_entry_core();
   endtask
 
   // an AXI reset alone in mid-traffic, then an access at the first axi_clk edge
@@ -206,6 +207,7 @@
     end
     wait_state(0, ST_RUNNING);
     check_status('{0}, '{0, 1}, '{0, 4});
+    reset_entry_axi();
   endtask
 
   // pulses and transfers at edges 3 and 4 after a reset
@@ -229,35 +231,8 @@
     expect_error(E_SLOT_FREE, second_event);
     reg_check(REG_ERROR_COUNT);
 
-    // one se_cmd credit: one command
     configure_gang_queue(0, 0, 3, 8, 0, area_base(0));
-    gang(GANG_RESUME, 0, 100000);
-    cycles(200);
-    if (cmd_seen != 1) bench_fail($sformatf("%0d commands with one se_cmd credit", cmd_seen));
-    manual_pulse[0] = 1;
-    cycles(100);
-    if (cmd_seen != 2) bench_fail($sformatf("%0d commands with two se_cmd credits", cmd_seen));
-    credit_auto(shader.command_credits, 0);
-    wait_state(0, ST_RUNNING);
-
-    // one mf_wr credit: one write
-    gang(GANG_SUSPEND, 0, 0);
-    cycles(300);
-    if (fabric.writes != 1) bench_fail($sformatf("%0d writes with one mf_wr credit", fabric.writes));
-    credit_auto(fabric.write_credits, 2);
-    wait_state(0, ST_SAVED);
-
-    // one mf_rq and one se_rs credit: one request, one line
-    gang(GANG_RESUME, 0, 100000);
-    cycles(300);
-    if (fabric.reads != 1) bench_fail($sformatf("%0d read requests with one mf_rq credit", fabric.reads));
-    if (rs_seen != 1) bench_fail($sformatf("%0d restore lines with one se_rs credit", rs_seen));
-    credit_auto(fabric.request_credits, 3);
-    cycles(300);
-    if (rs_seen != 1) bench_fail($sformatf("%0d restore lines with one se_rs credit", rs_seen));
-    credit_auto(shader.restore_credits, 1);
-    wait_state(0, ST_RUNNING);
-    settle();
+    single_credit_round(0);
 
     // a gang request presented at edge 3 of a second reset
     core_reset_request = 8;
@@ -273,6 +248,125 @@
     reg_write(desc_address(0, 3), desc_word3(3, 0, 0, 1));
     gang(GANG_RESUME, 0, 100000);
     wait_state(0, ST_RUNNING);
+  endtask
+
+  // One credit on each link, held by the block since its reset: one command, one write, one read request
+  // and one restore line. Gang g must be idle, and the links under manual control.
+  task automatic single_credit_round(int g);
+    int commands = cmd_seen;
+    int writes = fabric.writes;
+    int reads = fabric.reads;
+    int lines = rs_seen;
+
+    // one se_cmd credit: one command
+    gang(GANG_RESUME, g, 100000);
+    cycles(200);
+    if (cmd_seen - commands != 1) bench_fail($sformatf("%0d commands with one se_cmd credit", cmd_seen - commands));
+    manual_pulse[0] = 1;
+    cycles(100);
+    if (cmd_seen - commands != 2) bench_fail($sformatf("%0d commands with two se_cmd credits", cmd_seen - commands));
+    credit_auto(shader.command_credits, 0);
+    wait_state(g, ST_RUNNING);
+
+    // one mf_wr credit: one write
+    gang(GANG_SUSPEND, g, 0);
+    cycles(300);
+    if (fabric.writes - writes != 1) bench_fail($sformatf("%0d writes with one mf_wr credit", fabric.writes - writes));
+    credit_auto(fabric.write_credits, 2);
+    wait_state(g, ST_SAVED);
+
+    // one mf_rq and one se_rs credit: one request, one line
+    gang(GANG_RESUME, g, 100000);
+    cycles(300);
+    if (fabric.reads - reads != 1) bench_fail($sformatf("%0d read requests with one mf_rq credit", fabric.reads - reads));
+    if (rs_seen - lines != 1) bench_fail($sformatf("%0d restore lines with one se_rs credit", rs_seen - lines));
+    credit_auto(fabric.request_credits, 3);
+    cycles(300);
+    if (rs_seen - lines != 1) bench_fail($sformatf("%0d restore lines with one se_rs credit", rs_seen - lines));
+    credit_auto(shader.restore_credits, 1);
+    wait_state(g, ST_RUNNING);
+    settle();
+  endtask
+
+  // A core reset in mid-traffic with every core input valid and every credit high from its entry edge
+  // on. Nothing may be taken in reset, and the credits sent then must not count after it.
+  task automatic reset_entry_core();
+    int sent;
+    int seen;
+    int write_id;
+    int read_id;
+    axi_result_t result;
+
+    // a save and a restore streaming
+    gang(GANG_SUSPEND, 1, 0);
+    wait_state(1, ST_SAVED);
+    gang(GANG_SUSPEND, 0, 0);
+    gang(GANG_RESUME, 1, 100000);
+    sent = sv_sent;
+    seen = rs_seen;
+    while (sv_sent < sent + 40 || rs_seen < seen + 20) @(core_done);
+
+    // gang requests from two edges ahead, AXI accesses in flight, then the reset
+    entry_request = gang_request(0, 5, 0);
+    qs_requests.push_back(entry_request);
+    qs_requests.push_back(entry_request);
+    axi_submit(1, REG_GANG_DRAIN_LIMIT, 32'd5, 4'hF, 0, -1, write_id);
+    axi_submit(0, REG_ID, 0, 0, 1, -1, read_id);
+    manual_links = 4'hF;
+    entry_held_edges = 0;
+    entry_grant_edges = 0;
+    entry_transfers = 0;
+    axi_core_reset_handshakes = 0;
+    core_entry_hold = 1;
+    @(core_done);
+    core_reset_request = 12;
+    while (core_reset_request > 0) @(core_done);
+    qs_requests.delete();
+    while (core_edge < 4) @(core_done);
+    core_entry_hold = 0;
+    $display("core reset entry: inputs held valid at %0d edges, ready or credit high at %0d edges, %0d gang requests taken, %0d AXI handshakes in the reset",
+             entry_held_edges, entry_grant_edges, entry_transfers, axi_core_reset_handshakes);
+    if (entry_held_edges != entry_hold_edges) bench_fail($sformatf("inputs held at %0d edges of the core reset, expected %0d",
+                                                                 entry_held_edges, entry_hold_edges));
+    axi_wait_result(write_id, result);
+    axi_wait_result(read_id, result);
+
+    // nothing of the held inputs counts after the reset
+    cycles(20);
+    check_errors();
+    for (int q = 0; q < 4; q++) reg_write(desc_address(q, 3), desc_word3(4, q / 2, q % 16, 1));
+    manual_pulse = 4'hF;
+    single_credit_round(0);
+    gang(GANG_RESUME, 1, 100000);
+    wait_state(1, ST_RUNNING);
+    check_status('{0, 1}, '{0, 2}, '{0, 8});
+  endtask
+
+  // An AXI reset in mid-traffic with AW, W and AR valid from the edge before its entry edge. No READY may
+  // be high in reset, and the held write must not reach the register.
+  task automatic reset_entry_axi();
+    int sent;
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'd3);
+    gang(GANG_SUSPEND, 0, 0);
+    sent = sv_sent;
+    while (sv_sent < sent + 40) @(core_done);
+
+    axi_entry_ready_edges = 0;
+    axi_entry_handshakes = 0;
+    axi_entry_taken_before = 0;
+    axi_entry_hold = 1;
+    @(axi_done);
+    axi_reset_request = 8;
+    while (axi_reset_request > 0 || axi_edge < 4) @(axi_done);
+    $display("AXI reset entry: READY high at %0d edges, %0d handshakes in the reset, %0d before it",
+             axi_entry_ready_edges, axi_entry_handshakes, axi_entry_taken_before);
+
+    // the core domain kept going, and the held write had no effect
+    if (axi_entry_taken_before) bench_note("held AXI access taken at the edge before the reset, so the register is not compared");
+    else reg_check(REG_GANG_DRAIN_LIMIT);
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'd0);
+    wait_state(0, ST_SAVED);
+    check_status('{0}, '{0, 1}, '{0, 4});
   endtask
 
   // bad requests, bad lines, bad events and register errors
