@@ -315,12 +315,17 @@ module cse_save_mover #(
       error_valid <= ingress_valid && !accept;
   end
 
+  // Only the bit that tells the two codes apart is stored, since their other bits are equal.
+  logic error_index;
+
   always_ff @(posedge clk) begin
     if (ingress_valid && !accept) begin
-      error_code <= tag_ok ? ERR_SAVE_INDEX : ERR_SAVE_TAG;
+      error_index <= tag_ok;
       error_tag <= ingress_tag;
     end
   end
+
+  assign error_code = error_index ? ERR_SAVE_INDEX : ERR_SAVE_TAG;
 
   // stage buffer write
   logic [6:0] write_pointer;
