@@ -32,6 +32,16 @@ domain is counted from edge 4 on: a credit pulse, transfer or event sampled at e
 sampled at edge 3 or earlier is dropped. The block drives its first own credit pulse from edge 4. Link
 partners share ``rst_n`` and keep the same rule.
 
+No port grants a transfer while the logic behind it is in reset. ``qs_gang_ready``, ``se_sv_credit``
+and ``mf_rd_credit`` are low from the first ``clk`` edge at which ``rst_n`` is sampled low, and no gang
+request is taken and no credit pulse is sent from that edge until the counting rule above admits them
+again at edge 4, even for a reset of a single cycle. A credit that falls due in that time is lost with
+the reset, and the full depth is granted again from edge 4. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low
+from the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low, and none of them is raised at an
+``axi_clk`` edge at which ``rst_n`` is sampled low. A core reset that begins at a ``clk`` edge between
+two ``axi_clk`` edges can meet a READY raised at the edge before it, and that transaction is answered
+with SLVERR.
+
 A core reset alone (``rst_n`` low, ``axi_rst_n`` high) returns every gang to idle and clears every live
 bit, saved bit, timer, slot map (all slots free), demand count, held request, error record and credit
 counter, and returns every register to its reset value. Lines in flight inside the block are lost. The descriptor table and the save-list banks keep
@@ -131,7 +141,8 @@ The block's own credit counters hold at most 255 credits, so a partner's depth m
      - in, out, in
      - 1, 1, 64
      - Gang request from the queue scheduler. A transfer takes place in a cycle with both valid and
-       ready high. ``qs_gang_ready`` is high whenever the core domain is out of reset.
+       ready high. ``qs_gang_ready`` is high whenever the core domain is out of reset, and low from
+       the first edge at which ``rst_n`` is sampled low.
    * - north
      - ``s_axi_*``
      -

@@ -60,6 +60,13 @@ Resets
 leaves reset at edge 3 and ports count from edge 4, as the interface requires. ``axi_rst_n`` is treated
 the same way on ``axi_clk``. Datapath registers qualified by a valid bit take no reset.
 
+The registered copies reach the units two or more edges after the pin, too late to stop a port at
+reset entry. The top therefore forms a port enable for each domain, the AND of the reset pin and both
+stages of its pipe, and the register of every ready and credit return takes it (``qs_gang_ready`` in
+``cse_drain_ctrl``, ``se_sv_credit`` and ``mf_rd_credit`` in the movers, the READY registers of
+``cse_axil_slave``). A port stops granting at the first edge that samples its reset low, and the AND
+of the three stages keeps it stopped until edge 4 after the release for a reset of any length.
+
 The register path crosses between ``axi_clk`` and ``clk`` with a four-phase handshake. The two clocks
 are timed together as synchronous clocks, so the crossing has no synchronizer. ``cse_regs`` reports
 ``core_ready`` once the core domain is out of reset, and the slave holds its READY lines low until

@@ -90,6 +90,14 @@ module bernina_cse #(
   assign core_rst_n = core_reset_pipe[1];
   assign axi_core_rst_n = axi_reset_pipe[1];
 
+  // Port grants take the reset pin as well as both pipe stages, so that every ready and credit
+  // return falls at the first edge that samples a reset low and rises no earlier than before.
+  logic core_port_enable;
+  logic axi_port_enable;
+
+  assign core_port_enable = rst_n && core_reset_pipe[0] && core_reset_pipe[1];
+  assign axi_port_enable = axi_rst_n && axi_reset_pipe[0] && axi_reset_pipe[1];
+
   assign scan_out = '0;
 
   // membership copy and gang states
@@ -429,6 +437,7 @@ module bernina_cse #(
   ) u_drain_ctrl (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .port_enable           (core_port_enable),
     .scan_en               (scan_en),
     .qs_gang_valid         (qs_gang_valid),
     .qs_gang_ready         (qs_gang_ready),
@@ -584,6 +593,7 @@ module bernina_cse #(
   ) u_save_mover (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_enable  (core_port_enable),
     .scan_en      (scan_en),
     .se_sv_valid  (se_sv_valid),
     .se_sv_data   (se_sv_data),
@@ -609,6 +619,7 @@ module bernina_cse #(
   cse_restore_mover u_restore_mover (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .port_enable    (core_port_enable),
     .scan_en        (scan_en),
     .mf_rq_valid    (mf_rq_valid),
     .mf_rq_addr     (mf_rq_addr),
@@ -635,6 +646,7 @@ module bernina_cse #(
   cse_axil_slave u_axil_slave (
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_core_rst_n),
+    .port_enable   (axi_port_enable),
     .core_ready    (core_ready),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -668,6 +680,7 @@ module bernina_cse #(
   ) u_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_enable       (core_port_enable),
     .scan_en           (scan_en),
     .axi_rst_n         (axi_core_rst_n),
     .req_valid         (req_valid),

@@ -1,6 +1,7 @@
 module cse_axil_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        port_enable,
   input  logic        core_ready,
 
   // AXI4-Lite
@@ -59,7 +60,7 @@ module cse_axil_slave (
 
   // The register file drops rsp_valid within two clk cycles of req_valid falling, while the next request
   // follows at least three axi_clk cycles later, so the return to zero of the handshake needs no wait.
-  assign open_to_accept = axi_rst_n && core_ready;
+  assign open_to_accept = port_enable && core_ready;
   assign take_write = open_to_accept && s_axi_awvalid && s_axi_wvalid && (prefer_write || !s_axi_arvalid);
   assign take_read = open_to_accept && s_axi_arvalid && !take_write;
 

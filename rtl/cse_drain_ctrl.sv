@@ -3,6 +3,7 @@ module cse_drain_ctrl #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_enable,
   input  logic          scan_en,
 
   // gang requests
@@ -148,7 +149,9 @@ module cse_drain_ctrl #(
     local_rst_n <= rst_n;
   end
 
-  assign qs_gang_ready = local_rst_n;
+  always_ff @(posedge clk) begin
+    qs_gang_ready <= port_enable;
+  end
 
   // port registers
   logic          request_valid;
@@ -163,7 +166,7 @@ module cse_drain_ctrl #(
       request_valid <= 1'b0;
       event_valid <= 1'b0;
     end else begin
-      request_valid <= qs_gang_valid;
+      request_valid <= qs_gang_valid && qs_gang_ready;
       event_valid <= se_sf_valid;
     end
   end

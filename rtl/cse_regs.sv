@@ -3,6 +3,7 @@ module cse_regs #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_enable,
   input  logic          scan_en,
 
   // requests from the AXI4-Lite slave (axi_clk side, timed synchronously)
@@ -90,7 +91,9 @@ module cse_regs #(
     local_rst_n <= rst_n;
   end
 
-  assign core_ready = rst_n && local_rst_n;
+  // The reset pin reaches the slave through port_enable, so that an axi_clk edge that samples rst_n
+  // low raises no READY.
+  assign core_ready = port_enable && local_rst_n;
 
   // axi domain reset as seen from clk
   // A request is taken only after the AXI reset has been released for three clk edges, because the

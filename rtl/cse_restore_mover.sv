@@ -1,6 +1,7 @@
 module cse_restore_mover (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_enable,
   input  logic         scan_en,
 
   // east
@@ -404,7 +405,7 @@ module cse_restore_mover (
     if (!local_rst_n)
       mf_rd_credit <= 1'b0;
     else
-      mf_rd_credit <= credits_owed != '0;
+      mf_rd_credit <= port_enable && credits_owed != '0;
   end
 
   assign walker_idle = current_remaining == '0

@@ -3,6 +3,7 @@ module cse_save_mover #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_enable,
   input  logic         scan_en,
 
   // west
@@ -508,7 +509,7 @@ module cse_save_mover #(
     if (!local_rst_n)
       se_sv_credit <= 1'b0;
     else
-      se_sv_credit <= credits_owed != '0;
+      se_sv_credit <= port_enable && credits_owed != '0;
   end
 
 endmodule

@@ -4,7 +4,10 @@ Control core
 The control core decides when a gang is restored, runs and is saved, and sends every wave command. It
 consists of ``cse_drain_ctrl``, ``cse_resume_arb`` and two instances of ``cse_switch_ctx``
 (``u_save_ctx`` and ``u_restore_ctx``). Each unit registers its copy of ``rst_n`` once more, so that its
-control registers leave reset at edge 3 and its port registers count from edge 4.
+control registers leave reset at edge 3 and its port registers count from edge 4. ``qs_gang_ready`` is
+a register loaded from the core port enable of the top, so it is low from the first edge at which
+``rst_n`` is sampled low, and the request register takes only a transfer, with valid and ready both
+high.
 
 Gang states
 -----------

@@ -255,7 +255,10 @@ mover registers it once more and resets every control register from that
 copy, synchronously. Datapath registers qualified by a valid bit have no
 reset. Inputs sampled at the 4th rising edge after the pin goes high are the
 first that count, and the first credit pulse is driven from that edge. A line,
-credit pulse or wave that arrives earlier is ignored. The stage buffer and the
+credit pulse or wave that arrives earlier is ignored. The credit register of
+``se_sv_credit`` and of ``mf_rd_credit`` also takes the core port enable of the
+top, which is low from the first edge at which ``rst_n`` is sampled low, so no
+credit pulse leaves while the reset reaches the mover. The stage buffer and the
 address array keep stale contents across a reset, which is safe because every
 pointer and count restarts at zero.
 

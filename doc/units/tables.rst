@@ -191,6 +191,10 @@ sampled directly. Every handshake signal is held for at least one ``axi_clk`` cy
      - in
      - 1, 1
      - AXI clock and the twice-registered AXI reset.
+   * - ``port_enable``
+     - in
+     - 1
+     - AND of ``axi_rst_n`` at the pin and both stages of its pipe.
    * - ``core_ready``
      - in
      - 1
@@ -238,10 +242,12 @@ cycle.
 Resets
 ~~~~~~
 
-``core_ready`` is the AND of ``rst_n`` and the local copy in ``cse_regs``. It rises at edge 3 of the
-core domain and falls in the cycle in which the twice-registered ``rst_n`` falls, so it is low for at
-least two ``clk`` cycles and the slave always sees it. The slave raises no READY while its own local
-reset copy or ``axi_rst_n`` is low, or while ``core_ready`` is low.
+``core_ready`` is the AND of the core port enable of the top (``rst_n`` at the pin and both stages of
+its pipe) and the local copy in ``cse_regs``. It rises at edge 3 of the core domain and falls at the
+first ``clk`` edge at which ``rst_n`` is sampled low. It is then low at four ``clk`` edges or more, so
+the slave always sees it. The slave raises no READY at an edge at which its ``port_enable`` or
+``core_ready`` is low, so its READY lines are low from the first ``axi_clk`` edge at which
+``axi_rst_n`` is sampled low.
 
 A core reset alone clears ``cse_regs``, the tables' requests and the membership copy. A transaction that
 the slave has accepted and not answered is answered with SLVERR (read data 0) as soon as the slave
