@@ -3,6 +3,7 @@ module cse_save_mover #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_enable,
   input  logic         scan_en,
 
   // west
@@ -315,12 +316,17 @@ module cse_save_mover #(
       error_valid <= ingress_valid && !accept;
   end
 
+  // Only the bit that tells the two codes apart is stored, since their other bits are equal.
+  logic error_index;
+
   always_ff @(posedge clk) begin
     if (ingress_valid && !accept) begin
-      error_code <= tag_ok ? ERR_SAVE_INDEX : ERR_SAVE_TAG;
+      error_index <= tag_ok;
       error_tag <= ingress_tag;
     end
   end
+
+  assign error_code = error_index ? ERR_SAVE_INDEX : ERR_SAVE_TAG;
 
   // stage buffer write
   logic [6:0] write_pointer;
@@ -503,7 +509,7 @@ module cse_save_mover #(
     if (!local_rst_n)
       se_sv_credit <= 1'b0;
     else
-      se_sv_credit <= credits_owed != '0;
+      se_sv_credit <= port_enable && credits_owed != '0;
   end
 
 endmodule
