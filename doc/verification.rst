@@ -285,6 +285,23 @@ The same assertions also failed the earlier resets of these runs, which meet no 
 ``qs_gang_ready`` was high at entry edges 1 to 3 of every core reset, and ``s_axi_arready`` at entry
 edge 1 of the first two AXI resets of ``+test=reset_axi``.
 
+With the RTL in which every ready and credit register takes a port enable formed from the reset pin,
+entry edges 2 and later are clean, but the same three runs still fail at entry edge 1::
+
+   BENCH FAIL cycle 4225: gang request 0000000000000014 taken at entry edge 1 of the core reset
+   BENCH FAIL cycle 4225: se_sv_credit pulse at entry edge 1 of the core reset
+   BENCH FAIL cycle 4225: mf_rd_credit pulse at entry edge 1 of the core reset
+   core reset entry: inputs held valid at 6 edges, ready or credit high at 1 edges, 1 gang requests taken, 0 AXI handshakes in the reset
+   BENCH FAIL cycle 2743: s_axi_arready high at entry edge 1 of the AXI reset, read address taken
+   AXI reset entry: READY high at 1 edges, 1 handshakes in the reset, 0 before it
+   BENCH FAIL cycle 1716: qs_gang_ready high at entry edge 1 of the core reset
+
+A register that takes the reset pin at entry edge 1 changes only after that edge, so the partner still
+samples its earlier value there. The interface chapter (Clocks and resets) says that these outputs are
+low from the first edge at which the reset is sampled low, and the bench reads that as the level sampled
+at that edge, as it reads "from edge 4" at the release. Meeting it needs a path from the reset pin to
+each of these ports. The three runs stay misses until either the ports or that sentence change.
+
 Assertions and protocol checks
 ------------------------------
 
