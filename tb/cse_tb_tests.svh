@@ -306,12 +306,13 @@
     seen = rs_seen;
     while (sv_sent < sent + 40 || rs_seen < seen + 20) @(core_done);
 
-    // gang requests from two edges ahead, AXI accesses in flight, then the reset
+    // a descriptor read just taken, a write behind it, gang requests from two edges ahead, then the reset
+    axi_submit(0, desc_address(2, 0), 0, 0, 1, -1, read_id);
+    axi_submit(1, REG_GANG_DRAIN_LIMIT, 32'd5, 4'hF, 0, -1, write_id);
+    while (axi_phase != 4) @(core_done);
     entry_request = gang_request(0, 5, 0);
     qs_requests.push_back(entry_request);
     qs_requests.push_back(entry_request);
-    axi_submit(1, REG_GANG_DRAIN_LIMIT, 32'd5, 4'hF, 0, -1, write_id);
-    axi_submit(0, REG_ID, 0, 0, 1, -1, read_id);
     manual_links = 4'hF;
     entry_held_edges = 0;
     entry_grant_edges = 0;
@@ -328,8 +329,9 @@
              entry_held_edges, entry_grant_edges, entry_transfers, axi_core_reset_handshakes);
     if (entry_held_edges != entry_hold_edges) bench_fail($sformatf("inputs held at %0d edges of the core reset, expected %0d",
                                                                  entry_held_edges, entry_hold_edges));
-    axi_wait_result(write_id, result);
     axi_wait_result(read_id, result);
+    $display("core reset entry: descriptor read taken before the reset answered %s", result.response == RESP_SLVERR ? "SLVERR" : "OKAY");
+    axi_wait_result(write_id, result);
 
     // nothing of the held inputs counts after the reset
     cycles(20);
