@@ -392,11 +392,16 @@ module cse_drain_ctrl #(
       saved[queue] <= (saved[queue] | (saved_column & {WAVES{saved_row[queue]}})) & ~(unsave_column & {WAVES{unsave_row[queue]}});
     end
 
+    // The gate opens for every event that names the queue, so that the event check stays off its
+    // enable. A failed check or a start in the same cycle leaves the count as it was.
     logic count_clk;
+    logic event_here;
+
+    assign event_here = event_valid && event_row[queue];
 
     cse_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (!local_rst_n || start_row[queue] != retire_row[queue]),
+      .enable      (!local_rst_n || start_row[queue] || event_here),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
@@ -407,7 +412,7 @@ module cse_drain_ctrl #(
       if (!local_rst_n)
         count <= '0;
       else
-        count <= start_row[queue] ? count + 1'b1 : count - 1'b1;
+        count <= count + 5'(start_row[queue]) - 5'(retire_row[queue]);
     end
 
     assign live_count[queue] = count;
@@ -549,6 +554,8 @@ module cse_drain_ctrl #(
   // save requests in order of expiry
   logic [GANGS-1:0] save_request;
   logic [GANGS-1:0] save_set;
+  logic [GANGS-1:0] expiry_set;
+  logic [GANGS-1:0] late_set;
   logic [GANGS-1:0] save_older [GANGS];
   logic [GANGS-1:0] save_first;
   logic [GANGS-1:0] expiry_save;
@@ -563,7 +570,19 @@ module cse_drain_ctrl #(
   logic [3:0]       pick_gang;
   logic [63:0]      pick_queues;
 
-  assign save_set = (expire & any_save) | (timeout_any ? timeout_first : '0);
+  // Decisions of the expiry cycle and of the drain timeout enter the save order one cycle later, so
+  // that the order gates are enabled from registers. A gang counts as busy from the decision on.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      expiry_set <= '0;
+      late_set <= '0;
+    end else begin
+      expiry_set <= expire & any_save;
+      late_set <= timeout_any ? timeout_first : '0;
+    end
+  end
+
+  assign save_set = expiry_set | late_set;
 
   always_comb begin
     for (int gang = 0; gang < GANGS; gang++)
@@ -599,8 +618,8 @@ module cse_drain_ctrl #(
       late_save <= '0;
     end else begin
       save_request <= (save_request & ~(save_take ? pick_first : '0)) | save_set;
-      expiry_save <= (expiry_save & ~(save_take ? pick_first : '0)) | (expire & any_save);
-      late_save <= (late_save & ~(save_take ? pick_first : '0)) | (timeout_any ? timeout_first : '0);
+      expiry_save <= (expiry_save & ~(save_take ? pick_first : '0)) | expiry_set;
+      late_save <= (late_save & ~(save_take ? pick_first : '0)) | late_set;
     end
   end
 
@@ -896,7 +915,7 @@ module cse_drain_ctrl #(
 
   always_comb begin
     for (int gang = 0; gang < GANGS; gang++)
-      save_busy[gang] = save_request[gang] || (sequencer_active && sequencer_gang == 4'(gang)) || (buffer_busy[0] && buffer_gang[0] == 4'(gang)) || (buffer_busy[1] && buffer_gang[1] == 4'(gang));
+      save_busy[gang] = save_set[gang] || save_request[gang] || (sequencer_active && sequencer_gang == 4'(gang)) || (buffer_busy[0] && buffer_gang[0] == 4'(gang)) || (buffer_busy[1] && buffer_gang[1] == 4'(gang));
   end
 
   // gang state
@@ -999,9 +1018,10 @@ module cse_drain_ctrl #(
     end
 
     // slice from the grant, counted down from the restore, then the drain timer
+    // A running gang either expires or counts, so its timer gate opens without the expiry terms.
     cse_clock_gate u_timer_gate (
       .clk         (clk),
-      .enable      (!local_rst_n || grant_here || expire[gang] || timer_count),
+      .enable      (!local_rst_n || grant_here || state[gang] == GANG_RUNNING || timer_count),
       .test_enable (scan_en),
       .gated_clk   (timer_clk)
     );

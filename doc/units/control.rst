@@ -78,7 +78,10 @@ least three cycles earlier, so an event that meets the command at the pins, or a
 the in-flight bit set.
 
 The per-queue live counts and save positions, the timers, the held slices and the rows of both age
-matrices are registers behind ``cse_clock_gate`` instances, with ``scan_en`` as the test enable.
+matrices are registers behind ``cse_clock_gate`` instances, with ``scan_en`` as the test enable. The gate
+of a live count opens for a start or for any event that names its queue, and the outcome of the event
+check enters the count as data, so a failed check leaves it unchanged. The timer gate of a gang is open
+while the gang is running. Both keep the event check and the expiry decision off the gate enables.
 
 Decision at expiry
 ------------------
@@ -103,7 +106,10 @@ Save sequencer
 --------------
 
 Gangs to save are served one at a time in order of expiry, kept in a 16 x 16 age matrix. Gangs that
-expire in the same cycle are served in ascending gang order. The sequencer starts a gang when
+expire in the same cycle are served in ascending gang order. The save marks of the expiry cycle and of
+the drain timeout are registered once before they enter the age matrix, so that its gate enables come
+from registers. A gang enters the order in the cycle after its decision, and its save counts as open
+from that cycle on. The sequencer starts a gang when
 ``u_save_ctx`` is free and the next line-address buffer is idle. It then:
 
 #. loads ``u_save_ctx`` with the queues of the gang to save, and sends OPEN for the buffer,
@@ -197,7 +203,7 @@ marker. The arbiter reports it to ``cse_drain_ctrl`` in the cycle after its last
    * - commit of a save command to ``se_cmd_valid``
      - 3
    * - expiry to the first save command, gang of two members
-     - 26
+     - 27
    * - resume sampled at the pins to the grant, gang of two members, idle fabric
      - 20
 
