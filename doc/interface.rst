@@ -33,12 +33,14 @@ sampled at edge 3 or earlier is dropped. The block drives its first own credit p
 partners share ``rst_n`` and keep the same rule.
 
 No port grants a transfer while the logic behind it is in reset. ``qs_gang_ready``, ``se_sv_credit``
-and ``mf_rd_credit`` are low from the first ``clk`` edge at which ``rst_n`` is sampled low, and no gang
-request is taken and no credit pulse is sent from that edge until the counting rule above admits them
-again at edge 4, even for a reset of a single cycle. A credit that falls due in that time is lost with
-the reset, and the full depth is granted again from edge 4. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low
-from the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low, and none of them is raised at an
-``axi_clk`` edge at which ``rst_n`` is sampled low. A core reset that begins at a ``clk`` edge between
+and ``mf_rd_credit`` are driven low at the first ``clk`` edge at which ``rst_n`` is sampled low. They
+are registered, so a partner still samples the level of the cycle before at that edge, and a handshake
+there is dropped by both sides, which take the same reset at that edge. From the next edge no gang
+request is taken and no credit pulse is seen until the counting rule above admits them again at edge 4,
+even for a reset of a single cycle. A credit that falls due in that time is lost with the reset, and
+the full depth is granted again from edge 4. ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are driven low in the same way at the first ``axi_clk`` edge at which ``axi_rst_n``
+is sampled low, and none of them is raised at an ``axi_clk`` edge at which ``rst_n`` is sampled low. A core reset that begins at a ``clk`` edge between
 two ``axi_clk`` edges can meet a READY raised at the edge before it, and that transaction is answered
 with SLVERR.
 

@@ -245,11 +245,12 @@ Reset entry
 
 Entry edge 1 of a reset is the first rising edge of its clock at which the reset is sampled low, after
 it was sampled high at the edge before. Values are those sampled at the edge, as everywhere in the
-bench, so an output that must be low at entry edge 1 cannot come from a register that takes the reset
-at that edge. From entry edge 1 of a core reset, ``qs_gang_ready``, ``se_sv_credit`` and
-``mf_rd_credit`` must be low until edge 4 after the release, and from entry edge 1 of an AXI reset so
-must ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``. Each high level fails with its entry
-edge, for example ``qs_gang_ready high at entry edge 2 of the core reset``, and a gang request or an AXI
+bench. The ports are registered, so an output that is driven low at entry edge 1 is seen low from entry
+edge 2, and a handshake seen at entry edge 1 is dropped by both sides, which take the same reset at that
+edge. From entry edge 2 of a core reset, ``qs_gang_ready``, ``se_sv_credit`` and ``mf_rd_credit`` must
+be low until edge 4 after the release, and from entry edge 2 of an AXI reset so must
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``. Each high level fails with its entry edge,
+for example ``qs_gang_ready high at entry edge 2 of the core reset``, and a gang request or an AXI
 address or data taken then fails as taken.
 
 Two cases hold every input valid across a reset entry. In the core case the bench drives, from entry

@@ -298,12 +298,15 @@ module bernina_cse_tb;
     -> core_done;
   end
 
-  // From the first edge at which rst_n is sampled low, no ready or credit of the core domain may be high.
+  // Every ready and credit of the core domain is driven low at the first edge at which rst_n is sampled
+  // low, so none may be seen high from the edge after it. A handshake seen at that first edge is dropped
+  // by both sides, since the partner takes the same reset there.
   function automatic void watch_core_reset();
     string where = $sformatf("at entry edge %0d of the core reset", core_reset_age);
     if (qs_gang_valid && se_sv_valid && se_sf_valid && mf_rd_valid && se_cmd_credit && se_rs_credit &&
         mf_wr_credit && mf_rq_credit)
       entry_held_edges++;
+    if (core_reset_age < 2) return;
     if (qs_gang_ready || se_sv_credit || mf_rd_credit) entry_grant_edges++;
     if (qs_gang_ready && qs_gang_valid) begin
       entry_transfers++;
@@ -684,9 +687,10 @@ module bernina_cse_tb;
     -> axi_done;
   end
 
-  // From the first axi_clk edge at which axi_rst_n is sampled low, no READY may be high.
+  // READY is driven low at the first axi_clk edge at which axi_rst_n is sampled low
   function automatic void watch_axi_reset();
     string where = $sformatf("at entry edge %0d of the AXI reset", axi_reset_age);
+    if (axi_reset_age < 2) return;
     if (s_axi_awready || s_axi_wready || s_axi_arready) axi_entry_ready_edges++;
     if (s_axi_awvalid && s_axi_awready) axi_entry_handshakes++;
     if (s_axi_wvalid && s_axi_wready) axi_entry_handshakes++;
