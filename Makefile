@@ -26,7 +26,8 @@ route final:
 	$(MAKE) cts
 	$(ORFS) $@ NUM_CORES=$(ROUTE_CORES)
 
-# global placement with scan stitched, ahead of repair and legalization
+# global placement with scan stitched, ahead of repair and legalization, and global routing with
+# its repair
 .PHONY: place-global route-global
 place-global:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb

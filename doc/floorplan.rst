@@ -185,9 +185,12 @@ Signals are routed on M2 to M7. The staging slices block M2 to M4, so M6 is the 
 layer over the bands, and the global router's margin on M6 is 10% instead of the usual 25%
 (``flow/pre_global_route.tcl``). The same hook takes the clock tree's double-spacing rule off every
 net, since the router otherwise drops it from one net at a time and restarts its iterations.
-Timing repair at global routing is left out, because it takes longer than at the tree at this size.
-The misses that remain are repaired by ``make eco`` on the routed database, with the parasitics
-extracted from it, and only the changed nets are routed again.
+
+Slew, capacitance, setup and hold are repaired after global routing with the parasitics of the
+global routes at both corners (``flow/post_global_route.tcl``). As after the clock tree, hold is
+repaired with a 10 ps margin and may use the HB delay cells. The flow's own repair at this step is left off, because it
+would fix hold without the delay cells. Repaired cells are legalized and their nets routed again
+incrementally, which stops on overflow, so the global route itself must end without overflow.
 
 Checks
 ------

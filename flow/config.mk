@@ -65,11 +65,13 @@ export POST_CTS_TCL = $(CSE_ROOT)/flow/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CSE_ROOT)/flow/pre_global_route.tcl
-# The first pass is routed with what overflow remains, so that every later check runs once.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Timing repair at global routing took longer than the clock tree step's at this size. It is left
-# to the ECO stage on the routed database, where the parasitics are extracted.
+# The repair after global routing routes its changes incrementally, which stops on overflow, so
+# overflow stops the flow here already.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
+# The flow's own repair at global routing would fix hold without the HB delay cells. It is left off,
+# and the hook repairs as the clock tree step does.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(CSE_ROOT)/flow/post_global_route.tcl
 # The technology has no antenna rules. With overflow kept, the repair step also left the global
 # routes unreadable for the parasitic estimate after it (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1

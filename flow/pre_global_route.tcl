@@ -12,16 +12,3 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 975 "non-default rule taken off $ndr_nets nets"
-
-# The flow routes incrementally around its power recovery, which this flow leaves off, as it does the
-# repair before it. With the overflow that this pass keeps, that call either stops (GRT-0116) or,
-# given -allow_congestion, drops the routes that the later steps read. The pair is skipped, since
-# nothing changes between them.
-rename global_route cse_global_route
-proc global_route {args} {
-  if {"-start_incremental" in $args || "-end_incremental" in $args} {
-    utl::info FLW 976 "incremental global route skipped: no cell changed"
-    return
-  }
-  cse_global_route {*}$args
-}

@@ -1,0 +1,29 @@
+# Repair with the parasitics of the global routes. The flow's own repair here is left off
+# (SKIP_INCREMENTAL_REPAIR), because it would repair hold without the HB delay cells that the
+# clock tree step uses.
+source [file join [file dirname [info script]] timing_summary.tcl]
+timing_summary "global route"
+
+# slew, capacitance and fanout
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# setup, then hold with the delay cells
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+set delay_cells [get_lib_cells HB*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+check_placement -verbose
+
+# guides and estimate of the repaired routes, for the reports that read this stage
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+timing_summary "global route repaired"
