@@ -7,6 +7,9 @@ FLOW_VARIANT ?= base
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 WORK_HOME := $(ROOT)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/bernina_cse/$(FLOW_VARIANT)
+# the variant whose final database sign-off and the project's own checks judge
+FINAL_VARIANT ?= repaired
+FINAL_RESULTS = $(WORK_HOME)/results/asap7/bernina_cse/$(FINAL_VARIANT)
 CHECKS := $(WORK_HOME)/checks/$(FLOW_VARIANT)
 include $(ROOT)/flow/checks.mk
 
@@ -129,23 +132,27 @@ ci-flow:
 	$(MAKE) check-vt-share-fault FINAL_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) signoff-early $(CI_PLACED)
 
-# Sign-off from a clean build: the flow to the final database, the command, and the gate-level
-# checks on that database. Every step runs, and the target fails if any of them failed.
-.PHONY: signoff
+# Sign-off from a clean build: the flow to the final database, the repair after routing, then the
+# command and the gate-level checks on the repaired database. Every check runs (make -k), and the
+# target fails if any of them failed.
+.PHONY: signoff signoff-checks signoff-command
 signoff:
 	$(MAKE) final
-	status=0; \
-	signoff run signoff/bernina_cse.toml --out build/signoff/full || status=1; \
-	$(MAKE) check-gates check-four-state-final SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) check-vt-share check-vt-share-fault clock-report || status=1; \
-	exit $$status
+	$(MAKE) route-repair
+	$(MAKE) -k signoff-checks SCAN_ODB=$(FINAL_ODB)
 
-# clock insertion delay and skew at the port and crossing registers
+signoff-checks: signoff-command check-gates check-four-state-final check-vt-share check-vt-share-fault \
+  clock-report
+
+signoff-command:
+	signoff run signoff/bernina_cse.toml -D variant=$(FINAL_VARIANT) --out build/signoff/full
+
+# clock insertion delay and skew at the port and crossing registers, on a stage of FINAL_VARIANT
 CLOCK_STAGE ?= 6_final
 .PHONY: clock-report
 clock-report:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl CSE_CLOCK_STAGE=$(CLOCK_STAGE) \
-	  RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE)
+	  RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE) FLOW_VARIANT=$(FINAL_VARIANT)
 
 # one stage of the flow on the results already built, whatever their dates (do-cts, do-route, do-final)
 do-route do-5_2_route do-final do-gds:
@@ -154,21 +161,23 @@ do-route do-5_2_route do-final do-gds:
 do-%:
 	$(ORFS) do-$*
 
-# timing ECO on the routed database of base, into the eco variant, then its final report and GDS
-ECO_START = $(WORK_HOME)/results/asap7/bernina_cse/base
-.PHONY: eco eco-stage
-eco:
-	$(MAKE) eco-stage FLOW_VARIANT=eco
+# Repair of the routed database of base with its extracted parasitics, routed again where it
+# changed, into the repaired variant, then its final report and GDS. It does not rebuild base.
+REPAIR_START = $(WORK_HOME)/results/asap7/bernina_cse/base
+.PHONY: route-repair route-repair-stage
+route-repair:
+	$(MAKE) route-repair-stage FLOW_VARIANT=$(FINAL_VARIANT)
 
-eco-stage:
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CSE_ECO_START=$(ECO_START) RUN_LOG_NAME_STEM=6_0_eco \
-	  NUM_CORES=$(ROUTE_CORES)
+route-repair-stage:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_repair.tcl CSE_REPAIR_START=$(REPAIR_START) \
+	  RUN_LOG_NAME_STEM=6_0_route_repair NUM_CORES=$(ROUTE_CORES)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report
 	$(ORFS) do-gds NUM_CORES=$(ROUTE_CORES)
 
-# setup slack at the translation points of the late remap change (design review row DR-5)
+# setup slack at the translation points of the late remap change (design review row DR-5), on a
+# stage of FINAL_VARIANT
 .PHONY: remap-points
 remap-points:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/remap_points.tcl CSE_PATHS_STAGE=$(CLOCK_STAGE) \
-	  RUN_LOG_NAME_STEM=remap_points_$(CLOCK_STAGE)
+	  RUN_LOG_NAME_STEM=remap_points_$(CLOCK_STAGE) FLOW_VARIANT=$(FINAL_VARIANT)

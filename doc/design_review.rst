@@ -57,7 +57,7 @@ described in the verification chapter. A row marked open has no covering result 
        ``demand_unit`` and 231 ps into the command's unit register. On the final database of run
        ``route_first``, with extracted parasitics and no repair after the tree, 997.5 ps and 81.0 ps.
        On the final database of run ``route_clean``, the same way, 900.4 ps and 112.6 ps, and after
-       its ECO stage (run ``eco_clean``) 898.6 ps and 121.6 ps. Open: the ECO bench with a chained
+       its repair on the routed database (run ``eco_clean``) 898.6 ps and 121.6 ps. Open: the ECO bench with a chained
        remap
    * - DR-6
      - Core reset alone: the AXI slave hands a write to a register file in reset. AXI reset alone: a

@@ -192,6 +192,19 @@ repaired with a 10 ps margin and may use the HB delay cells. The flow's own repa
 would fix hold without the delay cells. Repaired cells are legalized and their nets routed again
 incrementally, which stops on overflow, so the global route itself must end without overflow.
 
+The routed database of ``base`` is repaired once more by ``make route-repair``, which ``make
+signoff`` runs after the flow (``flow/route_repair.tcl``). It reads the parasitics extracted from
+the routed database for both corners and repairs slew and capacitance, then setup, then hold with
+the HB delay cells. A hold endpoint that the repair leaves gets an ``HB1xp67`` cell ahead of it
+where its setup slack is at least 80 ps. New and resized cells are legalized while every other cell
+is locked. Every net on a pin whose connection changed loses its wires and is routed again, globally
+and then in detail with the router's default iteration limit, and a checkpoint
+(``6_0_route_repair_grt.odb``) is written ahead of the router. If the router stops on a pin without
+an access point (DRT-1231), the wires of the nets that its message names are removed too and it
+runs again. The new routes are then extracted and repaired again, for at most three rounds, or
+until nothing misses. The result is the ``repaired`` variant, whose final database sign-off and the
+project's own checks judge. The stage's run time on a route without overflow is not yet known.
+
 Checks
 ------
 

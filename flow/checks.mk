@@ -3,7 +3,7 @@ SIM_CHECKS := $(ROOT)/build/simchecks/$(FLOW_VARIANT)
 SIM_THREADS ?= 4
 SCAN_ODB ?= $(RESULTS)/3_place.odb
 FOUR_STATE_NETLIST ?= $(RESULTS)/1_2_yosys.v
-FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
 
 SCAN_SHIFT = FLOW_HOME=$(FLOW_HOME) CSE_ODB=$(SCAN_ODB) CSE_THREADS=$(SIM_THREADS) \
   openroad -no_init -no_splash -exit $(ROOT)/scripts/scan_shift.tcl

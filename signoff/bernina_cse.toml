@@ -5,10 +5,10 @@ patience = 4
 # axi_clk is divided synchronously from clk, and each edge lies within 50 ps of a clk edge
 related_clocks = [["axi_clk", "clk"]]
 
-# the flow variant whose final database is judged (-D variant=eco after make eco); synthesis is
-# always that of base, which the ECO starts from
+# the flow variant whose final database is judged, base after its repair on the routed database
+# (make route-repair); synthesis is always that of base
 [vars]
-variant = "base"
+variant = "repaired"
 
 [files]
 synth = "build/flow/results/asap7/bernina_cse/base/1_2_yosys.v"

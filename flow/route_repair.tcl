@@ -1,0 +1,187 @@
+# The result is written as the fill stage of its own variant, so that the flow's final report and
+# GDS steps run on it as usual.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] timing_summary.tcl]
+set start $::env(CSE_REPAIR_START)
+read_db $start/6_final.odb
+read_sdc $start/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Every net gets an estimate first, which the extracted parasitics then replace. The nets that
+# the repair changes keep an estimate from then on, instead of no wire at all.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $start/6_final.spef
+}
+timing_summary "routed database"
+
+# master and nets of every cell, to find what a round changes
+proc cell_connections {} {
+  set connections {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set record [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend record [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set connections [$inst getName] $record
+  }
+  return $connections
+}
+
+# nets named in a router message, by name or by an instance pin on them
+proc nets_in_message {message} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach word [split $message] {
+    set word [string trim $word "()\{\}.,:;'\""]
+    set net [$block findNet $word]
+    if {$net eq "NULL" && [string first / $word] > 0} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+remove_fillers
+set block [ord::get_db_block]
+set delay_cells [get_lib_cells HB*]
+define_process_corner -ext_model_index 0 X
+
+# The router's estimate misses its own detours, so each later round repairs what the extraction of
+# the previous round's wires shows.
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  set before [cell_connections]
+  global_route -start_incremental
+
+  repair_design_helper
+  repair_timing_helper -setup
+  unset_dont_use $delay_cells
+  repair_timing_helper -hold
+
+  # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell ahead of it, where its
+  # setup slack leaves room for one at the slow corner. The paths are read out first, because the
+  # next timing query frees them.
+  set leftover {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend leftover [get_full_name [get_property $path endpoint]] [sta::time_sta_ui [$path slack]]
+  }
+  set hold_delay_cell HB1xp67_ASAP7_75t_R
+  set setup_room 80.0
+  foreach {name hold_slack} $leftover {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports $name]
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < $setup_room} {
+      utl::warn FLW 991 [format "%s: hold %.1f ps left, setup slack %.1f ps has no room for a delay cell" \
+        $name $hold_slack $setup_slack]
+      continue
+    }
+    insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin -buffer_name hold_delay -net_name hold_delay
+  }
+  set_dont_use $delay_cells
+
+  # new and resized cells are legalized around the others, which stay where they are
+  set after [cell_connections]
+  set moved {}
+  set nets {}
+  dict for {name record} $after {
+    if {![dict exists $before $name]} {
+      dict set moved $name 1
+      lappend nets {*}[lrange $record 1 end]
+    } elseif {[dict get $before $name] ne $record} {
+      set old [dict get $before $name]
+      if {[lindex $old 0] ne [lindex $record 0]} {
+        dict set moved $name 1
+      }
+      lappend nets {*}[lrange $old 1 end] {*}[lrange $record 1 end]
+    }
+  }
+  dict for {name record} $before {
+    if {![dict exists $after $name]} {
+      lappend nets {*}[lrange $record 1 end]
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moved [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Pin swaps and removed buffers change connections without a new cell, so every net on a changed
+  # pin is routed again, not only those of moved cells.
+  set changed_nets {}
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+      lappend changed_nets $net
+    }
+  }
+  utl::info FLW 990 "round $round: [dict size $moved] cells added or resized, [llength $changed_nets] nets routed again"
+  destroy_wires $changed_nets
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+
+  # checkpoint ahead of the router, which takes most of the stage's time and memory
+  write_db $::env(RESULTS_DIR)/6_0_route_repair_grt.odb
+
+  # The router can stop on a pin without an access point (DRT-1231), on a net that the repair did
+  # not touch. That net's wires are removed too and the router runs again.
+  set route_args [list -output_drc $::env(REPORTS_DIR)/route_repair_drc.rpt -verbose 1]
+  set attempts 1
+  while {[catch {detailed_route {*}$route_args} message]} {
+    set stuck [nets_in_message $message]
+    if {$attempts == 3 || [llength $stuck] == 0} {
+      utl::error FLW 992 "detailed routing in round $round stopped: $message"
+    }
+    utl::warn FLW 993 "detailed routing stopped ($message), wires of [llength $stuck] nets removed"
+    destroy_wires $stuck
+    incr attempts
+  }
+
+  if {$round == $rounds} {
+    break
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_route_repair.spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_route_repair.spef
+  }
+  if {[timing_summary "round $round, extracted"] == 0} {
+    break
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -68,9 +68,11 @@ Open:
   crossings needs the floorplan again.
 - Timing. Setup misses by 415.6 ps at SS and hold by 132.9 ps at FF after routing, and 1,600 pins
   exceed the slew limit at SS (`runs/signoff_clean.rst`), with no repair after routing in
-  `make signoff`. The ECO stage (`make eco`, run `eco_clean`) took setup to -220.8 ps, hold to
-  -3.8 ps and the slew misses to 859 pins, judged by a partial `signoff run`; the rest of setup
-  most likely comes from the router's detours over the bands.
+  `make signoff`. The repair on the routed database (then `make eco`, run `eco_clean`) took setup
+  to -220.8 ps, hold to -3.8 ps and the slew misses to 859 pins, judged by a partial
+  `signoff run`; the rest of setup most likely comes from the router's detours over the bands. That
+  repair is now a stage of `make signoff` (`make route-repair`), in rounds with the routes extracted
+  again, and timing is also repaired at global routing; neither has run on a whole flow yet.
 - Clock slew. 81 of 28,601 clock pins exceed the 60 ps limit at TT, the worst 419.4 ps on the
   four `u_save_lists/held_wave` flops, whose leaf wire has 122 ps of wire delay at FF over about
   30 um. Why that wire is so resistive is not yet known.
@@ -100,14 +102,14 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make ci` | The test command: `signoff run` on lock, design, bench, coverage, mutants and goals, then the flow through global placement with the floorplan and scan check, its failing case, the flow's traps on faulty inputs, and `signoff run --early` on the placed database. `.ci/run` calls it. |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into `build/flow`. |
 | `make cell-count`, `make report-paths` | Cells by unit after synthesis, slack by class of path after placement. |
-| `make cts`, `make route`, `make final` | The clock tree with its repair, routing, and the final database with its GDS. Routing and the steps after it run at 14 threads (`ROUTE_CORES`), the others at 8. Detailed routing needs about 62 GB of memory. |
+| `make cts`, `make route`, `make final` | The clock tree with its repair, routing with repair after global routing, and the final database with its GDS. Routing and the steps after it run at 14 threads (`ROUTE_CORES`), the others at 8. Detailed routing needs about 62 GB of memory. |
 | `make do-cts`, `make do-route`, `make do-final`, `make do-gds` | One stage again on the results already built, whatever their dates. |
-| `make eco` | Timing repair on the routed database with its extracted parasitics, routed again where it changed, into the `eco` variant. |
-| `make clock-report`, `make remap-points` | Insertion delay and skew of both clocks at all, port and crossing registers; setup slack at the two translation points of the late remap. `CLOCK_STAGE` names the database (default `6_final`). |
-| `make check-vt-share` | SLVT share (at most 32%) and utilization of `FINAL_ODB`, with its failing case `check-vt-share-fault`. |
+| `make route-repair` | Repair of the routed database of `base` with its extracted parasitics, routed again where it changed and extracted again for up to three rounds, into the `repaired` variant, then its final report and GDS. |
+| `make clock-report`, `make remap-points` | Insertion delay and skew of both clocks at all, port and crossing registers; setup slack at the two translation points of the late remap. `CLOCK_STAGE` names the database (default `6_final`) of `FINAL_VARIANT` (default `repaired`). |
+| `make check-vt-share` | SLVT share (at most 32%) and utilization of `FINAL_ODB` (the repaired final database), with its failing case `check-vt-share-fault`. |
 | `make check-gates` | The scan shift simulation through every chain and the four-state simulation of the netlist, each with its failing case. |
 | `make gds-png`, `make congestion-png` | Pictures of the final GDS's signal wiring and of one layer's use after global routing, into `runs/`. |
-| `make signoff` | The flow to the final database, then `signoff run signoff/bernina_cse.toml` and the gate-level checks. Takes hours. |
+| `make signoff` | The flow to the final database, the repair after routing, then `signoff run signoff/bernina_cse.toml` and the gate-level checks on the repaired database. Takes hours. |
 
 `build/` is the only output folder.
 
