@@ -386,9 +386,25 @@ Signals are routed on M2 to M7. The staging slices block M2 to M4, so M6 is the 
 layer over the bands, and the global router's margin on M6 is 10% instead of the usual 25%
 (``flow/pre_global_route.tcl``). The same hook takes the clock tree's double-spacing rule off every
 net, since the router otherwise drops it from one net at a time and restarts its iterations.
-Timing repair at global routing is left out, because it takes longer than at the tree at this size.
-The misses that remain are repaired by ``make eco`` on the routed database, with the parasitics
-extracted from it, and only the changed nets are routed again.
+
+Slew, capacitance, setup and hold are repaired after global routing with the parasitics of the
+global routes at both corners (``flow/post_global_route.tcl``). As after the clock tree, hold is
+repaired with a 10 ps margin and may use the HB delay cells. The flow's own repair at this step is left off, because it
+would fix hold without the delay cells. Repaired cells are legalized and their nets routed again
+incrementally, which stops on overflow, so the global route itself must end without overflow.
+
+The routed database of ``base`` is repaired once more by ``make route-repair``, which ``make
+signoff`` runs after the flow (``flow/route_repair.tcl``). It reads the parasitics extracted from
+the routed database for both corners and repairs slew and capacitance, then setup, then hold with
+the HB delay cells. A hold endpoint that the repair leaves gets an ``HB1xp67`` cell ahead of it
+where its setup slack is at least 80 ps. New and resized cells are legalized while every other cell
+is locked. Every net on a pin whose connection changed loses its wires and is routed again, globally
+and then in detail with the router's default iteration limit, and a checkpoint
+(``6_0_route_repair_grt.odb``) is written ahead of the router. If the router stops on a pin without
+an access point (DRT-1231), the wires of the nets that its message names are removed too and it
+runs again. The new routes are then extracted and repaired again, for at most three rounds, or
+until nothing misses. The result is the ``repaired`` variant, whose final database sign-off and the
+project's own checks judge. The stage's run time on a route without overflow is not yet known.
 
 Checks
 ------
