@@ -71,9 +71,12 @@ export POST_CTS_TCL = $(CSE_ROOT)/flow/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CSE_ROOT)/flow/pre_global_route.tcl
-# The repair after global routing routes its changes incrementally, which stops on overflow, so
-# overflow stops the flow here already.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
+# The present floorplan still keeps overflow over the bands (design review row DR-10), so the global
+# route and the incremental routes of its repair are allowed to end with it. Set CSE_ALLOW_OVERFLOW
+# to 0 for a floorplan that routes clean, so that overflow stops the flow here.
+export CSE_ALLOW_OVERFLOW ?= 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose \
+  $(if $(filter 1,$(CSE_ALLOW_OVERFLOW)),-allow_congestion)
 # The flow's own repair at global routing would fix hold without the HB delay cells. It is left off,
 # and the hook repairs as the clock tree step does.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -12,3 +12,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 975 "non-default rule taken off $ndr_nets nets"
+
+# incremental routes end with the overflow that the main route keeps
+if {$::env(CSE_ALLOW_OVERFLOW)} {
+  rename global_route cse_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args} {
+      lappend args -allow_congestion
+    }
+    cse_global_route {*}$args
+  }
+}

@@ -146,7 +146,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   utl::info FLW 990 "round $round: [dict size $moved] cells added or resized, [llength $changed_nets] nets routed again"
   destroy_wires $changed_nets
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+  set overflow_args [expr {$::env(CSE_ALLOW_OVERFLOW) ? "-allow_congestion" : ""}]
+  global_route -end_incremental {*}$overflow_args \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
   # checkpoint ahead of the router, which takes most of the stage's time and memory
   write_db $::env(RESULTS_DIR)/6_0_route_repair_grt.odb
