@@ -99,6 +99,14 @@ route-trial:
 	openroad -python -no_init -no_splash $(ROOT)/scripts/congestion_png.py $(RESULTS)/5_0_trial.odb \
 	  $(ROOT)/runs/trial_$(FLOW_VARIANT)_$(CONGESTION_LAYER).png $(CONGESTION_LAYER)
 
+# detailed routing violations of one iteration by layer and region, and their picture
+DRC_ITERATION ?= 0
+DRC_REPORT ?= $(WORK_HOME)/reports/asap7/bernina_cse/$(FLOW_VARIANT)/5_route_drc.rpt-$(DRC_ITERATION)
+.PHONY: drc-png
+drc-png:
+	openroad -python -no_init -no_splash $(ROOT)/scripts/drc_png.py $(RESULTS)/5_1_grt.odb $(DRC_REPORT) \
+	  $(ROOT)/runs/route_$(FLOW_VARIANT)_drc$(DRC_ITERATION).png
+
 # floorplan and scan targets on the placed design, and the same check on a faulty copy
 FLOORPLAN_CHECK = CSE_ODB=$(PLACED_ODB) CSE_STAGE=$(PLACED_STAGE) \
   CSE_MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \

@@ -87,6 +87,8 @@ export SKIP_ANTENNA_REPAIR = 1
 # The first pass stops after two iterations of the router (it counts from 0) and leaves their
 # violations to be read, so that every later check runs once. The router takes about 47 GB here.
 export DETAILED_ROUTE_END_ITERATION = 1
+# the same limit, with a violation report after each iteration for make drc-png
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(CSE_ROOT)/flow/pre_final_report.tcl
