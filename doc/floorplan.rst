@@ -100,6 +100,83 @@ legalizer moves every cell that is not a member out of a fence, and the repair a
 of the later steps are members of none. Without a fence the contexts keep their places through
 legalization, and the buffers stand where the resizer and the clock tree put them.
 
+Band crossings
+--------------
+
+Every band carries bits 128b to 128b + 127 of both streams, and each bit crosses the whole core
+width, either as write data on its way to a slice or as read data on its way to the far edge. At
+any vertical cut through a band the stream traffic is therefore 128 save and 128 restore signals,
+whatever the order of the slices. Over a slice only M6 runs east to west, since the slice blocks M1 to
+M4 and M5 and M7 run north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item over one slice column of one band
+     - Tracks or count
+   * - M6 tracks over 33.6 um
+     - 525 (0.064 um pitch)
+   * - usable at the flow's stock 25% margin
+     - 394
+   * - stream signals
+     - 256 (65% of the usable tracks)
+   * - power via stacks (Power grid)
+     - 28 to 30 M6 tracks, about 50 of 130 M7 tracks
+   * - left for every other east-west net in the band's rows
+     - about 108
+   * - slice pins on the facing channel
+     - 212 on M4 at 0.144 um pitch: 64 write data, 64 write mask (tied high), 64 read data,
+       14 address, 2 enables, 2 clocks, read data in the lowest 9.2 um
+   * - layer changes in the facing channel
+     - one M4 to M5 change or more for each of the 148 pins that are not tied, 64 tie stubs on M4
+
+The present arrangement (Datapath bands) meets the stream budget but not the rest. A global route of
+its placed design without the clock tree at stock margins (run ``trial_base``, ``make route-trial``)
+used 489 of the 525 M6 tracks over the outer save slice of band 0, against 331 to 380 over the other
+slices, and ended with 308 overflowing routing cells (M6 213, M4 55, M2 36), 243 of them over the
+outer save slices. The congestion report names the nets, and a count of the nets with pins on both
+sides of a slice column gives their owners: 363 nets cross the outer save slice of band 0, of which
+167 belong to ``u_drain_ctrl``, 125 to the restore mover and 65 to the save mover. Band 3, next to
+the control region, is crossed by 830. The drain controller (4,870 um2) is spread over the west
+region, the channels, the east region and the north, so its own nets run across the slice columns.
+Cells in the 10.8 um channels fill 12% to 43% of them, much of it control logic.
+
+Four other arrangements were placed and routed in the same way on the same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Arrangement
+     - Result
+   * - ``trial_base``
+     - present arrangement
+     - 308 overflowing routing cells, 1,826,785 um of wire
+   * - ``trial_spread``
+     - slices spread over the core width, 30.24 um pin channels and a 15.12 um centre channel
+     - placement only: the drain controller moved into the wider channels (2,336 um2), and band 3's
+       outer save slice was crossed by 1,085 nets
+   * - ``trial_fence``
+     - as ``trial_spread``, with the control units fenced north of the bands
+     - 1,388 overflowing routing cells, 2,346,823 um of wire
+   * - ``trial_narrowfence``
+     - present arrangement, with the control units fenced north of the bands
+     - 960 overflowing routing cells, 2,057,515 um of wire
+   * - ``trial_northmacros``
+     - present arrangement, with the save-list banks and the descriptor table at the north edge
+     - placement only: 431 nets across band 0's outer save slice and 989 across band 3's
+
+Fencing the control units out of the bands removed their crossings but lengthened the wiring by 13%
+to 28%, because both contexts, which sit in the band regions, read 256 bits from the descriptor
+table in the east and 256 bits from the save-list banks west of the centre, and exchange loads and
+grants with the drain controller. Those nets then crossed the slices at band 3 and over the banks
+instead. Within the stock margin, about 108 further tracks over each slice and band are left for all
+such traffic, which none of the arrangements kept to. The arrangement therefore stays as it was, and
+the flow keeps the overflow (``CSE_ALLOW_OVERFLOW``). A band arrangement in which the contexts sit
+beside the tables that they read, or in which the drain controller is split into a west and an east
+part along the streams it serves, is the next step. Neither fits the outline without moving control
+logic into the bands, so it needs the budget above worked per unit first.
+
 Pins
 ----
 
@@ -385,13 +462,16 @@ Routing
 Signals are routed on M2 to M7. The staging slices block M2 to M4, so M6 is the only horizontal
 layer over the bands, and the global router's margin on M6 is 10% instead of the usual 25%
 (``flow/pre_global_route.tcl``). The same hook takes the clock tree's double-spacing rule off every
-net, since the router otherwise drops it from one net at a time and restarts its iterations.
+net, since the router otherwise drops it from one net at a time and restarts its iterations. Both
+settings, and ``CSE_ALLOW_OVERFLOW``, which lets the global route and the incremental routes of the
+repairs end with overflow, stay until the bands route clean (Band crossings).
 
 Slew, capacitance, setup and hold are repaired after global routing with the parasitics of the
 global routes at both corners (``flow/post_global_route.tcl``). As after the clock tree, hold is
 repaired with a 10 ps margin and may use the HB delay cells. The flow's own repair at this step is left off, because it
 would fix hold without the delay cells. Repaired cells are legalized and their nets routed again
-incrementally, which stops on overflow, so the global route itself must end without overflow.
+incrementally. Without ``CSE_ALLOW_OVERFLOW`` those routes stop on overflow, so the global route
+itself must then end without it.
 
 The routed database of ``base`` is repaired once more by ``make route-repair``, which ``make
 signoff`` runs after the flow (``flow/route_repair.tcl``). It reads the parasitics extracted from

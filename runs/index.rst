@@ -148,3 +148,14 @@ area without macros.
      - -
      - -
      - -
+   * - floorplan trials (``trial_base``, ``trial_fence``, ``trial_narrowfence``), global route of
+       the placed design without the tree, stock margins
+     - RTL ``2630111``
+     - global route
+     - -
+     - -
+     - -
+     - 308, 1,388 and 960
+     - -
+     - -
+     - -
