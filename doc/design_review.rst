@@ -107,8 +107,13 @@ described in the verification chapter. A row marked open has no covering result 
        and at the band edge below the control region. With a 10% margin on M6 and no clock spacing
        rule, 426 cells remained after 15 iterations, 228 of them on M5 and 107 on M6. Over the bands
        M2 to M5 are 74 to 83% used and M6 58% (``make congestion-png``). Detailed routing left
-       15,836 violations after two iterations, and LVS finds 798 shorts. Open: more room for the
-       crossings, which needs the floorplan again
+       15,836 violations after two iterations, and LVS finds 798 shorts. Floorplan trials at stock
+       margins without the tree (floorplan document, Band crossings; run record floorplan_trials):
+       the present arrangement keeps 308 overflowing cells, 243 of them over the outer save slices
+       that 167 drain controller nets cross in band 0; fencing the control units north gave 960 and
+       1,388, and spreading the slices or moving the north macros crossed the slices more. Open:
+       an arrangement within the budget of about 108 M6 tracks a slice and band for all traffic
+       besides the streams
    * - DR-11
      - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
      - minor
