@@ -3,7 +3,9 @@ Design review
 
 Each row is a fault in the plan, shown by a concrete case, with the fix taken into the
 specification and the test or run that covers it. Bench runs are named by their plusargs and are
-described in the verification chapter. A row marked open has no covering result yet.
+described in the verification chapter. A row marked open has no covering result yet. Rows DR-19 to
+DR-24 come from the rework after the first whole sign-off run, DR-20 to DR-24 from a separate review of
+the power grid and clock tree, which worked concrete cases through the floorplan document.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +180,62 @@ described in the verification chapter. A row marked open has no covering result 
        gang's slice.
      - bench ``test=cases``: a gang without lines restored behind a gang whose lines are held back,
        ``GANG_STATUS`` read before and after those lines leave
+   * - DR-19
+     - A gang request presented while ``rst_n`` has just fallen was taken for the three cycles
+       that the reset needs to reach the units, and lost with the reset. Credits and AXI READY
+       behaved the same way.
+     - serious
+     - Every ready and credit return is a register that takes the reset pin and both stages of its
+       pipe, so it is driven low at the first edge that samples the reset low. A handshake seen at
+       that edge is dropped by both sides, which take the same reset there (interface chapter,
+       Clocks and resets).
+     - bench ``test=reset_core``, ``test=reset_axi +axi_skew_ps=30`` and ``test=credit_reset``:
+       every input held valid across the reset entry of each domain, no ready, credit or READY seen
+       from entry edge 2, one transfer for each credit after the release
+   * - DR-20
+     - The power grid now puts M8 pairs and M5-to-M8 stacks over the staging slices, against the
+       plan's rule for DR-10. Over one slice and band, 256 stream signals, 28 to 30 stack tracks and
+       the nets that cross (363 at band 0's outer save slice in ``trial_base``) need about 364 of the
+       394 usable M6 tracks at stock margin, and the stack pads may take 36 to 48 tracks if their
+       spacing is counted from the M6 spacing table. The wide M5 macro straps take about 84 of the
+       174 M5 tracks over a slice, and the stacks about 50 of the 130 M7 tracks. Stacks at the first
+       M5 straps beside the west and east edges stand in front of 54 to 83 of the 1,024 M6 pins.
+     - serious
+     - Open. The grid is kept for the run that measures it (``route_closure1``), since its drop at
+       the slices fell from 12.4% to 1.16% in the flow's own analysis. The next grid uses the fewest
+       pairs over each slice row that the drop allows, narrower macro straps, stacks in line with
+       the M6 tracks and pins clear of the stack rows, and the budget counts M5, M6 and M7 from the
+       spacing tables.
+     - ``make route-trial`` and the global route of ``route_closure1``, by layer over the slice
+       columns; sign-off ``ir`` and ``routing``
+   * - DR-21
+     - The derivation of the grid's drop at a slice places the end stacks up to 3.2 um from the
+       strap end where the script leaves 4.57 um, which gives about 7.6 mV instead of 6.4 mV
+       (measured 7.96 and 8.13 mV) and a margin of 0.6 mV in the 8.7 mV slice budget. The cells'
+       estimate of 1.7 mV compares with 5.1 mV measured in the restore context.
+     - minor
+     - Open. The derivation is to be redone from the stack positions and the fenced context's
+       density.
+     - ``make grid-drop``; sign-off ``ir``
+   * - DR-22
+     - ``flow/sram_clocks.tcl`` hangs each SRAM on the nearest free register leaf. The descriptor
+       table exchanges data with 32 gated lane registers, whose branches spread over 67 ps, so the
+       50 ps hold need at its 256 data inputs can grow by tens of ps.
+     - minor
+     - Open. The leaf is to be chosen from the macro's own data partners through their clock gates.
+     - ``make clock-report``; sign-off hold at the table's pins at FF
+   * - DR-23
+     - After the chains are stitched again in leaf order, a chain may end on an input port register
+       (chains 12 and 13 ended on ``u_restore_mover/ingress_data[23]`` and ``[16]`` in the clock tree
+       of ``route_closure1``), since only the last flop is checked and swapped with the one before.
+       The same gap would let a chain end on the first stage of a reset pipe.
+     - minor
+     - Open. The stitch is to walk back to the last flop that is fed by neither a port nor a
+       synchronizer, and ``check-floorplan`` is to judge each chain's last flop.
+     - sign-off ``crossings``; ``check-floorplan`` with a faulty case
+   * - DR-24
+     - The clock tree record compares a spread of 84.5 ps of the port registers with the port skew
+       bound of 58.8 ps, which sign-off applies to each register's distance from the mean.
+     - minor
+     - Open. The record and the clock report are to state the bound as a distance from the mean.
+     - sign-off ``clocks``
