@@ -31,11 +31,35 @@ for the pins.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``2630111``. Its outline is the one above: a die of 211.572 um by
-295.38 um (62,494 um2), with a core of 209.412 um by 293.22 um (61,404 um2) at the 46% starting
-utilization. A later change to ``rtl/`` needs a reason from a timing or sign-off report, a row of the
-design review or a failing test, and the run record that follows it names that reason. The late
-remap change is the first such change that is planned.
+The RTL was frozen at commit ``2630111`` with the outline above: a die of 211.572 um by 295.38 um
+(62,494 um2), with a core of 209.412 um by 293.22 um (61,404 um2) at the 46% starting utilization.
+The outline stays fixed. A later change to ``rtl/`` needs a reason from a timing or sign-off report,
+a row of the design review or a failing test, and the run record that follows it names that reason.
+Three such changes moved the freeze to commit ``94c9026``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``f7485b2``
+     - The save mover stores one bit of the line error code, since a dropped line only gets code 6
+       or 7.
+     - The sign-off rtl check of run ``signoff_clean``: ``u_regs.first_code[2:1]`` did not pair,
+       because synthesis held their sources constant.
+   * - ``7b70f2f``
+     - Every ready and credit return is a register that takes the reset pin and both stages of its
+       pipe.
+     - Design review row DR-19: ``qs_gang_ready`` stayed high for three cycles after ``rst_n`` fell.
+   * - ``94c9026``
+     - The drain controller's save decision is registered before it enters the save order, and the
+       live-count and timer clock gates open on coarser conditions.
+     - The worst setup path of run ``signoff_clean``, into a clock-gate enable of ``u_drain_ctrl``.
+       The save-order and live-count enables went from 19 to 23 cells deep to 6 to 11 after
+       synthesis.
+
+The late remap change is the next planned change.
 
 Datapath bands
 --------------
