@@ -17,11 +17,11 @@ placed design of run `place_base` is in `runs/place_base.png`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| save throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `2630111` |
-| restore throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `2630111` |
-| save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `2630111` |
-| restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `2630111` |
-| gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `2630111` |
+| save throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `94c9026` |
+| restore throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `94c9026` |
+| save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
+| restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
+| gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `94c9026` |
 | cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,247 after synthesis (size check passes), 140,123 placed after the tree, repair and routing | `signoff run`, run `signoff_clean` |
 | core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -415.6 ps, 910 endpoints missed, no repair after routing | `signoff run`, run `signoff_clean`, extracted parasitics |
 | hold at SS and FF | no violation | -120.1 ps at SS, -132.9 ps at FF (681 endpoints), the worst on a scan input | `signoff run`, run `signoff_clean`, extracted parasitics |
@@ -35,7 +35,8 @@ Figures from the placed design rest on typical-only SRAM views and are estimates
 
 ## Status
 
-The RTL is frozen at commit `2630111`, with a die of 211.572 x 295.38 um (62,494 um2) from the 46%
+The RTL is frozen at commit `94c9026` (three changes since `2630111`, each with its reason in
+`doc/floorplan.rst`), with a die of 211.572 x 295.38 um (62,494 um2) from the 46%
 starting utilization (`doc/floorplan.rst`). The design is not signed off. `make signoff` has run
 once from a clean checkout (commit `e3ab8bd`, runs `route_clean` and `signoff_clean`): the flow to
 GDS in 2 h 5 min, then every check of `signoff run` in both modes at SS, TT and FF with extracted
