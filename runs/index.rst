@@ -159,3 +159,13 @@ area without macros.
      - -
      - -
      - -
+   * - reworked flow to global routing (``route_closure1``), stopped in hold repair
+     - RTL ``94c9026``, flow ``cda9fee``
+     - global route with its repair, stopped in hold repair
+     - -0.03 at global route after repair (-415.0 before)
+     - -
+     - -124.8 at FF, not repairable at that endpoint; 4,687 hold buffers at the tree
+     - 646 (M5 382)
+     - -
+     - -
+     - -
