@@ -15,7 +15,7 @@ no sign-off judgement. Stage times: synthesis 7 min, floorplan and placement 15 
      - ``route_clean``
      - ``route_closure1``
    * - setup before repair at the tree (SS, placement parasitics)
-     - -270.7 ps after its tree (stock tree, old RTL)
+     - not recorded
      - -104.7 ps, 1,837 endpoints, met (+0.6 ps) after repair
    * - hold buffers at the tree
      - 18,830
@@ -56,9 +56,10 @@ The stuck hold endpoint is captured by the save-list holding registers, behind t
 ``u_save_lists/u_held_gate``. On the clock tree database with placement parasitics the same path met
 hold at FF by 21.4 ps, with the capture clock at 353.9 ps (leaf ``clkbuf_2_0_0_u_save_lists/held_clk``)
 and the launch from a drain controller save-order register at 309.9 ps. With the global routes'
-parasitics the capture clock came some 146 ps later, so the leaf that missed the clock slew limit in
-``signoff_clean`` is again the one that the router detours over the congested banks. Hold repair
-can only add delay on the data side and did not follow. The clock nets are routed as any other net
+parasitics its slack fell by 146 ps. The capture leaf is the one that missed the clock slew limit in
+``signoff_clean`` over the congested banks, so a detoured clock leaf is the likely cause. That is
+reasoning, since the global route database was not written before the stop. Hold repair adds delay
+on the data side only and made no progress on it. The clock nets are routed as any other net
 in the congested area, which is the cause to remove first: route the clock nets with their rule on
 M5 to M7 ahead of the signals once the grid gives back the vertical tracks.
 
