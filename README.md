@@ -37,62 +37,61 @@ Figures from the placed design rest on typical-only SRAM views and are estimates
 
 The RTL is frozen at commit `94c9026` (three changes since `2630111`, each with its reason in
 `doc/floorplan.rst`), with a die of 211.572 x 295.38 um (62,494 um2) from the 46%
-starting utilization (`doc/floorplan.rst`). The design is not signed off. `make signoff` has run
-once from a clean checkout (commit `e3ab8bd`, runs `route_clean` and `signoff_clean`): the flow to
-GDS in 2 h 5 min, then every check of `signoff run` in both modes at SS, TT and FF with extracted
-parasitics, then the project's own checks. Its verdict is SIGNOFF FAIL: 19 checks pass (the
-sources, the bench, coverage, mutants, gatesim on both netlists, equiv, structure, crossings, size,
-placement, macros, grid, parasitics, corners, power, sdc, constrained, exceptions, goals); rtl,
-slack, electrical, clocks, routing, drc, lvs, ir and record miss. Each miss is listed in
-`signoff/pending` with its figure, and the run records under `runs/` give the commit and run of
-every figure. The own checks (scan shift through all 16 chains, four-state simulation, SLVT share
-and utilization, clock report) pass on the same database.
+starting utilization (`doc/floorplan.rst`). The design is not signed off. The last whole
+`make signoff` ran from a clean checkout of commit `e3ab8bd` on the RTL at `2630111` (runs
+`route_clean` and `signoff_clean`): the flow to GDS in 2 h 5 min, then every check of `signoff run`
+in both modes at SS, TT and FF with extracted parasitics, then the project's own checks. Its verdict
+was SIGNOFF FAIL: 19 checks passed (the sources, the bench, coverage, mutants, gatesim on both
+netlists, equiv, structure, crossings, size, placement, macros, grid, parasitics, corners, power,
+sdc, constrained, exceptions, goals); rtl, slack, electrical, clocks, routing, drc, lvs, ir and
+record missed. Each miss is listed in `signoff/pending` with its figure, and the run records under
+`runs/` give the commit and run of every figure. The own checks (scan shift through all 16 chains,
+four-state simulation, SLVT share and utilization, clock report) passed on the same database. The
+reworked flow (run `route_closure1`, commit `cda9fee`) reached global routing and was stopped in
+hold repair there, so no sign-off has judged the present design.
 
-Closed: the specification and review table (DR-1 to DR-18); every unit and all 21 macros at full
-size; the testbench and its reference model, written from the specification, with twelve runs that
-pass on the RTL, accept both outcomes of the two races that the specification leaves open, cover
-99.8% of the lines and 99.0% of the branches, catch 29 of 30 and 19 of 20 mutants, and pass on the
-synthesized and the final netlists from random and all-ones starts; both modes' SDC, with the
-clock window of design review row DR-9 carried between the two clocks only; full scan with 16
-chains, with the own scan shift simulation through every chain and the four-state simulation
-passing on the final database; the clock tree with `axi_clk` delayed to the `clk` registers that
-cross between the clocks (within 14.0 ps of them on the final database); synthesis that keeps the
-register arrays' names (`flow/synth.tcl`); a route and GDS from a clean checkout; CI with the
-sign-off of the sources and the flow through global placement.
+Closed: the specification and review table (DR-1 to DR-19, with DR-20 to DR-24 open); every unit and
+all 21 macros at full size; the testbench and its reference model, written from the specification,
+with twelve runs that pass on the RTL, the reset entry of each domain among their cases, accept both
+outcomes of the two races that the specification leaves open, cover 99.8% of the lines and 99.0% of
+the branches and catch 29 of 30 and 19 of 20 mutants; both modes' SDC, with the clock window of design
+review row DR-9 carried between the two clocks only; full scan with 16 chains, stitched again in
+clock-leaf order after the tree; a designed clock tree with placed clock gates, which met setup after
+its repair with 4,687 hold buffers where the stock tree needed 18,830 (run `route_closure1`); repair
+at global routing and after routing as stages of the flow (`make route-repair` in `make signoff`);
+synthesis that keeps the register arrays' names (`flow/synth.tcl`); CI with the sign-off of the
+sources, the bench's figures and the flow through global placement.
 
 Open:
 
-- Routing. Global routing keeps 455 overflowing routing cells over the datapath bands, where M6 is
-  the only horizontal layer (design review row DR-10). Detailed routing takes about 49 GB at 14
-  threads, so the machine needs swap beside its 48 GB, and is stopped after two iterations with
-  14,928 violations, which LVS sees as 832 shorts (`runs/route_clean.rst`). More room for the
-  crossings needs the floorplan again.
-- Timing. Setup misses by 415.6 ps at SS and hold by 132.9 ps at FF after routing, and 1,600 pins
-  exceed the slew limit at SS (`runs/signoff_clean.rst`), with no repair after routing in
-  `make signoff`. The repair on the routed database (then `make eco`, run `eco_clean`) took setup
-  to -220.8 ps, hold to -3.8 ps and the slew misses to 859 pins, judged by a partial
-  `signoff run`; the rest of setup most likely comes from the router's detours over the bands. That
-  repair is now a stage of `make signoff` (`make route-repair`), in rounds with the routes extracted
-  again, and timing is also repaired at global routing; neither has run on a whole flow yet.
-- Clock slew. 81 of 28,601 clock pins exceed the 60 ps limit at TT on the final database of run
-  `signoff_clean`, the worst 419.4 ps on the four `u_save_lists/held_wave` flops, whose leaf wire has
-  122 ps of wire delay at FF over about 30 um. The designed tree (run `cts_designed`) keeps every
-  clock pin under 45 ps at TT with placement parasitics (64.7 ps before); its routed figure is not
-  yet measured. Its skew, 109.8 ps at SS by the clock report, misses the 60 ps target, mostly
-  between gated branches.
-- IR drop. Sign-off read 7.74% against 2% at the staging slices, where the former grid had no M8.
-  The grid now has M8 pairs over the bands and wide M5 over every macro, and the flow's drop analysis
-  of the placed design reads 1.14% on VDD and 1.16% on VSS (run `grid_place`). Its stacks take 28 to
-  30 of the 525 M6 tracks and about 50 of the 130 M7 tracks over each slice. It has not yet been
-  routed or signed off.
-- rtl check: 2 of 29,022 registers (`u_regs.first_code[2:1]`, whose partners synthesis holds
-  constant) and 8 macro write enables undecided through them.
+- Routing. The datapath bands keep overflow at global routing, since M6 is the only horizontal layer
+  over the staging slices (design review rows DR-10 and DR-20). At stock margins without the tree the
+  present arrangement kept 308 overflowing routing cells, 243 over the outer save slices that the
+  drain controller's nets cross; four other arrangements did worse (`runs/floorplan_trials.rst`, and
+  the budget in `doc/floorplan.rst`, Band crossings). With the new power grid run `route_closure1`
+  kept 646 (M5 382). The last detailed route (`route_clean`) stopped after two iterations with 14,928
+  violations, which LVS saw as 832 shorts. The flow allows the overflow (`CSE_ALLOW_OVERFLOW`), takes
+  the clock tree's rule off for the router and lowers the M6 margin to 10% until the bands route
+  clean.
+- Timing. After routing, `signoff_clean` missed setup by 415.6 ps at SS and hold by 132.9 ps at FF,
+  with 1,600 slew misses at SS. In `route_closure1` the repair at global routing took setup from
+  -415.0 to -0.03 ps, and hold repair then stalled at -124.8 ps on a scan input of the save-list
+  holding registers, whose gated clock leaf is detoured over the congested banks
+  (`runs/route_closure1.rst`). The repair after routing has not yet run on a routed database.
+- Clock slew. 81 of 28,601 clock pins exceeded the 60 ps limit at TT in `signoff_clean`, the worst
+  419.4 ps on that same leaf. The designed tree keeps every clock pin under 45 ps at TT with placement
+  parasitics (run `cts_designed`); its routed figure is not yet measured. Its skew, 109.8 ps at SS by
+  the clock report, lies mostly between gated branches.
+- IR drop. Sign-off read 7.74% against 2% in `signoff_clean`. The grid with M8 over the bands reads
+  1.14% and 1.16% in the flow's own analysis of the placed design (run `grid_place`), but its M5
+  straps and stacks over the slices take the vertical tracks that routing needs (DR-20), so it is to
+  be redone with fewer, narrower straps.
+- rtl check: 2 of 29,022 registers (`u_regs.first_code[2:1]`) did not pair in `signoff_clean`. The RTL
+  at `94c9026` stores only the error-code bit that can differ; the check has not yet run on it.
 - Sign-off record: `runs/signoff.csv` holds the figures of run `signoff_first`; a whole run with
   `--record` on the design to be signed off is to replace it.
-- Hold buffers: 18,830 after the stock tree, most of them for scan inputs next to registers on
-  another branch. With the chains stitched again in leaf order after the designed tree, and the
-  clock gates placed, the same step inserts 1,332 (run `cts_designed`); a route of that database
-  is still to come.
+- Review rows DR-20 to DR-24: the grid's routing cost, the drop derivation, the descriptor table's
+  clock leaf, chains that end on port registers and the reading of the port skew bound.
 - The cell count is more than twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its
   lowest allowed value. The placed block holds about 28,700 flops, most of them storage that the
   specification calls for (three bits for each of 1,024 waves, two switch contexts, the
@@ -116,6 +115,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make do-cts`, `make do-route`, `make do-final`, `make do-gds` | One stage again on the results already built, whatever their dates. |
 | `make route-repair` | Repair of the routed database of `base` with its extracted parasitics, routed again where it changed and extracted again for up to three rounds, into the `repaired` variant, then its final report and GDS. |
 | `make clock-report`, `make remap-points` | Insertion delay and skew of both clocks at all, port and crossing registers; setup slack at the two translation points of the late remap. `CLOCK_STAGE` names the database (default `6_final`) of `FINAL_VARIANT` (default `repaired`). |
+| `make route-trial`, `make drc-png` | A global route of a placed database without the tree, with its use by layer and a picture, to judge a floorplan; the router's violations of one iteration by layer and region, with a picture. |
 | `make grid-drop` | The grid of `flow/pdn.tcl` built on the placed database, its static drop on both rails before routing, and the M6 and M7 tracks that it takes over each slice (`GRID_PDN=` judges the database's own grid). |
 | `make check-vt-share` | SLVT share (at most 32%) and utilization of `FINAL_ODB` (the repaired final database), with its failing case `check-vt-share-fault`. |
 | `make check-gates` | The scan shift simulation through every chain and the four-state simulation of the netlist, each with its failing case. |
