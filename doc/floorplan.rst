@@ -304,7 +304,7 @@ nearest its middle. The grid below is built for that.
      - 0.12, 0.072, 4.32
    * - M5, macros
      - straps over each macro, a VDD and VSS pair straddling the middle of a slice
-     - 0.504, 0.504, 2.784 (three pairs a slice)
+     - 0.216, 0.216, 2.784 (three pairs a slice)
    * - M8
      - pairs across the core width: six over each row of slices, one in each band gap, about one
        every 5.4 um in the control region
@@ -331,6 +331,14 @@ VDD straps on M9.
 - M8: 1.8 mA a strap from one slice, reaching M9 5.4 um away on both sides through 1.71 um of M8
   (0.23 ohm/um), 1.2 mV.
 - V8: at most 3.7 mA through some 200 cuts, 0.1 mV.
+
+The figures above are those of the first version of the grid, with macro straps of 0.504 um. A
+global route of the same placed design without the tree at stock margins kept 440 overflowing
+routing cells with those straps and 318 with straps of 0.216 um (runs ``trial_grid`` and
+``trial_gridnarrow``, floorplan trials record), so the straps are now 0.216 um. A narrower strap takes
+fewer cuts in a stack and has 2.3 times the resistance, and the flow's analysis of the placed design
+reads 12.13 mV (1.73%) on VDD and 12.15 mV (1.74%) on VSS at the slices, against 7.96 and 8.13 mV
+before (``make grid-drop``). The layer budget above is not yet redone for the narrower straps.
 
 Cells draw their current through the rails, the M2 to M5 cuts (20 ohm a stack), the cell straps on
 M5 and a single-cut stack of 28.2 ohm to M8, with 46 uA a stack at the default activity.

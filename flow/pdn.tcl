@@ -73,11 +73,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Wide M5 over the macros, with one row of cuts to each M8 strap so that a stack takes few M6
-# tracks. The sign-off's solver draws a macro's current from the middle of each pin strip, so one
+# M5 over the macros, with one row of cuts to each M8 strap so that a stack takes few M6
+# tracks. The straps are 0.216 um rather than 0.504, which gave a third of the overflow back to the
+# global route for 4 mV more drop. The sign-off's solver draws a macro's current from the middle of each pin strip, so one
 # VDD and VSS pair straddles the middle of a slice.
 set slice_width [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getWidth] / $dbu}]
-set macro_strap_width 0.504
+set macro_strap_width 0.216
 set macro_strap_pitch 2.784
 set macro_strap_offset [expr {fmod($slice_width / 2 - $macro_strap_width, $macro_strap_pitch)}]
 define_pdn_grid -macro -name sram -voltage_domains CORE \

@@ -55,3 +55,31 @@ by 13% and 28%. Spreading the slices over the core width let the drain controlle
 channels. Moving the north macros to the north edge spread it further into the bands. The
 present arrangement was kept for the next whole run, with the overflow allowed, and the budget is
 derived in the floorplan document.
+
+Grid trials (trial_grid, trial_gridnarrow)
+------------------------------------------
+
+Two later trials took the placed design of run ``route_closure1`` (RTL ``94c9026``, the grid with M8
+over the bands), once with its own grid and once with the grid built again with M5 macro straps of
+0.216 um instead of 0.504 um, and routed each globally without the tree at stock margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow (M2, M4, M5, M6, M7)
+     - Wire (um)
+     - Drop at the slices, VDD and VSS (``make grid-drop``)
+   * - ``trial_grid``
+     - 440 (40, 162, 7, 220, 8)
+     - 1,806,532
+     - 7.96 and 8.13 mV
+   * - ``trial_gridnarrow``
+     - 318 (51, 60, 3, 201, 2)
+     - 1,801,990
+     - 12.13 and 12.15 mV (1.74%)
+
+Without the tree, M5 hardly overflows with either grid, so the 382 M5 cells of ``route_closure1``
+came with the tree, its hold buffers and the repair, not from the straps alone. The narrower straps
+gave back 122 overflowing cells, most of them on M4 next to the stacks, and are taken into the flow.
+The pictures are ``runs/trial_grid_M6.png`` and ``runs/trial_gridnarrow_M6.png``.

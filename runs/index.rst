@@ -169,3 +169,14 @@ area without macros.
      - -
      - -
      - -
+   * - grid trials (``trial_grid``, ``trial_gridnarrow``), global route of the placed design of
+       ``route_closure1`` without the tree, stock margins
+     - RTL ``94c9026``
+     - global route
+     - -
+     - -
+     - -
+     - 440 and 318
+     - -
+     - -
+     - -
