@@ -206,8 +206,10 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        pairs over each slice row that the drop allows, narrower macro straps, stacks in line with
        the M6 tracks and pins clear of the stack rows, and the budget counts M5, M6 and M7 from the
        spacing tables.
-     - ``make route-trial`` and the global route of ``route_closure1``, by layer over the slice
-       columns; sign-off ``ir`` and ``routing``
+     - ``route_closure1`` kept 646 overflowing cells at global route (M5 382) with the tree. Without
+       the tree the grid's own cost was 440 overflowing cells with the 0.504 um macro straps and 318
+       with 0.216 um straps, which the flow now uses (runs ``trial_grid`` and ``trial_gridnarrow``),
+       at 1.74% of drop in the flow's analysis. Open: sign-off ``ir`` and ``routing`` on a route
    * - DR-21
      - The derivation of the grid's drop at a slice places the end stacks up to 3.2 um from the
        strap end where the script leaves 4.57 um, which gives about 7.6 mV instead of 6.4 mV

@@ -28,7 +28,7 @@ placed design of run `place_base` is in `runs/place_base.png`.
 | coverage | at least 90% of lines and branches | 99.8% of lines, 99.0% of branches | `signoff run --only coverage`, twelve bench runs |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run --only mutants` |
 | SLVT share | at most 32% of cells | 11.5% of 140,123 cells | `make check-vt-share`, run `route_clean` |
-| static IR drop | at most 2% per rail | 7.74% on VDD, 7.03% on VSS; with the new grid 1.14% and 1.16% on the placed design, not yet signed off | `signoff run`, run `signoff_clean`; `make grid-drop`, run `grid_place` |
+| static IR drop | at most 2% per rail | 7.74% on VDD, 7.03% on VSS; with the new grid 1.73% and 1.74% on the placed design by the flow's analysis, not yet signed off | `signoff run`, run `signoff_clean`; `make grid-drop`, run `trial_gridnarrow` |
 | outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
 
 Figures from the placed design rest on typical-only SRAM views and are estimates.
@@ -83,9 +83,10 @@ Open:
   parasitics (run `cts_designed`); its routed figure is not yet measured. Its skew, 109.8 ps at SS by
   the clock report, lies mostly between gated branches.
 - IR drop. Sign-off read 7.74% against 2% in `signoff_clean`. The grid with M8 over the bands reads
-  1.14% and 1.16% in the flow's own analysis of the placed design (run `grid_place`), but its M5
-  straps and stacks over the slices take the vertical tracks that routing needs (DR-20), so it is to
-  be redone with fewer, narrower straps.
+  1.14% and 1.16% in the flow's own analysis of the placed design (run `grid_place`), but its stacks
+  and straps over the slices take routing tracks (DR-20). With the M5 macro straps narrowed to
+  0.216 um a global route without the tree kept 318 overflowing cells instead of 440, and the same
+  analysis reads 1.73% and 1.74% (runs `trial_grid` and `trial_gridnarrow`).
 - rtl check: 2 of 29,022 registers (`u_regs.first_code[2:1]`) did not pair in `signoff_clean`. The RTL
   at `94c9026` stores only the error-code bit that can differ; the check has not yet run on it.
 - Sign-off record: `runs/signoff.csv` holds the figures of run `signoff_first`; a whole run with
