@@ -174,8 +174,10 @@ signoff:
 signoff-checks: signoff-command check-gates check-four-state-final check-vt-share check-vt-share-fault \
   clock-report
 
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
 signoff-command:
-	signoff run signoff/bernina_cse.toml -D variant=$(FINAL_VARIANT) --out build/signoff/full
+	signoff run signoff/bernina_cse.toml -D variant=$(FINAL_VARIANT) $(SIGNOFF_ARGS) --out build/signoff/full
 
 # clock insertion delay and skew at the port and crossing registers, on a stage of FINAL_VARIANT
 CLOCK_STAGE ?= 6_final

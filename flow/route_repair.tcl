@@ -67,7 +67,14 @@ define_process_corner -ext_model_index 0 X
 
 # The router's estimate misses its own detours, so each later round repairs what the extraction of
 # the previous round's wires shows.
-set rounds 3
+# While the global route keeps overflow, the routed database keeps the router's violations, and a
+# further round would repair against shorted wires: one round then, with the router's iteration
+# limit of the main flow (DETAILED_ROUTE_END_ITERATION).
+if {$::env(CSE_ALLOW_OVERFLOW)} {
+  set rounds 1
+} else {
+  set rounds 3
+}
 for {set round 1} {$round <= $rounds} {incr round} {
   set before [cell_connections]
   global_route -start_incremental
@@ -75,7 +82,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design_helper
   repair_timing_helper -setup
   unset_dont_use $delay_cells
-  repair_timing_helper -hold
+  repair_timing_helper -hold -max_iterations $::env(CSE_HOLD_ITERATIONS)
 
   # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell ahead of it, where its
   # setup slack leaves room for one at the slow corner. The paths are read out first, because the
@@ -156,6 +163,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # The router can stop on a pin without an access point (DRT-1231), on a net that the repair did
   # not touch. That net's wires are removed too and the router runs again.
   set route_args [list -output_drc $::env(REPORTS_DIR)/route_repair_drc.rpt -verbose 1]
+  if {$::env(CSE_ALLOW_OVERFLOW)} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
   set attempts 1
   while {[catch {detailed_route {*}$route_args} message]} {
     set stuck [nets_in_message $message]
