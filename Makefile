@@ -123,6 +123,7 @@ check-floorplan-fault:
 	grep "^FAIL macro_orientation" $(CHECKS)/floorplan_faults.log
 	grep "^FAIL pins" $(CHECKS)/floorplan_faults.log
 	grep "^FAIL scan_chains" $(CHECKS)/floorplan_faults.log
+	grep "^FAIL scan_chain_ends" $(CHECKS)/floorplan_faults.log
 	grep "^FAIL context_regions" $(CHECKS)/floorplan_faults.log
 
 # the flow's own traps, each on a faulty input that must stop it

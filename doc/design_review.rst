@@ -232,9 +232,14 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        of ``route_closure1``), since only the last flop is checked and swapped with the one before.
        The same gap would let a chain end on the first stage of a reset pipe.
      - minor
-     - Open. The stitch is to walk back to the last flop that is fed by neither a port nor a
-       synchronizer, and ``check-floorplan`` is to judge each chain's last flop.
-     - sign-off ``crossings``; ``check-floorplan`` with a faulty case
+     - Both stitches (``flow/scan_stitch.tcl`` at placement, ``flow/scan_restitch.tcl`` after the
+       tree) end each chain on its last flop that no input port feeds through buffers
+       (``flow/scan_ends.tcl``), and ``check-floorplan`` judges each chain's last flop
+       (``scan_chain_ends``). The check found chains 2, 12 and 13 ending on port registers on the
+       global placement of ``route_closure1``, and none on its tree database stitched again with
+       the new script. The flow run ``closure2`` started before this fix.
+     - ``make check-floorplan``; ``make check-floorplan-fault`` (a chain end traded with a port
+       register fails it); sign-off ``crossings``
    * - DR-24
      - The clock tree record compares a spread of 84.5 ps of the port registers with the port skew
        bound of 58.8 ps, which sign-off applies to each register's distance from the mean.

@@ -421,8 +421,9 @@ while a hop between two branches needs hold buffers for their skew. The flops ar
 their leaf net, and each leaf is placed at the mean of its flops. The leaves are split into the
 same 15 stripes and two halves by that mean, whole leaves to a stripe, and each half is run north
 or south leaf by leaf. Chain 15 takes the ``axi_clk`` leaves in the same way. The chains keep their
-ports and the buffers at them. No chain ends on a flop whose data input comes straight from an
-input port, the first stage of any synchronizer, and the design has none. On the placed database
+ports and the buffers at them. Both stitches end each chain on its last flop whose data input
+does not come from an input port through buffers only, which also keeps chain ends off the first
+stage of any synchronizer (``flow/scan_ends.tcl``). On the placed database
 of the current floorplan, the hops between leaves fell from 21,567 to 2,559 of 28,585, and the
 hold misses before repair from 11,232 endpoints (9,220 of them scan inputs) to 2,281 (285). The
 chain order is written to ``scan_chains.txt`` in the flow's reports, after placement and again
@@ -536,8 +537,8 @@ macro keep-outs.
      - outline, utilization, macro count, orientation and bands, keep-outs, context regions, pin
        edges and layers, routing layers, scan flops, scan enable and chains
    * - ``check-floorplan-fault``
-     - the same check on a copy with a turned slice, a moved pin, a cut chain and a moved context,
-       which must fail on each
+     - the same check on a copy with a turned slice, a moved pin, a chain ending on a port
+       register, a cut chain and a moved context, which must fail on each
    * - ``check-flow-traps``
      - the flow's stops on a constraint that matches nothing, a port without a delay, overlapping
        macros and a macro cut off its supply

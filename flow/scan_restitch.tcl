@@ -47,24 +47,7 @@ proc chain_end {bterm} {
   }
 }
 
-# A chain must not end on a flop whose data comes straight from an input port, the first stage
-# of any synchronizer.
-proc port_register {flop} {
-  set net [[$flop findITerm D] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return 1
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
+source [file join [file dirname [info script]] scan_ends.tcl]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -207,10 +190,7 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set new_hops 0
 set chain 0
 foreach order $chains start $chain_starts end $chain_ends {
-  set last [lindex $order end]
-  if {[port_register $last]} {
-    set order [linsert [lrange $order 0 end-1] end-1 $last]
-  }
+  set order [end_on_internal_flop $order]
   set net $start
   foreach flop $order {
     [$flop findITerm SI] connect $net

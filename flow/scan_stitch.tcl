@@ -65,9 +65,12 @@ proc pin_location {bterm} {
   return [list $x $y]
 }
 
+source [file join [file dirname [info script]] scan_ends.tcl]
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set chain 0
 foreach order $chains {
+  set order [end_on_internal_flop $order]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
 

@@ -314,11 +314,35 @@ foreach flop $scan_flops {
 }
 judge scan_enable [expr {$unenabled == 0}] "$unenabled scan flops not on scan_en"
 
+# a flop whose data comes from an input port through buffers only
+proc port_fed {flop} {
+  set net [[$flop findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master_name] && ![string match HB* $master_name]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 set chained 0
 set broken {}
+set port_ends {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
+  set last ""
   while 1 {
     set next {}
     set reached_out 0
@@ -334,6 +358,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {[llength $next] == 0} {
       if {!$reached_out} {
         lappend broken "chain $chain stops after $length flops"
+      } elseif {$last ne "" && [port_fed $last]} {
+        lappend port_ends "chain $chain on [$last getName]"
       }
       break
     }
@@ -342,7 +368,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
       break
     }
     incr length
-    set net [[[lindex $next 0] findITerm QN] getNet]
+    set last [lindex $next 0]
+    set net [[$last findITerm QN] getNet]
     if {$length > [llength $scan_flops]} {
       lappend broken "chain $chain loops"
       break
@@ -352,6 +379,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 judge scan_chains [expr {[llength $broken] == 0 && $chained == [llength $scan_flops]}] \
   "[join $broken {, }]; $chained of [llength $scan_flops] scan flops on chains"
+
+# A chain that ends on a port register, or on a synchronizer's first stage, carries the port's
+# timing into the scan output.
+judge scan_chain_ends [expr {[llength $port_ends] == 0}] "chains end on port registers: [join $port_ends {, }]"
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed"
