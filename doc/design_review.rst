@@ -244,5 +244,8 @@ the power grid and clock tree, which worked concrete cases through the floorplan
      - The clock tree record compares a spread of 84.5 ps of the port registers with the port skew
        bound of 58.8 ps, which sign-off applies to each register's distance from the mean.
      - minor
-     - Open. The record and the clock report are to state the bound as a distance from the mean.
-     - sign-off ``clocks``
+     - ``make clock-report`` prints each group's largest distance from its mean beside the
+       spread and states the bound so. On the tree database of ``route_closure1`` with placement
+       parasitics, the 2,319 ``clk`` port registers spread over 69.9 ps at SS and lie within
+       38.0 ps of their mean.
+     - sign-off ``clocks``; ``make clock-report``

@@ -113,8 +113,9 @@ Open
 - Skew misses its 60 ps target and is no better than the stock tree's. The free registers lie
   within 27 ps of each other (1% to 99%), the gated ones within 67 ps: each gated net has its own
   small tree, from one level for 5 registers to three for 43, and the builder balances them only
-  at the root. Port registers were 84.5 ps apart at SS by the clock report against the sign-off
-  bound of 58.8 ps, which sign-off judges on the routed database.
+  at the root. Port registers were 84.5 ps apart at SS by the clock report. The sign-off bound
+  of 58.8 ps applies to each register's distance from the mean, which this run's report did not
+  print, and sign-off judges it on the routed database.
 - Clock slew was judged with placement parasitics only. The route of the new leaves and the
   sign-off figure at TT with extracted parasitics are still to be seen.
 - The ``axi_clk`` balancing matched the crossing registers within 15 ps with clock wires on M5,

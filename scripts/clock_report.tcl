@@ -83,16 +83,22 @@ proc summary {name cells} {
     set slow_max [tcl::mathfunc::max {*}$slow]
     set fast_min [tcl::mathfunc::min {*}$fast]
     set fast_max [tcl::mathfunc::max {*}$fast]
-    puts [format "%-10s %-8s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $name $clock [llength $slow] \
-      $slow_min [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}] $slow_max [expr {$slow_max - $slow_min}] \
-      [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}] [expr {$fast_max - $fast_min}]]
+    set slow_mean [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}]
+    set fast_mean [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]
+    set slow_offset [expr {max($slow_max - $slow_mean, $slow_mean - $slow_min)}]
+    set fast_offset [expr {max($fast_max - $fast_mean, $fast_mean - $fast_min)}]
+    puts [format "%-10s %-8s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $name $clock [llength $slow] \
+      $slow_min $slow_mean $slow_max [expr {$slow_max - $slow_min}] $slow_offset \
+      $fast_mean [expr {$fast_max - $fast_min}] $fast_offset]
   }
 }
 
 puts "Clock insertion delay from the clock pin to the register clock pins, in ps, with $parasitics,"
-puts "late at the slow corner and early at the fast corner. Skew is the spread of insertion delay."
-puts [format "%-10s %-8s %9s %9s %9s %9s %9s %9s %9s" registers clock count "slow min" "slow mean" \
-  "slow max" "slow skew" "fast mean" "fast skew"]
+puts "late at the slow corner and early at the fast corner. Skew is the spread of insertion delay,"
+puts "offset the largest distance of one register from the mean, which the port skew bound of 5% of"
+puts "the period (58.8 ps for clk) limits at the port registers."
+puts [format "%-10s %-8s %9s %9s %9s %9s %9s %9s %9s %9s %9s" registers clock count "slow min" "slow mean" \
+  "slow max" "slow skew" "slow off" "fast mean" "fast skew" "fast off"]
 summary all [dict keys $registers]
 summary port $port_registers
 summary crossing $crossing_registers
