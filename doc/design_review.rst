@@ -225,6 +225,9 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        50 ps hold need at its 256 data inputs can grow by tens of ps.
      - minor
      - Open. The leaf is to be chosen from the macro's own data partners through their clock gates.
+       The partners' leaves lie behind their gates, so a buffer beside such a leaf would gate the
+       SRAM's clock with the partners' enable. The buffer must hang on the ungated net ahead of the
+       gate, with a delay that matches the gated branch.
      - ``make clock-report``; sign-off hold at the table's pins at FF
    * - DR-23
      - After the chains are stitched again in leaf order, a chain may end on an input port register
