@@ -214,3 +214,85 @@ route-repair-stage:
 remap-points:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/remap_points.tcl CSE_PATHS_STAGE=$(CLOCK_STAGE) \
 	  RUN_LOG_NAME_STEM=remap_points_$(CLOCK_STAGE) FLOW_VARIANT=$(FINAL_VARIANT)
+
+# Hand-off views of the frozen design and of the ECO, each into build/views/NAME. The SPEF is the
+# sign-off run's own extraction of the same database, and the Liberty models are timed with it.
+# VIEWS_PARASITICS=estimated times a database that is not routed with placement estimates instead.
+VIEWS_CORES ?= 4
+VIEWS_FROZEN_VARIANT ?= $(FINAL_VARIANT)
+VIEWS_ECO_VARIANT ?= eco
+VIEWS_FROZEN_SIGNOFF ?= $(ROOT)/build/signoff/full
+VIEWS_ECO_SIGNOFF ?= $(ROOT)/build/signoff/eco
+VIEWS_PARASITICS ?= extracted
+
+# one design, as views-frozen and views-eco set it
+VIEWS_NAME ?= frozen
+VIEWS_VARIANT ?= $(VIEWS_FROZEN_VARIANT)
+VIEWS_SIGNOFF ?= $(VIEWS_FROZEN_SIGNOFF)
+VIEWS_ODB ?= $(WORK_HOME)/results/asap7/bernina_cse/$(VIEWS_VARIANT)/6_final.odb
+VIEWS_GDS ?= $(dir $(VIEWS_ODB))6_final.gds
+VIEWS_DIR ?= $(ROOT)/build/views/$(VIEWS_NAME)
+
+views_input = test -f $(1) || { echo "views: no $(2) at $(1)" >&2; exit 1; }
+VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_CORES) -exit
+VIEWS_TIMING = CSE_ODB=$(VIEWS_ODB) CSE_VIEWS=$(VIEWS_DIR) CSE_PARASITICS=$(VIEWS_PARASITICS) \
+  CSE_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl
+VIEWS_SPEF_STEP = $(if $(filter extracted,$(VIEWS_PARASITICS)),views-spef)
+
+.PHONY: views views-frozen views-eco views-design views-gds views-layout views-spef views-liberty views-sdc
+views:
+	$(MAKE) views-frozen
+	$(MAKE) views-eco
+
+views-frozen:
+	$(MAKE) views-design VIEWS_NAME=frozen VIEWS_VARIANT=$(VIEWS_FROZEN_VARIANT) VIEWS_SIGNOFF=$(VIEWS_FROZEN_SIGNOFF)
+
+views-eco:
+	$(MAKE) views-design VIEWS_NAME=eco VIEWS_VARIANT=$(VIEWS_ECO_VARIANT) VIEWS_SIGNOFF=$(VIEWS_ECO_SIGNOFF)
+
+views-design: views-gds views-layout views-spef views-liberty views-sdc
+
+views-gds:
+	$(call views_input,$(VIEWS_ODB),database)
+	$(call views_input,$(VIEWS_GDS),GDS)
+	test $(VIEWS_GDS) -nt $(VIEWS_ODB) || { echo "views: $(VIEWS_GDS) is older than its database" >&2; exit 1; }
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/bernina_cse.gds
+
+# abstract LEF and the netlists with and without supply pins
+views-layout:
+	$(call views_input,$(VIEWS_ODB),database)
+	mkdir -p $(VIEWS_DIR)/logs
+	CSE_ODB=$(VIEWS_ODB) CSE_VIEWS=$(VIEWS_DIR) \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/layout.log $(ROOT)/scripts/views.tcl
+
+# SPEF of the sign-off run whose report lists this database
+views-spef:
+	$(call views_input,$(VIEWS_ODB),database)
+	$(call views_input,$(VIEWS_SIGNOFF)/report.json,sign-off report)
+	grep -q $$(sha256sum $(VIEWS_ODB) | cut -c1-64) $(VIEWS_SIGNOFF)/report.json || \
+	  { echo "views: the sign-off run in $(VIEWS_SIGNOFF) did not read $(VIEWS_ODB)" >&2; exit 1; }
+	mkdir -p $(VIEWS_DIR)
+	for corner in SS FF; do \
+	  $(call views_input,$(VIEWS_SIGNOFF)/parasitics/$$corner.spef,$$corner SPEF); \
+	  cp $(VIEWS_SIGNOFF)/parasitics/$$corner.spef $(VIEWS_DIR)/bernina_cse_$$corner.spef || exit 1; \
+	done
+
+# functional mode at SS and at FF, a session each
+views-liberty: $(VIEWS_SPEF_STEP)
+	$(call views_input,$(VIEWS_ODB),database)
+	mkdir -p $(VIEWS_DIR)/logs
+	$(VIEWS_TIMING) CSE_SDC=$(ROOT)/constraints/func.sdc CSE_CORNER=SS CSE_LIBS='$(call flow_setting,SLOW_LIB_FILES)' \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/liberty_SS.log $(ROOT)/scripts/views_timing.tcl
+	$(VIEWS_TIMING) CSE_SDC=$(ROOT)/constraints/func.sdc CSE_CORNER=FF CSE_LIBS='$(call flow_setting,FAST_LIB_FILES)' \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/liberty_FF.log $(ROOT)/scripts/views_timing.tcl
+
+# each mode's constraints as read on this database, reference pins resolved
+views-sdc: $(VIEWS_SPEF_STEP)
+	$(call views_input,$(VIEWS_ODB),database)
+	mkdir -p $(VIEWS_DIR)/logs
+	for mode in func shift; do \
+	  $(VIEWS_TIMING) CSE_SDC=$(ROOT)/constraints/$$mode.sdc CSE_MODE=$$mode \
+	    CSE_LIBS_SS='$(call flow_setting,SLOW_LIB_FILES)' CSE_LIBS_FF='$(call flow_setting,FAST_LIB_FILES)' \
+	    $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/sdc_$$mode.log $(ROOT)/scripts/views_sdc.tcl || exit 1; \
+	done
