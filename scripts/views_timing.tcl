@@ -1,5 +1,6 @@
 set corner $::env(CSE_CORNER)
 set views $::env(CSE_VIEWS)
+
 # timing groups on output pins in the kit's Liberty
 suppress_message STA 1212
 
@@ -13,6 +14,7 @@ read_db $::env(CSE_ODB)
 # parasitics
 if {$::env(CSE_PARASITICS) eq "estimated"} {
   source $::env(CSE_SET_RC)
+  # clock wires on M5, as the flow estimates them
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
