@@ -1,47 +1,422 @@
 Integration notes
 =================
 
-``bernina_cse`` is delivered as one hard block with its own power grid, for placement on the compute
-die between the shader-engine column (west) and the memory fabric (east).
+``bernina_cse`` is delivered as one hard block for the compute die, placed between the shader-engine
+column to the west and the memory fabric to the east. The die is 211.572 um wide and 295.38 um tall in
+ASAP7. It holds its own 21 SRAM macros and its own power grid. Signals use M1 to M7 inside the block,
+and M8 and M9 over the block carry its supply mesh, so the die routes nothing across it.
 
-Placement and pins
-------------------
+The pin positions below are read from the clock tree database of the frozen RTL
+(``build/flow/results/asap7/bernina_cse/base/4_cts.odb``). ``flow/pins.tcl`` places them at the
+floorplan, and no later step moves them. The other figures name the run or database they come from.
 
-The west and east edges are the long edges and carry the two 512-bit interfaces on M4 and M6. Line bits
-128b to 128b + 127 of both streams stand at the height of datapath band b, counted from the south, so
-the die-level routes of one byte group stay level. The north edge carries the queue scheduler,
-AXI4-Lite, interrupt, clock and reset pins on M5, with ``clk`` at the centre. The south edge carries
-the scan pins on M5. Signals use M1 to M7 inside the block, so M8 and M9 over the block are taken by
-its supply mesh.
+Pins
+----
+
+Every signal pin is a rectangle 0.24 um deep from the die edge and as wide as its layer's minimum
+width (0.024 um on M4 and M5, 0.032 um on M6). Positions are the pin centres, in um from the south
+west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (um)
+   * - west (x = 0)
+     - ``se_sv_data[511:0]``
+     - M4
+     - y 3.852 to 160.140
+   * - west
+     - ``se_rs_data[511:0]``
+     - M6
+     - y 3.984 to 160.336
+   * - west
+     - ``se_sv_valid``, ``se_sv_tag``, ``se_sv_credit``, ``se_rs_valid``, ``se_rs_tag``,
+       ``se_rs_credit``, ``se_sf_valid``, ``se_sf_data``, ``se_cmd_valid``, ``se_cmd_data``,
+       ``se_cmd_credit``
+     - M4 and M6 in turn
+     - y 160.428 to 215.676, in that order
+   * - east (x = 211.572)
+     - ``mf_rd_data[511:0]``
+     - M4
+     - y 3.852 to 160.140
+   * - east
+     - ``mf_wr_data[511:0]``
+     - M6
+     - y 3.984 to 160.336
+   * - east
+     - ``mf_wr_valid``, ``mf_wr_credit``, ``mf_rd_valid``, ``mf_rd_credit``, ``mf_rq_valid``,
+       ``mf_rq_addr``, ``mf_rq_credit``, ``mf_wr_addr``
+     - M4 and M6 in turn
+     - y 160.524 to 220.368, in that order
+   * - north (y = 295.38)
+     - ``qs_gang_valid``, ``qs_gang_ready``, ``qs_gang_data``, ``rst_n``
+     - M5
+     - x 12.588 to 104.076
+   * - north
+     - ``clk``
+     - M5
+     - x 105.804
+   * - north
+     - ``axi_clk``, ``axi_rst_n``, ``s_axi_*`` (AW, W, B, AR, R), ``irq``
+     - M5
+     - x 107.196 to 199.308
+   * - south (y = 0)
+     - ``scan_in[k]``, ``scan_out[k]`` in pairs from k = 0 in the west, ``scan_en`` between pairs 7
+       and 8
+     - M5
+     - x 14.748 to 196.860, ``scan_en`` at 105.804
+
+The two 512-bit streams of each long edge are interleaved bit by bit, so pins on one layer are
+0.306 um apart. Bits 128b to 128b + 127 of every stream stand at the height of datapath band b, the
+same on both edges, so a byte lane of the die-level route runs level across the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Bits
+     - M4 pins, y (um)
+     - M6 pins, y (um)
+   * - 0
+     - 0 to 127
+     - 3.852 to 42.684
+     - 3.984 to 42.832
+   * - 1
+     - 128 to 255
+     - 43.020 to 81.852
+     - 43.152 to 82.000
+   * - 2
+     - 256 to 383
+     - 82.140 to 121.020
+     - 82.320 to 121.168
+   * - 3
+     - 384 to 511
+     - 121.308 to 160.140
+     - 121.488 to 160.336
 
 Supply
 ------
 
-VDD and VSS are M9 straps of the block's mesh, 1.6 um wide and 1.0 um apart, a pair every 10.8 um
-across the whole width. The static drop limit of 2% per rail is measured from
-these pins and is taken by the block alone, so the drop of the die's grid up to the pins needs a budget
-of its own at the die level. The SRAM powers used for analysis are 4 mW for each save-list bank, 3 mW for each
-stage-buffer slice and 5 mW for the descriptor table.
+``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, running the height of the core from
+y 1.071 to 294.309 um. ``VSS`` has 20 straps from x 2.98 um and ``VDD`` 19 from x 5.58 um, each at a
+10.8 um pitch, 1.0 um apart within a pair. The die's supply must land on these straps on M9 over
+their length, as the sign-off analysis feeds them.
 
-Clocks and resets
------------------
+The specification limits the static drop to 2% of the supply on each rail (Specification, Timing
+targets), 14 mV at the typical 0.7 V. The block's sign-off limits hold that whole 2% for the block
+alone, measured from its M9 straps with the straps held at the supply. The drop of the die's grid
+from the bumps to the straps adds to it, so the die level needs a share of its own. If the chip is
+held to 2% at the cells, the die's share is 2% less the block's own drop. The SRAM powers used in the
+analysis are 4 mW for each save-list bank, 3 mW for each staging slice and 5 mW for the descriptor
+table (Floorplan and flow, Power grid).
 
-``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` at half the frequency and its rising
-edges within 50 ps of every second ``clk`` edge at the pins. The block has no synchronizer between them.
-Both resets are synchronous to their own clock. Link partners on the west and east edges must share
-``rst_n`` and count credits and transfers from the fourth rising edge after it is high at the pin.
+.. list-table::
+   :header-rows: 1
 
-Timing budgets
---------------
+   * - Figure
+     - VDD
+     - VSS
+     - Source
+   * - limit of the block
+     - 2% (14 mV)
+     - 2% (14 mV)
+     - sign-off limits
+   * - present grid, placed design
+     - 1.73%
+     - 1.74%
+     - flow's analysis, run ``trial_gridnarrow``
+   * - left for the die under a 2% chip limit
+     - 0.27% (1.9 mV)
+     - 0.26% (1.8 mV)
+     - from the row above
+   * - previous grid, routed design
+     - 7.74%
+     - 7.03%
+     - sign-off, run ``signoff_clean``
 
-The block meets its timing with the port budgets of the specification chapter. A partner must deliver
-inputs, and capture outputs, within the time outside the block that those budgets give: 530 ps west,
-420 ps east, 470 ps north on ``clk``, and 1,050 ps on ``axi_clk`` for AXI4-Lite. In scan shift mode
-both clocks run at 10 ns and ``scan_en`` is held at 1.
+The present grid has not yet been signed off on a routed database, so the die's share above is an
+estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Drives
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - every unit except the AXI4-Lite slave, and the 21 SRAMs
+   * - ``axi_clk``
+     - 2.352 ns (425 MHz)
+     - the AXI4-Lite slave, about a hundred registers
+
+``axi_clk`` is divided synchronously from ``clk`` outside the block. Each of its rising edges must
+reach the pin within 50 ps of every second rising edge of ``clk``. The block has no synchronizer
+between the two clocks, and their crossings are timed as synchronous paths. The constraints add the
+50 ps window to the uncertainty between the clocks only, which is then 85 ps for setup and 58 ps for
+hold. A divider that cannot hold the window at the pins breaks these paths in silicon although the
+block's own sign-off passes.
+
+Inside the block each clock has its own tree, and the ``axi_clk`` tree starts with a buffer chain
+that delays it to the mean arrival of the ``clk`` registers it exchanges data with (Floorplan and
+flow, Clock tree). The Liberty models give the insertion delay from each pin to the registers. The
+figures below come from the models built on the clock tree database named above, with placement
+estimates for the wires, and will change on the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS min (ps)
+     - SS max (ps)
+     - FF min (ps)
+     - FF max (ps)
+   * - ``clk``
+     - 329
+     - 442
+     - 215
+     - 294
+   * - ``axi_clk``
+     - 436
+     - 448
+     - 257
+     - 264
+
+In scan shift mode both clock ports are driven at 10 ns by the tester.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite slave. Both are active low and
+synchronous to their own clock, registered on entry, and timed as data inputs. ``rst_n`` has the
+north budget on ``clk`` and ``axi_rst_n`` the AXI4-Lite budget on ``axi_clk``. Link partners on the
+west and east edges must share ``rst_n`` and count credits and transfers from the fourth rising edge
+at which it is sampled high. What each reset does alone, and what the ports show while it is
+asserted, is given in Interface, Clocks and resets.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFH``), stitched into 16 chains between ``scan_in[k]`` and
+``scan_out[k]``. Chains 0 to 14 hold the ``clk`` flops, in 15 stripes of the core from west to east,
+and chain 15 holds the ``axi_clk`` flops, so no chain crosses a clock. ``SDFH`` has only an inverted
+output, so a chain inverts at every flop, and the table gives the polarity from ``scan_in`` to
+``scan_out``. ``scan_en`` at 1 selects shift and opens every clock gate through its test enable. It
+must be held at 0 in functional operation.
+
+The chains below are traced on the clock tree database named above (28,634 scan flops). The
+repair after routing adds buffers and no flops, but a rebuilt database is stitched afresh, so the
+lengths must be taken from the routed database that is handed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Polarity
+   * - 0, 1, 2, 3, 4
+     - ``clk``
+     - 1,907, 1,895, 1,899, 1,907, 1,905
+     - inverting
+   * - 5
+     - ``clk``
+     - 1,892
+     - true
+   * - 6, 7, 8, 9
+     - ``clk``
+     - 1,901, 1,911, 1,911, 1,897
+     - inverting
+   * - 10, 11, 12
+     - ``clk``
+     - 1,896, 1,902, 1,904
+     - true
+   * - 13, 14
+     - ``clk``
+     - 1,903, 1,903
+     - inverting
+   * - 15
+     - ``axi_clk``
+     - 101
+     - inverting
+
+Port budgets
+------------
+
+Each budget is the time outside the block, from the clock edge to the input pin or from the output
+pin to the capturing edge (Specification, Timing targets). It counts from the mean arrival of the
+clock at the block's registers, not from the clock pin, so the die's tree must clock each partner's
+registers at about the insertion delay given above. Every port is registered inside the block. The
+minimum delay is 0 on every port. Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs
+with a load of 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Input and output delay (ps)
+     - Left inside the block, less the setup uncertainty (ps)
+   * - west
+     - ``se_*``
+     - ``clk``
+     - 530
+     - 611
+   * - east
+     - ``mf_*``
+     - ``clk``
+     - 420
+     - 721
+   * - north
+     - ``qs_*``, ``irq``, ``rst_n``
+     - ``clk``
+     - 470
+     - 671
+   * - north
+     - ``s_axi_*``, ``axi_rst_n``
+     - ``axi_clk``
+     - 1,050
+     - 1,267
+   * - south
+     - ``scan_in[0:14]``, ``scan_out[0:14]``, ``scan_en``
+     - ``clk``
+     - 294
+     - 847
+   * - south
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``axi_clk``
+     - 294
+     - 2,023
+
+The scan budget is a quarter of the ``clk`` period, because the flow times ``scan_en`` at the
+functional period. In scan shift mode the other ports keep their delays, and the scan ports get a
+quarter of the 10 ns shift period (2,500 ps).
 
 Views
 -----
 
-``make`` builds the block from its RTL with OpenROAD-flow-scripts. The flow's results folder holds the
-synthesized netlist, the placed database, and, once routed, the GDS, DEF, SPEF and SDC. Which views
-exist for the current release, and which checks they have passed, is stated in the README.
+``make views`` builds the views of the frozen design into ``build/views/frozen`` and those of the
+ECO into ``build/views/eco``. None of them is kept in the repository. Each step reads the final
+database of its flow variant and stops with an error when that database, or any other input it
+names, is missing. The steps call OpenROAD directly and run no stage of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Command
+     - Built by
+   * - GDS
+     - ``bernina_cse.gds``
+     - ``make views-gds``
+     - a copy of the variant's ``6_final.gds``, which must be newer than its database
+   * - abstract
+     - ``bernina_cse.lef``
+     - ``make views-layout``
+     - ``write_abstract_lef -bloat_occupied_layers``, so M1 to M7 are blocked over the whole block
+   * - netlist
+     - ``bernina_cse.v``, ``bernina_cse.pg.v``
+     - ``make views-layout``
+     - ``write_verilog``, without supply pins and without taps, fill and decaps, then with
+       ``-include_pwr_gnd`` and every cell
+   * - parasitics
+     - ``bernina_cse_SS.spef``, ``bernina_cse_FF.spef``
+     - ``make views-spef``
+     - a copy of the sign-off run's extraction at each corner
+   * - timing model
+     - ``bernina_cse_SS.lib``, ``bernina_cse_FF.lib``
+     - ``make views-liberty``
+     - ``write_timing_model`` in functional mode, one OpenROAD session for each corner
+   * - constraints
+     - ``bernina_cse_func.sdc``, ``bernina_cse_shift.sdc``
+     - ``make views-sdc``
+     - ``write_sdc`` after each mode is read on the database with both corners loaded
+
+``make views-frozen`` and ``make views-eco`` build one design each. The variables below select the
+inputs, and ``VIEWS_ODB`` runs the steps on any other database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``VIEWS_FROZEN_VARIANT``
+     - ``FINAL_VARIANT`` (``repaired``)
+   * - ``VIEWS_ECO_VARIANT``
+     - ``eco``
+   * - ``VIEWS_ODB``
+     - the variant's ``6_final.odb`` under ``build/flow/results/asap7/bernina_cse``
+   * - ``VIEWS_FROZEN_SIGNOFF``, ``VIEWS_ECO_SIGNOFF``
+     - ``build/signoff/full``, ``build/signoff/eco``
+   * - ``VIEWS_PARASITICS``
+     - ``extracted``, or ``estimated`` for placement estimates on a database that is not routed
+   * - ``VIEWS_DIR``
+     - ``build/views/frozen`` or ``build/views/eco``
+   * - ``VIEWS_CORES``
+     - 4 threads
+
+Parasitics
+~~~~~~~~~~
+
+The platform ships one set of extraction rules, with no via resistance. The sign-off command
+extracts the routed database itself at each corner, adds the kit's cut resistances, and times the
+block with the result. The views take that extraction instead of a second one, so the SPEF, the
+timing models and the sign-off slack rest on the same parasitics. ``make views-spef`` copies
+``parasitics/SS.spef`` and ``parasitics/FF.spef`` from the sign-off run's folder, and only after
+checking that the run's ``report.json`` lists the SHA-256 of the database being handed off. A whole
+sign-off run on that database must therefore come first (``make signoff-command`` for the frozen
+design). With one set of rules the SS and FF files carry the same resistance and capacitance, and the
+corners differ only in the cell libraries. The SPEF keeps the slashes of the flat layout in its names
+and says so with ``*DIVIDER |``, which a reader must honour.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that has only its own corner's libraries loaded, because with
+both corners loaded the fast model takes the slow corner's clock-to-output delays. The functional
+constraints are read with ``set_driving_cell`` left out, since ``write_timing_model`` would add the
+driving cell of each clock port to every arc. On the clock tree database named above that added
+33 ps to every clock-to-output arc at SS.
+
+The arcs count from the clock pins and include the insertion delay. They carry the block's 5%
+derates (10% on the SRAMs), so the die should not derate the block's instance again. Clock
+uncertainty is not in the models and is applied at the die.
+
+The models cover functional mode alone. With ``scan_en`` held at 1, OpenSTA passes no rising edge
+through an ICG cell of the stock Liberty, and a shift-mode model left 17,913 endpoints unconstrained
+on the same database. Scan shift at the die level is timed flat, with the netlist, the SPEF and the
+shift constraints of the block.
+
+Status
+~~~~~~
+
+No routed database of the frozen design or of the ECO exists yet, so no view of either has been
+built. The steps were run on the clock tree database named above, with ``VIEWS_ODB`` set to it,
+``VIEWS_PARASITICS=estimated`` and ``VIEWS_DIR=build/views/base_4_cts``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Result
+   * - ``bernina_cse.lef``
+     - built, 0.40 MB, 2,511 signal pins, ``VDD`` and ``VSS``
+   * - ``bernina_cse.v``, ``bernina_cse.pg.v``
+     - built, 25.8 MB and 29.8 MB, 126,114 and 136,275 instances
+   * - ``bernina_cse_SS.lib``, ``bernina_cse_FF.lib``
+     - built from placement estimates, 2.0 MB each, read back by OpenROAD with the abstract
+   * - ``bernina_cse_func.sdc``, ``bernina_cse_shift.sdc``
+     - built from placement estimates, 1.1 MB each, the functional one read back by OpenSTA on
+       ``bernina_cse.v`` without a warning
+   * - ``bernina_cse.gds``
+     - not built, the step stops because the database has no ``6_final.gds``
+   * - SPEF
+     - not built, the step stops because no sign-off run has read this database
