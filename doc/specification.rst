@@ -70,8 +70,8 @@ Clocking and reset
      - the AXI4-Lite slave
 
 ``axi_clk`` is divided from the same source outside the block. Its edges coincide with every second
-edge of ``clk`` within 50 ps either way at the pins, and the constraints carry that window as early and
-late source latency. The two clocks are timed together as synchronous clocks, with no synchronizer and
+edge of ``clk`` within 50 ps either way at the pins, and the constraints add that window to the setup
+and hold uncertainty of the paths between the two clocks, not to paths within one clock. The two clocks are timed together as synchronous clocks, with no synchronizer and
 no exception between them, and the ``axi_clk`` tree is balanced to the ``clk`` tree at the registers
 that cross.
 
