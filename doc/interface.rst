@@ -572,10 +572,54 @@ one. The contents of the descriptor table and the banks are unknown after power-
 Late change: compute-unit remap
 -------------------------------
 
-Not built in the frozen design. A 40-entry table at 0x4000 + 4u will translate the unit field of each
-save-list read before it drives a command or the demand count. Entries keep the raw unit. A write to the
-table is accepted only while no wave is live and no gang is pending, restoring, draining or saving,
-and gets SLVERR otherwise.
+The late change adds a compute-unit remap table and is built as an ECO of the frozen design. The frozen
+design does not decode the table's addresses: a read of 0x4000 to 0x409C gets SLVERR with data 0, and a
+write gets SLVERR and changes nothing.
+
+The table holds one entry for each raw unit number 0 to 39 that a save-list entry can name. Every launch,
+restore and save command carries the unit that the table gives for the raw unit of its entry, and the
+demand of a gang at resume is counted on those units, both for ``ERR_DEMAND`` and for the grant. Units
+named by slot-free events, ``UNIT_FREE`` and ``UNIT_MAP`` are translated units. Several raw units may
+share one translated unit. Save-list entries keep the raw unit. The block's write-backs at launch,
+restore and save store the raw unit that they read, so each command is translated exactly once and a
+saved gang is restored through the table in force at its resume. A wave to start whose raw unit is 40 or
+above refuses its gang with ``ERR_ENTRY``, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x4000 + 4u
+     - ``UNIT_REMAP[u]``
+     - RW
+     - u
+     - Bits 5:0, the unit that commands and the demand use for raw unit u (0 to 39). Bits 31:6 read as
+       0 and are ignored on write.
+
+A write to ``UNIT_REMAP`` is accepted only while no wave is live and no gang is pending, restoring,
+draining or saving. Otherwise it gets SLVERR and the table is unchanged. Idle and saved gangs, and
+running gangs without a live wave, do not block a write. A write whose byte 0 is enabled and holds a
+unit of 40 or above also gets SLVERR and changes nothing. A write with byte 0 disabled changes nothing
+and is answered like an accepted one. Reads are answered at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A remap write that meets a gang becoming pending, or a slice expiring, or the last live wave
+       retiring
+     - Either refused, or accepted. An accepted write takes effect before the first translation of that
+       switch.
+
+The table is held in the core domain, where the register block writes it on ``clk``. A core reset alone
+returns every entry to the identity. An AXI reset alone leaves the table unchanged, except that a
+table write in progress may or may not have taken effect, as for every other register. Commands that
+the core domain sends during an AXI reset use the table as it stands.
 
 Performance
 -----------
