@@ -296,3 +296,13 @@ views-sdc: $(VIEWS_SPEF_STEP)
 	    CSE_LIBS_SS='$(call flow_setting,SLOW_LIB_FILES)' CSE_LIBS_FF='$(call flow_setting,FAST_LIB_FILES)' \
 	    $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/sdc_$$mode.log $(ROOT)/scripts/views_sdc.tcl || exit 1; \
 	done
+
+# Sources of the late remap change: a fresh copy of rtl/, tb/, doc/ and design.json with
+# eco/remap.patch applied. A hunk whose context does not match exactly stops the target.
+ECO_SRC = build/eco/src
+.PHONY: eco-source
+eco-source:
+	rm -rf $(ROOT)/$(ECO_SRC)
+	mkdir -p $(ROOT)/$(ECO_SRC)
+	cd $(ROOT) && cp -r rtl tb doc design.json $(ECO_SRC)/
+	patch -d $(ROOT)/$(ECO_SRC) -p1 -F 0 -s --no-backup-if-mismatch < $(ROOT)/eco/remap.patch
