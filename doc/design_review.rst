@@ -59,8 +59,9 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        ``demand_unit`` and 231 ps into the command's unit register. On the final database of run
        ``route_first``, with extracted parasitics and no repair after the tree, 997.5 ps and 81.0 ps.
        On the final database of run ``route_clean``, the same way, 900.4 ps and 112.6 ps, and after
-       its repair on the routed database (run ``eco_clean``) 898.6 ps and 121.6 ps. Open: the ECO bench with a chained
-       remap
+       its repair on the routed database (run ``eco_clean``) 898.6 ps and 121.6 ps. ECO bench
+       ``test=remap``: harvested units, the demand on translated units, and unit 5 to 6 and 6 to 7 over
+       two save and restore round trips with the entries read back raw
    * - DR-6
      - Core reset alone: the AXI slave hands a write to a register file in reset. AXI reset alone: a
        stale read answer is returned after release.
@@ -166,7 +167,8 @@ the power grid and clock tree, which worked concrete cases through the floorplan
      - serious
      - Remap writes are accepted only while no wave is live and no gang is pending, restoring, draining
        or saving, and get SLVERR otherwise.
-     - open: part of the late change
+     - ECO bench ``test=remap``: SLVERR and an unchanged table under each busy condition, acceptance
+       while running gangs have no live wave, and a reset of each domain alone with the table in use
    * - DR-18
      - A gang resumed from saved whose waves have no restore lines is granted while the lines of the gang
        restored before it are held back by ``se_rs`` credits. The block keeps it restoring, with its

@@ -564,11 +564,108 @@ Not covered
 * A table write cut by a reset. The model makes its bytes unknown even when its address had not yet been
   accepted, and no run cuts one, so this path is untested.
 
-Planned for the late change
----------------------------
+Late change
+-----------
 
-The compute-unit remap is not built, so these cases wait for its bench. A chained remap (unit 5 to 6,
-then 6 to 7) over two save and restore round trips must send every command to the translated unit
-while each entry keeps its raw unit. A remap write while a wave is live, or while a gang is pending,
-restoring, draining or saving, must get SLVERR and leave the table unchanged. The frozen design's
-timing report must show the slack at both translation points.
+The compute-unit remap is verified on the ECO's copy of the sources (``make eco-source``), whose bench
+``eco/remap.patch`` extends, and is judged by ``signoff/bernina_cse_eco.toml``. The copy's model holds
+the table, which every core reset returns to the identity. Every expected launch, restore and save
+command and the demand of every load go through it, and a save command must also name the translation of
+its entry's raw unit. A remap write is refused by the rule of the interface chapter. A write issued less
+than 64 cycles before a change of that rule, as the model sees it, may meet the change on either side in
+the block, so its response decides, as for descriptor writes. A remap write cut by a reset leaves its
+entry unknown, and a command that needs an unknown entry fails the run as a fault of the test.
+
+The bench holds at most twelve runs, so the copy runs ``review_save`` and ``review_resume`` one after
+the other in ``+test=review_save,review_resume``, each with its own watchdog, and adds
+``+test=remap``. Its ``+test=errors`` checks the unmapped address 0x40A0 in place of 0x4000.
+``+test=remap`` covers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Covers
+     - Design-review rows
+   * - Register map
+     - Every entry reads as the identity after reset. 0x40A0, 0x40FC and 0x4100 get SLVERR. Every entry
+       is written with bits 31:6 set and read back. A write without byte 0 leaves its entry, units 40
+       and 63 are refused, and a write of byte 0 alone is taken.
+     -
+   * - Harvested units
+     - Units 10 and 11 harvested, raw units 10 to 37 translated two units up. A gang of two six-wave
+       queues on raw units 6 to 14 is launched, saved and restored, every command on its translated
+       unit, and ``UNIT_FREE`` and ``UNIT_MAP`` of units 6 to 17 are read while it runs.
+     - DR-5
+   * - Demand
+     - Raw units 20 and 21 both translated to 22, so a gang of 33 waves there is refused with
+       ``ERR_DEMAND`` although neither raw unit has more than 17. A gang of 16 waves on raw unit 30,
+       translated to 25, stays pending while 20 waves of another gang hold unit 25, and is granted once
+       four of them end.
+     - DR-5
+   * - Chained remap
+     - Unit 5 to 6 and 6 to 7 over two save and restore round trips of a four-wave queue. Every command
+       goes to unit 6 or 7, and the entries read back with units 5 and 6 after each step.
+     - DR-5
+   * - Refusals
+     - SLVERR and an unchanged read-back for a live wave of a running gang, a draining gang, a saving
+       gang whose waves are all saved while ``mf_wr`` credits hold its lines back, a restoring gang that
+       sends no command while ``se_cmd`` credits are held back, and pending gangs, by a write that
+       reaches the block while three gangs load and are refused with ``ERR_AREA``. Each case but the
+       last has no other busy condition. A write is accepted while the only running gangs have no live
+       wave, and after each case ends.
+     - DR-17
+   * - Resets
+     - A core reset alone while a save and a restore stream through the harvested table, with a table
+       read outstanding and another issued in the reset. Every entry reads the identity afterwards and
+       the next launch is untranslated. An AXI reset alone while a save streams, cutting a table read.
+       The table is kept, a read issued as the reset ends gets the harvested value, and the save and two
+       restores after it are translated. A table write cut by an AXI reset is written again.
+     - DR-6, DR-17
+
+``signoff run signoff/bernina_cse_eco.toml --only design,bench,coverage,mutants -j 4`` passes all
+twelve runs in 15.8 s together, with 1,000 lines per 1,000 cycles and a latency of 5 cycles each way.
+Coverage reaches 99.7% of lines (1,677 of 1,682) and 99.0% of branches (590 of 596), and no place that
+the change adds is left out. The mutants caught are 29 of 30 and 19 of 20, with the two survivors of the
+frozen design's section above. That draw puts no mutant in the added logic, so the scratch changes
+below, each built and run once, show what ``+test=remap`` catches there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch change of the patched RTL
+     - First failure of ``+test=remap``
+   * - Pending left out of the busy flag
+     - ``write 00000008 to 4024 answered 0, expected 2`` (the pending case)
+   * - Restoring left out
+     - The same message, at the restoring case
+   * - Saving left out
+     - The same message, at the saving case
+   * - Live waves left out, or the busy flag ignored
+     - The same message, at the live wave of the running gang
+   * - Draining left out
+     - None. A draining gang has a live wave in every cycle but the one in which it becomes idle, so the
+       live term covers it.
+   * - Demand counted on raw units
+     - ``read of 0328 gave 0000001e, expected 00000020``: the grant took slots from the harvested unit
+       10
+   * - Commands on raw units
+     - ``launch command q0 w4 (raw 0000001002200028) differs from expected op 0 q0 w4 unit 12 ...``
+   * - Save commands alone on raw units
+     - ``save command q0 w4 (raw 000000100220002a) names unit 10, but raw unit 10 translates to 12``
+   * - Launch write-back built from the translated unit
+     - ``read of 2020 gave 0008000c, expected 0008000a``
+   * - Table not reset to the identity
+     - ``read of 4004 gave 00000000, expected 00000001``
+   * - Unit range check left out
+     - ``write 00000028 to 400c answered 0, expected 2``
+   * - Byte 0 strobe ignored
+     - ``read of 400c gave 00000027, expected 00000018``
+
+Not covered by the copy's bench:
+
+* Random traffic through a table that is not the identity. The random runs keep the identity.
+* A remap write racing a change of the rule other than a load, and a remap write cut by a core reset.
+* Unaligned remap addresses.
+
+The frozen design's timing report must show the slack at both translation points.
