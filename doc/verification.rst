@@ -624,8 +624,8 @@ the other in ``+test=review_save,review_resume``, each with its own watchdog, an
      - DR-6, DR-17
 
 ``signoff run signoff/bernina_cse_eco.toml --only design,bench,coverage,mutants -j 4`` passes all
-twelve runs in 15.8 s together, with 1,000 lines per 1,000 cycles and a latency of 5 cycles each way.
-Coverage reaches 99.7% of lines (1,677 of 1,682) and 99.0% of branches (590 of 596), and no place that
+twelve runs in 19.0 s together, with 1,000 lines per 1,000 cycles and a latency of 5 cycles each way.
+Coverage reaches 99.7% of lines (1,678 of 1,683) and 99.0% of branches (588 of 594), and no place that
 the change adds is left out. The mutants caught are 29 of 30 and 19 of 20, with the two survivors of the
 frozen design's section above. That draw puts no mutant in the added logic, so the scratch changes
 below, each built and run once, show what ``+test=remap`` catches there.
@@ -649,7 +649,7 @@ below, each built and run once, show what ``+test=remap`` catches there.
    * - Demand counted on raw units
      - ``read of 0328 gave 0000001e, expected 00000020``: the grant took slots from the harvested unit
        10
-   * - Commands on raw units
+   * - Launch and restore commands on raw units
      - ``launch command q0 w4 (raw 0000001002200028) differs from expected op 0 q0 w4 unit 12 ...``
    * - Save commands alone on raw units
      - ``save command q0 w4 (raw 000000100220002a) names unit 10, but raw unit 10 translates to 12``

@@ -358,15 +358,17 @@ diff -ruN a/rtl/cse_resume_arb.sv b/rtl/cse_resume_arb.sv
  );
  
    import cse_pkg::*;
-@@ -92,10 +95,15 @@
+@@ -92,10 +95,17 @@
    localparam logic [1:0] ARB_GRANT = 2'd2;
    localparam logic [1:0] ARB_WALK = 2'd3;
  
 -  // Compute-unit translation, the identity until the remap table is added. It is used at exactly two
 -  // places, demand_unit and command_unit, each followed by a register so that a 40-entry lookup fits.
 +  // Compute-unit translation through the remap table. It is used at exactly two places, demand_unit and
-+  // command_unit, each followed by a register so that a 40-entry lookup fits. A raw unit of 40 or above
-+  // translates to 0, which is harmless because its gang is refused with ERR_ENTRY before any command.
++  // command_unit, each followed by a register so that a 40-entry lookup fits. The command stage
++  // translates both of its sources ahead of the select, which keeps the lookup off the late take_save
++  // path. A raw unit of 40 or above translates to 0, which is harmless because its gang is refused with
++  // ERR_ENTRY before any command.
    function automatic logic [5:0] unit_translate(input logic [5:0] raw_unit);
 -    return raw_unit;
 +    logic [5:0] physical;
@@ -377,49 +379,6 @@ diff -ruN a/rtl/cse_resume_arb.sv b/rtl/cse_resume_arb.sv
    endfunction
  
    function automatic logic [31:0] lowest_slot(input logic [31:0] value);
-@@ -244,6 +252,7 @@
-   logic        take_save;
-   logic        take_restore;
-   logic        take;
-+  logic [5:0]  source_unit;
- 
-   logic        command_valid;
-   logic        command_save;
-@@ -310,6 +319,7 @@
-   assign take_save = save_command_valid && save_command_accept;
-   assign take_restore = wave_valid && wave_ready;
-   assign take = take_save || take_restore;
-+  assign source_unit = take_save ? save_command_unit : wave_unit;
- 
-   always_ff @(posedge clk) begin
-     if (!local_rst_n)
-@@ -333,8 +343,6 @@
-     command_save <= take_save;
-     if (take_save) begin
-       command_op <= CMD_SAVE;
--      command_unit <= unit_translate(save_command_unit);
--      command_raw_unit <= save_command_unit;
-       command_slot <= save_command_slot;
-       command_queue <= save_command_queue;
-       command_wave <= save_command_wave;
-@@ -343,8 +351,6 @@
-       command_priority <= save_command_priority;
-     end else begin
-       command_op <= ctx_saved ? CMD_RESTORE : CMD_LAUNCH;
--      command_unit <= unit_translate(wave_unit);
--      command_raw_unit <= wave_unit;
-       command_slot <= '0;
-       command_queue <= wave_queue;
-       command_wave <= wave_number;
-@@ -352,6 +358,8 @@
-       command_lines <= wave_lines;
-       command_priority <= wave_priority;
-     end
-+    command_unit <= unit_translate(source_unit);
-+    command_raw_unit <= source_unit;
-     command_base <= wave_base;
-     command_offset <= wave_offset;
-   end
 diff -ruN a/tb/bernina_cse_tb.sv b/tb/bernina_cse_tb.sv
 --- a/tb/bernina_cse_tb.sv
 +++ b/tb/bernina_cse_tb.sv
@@ -526,7 +485,7 @@ diff -ruN a/tb/cse_ref_model.sv b/tb/cse_ref_model.sv
      longint ended_at[QUEUES][WAVES];
      int save_handle[QUEUES][WAVES];
  
-+    // compute-unit remap table; entries cut by a reset may or may not hold the write
++    // compute-unit remap table, with the entries that a write cut by a reset left unknown
 +    int remap[UNITS];
 +    bit remap_known[UNITS];
 +    bit remap_was_busy;
@@ -729,12 +688,12 @@ diff -ruN a/tb/cse_tb_tests.svh b/tb/cse_tb_tests.svh
      reg_write(REG_GANG_DRAIN_LIMIT, 32'h12345678, 4'b0001);
      reg_check(REG_GANG_DRAIN_LIMIT);
      reg_write(REG_GANG_DRAIN_LIMIT, 32'h0000AB00, 4'b0010);
-@@ -1176,3 +1176,316 @@
+@@ -1176,3 +1176,315 @@
      for (int u = 0; u < 32; u += 3) reg_check(REG_UNIT_FREE + 16'(4 * u));
      check_errors();
    endtask
 +
-+  // compute-unit remap: register map, translation, demand, a chained remap, refusals and resets
++  // compute-unit remap cases
 +  task automatic test_remap();
 +    max_cycles = 60000;
 +    fabric.latency = 60;
@@ -805,7 +764,7 @@ diff -ruN a/tb/cse_tb_tests.svh b/tb/cse_tb_tests.svh
 +    bit [63:0] request;
 +    remap_identity();
 +
-+    // raw units 20 and 21 both on unit 22: 33 waves there, although each raw unit fits
++    // raw units 20 and 21 both on unit 22, with 33 waves there although each raw unit fits
 +    reg_write(remap_address(20), 32'd22);
 +    reg_write(remap_address(21), 32'd22);
 +    configure_queue(2, area_base(2), 32, 16, 2, 2);
@@ -878,7 +837,6 @@ diff -ruN a/tb/cse_tb_tests.svh b/tb/cse_tb_tests.svh
 +  // each busy condition of the rule in turn, each alone where the block allows it
 +  task automatic remap_refusals();
 +    bit [31:0] value;
-+    int list[$];
 +
 +    // a live wave of a running gang (gang 5 from the chain), then the same gang with none
 +    settle();
