@@ -16,8 +16,9 @@ repair_timing_helper -setup
 set delay_cells [get_lib_cells HB*]
 unset_dont_use $delay_cells
 # In runs route_closure1 and closure2 the hold repair here fixed every endpoint but one and then
-# went on at that one for hundreds of iterations, inserting a buffer each time without a change.
-# -max_iterations did not end it. A cap on the inserted buffers does, with RSZ-0060, and what it
+# went on at that one for hundreds of iterations, inserting a buffer each time without a change, and
+# -max_iterations did not end it. Two passes and a cap on the inserted buffers bound it (in closure2
+# the second pass ended at 662 buffers). The cap stops it with RSZ-0060, which is caught, and what it
 # leaves is reported below and repaired again on the routed database.
 if {[catch {repair_timing_helper -hold -max_passes 2 -max_buffer_percent $::env(CSE_HOLD_BUFFER_PERCENT)} message]} {
   utl::warn FLW 978 "hold repair stopped: $message"
