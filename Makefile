@@ -215,6 +215,37 @@ remap-points:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/remap_points.tcl CSE_PATHS_STAGE=$(CLOCK_STAGE) \
 	  RUN_LOG_NAME_STEM=remap_points_$(CLOCK_STAGE) FLOW_VARIANT=$(FINAL_VARIANT)
 
+# The late remap change, as an ECO on the frozen routed database. The patched RTL is synthesized in
+# the eco variant, eco/eco.tcl brings its new and changed logic into the frozen database, and the
+# variant then gets its final report and GDS. The frozen design's results are only read.
+ECO_SOURCE ?= $(ROOT)/build/eco/src
+ECO_START ?= $(WORK_HOME)/results/asap7/bernina_cse/repaired/6_final.odb
+ECO_FROZEN_SYNTH ?= $(WORK_HOME)/results/asap7/bernina_cse/base/1_synth.odb
+ECO_RTL = $(ECO_SOURCE)/rtl/cse_pkg.sv $(filter-out %/cse_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))) \
+  $(sort $(wildcard $(ECO_SOURCE)/rtl/macros/*.sv))
+.PHONY: eco eco-synth eco-synth-stage eco-stage
+eco:
+	$(MAKE) eco-source
+	$(MAKE) eco-synth
+	$(MAKE) eco-stage FLOW_VARIANT=eco
+
+eco-synth:
+	$(MAKE) eco-synth-stage FLOW_VARIANT=eco
+
+eco-synth-stage:
+	$(ORFS) synth CSE_RTL='$(ECO_RTL)'
+
+# modules whose RTL the patch changes, one module to a file
+ECO_MODULES = $(shell cd $(ECO_SOURCE) && for file in rtl/*.sv rtl/macros/*.sv; do \
+  cmp -s $$file $(ROOT)/$$file || basename $$file .sv; done)
+
+eco-stage:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco.tcl CSE_ECO_START=$(ECO_START) CSE_ECO_FROZEN_SYNTH=$(ECO_FROZEN_SYNTH) \
+	  CSE_ECO_MODULES='$(ECO_MODULES)' RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=$(ROUTE_CORES)
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report
+	$(ORFS) do-gds NUM_CORES=$(ROUTE_CORES)
+
 # Hand-off views of the frozen design and of the ECO, each into build/views/NAME. The SPEF is the
 # sign-off run's own extraction of the same database, and the Liberty models are timed with it.
 # VIEWS_PARASITICS=estimated times a database that is not routed with placement estimates instead.
