@@ -218,7 +218,7 @@ remap-points:
 # The late remap change, as an ECO on the frozen routed database. The patched RTL is synthesized in
 # the eco variant, eco/eco.tcl brings its new and changed logic into the frozen database, and the
 # variant then gets its final report and GDS. The frozen design's results are only read.
-ECO_SOURCE ?= $(ROOT)/build/eco/src
+ECO_SOURCE ?= $(ROOT)/$(ECO_SRC)
 ECO_START ?= $(WORK_HOME)/results/asap7/bernina_cse/repaired/6_final.odb
 ECO_FROZEN_SYNTH ?= $(WORK_HOME)/results/asap7/bernina_cse/base/1_synth.odb
 ECO_RTL = $(ECO_SOURCE)/rtl/cse_pkg.sv $(filter-out %/cse_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))) \

@@ -625,7 +625,8 @@ dict for {inst place} $position {
 
 # New clock pins hang on the tree, at most 20 to a new leaf buffer in a 20 um tile. Each buffer is a
 # copy of the nearest leaf buffer and is fed by the branch that feeds that leaf, as the SRAM clock
-# pins are. Below a clock gate without a tree of its own, the buffers are fed by the gate.
+# pins are. A clock gate without a tree of its own drives up to 20 pins itself, and buffers that it
+# feeds beyond that.
 proc leaf_buffers {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -651,16 +652,24 @@ proc leaf_buffers {net} {
 set clock_tile [expr {20 * $dbu}]
 set clock_buffers 0
 set clock_groups {}
-foreach {sink source} $clock_pins {
-  lassign [centre [$sink getInst]] x y
-  dict lappend clock_groups [list $source [expr {$x / $clock_tile}] [expr {$y / $clock_tile}]] $sink
-}
 set leaves_of {}
-dict for {group sinks} $clock_groups {
-  set source [lindex $group 0]
+set sinks_of {}
+foreach {sink source} $clock_pins {
   if {![dict exists $leaves_of $source]} {
     dict set leaves_of $source [leaf_buffers $source]
   }
+  dict lappend sinks_of $source $sink
+}
+foreach {sink source} $clock_pins {
+  if {[llength [dict get $leaves_of $source]] == 0 && [llength [dict get $sinks_of $source]] <= 20} {
+    $sink connect $source
+    continue
+  }
+  lassign [centre [$sink getInst]] x y
+  dict lappend clock_groups [list $source [expr {$x / $clock_tile}] [expr {$y / $clock_tile}]] $sink
+}
+dict for {group sinks} $clock_groups {
+  set source [lindex $group 0]
   for {set first 0} {$first < [llength $sinks]} {incr first 20} {
     set members [lrange $sinks $first [expr {$first + 19}]]
     set x 0
