@@ -107,8 +107,17 @@ what = "unread_input"
 names = ["qs_gang_data[32]", "qs_gang_data[33]", "qs_gang_data[34]", "qs_gang_data[35]", "qs_gang_data[36]", "qs_gang_data[37]", "qs_gang_data[38]", "qs_gang_data[39]", "qs_gang_data[40]", "qs_gang_data[41]", "qs_gang_data[42]", "qs_gang_data[43]", "qs_gang_data[44]", "qs_gang_data[45]", "qs_gang_data[46]", "qs_gang_data[47]", "qs_gang_data[48]", "qs_gang_data[49]", "qs_gang_data[50]", "qs_gang_data[51]", "qs_gang_data[52]", "qs_gang_data[53]", "qs_gang_data[54]", "qs_gang_data[55]", "qs_gang_data[56]", "qs_gang_data[57]", "qs_gang_data[58]", "qs_gang_data[59]", "qs_gang_data[60]", "qs_gang_data[61]", "qs_gang_data[62]", "qs_gang_data[63]"]
 reason = "reserved bits of the gang request are ignored"
 
-# The ECO starts from the frozen design's routed and repaired database and keeps its pins and outline.
+# The ECO starts from the frozen design's routed and repaired database and keeps its ports, pin shapes,
+# pin order and outline.
 [frozen]
 start = "build/flow/results/asap7/bernina_cse/repaired/6_final.odb"
-keep = ["pins", "outline"]
+keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the late remap change is an ECO on the routed frozen database, which keeps the outline and pins fixed at RTL freeze"
+
+# changed instances in percent: (cells_added + cells_removed + cells_resized + cells_moved) over the
+# frozen design's placed cells, which are this layout's placed cells less those added plus those
+# removed
+[[goal]]
+figure = "changed_instances_pct"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 5
