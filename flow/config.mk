@@ -80,9 +80,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # The flow's own repair at global routing would fix hold without the HB delay cells. It is left off,
 # and the hook repairs as the clock tree step does.
 export SKIP_INCREMENTAL_REPAIR = 1
-# iterations of each hold repair after global routing, on one endpoint that cannot be fixed the
-# repair otherwise goes on without end
-export CSE_HOLD_ITERATIONS = 300
+# hold buffers that each hold repair after global routing may insert, in percent of the instances;
+# on one endpoint that it cannot fix, the repair otherwise goes on without end
+export CSE_HOLD_BUFFER_PERCENT = 0.5
 export POST_GLOBAL_ROUTE_TCL = $(CSE_ROOT)/flow/post_global_route.tcl
 # The technology has no antenna rules. With overflow kept, the repair step also left the global
 # routes unreadable for the parasitic estimate after it (EST-0005).

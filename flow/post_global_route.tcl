@@ -15,11 +15,13 @@ estimate_parasitics -global_routing
 repair_timing_helper -setup
 set delay_cells [get_lib_cells HB*]
 unset_dont_use $delay_cells
-# In run route_closure1 the hold repair here had fixed every endpoint but one after about 120
-# iterations and then went on at that one (u_save_lists/held_wdata[13]/SI, -124.8 ps) for 500 more
-# without a change, until stopped. The repair is bounded, and what it leaves is reported below and
-# repaired again on the routed database (flow/route_repair.tcl).
-repair_timing_helper -hold -max_iterations $::env(CSE_HOLD_ITERATIONS)
+# In runs route_closure1 and closure2 the hold repair here fixed every endpoint but one and then
+# went on at that one for hundreds of iterations, inserting a buffer each time without a change.
+# -max_iterations did not end it. A cap on the inserted buffers does, with RSZ-0060, and what it
+# leaves is reported below and repaired again on the routed database.
+if {[catch {repair_timing_helper -hold -max_passes 2 -max_buffer_percent $::env(CSE_HOLD_BUFFER_PERCENT)} message]} {
+  utl::warn FLW 978 "hold repair stopped: $message"
+}
 set_dont_use $delay_cells
 
 global_route -start_incremental

@@ -82,7 +82,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design_helper
   repair_timing_helper -setup
   unset_dont_use $delay_cells
-  repair_timing_helper -hold -max_iterations $::env(CSE_HOLD_ITERATIONS)
+  if {[catch {repair_timing_helper -hold -max_passes 2 -max_buffer_percent $::env(CSE_HOLD_BUFFER_PERCENT)} message]} {
+    utl::warn FLW 994 "hold repair stopped: $message"
+  }
 
   # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell ahead of it, where its
   # setup slack leaves room for one at the slow corner. The paths are read out first, because the
