@@ -114,9 +114,11 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        margins without the tree (floorplan document, Band crossings; run record floorplan_trials):
        the present arrangement keeps 308 overflowing cells, 243 of them over the outer save slices
        that 167 drain controller nets cross in band 0; fencing the control units north gave 960 and
-       1,388, and spreading the slices or moving the north macros crossed the slices more. Open:
-       an arrangement within the budget of about 108 M6 tracks a slice and band for all traffic
-       besides the streams
+       1,388, and spreading the slices or moving the north macros crossed the slices more. With the
+       narrowed grid, run ``closure2`` kept 414 overflowing cells at global route with the tree, and
+       of the 20,488 router violations after two iterations only 12 lie over the slices; the rest
+       lie among the control cells in the north and in the context regions (``make drc-png``). Open:
+       no overflow at stock margins, and the density of those regions
    * - DR-11
      - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
      - minor
@@ -211,7 +213,10 @@ the power grid and clock tree, which worked concrete cases through the floorplan
      - ``route_closure1`` kept 646 overflowing cells at global route (M5 382) with the tree. Without
        the tree the grid's own cost was 440 overflowing cells with the 0.504 um macro straps and 318
        with 0.216 um straps, which the flow now uses (runs ``trial_grid`` and ``trial_gridnarrow``),
-       at 1.74% of drop in the flow's analysis. Open: sign-off ``ir`` and ``routing`` on a route
+       at 1.74% of drop in the flow's analysis. In run ``closure2`` the sign-off ``ir`` check passed
+       at 1.09% on each rail, and 12 router violations remained over the slices after two
+       iterations. Open: sign-off ``drc`` names 228 M7.W.3 markers near the slices of band 0, not
+       yet traced to the grid's stacks or to signal wires
    * - DR-21
      - The derivation of the grid's drop at a slice places the end stacks up to 3.2 um from the
        strap end where the script leaves 4.57 um, which gives about 7.6 mV instead of 6.4 mV

@@ -201,6 +201,15 @@ beside the tables that they read, or in which the drain controller is split into
 part along the streams it serves, is the next step. Neither fits the outline without moving control
 logic into the bands, so it needs the budget above worked per unit first.
 
+With the M5 macro straps narrowed (Power grid), the whole flow of run ``closure2`` kept 414
+overflowing routing cells at global routing with the clock tree (M5 226, M6 59), and detailed
+routing left 20,488 violations after its two iterations. Only 12 of them lie over the staging
+slices. Two thirds lie among the control cells in the north, in two dense clusters north-west and
+north-east of the save-list banks and the descriptor table, and most of the rest in the fenced
+context regions, nearly all on M2 to M4 (``runs/route_closure2_drc1.png``). The band crossings are
+therefore no longer what limits routing. Pin access in the densest standard-cell regions is, and
+their placement density is the next thing to change.
+
 Pins
 ----
 

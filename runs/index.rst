@@ -180,3 +180,23 @@ area without macros.
      - -
      - -
      - -
+   * - reworked flow to GDS with the narrowed grid (``closure2``), and sign-off of its final database
+     - RTL ``94c9026``, flow ``0ca5c20``
+     - final database and GDS of ``base``; the repair after routing stopped (EST-0104)
+     - -90.4 at SS by sign-off (-19.8 at global route after repair)
+     - -7,735
+     - -38.7 at FF, 13 endpoints; about 1,980 hold buffers at the tree, 662 at global route
+     - 414 (M5 226)
+     - 20,488 router violations after two iterations; 15 failed rules, 1,042 LVS shorts
+     - -
+     - -
+   * - remap ECO trials (``eco_remap_trial``) on the clock tree database of ``route_closure1``
+     - RTL ``94c9026`` with a trial patch, then ``eco/remap.patch``
+     - ECO logic, placement and repair, not routed
+     - +1.1 (trial patch)
+     - -
+     - -5.3 (trial patch)
+     - -
+     - -
+     - 8.74% of placed cells changed (trial patch), 5.2% before repair (remap patch)
+     - -

@@ -9,9 +9,10 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 ![Routed layout](runs/final_base.png)
 
 The picture is the signal wiring on M4 (blue), M5 (red), M6 (green) and M7 (orange) of the final GDS
-of run `route_clean` (`make gds-png`). M6 carries the horizontal wiring over the four datapath bands
+of run `closure2` (`make gds-png`). M6 carries the horizontal wiring over the four datapath bands
 of staging slices in the south, and the save-list banks and descriptor table sit in the north. The
-placed design of run `place_base` is in `runs/place_base.png`.
+figures below come from commit `4e1ce89` and the runs that each row names. The design is not signed
+off.
 
 ## Targets and results
 
@@ -22,82 +23,64 @@ placed design of run `place_base` is in `runs/place_base.png`.
 | save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
 | restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
 | gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `94c9026` |
-| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,247 after synthesis (size check passes), 140,123 placed after the tree, repair and routing | `signoff run`, run `signoff_clean` |
-| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -415.6 ps, 910 endpoints missed, no repair after routing | `signoff run`, run `signoff_clean`, extracted parasitics |
-| hold at SS and FF | no violation | -120.1 ps at SS, -132.9 ps at FF (681 endpoints), the worst on a scan input | `signoff run`, run `signoff_clean`, extracted parasitics |
+| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | size check passes on the synthesized netlist | `signoff run`, run `closure2` |
+| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -90.4 ps, 507 endpoints missed (-415.6 ps in `signoff_clean`); no repair after routing | `signoff run`, run `closure2`, extracted parasitics |
+| hold at FF | no violation | -38.7 ps, 13 endpoints (-132.9 ps, 681 endpoints in `signoff_clean`) | `signoff run`, run `closure2` |
 | coverage | at least 90% of lines and branches | 99.8% of lines, 99.0% of branches | `signoff run --only coverage`, twelve bench runs |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run --only mutants` |
-| SLVT share | at most 32% of cells | 11.5% of 140,123 cells | `make check-vt-share`, run `route_clean` |
-| static IR drop | at most 2% per rail | 7.74% on VDD, 7.03% on VSS; with the new grid 1.73% and 1.74% on the placed design by the flow's analysis, not yet signed off | `signoff run`, run `signoff_clean`; `make grid-drop`, run `trial_gridnarrow` |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run`, run `closure2` |
+| SLVT share | at most 32% of cells | 11.5% of 140,123 cells | `make check-vt-share`, run `route_clean` (not run on `closure2`) |
+| static IR drop | at most 2% per rail | 1.09% on VDD and on VSS | `signoff run`, run `closure2` |
+| routing | no open or short, DRC clean | 20,488 router violations after two iterations, 1,042 shorts in LVS | run `closure2` |
 | outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
+| late remap change | at most 5% of placed instances changed | not yet built on a routed database; 5.2% before repair on the clock tree database | `runs/eco_remap_trial.rst` |
 
 Figures from the placed design rest on typical-only SRAM views and are estimates.
 
 ## Status
 
-The RTL is frozen at commit `94c9026` (three changes since `2630111`, each with its reason in
-`doc/floorplan.rst`), with a die of 211.572 x 295.38 um (62,494 um2) from the 46%
-starting utilization (`doc/floorplan.rst`). The design is not signed off. The last whole
-`make signoff` ran from a clean checkout of commit `e3ab8bd` on the RTL at `2630111` (runs
-`route_clean` and `signoff_clean`): the flow to GDS in 2 h 5 min, then every check of `signoff run`
-in both modes at SS, TT and FF with extracted parasitics, then the project's own checks. Its verdict
-was SIGNOFF FAIL: 19 checks passed (the sources, the bench, coverage, mutants, gatesim on both
-netlists, equiv, structure, crossings, size, placement, macros, grid, parasitics, corners, power,
-sdc, constrained, exceptions, goals); rtl, slack, electrical, clocks, routing, drc, lvs, ir and
-record missed. Each miss is listed in `signoff/pending` with its figure, and the run records under
-`runs/` give the commit and run of every figure. The own checks (scan shift through all 16 chains,
-four-state simulation, SLVT share and utilization, clock report) passed on the same database. The
-reworked flow (run `route_closure1`, commit `cda9fee`) reached global routing and was stopped in
-hold repair there, so no sign-off has judged the present design.
+The RTL is frozen at commit `94c9026`, with a die of 211.572 x 295.38 um (62,494 um2) from the 46%
+starting utilization (`doc/floorplan.rst`). The design is not signed off. The last whole run
+(`closure2`, `runs/closure2.rst`) built the design from a clean checkout of commit `0ca5c20` to its
+final database and GDS. Its repair on the routed database stopped with EST-0104, so `signoff run`
+judged the final database of `base` with `--record` (`runs/signoff.csv`). The project's own checks on
+the final database did not run in that run. Every miss stands in `signoff/pending` with its figure
+and run.
 
-Closed: the specification and review table (DR-1 to DR-19, with DR-20 to DR-24 open); every unit and
-all 21 macros at full size; the testbench and its reference model, written from the specification,
-with twelve runs that pass on the RTL, the reset entry of each domain among their cases, accept both
-outcomes of the two races that the specification leaves open, cover 99.8% of the lines and 99.0% of
-the branches and catch 29 of 30 and 19 of 20 mutants; both modes' SDC, with the clock window of design
-review row DR-9 carried between the two clocks only; full scan with 16 chains, stitched again in
-clock-leaf order after the tree; a designed clock tree with placed clock gates, which met setup after
-its repair with 4,687 hold buffers where the stock tree needed 18,830 (run `route_closure1`); repair
-at global routing and after routing as stages of the flow (`make route-repair` in `make signoff`);
-synthesis that keeps the register arrays' names (`flow/synth.tcl`); CI with the sign-off of the
-sources, the bench's figures and the flow through global placement.
+Closed: the specification and review table (DR-1 to DR-24, with DR-10, DR-20 to DR-22 open); every
+unit and all 21 macros at full size; the testbench and its reference model, written from the
+specification, with twelve runs that pass on the RTL and both netlists, the reset entry of each
+domain among their cases, 99.8% of lines and 99.0% of branches covered and 29 of 30 and 19 of 20
+mutants caught; both modes' SDC; full scan with 16 chains, stitched again in clock-leaf order after
+the tree and never ending on a port register; a designed clock tree with placed clock gates; repair
+at global routing; the rtl check (every register pairs, run `closure2`); the power grid (1.09% on
+each rail at sign-off, run `closure2`); CI with the sign-off of the sources, the bench's figures and
+the flow through global placement; the late remap change as a patch with its own bench
+(`eco/remap.patch`, its function sign-off passes), the ECO script and its sign-off configuration;
+the hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- Routing. The datapath bands keep overflow at global routing, since M6 is the only horizontal layer
-  over the staging slices (design review rows DR-10 and DR-20). At stock margins without the tree the
-  present arrangement kept 308 overflowing routing cells, 243 over the outer save slices that the
-  drain controller's nets cross; four other arrangements did worse (`runs/floorplan_trials.rst`, and
-  the budget in `doc/floorplan.rst`, Band crossings). With the new power grid run `route_closure1`
-  kept 646 (M5 382). The last detailed route (`route_clean`) stopped after two iterations with 14,928
-  violations, which LVS saw as 832 shorts. The flow allows the overflow (`CSE_ALLOW_OVERFLOW`), takes
-  the clock tree's rule off for the router and lowers the M6 margin to 10% until the bands route
-  clean.
-- Timing. After routing, `signoff_clean` missed setup by 415.6 ps at SS and hold by 132.9 ps at FF,
-  with 1,600 slew misses at SS. In `route_closure1` the repair at global routing took setup from
-  -415.0 to -0.03 ps, and hold repair then stalled at -124.8 ps on a scan input of the save-list
-  holding registers, whose gated clock leaf is detoured over the congested banks
-  (`runs/route_closure1.rst`). The repair after routing has not yet run on a routed database.
-- Clock slew. 81 of 28,601 clock pins exceeded the 60 ps limit at TT in `signoff_clean`, the worst
-  419.4 ps on that same leaf. The designed tree keeps every clock pin under 45 ps at TT with placement
-  parasitics (run `cts_designed`); its routed figure is not yet measured. Its skew, 109.8 ps at SS by
-  the clock report, lies mostly between gated branches.
-- IR drop. Sign-off read 7.74% against 2% in `signoff_clean`. The grid with M8 over the bands reads
-  1.14% and 1.16% in the flow's own analysis of the placed design (run `grid_place`), but its stacks
-  and straps over the slices take routing tracks (DR-20). With the M5 macro straps narrowed to
-  0.216 um a global route without the tree kept 318 overflowing cells instead of 440, and the same
-  analysis reads 1.73% and 1.74% (runs `trial_grid` and `trial_gridnarrow`).
-- rtl check: 2 of 29,022 registers (`u_regs.first_code[2:1]`) did not pair in `signoff_clean`. The RTL
-  at `94c9026` stores only the error-code bit that can differ; the check has not yet run on it.
-- Sign-off record: `runs/signoff.csv` holds the figures of run `signoff_first`; a whole run with
-  `--record` on the design to be signed off is to replace it.
-- Review rows DR-20 to DR-24: the grid's routing cost, the drop derivation, the descriptor table's
-  clock leaf, chains that end on port registers and the reading of the port skew bound.
+- Routing. Global routing kept 414 overflowing cells (M5 226) in `closure2`, and detailed routing
+  kept 20,488 violations after its two iterations, which LVS sees as 1,042 shorts and DRC as 15 failed
+  rules. Only 12 of them lie over the staging slices; two thirds lie among the dense control cells
+  in the north and most of the rest in the context regions, on M2 to M4. Five floorplan arrangements
+  and two grids were tried for the band crossings (`runs/floorplan_trials.rst`); the next step is the
+  density of the control and context regions.
+- Timing. Setup -90.4 ps at SS (507 endpoints) and hold -38.7 ps at FF (13 endpoints) in `closure2`,
+  with 528 slew misses at SS. The worst hold endpoint comes from the clock gates' branches, which the
+  tree builder balances only at the root and which arrive about 105 ps ahead of the free registers.
+  The repair on the routed database (`make route-repair`) stops at its first command with EST-0104.
+- Clock slew and skew at sign-off (`signoff/pending`).
+- Record: `runs/signoff.csv` holds the figures of run `closure2` on `base`.
+- The late remap change changes 5.2% of placed instances before repair on the clock tree database,
+  over the 5% limit, because the frozen synthesis merged the registers that the lookup now feeds, and
+  it has not been placed on a routed database, routed or signed off (`runs/eco_remap_trial.rst`).
+- `make signoff` builds and judges the frozen design only; the ECO is built by `make eco` and judged by
+  `signoff run signoff/bernina_cse_eco.toml` on its own.
+- Release 1.0 is not made.
 - The cell count is more than twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its
   lowest allowed value. The placed block holds about 28,700 flops, most of them storage that the
-  specification calls for (three bits for each of 1,024 waves, two switch contexts, the
-  double-buffered line-address table and the 128-entry address array).
-- The late remap change, with design review rows DR-5 and DR-17.
+  specification calls for.
 
 ## Tools
 
@@ -121,6 +104,8 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make check-vt-share` | SLVT share (at most 32%) and utilization of `FINAL_ODB` (the repaired final database), with its failing case `check-vt-share-fault`. |
 | `make check-gates` | The scan shift simulation through every chain and the four-state simulation of the netlist, each with its failing case. |
 | `make gds-png`, `make congestion-png` | Pictures of the final GDS's signal wiring and of one layer's use after global routing, into `runs/`. |
+| `make eco-source`, `make eco` | The patched copy of the RTL, bench and documents for the late remap change in `build/eco/src`; the ECO on the frozen routed database (`eco/eco.tcl`) into the `eco` variant, with its final report and GDS. `signoff/bernina_cse_eco.toml` judges it. |
+| `make views` | The hand-off views of the frozen design and the ECO into `build/views` (`doc/integration.rst`). |
 | `make signoff` | The flow to the final database, the repair after routing, then `signoff run signoff/bernina_cse.toml` and the gate-level checks on the repaired database. Takes hours. |
 
 `build/` is the only output folder.
