@@ -10,9 +10,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Every net gets an estimate first, which the extracted parasitics then replace. The nets that
-# the repair changes keep an estimate from then on, instead of no wire at all.
-estimate_parasitics -placement
+# Only the extracted parasitics are read. With a placement estimate under them, as this stage first
+# had, repair_design stops with EST-0104 (run closure2).
 foreach corner {slow fast} {
   read_spef -corner $corner $start/6_final.spef
 }
