@@ -114,7 +114,14 @@ Sign-off
 --------
 
 ``signoff run signoff/bernina_cse.toml -D variant=base --record`` on the final database of ``base``
-(``build/signoff/full``).
+(``build/signoff/full``) took 70 minutes, most of it in the routing check. Its verdict::
+
+   SIGNOFF FAIL bernina_cse (not signed off): 19 passed; failed: rtl, ir, record; open: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+rtl, ir and record failed only because their rows in ``signoff/pending`` had nothing left under
+them; the rows are removed. The run wrote ``runs/signoff.csv`` (19 figures). The goals, among them
+the outline (62,494 um2, height over width 1.396), pass. lock is not applicable in the checkout
+that the run used, which had no locked copies beside it.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +145,27 @@ Sign-off
    * - lvs
      - 832 shorts
      - 1,042 shorts
+   * - clock pin slew at TT
+     - 81 pins over 60 ps, worst 419.4 ps
+     - 413 pins over, worst 147.7 ps (``u_save_mover/g_buffer[0].g_entry[33].lines[7]``)
+   * - slew at SS
+     - 1,600 pins over 320 ps
+     - 528 pins over, worst 470.2 ps
+   * - routing
+     - 14,928 router violations
+     - 35 of 39 items fail, from the 20,488 router violations
+   * - drc
+     - 17 rules, 859 markers
+     - 15 of 18 judged rules fail (M4.S.2 279, M7.W.3 228, M4.AUX.3 212, M4.S.1 128)
+   * - power at the workload
+     - 193.4 mW
+     - 186.5 mW
+
+The clock pins over the slew limit were under 45 ps with placement parasitics after the tree. The
+clock nets are routed without their non-default rule among the router's violations, which is the
+likely cause and has not been analysed. The 228 M7.W.3 markers near x 77 to 80 um, y 47 um lie over
+the outer save slice of band 0 and are not yet traced to the grid's stacks or to signal wires.
+
+Not run: the repair after routing (see above), and the project's own checks on the final database
+(scan shift through every chain, four-state simulation, SLVT share and utilization, clock report),
+which ``make signoff`` runs after the repair.

@@ -30,6 +30,9 @@ off.
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run`, run `closure2` |
 | SLVT share | at most 32% of cells | 11.5% of 140,123 cells | `make check-vt-share`, run `route_clean` (not run on `closure2`) |
 | static IR drop | at most 2% per rail | 1.09% on VDD and on VSS | `signoff run`, run `closure2` |
+| clock pin slew at TT | at most 60 ps | 413 of 28,634 pins over, worst 147.7 ps | `signoff run`, run `closure2` |
+| slew at SS | at most 320 ps | 528 pins over, worst 470.2 ps | `signoff run`, run `closure2` |
+| power at the workload | reported | 186.5 mW | `signoff run`, run `closure2` |
 | routing | no open or short, DRC clean | 20,488 router violations after two iterations, 1,042 shorts in LVS | run `closure2` |
 | outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
 | late remap change | at most 5% of placed instances changed | not yet built on a routed database; 5.2% before repair on the clock tree database | `runs/eco_remap_trial.rst` |
@@ -42,9 +45,9 @@ The RTL is frozen at commit `94c9026`, with a die of 211.572 x 295.38 um (62,494
 starting utilization (`doc/floorplan.rst`). The design is not signed off. The last whole run
 (`closure2`, `runs/closure2.rst`) built the design from a clean checkout of commit `0ca5c20` to its
 final database and GDS. Its repair on the routed database stopped with EST-0104, so `signoff run`
-judged the final database of `base` with `--record` (`runs/signoff.csv`). The project's own checks on
-the final database did not run in that run. Every miss stands in `signoff/pending` with its figure
-and run.
+judged the final database of `base` with `--record`, which wrote `runs/signoff.csv`. The project's
+own checks on the final database did not run in that run. Every miss stands in `signoff/pending`
+with its figure and run.
 
 Closed: the specification and review table (DR-1 to DR-24, with DR-10, DR-20 to DR-22 open); every
 unit and all 21 macros at full size; the testbench and its reference model, written from the
@@ -70,8 +73,8 @@ Open:
   with 528 slew misses at SS. The worst hold endpoint comes from the clock gates' branches, which the
   tree builder balances only at the root and which arrive about 105 ps ahead of the free registers.
   The repair on the routed database (`make route-repair`) stops at its first command with EST-0104.
-- Clock slew and skew at sign-off (`signoff/pending`).
-- Record: `runs/signoff.csv` holds the figures of run `closure2` on `base`.
+- Clock slew: 413 clock pins over 60 ps at TT in `closure2`, where the clock nets are routed without
+  their non-default rule among the router's violations; skew at the port registers passes.
 - The late remap change changes 5.2% of placed instances before repair on the clock tree database,
   over the 5% limit, because the frozen synthesis merged the registers that the lookup now feeds, and
   it has not been placed on a routed database, routed or signed off (`runs/eco_remap_trial.rst`).
