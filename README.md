@@ -37,7 +37,8 @@ off.
 | outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
 | late remap change | at most 5% of placed instances changed | not yet built on a routed database; 5.2% before repair on the clock tree database | `runs/eco_remap_trial.rst` |
 
-Figures from the placed design rest on typical-only SRAM views and are estimates.
+Timing and power figures of paths and pins that touch the SRAM macros rest on their typical-only
+views and are estimates.
 
 ## Status
 
