@@ -137,8 +137,9 @@ table (Floorplan and flow, Power grid).
      - 7.03%
      - sign-off, run ``signoff_clean``
 
-The present grid has not yet been signed off on a routed database, so the die's share above is an
-estimate.
+Sign-off read 1.09% on each rail for the present grid in run ``closure2``, which leaves 0.91% of a
+2% chip limit to the die. The die's shares in the table above come from the flow's analysis of the
+placed design.
 
 Clocks
 ------
@@ -398,8 +399,17 @@ shift constraints of the block.
 Status
 ~~~~~~
 
-No routed database of the frozen design or of the ECO exists yet, so no view of either has been
-built. The steps were run on the clock tree database named above, with ``VIEWS_ODB`` set to it,
+The frozen design's views were built from the final database of ``base`` of run ``closure2`` and
+that run's sign-off parasitics, with ``VIEWS_ODB``, ``VIEWS_FROZEN_SIGNOFF`` and ``VIEWS_DIR`` set to
+them. GDS (273 MB), LEF (0.40 MB), both netlists (26.0 and 43.5 MB), both SPEF files (340 MB each,
+equal, since one set of RC rules serves both corners) and both Liberty models were written. Each
+model's session reported more than 1,000 SPEF names that it could not find (STA-1648, for example
+``clkbuf_2_3__f_u_save_mover/g_slot\[72\].slot_clk:Y``), which sign-off's own timing of the same
+database and SPEF does not report, so those models lack the parasitics of such nets and are not fit
+for use until the cause is found. The design itself is not signed off (run ``closure2``), and no
+view of the ECO exists, since the ECO has not been built on a routed database.
+
+Earlier, the steps were run on the clock tree database named above, with ``VIEWS_ODB`` set to it,
 ``VIEWS_PARASITICS=estimated`` and ``VIEWS_DIR=build/views/base_4_cts``.
 
 .. list-table::

@@ -1,5 +1,5 @@
 Run closure2: the reworked flow to GDS and sign-off of its routed database
-=========================================================================
+==========================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a clean checkout of commit ``0ca5c20`` (RTL ``94c9026``)
 with an empty build folder, at 8 threads up to the clock tree and 14 from global routing on. Against
