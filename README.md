@@ -11,8 +11,8 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 The picture is the signal wiring on M4 (blue), M5 (red), M6 (green) and M7 (orange) of the final GDS
 of run `closure2` (`make gds-png`). M6 carries the horizontal wiring over the four datapath bands
 of staging slices in the south, and the save-list banks and descriptor table sit in the north. The
-figures below come from commit `4e1ce89` and the runs that each row names. The design is not signed
-off.
+figures below come from run `closure2` at commit `0ca5c20` (merged into main at `4e1ce89`) unless a
+row names another run. The design is not signed off.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ off.
 | save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
 | restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
 | gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `94c9026` |
-| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | size check passes on the synthesized netlist | `signoff run`, run `closure2` |
+| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,542 after synthesis, size check passes | `signoff run`, run `closure2` |
 | core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -90.4 ps, 507 endpoints missed (-415.6 ps in `signoff_clean`); no repair after routing | `signoff run`, run `closure2`, extracted parasitics |
 | hold at FF | no violation | -38.7 ps, 13 endpoints (-132.9 ps, 681 endpoints in `signoff_clean`) | `signoff run`, run `closure2` |
 | coverage | at least 90% of lines and branches | 99.8% of lines, 99.0% of branches | `signoff run --only coverage`, twelve bench runs |
