@@ -51,17 +51,25 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+# Padding of two sites a side in global placement and one in legalization leaves room for pin
+# access on M2 to M4, where run closure2's router kept most of its violations among the dense
+# control and context cells (end-of-line keep-out, spacing, shorts).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(CSE_ROOT)/flow/context_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(CSE_ROOT)/flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CSE_ROOT)/flow/post_place.tcl
 
 # clock tree and repair
+# The builder balances the clock-gate tree and the free-register tree only at their roots, so gated
+# registers were clocked about 105 ps ahead of free ones (run closure2); -balance_levels keeps the
+# levels under the gates even with the free branches.
 # Leaves of at most 20 registers within 20 um under a BUFx12 keep the clock pins near 30 ps at SS
 # and the macro level's clusters of clock gates within 30 um (Floorplan and flow, Clock tree).
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
-  -sink_buffer_max_cap_derate 0.2 -repair_clock_nets
+  -sink_buffer_max_cap_derate 0.2 -repair_clock_nets -balance_levels
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow drops SDC_FILE after synthesis, so the hooks read the constraints under this name.
@@ -87,9 +95,10 @@ export POST_GLOBAL_ROUTE_TCL = $(CSE_ROOT)/flow/post_global_route.tcl
 # The technology has no antenna rules. With overflow kept, the repair step also left the global
 # routes unreadable for the parasitic estimate after it (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
-# The first pass stops after two iterations of the router (it counts from 0) and leaves their
-# violations to be read, so that every later check runs once. The router takes about 47 GB here.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The first pass stops after four iterations of the router (it counts from 0) and leaves their
+# violations to the repair after routing, whose router goes on from them. The router took about
+# 47 GB here in run closure2.
+export DETAILED_ROUTE_END_ITERATION = 3
 # the same limit, with a violation report after each iteration for make drc-png
 export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
 
