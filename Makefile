@@ -163,22 +163,34 @@ ci-flow:
 	$(MAKE) check-vt-share-fault FINAL_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) signoff-early $(CI_PLACED)
 
-# Sign-off from a clean build: the flow to the final database, the repair after routing, then the
-# command and the gate-level checks on the repaired database. Every check runs (make -k), and the
-# target fails if any of them failed.
-.PHONY: signoff signoff-checks signoff-command
+# Sign-off from a clean build, both designs: the frozen flow to its final database and the repair
+# after routing, then the late remap ECO on that repaired database. The command and the gate-level
+# checks run on each (make -k), so a failed check of the frozen design still lets the ECO be built
+# and judged, and the target fails if any check failed.
+.PHONY: signoff signoff-frozen signoff-eco signoff-checks signoff-command
 signoff:
 	$(MAKE) final
 	$(MAKE) route-repair
+	$(MAKE) -k signoff-frozen signoff-eco
+
+signoff-frozen:
 	$(MAKE) -k signoff-checks SCAN_ODB=$(FINAL_ODB)
+
+signoff-eco:
+	$(MAKE) eco
+	$(MAKE) -k signoff-checks FLOW_VARIANT=eco FINAL_VARIANT=eco SCAN_ODB=$(WORK_HOME)/results/asap7/bernina_cse/eco/6_final.odb \
+	  SIGNOFF_CONFIG=signoff/bernina_cse_eco.toml SIGNOFF_DEFINES= SIGNOFF_OUT=build/signoff/eco
 
 signoff-checks: signoff-command check-gates check-four-state-final check-vt-share check-vt-share-fault \
   clock-report
 
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIG ?= signoff/bernina_cse.toml
+SIGNOFF_DEFINES ?= -D variant=$(FINAL_VARIANT)
+SIGNOFF_OUT ?= build/signoff/full
 signoff-command:
-	signoff run signoff/bernina_cse.toml -D variant=$(FINAL_VARIANT) $(SIGNOFF_ARGS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # clock insertion delay and skew at the port and crossing registers, on a stage of FINAL_VARIANT
 CLOCK_STAGE ?= 6_final
