@@ -61,15 +61,12 @@ export POST_GLOBAL_PLACE_TCL = $(CSE_ROOT)/flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CSE_ROOT)/flow/post_place.tcl
 
 # clock tree and repair
-# The builder balances the clock-gate tree and the free-register tree only at their roots, so gated
-# registers were clocked about 105 ps ahead of free ones (run closure2); -balance_levels keeps the
-# levels under the gates even with the free branches.
 # Leaves of at most 20 registers within 20 um under a BUFx12 keep the clock pins near 30 ps at SS
 # and the macro level's clusters of clock gates within 30 um (Floorplan and flow, Clock tree).
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
-  -sink_buffer_max_cap_derate 0.2 -repair_clock_nets -balance_levels
+  -sink_buffer_max_cap_derate 0.2 -repair_clock_nets
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow drops SDC_FILE after synthesis, so the hooks read the constraints under this name.
