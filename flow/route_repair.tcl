@@ -51,6 +51,23 @@ proc nets_in_message {message} {
   return [lsort -unique $nets]
 }
 
+# The router's error names only its message id (DRT-1231), and the pins without an access point
+# stand in the log lines before it.
+proc pins_without_access {} {
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {![file exists $log]} {
+    return {}
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    lappend pins [string map {\\ {}} $pin]
+  }
+  return [lsort -unique $pins]
+}
+
 proc destroy_wires {nets} {
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -130,6 +147,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
       lappend nets {*}[lrange $record 1 end]
     }
   }
+  # the flow's legalization padding, which this session does not inherit, keeps pin access free
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   set locked {}
   foreach inst [$block getInsts] {
     if {![dict exists $moved [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -169,7 +189,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set attempts 1
   while {[catch {detailed_route {*}$route_args} message]} {
-    set stuck [nets_in_message $message]
+    set stuck [nets_in_message "$message [pins_without_access]"]
     if {$attempts == 3 || [llength $stuck] == 0} {
       utl::error FLW 992 "detailed routing in round $round stopped: $message"
     }
