@@ -117,8 +117,12 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        1,388, and spreading the slices or moving the north macros crossed the slices more. With the
        narrowed grid, run ``closure2`` kept 414 overflowing cells at global route with the tree, and
        of the 20,488 router violations after two iterations only 12 lie over the slices; the rest
-       lie among the control cells in the north and in the context regions (``make drc-png``). Open:
-       no overflow at stock margins, and the density of those regions
+       lie among the control cells in the north and in the context regions (``make drc-png``). With
+       cells padded by two sites in global placement and one in legalization, run ``closure3``
+       routed globally without overflow (M6 margin still 10%, clock rule still off), and its router
+       left 795 violations after four iterations, none over the slices and 561 in the north control
+       region. Open: no overflow at the stock M6 margin with the clock rule kept, and the last
+       violations
    * - DR-11
      - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
      - minor

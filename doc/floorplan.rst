@@ -207,8 +207,14 @@ routing left 20,488 violations after its two iterations. Only 12 of them lie ove
 slices. Two thirds lie among the control cells in the north, in two dense clusters north-west and
 north-east of the save-list banks and the descriptor table, and most of the rest in the fenced
 context regions, nearly all on M2 to M4 (``runs/route_closure2_drc1.png``). The band crossings are
-therefore no longer what limits routing. Pin access in the densest standard-cell regions is, and
-their placement density is the next thing to change.
+therefore no longer what limits routing. Pin access in the densest standard-cell regions is.
+
+Every cell is therefore padded by two sites on each side in global placement and one in
+legalization (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``, ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``).
+With the padding, run ``closure3`` routed globally without overflow, and detailed routing left 795
+violations after four iterations, none over the slices and 561 in the north control region
+(``runs/route_closure3_drc3.png``). The repair after routing legalizes its new cells with the same
+padding.
 
 Pins
 ----

@@ -63,7 +63,7 @@ proc pins_without_access {} {
   close $channel
   set pins {}
   foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    lappend pins [string map {\\ {}} $pin]
+    lappend pins $pin
   }
   return [lsort -unique $pins]
 }
