@@ -259,14 +259,18 @@ eco-stage:
 	$(ORFS) do-gds NUM_CORES=$(ROUTE_CORES)
 
 # Hand-off views of the frozen design and of the ECO, each into build/views/NAME. The SPEF is the
-# sign-off run's own extraction of the same database, and the Liberty models are timed with it.
-# VIEWS_PARASITICS=estimated times a database that is not routed with placement estimates instead.
+# sign-off run's own extraction of the same database, and the Liberty models and the SDC are timed
+# with it. VIEWS_PARASITICS=openroad extracts the routed database with OpenROAD in its place, and
+# VIEWS_PARASITICS=estimated writes placement estimates for a database that is not routed.
 VIEWS_CORES ?= 4
 VIEWS_FROZEN_VARIANT ?= $(FINAL_VARIANT)
 VIEWS_ECO_VARIANT ?= eco
 VIEWS_FROZEN_SIGNOFF ?= $(ROOT)/build/signoff/full
 VIEWS_ECO_SIGNOFF ?= $(ROOT)/build/signoff/eco
 VIEWS_PARASITICS ?= extracted
+ifeq ($(filter extracted openroad estimated,$(VIEWS_PARASITICS)),)
+$(error VIEWS_PARASITICS is extracted, openroad or estimated, not $(VIEWS_PARASITICS))
+endif
 
 # one design, as views-frozen and views-eco set it
 VIEWS_NAME ?= frozen
@@ -278,9 +282,11 @@ VIEWS_DIR ?= $(ROOT)/build/views/$(VIEWS_NAME)
 
 views_input = test -f $(1) || { echo "views: no $(2) at $(1)" >&2; exit 1; }
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_CORES) -exit
-VIEWS_TIMING = CSE_ODB=$(VIEWS_ODB) CSE_VIEWS=$(VIEWS_DIR) CSE_PARASITICS=$(VIEWS_PARASITICS) \
-  CSE_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl
-VIEWS_SPEF_STEP = $(if $(filter extracted,$(VIEWS_PARASITICS)),views-spef)
+VIEWS_STA = sta -no_init -no_splash -threads $(VIEWS_CORES) -exit
+# a session of sta with its log, whose end is shown when it fails
+views_sta = $(VIEWS_STA) $(ROOT)/scripts/$(1).tcl > $(2) 2>&1 || { tail -n 20 $(2) >&2; exit 1; }
+VIEWS_LIBS_SS = $(call flow_setting,SLOW_LIB_FILES)
+VIEWS_LIBS_FF = $(call flow_setting,FAST_LIB_FILES)
 
 .PHONY: views views-frozen views-eco views-design views-gds views-layout views-spef views-liberty views-sdc
 views:
@@ -294,6 +300,7 @@ views-eco:
 	$(MAKE) views-design VIEWS_NAME=eco VIEWS_VARIANT=$(VIEWS_ECO_VARIANT) VIEWS_SIGNOFF=$(VIEWS_ECO_SIGNOFF)
 
 views-design: views-gds views-layout views-spef views-liberty views-sdc
+	$(MAKE) -k views-check views-check-fault
 
 views-gds:
 	$(call views_input,$(VIEWS_ODB),database)
@@ -309,36 +316,93 @@ views-layout:
 	CSE_ODB=$(VIEWS_ODB) CSE_VIEWS=$(VIEWS_DIR) \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/layout.log $(ROOT)/scripts/views.tcl
 
-# SPEF of the sign-off run whose report lists this database
+# SPEF of the sign-off run whose report lists this database, or written by OpenROAD
 views-spef:
 	$(call views_input,$(VIEWS_ODB),database)
+	mkdir -p $(VIEWS_DIR)/logs
+ifeq ($(VIEWS_PARASITICS),extracted)
 	$(call views_input,$(VIEWS_SIGNOFF)/report.json,sign-off report)
 	grep -q $$(sha256sum $(VIEWS_ODB) | cut -c1-64) $(VIEWS_SIGNOFF)/report.json || \
 	  { echo "views: the sign-off run in $(VIEWS_SIGNOFF) did not read $(VIEWS_ODB)" >&2; exit 1; }
-	mkdir -p $(VIEWS_DIR)
 	for corner in SS FF; do \
 	  $(call views_input,$(VIEWS_SIGNOFF)/parasitics/$$corner.spef,$$corner SPEF); \
 	  cp $(VIEWS_SIGNOFF)/parasitics/$$corner.spef $(VIEWS_DIR)/bernina_cse_$$corner.spef || exit 1; \
 	done
+else
+	CSE_ODB=$(VIEWS_ODB) CSE_VIEWS=$(VIEWS_DIR) CSE_PARASITICS=$(VIEWS_PARASITICS) CSE_LIBS='$(VIEWS_LIBS_SS)' \
+	  CSE_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CSE_RCX_RULES=$(call flow_setting,RCX_RULES) \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/spef.log $(ROOT)/scripts/views_spef.tcl
+endif
 
-# functional mode at SS and at FF, a session each
-views-liberty: $(VIEWS_SPEF_STEP)
-	$(call views_input,$(VIEWS_ODB),database)
-	mkdir -p $(VIEWS_DIR)/logs
-	$(VIEWS_TIMING) CSE_SDC=$(ROOT)/constraints/func.sdc CSE_CORNER=SS CSE_LIBS='$(call flow_setting,SLOW_LIB_FILES)' \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/liberty_SS.log $(ROOT)/scripts/views_timing.tcl
-	$(VIEWS_TIMING) CSE_SDC=$(ROOT)/constraints/func.sdc CSE_CORNER=FF CSE_LIBS='$(call flow_setting,FAST_LIB_FILES)' \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/liberty_FF.log $(ROOT)/scripts/views_timing.tcl
+# Functional mode at SS and at FF, a session each. The timing sessions read the hand-off netlist
+# and SPEF, as the die will.
+views-liberty: views-layout views-spef
+	CSE_VIEWS=$(VIEWS_DIR) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v CSE_SDC=$(ROOT)/constraints/func.sdc \
+	  CSE_CORNER=SS CSE_LIBS='$(VIEWS_LIBS_SS)' CSE_SPEF=$(VIEWS_DIR)/bernina_cse_SS.spef \
+	  $(call views_sta,views_timing,$(VIEWS_DIR)/logs/liberty_SS.log)
+	CSE_VIEWS=$(VIEWS_DIR) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v CSE_SDC=$(ROOT)/constraints/func.sdc \
+	  CSE_CORNER=FF CSE_LIBS='$(VIEWS_LIBS_FF)' CSE_SPEF=$(VIEWS_DIR)/bernina_cse_FF.spef \
+	  $(call views_sta,views_timing,$(VIEWS_DIR)/logs/liberty_FF.log)
 
-# each mode's constraints as read on this database, reference pins resolved
-views-sdc: $(VIEWS_SPEF_STEP)
-	$(call views_input,$(VIEWS_ODB),database)
-	mkdir -p $(VIEWS_DIR)/logs
-	for mode in func shift; do \
-	  $(VIEWS_TIMING) CSE_SDC=$(ROOT)/constraints/$$mode.sdc CSE_MODE=$$mode \
-	    CSE_LIBS_SS='$(call flow_setting,SLOW_LIB_FILES)' CSE_LIBS_FF='$(call flow_setting,FAST_LIB_FILES)' \
-	    $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/sdc_$$mode.log $(ROOT)/scripts/views_sdc.tcl || exit 1; \
+# each mode's constraints as read on the netlist, reference pins resolved
+views-sdc: views-layout views-spef
+	CSE_VIEWS=$(VIEWS_DIR) CSE_SDC=$(ROOT)/constraints/func.sdc CSE_MODE=func \
+	  CSE_LIBS_SS='$(VIEWS_LIBS_SS)' CSE_LIBS_FF='$(VIEWS_LIBS_FF)' \
+	  $(call views_sta,views_sdc,$(VIEWS_DIR)/logs/sdc_func.log)
+	CSE_VIEWS=$(VIEWS_DIR) CSE_SDC=$(ROOT)/constraints/shift.sdc CSE_MODE=shift \
+	  CSE_LIBS_SS='$(VIEWS_LIBS_SS)' CSE_LIBS_FF='$(VIEWS_LIBS_FF)' \
+	  $(call views_sta,views_sdc,$(VIEWS_DIR)/logs/sdc_shift.log)
+
+# Each timing model against flat timing of the netlist and SPEF at its own corner, and the same
+# checks on faulty inputs: the slow model against fast timing, SPEF files with a divider that
+# splits the netlist's names, a renamed clock buffer and a dropped clock net, and constraints
+# that name a missing port.
+VIEWS_CHECK = $(VIEWS_DIR)/check
+MODEL_CHECK = CSE_WORK=$(VIEWS_CHECK) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v
+
+.PHONY: views-check views-check-fault
+views-check:
+	$(call views_input,$(VIEWS_DIR)/bernina_cse.v,netlist)
+	for corner in SS FF; do \
+	  $(call views_input,$(VIEWS_DIR)/bernina_cse_$$corner.lib,$$corner model); \
+	  $(call views_input,$(VIEWS_DIR)/bernina_cse_$$corner.spef,$$corner SPEF); \
 	done
+	mkdir -p $(VIEWS_CHECK)
+	$(MODEL_CHECK) CSE_SIDE=flat CSE_CORNER=SS CSE_LIBS='$(VIEWS_LIBS_SS)' CSE_SPEF=$(VIEWS_DIR)/bernina_cse_SS.spef \
+	  $(call views_sta,check_model,$(VIEWS_CHECK)/flat_SS.log)
+	$(MODEL_CHECK) CSE_SIDE=flat CSE_CORNER=FF CSE_LIBS='$(VIEWS_LIBS_FF)' CSE_SPEF=$(VIEWS_DIR)/bernina_cse_FF.spef \
+	  $(call views_sta,check_model,$(VIEWS_CHECK)/flat_FF.log)
+	status=0; \
+	for corner in SS FF; do \
+	  $(MODEL_CHECK) CSE_SIDE=model CSE_MODEL=$(VIEWS_DIR)/bernina_cse_$$corner.lib \
+	    CSE_REFERENCE=$(VIEWS_CHECK)/flat_$$corner.tsv \
+	    $(VIEWS_STA) $(ROOT)/scripts/check_model.tcl > $(VIEWS_CHECK)/model_$$corner.log 2>&1 || status=1; \
+	  grep -H "^FAIL\|model:" $(VIEWS_CHECK)/model_$$corner.log; \
+	done; \
+	exit $$status
+
+VIEWS_FAULTS = $(VIEWS_CHECK)/faults
+views-check-fault:
+	$(call views_input,$(VIEWS_CHECK)/flat_FF.tsv,flat timing at FF from views-check)
+	mkdir -p $(VIEWS_FAULTS)
+	! $(MODEL_CHECK) CSE_SIDE=model CSE_MODEL=$(VIEWS_DIR)/bernina_cse_SS.lib CSE_REFERENCE=$(VIEWS_CHECK)/flat_FF.tsv \
+	  $(VIEWS_STA) $(ROOT)/scripts/check_model.tcl > $(VIEWS_FAULTS)/corner.log 2>&1
+	grep "^FAIL model:" $(VIEWS_FAULTS)/corner.log
+	python3 $(ROOT)/tests/cases/spef_faults.py $(VIEWS_DIR)/bernina_cse_SS.spef $(VIEWS_FAULTS)/SS
+	for fault in divider renamed dropped; do \
+	  ! CSE_WORK=$(VIEWS_FAULTS) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v CSE_SIDE=flat CSE_CORNER=SS \
+	    CSE_LIBS='$(VIEWS_LIBS_SS)' CSE_SPEF=$(VIEWS_FAULTS)/SS_$$fault.spef \
+	    $(VIEWS_STA) $(ROOT)/scripts/check_model.tcl > $(VIEWS_FAULTS)/$$fault.log 2>&1 || exit 1; \
+	done
+	rm -f $(VIEWS_FAULTS)/SS_*.spef
+	grep "divider '/'" $(VIEWS_FAULTS)/divider.log
+	grep "_missing:.* not found" $(VIEWS_FAULTS)/renamed.log
+	grep "parasitics .*: [0-9]* warnings" $(VIEWS_FAULTS)/renamed.log
+	grep "loaded nets without parasitics" $(VIEWS_FAULTS)/dropped.log
+	! CSE_VIEWS=$(VIEWS_FAULTS) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v CSE_SDC=$(ROOT)/tests/cases/unmatched_port.sdc \
+	  CSE_CORNER=SS CSE_LIBS='$(VIEWS_LIBS_SS)' CSE_SPEF=$(VIEWS_DIR)/bernina_cse_SS.spef \
+	  $(VIEWS_STA) $(ROOT)/scripts/views_timing.tcl > $(VIEWS_FAULTS)/constraints.log 2>&1
+	grep "constraints .*unmatched_port.sdc: [0-9]* warnings" $(VIEWS_FAULTS)/constraints.log
 
 # Sources of the late remap change: a fresh copy of rtl/, tb/, doc/ and design.json with
 # eco/remap.patch applied. A hunk whose context does not match exactly stops the target.

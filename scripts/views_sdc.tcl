@@ -1,8 +1,9 @@
+source [file join [file dirname [info script]] views_read.tcl]
 set mode $::env(CSE_MODE)
 set views $::env(CSE_VIEWS)
 
 # timing groups on output pins in the kit's Liberty
-suppress_message STA 1212
+suppress_msg 1212
 
 # both corners, so that the reference pins of the port budgets hold at each
 define_corners SS FF
@@ -11,25 +12,18 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(CSE_ODB)
+read_verilog $views/bernina_cse.v
+link_design bernina_cse
 
-# parasitics
-if {$::env(CSE_PARASITICS) eq "estimated"} {
-  source $::env(CSE_SET_RC)
-  # clock wires on M5, as the flow estimates them
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-} else {
-  foreach corner {SS FF} {
-    set spef $views/bernina_cse_$corner.spef
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef -corner $corner $spef
-    sta::set_path_divider /
-  }
+foreach corner {SS FF} {
+  read_parasitics $views/bernina_cse_$corner.spef -corner $corner
 }
+check_annotation "parasitics"
 
 # constraints
 set ::clock_tree_built 1
-source $::env(CSE_SDC)
+read_strictly "constraints $::env(CSE_SDC)" {
+  source $::env(CSE_SDC)
+}
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $views/bernina_cse_$mode.sdc
