@@ -353,8 +353,8 @@ views-sdc: views-layout views-spef
 	  CSE_LIBS_SS='$(VIEWS_LIBS_SS)' CSE_LIBS_FF='$(VIEWS_LIBS_FF)' \
 	  $(call views_sta,views_sdc,$(VIEWS_DIR)/logs/sdc_shift.log)
 
-# Each timing model against flat timing of the netlist and SPEF at its own corner, and the same
-# checks on faulty inputs: the slow model against fast timing, SPEF files with a divider that
+# The written constraints of each mode read back on the netlist, each timing model against flat
+# timing of the netlist and SPEF at its own corner, and the same checks on faulty inputs: the slow model against fast timing, SPEF files with a divider that
 # splits the netlist's names, a renamed clock buffer and a dropped clock net, and constraints
 # that name a missing port.
 VIEWS_CHECK = $(VIEWS_DIR)/check
@@ -363,6 +363,9 @@ MODEL_CHECK = CSE_WORK=$(VIEWS_CHECK) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v
 .PHONY: views-check views-check-fault
 views-check:
 	$(call views_input,$(VIEWS_DIR)/bernina_cse.v,netlist)
+	for mode in func shift; do \
+	  $(call views_input,$(VIEWS_DIR)/bernina_cse_$$mode.sdc,$$mode constraints); \
+	done
 	for corner in SS FF; do \
 	  $(call views_input,$(VIEWS_DIR)/bernina_cse_$$corner.lib,$$corner model); \
 	  $(call views_input,$(VIEWS_DIR)/bernina_cse_$$corner.spef,$$corner SPEF); \
@@ -372,6 +375,11 @@ views-check:
 	  $(call views_sta,check_model,$(VIEWS_CHECK)/flat_SS.log)
 	$(MODEL_CHECK) CSE_SIDE=flat CSE_CORNER=FF CSE_LIBS='$(VIEWS_LIBS_FF)' CSE_SPEF=$(VIEWS_DIR)/bernina_cse_FF.spef \
 	  $(call views_sta,check_model,$(VIEWS_CHECK)/flat_FF.log)
+	for mode in func shift; do \
+	  CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v CSE_LIBS='$(VIEWS_LIBS_SS)' CSE_SPEF=$(VIEWS_DIR)/bernina_cse_SS.spef \
+	    CSE_SDC=$(VIEWS_DIR)/bernina_cse_$$mode.sdc CSE_MODE=$$mode \
+	    $(call views_sta,check_sdc,$(VIEWS_CHECK)/sdc_$$mode.log); \
+	done
 	status=0; \
 	for corner in SS FF; do \
 	  $(MODEL_CHECK) CSE_SIDE=model CSE_MODEL=$(VIEWS_DIR)/bernina_cse_$$corner.lib \
