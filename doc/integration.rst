@@ -304,9 +304,10 @@ Views
 -----
 
 ``make views`` builds the views of the frozen design into ``build/views/frozen`` and those of the
-ECO into ``build/views/eco``. None of them is kept in the repository. Each step reads the final
-database of its flow variant and stops with an error when that database, or any other input it
-names, is missing. The steps call OpenROAD directly and run no stage of the flow.
+ECO into ``build/views/eco``, and checks them. None of them is kept in the repository. Each step
+reads the final database of its flow variant, or files that an earlier step wrote, and stops with
+an error when one of them is missing. The steps call OpenROAD and OpenSTA directly and run no stage
+of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -335,11 +336,12 @@ names, is missing. The steps call OpenROAD directly and run no stage of the flow
    * - timing model
      - ``bernina_cse_SS.lib``, ``bernina_cse_FF.lib``
      - ``make views-liberty``
-     - ``write_timing_model`` in functional mode, one OpenROAD session for each corner
+     - ``write_timing_model`` in functional mode on the netlist and SPEF, one session of ``sta``
+       for each corner
    * - constraints
      - ``bernina_cse_func.sdc``, ``bernina_cse_shift.sdc``
      - ``make views-sdc``
-     - ``write_sdc`` after each mode is read on the database with both corners loaded
+     - ``write_sdc`` after each mode is read on the netlist and SPEF with both corners loaded
 
 ``make views-frozen`` and ``make views-eco`` build one design each. The variables below select the
 inputs, and ``VIEWS_ODB`` runs the steps on any other database.
@@ -358,14 +360,21 @@ inputs, and ``VIEWS_ODB`` runs the steps on any other database.
    * - ``VIEWS_FROZEN_SIGNOFF``, ``VIEWS_ECO_SIGNOFF``
      - ``build/signoff/full``, ``build/signoff/eco``
    * - ``VIEWS_PARASITICS``
-     - ``extracted``, or ``estimated`` for placement estimates on a database that is not routed
+     - ``extracted`` (the sign-off run's), ``openroad`` (OpenROAD's extraction of a routed
+       database) or ``estimated`` (placement estimates on a database that is not routed)
    * - ``VIEWS_DIR``
      - ``build/views/frozen`` or ``build/views/eco``
    * - ``VIEWS_CORES``
      - 4 threads
 
-Parasitics
-~~~~~~~~~~
+Names and parasitics
+~~~~~~~~~~~~~~~~~~~~
+
+The netlist is flat, so a ``/`` in it is part of a name. Every hierarchical name has one
+(``u_save_mover/g_slot[9].r_reg``), and so do the clock tree buffers and nets, which are named
+after the hierarchical net that they drive (``clkbuf_0_u_save_mover/g_slot[9].slot_clk``). The
+SPEF uses the same whole names and declares ``|`` as its divider. A reader must take each name whole
+and never split it at a ``/``.
 
 The platform ships one set of extraction rules, with no via resistance. The sign-off command
 extracts the routed database itself at each corner, adds the kit's cut resistances, and times the
@@ -375,8 +384,18 @@ timing models and the sign-off slack rest on the same parasitics. ``make views-s
 checking that the run's ``report.json`` lists the SHA-256 of the database being handed off. A whole
 sign-off run on that database must therefore come first (``make signoff-command`` for the frozen
 design). With one set of rules the SS and FF files carry the same resistance and capacitance, and the
-corners differ only in the cell libraries. The SPEF keeps the slashes of the flat layout in its names
-and says so with ``*DIVIDER |``, which a reader must honour.
+corners differ only in the cell libraries.
+
+With ``VIEWS_PARASITICS=openroad`` or ``estimated`` the SPEF is written by OpenROAD, from its
+extraction of a routed database or from placement estimates, and stands in for the sign-off SPEF. The
+database keeps the module hierarchy of synthesis, so OpenROAD writes hierarchical names with ``/``
+as the divider and escapes the ``/`` in a name of the top level. The file is rewritten in the
+netlist's terms: the escapes are removed and ``|`` is declared as the divider.
+
+Every session that reads parasitics or constraints stops on any warning while it reads them (a name
+that is not found, an object that matches nothing) and on any loaded net that the SPEF leaves
+without parasitics in whole or in part. Drivers without a net, such as the tree's ``clkload``
+cells, and inputs without a load are not counted.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -384,49 +403,50 @@ Timing models
 Each model is written in a session that has only its own corner's libraries loaded, because with
 both corners loaded the fast model takes the slow corner's clock-to-output delays. The functional
 constraints are read with ``set_driving_cell`` left out, since ``write_timing_model`` would add the
-driving cell of each clock port to every arc. On the clock tree database named above that added
-33 ps to every clock-to-output arc at SS.
+driving cell of each clock port to every arc. On an earlier clock tree database that added 33 ps to
+every clock-to-output arc at SS.
 
-The arcs count from the clock pins and include the insertion delay. They carry the block's 5%
-derates (10% on the SRAMs), so the die should not derate the block's instance again. Clock
-uncertainty is not in the models and is applied at the die.
+The arcs count from the clock pins and include the insertion delay. They carry no derates, because
+``write_timing_model`` leaves the constraints' derates out, so the die must apply its own OCV to the
+block's instance. Clock uncertainty is not in the models either. Each input has its own setup and
+hold arcs, which match flat timing. Each output has a single clock-to-output table, close to the late
+delay, which serves for setup and for hold alike. Hold at the outputs therefore reads better from
+the model than from flat timing, by up to 32.8 ps at SS and 18.4 ps at FF on the database named
+under Status. Until the models are fit for it, hold on the output ports must be timed flat at the die
+or given that margin.
 
 The models cover functional mode alone. With ``scan_en`` held at 1, OpenSTA passes no rising edge
 through an ICG cell of the stock Liberty, and a shift-mode model left 17,913 endpoints unconstrained
-on the same database. Scan shift at the die level is timed flat, with the netlist, the SPEF and the
-shift constraints of the block.
+on the clock tree database. Scan shift at the die level is timed flat, with the netlist, the SPEF and
+the shift constraints of the block.
+
+Checks
+~~~~~~
+
+``make views-check`` reads each mode's written SDC back on the netlist and the SS SPEF, and fails on
+any warning and on ``check_setup``'s findings. Unconstrained endpoints are counted in functional mode
+only, for the reason given above. It then times 13 input and 12 output ports, one or more on every
+edge and interface, for setup and hold, once flat on the netlist and SPEF and once on the model of
+the same corner inside a wrapper with the block's ports. Both sides get the same clocks, case
+analysis, 4 fF loads and port delays from the clock pins, and no derates. Every model slack must
+lie within 5 ps of the flat slack. ``make views-check-fault`` runs the same checks on faulty inputs,
+each of which must fail: the SS model against FF timing, a SPEF that declares ``/`` as its divider,
+one in which a clock buffer is renamed (``tests/cases/spef_faults.py``), one without a clock tree
+net, and constraints that name a missing port. ``make views`` runs both after building the views.
 
 Status
 ~~~~~~
 
-The frozen design's views were built from the final database of ``base`` of run ``closure2`` and
-that run's sign-off parasitics, with ``VIEWS_ODB``, ``VIEWS_FROZEN_SIGNOFF`` and ``VIEWS_DIR`` set to
-them. GDS (273 MB), LEF (0.40 MB), both netlists (26.0 and 43.5 MB), both SPEF files (340 MB each,
-equal, since one set of RC rules serves both corners) and both Liberty models were written. Each
-model's session reported more than 1,000 SPEF names that it could not find (STA-1648, for example
-``clkbuf_2_3__f_u_save_mover/g_slot\[72\].slot_clk:Y``), which sign-off's own timing of the same
-database and SPEF does not report, so those models lack the parasitics of such nets and are not fit
-for use until the cause is found. The design itself is not signed off (run ``closure2``), and no
-view of the ECO exists, since the ECO has not been built on a routed database.
+The views were last built from the clock tree database of run ``closure3``
+(``base/4_cts.odb``), with placement estimates and ``VIEWS_PARASITICS=estimated``
+(``runs/views_cts.rst``). The netlist, LEF, SPEF, both models and both SDC files were written. Every
+SPEF name was found, every loaded net was annotated, and both SDC files read back on the netlist
+without a warning. ``make views-check`` fails: the inputs match flat timing to 0.1 ps at both corners,
+and the outputs differ by -11.3 to -9.7 ps for setup and +24.8 to +32.8 ps for hold at SS, and by
+-5.3 to -4.5 ps and +12.6 to +18.4 ps at FF. Every faulty input of ``make views-check-fault`` failed
+as it must.
 
-Earlier, the steps were run on the clock tree database named above, with ``VIEWS_ODB`` set to it,
-``VIEWS_PARASITICS=estimated`` and ``VIEWS_DIR=build/views/base_4_cts``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Result
-   * - ``bernina_cse.lef``
-     - built, 0.40 MB, 2,511 signal pins, ``VDD`` and ``VSS``
-   * - ``bernina_cse.v``, ``bernina_cse.pg.v``
-     - built, 25.8 MB and 29.8 MB, 126,114 and 136,275 instances
-   * - ``bernina_cse_SS.lib``, ``bernina_cse_FF.lib``
-     - built from placement estimates, 2.0 MB each, read back by OpenROAD with the abstract
-   * - ``bernina_cse_func.sdc``, ``bernina_cse_shift.sdc``
-     - built from placement estimates, 1.1 MB each, the functional one read back by OpenSTA on
-       ``bernina_cse.v`` without a warning
-   * - ``bernina_cse.gds``
-     - not built, the step stops because the database has no ``6_final.gds``
-   * - SPEF
-     - not built, the step stops because no sign-off run has read this database
+The models of run ``closure2`` lacked the parasitics of every clock tree net. Their sessions read the
+sign-off SPEF on the database, whose modules split the clock tree names at the ``/``, and reported
+more than 1,000 names that they could not find. No view of a routed database of the present flow
+and no view of the ECO has been built, and the design itself is not signed off.

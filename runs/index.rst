@@ -200,3 +200,13 @@ area without macros.
      - -
      - 8.74% of placed cells changed (trial patch), 5.2% before repair (remap patch)
      - -
+   * - hand-off views (``views_cts``) on the clock tree database of ``closure3``
+     - RTL ``94c9026``, flow ``d32dca6``
+     - views and their check, placement estimates, no GDS
+     - -7.5 at SS (functional SDC read back on the netlist)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

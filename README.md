@@ -60,7 +60,8 @@ at global routing; the rtl check (every register pairs, run `closure2`); the pow
 each rail at sign-off, run `closure2`); CI with the sign-off of the sources, the bench's figures and
 the flow through global placement; the late remap change as a patch with its own bench
 (`eco/remap.patch`, its function sign-off passes), the ECO script and its sign-off configuration;
-the hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
+the hand-off views (`make views`), read with every SPEF name and constraint matched, and the
+integration notes (`doc/integration.rst`).
 
 Open:
 
@@ -79,6 +80,10 @@ Open:
 - The late remap change changes 5.2% of placed instances before repair on the clock tree database,
   over the 5% limit, because the frozen synthesis merged the registers that the lookup now feeds, and
   it has not been placed on a routed database, routed or signed off (`runs/eco_remap_trial.rst`).
+- Hand-off views. On the clock tree database of `closure3` the Liberty models give hold at the
+  output ports up to 32.8 ps better than flat timing at SS (18.4 ps at FF), because each output has
+  one clock-to-output table, so `make views-check` fails (`runs/views_cts.rst`). No view of a routed
+  database of the present flow has been built.
 - `make signoff` builds and judges the frozen design only; the ECO is built by `make eco` and judged by
   `signoff run signoff/bernina_cse_eco.toml` on its own.
 - Release 1.0 is not made.
@@ -89,8 +94,8 @@ Open:
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is
-signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_HOME`), OpenSTA
+(`sta`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 ## Use
 
@@ -109,7 +114,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make check-gates` | The scan shift simulation through every chain and the four-state simulation of the netlist, each with its failing case. |
 | `make gds-png`, `make congestion-png` | Pictures of the final GDS's signal wiring and of one layer's use after global routing, into `runs/`. |
 | `make eco-source`, `make eco` | The patched copy of the RTL, bench and documents for the late remap change in `build/eco/src`; the ECO on the frozen routed database (`eco/eco.tcl`) into the `eco` variant, with its final report and GDS. `signoff/bernina_cse_eco.toml` judges it. |
-| `make views` | The hand-off views of the frozen design and the ECO into `build/views` (`doc/integration.rst`). |
+| `make views` | The hand-off views of the frozen design and the ECO into `build/views`, then `views-check` (each written SDC read back on the netlist, each Liberty model against flat timing within 5 ps) and its failing cases `views-check-fault` (`doc/integration.rst`). |
 | `make signoff` | The flow to the final database, the repair after routing, then `signoff run signoff/bernina_cse.toml` and the gate-level checks on the repaired database. Takes hours. |
 
 `build/` is the only output folder.
