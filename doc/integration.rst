@@ -409,11 +409,11 @@ every clock-to-output arc at SS.
 The arcs count from the clock pins and include the insertion delay. They carry no derates, because
 ``write_timing_model`` leaves the constraints' derates out, so the die must apply its own OCV to the
 block's instance. Clock uncertainty is not in the models either. Each input has its own setup and
-hold arcs, which match flat timing. Each output has a single clock-to-output table, close to the late
-delay, which serves for setup and for hold alike. Hold at the outputs therefore reads better from
-the model than from flat timing, by up to 32.8 ps at SS and 18.4 ps at FF on the database named
-under Status. Until the models are fit for it, hold on the output ports must be timed flat at the die
-or given that margin.
+hold arcs, which match flat timing. Each output has a single clock-to-output table, a little above
+the late delay, which serves for setup and for hold alike. Hold at the outputs therefore reads
+better from the model than from flat timing, by up to 32.8 ps at SS and 18.4 ps at FF on the
+database named under Status. Until the models are fit for it, hold on the output ports must be timed
+flat at the die or given that margin.
 
 The models cover functional mode alone. With ``scan_en`` held at 1, OpenSTA passes no rising edge
 through an ICG cell of the stock Liberty, and a shift-mode model left 17,913 endpoints unconstrained

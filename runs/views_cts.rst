@@ -91,8 +91,8 @@ same constraints from the clock pins and a 5 ps tolerance.
 
 The check fails: 24 of 50 slacks at SS and 17 at FF lie outside the tolerance. The inputs match
 because their setup and hold arcs are checks of their own. Each output has one clock-to-output
-table, near the late delay, so the model takes the late delay for hold as well and reads hold at
-the outputs too well. The flat timing here carries no derates, because ``write_timing_model`` leaves
+table, a little above the late delay, which also serves for hold, so the model reads hold at the
+outputs too well. The flat timing here carries no derates, because ``write_timing_model`` leaves
 them out. A model written with the SDC's derates removed gave the same 50 slacks. Against flat
 timing with the block's 5% derates, the models read up to 64.2 ps too well at SS and 38.2 ps at FF.
 
