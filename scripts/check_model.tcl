@@ -103,9 +103,11 @@ if {$side eq "flat"} {
 # model against flat timing
 set stream [open $::env(CSE_REFERENCE)]
 set failures 0
+set compared 0
 set worst_difference 0.0
 while {[gets $stream line] >= 0} {
   lassign [split $line \t] key flat
+  incr compared
   set model [dict get $slacks $key]
   if {$model eq ""} {
     puts "FAIL $key: flat $flat ps, no path in the model"
@@ -121,6 +123,10 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
+if {$compared != [dict size $slacks]} {
+  puts "FAIL model: $compared flat slacks for [dict size $slacks] of the model"
+  exit 1
+}
 puts [format "largest difference %.1f ps, tolerance %.1f ps" $worst_difference $tolerance]
 if {$failures > 0} {
   puts "FAIL model: $failures of [dict size $slacks] slacks outside the tolerance"

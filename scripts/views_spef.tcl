@@ -23,9 +23,9 @@ if {$::env(CSE_PARASITICS) eq "estimated"} {
 }
 
 # The database keeps its modules, so OpenROAD writes hierarchical names with a / and escapes a /
-# within a name of the top level (clkbuf_0_u_save_mover\/g_slot\[9\].slot_clk). The SPEF is
-# written in the terms of the flat netlist instead: every name whole,
-# escapes of / dropped and | declared as the divider.
+# within a name of the top level (clkbuf_0_u_save_mover\/g_slot\[9\].slot_clk). The SPEF is put
+# in the terms of the flat netlist instead, with every name whole: the escapes of / are dropped and
+# | is declared as the divider.
 exec sed -i -e {s#\\/#/#g} -e {0,/^\*DIVIDER \/$/s//*DIVIDER |/} $spef
 if {[catch {exec grep -m1 -x {\*DIVIDER |} $spef}]} {
   utl::error FLW 1106 "$spef: no divider line to declare"
