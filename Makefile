@@ -404,7 +404,7 @@ views-check-fault:
 	done
 	rm -f $(VIEWS_FAULTS)/SS_*.spef
 	grep "divider '/'" $(VIEWS_FAULTS)/divider.log
-	grep "_missing:.* not found" $(VIEWS_FAULTS)/renamed.log
+	grep "_missing.* not found" $(VIEWS_FAULTS)/renamed.log
 	grep "parasitics .*: [0-9]* warnings" $(VIEWS_FAULTS)/renamed.log
 	grep "loaded nets without parasitics" $(VIEWS_FAULTS)/dropped.log
 	! CSE_VIEWS=$(VIEWS_FAULTS) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v CSE_SDC=$(ROOT)/tests/cases/unmatched_port.sdc \
