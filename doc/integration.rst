@@ -411,7 +411,7 @@ The arcs count from the clock pins and include the insertion delay. They carry n
 block's instance. Clock uncertainty is not in the models either. Each input has its own setup and
 hold arcs, which match flat timing. Each output has a single clock-to-output table, a little above
 the late delay, which serves for setup and for hold alike. Hold at the outputs therefore reads
-better from the model than from flat timing, by up to 32.8 ps at SS and 18.4 ps at FF on the
+better from the model than from flat timing, by up to 32.6 ps at SS and 18.5 ps at FF on the final
 database named under Status. Until the models are fit for it, hold on the output ports must be timed
 flat at the die or given that margin.
 
@@ -437,16 +437,18 @@ net, and constraints that name a missing port. ``make views`` runs both after bu
 Status
 ~~~~~~
 
-The views were last built from the clock tree database of run ``closure3``
-(``base/4_cts.odb``), with placement estimates and ``VIEWS_PARASITICS=estimated``
-(``runs/views_cts.rst``). The netlist, LEF, SPEF, both models and both SDC files were written. Every
-SPEF name was found, every loaded net was annotated, and both SDC files read back on the netlist
-without a warning. ``make views-check`` fails: the inputs match flat timing to 0.1 ps at both corners,
-and the outputs differ by -11.3 to -9.7 ps for setup and +24.8 to +32.8 ps for hold at SS, and by
--5.3 to -4.5 ps and +12.6 to +18.4 ps at FF. Every faulty input of ``make views-check-fault`` failed
-as it must.
+The views were last built from the final database of ``base`` of run ``closure3``, with
+OpenROAD's extraction in place of the sign-off SPEF (``VIEWS_PARASITICS=openroad``), and before
+that from its clock tree database with placement estimates (``runs/views_closure3.rst``). On the
+final database the GDS, LEF, netlists, SPEF, both models and the functional SDC were written. Every
+SPEF name was found, every loaded net was annotated, and the functional SDC read back on the netlist
+without a warning. The shift-mode SDC was written and read back on the clock tree database only.
+``make views-check`` fails on both databases: the inputs match flat timing to 0.1 ps at both corners,
+and on the final database the outputs differ by -11.3 to -9.8 ps for setup and +24.8 to +32.6 ps for
+hold at SS, and by -5.3 to -4.6 ps and +12.7 to +18.5 ps at FF. Every faulty input of
+``make views-check-fault`` failed as it must.
 
 The models of run ``closure2`` lacked the parasitics of every clock tree net. Their sessions read the
 sign-off SPEF on the database, whose modules split the clock tree names at the ``/``, and reported
-more than 1,000 names that they could not find. No view of a routed database of the present flow
-and no view of the ECO has been built, and the design itself is not signed off.
+more than 1,000 names that they could not find. No view has yet been built from a sign-off SPEF, and
+no view of the ECO exists. The design itself is not signed off.

@@ -200,10 +200,10 @@ area without macros.
      - -
      - 8.74% of placed cells changed (trial patch), 5.2% before repair (remap patch)
      - -
-   * - hand-off views (``views_cts``) on the clock tree database of ``closure3``
+   * - hand-off views (``views_closure3``) of the clock tree and final databases of ``closure3``
      - RTL ``94c9026``, flow ``d32dca6``
-     - views and their check, placement estimates, no GDS
-     - -7.5 at SS (functional SDC read back on the netlist)
+     - views and their check; placement estimates, then OpenROAD's extraction of the final database
+     - -7.5 and -50.4 at SS (functional SDC read back on the netlist)
      - -
      - -
      - -

@@ -1,14 +1,17 @@
-Hand-off views on the clock tree database of closure3
-=====================================================
+Hand-off views of closure3
+==========================
 
 The views of run ``closure2`` were not fit for use. Each model session reported more than 1,000
 SPEF names that it could not find, and went on. This run found the cause on the clock tree
 database of run ``closure3`` (``base/4_cts.odb``, SHA-256 ``e9fb48194e661454...``), copied into a
 build folder of its own, and built the views from it with the fix. The parasitics are placement
-estimates (``VIEWS_PARASITICS=estimated``), at 4 threads::
+estimates (``VIEWS_PARASITICS=estimated``), at 4 threads. The views were then built from the final
+database of the same run, with OpenROAD's extraction in place of the sign-off SPEF::
 
    make views-layout views-spef views-liberty views-sdc views-check views-check-fault \
      VIEWS_ODB=.../4_cts.odb VIEWS_PARASITICS=estimated VIEWS_DIR=build/views/cts_estimated
+   make views-design VIEWS_ODB=.../6_final.odb VIEWS_GDS=.../6_final.gds \
+     VIEWS_PARASITICS=openroad VIEWS_DIR=build/views/closure3_final
 
 Cause
 -----
@@ -65,8 +68,8 @@ parasitics, ends the session. Names made without ``/`` in the flow were not chos
 hierarchical name holds a ``/`` in the flat netlist anyway, and because the final database of
 ``closure3`` already has the clock tree names.
 
-Timing models
--------------
+Timing models on the clock tree database
+----------------------------------------
 
 Both models were written and read back, and each mode's SDC read back on the netlist without a
 warning (func: setup -7.5 ps and hold +25.8 ps at SS). ``make views-check`` compared 13 input and
@@ -100,9 +103,48 @@ timing with the block's 5% derates, the models read up to 64.2 ps too well at SS
 (45 of 50 slacks outside), a SPEF that declares ``/`` again, one with a renamed clock buffer (one
 STA-1648), one without the first clock tree net, and constraints that name a missing port.
 
+Final database
+--------------
+
+The final database of ``base`` (``base/6_final.odb``, SHA-256 ``2417ec18b6194fe1...``, with its
+GDS) was copied when the run wrote it, and its views were built with ``VIEWS_PARASITICS=openroad``.
+The extraction took about a minute at 4 threads (129,534 nets, 1,613,576 RC segments) and writes a
+name map, through which the names are read as well. The other steps ran at 2 threads while a
+router held the machine.
+
+Every SPEF name was found and every loaded net was annotated at both corners. The models' sessions
+read setup -50.4 ps (TNS -2,278 ps) and hold +1.6 ps at SS, and hold -8.1 ps at FF, with the
+OpenROAD parasitics and without driving cells. The functional SDC read back on the netlist without a
+warning. The model check gave the same picture as on the clock tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack, model less flat (ps)
+     - SS
+     - FF
+   * - inputs, setup and hold
+     - 0.0
+     - 0.0
+   * - outputs, setup
+     - -11.3 to -9.8
+     - -5.3 to -4.6
+   * - outputs, hold
+     - +24.8 to +32.6
+     - +12.7 to +18.5
+
+24 of 50 slacks at SS and 17 at FF lie outside the 5 ps tolerance. Every faulty input failed as it
+must. The renamed clock buffer was ``clkbuf_leaf_90_clk`` of the name map, which gave six
+warnings.
+
+The shift-mode SDC of this database was not written. Its session, which holds both corners, was
+stopped at 4.0 GB of memory so as to leave the machine to the router, and a second build at 4
+threads was stopped in the extraction (5.7 GB) for the same reason. The views' folder was removed
+before that second build, so the figures above come from the make logs of the first
+(``build/final_views2.log``, ``build/final_check_now.log``, ``build/final_fault.log``).
+
 Not run
 -------
 
-The GDS view (the database has no ``6_final.gds``), the copy of a sign-off SPEF (no sign-off run
-has read this database), OpenROAD's extraction (``VIEWS_PARASITICS=openroad``, which needs a
-routed database) and every view of the ECO.
+The copy of a sign-off SPEF (no sign-off run has read either database), the shift-mode SDC of the
+final database, the repaired variant and every view of the ECO.
