@@ -437,18 +437,21 @@ net, and constraints that name a missing port. ``make views`` runs both after bu
 Status
 ~~~~~~
 
-The views were last built from the final database of ``base`` of run ``closure3``, with
-OpenROAD's extraction in place of the sign-off SPEF (``VIEWS_PARASITICS=openroad``), and before
-that from its clock tree database with placement estimates (``runs/views_closure3.rst``). On the
-final database the GDS, LEF, netlists, SPEF, both models and the functional SDC were written. Every
-SPEF name was found, every loaded net was annotated, and the functional SDC read back on the netlist
-without a warning. The shift-mode SDC was written and read back on the clock tree database only.
-``make views-check`` fails on both databases: the inputs match flat timing to 0.1 ps at both corners,
-and on the final database the outputs differ by -11.3 to -9.8 ps for setup and +24.8 to +32.6 ps for
-hold at SS, and by -5.3 to -4.6 ps and +12.7 to +18.5 ps at FF. Every faulty input of
-``make views-check-fault`` failed as it must.
+The views were last built from the final database of ``base`` of run ``closure3``, with the SPEF of
+a sign-off run of that database copied by hand and with OpenROAD's extraction
+(``VIEWS_PARASITICS=openroad``), and before that from its clock tree database with placement
+estimates (``runs/views_closure3.rst``). With the sign-off SPEF the models and their check were run,
+and every name was found. On the final database the GDS, LEF, netlists, SPEF, both models and the
+functional SDC were written with OpenROAD's extraction. Every SPEF name was found, every loaded net
+was annotated, and the functional SDC read back on the netlist without a warning. The shift-mode SDC
+was written and read back on the clock tree database only. ``make views-check`` fails on both
+databases: the inputs match flat timing to 0.1 ps at both corners, and on the final database the
+outputs differ by -11.3 to -9.8 ps for setup and +24.8 to +32.6 ps for hold at SS, and by -5.3 to
+-4.6 ps and +12.7 to +18.5 ps at FF. Every faulty input of ``make views-check-fault`` failed as it
+must.
 
 The models of run ``closure2`` lacked the parasitics of every clock tree net. Their sessions read the
 sign-off SPEF on the database, whose modules split the clock tree names at the ``/``, and reported
-more than 1,000 names that they could not find. No view has yet been built from a sign-off SPEF, and
-no view of the ECO exists. The design itself is not signed off.
+more than 1,000 names that they could not find. Read the same way, the sign-off SPEF of ``closure3``
+left all 2,635 clock tree nets without parasitics. ``make views-spef`` has not yet copied a sign-off
+SPEF through its hash check, and no view of the ECO exists. The design itself is not signed off.

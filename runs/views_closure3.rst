@@ -143,8 +143,42 @@ threads was stopped in the extraction (5.7 GB) for the same reason. The views' f
 before that second build, so the figures above come from the make logs of the first
 (``build/final_views2.log``, ``build/final_check_now.log``, ``build/final_fault.log``).
 
+Sign-off SPEF
+-------------
+
+A sign-off run on the same final database wrote its SPEF while this work went on. Its SS and FF
+files were copied by hand into a third views folder (``build/views/closure3_signoff``), without the
+hash check of ``make views-spef``, since that run's ``report.json`` was not yet written. The file
+declares ``|`` as its divider, has a name map, and writes the clock tree names with the slash
+unescaped (``clkbuf_0_u_save_mover/g_slot\[9\]\.slot_clk``). The netlist was written again with
+``make views-layout``, and the models, the model check and its faulty cases were run on it at 2
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design read with the sign-off SPEF
+     - STA-1648 and STA-1650
+     - Loaded nets without parasitics
+     - Nets annotated in part
+   * - final database, as the model sessions of ``closure2``
+     - 1,000 each, then the message limit
+     - 2,635
+     - 721
+   * - hand-off netlist, as now
+     - 0
+     - 0
+     - 0
+
+The models' sessions read the same slack as with OpenROAD's extraction (setup -50.4 ps and hold
++1.6 ps at SS, hold -8.1 ps at FF), and the model check gave the same differences (output hold
++32.6 ps at SS and +18.5 ps at FF, inputs exact). Every faulty input failed as it must (the SS model
+against FF timing with 47 of 50 slacks outside). The SDC of either mode was not written from the
+sign-off SPEF, since its session needs more memory than was free while the router ran.
+
 Not run
 -------
 
-The copy of a sign-off SPEF (no sign-off run has read either database), the shift-mode SDC of the
-final database, the repaired variant and every view of the ECO.
+``make views-spef`` with a sign-off run's report (its hash check), both SDC files from the
+sign-off SPEF, the shift-mode SDC of the final database, the repaired variant and every view of the
+ECO.

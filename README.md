@@ -80,10 +80,9 @@ Open:
 - The late remap change changes 5.2% of placed instances before repair on the clock tree database,
   over the 5% limit, because the frozen synthesis merged the registers that the lookup now feeds, and
   it has not been placed on a routed database, routed or signed off (`runs/eco_remap_trial.rst`).
-- Hand-off views. On the final database of `closure3`, with OpenROAD's extraction, the Liberty
-  models give hold at the output ports up to 32.6 ps better than flat timing at SS (18.5 ps at FF),
-  because each output has one clock-to-output table, so `make views-check` fails
-  (`runs/views_closure3.rst`). No view has been built from a sign-off SPEF.
+- Hand-off views. On the final database of `closure3`, with its sign-off SPEF, the Liberty models
+  give hold at the output ports up to 32.6 ps better than flat timing at SS (18.5 ps at FF), because
+  each output has one clock-to-output table, so `make views-check` fails (`runs/views_closure3.rst`).
 - `make signoff` builds and judges the frozen design only; the ECO is built by `make eco` and judged by
   `signoff run signoff/bernina_cse_eco.toml` on its own.
 - Release 1.0 is not made.
