@@ -22,10 +22,10 @@ builder names each buffer and net after the net that it drives, and places it in
 2,635 buffers and 2,635 nets have a ``/`` in a name of the top level, which the database keeps
 escaped (``clkbuf_0_u_save_mover\/g_slot\[9\].slot_clk``). OpenROAD writes its SPEF in the same
 terms, with ``/`` as the divider. A SPEF in the terms of the flat netlist has ``|`` as its divider
-and the slash of both kinds of name unescaped, as the warnings of ``closure2`` show for the sign-off
-SPEF. To reproduce that reading, OpenROAD's SPEF of this database was turned into that form and read
-on the database as the model sessions of ``closure2`` read theirs. The reader then looks for each
-buffer inside a module instance ``clkbuf_0_u_save_mover`` that does not exist::
+and the slash of both kinds of name unescaped, as the sign-off SPEF has (see below). To reproduce
+that reading, OpenROAD's SPEF of this database was turned into that form and read on the database as
+the model sessions of ``closure2`` read theirs. The reader then looks for each buffer inside a
+module instance ``clkbuf_0_u_save_mover`` that does not exist::
 
    [WARNING STA-1648] .../bernina_cse_SS.spef line 853237, instance clkbuf_0_u_drain_ctrl/g_gang\[0\].slice_clk:A not found.
    [WARNING STA-1650] .../bernina_cse_SS.spef line 853244, net clkbuf_0_u_drain_ctrl/g_gang\[0\].slice_clk not found.
