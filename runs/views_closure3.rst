@@ -150,9 +150,9 @@ A sign-off run on the same final database wrote its SPEF while this work went on
 files were copied by hand into a third views folder (``build/views/closure3_signoff``), without the
 hash check of ``make views-spef``, since that run's ``report.json`` was not yet written. The file
 declares ``|`` as its divider, has a name map, and writes the clock tree names with the slash
-unescaped (``clkbuf_0_u_save_mover/g_slot\[9\]\.slot_clk``). The netlist was written again with
-``make views-layout``, and the models, the model check and its faulty cases were run on it at 2
-threads.
+unescaped (``clkbuf_0_u_save_mover/g_slot\[9\]\.slot_clk``). The netlist was written again by the
+step of ``make views-layout`` (``scripts/views.tcl``), and the models, the model check and its
+faulty cases were run on it at 2 threads.
 
 .. list-table::
    :header-rows: 1
@@ -170,11 +170,11 @@ threads.
      - 0
      - 0
 
-The models' sessions read the same slack as with OpenROAD's extraction (setup -50.4 ps and hold
-+1.6 ps at SS, hold -8.1 ps at FF), and the model check gave the same differences (output hold
-+32.6 ps at SS and +18.5 ps at FF, inputs exact). Every faulty input failed as it must (the SS model
-against FF timing with 47 of 50 slacks outside). The SDC of either mode was not written from the
-sign-off SPEF, since its session needs more memory than was free while the router ran.
+The models' sessions read the same slack as with OpenROAD's extraction (setup -50.4 ps and hold +1.6
+ps at SS, hold -8.1 ps at FF), and the model check gave the same differences (output hold +32.6 ps
+at SS and +18.5 ps at FF, inputs exact). Every faulty input failed as it must (the SS model against
+FF timing with 47 of 50 slacks outside). The SDC of either mode was not written from the sign-off
+SPEF, since its session takes about 4 GB, more than could be spared while a router ran.
 
 Not run
 -------
