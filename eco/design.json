@@ -13,6 +13,7 @@
     "build/eco/src/rtl/cse_save_lists.sv",
     "build/eco/src/rtl/cse_switch_ctx.sv",
     "build/eco/src/rtl/cse_drain_ctrl.sv",
+    "build/eco/src/rtl/cse_unit_remap.sv",
     "build/eco/src/rtl/cse_resume_arb.sv",
     "build/eco/src/rtl/cse_axil_slave.sv",
     "build/eco/src/rtl/cse_regs.sv",

@@ -140,6 +140,31 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Performance
  -----------
+diff -ruN a/doc/units/control.rst b/doc/units/control.rst
+--- a/doc/units/control.rst
++++ b/doc/units/control.rst
+@@ -213,12 +213,15 @@
+ Unit translation
+ ----------------
+ 
+-The compute-unit translation is the function ``unit_translate`` in ``cse_resume_arb``, the identity in
+-this design. It is called at two places only. ``demand_unit`` holds the translated units of loaded
+-entries for one cycle before the demand counters. ``command_unit`` in the command stage holds the unit
+-of every command ahead of the map row read and the egress register. Both are followed by a register,
+-which leaves a full cycle for a 40-entry lookup. The contexts hold raw units, and both write-backs are
+-built from raw fields.
++The compute-unit translation is the module ``cse_unit_remap``, a lookup of the raw unit in the remap
++table that ``cse_regs`` holds. It is used at two places only. ``demand_unit`` holds the translated
++units of loaded entries for one cycle before the demand counters, through one lookup for each of the
++four lanes. ``command_unit`` in the command stage holds the unit of every command ahead of the map row
++read and the egress register. The command stage looks up the save command's unit and the restored or
++launched wave's unit each ahead of its select, so the lookup stays off the late ``take_save`` path.
++Both points are followed by a register, which leaves a full cycle for the lookup. The contexts hold raw
++units, and both write-backs are built from raw fields, kept in ``command_raw_unit`` and
++``row_raw_unit`` beside the translated registers.
+ 
+ Switch context
+ --------------
 diff -ruN a/rtl/bernina_cse.sv b/rtl/bernina_cse.sv
 --- a/rtl/bernina_cse.sv
 +++ b/rtl/bernina_cse.sv
@@ -358,27 +383,103 @@ diff -ruN a/rtl/cse_resume_arb.sv b/rtl/cse_resume_arb.sv
  );
  
    import cse_pkg::*;
-@@ -92,10 +95,17 @@
+@@ -92,12 +95,6 @@
    localparam logic [1:0] ARB_GRANT = 2'd2;
    localparam logic [1:0] ARB_WALK = 2'd3;
  
 -  // Compute-unit translation, the identity until the remap table is added. It is used at exactly two
 -  // places, demand_unit and command_unit, each followed by a register so that a 40-entry lookup fits.
-+  // Compute-unit translation through the remap table. It is used at exactly two places, demand_unit and
-+  // command_unit, each followed by a register so that a 40-entry lookup fits. The command stage
-+  // translates both of its sources ahead of the select, which keeps the lookup off the late take_save
-+  // path. A raw unit of 40 or above translates to 0, which is harmless because its gang is refused with
-+  // ERR_ENTRY before any command.
-   function automatic logic [5:0] unit_translate(input logic [5:0] raw_unit);
+-  function automatic logic [5:0] unit_translate(input logic [5:0] raw_unit);
 -    return raw_unit;
-+    logic [5:0] physical;
-+    physical = '0;
-+    for (int unit = 0; unit < UNITS; unit++)
-+      physical = physical | (unit_remap[unit*6 +: 6] & {6{raw_unit == 6'(unit)}});
-+    return physical;
-   endfunction
- 
+-  endfunction
+-
    function automatic logic [31:0] lowest_slot(input logic [31:0] value);
+     logic [31:0] below;
+     below = value << 1;
+@@ -130,9 +127,22 @@
+       demand_valid <= entry_valid;
+   end
+ 
++  // Compute-unit translation through the remap table, at exactly two places: demand_unit and
++  // command_unit, each followed by a register so that a 40-entry lookup fits. Every lookup is an
++  // instance of cse_unit_remap, so that its cells are found by their instance's name.
++  logic [5:0] entry_physical [4];
++
++  for (genvar lane = 0; lane < 4; lane++) begin : g_demand_remap
++    cse_unit_remap u_remap (
++      .unit_remap (unit_remap),
++      .raw_unit   (entry_unit[lane*6 +: 6]),
++      .unit       (entry_physical[lane])
++    );
++  end
++
+   always_ff @(posedge clk) begin
+     for (int lane = 0; lane < 4; lane++)
+-      demand_unit[lane] <= unit_translate(entry_unit[lane*6 +: 6]);
++      demand_unit[lane] <= entry_physical[lane];
+   end
+ 
+   for (genvar unit = 0; unit < UNITS; unit++) begin : g_demand
+@@ -329,11 +339,28 @@
+       command_valid <= take;
+   end
+ 
++  // The command stage translates both of its sources ahead of the select, which keeps the lookup off
++  // the late take_save path.
++  logic [5:0] save_physical;
++  logic [5:0] wave_physical;
++
++  cse_unit_remap u_save_remap (
++    .unit_remap (unit_remap),
++    .raw_unit   (save_command_unit),
++    .unit       (save_physical)
++  );
++
++  cse_unit_remap u_wave_remap (
++    .unit_remap (unit_remap),
++    .raw_unit   (wave_unit),
++    .unit       (wave_physical)
++  );
++
+   always_ff @(posedge clk) begin
+     command_save <= take_save;
+     if (take_save) begin
+       command_op <= CMD_SAVE;
+-      command_unit <= unit_translate(save_command_unit);
++      command_unit <= save_physical;
+       command_raw_unit <= save_command_unit;
+       command_slot <= save_command_slot;
+       command_queue <= save_command_queue;
+@@ -343,7 +370,7 @@
+       command_priority <= save_command_priority;
+     end else begin
+       command_op <= ctx_saved ? CMD_RESTORE : CMD_LAUNCH;
+-      command_unit <= unit_translate(wave_unit);
++      command_unit <= wave_physical;
+       command_raw_unit <= wave_unit;
+       command_slot <= '0;
+       command_queue <= wave_queue;
+diff -ruN a/rtl/cse_unit_remap.sv b/rtl/cse_unit_remap.sv
+--- a/rtl/cse_unit_remap.sv
++++ b/rtl/cse_unit_remap.sv
+@@ -0,0 +1,17 @@
++module cse_unit_remap (
++  input  logic [239:0] unit_remap,
++  input  logic [5:0]   raw_unit,
++  output logic [5:0]   unit
++);
++
++  import cse_pkg::*;
++
++  // A raw unit of 40 or above translates to 0, which is harmless because its gang is refused with
++  // ERR_ENTRY before any command.
++  always_comb begin
++    unit = '0;
++    for (int entry = 0; entry < NUM_UNITS; entry++)
++      unit = unit | (unit_remap[entry*6 +: 6] & {6{raw_unit == 6'(entry)}});
++  end
++
++endmodule
 diff -ruN a/tb/bernina_cse_tb.sv b/tb/bernina_cse_tb.sv
 --- a/tb/bernina_cse_tb.sv
 +++ b/tb/bernina_cse_tb.sv
