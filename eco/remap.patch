@@ -168,28 +168,17 @@ diff -ruN a/doc/units/control.rst b/doc/units/control.rst
 diff -ruN a/rtl/bernina_cse.sv b/rtl/bernina_cse.sv
 --- a/rtl/bernina_cse.sv
 +++ b/rtl/bernina_cse.sv
-@@ -172,6 +172,10 @@
+@@ -172,6 +172,9 @@
    logic          gang_saved_event;
    logic          gang_idle_event;
  
 +  // compute-unit remap
-+  logic          remap_busy;
 +  logic [239:0]  unit_remap;
 +
    // save context
    logic          save_load_valid;
    logic          save_load_ready;
-@@ -519,7 +523,8 @@
-     .error_code            (control_error_code),
-     .error_info            (control_error_info),
-     .gang_saved_event      (gang_saved_event),
--    .gang_idle_event       (gang_idle_event)
-+    .gang_idle_event       (gang_idle_event),
-+    .remap_busy            (remap_busy)
-   );
- 
-   cse_resume_arb u_resume_arb (
-@@ -585,7 +590,8 @@
+@@ -585,7 +588,8 @@
      .mover_marker          (mover_marker),
      .mover_gang            (mover_gang),
      .unit_free             (unit_free),
@@ -199,61 +188,20 @@ diff -ruN a/rtl/bernina_cse.sv b/rtl/bernina_cse.sv
    );
  
    cse_save_mover #(
-@@ -724,7 +730,9 @@
+@@ -724,7 +728,8 @@
      .error_info        ({12'd0, line_error_tag, control_error_info}),
      .gang_saved_event  (gang_saved_event),
      .gang_idle_event   (gang_idle_event),
 -    .irq               (irq)
 +    .irq               (irq),
-+    .remap_busy        (remap_busy),
 +    .unit_remap        (unit_remap)
    );
  
  endmodule
-diff -ruN a/rtl/cse_drain_ctrl.sv b/rtl/cse_drain_ctrl.sv
---- a/rtl/cse_drain_ctrl.sv
-+++ b/rtl/cse_drain_ctrl.sv
-@@ -111,7 +111,10 @@
-   output logic [11:0]   error_code,
-   output logic [95:0]   error_info,
-   output logic          gang_saved_event,
--  output logic          gang_idle_event
-+  output logic          gang_idle_event,
-+
-+  // remap table writes refused
-+  output logic          remap_busy
- );
- 
-   import cse_pkg::*;
-@@ -921,6 +924,7 @@
-   // gang state
-   logic [GANGS-1:0] became_saved;
-   logic [GANGS-1:0] became_idle;
-+  logic [GANGS-1:0] switch_busy;
- 
-   for (genvar gang = 0; gang < GANGS; gang++) begin : g_gang
-     logic grant_here;
-@@ -1047,9 +1051,16 @@
-     end
- 
-     assign gang_idle[gang] = state[gang] == GANG_IDLE;
-+    assign switch_busy[gang] = state[gang] == GANG_PENDING || state[gang] == GANG_RESTORING || state[gang] == GANG_DRAINING || state[gang] == GANG_SAVING || gang_total[gang] != '0;
-     assign gang_status[gang*10 +: 10] = {held_suspend[gang], held_resume[gang], 5'b00000, state[gang]};
-   end
- 
-+  // The busy flag lags the gang states by one cycle. A remap write accepted in that cycle still takes
-+  // effect before the switch's first translation, which follows its load by more than one cycle.
-+  always_ff @(posedge clk) begin
-+    remap_busy <= switch_busy != '0;
-+  end
-+
-   // errors and events
-   always_ff @(posedge clk) begin
-     if (!local_rst_n) begin
 diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
 --- a/rtl/cse_regs.sv
 +++ b/rtl/cse_regs.sv
-@@ -57,7 +57,11 @@
+@@ -57,7 +57,10 @@
    input  logic [127:0]  error_info,
    input  logic          gang_saved_event,
    input  logic          gang_idle_event,
@@ -261,12 +209,11 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
 +  output logic          irq,
 +
 +  // compute-unit remap table
-+  input  logic          remap_busy,
 +  output logic [239:0]  unit_remap
  );
  
    localparam logic [31:0] BLOCK_ID = 32'h4243_5345;
-@@ -140,6 +144,7 @@
+@@ -140,6 +143,7 @@
    logic       select_queue;
    logic       select_unit_free;
    logic       select_unit_map;
@@ -274,7 +221,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
    logic       select_local;
    logic       local_known;
    logic [5:0] status_index;
-@@ -151,6 +156,7 @@
+@@ -151,6 +155,7 @@
      select_queue = held_addr[15:8] == 8'h02;
      select_unit_free = held_addr[15:8] == 8'h03 && held_addr[7:2] < 6'(NUM_UNITS);
      select_unit_map = held_addr[15:8] == 8'h04 && held_addr[7:2] < 6'(NUM_UNITS);
@@ -282,7 +229,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
      status_index = held_addr[7:2];
      case ({held_addr[15:2], 2'b00})
        ADDR_ID,
-@@ -165,10 +171,11 @@
+@@ -165,10 +170,11 @@
        ADDR_ERROR_COUNT: local_known = 1'b1;
        default: local_known = 1'b0;
      endcase
@@ -295,7 +242,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
        select_local = 1'b0;
      end
    end
-@@ -280,6 +287,7 @@
+@@ -280,6 +286,7 @@
    logic [31:0] queue_word;
    logic [5:0]  free_word;
    logic [31:0] map_word;
@@ -303,7 +250,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
    logic [31:0] status_rdata;
  
    always_comb begin
-@@ -289,6 +297,7 @@
+@@ -289,6 +296,7 @@
      queue_word = '0;
      free_word = '0;
      map_word = '0;
@@ -311,7 +258,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
      for (int gang = 0; gang < 16; gang++)
        gang_word |= {10{index_select[gang]}} & gang_status[gang*10 +: 10];
      for (int queue = 0; queue < 64; queue++)
-@@ -296,11 +305,47 @@
+@@ -296,11 +304,63 @@
      for (int unit = 0; unit < NUM_UNITS; unit++) begin
        free_word |= {6{index_select[unit]}} & unit_free[unit*6 +: 6];
        map_word |= {32{index_select[unit]}} & unit_map[unit*32 +: 32];
@@ -324,9 +271,25 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
 +    status_rdata |= {32{select_remap}} & 32'(remap_word);
 +  end
 +
++  // A remap write is refused while a wave is live or a gang is pending, restoring, draining or saving.
++  // The flag lags the gang states and live bits by one cycle. A write accepted in that cycle still takes
++  // effect before the switch's first translation, which follows its load by more than one cycle.
++  logic switch_busy;
++  logic remap_busy;
++
++  always_comb begin
++    switch_busy = queue_live != '0;
++    for (int gang = 0; gang < 16; gang++)
++      switch_busy |= gang_status[gang*10 +: 3] inside {cse_pkg::GANG_PENDING, cse_pkg::GANG_RESTORING, cse_pkg::GANG_DRAINING,
++                                                     cse_pkg::GANG_SAVING};
++  end
++
++  always_ff @(posedge clk) begin
++    remap_busy <= switch_busy;
++  end
++
 +  // compute-unit remap table
-+  // A write is refused while a switch is in progress or when it names a unit of 40 or above. Byte 0
-+  // alone carries the entry.
++  // A write is also refused when it names a unit of 40 or above. Byte 0 alone carries the entry.
 +  logic       remap_refused;
 +  logic       remap_write;
 +  logic [5:0] remap_clear;
@@ -359,7 +322,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
    end
  
    // read data of local and status registers
-@@ -412,7 +457,7 @@
+@@ -412,7 +472,7 @@
  
    always_ff @(posedge response_clk) begin
      if (state == STATE_LOCAL) begin
