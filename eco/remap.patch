@@ -752,7 +752,7 @@ diff -ruN a/tb/cse_tb_tests.svh b/tb/cse_tb_tests.svh
      reg_write(REG_GANG_DRAIN_LIMIT, 32'h12345678, 4'b0001);
      reg_check(REG_GANG_DRAIN_LIMIT);
      reg_write(REG_GANG_DRAIN_LIMIT, 32'h0000AB00, 4'b0010);
-@@ -1176,3 +1176,315 @@
+@@ -1176,3 +1176,336 @@
      for (int u = 0; u < 32; u += 3) reg_check(REG_UNIT_FREE + 16'(4 * u));
      check_errors();
    endtask
@@ -765,6 +765,7 @@ diff -ruN a/tb/cse_tb_tests.svh b/tb/cse_tb_tests.svh
 +    reg_write(REG_IRQ_ENABLE, 32'h7);
 +    remap_map();
 +    remap_harvest();
++    remap_permuted();
 +    remap_demand();
 +    remap_chain();
 +    remap_refusals();
@@ -821,6 +822,26 @@ diff -ruN a/tb/cse_tb_tests.svh b/tb/cse_tb_tests.svh
 +    check_status('{1}, '{0, 1}, '{6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17});
 +    gang(GANG_SUSPEND, 1, 0);
 +    wait_state(1, ST_SAVED);
++  endtask
++
++  // Every raw unit through a permutation, one wave on each from queues of all four banks, so that each
++  // lane's lookup sees every entry. Every unit's free count and map are read while the gang runs.
++  task automatic remap_permuted();
++    int units[$];
++    remap_quiet();
++    for (int u = 0; u < UNITS; u++) reg_write(remap_address(u), 32'((u * 7 + 3) % UNITS));
++    for (int u = 0; u < UNITS; u++) units.push_back(u);
++    for (int i = 0; i < 4; i++) configure_gang_queue(40 + i, 11, 10, 2, 10 * i, area_base(40 + i));
++    gang(GANG_RESUME, 11, 100000);
++    wait_state(11, ST_RUNNING);
++    check_status('{11}, '{40, 41, 42, 43}, units);
++    gang(GANG_SUSPEND, 11, 0);
++    wait_state(11, ST_SAVED);
++    gang(GANG_RESUME, 11, 100000);
++    wait_state(11, ST_RUNNING);
++    check_status('{11}, '{40, 41, 42, 43}, units);
++    gang(GANG_SUSPEND, 11, 0);
++    wait_state(11, ST_SAVED);
 +  endtask
 +
 +  // the demand is counted on translated units, for the refusal and for the grant
