@@ -597,6 +597,12 @@ the other in ``+test=review_save,review_resume``, each with its own watchdog, an
        queues on raw units 6 to 14 is launched, saved and restored, every command on its translated
        unit, and ``UNIT_FREE`` and ``UNIT_MAP`` of units 6 to 17 are read while it runs.
      - DR-5
+   * - Every entry
+     - A permutation of all 40 units (u to 7u + 3 modulo 40) translates one wave on every raw unit, from
+       four ten-wave queues of one gang, one queue in each bank, so that the lookup of every demand lane
+       sees every entry. Every unit's ``UNIT_FREE`` and ``UNIT_MAP`` are read while the gang runs, after
+       its launch and after a save and restore.
+     - DR-5
    * - Demand
      - Raw units 20 and 21 both translated to 22, so a gang of 33 waves there is refused with
        ``ERR_DEMAND`` although neither raw unit has more than 17. A gang of 16 waves on raw unit 30,
@@ -623,12 +629,16 @@ the other in ``+test=review_save,review_resume``, each with its own watchdog, an
        restores after it are translated. A table write cut by an AXI reset is written again.
      - DR-6, DR-17
 
-``signoff run signoff/bernina_cse_eco.toml --only design,bench,coverage,mutants -j 4`` passes all
-twelve runs in 19.0 s together, with 1,000 lines per 1,000 cycles and a latency of 5 cycles each way.
-Coverage reaches 99.7% of lines (1,678 of 1,683) and 99.0% of branches (588 of 594), and no place that
-the change adds is left out. The mutants caught are 29 of 30 and 19 of 20, with the two survivors of the
-frozen design's section above. That draw puts no mutant in the added logic, so the scratch changes
-below, each built and run once, show what ``+test=remap`` catches there.
+``signoff run signoff/bernina_cse_eco.toml --only design,bench,mutants -j 2`` passes all twelve runs,
+with 1,000 lines per 1,000 cycles and a latency of 5 cycles each way. The mutants caught are 29 of 30
+and 19 of 20, with the two survivors of the frozen design's section above. The draw puts one mutant in
+the added logic, the select of one entry stuck at 1 in the lookup of demand lane 1, which only the part
+with every entry catches. Coverage, run with ``--only coverage`` before that part was added, reaches
+99.7% of lines (1,680 of 1,685) and 99.0% of branches (588 of 594), and no place that the change adds
+is left out. The scratch changes below, each built and run once, show what ``+test=remap`` catches in
+the added logic. They were run on the earlier patch, which formed the busy flag in the drain
+controller from its gang totals. Of the flag as ``cse_regs`` now forms it, from the gang states and
+the live bits, only the row with the live bits left out was run again, with the same first failure.
 
 .. list-table::
    :header-rows: 1

@@ -12,8 +12,12 @@ if {$stage eq "6_final"} {
 }
 
 # With the identity translation, synthesis merges command_unit into command_raw_unit, which keeps
-# the name.
-foreach point {demand_unit command_raw_unit} {
+# the name. The remap ECO gives the merged register its translated name back.
+set command_point command_raw_unit
+if {[llength [get_pins -quiet "u_resume_arb/command_unit*/D"]] > 0} {
+  set command_point command_unit
+}
+foreach point [list demand_unit $command_point] {
   set pins [get_pins -quiet "u_resume_arb/${point}*/D"]
   if {[llength $pins] == 0} {
     utl::error FLW 986 "no register of u_resume_arb/$point found"
