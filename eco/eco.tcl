@@ -233,10 +233,47 @@ proc strong {value} {
   return [expr {$ones >= 32 && $ones <= 2016}]
 }
 
-proc read_netlist {path} {
+# The frozen synthesis merged each translated register into its raw twin, because the translation
+# was the identity, and the merged register kept the raw name. It now takes the translated name, in
+# the frozen netlist and in the database, so that it keeps every load and only its input changes.
+# The raw twin is then a new register, and only the slot write-back moves over to it.
+set merged_registers {
+  u_resume_arb/command_raw_unit u_resume_arb/command_unit
+  u_resume_arb/row_raw_unit u_resume_arb/row_unit
+}
+
+proc registers_named {block prefix} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string first "$prefix\\\[" [$inst getName]] == 0 && [is_leaf [$inst getMaster]]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc rename_merged {block} {
+  set renamed {}
+  foreach {raw translated} $::merged_registers {
+    if {[llength [registers_named $block $translated]] > 0} {
+      utl::error FLW 1017 "$translated already stands in [$block getName], so it was not merged"
+    }
+    foreach inst [registers_named $block $raw] {
+      set name "$translated[string range [$inst getName] [string length $raw] end]"
+      $inst rename $name
+      lappend renamed $name
+    }
+  }
+  return $renamed
+}
+
+proc read_netlist {path {rename 0}} {
   set netlist_db [odb::dbDatabase_create]
   odb::read_db $netlist_db $path
   set netlist [[$netlist_db getChip] getBlock]
+  if {$rename} {
+    rename_merged $netlist
+  }
   foreach net [$netlist getNets] {
     net_number $net
     net_value $net
@@ -244,10 +281,18 @@ proc read_netlist {path} {
   return $netlist
 }
 
+set renamed [rename_merged $block]
 interp recursionlimit {} 100000
-set frozen_netlist [read_netlist $::env(CSE_ECO_FROZEN_SYNTH)]
+set frozen_netlist [read_netlist $::env(CSE_ECO_FROZEN_SYNTH) 1]
 set eco_netlist [read_netlist $::env(RESULTS_DIR)/1_synth.odb]
 utl::info FLW 1000 "[dict size $numbers] distinct nets in the frozen and ECO netlists"
+foreach {raw translated} $merged_registers {
+  set counts [lmap prefix [list $raw $translated] {llength [registers_named $eco_netlist $prefix]}]
+  if {[lindex $counts 0] == 0 || [lindex $counts 0] != [lindex $counts 1]} {
+    utl::error FLW 1018 "the ECO netlist holds $counts registers of $raw and $translated, where each bit needs one of both"
+  }
+}
+utl::info FLW 1019 "[llength $renamed] merged registers take their translated names"
 
 # The frozen database still holds each gate of the frozen netlist under its name, resized or with
 # other pins swapped perhaps, unless it was a buffer that repair removed. Its output net carries the
@@ -339,7 +384,10 @@ proc reads_new {net} {
   return [dict get $::reads_new_of $net]
 }
 
-# inputs of registers, clock gates and macros, and output ports, whose logic differs
+# Inputs of registers, clock gates and macros, and output ports, whose logic differs. A pin whose
+# logic reads no new register keeps its frozen logic when the values agree, however rarely the value
+# is 1 or 0, because the remap patch changes no function of the frozen registers alone. The grant of
+# the resume arbiter, an AND over 40 units, is such a pin. Sign-off's equivalence check proves it.
 set changed_pins {}
 set new_cells {}
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -360,7 +408,7 @@ foreach eco_inst [$eco_netlist getInsts] {
       set frozen_net [[$frozen_inst findITerm $pin] getNet]
       set value [net_value [$iterm getNet]]
       if {$number eq [net_number $frozen_net] ||
-          ($value == [net_value $frozen_net] && [strong $value] && ![reads_new [$iterm getNet]])} {
+          ($value == [net_value $frozen_net] && ![reads_new [$iterm getNet]])} {
         continue
       }
     }
@@ -432,10 +480,17 @@ foreach frozen_inst [$frozen_netlist getInsts] {
 }
 utl::info FLW 1002 "[expr {[llength $changed_pins] / 3}] register, macro and output pins with new logic,\
  [llength $new_cells] new registers, [llength $removed_registers] registers removed"
+file mkdir $::env(REPORTS_DIR)
+set report [open $::env(REPORTS_DIR)/eco_changed_pins.rpt w]
+foreach {name pin eco_net} $changed_pins {
+  puts $report "$name $pin"
+}
+close $report
 
 # The gates of the ECO netlist ahead of a changed pin are copied back to the first net whose logic
 # the database already carries.
 set gate_count 0
+set copied_by_module {}
 proc realize {eco_net} {
   global block carried carried_values new_cells gate_count
   set number [net_number $eco_net]
@@ -459,6 +514,7 @@ proc realize {eco_net} {
     lappend inputs [[$iterm getMTerm] getName] [realize [$iterm getNet]]
   }
   incr gate_count
+  dict incr ::copied_by_module [regsub {\$.*} [[$eco_inst getModule] getName] ""]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster [[$eco_inst getMaster] getName]] eco_gate_$gate_count]
   set net [odb::dbNet_create $block eco_net_$gate_count]
   dict for {pin input} $inputs {
@@ -496,6 +552,9 @@ foreach {name pin eco_net} $changed_pins {
   $sink connect $net
 }
 utl::info FLW 1004 "$gate_count gates copied from the ECO netlist"
+dict for {module count} $copied_by_module {
+  utl::info FLW 1021 "$count gates copied in $module"
+}
 
 # Gates left without loads are removed, back through their inputs, and so are the removed registers.
 # A removed register's scan input is passed on to the flop after it.
@@ -580,8 +639,10 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# New cells start at the centre of the area and settle within it at the mean of what they connect
-# to. Nets of more than 30 pins are left out.
+# New cells start at the centre of the area and settle at the mean of what they connect to. The new
+# registers and clock gates, the table among them, stay within the area. Gates may leave it, so that
+# a reduction of frozen signals (the 1,024 live bits of the busy flag) stands beside its sources
+# instead of drawing their wires into the area. Nets of more than 30 pins are left out.
 set position {}
 foreach inst $new_cells {
   dict set position $inst [list [expr {($area_lx + $area_ux) / 2}] [expr {($area_ly + $area_uy) / 2}]]
@@ -612,8 +673,12 @@ for {set pass 0} {$pass < 20} {incr pass} {
       }
     }
     if {$count > 0} {
-      set x [expr {min(max($x / $count, $area_lx), $area_ux)}]
-      set y [expr {min(max($y / $count, $area_ly), $area_uy)}]
+      set x [expr {$x / $count}]
+      set y [expr {$y / $count}]
+      if {[is_leaf [$inst getMaster]]} {
+        set x [expr {min(max($x, $area_lx), $area_ux)}]
+        set y [expr {min(max($y, $area_ly), $area_uy)}]
+      }
       dict set position $inst [list $x $y]
     }
   }
@@ -730,6 +795,14 @@ proc legalize {movable} {
 }
 
 legalize $new_cells
+set inside 0
+foreach inst $new_cells {
+  lassign [centre $inst] x y
+  if {$x >= $area_lx && $x <= $area_ux && $y >= $area_ly && $y <= $area_uy} {
+    incr inside
+  }
+}
+utl::info FLW 1022 "$inside of [llength $new_cells] new cells lie in the area beside the banks"
 
 # New flops join the chains a leaf at a time, ordered by y, between the two neighbours on different
 # leaves whose link their run lengthens least. Each leaf then adds one hop between leaves, and no
@@ -841,17 +914,86 @@ dict for {leaf flops} $new_flops {
 }
 utl::info FLW 1008 "[dict size $new_flops] runs of new flops joined the scan chains"
 
+# The repair works on the change alone. A violating endpoint whose worst path runs through no net
+# that the change touched is taken out of it by a false path, which is removed again afterwards, so
+# that the frozen design's own misses add no changed cells.
+set touched_nets {}
+dict for {name record} [cell_connections] {
+  if {![dict exists $frozen_connections $name] || [dict get $frozen_connections $name] ne $record} {
+    foreach net [lrange $record 1 end] {
+      dict set touched_nets $net 1
+    }
+  }
+}
+
+# Clock nets do not count, since new flops join the leaves of frozen registers.
+proc untouched_endpoints {delay corner margin} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set touched 0
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" &&
+          [dict exists $::touched_nets [$net getName]]} {
+        set touched 1
+        break
+      }
+    }
+    if {!$touched} {
+      lappend endpoints [$path_end pin]
+    }
+  }
+  return $endpoints
+}
+
 # repair
 load_parasitics
 timing_summary "logic changed"
 set delay_cells [get_lib_cells HB*]
+
+# The slew and capacitance repair, which takes no endpoints, is kept off the untouched nets by
+# holding them for its run alone.
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 repair_design_helper
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set setup_held [untouched_endpoints max slow $setup_margin]
+set hold_held [untouched_endpoints min fast $::env(HOLD_SLACK_MARGIN)]
+utl::info FLW 1020 "[dict size $touched_nets] nets touched by the change; [llength $setup_held] setup and\
+ [llength $hold_held] hold misses of the frozen design left out of the repair"
+if {[llength $setup_held] > 0} {
+  set_false_path -setup -to $setup_held
+}
+if {[llength $hold_held] > 0} {
+  set_false_path -hold -to $hold_held
+}
+timing_summary "change alone"
 repair_timing_helper -setup
 unset_dont_use $delay_cells
 if {[catch {repair_timing_helper -hold -max_passes 2 -max_buffer_percent $::env(CSE_HOLD_BUFFER_PERCENT)} message]} {
   utl::warn FLW 1016 "hold repair stopped: $message"
 }
 set_dont_use $delay_cells
+if {[llength $setup_held] > 0} {
+  unset_path_exceptions -setup -to $setup_held
+}
+if {[llength $hold_held] > 0} {
+  unset_path_exceptions -hold -to $hold_held
+}
 
 # cells that the change or the repair added or resized are legalized again, and every net whose
 # connections changed is routed again
@@ -967,6 +1109,11 @@ dict for {name record} $connections {
   }
 }
 set removed [expr {[dict size $frozen_connections] - ([dict size $connections] - $added)}]
+
+# A renamed register counts as removed and added, as a comparison by name sees it.
+incr added [llength $renamed]
+incr removed [llength $renamed]
+incr placed -[llength $renamed]
 set changed [expr {$added + $removed + $resized + $moved}]
 utl::info FLW 1013 [format "%d added, %d removed, %d resized, %d moved: %d of %d placed cells (%.2f%%, limit 5%%)" \
   $added $removed $resized $moved $changed [expr {$placed + $removed}] [expr {100.0 * $changed / ($placed + $removed)}]]
