@@ -102,8 +102,8 @@ with the identity translation synthesis merged them into ``command_raw_unit`` an
 is built again from the ECO netlist: the map row selection (40 rows of 32 bits), the allocation
 terms of the 1,280 ``free_map`` registers and the unit field of ``se_cmd_data``, on top of the five
 40-entry lookups and the table. Moving the readers of the merged registers over to the new ones,
-where no raw reader shares their gates, would keep most of those gates. The script does not do
-that yet.
+where no raw reader shares their gates, would keep most of those gates. Run ``eco_fit`` does that
+and records what followed.
 
 Not run
 -------

@@ -200,3 +200,13 @@ area without macros.
      - -
      - 8.74% of placed cells changed (trial patch), 5.2% before repair (remap patch)
      - -
+   * - remap ECO fitted to the limit (``eco_fit``) on the final database of ``closure3``
+     - RTL ``94c9026`` with ``eco/remap.patch`` at ``3e1b382``
+     - ECO logic, placement and repair; global routing stopped, not routed
+     - -50.4 (the start's, changed nets with placement estimates)
+     - -
+     - -8.0 at FF, 21 endpoints (the start's)
+     - -
+     - -
+     - 1.98% of placed cells changed (2,513 of 126,639)
+     - -
