@@ -497,8 +497,10 @@ proc realize {eco_net} {
   if {[dict exists $carried $number]} {
     return [dict get $carried $number]
   }
+  # A net that reads a new register is never taken by its value: the enable of a table entry's clock
+  # gate, !local_rst_n or a rare write, matched !local_rst_n over every pattern.
   set value [net_value $eco_net]
-  if {[dict exists $carried_values $value]} {
+  if {[dict exists $carried_values $value] && ![reads_new $eco_net]} {
     return [dict get $carried_values $value]
   }
   set driver [$eco_net getFirstOutput]

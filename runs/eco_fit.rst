@@ -150,6 +150,24 @@ the memory) and was ended so that the run could be recorded. The count, the tran
 slack above come from a second run of the same script, copied into the build folder with the routing
 steps left out (``eco_count`` variant, ``build/flow/logs/asap7/bernina_cse/eco_count/6_0_eco_count.log``,
 whose FLW-1012 warning says so). No detailed routing, final report, GDS or full sign-off run
-followed, so the routing, DRC, LVS and sign-off timing of the ECO are not known. The sign-off
-equivalence check of the placed ECO database against the synthesis of the patched sources is
-reported below if it finished.
+followed, so the routing, DRC, LVS and sign-off timing of the ECO are not known. 
+Equivalence
+-----------
+
+``signoff run signoff/bernina_cse_eco.toml --only equiv`` on the placed database of the
+``eco_count`` run (copied as the ECO's final database, ``build/signoff/eco_equiv``) fails::
+
+  fail registers 246 of 28887 registers' next states differ from the synthesised netlist: u_regs.g_remap[0].physical[0], ...
+
+Ports, the 1,253 outputs, clocks, resets and the 2,901 macro inputs pass, and so do the translated
+``command_unit`` and ``row_unit``, the demand registers and the grant. The 240 table entries and
+``rsp_rdata[5:0]`` differ. The copy had taken a net by its value where the new logic only adds a rare
+term: the enable of every entry's clock gate, ``!local_rst_n`` or a table write, matched
+``!local_rst_n`` over all 2,048 patterns, and the read data matched the read data without the table.
+The 1.98% above is therefore the count of a database that is not equivalent.
+
+The script now takes no net by its value when the net reads a new register. A second ``eco_count``
+run with that rule copied 2,804 gates (``cse_regs`` 1,291) and swept 412, so the table's read path is
+built anew, which would come to about 2.9%. Its setup repair stopped with GRT-0703 at -331.2 ps into
+``u_regs/rsp_rdata[4]``, whose rebuilt read path runs from the area to the register block. That run
+did not finish, and its count, slack and equivalence are not known.
