@@ -208,5 +208,5 @@ area without macros.
      - -8.0 at FF, 21 endpoints (the start's)
      - -
      - -
-     - 1.98% of placed cells changed (2,513 of 126,639)
+     - 1.98% of placed cells changed (2,513 of 126,639), but 246 registers not equivalent (table entries, read data); the corrected copy did not finish
      - -
