@@ -140,31 +140,45 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Performance
  -----------
+diff -ruN a/doc/units/control.rst b/doc/units/control.rst
+--- a/doc/units/control.rst
++++ b/doc/units/control.rst
+@@ -213,12 +213,15 @@
+ Unit translation
+ ----------------
+ 
+-The compute-unit translation is the function ``unit_translate`` in ``cse_resume_arb``, the identity in
+-this design. It is called at two places only. ``demand_unit`` holds the translated units of loaded
+-entries for one cycle before the demand counters. ``command_unit`` in the command stage holds the unit
+-of every command ahead of the map row read and the egress register. Both are followed by a register,
+-which leaves a full cycle for a 40-entry lookup. The contexts hold raw units, and both write-backs are
+-built from raw fields.
++The compute-unit translation is the module ``cse_unit_remap``, a lookup of the raw unit in the remap
++table that ``cse_regs`` holds. It is used at two places only. ``demand_unit`` holds the translated
++units of loaded entries for one cycle before the demand counters, through one lookup for each of the
++four lanes. ``command_unit`` in the command stage holds the unit of every command ahead of the map row
++read and the egress register. The command stage looks up the save command's unit and the restored or
++launched wave's unit each ahead of its select, so the lookup stays off the late ``take_save`` path.
++Both points are followed by a register, which leaves a full cycle for the lookup. The contexts hold raw
++units, and both write-backs are built from raw fields, kept in ``command_raw_unit`` and
++``row_raw_unit`` beside the translated registers.
+ 
+ Switch context
+ --------------
 diff -ruN a/rtl/bernina_cse.sv b/rtl/bernina_cse.sv
 --- a/rtl/bernina_cse.sv
 +++ b/rtl/bernina_cse.sv
-@@ -172,6 +172,10 @@
+@@ -172,6 +172,9 @@
    logic          gang_saved_event;
    logic          gang_idle_event;
  
 +  // compute-unit remap
-+  logic          remap_busy;
 +  logic [239:0]  unit_remap;
 +
    // save context
    logic          save_load_valid;
    logic          save_load_ready;
-@@ -519,7 +523,8 @@
-     .error_code            (control_error_code),
-     .error_info            (control_error_info),
-     .gang_saved_event      (gang_saved_event),
--    .gang_idle_event       (gang_idle_event)
-+    .gang_idle_event       (gang_idle_event),
-+    .remap_busy            (remap_busy)
-   );
- 
-   cse_resume_arb u_resume_arb (
-@@ -585,7 +590,8 @@
+@@ -585,7 +588,8 @@
      .mover_marker          (mover_marker),
      .mover_gang            (mover_gang),
      .unit_free             (unit_free),
@@ -174,61 +188,20 @@ diff -ruN a/rtl/bernina_cse.sv b/rtl/bernina_cse.sv
    );
  
    cse_save_mover #(
-@@ -724,7 +730,9 @@
+@@ -724,7 +728,8 @@
      .error_info        ({12'd0, line_error_tag, control_error_info}),
      .gang_saved_event  (gang_saved_event),
      .gang_idle_event   (gang_idle_event),
 -    .irq               (irq)
 +    .irq               (irq),
-+    .remap_busy        (remap_busy),
 +    .unit_remap        (unit_remap)
    );
  
  endmodule
-diff -ruN a/rtl/cse_drain_ctrl.sv b/rtl/cse_drain_ctrl.sv
---- a/rtl/cse_drain_ctrl.sv
-+++ b/rtl/cse_drain_ctrl.sv
-@@ -111,7 +111,10 @@
-   output logic [11:0]   error_code,
-   output logic [95:0]   error_info,
-   output logic          gang_saved_event,
--  output logic          gang_idle_event
-+  output logic          gang_idle_event,
-+
-+  // remap table writes refused
-+  output logic          remap_busy
- );
- 
-   import cse_pkg::*;
-@@ -921,6 +924,7 @@
-   // gang state
-   logic [GANGS-1:0] became_saved;
-   logic [GANGS-1:0] became_idle;
-+  logic [GANGS-1:0] switch_busy;
- 
-   for (genvar gang = 0; gang < GANGS; gang++) begin : g_gang
-     logic grant_here;
-@@ -1047,9 +1051,16 @@
-     end
- 
-     assign gang_idle[gang] = state[gang] == GANG_IDLE;
-+    assign switch_busy[gang] = state[gang] == GANG_PENDING || state[gang] == GANG_RESTORING || state[gang] == GANG_DRAINING || state[gang] == GANG_SAVING || gang_total[gang] != '0;
-     assign gang_status[gang*10 +: 10] = {held_suspend[gang], held_resume[gang], 5'b00000, state[gang]};
-   end
- 
-+  // The busy flag lags the gang states by one cycle. A remap write accepted in that cycle still takes
-+  // effect before the switch's first translation, which follows its load by more than one cycle.
-+  always_ff @(posedge clk) begin
-+    remap_busy <= switch_busy != '0;
-+  end
-+
-   // errors and events
-   always_ff @(posedge clk) begin
-     if (!local_rst_n) begin
 diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
 --- a/rtl/cse_regs.sv
 +++ b/rtl/cse_regs.sv
-@@ -57,7 +57,11 @@
+@@ -57,7 +57,10 @@
    input  logic [127:0]  error_info,
    input  logic          gang_saved_event,
    input  logic          gang_idle_event,
@@ -236,12 +209,11 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
 +  output logic          irq,
 +
 +  // compute-unit remap table
-+  input  logic          remap_busy,
 +  output logic [239:0]  unit_remap
  );
  
    localparam logic [31:0] BLOCK_ID = 32'h4243_5345;
-@@ -140,6 +144,7 @@
+@@ -140,6 +143,7 @@
    logic       select_queue;
    logic       select_unit_free;
    logic       select_unit_map;
@@ -249,7 +221,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
    logic       select_local;
    logic       local_known;
    logic [5:0] status_index;
-@@ -151,6 +156,7 @@
+@@ -151,6 +155,7 @@
      select_queue = held_addr[15:8] == 8'h02;
      select_unit_free = held_addr[15:8] == 8'h03 && held_addr[7:2] < 6'(NUM_UNITS);
      select_unit_map = held_addr[15:8] == 8'h04 && held_addr[7:2] < 6'(NUM_UNITS);
@@ -257,7 +229,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
      status_index = held_addr[7:2];
      case ({held_addr[15:2], 2'b00})
        ADDR_ID,
-@@ -165,10 +171,11 @@
+@@ -165,10 +170,11 @@
        ADDR_ERROR_COUNT: local_known = 1'b1;
        default: local_known = 1'b0;
      endcase
@@ -270,7 +242,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
        select_local = 1'b0;
      end
    end
-@@ -280,6 +287,7 @@
+@@ -280,6 +286,7 @@
    logic [31:0] queue_word;
    logic [5:0]  free_word;
    logic [31:0] map_word;
@@ -278,7 +250,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
    logic [31:0] status_rdata;
  
    always_comb begin
-@@ -289,6 +297,7 @@
+@@ -289,6 +296,7 @@
      queue_word = '0;
      free_word = '0;
      map_word = '0;
@@ -286,7 +258,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
      for (int gang = 0; gang < 16; gang++)
        gang_word |= {10{index_select[gang]}} & gang_status[gang*10 +: 10];
      for (int queue = 0; queue < 64; queue++)
-@@ -296,11 +305,47 @@
+@@ -296,11 +304,63 @@
      for (int unit = 0; unit < NUM_UNITS; unit++) begin
        free_word |= {6{index_select[unit]}} & unit_free[unit*6 +: 6];
        map_word |= {32{index_select[unit]}} & unit_map[unit*32 +: 32];
@@ -299,9 +271,25 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
 +    status_rdata |= {32{select_remap}} & 32'(remap_word);
 +  end
 +
++  // A remap write is refused while a wave is live or a gang is pending, restoring, draining or saving.
++  // The flag lags the gang states and live bits by one cycle. A write accepted in that cycle still takes
++  // effect before the switch's first translation, which follows its load by more than one cycle.
++  logic switch_busy;
++  logic remap_busy;
++
++  always_comb begin
++    switch_busy = queue_live != '0;
++    for (int gang = 0; gang < 16; gang++)
++      switch_busy |= gang_status[gang*10 +: 3] inside {cse_pkg::GANG_PENDING, cse_pkg::GANG_RESTORING, cse_pkg::GANG_DRAINING,
++                                                     cse_pkg::GANG_SAVING};
++  end
++
++  always_ff @(posedge clk) begin
++    remap_busy <= switch_busy;
++  end
++
 +  // compute-unit remap table
-+  // A write is refused while a switch is in progress or when it names a unit of 40 or above. Byte 0
-+  // alone carries the entry.
++  // A write is also refused when it names a unit of 40 or above. Byte 0 alone carries the entry.
 +  logic       remap_refused;
 +  logic       remap_write;
 +  logic [5:0] remap_clear;
@@ -334,7 +322,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
    end
  
    // read data of local and status registers
-@@ -412,7 +457,7 @@
+@@ -412,7 +472,7 @@
  
    always_ff @(posedge response_clk) begin
      if (state == STATE_LOCAL) begin
@@ -358,27 +346,103 @@ diff -ruN a/rtl/cse_resume_arb.sv b/rtl/cse_resume_arb.sv
  );
  
    import cse_pkg::*;
-@@ -92,10 +95,17 @@
+@@ -92,12 +95,6 @@
    localparam logic [1:0] ARB_GRANT = 2'd2;
    localparam logic [1:0] ARB_WALK = 2'd3;
  
 -  // Compute-unit translation, the identity until the remap table is added. It is used at exactly two
 -  // places, demand_unit and command_unit, each followed by a register so that a 40-entry lookup fits.
-+  // Compute-unit translation through the remap table. It is used at exactly two places, demand_unit and
-+  // command_unit, each followed by a register so that a 40-entry lookup fits. The command stage
-+  // translates both of its sources ahead of the select, which keeps the lookup off the late take_save
-+  // path. A raw unit of 40 or above translates to 0, which is harmless because its gang is refused with
-+  // ERR_ENTRY before any command.
-   function automatic logic [5:0] unit_translate(input logic [5:0] raw_unit);
+-  function automatic logic [5:0] unit_translate(input logic [5:0] raw_unit);
 -    return raw_unit;
-+    logic [5:0] physical;
-+    physical = '0;
-+    for (int unit = 0; unit < UNITS; unit++)
-+      physical = physical | (unit_remap[unit*6 +: 6] & {6{raw_unit == 6'(unit)}});
-+    return physical;
-   endfunction
- 
+-  endfunction
+-
    function automatic logic [31:0] lowest_slot(input logic [31:0] value);
+     logic [31:0] below;
+     below = value << 1;
+@@ -130,9 +127,22 @@
+       demand_valid <= entry_valid;
+   end
+ 
++  // Compute-unit translation through the remap table, at exactly two places: demand_unit and
++  // command_unit, each followed by a register so that a 40-entry lookup fits. Every lookup is an
++  // instance of cse_unit_remap, so that its cells are found by their instance's name.
++  logic [5:0] entry_physical [4];
++
++  for (genvar lane = 0; lane < 4; lane++) begin : g_demand_remap
++    cse_unit_remap u_remap (
++      .unit_remap (unit_remap),
++      .raw_unit   (entry_unit[lane*6 +: 6]),
++      .unit       (entry_physical[lane])
++    );
++  end
++
+   always_ff @(posedge clk) begin
+     for (int lane = 0; lane < 4; lane++)
+-      demand_unit[lane] <= unit_translate(entry_unit[lane*6 +: 6]);
++      demand_unit[lane] <= entry_physical[lane];
+   end
+ 
+   for (genvar unit = 0; unit < UNITS; unit++) begin : g_demand
+@@ -329,11 +339,28 @@
+       command_valid <= take;
+   end
+ 
++  // The command stage translates both of its sources ahead of the select, which keeps the lookup off
++  // the late take_save path.
++  logic [5:0] save_physical;
++  logic [5:0] wave_physical;
++
++  cse_unit_remap u_save_remap (
++    .unit_remap (unit_remap),
++    .raw_unit   (save_command_unit),
++    .unit       (save_physical)
++  );
++
++  cse_unit_remap u_wave_remap (
++    .unit_remap (unit_remap),
++    .raw_unit   (wave_unit),
++    .unit       (wave_physical)
++  );
++
+   always_ff @(posedge clk) begin
+     command_save <= take_save;
+     if (take_save) begin
+       command_op <= CMD_SAVE;
+-      command_unit <= unit_translate(save_command_unit);
++      command_unit <= save_physical;
+       command_raw_unit <= save_command_unit;
+       command_slot <= save_command_slot;
+       command_queue <= save_command_queue;
+@@ -343,7 +370,7 @@
+       command_priority <= save_command_priority;
+     end else begin
+       command_op <= ctx_saved ? CMD_RESTORE : CMD_LAUNCH;
+-      command_unit <= unit_translate(wave_unit);
++      command_unit <= wave_physical;
+       command_raw_unit <= wave_unit;
+       command_slot <= '0;
+       command_queue <= wave_queue;
+diff -ruN a/rtl/cse_unit_remap.sv b/rtl/cse_unit_remap.sv
+--- a/rtl/cse_unit_remap.sv
++++ b/rtl/cse_unit_remap.sv
+@@ -0,0 +1,17 @@
++module cse_unit_remap (
++  input  logic [239:0] unit_remap,
++  input  logic [5:0]   raw_unit,
++  output logic [5:0]   unit
++);
++
++  import cse_pkg::*;
++
++  // A raw unit of 40 or above translates to 0, which is harmless because its gang is refused with
++  // ERR_ENTRY before any command.
++  always_comb begin
++    unit = '0;
++    for (int entry = 0; entry < NUM_UNITS; entry++)
++      unit = unit | (unit_remap[entry*6 +: 6] & {6{raw_unit == 6'(entry)}});
++  end
++
++endmodule
 diff -ruN a/tb/bernina_cse_tb.sv b/tb/bernina_cse_tb.sv
 --- a/tb/bernina_cse_tb.sv
 +++ b/tb/bernina_cse_tb.sv
@@ -688,7 +752,7 @@ diff -ruN a/tb/cse_tb_tests.svh b/tb/cse_tb_tests.svh
      reg_write(REG_GANG_DRAIN_LIMIT, 32'h12345678, 4'b0001);
      reg_check(REG_GANG_DRAIN_LIMIT);
      reg_write(REG_GANG_DRAIN_LIMIT, 32'h0000AB00, 4'b0010);
-@@ -1176,3 +1176,315 @@
+@@ -1176,3 +1176,336 @@
      for (int u = 0; u < 32; u += 3) reg_check(REG_UNIT_FREE + 16'(4 * u));
      check_errors();
    endtask
@@ -701,6 +765,7 @@ diff -ruN a/tb/cse_tb_tests.svh b/tb/cse_tb_tests.svh
 +    reg_write(REG_IRQ_ENABLE, 32'h7);
 +    remap_map();
 +    remap_harvest();
++    remap_permuted();
 +    remap_demand();
 +    remap_chain();
 +    remap_refusals();
@@ -757,6 +822,26 @@ diff -ruN a/tb/cse_tb_tests.svh b/tb/cse_tb_tests.svh
 +    check_status('{1}, '{0, 1}, '{6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17});
 +    gang(GANG_SUSPEND, 1, 0);
 +    wait_state(1, ST_SAVED);
++  endtask
++
++  // Every raw unit through a permutation, one wave on each from queues of all four banks, so that each
++  // lane's lookup sees every entry. Every unit's free count and map are read while the gang runs.
++  task automatic remap_permuted();
++    int units[$];
++    remap_quiet();
++    for (int u = 0; u < UNITS; u++) reg_write(remap_address(u), 32'((u * 7 + 3) % UNITS));
++    for (int u = 0; u < UNITS; u++) units.push_back(u);
++    for (int i = 0; i < 4; i++) configure_gang_queue(40 + i, 11, 10, 2, 10 * i, area_base(40 + i));
++    gang(GANG_RESUME, 11, 100000);
++    wait_state(11, ST_RUNNING);
++    check_status('{11}, '{40, 41, 42, 43}, units);
++    gang(GANG_SUSPEND, 11, 0);
++    wait_state(11, ST_SAVED);
++    gang(GANG_RESUME, 11, 100000);
++    wait_state(11, ST_RUNNING);
++    check_status('{11}, '{40, 41, 42, 43}, units);
++    gang(GANG_SUSPEND, 11, 0);
++    wait_state(11, ST_SAVED);
 +  endtask
 +
 +  // the demand is counted on translated units, for the refusal and for the grant
