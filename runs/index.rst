@@ -220,3 +220,13 @@ area without macros.
      - -
      - 1.98% of placed cells changed (2,513 of 126,639), but 246 registers not equivalent (table entries, read data); the corrected copy did not finish
      - -
+   * - cell padding and four router iterations (``closure3``), and sign-off of its final database
+     - RTL ``94c9026``, flow ``d32dca6``
+     - final database and GDS of ``base``; the repair after routing stopped (DRT-1231)
+     - -50.4 at SS by sign-off (-2.1 at global route after repair)
+     - -2,251
+     - -8.0 at FF, 21 endpoints; 4,675 hold buffers at the tree, 553 at global route
+     - 0 (M6 margin 10%, clock rule off)
+     - 795 router violations after four iterations (716 by sign-off); 10 failed rules, 69 LVS shorts
+     - 127,947 placed
+     - 21,478

@@ -6,13 +6,13 @@ queues, 16 waves a queue, 40 compute units, one 64-byte line a cycle in each dir
 block is one flat level, `bernina_cse`, in ASAP7 at 850 MHz, with 21 SRAM macros, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout](runs/final_base.png)
+![Routed layout](runs/final_closure3.png)
 
 The picture is the signal wiring on M4 (blue), M5 (red), M6 (green) and M7 (orange) of the final GDS
-of run `closure2` (`make gds-png`). M6 carries the horizontal wiring over the four datapath bands
+of run `closure3` (`make gds-png`). M6 carries the horizontal wiring over the four datapath bands
 of staging slices in the south, and the save-list banks and descriptor table sit in the north. The
-figures below come from run `closure2` at commit `0ca5c20` (merged into main at `4e1ce89`) unless a
-row names another run. The design is not signed off.
+figures below come from run `closure3` at commit `d32dca6` (sign-off of the final database of
+`base`, `runs/closure3.rst`) unless a row names another run. The design is not signed off.
 
 ## Targets and results
 
@@ -23,19 +23,19 @@ row names another run. The design is not signed off.
 | save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
 | restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
 | gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `94c9026` |
-| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,542 after synthesis, size check passes | `signoff run`, run `closure2` |
-| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -90.4 ps, 507 endpoints missed (-415.6 ps in `signoff_clean`); no repair after routing | `signoff run`, run `closure2`, extracted parasitics |
-| hold at FF | no violation | -38.7 ps, 13 endpoints (-132.9 ps, 681 endpoints in `signoff_clean`) | `signoff run`, run `closure2` |
+| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,542 after synthesis, 127,947 placed, size check passes | `signoff run`, run `closure3` |
+| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -50.4 ps, 146 endpoints missed (-90.4 ps in `closure2`); no repair after routing | `signoff run`, run `closure3`, extracted parasitics |
+| hold at FF | no violation | -8.0 ps, 21 endpoints (-38.7 ps in `closure2`) | `signoff run`, run `closure3` |
 | coverage | at least 90% of lines and branches | 99.8% of lines, 99.0% of branches | `signoff run --only coverage`, twelve bench runs |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run`, run `closure2` |
-| SLVT share | at most 32% of cells | 11.5% of 140,123 cells | `make check-vt-share`, run `route_clean` (not run on `closure2`) |
-| static IR drop | at most 2% per rail | 1.09% on VDD and on VSS | `signoff run`, run `closure2` |
-| clock pin slew at TT | at most 60 ps | 413 of 28,634 pins over, worst 147.7 ps | `signoff run`, run `closure2` |
-| slew at SS | at most 320 ps | 528 pins over, worst 470.2 ps | `signoff run`, run `closure2` |
-| power at the workload | reported | 186.5 mW | `signoff run`, run `closure2` |
-| routing | no open or short, DRC clean | 20,488 router violations after two iterations, 1,042 shorts in LVS | run `closure2` |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run`, run `closure3` |
+| SLVT share | at most 32% of cells | 11.6% of 127,947 cells | `make check-vt-share`, run `closure3` |
+| static IR drop | at most 2% per rail | 1.09% on VDD and on VSS | `signoff run`, run `closure3` |
+| clock pin slew at TT | at most 60 ps | 274 of 28,634 pins over, worst 138.2 ps | `signoff run`, run `closure3` |
+| slew at SS | at most 320 ps | 311 pins over, worst 398.7 ps | `signoff run`, run `closure3` |
+| power at the workload | reported | 186.7 mW | `signoff run`, run `closure3` |
+| routing | no open or short, DRC clean | no overflow at global route; 716 router violations after four iterations, 69 shorts in LVS, 10 DRC rules failed | `signoff run`, run `closure3` |
 | outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
-| late remap change | at most 5% of placed instances changed | not yet built on a routed database; 5.2% before repair on the clock tree database | `runs/eco_remap_trial.rst` |
+| late remap change | at most 5% of placed instances changed | 1.98% on the final database of `closure3` before routing, but not equivalent to the patched RTL (246 registers); the corrected script did not finish; not routed | `runs/eco_fit.rst` |
 
 Timing and power figures of paths and pins that touch the SRAM macros rest on their typical-only
 views and are estimates.
@@ -44,11 +44,12 @@ views and are estimates.
 
 The RTL is frozen at commit `94c9026`, with a die of 211.572 x 295.38 um (62,494 um2) from the 46%
 starting utilization (`doc/floorplan.rst`). The design is not signed off. The last whole run
-(`closure2`, `runs/closure2.rst`) built the design from a clean checkout of commit `0ca5c20` to its
-final database and GDS. Its repair on the routed database stopped with EST-0104, so `signoff run`
-judged the final database of `base` with `--record`, which wrote `runs/signoff.csv`. The project's
-own checks on the final database did not run in that run. Every miss stands in `signoff/pending`
-with its figure and run.
+(`closure3`, `runs/closure3.rst`) built the design from an empty build folder at commit `d32dca6`
+to its final database and GDS. Its repair on the routed database stopped with DRT-1231 in the
+router, so `signoff run` and the project's own checks judged the final database of `base`, with
+`--record`, which wrote `runs/signoff.csv`. The verdict is SIGNOFF OPEN, with routing, drc, lvs,
+slack, clocks and electrical open. The project's own checks passed on that database. Every miss
+stands in `signoff/pending` with its figure and run.
 
 Closed: the specification and review table (DR-1 to DR-24, with DR-10, DR-20 to DR-22 open); every
 unit and all 21 macros at full size; the testbench and its reference model, written from the
@@ -56,8 +57,8 @@ specification, with twelve runs that pass on the RTL and both netlists, the rese
 domain among their cases, 99.8% of lines and 99.0% of branches covered and 29 of 30 and 19 of 20
 mutants caught; both modes' SDC; full scan with 16 chains, stitched again in clock-leaf order after
 the tree and never ending on a port register; a designed clock tree with placed clock gates; repair
-at global routing; the rtl check (every register pairs, run `closure2`); the power grid (1.09% on
-each rail at sign-off, run `closure2`); CI with the sign-off of the sources, the bench's figures and
+at global routing; the rtl check (every register pairs, runs `closure2` and `closure3`); the power grid (1.09% on
+each rail at sign-off, runs `closure2` and `closure3`); CI with the sign-off of the sources, the bench's figures and
 the flow through global placement; the late remap change as a patch with its own bench
 (`eco/remap.patch`, its function sign-off passes), the ECO script and its sign-off configuration;
 the hand-off views (`make views`), read with every SPEF name and constraint matched, and the
@@ -65,26 +66,26 @@ integration notes (`doc/integration.rst`).
 
 Open:
 
-- Routing. Global routing kept 414 overflowing cells (M5 226) in `closure2`, and detailed routing
-  kept 20,488 violations after its two iterations, which LVS sees as 1,042 shorts and DRC as 15 failed
-  rules. Only 12 of them lie over the staging slices; two thirds lie among the dense control cells
-  in the north and most of the rest in the context regions, on M2 to M4. Five floorplan arrangements
-  and two grids were tried for the band crossings (`runs/floorplan_trials.rst`); the next step is the
-  density of the control and context regions.
-- Timing. Setup -90.4 ps at SS (507 endpoints) and hold -38.7 ps at FF (13 endpoints) in `closure2`,
-  with 528 slew misses at SS. The worst hold endpoint comes from the clock gates' branches, which the
-  tree builder balances only at the root and which arrive about 105 ps ahead of the free registers.
-  The repair on the routed database (`make route-repair`) stops at its first command with EST-0104.
-- Clock slew: 413 clock pins over 60 ps at TT in `closure2`, where the clock nets are routed without
-  their non-default rule among the router's violations; skew at the port registers passes.
-- The late remap change changes 5.2% of placed instances before repair on the clock tree database,
-  over the 5% limit, because the frozen synthesis merged the registers that the lookup now feeds, and
-  it has not been placed on a routed database, routed or signed off (`runs/eco_remap_trial.rst`).
+- Routing. With cells padded for pin access, global routing kept no overflow in `closure3` (M6
+  margin 10%, clock rule taken off), and detailed routing left 795 violations after four iterations
+  (716 by sign-off), which LVS sees as 69 shorts and DRC as 10 failed rules. 408 of them lie in the
+  north-west control region. The stock M6 margin with the clock rule kept is not yet reached.
+- Timing. Setup -50.4 ps at SS (146 endpoints) and hold -8.0 ps at FF (21 endpoints) in `closure3`,
+  with 311 slew misses at SS. The repair on the routed database (`make route-repair`) now gets past
+  its repair and incremental routes but stops in the router with DRT-1231 on pins without an access
+  point; a third retry was going on when it was stopped for time.
+- Clocks. 274 clock pins over 60 ps at TT in `closure3`, where the clock nets are routed without
+  their non-default rule, and one port register (`core_reset_pipe[0]`) 0.8 ps over the port skew
+  bound. Gated and free registers are clocked within 6 ps of each other on average.
+- The late remap change. The script now changes 1.98% of placed instances on `closure3`'s final
+  database, but that database was not equivalent to the patched RTL in 246 registers, the corrected
+  script stopped with GRT-0703 in its setup repair, and nothing is routed or signed off
+  (`runs/eco_fit.rst`).
 - Hand-off views. On the final database of `closure3`, with its sign-off SPEF, the Liberty models
   give hold at the output ports up to 32.6 ps better than flat timing at SS (18.5 ps at FF), because
   each output has one clock-to-output table, so `make views-check` fails (`runs/views_closure3.rst`).
-- `make signoff` builds and judges the frozen design only; the ECO is built by `make eco` and judged by
-  `signoff run signoff/bernina_cse_eco.toml` on its own.
+- `make signoff` builds both designs and judges each with the command and the own checks; it has not
+  yet run to its end, since the repair after routing stops.
 - Release 1.0 is not made.
 - The cell count is more than twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its
   lowest allowed value. The placed block holds about 28,700 flops, most of them storage that the
@@ -114,7 +115,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make gds-png`, `make congestion-png` | Pictures of the final GDS's signal wiring and of one layer's use after global routing, into `runs/`. |
 | `make eco-source`, `make eco` | The patched copy of the RTL, bench and documents for the late remap change in `build/eco/src`; the ECO on the frozen routed database (`eco/eco.tcl`) into the `eco` variant, with its final report and GDS. `signoff/bernina_cse_eco.toml` judges it. |
 | `make views` | The hand-off views of the frozen design and the ECO into `build/views`, then `views-check` (each written SDC read back on the netlist, each Liberty model against flat timing within 5 ps) and its failing cases `views-check-fault` (`doc/integration.rst`). |
-| `make signoff` | The flow to the final database, the repair after routing, then `signoff run signoff/bernina_cse.toml` and the gate-level checks on the repaired database. Takes hours. |
+| `make signoff` | The flow to the final database and the repair after routing, then `signoff run signoff/bernina_cse.toml` and the gate-level checks on the repaired database, then the remap ECO on it and the same for `signoff/bernina_cse_eco.toml` (into `build/signoff/eco`). Takes hours. |
 
 `build/` is the only output folder.
 
