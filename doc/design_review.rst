@@ -219,8 +219,10 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        with 0.216 um straps, which the flow now uses (runs ``trial_grid`` and ``trial_gridnarrow``),
        at 1.74% of drop in the flow's analysis. In run ``closure2`` the sign-off ``ir`` check passed
        at 1.09% on each rail, and 12 router violations remained over the slices after two
-       iterations. Open: sign-off ``drc`` names 228 M7.W.3 markers near the slices of band 0, not
-       yet traced to the grid's stacks or to signal wires
+       iterations. In run ``closure3`` ``ir`` passed again at 1.09%, and no router violation lay
+       over the slices. Open: sign-off ``drc`` names 228 M7.W.3 markers near the slices of band 0
+       in ``closure2`` and 222 in ``closure3`` (among them x 112.8 um, y 125.8 um), not yet traced
+       to the grid's stacks or to signal wires
    * - DR-21
      - The derivation of the grid's drop at a slice places the end stacks up to 3.2 um from the
        strap end where the script leaves 4.57 um, which gives about 7.6 mV instead of 6.4 mV
