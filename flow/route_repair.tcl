@@ -182,7 +182,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   write_db $::env(RESULTS_DIR)/6_0_route_repair_grt.odb
 
   # The router can stop on a pin without an access point (DRT-1231), on a net that the repair did
-  # not touch. That net's wires are removed too and the router runs again.
+  # not touch. That net's wires are removed too and the router runs again. In run closure3 the
+  # router stopped so twice, on 2 and then 3 new pins, before a third attempt went past them, so
+  # up to six attempts are made.
   set route_args [list -output_drc $::env(REPORTS_DIR)/route_repair_drc.rpt -verbose 1]
   if {$::env(CSE_ALLOW_OVERFLOW)} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -190,7 +192,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set attempts 1
   while {[catch {detailed_route {*}$route_args} message]} {
     set stuck [nets_in_message "$message [pins_without_access]"]
-    if {$attempts == 3 || [llength $stuck] == 0} {
+    if {$attempts == 6 || [llength $stuck] == 0} {
       utl::error FLW 992 "detailed routing in round $round stopped: $message"
     }
     utl::warn FLW 993 "detailed routing stopped ($message), wires of [llength $stuck] nets removed"
