@@ -334,13 +334,14 @@ else
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/spef.log $(ROOT)/scripts/views_spef.tcl
 endif
 
-# Functional mode at SS and at FF, a session each. The timing sessions read the hand-off netlist
-# and SPEF, as the die will.
+# Late and early models of functional mode at SS and at FF, a session for each corner. The timing
+# sessions read the hand-off netlist and SPEF, as the die will, with the model constraints, whose
+# ports have no driver or load.
 views-liberty: views-layout views-spef
-	CSE_VIEWS=$(VIEWS_DIR) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v CSE_SDC=$(ROOT)/constraints/func.sdc \
+	CSE_VIEWS=$(VIEWS_DIR) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v CSE_SDC=$(ROOT)/constraints/model.sdc \
 	  CSE_CORNER=SS CSE_LIBS='$(VIEWS_LIBS_SS)' CSE_SPEF=$(VIEWS_DIR)/bernina_cse_SS.spef \
 	  $(call views_sta,views_timing,$(VIEWS_DIR)/logs/liberty_SS.log)
-	CSE_VIEWS=$(VIEWS_DIR) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v CSE_SDC=$(ROOT)/constraints/func.sdc \
+	CSE_VIEWS=$(VIEWS_DIR) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v CSE_SDC=$(ROOT)/constraints/model.sdc \
 	  CSE_CORNER=FF CSE_LIBS='$(VIEWS_LIBS_FF)' CSE_SPEF=$(VIEWS_DIR)/bernina_cse_FF.spef \
 	  $(call views_sta,views_timing,$(VIEWS_DIR)/logs/liberty_FF.log)
 
@@ -353,10 +354,11 @@ views-sdc: views-layout views-spef
 	  CSE_LIBS_SS='$(VIEWS_LIBS_SS)' CSE_LIBS_FF='$(VIEWS_LIBS_FF)' \
 	  $(call views_sta,views_sdc,$(VIEWS_DIR)/logs/sdc_shift.log)
 
-# The written constraints of each mode read back on the netlist, each timing model against flat
-# timing of the netlist and SPEF at its own corner, and the same checks on faulty inputs: the slow model against fast timing, SPEF files with a divider that
-# splits the netlist's names, a renamed clock buffer and a dropped clock net, and constraints
-# that name a missing port.
+# The written constraints of each mode read back on the netlist, each corner's late and early
+# models against flat timing of the netlist and SPEF at that corner, and the same checks on faulty
+# inputs: the slow models against fast timing, the late model standing in for the early one, SPEF
+# files with a divider that splits the netlist's names, a renamed clock buffer and a dropped clock
+# net, and constraints that name a missing port.
 VIEWS_CHECK = $(VIEWS_DIR)/check
 MODEL_CHECK = CSE_WORK=$(VIEWS_CHECK) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v
 
@@ -367,7 +369,8 @@ views-check:
 	  $(call views_input,$(VIEWS_DIR)/bernina_cse_$$mode.sdc,$$mode constraints); \
 	done
 	for corner in SS FF; do \
-	  $(call views_input,$(VIEWS_DIR)/bernina_cse_$$corner.lib,$$corner model); \
+	  $(call views_input,$(VIEWS_DIR)/bernina_cse_$$corner.lib,$$corner late model); \
+	  $(call views_input,$(VIEWS_DIR)/bernina_cse_$${corner}_early.lib,$$corner early model); \
 	  $(call views_input,$(VIEWS_DIR)/bernina_cse_$$corner.spef,$$corner SPEF); \
 	done
 	mkdir -p $(VIEWS_CHECK)
@@ -383,7 +386,7 @@ views-check:
 	status=0; \
 	for corner in SS FF; do \
 	  $(MODEL_CHECK) CSE_SIDE=model CSE_MODEL=$(VIEWS_DIR)/bernina_cse_$$corner.lib \
-	    CSE_REFERENCE=$(VIEWS_CHECK)/flat_$$corner.tsv \
+	    CSE_MODEL_EARLY=$(VIEWS_DIR)/bernina_cse_$${corner}_early.lib CSE_REFERENCE=$(VIEWS_CHECK)/flat_$$corner.tsv \
 	    $(VIEWS_STA) $(ROOT)/scripts/check_model.tcl > $(VIEWS_CHECK)/model_$$corner.log 2>&1 || status=1; \
 	  grep -H "^FAIL\|model:" $(VIEWS_CHECK)/model_$$corner.log; \
 	done; \
@@ -391,11 +394,17 @@ views-check:
 
 VIEWS_FAULTS = $(VIEWS_CHECK)/faults
 views-check-fault:
+	$(call views_input,$(VIEWS_CHECK)/flat_SS.tsv,flat timing at SS from views-check)
 	$(call views_input,$(VIEWS_CHECK)/flat_FF.tsv,flat timing at FF from views-check)
 	mkdir -p $(VIEWS_FAULTS)
-	! $(MODEL_CHECK) CSE_SIDE=model CSE_MODEL=$(VIEWS_DIR)/bernina_cse_SS.lib CSE_REFERENCE=$(VIEWS_CHECK)/flat_FF.tsv \
+	! $(MODEL_CHECK) CSE_SIDE=model CSE_MODEL=$(VIEWS_DIR)/bernina_cse_SS.lib \
+	  CSE_MODEL_EARLY=$(VIEWS_DIR)/bernina_cse_SS_early.lib CSE_REFERENCE=$(VIEWS_CHECK)/flat_FF.tsv \
 	  $(VIEWS_STA) $(ROOT)/scripts/check_model.tcl > $(VIEWS_FAULTS)/corner.log 2>&1
 	grep "^FAIL model:" $(VIEWS_FAULTS)/corner.log
+	! $(MODEL_CHECK) CSE_SIDE=model CSE_MODEL=$(VIEWS_DIR)/bernina_cse_SS.lib \
+	  CSE_MODEL_EARLY=$(VIEWS_DIR)/bernina_cse_SS.lib CSE_REFERENCE=$(VIEWS_CHECK)/flat_SS.tsv \
+	  $(VIEWS_STA) $(ROOT)/scripts/check_model.tcl > $(VIEWS_FAULTS)/late_only.log 2>&1
+	grep "^FAIL hold" $(VIEWS_FAULTS)/late_only.log
 	python3 $(ROOT)/tests/cases/spef_faults.py $(VIEWS_DIR)/bernina_cse_SS.spef $(VIEWS_FAULTS)/SS
 	for fault in divider renamed dropped; do \
 	  ! CSE_WORK=$(VIEWS_FAULTS) CSE_NETLIST=$(VIEWS_DIR)/bernina_cse.v CSE_SIDE=flat CSE_CORNER=SS \

@@ -26,7 +26,9 @@ if {$side eq "flat"} {
   read_parasitics $::env(CSE_SPEF)
   check_annotation "flat parasitics"
 } else {
-  read_liberty $::env(CSE_MODEL)
+  # late model for setup, early model for hold
+  read_liberty -max $::env(CSE_MODEL)
+  read_liberty -min $::env(CSE_MODEL_EARLY)
   read_verilog $work/bernina_cse_model.v
   link_design bernina_cse_model
 }
