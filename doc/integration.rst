@@ -167,8 +167,8 @@ block's own sign-off passes.
 Inside the block each clock has its own tree, and the ``axi_clk`` tree starts with a buffer chain
 that delays it to the mean arrival of the ``clk`` registers it exchanges data with (Floorplan and
 flow, Clock tree). The Liberty models give the insertion delay from each pin to the registers. The
-figures below come from the models built on the clock tree database named above, with placement
-estimates for the wires, and will change on the routed database.
+figures below are those of a rising edge in the models of the final database of run ``closure3``,
+built with its sign-off SPEF (run ``views_fix``).
 
 .. list-table::
    :header-rows: 1
@@ -179,15 +179,15 @@ estimates for the wires, and will change on the routed database.
      - FF min (ps)
      - FF max (ps)
    * - ``clk``
-     - 329
-     - 442
-     - 215
-     - 294
+     - 375
+     - 510
+     - 248
+     - 339
    * - ``axi_clk``
-     - 436
-     - 448
-     - 257
-     - 264
+     - 458
+     - 471
+     - 269
+     - 277
 
 In scan shift mode both clock ports are driven at 10 ns by the tester.
 
@@ -334,14 +334,17 @@ of the flow.
      - ``make views-spef``
      - a copy of the sign-off run's extraction at each corner
    * - timing model
-     - ``bernina_cse_SS.lib``, ``bernina_cse_FF.lib``
+     - ``bernina_cse_SS.lib``, ``bernina_cse_FF.lib`` (late), ``bernina_cse_SS_early.lib``,
+       ``bernina_cse_FF_early.lib`` (early)
      - ``make views-liberty``
-     - ``write_timing_model`` in functional mode on the netlist and SPEF, one session of ``sta``
-       for each corner
+     - ``write_timing_model`` on the netlist and SPEF with the model constraints
+       (``constraints/model.sdc``), one session of ``sta`` for each corner, and the early model
+       from the late one in the same session
    * - constraints
      - ``bernina_cse_func.sdc``, ``bernina_cse_shift.sdc``
      - ``make views-sdc``
-     - ``write_sdc`` after each mode is read on the netlist and SPEF with both corners loaded
+     - ``write_sdc`` after each mode's constraints (``constraints/func.sdc``,
+       ``constraints/shift.sdc``) are read on the netlist and SPEF with both corners loaded
 
 ``make views-frozen`` and ``make views-eco`` build one design each. The variables below select the
 inputs, and ``VIEWS_ODB`` runs the steps on any other database.
@@ -400,20 +403,34 @@ cells, and inputs without a load are not counted.
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written in a session that has only its own corner's libraries loaded, because with
-both corners loaded the fast model takes the slow corner's clock-to-output delays. The functional
-constraints are read with ``set_driving_cell`` left out, since ``write_timing_model`` would add the
-driving cell of each clock port to every arc. On an earlier clock tree database that added 33 ps to
-every clock-to-output arc at SS.
+Each corner has a late model (``bernina_cse_SS.lib``) and an early model
+(``bernina_cse_SS_early.lib``), which differ only in their clock-to-output tables. The die reads the
+late model for setup and the early model for hold, in OpenSTA with ``read_liberty -max`` and
+``read_liberty -min``. Each corner's pair is written in a session of ``sta`` that has only that
+corner's libraries loaded, because with both corners loaded the fast model takes the slow corner's
+clock-to-output delays.
 
-The arcs count from the clock pins and include the insertion delay. They carry no derates, because
-``write_timing_model`` leaves the constraints' derates out, so the die must apply its own OCV to the
-block's instance. Clock uncertainty is not in the models either. Each input has its own setup and
-hold arcs, which match flat timing. Each output has a single clock-to-output table, a little above
-the late delay, which serves for setup and for hold alike. Hold at the outputs therefore reads
-better from the model than from flat timing, by up to 32.6 ps at SS and 18.5 ps at FF on the final
-database named under Status. Until the models are fit for it, hold on the output ports must be timed
-flat at the die or given that margin.
+The models are written from the model constraints (``constraints/model.sdc``), which hold the two
+clocks, propagated, and ``scan_en`` at 0. The ports have no driving cell, input transition or load
+there. ``write_timing_model`` builds every arc from the session's arrivals, so a driving cell on a
+clock port is added to every arc (26 ps at SS on the final database of ``closure3``), and the
+functional SDC's 4 fF load on an output is counted into its table and then again by the die (about
+10 ps at SS). The handed-off SDC of each mode stays complete, with its driving cells and loads,
+because the die times the block's ports with it when it times the block flat. Derates, clock
+uncertainty and port delays do not change the models, so the model constraints leave them out.
+
+The arcs count from the clock pins and include the insertion delay, so the die must time the block
+with propagated clocks. They carry no derates and no uncertainty, and the die applies its own OCV
+and margins to the block's instance. Each input has its own setup and hold arcs, which match flat
+timing. ``write_timing_model`` takes each clock-to-output table from the late arrivals alone. Even
+without derates the early arrival at an output lies 15 to 24 ps below the late one at SS and 7.5 to
+15 ps below at FF on the final database of ``closure3``, mostly because the kit gives each input pin
+a range of capacitance and early paths take its low end. The early model is the late one with each
+clock-to-output table moved down by that difference, measured for each output and edge in the same
+session. The tables keep their late slopes and transitions, and they treat the output's wire as a
+lumped load, so setup at a port with a long output wire reads up to 3 ps better from the model than
+from flat timing with 4 fF, and hold up to 3 ps worse. A die load much larger than 4 fF widens that
+difference.
 
 The models cover functional mode alone. With ``scan_en`` held at 1, OpenSTA passes no rising edge
 through an ICG cell of the stock Liberty, and a shift-mode model left 17,913 endpoints unconstrained
@@ -426,32 +443,31 @@ Checks
 ``make views-check`` reads each mode's written SDC back on the netlist and the SS SPEF, and fails on
 any warning and on ``check_setup``'s findings. Unconstrained endpoints are counted in functional mode
 only, for the reason given above. It then times 13 input and 12 output ports, one or more on every
-edge and interface, for setup and hold, once flat on the netlist and SPEF and once on the model of
+edge and interface, for setup and hold, once flat on the netlist and SPEF and once on the models of
 the same corner inside a wrapper with the block's ports. Both sides get the same clocks, case
-analysis, 4 fF loads and port delays from the clock pins, and no derates. Every model slack must
-lie within 5 ps of the flat slack. ``make views-check-fault`` runs the same checks on faulty inputs,
-each of which must fail: the SS model against FF timing, a SPEF that declares ``/`` as its divider,
-one in which a clock buffer is renamed (``tests/cases/spef_faults.py``), one without a clock tree
-net, and constraints that name a missing port. ``make views`` runs both after building the views.
+analysis, 4 fF loads and port delays from the clock pins, and no derates. The wrapper reads the late
+model for setup and the early model for hold. Every model slack must lie within 5 ps of the flat
+slack. ``make views-check-fault`` runs the same checks on faulty inputs, each of which must fail: the
+SS models against FF timing, the SS late model read for hold in place of the early one, a SPEF that
+declares ``/`` as its divider, one in which a clock buffer is renamed
+(``tests/cases/spef_faults.py``), one without a clock tree net, and constraints that name a missing
+port. ``make views`` runs both after building the views.
 
 Status
 ~~~~~~
 
 The views were last built from the final database of ``base`` of run ``closure3``, with the SPEF of
-a sign-off run of that database copied by hand and with OpenROAD's extraction
-(``VIEWS_PARASITICS=openroad``), and before that from its clock tree database with placement
-estimates (``runs/views_closure3.rst``). With the sign-off SPEF the models and their check were run,
-and every name was found. On the final database the GDS, LEF, netlists, SPEF, both models and the
-functional SDC were written with OpenROAD's extraction. Every SPEF name was found, every loaded net
-was annotated, and the functional SDC read back on the netlist without a warning. The shift-mode SDC
-was written and read back on the clock tree database only. ``make views-check`` fails on both
-databases: the inputs match flat timing to 0.1 ps at both corners, and on the final database the
-outputs differ by -11.3 to -9.8 ps for setup and +24.8 to +32.6 ps for hold at SS, and by -5.3 to
--4.6 ps and +12.7 to +18.5 ps at FF. Every faulty input of ``make views-check-fault`` failed as it
-must.
+the sign-off run of that database taken through the hash check of ``make views-spef`` (run
+``views_fix``). Every view of the list above was written: the GDS, LEF, both netlists, the SPEF of
+both corners, the late and early models of both corners and the SDC of both modes. Every SPEF name
+was found, every loaded net was annotated, and both SDC files read back on the netlist without a
+warning (functional mode at SS: setup -50.4 ps and hold +2.1 ps). ``make views-check`` passes. The
+inputs match flat timing to 0.1 ps, and the outputs lie within 3.3 ps at both corners, where the
+models of run ``views_closure3`` read hold up to 32.6 ps better at SS and setup up to 11.3 ps worse.
+Every faulty input of ``make views-check-fault`` failed as it must.
 
 The models of run ``closure2`` lacked the parasitics of every clock tree net. Their sessions read the
 sign-off SPEF on the database, whose modules split the clock tree names at the ``/``, and reported
 more than 1,000 names that they could not find. Read the same way, the sign-off SPEF of ``closure3``
-left all 2,635 clock tree nets without parasitics. ``make views-spef`` has not yet copied a sign-off
-SPEF through its hash check, and no view of the ECO exists. The design itself is not signed off.
+left all 2,635 clock tree nets without parasitics. No view of the repaired variant or of the ECO
+exists, and the design itself is not signed off.

@@ -230,3 +230,13 @@ area without macros.
      - 795 router violations after four iterations (716 by sign-off); 10 failed rules, 69 LVS shorts
      - 127,947 placed
      - 21,478
+   * - late and early timing models (``views_fix``) of the final database of ``closure3``
+     - RTL ``94c9026``, flow ``d32dca6``, views ``ae6ed8d``
+     - every view with the sign-off SPEF; the model check passes (outputs within 3.3 ps)
+     - -50.4 at SS (functional SDC read back on the netlist)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

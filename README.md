@@ -61,8 +61,10 @@ at global routing; the rtl check (every register pairs, runs `closure2` and `clo
 each rail at sign-off, runs `closure2` and `closure3`); CI with the sign-off of the sources, the bench's figures and
 the flow through global placement; the late remap change as a patch with its own bench
 (`eco/remap.patch`, its function sign-off passes), the ECO script and its sign-off configuration;
-the hand-off views (`make views`), read with every SPEF name and constraint matched, and the
-integration notes (`doc/integration.rst`).
+the hand-off views (`make views`) of `closure3`'s final database with its sign-off SPEF, read with
+every SPEF name and constraint matched, with a late and an early Liberty model for each corner that
+match flat timing at the ports within 3.3 ps (`runs/views_fix.rst`), and the integration notes
+(`doc/integration.rst`).
 
 Open:
 
@@ -81,9 +83,6 @@ Open:
   database, but that database was not equivalent to the patched RTL in 246 registers, the corrected
   script stopped with GRT-0703 in its setup repair, and nothing is routed or signed off
   (`runs/eco_fit.rst`).
-- Hand-off views. On the final database of `closure3`, with its sign-off SPEF, the Liberty models
-  give hold at the output ports up to 32.6 ps better than flat timing at SS (18.5 ps at FF), because
-  each output has one clock-to-output table, so `make views-check` fails (`runs/views_closure3.rst`).
 - `make signoff` builds both designs and judges each with the command and the own checks; it has not
   yet run to its end, since the repair after routing stops.
 - Release 1.0 is not made.
@@ -114,7 +113,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make check-gates` | The scan shift simulation through every chain and the four-state simulation of the netlist, each with its failing case. |
 | `make gds-png`, `make congestion-png` | Pictures of the final GDS's signal wiring and of one layer's use after global routing, into `runs/`. |
 | `make eco-source`, `make eco` | The patched copy of the RTL, bench and documents for the late remap change in `build/eco/src`; the ECO on the frozen routed database (`eco/eco.tcl`) into the `eco` variant, with its final report and GDS. `signoff/bernina_cse_eco.toml` judges it. |
-| `make views` | The hand-off views of the frozen design and the ECO into `build/views`, then `views-check` (each written SDC read back on the netlist, each Liberty model against flat timing within 5 ps) and its failing cases `views-check-fault` (`doc/integration.rst`). |
+| `make views` | The hand-off views of the frozen design and the ECO into `build/views`, then `views-check` (each written SDC read back on the netlist, each corner's late and early Liberty models against flat timing within 5 ps) and its failing cases `views-check-fault` (`doc/integration.rst`). |
 | `make signoff` | The flow to the final database and the repair after routing, then `signoff run signoff/bernina_cse.toml` and the gate-level checks on the repaired database, then the remap ECO on it and the same for `signoff/bernina_cse_eco.toml` (into `build/signoff/eco`). Takes hours. |
 
 `build/` is the only output folder.
