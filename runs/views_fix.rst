@@ -104,8 +104,8 @@ Slack of the 12 output ports, model less flat, in ps. The 13 inputs matched to 0
    * - this run, late model alone (faulty case)
      - +0.2 to +2.2
      - +15.5 to +21.6
-     - not run
-     - not run
+     - +0.2 to +3.1
+     - +6.4 to +13.0
    * - this run, late and early models
      - +0.2 to +2.2
      - -2.0 to -0.2
@@ -133,7 +133,8 @@ unmatched port.
 Not run
 -------
 
-The late model alone was not checked at FF, since the faulty case runs at SS only. Only 12 of the
-1,238 outputs and 13 inputs are compared with flat timing. The early model keeps the late model's
-transitions and load slopes, and no load other than 4 fF was tried. No view of the repaired variant
-or of the ECO was built, since neither database exists.
+The faulty case of the late model alone runs at SS. Its FF figures above come from the same check
+run once by hand (``build/diag/late_only_FF.log``). Only 12 of the 1,238 outputs and 13 inputs are
+compared with flat timing. The early model keeps the late model's transitions and load slopes, and
+no load other than 4 fF was tried. No view of the repaired variant or of the ECO was built, since
+neither has a final database yet.
