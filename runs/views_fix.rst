@@ -42,7 +42,7 @@ tables over the output load. In the check's wrapper the load is 4 fF plus the pi
 where the tables read 664.6 ps (rise) and 674.1 ps (fall). Setup takes the fall, 9.8 ps above the
 flat late arrival. Hold takes the rise, 32.6 ps above the flat early arrival.
 
-The two causes suggested earlier were ruled out first. Each model session loads only its own
+Two known causes of such a gap were ruled out first. Each model session loads only its own
 corner's libraries, without ``define_corners``. The functional SDC sets ``BUFx4_ASAP7_75t_R`` as
 the driving cell of every input, the clock ports among them, and sets no input transition. The model
 session replaced ``set_driving_cell`` with an empty command, so the models of run
@@ -52,9 +52,9 @@ name. Derates, clock uncertainty and port delays therefore do not enter the mode
 cell put back on ``clk``, every clock-to-output table of ``clk`` rose by 25.6 to 26.1 ps and the
 insertion delay of the clock pin by 25.5 ps.
 
-The first cause is the output load. ``write_timing_model`` takes the late arrival at the port, which
-already includes the SDC's 4 fF, and adds the output buffer's delay at each load of the table less
-its delay at the pin's own wire. The die's load is thus counted on top of the one in the SDC. A
+The first cause is the output load. Each table of ``write_timing_model`` equals the late arrival at
+the port, which already includes the SDC's 4 fF, plus the output buffer's delay at each load of the
+table less its delay at the pin's own wire. The die's load is thus counted on top of the one in the SDC. A
 model written without ``set_load`` reads 664.0 ps for the fall in the wrapper, against the flat late
 arrival of 664.3 ps. This cause alone makes setup about 10 ps worse at SS and 5 ps at FF, and hold as
 much better.
@@ -64,8 +64,8 @@ the early path above still runs through the same cells faster than the late one,
 gives every input pin a capacitance range and early paths are timed with its low end (11.75 against
 12.24 fF at the clock port, 421.4 against 436.7 ps at the register). For each edge of
 ``se_sv_credit`` the early arrival lies 21.2 ps below the late one. Over the 1,238 outputs it lies
-15.2 to 24.2 ps below at SS and 7.5 to 15.0 ps at FF. With the load removed, the late
-model alone still reads hold 15.5 to 21.6 ps better than flat timing at SS (the faulty case below).
+15.2 to 24.2 ps below at SS and 7.5 to 15.0 ps at FF. With the load removed, the late model alone
+still reads hold 15.5 to 21.6 ps better than flat timing at SS (the faulty case below).
 
 Fix
 ---
