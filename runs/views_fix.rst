@@ -54,10 +54,10 @@ insertion delay of the clock pin by 25.5 ps.
 
 The first cause is the output load. Each table of ``write_timing_model`` equals the late arrival at
 the port, which already includes the SDC's 4 fF, plus the output buffer's delay at each load of the
-table less its delay at the pin's own wire. The die's load is thus counted on top of the one in the SDC. A
-model written without ``set_load`` reads 664.0 ps for the fall in the wrapper, against the flat late
-arrival of 664.3 ps. This cause alone makes setup about 10 ps worse at SS and 5 ps at FF, and hold as
-much better.
+table less its delay at the pin's own wire. The die's load is thus counted on top of the one in the
+SDC. A model written without ``set_load`` reads 664.0 ps for the fall in the wrapper, against the
+flat late arrival of 664.3 ps. This cause alone makes setup about 10 ps worse at SS and 5 ps at FF,
+and hold as much better.
 
 The second cause is that every clock-to-output table comes from the late arrivals. Without derates
 the early path above still runs through the same cells faster than the late one, because the kit
