@@ -220,9 +220,12 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        at 1.74% of drop in the flow's analysis. In run ``closure2`` the sign-off ``ir`` check passed
        at 1.09% on each rail, and 12 router violations remained over the slices after two
        iterations. In run ``closure3`` ``ir`` passed again at 1.09%, and no router violation lay
-       over the slices. Open: sign-off ``drc`` names 228 M7.W.3 markers near the slices of band 0
-       in ``closure2`` and 222 in ``closure3`` (among them x 112.8 um, y 125.8 um), not yet traced
-       to the grid's stacks or to signal wires
+       over the slices. Sign-off ``drc`` named 228 M7.W.3 markers in ``closure2`` and 222 in
+       ``closure3``. They lie on the 0.192 um M7 pads of the stacks on the 0.216 um macro straps
+       (traced on ``closure3``'s final database), and the straps are now 0.312 um, whose pads are
+       0.288 um, at 1.42% of drop in the flow's analysis of ``closure3``'s placed design (floorplan
+       chapter, Power grid). Open: sign-off ``drc`` of a run with the wider straps, and their cost
+       in M5 tracks at global route
    * - DR-21
      - The derivation of the grid's drop at a slice places the end stacks up to 3.2 um from the
        strap end where the script leaves 4.57 um, which gives about 7.6 mV instead of 6.4 mV

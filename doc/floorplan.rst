@@ -319,7 +319,7 @@ nearest its middle. The grid below is built for that.
      - 0.12, 0.072, 4.32
    * - M5, macros
      - straps over each macro, a VDD and VSS pair straddling the middle of a slice
-     - 0.216, 0.216, 2.784 (three pairs a slice)
+     - 0.312, 0.216, 2.784 (three pairs a slice)
    * - M8
      - pairs across the core width: six over each row of slices, one in each band gap, about one
        every 5.4 um in the control region
@@ -354,6 +354,16 @@ routing cells with those straps and 318 with straps of 0.216 um (runs ``trial_gr
 fewer cuts in a stack and has 2.3 times the resistance, and the flow's analysis of the placed design
 reads 12.13 mV (1.73%) on VDD and 12.15 mV (1.74%) on VSS at the slices, against 7.96 and 8.13 mV
 before (``make grid-drop``). The layer budget above is not yet redone for the narrower straps.
+
+At 0.216 um, the M7 pads that pdngen draws in the stacks on these straps are 0.192 um wide, six
+times the M7 width, and the kit's rule M7.W.3 forbids an even multiple, which gave the 222 M7.W.3
+markers of run ``closure3`` at the stacks (traced on its final database, for example the VDD stack
+at x 112.8 um, y 125.8 um). The platform allows M5 widths of 0.024 um plus a multiple of 0.096 um.
+Straps of 0.12 um have pads of 0.096 um, as the cell straps do, but the flow's analysis of
+``closure3``'s placed design read 32.1 mV (4.59%) with them. The macro straps are therefore
+0.312 um, with pads of 0.288 um, at the same spacing and pitch, which read 9.94 mV (1.42%) on VDD
+and 10.22 mV (1.46%) on VSS on the same database. Their cost in M5 tracks over the slices is judged
+at global route in the next whole run.
 
 Cells draw their current through the rails, the M2 to M5 cuts (20 ohm a stack), the cell straps on
 M5 and a single-cut stack of 28.2 ohm to M8, with 46 uA a stack at the default activity.

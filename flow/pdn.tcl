@@ -74,16 +74,18 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # M5 over the macros, with one row of cuts to each M8 strap so that a stack takes few M6
-# tracks. The straps are 0.216 um rather than 0.504, which gave a third of the overflow back to the
-# global route for 4 mV more drop. The sign-off's solver draws a macro's current from the middle of each pin strip, so one
-# VDD and VSS pair straddles the middle of a slice.
+# tracks. The straps are 0.312 um. At 0.216 um the M7 pads of their stacks were 0.192 um wide, an
+# even multiple of the M7 width that the kit's M7.W.3 forbids (222 markers in run closure3), and
+# 0.12 um straps gave 4.6% of drop at the slices. The sign-off's solver draws a macro's current from
+# the middle of each pin strip, so one VDD and VSS pair straddles the middle of a slice.
 set slice_width [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getWidth] / $dbu}]
-set macro_strap_width 0.216
+set macro_strap_width 0.312
+set macro_strap_spacing 0.216
 set macro_strap_pitch 2.784
 set macro_strap_offset [expr {fmod($slice_width / 2 - $macro_strap_width, $macro_strap_pitch)}]
 define_pdn_grid -macro -name sram -voltage_domains CORE \
   -cells {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64} -halo {0 0 0 0} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -spacing $macro_strap_width \
+add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -spacing $macro_strap_spacing \
   -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 1
