@@ -21,22 +21,36 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
   DONT_USE_CELLS='$(DONT_USE)' TMPDIR=/tmp
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): *//p')
 
+# A stage is kept while the content of its inputs is unchanged. The build folder outlives the
+# checkout, so every source is newer than every result, and each flow target therefore dates the
+# results of unchanged stages after the sources before the flow's make judges them.
+STAGE_INPUTS = python3 $(ROOT)/scripts/stage_inputs.py --work $(WORK_HOME) --variant $(FLOW_VARIANT) \
+  --setting DONT_USE_CELLS='$(DONT_USE)'
+
 .PHONY: synth floorplan place cts route final clean-flow
 synth floorplan place cts:
+	$(STAGE_INPUTS) restamp
 	$(ORFS) $@
+	$(STAGE_INPUTS) record --stage $@
 
 route final:
 	$(MAKE) cts
+	$(STAGE_INPUTS) restamp
 	$(ORFS) $@ NUM_CORES=$(ROUTE_CORES)
+	$(STAGE_INPUTS) record --stage $@
 
 # global placement with scan stitched, ahead of repair and legalization, and global routing with
 # its repair
 .PHONY: place-global route-global
 place-global:
+	$(STAGE_INPUTS) restamp
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(STAGE_INPUTS) record --stage floorplan
 
 route-global:
+	$(STAGE_INPUTS) restamp
 	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(STAGE_INPUTS) record --stage grt
 
 clean-flow:
 	$(ORFS) clean_all
@@ -207,18 +221,26 @@ do-%:
 	$(ORFS) do-$*
 
 # Repair of the routed database of base with its extracted parasitics, routed again where it
-# changed, into the repaired variant, then its final report and GDS. It does not rebuild base.
+# changed, into the repaired variant, then its final report and GDS. It does not rebuild base, and
+# it is skipped while its record matches its inputs and the database that it starts from.
 REPAIR_START = $(WORK_HOME)/results/asap7/bernina_cse/base
-.PHONY: route-repair route-repair-stage
+REPAIR_INPUTS = $(STAGE_INPUTS) --kind route-repair --start $(REPAIR_START)/6_final.odb \
+  --start $(REPAIR_START)/6_final.sdc --start $(REPAIR_START)/6_final.spef
+.PHONY: route-repair route-repair-stage do-route-repair-stage
 route-repair:
 	$(MAKE) route-repair-stage FLOW_VARIANT=$(FINAL_VARIANT)
 
 route-repair-stage:
+	$(REPAIR_INPUTS) current --stage route-repair; status=$$?; \
+	  if [ $$status -eq 1 ]; then $(MAKE) do-route-repair-stage; else exit $$status; fi
+
+do-route-repair-stage:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_repair.tcl CSE_REPAIR_START=$(REPAIR_START) \
 	  RUN_LOG_NAME_STEM=6_0_route_repair NUM_CORES=$(ROUTE_CORES)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report
 	$(ORFS) do-gds NUM_CORES=$(ROUTE_CORES)
+	$(REPAIR_INPUTS) record --stage route-repair
 
 # setup slack at the translation points of the late remap change (design review row DR-5), on a
 # stage of FINAL_VARIANT
@@ -235,7 +257,7 @@ ECO_START ?= $(WORK_HOME)/results/asap7/bernina_cse/repaired/6_final.odb
 ECO_FROZEN_SYNTH ?= $(WORK_HOME)/results/asap7/bernina_cse/base/1_synth.odb
 ECO_RTL = $(ECO_SOURCE)/rtl/cse_pkg.sv $(filter-out %/cse_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))) \
   $(sort $(wildcard $(ECO_SOURCE)/rtl/macros/*.sv))
-.PHONY: eco eco-synth eco-synth-stage eco-stage
+.PHONY: eco eco-synth eco-synth-stage eco-stage do-eco-stage
 eco:
 	$(MAKE) eco-source
 	$(MAKE) eco-synth
@@ -244,19 +266,29 @@ eco:
 eco-synth:
 	$(MAKE) eco-synth-stage FLOW_VARIANT=eco
 
+ECO_INPUTS = $(STAGE_INPUTS) --kind eco --rtl $(ECO_SOURCE)/rtl
 eco-synth-stage:
+	$(ECO_INPUTS) restamp
 	$(ORFS) synth CSE_RTL='$(ECO_RTL)'
+	$(ECO_INPUTS) record --stage synth
 
 # modules whose RTL the patch changes, one module to a file
 ECO_MODULES = $(shell cd $(ECO_SOURCE) && for file in rtl/*.sv rtl/macros/*.sv; do \
   cmp -s $$file $(ROOT)/$$file || basename $$file .sv; done)
 
+ECO_STAGE_INPUTS = $(ECO_INPUTS) --start $(ECO_START) --start $(basename $(ECO_START)).sdc \
+  --start $(ECO_FROZEN_SYNTH) --start $(RESULTS)/1_synth.odb
 eco-stage:
+	$(ECO_STAGE_INPUTS) current --stage eco; status=$$?; \
+	  if [ $$status -eq 1 ]; then $(MAKE) do-eco-stage; else exit $$status; fi
+
+do-eco-stage:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco.tcl CSE_ECO_START=$(ECO_START) CSE_ECO_FROZEN_SYNTH=$(ECO_FROZEN_SYNTH) \
 	  CSE_ECO_MODULES='$(ECO_MODULES)' RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=$(ROUTE_CORES)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report
 	$(ORFS) do-gds NUM_CORES=$(ROUTE_CORES)
+	$(ECO_STAGE_INPUTS) record --stage eco
 
 # Hand-off views of the frozen design and of the ECO, each into build/views/NAME. The SPEF is the
 # sign-off run's own extraction of the same database, and the Liberty models and the SDC are timed
