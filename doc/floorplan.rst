@@ -544,6 +544,22 @@ runs again. The new routes are then extracted and repaired again, for at most th
 until nothing misses. The result is the ``repaired`` variant, whose final database sign-off and the
 project's own checks judge. The stage's run time on a route without overflow is not yet known.
 
+Rebuilds
+--------
+
+The build folder usually outlives the checkout, so that every source is newer than every result and
+the flow's own make would start again from synthesis. Each flow target of the ``Makefile`` therefore
+compares a digest of the inputs of every stage with the one recorded beside its results
+(``scripts/stage_inputs.py``), dates the results of matching stages after the sources in stage
+order, and lets the flow redo the first stage that differs and every stage after it. A digest covers
+the stage's hooks with the files that they source and the digest of the stage ahead of it, and that
+of synthesis also covers the RTL, the constraints, ``flow/config.mk``, the flow's settings in the
+``Makefile``, the tool versions and the flow's own scripts and platform. The repair after routing
+and the ECO are skipped while their digests, which include the databases that they read, match.
+Thread counts are left out of every digest, although results repeat exactly only at the same count.
+Files that a hook reads other than by ``source`` are not followed, and results built before their
+first record are taken as they are.
+
 Checks
 ------
 
@@ -569,6 +585,12 @@ macro keep-outs.
        macros and a macro cut off its supply
    * - ``signoff-early``
      - the constraints in both modes and the tap distance, by the sign-off command
+   * - ``check-stage-inputs``
+     - on stand-in results and a fresh copy of the checkout, the stages that are kept and the first
+       stage that the flow redoes, with no source changed and with a change in the RTL,
+       ``flow/config.mk`` or a hook, and the skip of the repair after routing
+   * - ``check-stage-inputs-fault``
+     - the same check with expectations that must fail
 
 Global placement lets cells overlap the macros until legalization, so on that database the keep-out
 check judges the rows, which must stay clear of every keep-out, and not the cells

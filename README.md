@@ -100,23 +100,28 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run` on lock, design, bench, coverage and mutants with the bench's throughput and latency printed, then the flow through global placement with the floorplan and scan check, its failing case, the flow's traps on faulty inputs, and `signoff run --early` on the placed database. `.ci/run` calls it. |
-| `make synth`, `make floorplan`, `make place` | The flow up to each stage, into `build/flow`. |
+| `make ci` | The test command: `signoff run` on lock, design, bench, coverage and mutants with the bench's throughput and latency printed, then the stage-input check and its failing case, the flow through global placement with the floorplan and scan check, its failing case, the flow's traps on faulty inputs, and `signoff run --early` on the placed database. `.ci/run` calls it. |
+| `make synth`, `make floorplan`, `make place` | The flow up to each stage, into `build/flow`. A stage whose inputs are unchanged in content is kept, whatever the dates of its files. |
 | `make cell-count`, `make report-paths` | Cells by unit after synthesis, slack by class of path after placement. |
 | `make cts`, `make route`, `make final` | The clock tree with its repair, routing with repair after global routing, and the final database with its GDS. Routing and the steps after it run at 14 threads (`ROUTE_CORES`), the others at 8. Detailed routing needs about 62 GB of memory. |
-| `make do-cts`, `make do-route`, `make do-final`, `make do-gds` | One stage again on the results already built, whatever their dates. |
-| `make route-repair` | Repair of the routed database of `base` with its extracted parasitics, routed again where it changed and extracted again for up to three rounds, into the `repaired` variant, then its final report and GDS. |
+| `make do-cts`, `make do-route`, `make do-final`, `make do-gds` | One stage again on the results already built, whatever their dates and inputs. `make do-route-repair-stage FLOW_VARIANT=repaired` and `make do-eco-stage FLOW_VARIANT=eco` do the same for the repair after routing and the ECO. |
+| `make route-repair` | Repair of the routed database of `base` with its extracted parasitics, routed again where it changed and extracted again for up to three rounds, into the `repaired` variant, then its final report and GDS. It is skipped while its inputs and the database of `base` are unchanged. |
 | `make clock-report`, `make remap-points` | Insertion delay and skew of both clocks at all, port and crossing registers; setup slack at the two translation points of the late remap. `CLOCK_STAGE` names the database (default `6_final`) of `FINAL_VARIANT` (default `repaired`). |
 | `make route-trial`, `make drc-png` | A global route of a placed database without the tree, with its use by layer and a picture, to judge a floorplan; the router's violations of one iteration by layer and region, with a picture. |
 | `make grid-drop` | The grid of `flow/pdn.tcl` built on the placed database, its static drop on both rails before routing, and the M6 and M7 tracks that it takes over each slice (`GRID_PDN=` judges the database's own grid). |
 | `make check-vt-share` | SLVT share (at most 32%) and utilization of `FINAL_ODB` (the repaired final database), with its failing case `check-vt-share-fault`. |
+| `make check-stage-inputs` | Stages kept or redone by the content of their inputs, on stand-in results, with its failing case `check-stage-inputs-fault`. |
 | `make check-gates` | The scan shift simulation through every chain and the four-state simulation of the netlist, each with its failing case. |
 | `make gds-png`, `make congestion-png` | Pictures of the final GDS's signal wiring and of one layer's use after global routing, into `runs/`. |
-| `make eco-source`, `make eco` | The patched copy of the RTL, bench and documents for the late remap change in `build/eco/src`; the ECO on the frozen routed database (`eco/eco.tcl`) into the `eco` variant, with its final report and GDS. `signoff/bernina_cse_eco.toml` judges it. |
+| `make eco-source`, `make eco` | The patched copy of the RTL, bench and documents for the late remap change in `build/eco/src`; the ECO on the frozen routed database (`eco/eco.tcl`) into the `eco` variant, with its final report and GDS, skipped while its inputs and the databases that it reads are unchanged. `signoff/bernina_cse_eco.toml` judges it. |
 | `make views` | The hand-off views of the frozen design and the ECO into `build/views`, then `views-check` (each written SDC read back on the netlist, each corner's late and early Liberty models against flat timing within 5 ps) and its failing cases `views-check-fault` (`doc/integration.rst`). |
 | `make signoff` | The flow to the final database and the repair after routing, then `signoff run signoff/bernina_cse.toml` and the gate-level checks on the repaired database, then the remap ECO on it and the same for `signoff/bernina_cse_eco.toml` (into `build/signoff/eco`). Takes hours. |
 
-`build/` is the only output folder.
+`build/` is the only output folder, and it may be kept from one checkout to the next. Each flow
+target compares the inputs of every stage with those recorded beside its results (`.inputs/` in
+each variant's results folder, `scripts/stage_inputs.py`), dates the results of unchanged stages
+after the checkout, and leaves the flow to redo the first stage whose inputs differ and those after
+it. The line `stage inputs:` of each target names that stage and the changed file.
 
 ## Layout of the repository
 
