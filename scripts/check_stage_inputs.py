@@ -11,7 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
-from stage_inputs import FLOW_STAGES, REQUIRED, PLATFORM, DESIGN  # noqa: E402
+from stage_inputs import FLOW_STAGES, REQUIRED, PLATFORM, DESIGN
 
 CHECKOUT = ["Makefile", "rtl", "constraints", "flow", "eco", "scripts/stage_inputs.py"]
 SETTING = "DONT_USE_CELLS=*x1p*_ASAP7*"
@@ -25,6 +25,8 @@ CASES = [
     {"name": "flow_config", "change": "flow/config.mk", "stop": "synth"},
     {"name": "flow_config_after_build", "change": "flow/config.mk", "stop": "synth", "built_after_checkout": True},
     {"name": "sourced_place_script", "change": "flow/scan_ends.tcl", "stop": "place"},
+    {"name": "unrecorded_clock_tree", "change": None, "drop_record": "cts", "stop": "cts", "kept": [],
+     "redo": "synth", "says": "cts has no record, every date is left to make"},
     {"name": "repair_unchanged", "stage": "route-repair", "change": None, "current": True},
     {"name": "repair_script", "stage": "route-repair", "change": "flow/route_repair.tcl", "current": False},
     {"name": "repair_start", "stage": "route-repair", "change": "start", "current": False},
@@ -88,7 +90,8 @@ def stage_inputs(checkout, work, *arguments):
     return subprocess.run(command, capture_output=True, text=True)
 
 
-# the stage of each step that the flow's make would run for its final report
+# The stage of each step that the flow's make would run for its final report. Each step calls make
+# again, which -n would still run, so the steps are printed in its place.
 def flow_steps(checkout, work):
     command = ["make", "-n", "--no-print-directory", "-f", f"{FLOW_HOME}/Makefile",
                f"DESIGN_CONFIG={checkout}/flow/config.mk", f"WORK_HOME={work}", "FLOW_VARIANT=base",
@@ -121,6 +124,8 @@ def prepare(case, scratch, recorded):
     shutil.copytree(recorded, work)
     time.sleep(0.01)
     copy_checkout(checkout)
+    if case.get("drop_record"):
+        variant_path(work, f"results/.inputs/{case['drop_record']}").unlink()
 
     # results built on the same day as the checkout, so that make alone sees nothing to redo
     if case.get("built_after_checkout"):
@@ -171,13 +176,15 @@ def run_case(case, scratch, recorded):
         return [f"restamp returned {result.returncode}: {result.stderr.strip()}"]
     faults = []
     stop = case["stop"]
-    expected = FLOW_STAGES if stop is None else FLOW_STAGES[:FLOW_STAGES.index(stop)]
+    expected = case.get("kept", FLOW_STAGES if stop is None else FLOW_STAGES[:FLOW_STAGES.index(stop)])
     kept = re.findall(r"^stage inputs: (\S+) kept", result.stdout, re.M)
     if kept != expected:
         faults.append(f"stages kept {kept or 'none'}, expected {expected or 'none'}")
-    changed = rf", since .*{re.escape(case['change'])} changed" if case["change"] else ""
-    if stop is not None and not re.search(rf"^stage inputs: {stop} is redone{changed}", result.stdout, re.M):
-        faults.append(f"no line says that {stop} is redone" + (f" for {case['change']}" if changed else ""))
+    says = case.get("says")
+    if says is None and stop is not None:
+        says = f"{stop} is redone" + (f", since .*{re.escape(case['change'])} changed" if case["change"] else "")
+    if says and not re.search(rf"^stage inputs: {says}", result.stdout, re.M):
+        faults.append(f"no line says '{says}'")
 
     # kept stages dated after the sources, in stage order; later stages untouched
     after = dates(work)
@@ -188,7 +195,7 @@ def run_case(case, scratch, recorded):
             if min(stamps) <= previous:
                 faults.append(f"{stage} is not dated after the sources and the stage ahead of it")
             previous = max(stamps)
-        elif stop is not None and FLOW_STAGES.index(stage) > FLOW_STAGES.index(stop):
+        elif stop is not None and (FLOW_STAGES.index(stage) > FLOW_STAGES.index(stop) or not case["change"]):
             moved = [name for name in REQUIRED[stage] if after[variant_path(work, name)]
                      != before[variant_path(work, name)]]
             if moved:
@@ -196,10 +203,11 @@ def run_case(case, scratch, recorded):
 
     steps = flow_steps(checkout, work)
     first = steps[0] if steps else None
-    if first != stop:
-        faults.append(f"the flow's make starts at {first or 'nothing'}, expected {stop or 'nothing'}")
-    if stop is not None and any(FLOW_STAGES.index(step) < FLOW_STAGES.index(stop) for step in steps):
-        faults.append(f"the flow's make redoes a stage ahead of {stop}")
+    redo = case.get("redo", stop)
+    if first != redo:
+        faults.append(f"the flow's make starts at {first or 'nothing'}, expected {redo or 'nothing'}")
+    if redo is not None and any(FLOW_STAGES.index(step) < FLOW_STAGES.index(redo) for step in steps):
+        faults.append(f"the flow's make redoes a stage ahead of {redo}")
     return faults
 
 

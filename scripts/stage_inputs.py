@@ -431,15 +431,21 @@ def restamp(project, variant, kind, starts):
         if missing:
             stop = f"{stage} is not built ({missing[0]} is missing), make redoes it"
             break
+        # Results built before records were kept are left to make as they stand, since dating the
+        # stages ahead of them would make the flow redo them.
+        times = variant.required_times(stage)
         if stored is None:
-            stop = f"{stage} has no record, its dates and those after it are left to make"
+            if previous_time is None or min(times) >= previous_time:
+                kept = []
+                stop = f"{stage} has no record, every date is left to make"
+            else:
+                stop = f"{stage} has no record and was built before the stage ahead of it, make redoes it"
             break
         if stored["digest"] != chain[stage]["digest"]:
             for file in files[stage]:
                 os.utime(file, ns=(STALE_TIME_NS, STALE_TIME_NS))
             stop = f"{stage} is redone, since {changes(stored, chain[stage])}"
             break
-        times = variant.required_times(stage)
         if previous_time is not None and min(times) < previous_time:
             stop = f"{stage} was built before the stage ahead of it, make redoes it"
             break
