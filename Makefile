@@ -171,6 +171,7 @@ check-stage-inputs-fault:
 	grep "^FAIL unchanged_at_synthesis:" $(STAGE_CHECK)/faults.log
 	grep "^FAIL repair_script_kept:" $(STAGE_CHECK)/faults.log
 	grep "^FAIL repair_start_kept:" $(STAGE_CHECK)/faults.log
+	grep "^FAIL eco_script_kept:" $(STAGE_CHECK)/faults.log
 
 # constraints and taps before routing
 .PHONY: signoff-early

@@ -588,7 +588,7 @@ macro keep-outs.
    * - ``check-stage-inputs``
      - on stand-in results and a fresh copy of the checkout, the stages that are kept and the first
        stage that the flow redoes, with no source changed and with a change in the RTL,
-       ``flow/config.mk`` or a hook, and the skip of the repair after routing
+       ``flow/config.mk`` or a hook, and the skip of the repair after routing and of the ECO
    * - ``check-stage-inputs-fault``
      - the same check with expectations that must fail
 

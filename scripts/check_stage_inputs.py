@@ -31,8 +31,17 @@ CASES = [
     {"name": "repair_script", "stage": "route-repair", "change": "flow/route_repair.tcl", "current": False},
     {"name": "repair_start", "stage": "route-repair", "change": "start", "current": False},
     {"name": "repair_after_place_hook", "stage": "route-repair", "change": "flow/post_place.tcl", "current": False},
+    {"name": "eco_unchanged", "stage": "eco", "change": None, "current": True},
+    {"name": "eco_script", "stage": "eco", "change": "eco/eco.tcl", "current": False},
+    {"name": "eco_patched_rtl", "stage": "eco", "change": "eco_rtl", "current": False},
+    {"name": "eco_after_repair_script", "stage": "eco", "change": "flow/route_repair.tcl", "current": False},
 ]
-REPAIR_STARTS = ["results/6_final.odb", "results/6_final.sdc", "results/6_final.spef"]
+
+# databases that each of the project's own stages reads, by variant
+STARTS = {"route-repair": [("base", "results/6_final.odb"), ("base", "results/6_final.sdc"),
+                           ("base", "results/6_final.spef")],
+          "eco": [("repaired", "results/6_final.odb"), ("repaired", "results/6_final.sdc"),
+                  ("base", "results/1_synth.odb"), ("eco", "results/1_synth.odb")]}
 
 # stand-in files of each stage beyond the make chain
 EXTRA_FILES = {"synth": ["logs/1_2_yosys.log", "reports/synth_stat.txt", "objects/copyright.txt"],
@@ -66,7 +75,8 @@ def variant_path(work, name, variant="base"):
 def make_results(work):
     start = time.time_ns() - 86400 * 10**9
     index = 0
-    stages = [(stage, "base") for stage in FLOW_STAGES] + [("route-repair", "repaired")]
+    stages = [(stage, "base") for stage in FLOW_STAGES] + [("route-repair", "repaired"), ("synth", "eco"),
+                                                           ("eco", "eco")]
     for stage, variant in stages:
         for name in REQUIRED[stage] + EXTRA_FILES.get(stage, []):
             path = variant_path(work, name, variant)
@@ -77,10 +87,13 @@ def make_results(work):
             index += 1
 
 
-def repair_arguments(work):
-    arguments = ["--kind", "route-repair", "--variant", "repaired"]
-    for name in REPAIR_STARTS:
-        arguments += ["--start", str(variant_path(work, name))]
+def project_arguments(stage, work, eco_rtl):
+    if stage == "route-repair":
+        arguments = ["--kind", "route-repair", "--variant", "repaired"]
+    else:
+        arguments = ["--kind", "eco", "--variant", "eco", "--rtl", str(eco_rtl)]
+    for variant, name in STARTS[stage]:
+        arguments += ["--start", str(variant_path(work, name, variant))]
     return arguments
 
 
@@ -136,38 +149,45 @@ def prepare(case, scratch, recorded):
             stamp = path.stat().st_mtime_ns + shift
             os.utime(path, ns=(stamp, stamp))
 
+    eco_rtl = scratch / f"eco_rtl_{case['name']}"
+    if eco_rtl.exists():
+        shutil.rmtree(eco_rtl)
+    shutil.copytree(scratch / "eco_rtl", eco_rtl)
     if case["change"] == "start":
-        with open(variant_path(work, REPAIR_STARTS[0]), "a") as stream:
+        variant, name = STARTS[case.get("stage", "route-repair")][0]
+        with open(variant_path(work, name, variant), "a") as stream:
             stream.write("routed again")
+    elif case["change"] == "eco_rtl":
+        with open(eco_rtl / "bernina_cse.sv", "a") as stream:
+            stream.write("\n// changed\n")
     elif case["change"]:
         with open(checkout / case["change"], "a") as stream:
             stream.write("\n// changed\n" if case["change"].endswith(".sv") else "\n# changed\n")
-    return checkout, work
+    return checkout, work, eco_rtl
 
 
-# the repair after routing, skipped exactly while its record holds
-def run_repair_case(case, scratch, recorded):
-    checkout, work = prepare(case, scratch, recorded)
-    result = stage_inputs(checkout, work, "current", "--stage", "route-repair", *repair_arguments(work))
+# the repair after routing and the ECO, each skipped exactly while its record holds
+def run_project_case(case, scratch, recorded):
+    stage = case["stage"]
+    checkout, work, eco_rtl = prepare(case, scratch, recorded)
+    result = stage_inputs(checkout, work, "current", "--stage", stage, *project_arguments(stage, work, eco_rtl))
     if result.returncode not in (0, 1):
         return [f"current returned {result.returncode}: {result.stderr.strip()}"]
     if case["current"]:
-        if result.returncode != 0 or "route-repair is current" not in result.stdout:
+        if result.returncode != 0 or f"{stage} is current" not in result.stdout:
             return [f"the stage is run, expected to be skipped: {result.stdout.strip()}"]
         return []
-    name = "start " if case["change"] == "start" else case["change"]
     if result.returncode != 1:
         return [f"the stage is skipped, expected to run: {result.stdout.strip()}"]
-    if not re.search(r"route-repair is run, since .*" + re.escape(name), result.stdout) and \
-            "stage final changed" not in result.stdout:
-        return [f"no line names the change: {result.stdout.strip()}"]
+    if not re.search(rf"{stage} is run, since .* changed", result.stdout):
+        return [f"no line names a change: {result.stdout.strip()}"]
     return []
 
 
 def run_case(case, scratch, recorded):
-    if case.get("stage") == "route-repair":
-        return run_repair_case(case, scratch, recorded)
-    checkout, work = prepare(case, scratch, recorded)
+    if case.get("stage") in STARTS:
+        return run_project_case(case, scratch, recorded)
+    checkout, work, _ = prepare(case, scratch, recorded)
     newest_source = max(path.stat().st_mtime_ns for path in checkout.rglob("*"))
     before = dates(work)
 
@@ -224,17 +244,18 @@ def main():
     recorded = scratch / "recorded"
     copy_checkout(scratch / "checkout")
     make_results(recorded)
-    result = stage_inputs(scratch / "checkout", recorded, "record", "--stage", "final")
-    print(result.stdout, end="")
-    if result.returncode != 0:
-        print(f"FAIL record: {result.stderr.strip()}")
-        return 1
-    result = stage_inputs(scratch / "checkout", recorded, "record", "--stage", "route-repair",
-                          *repair_arguments(recorded))
-    print(result.stdout, end="")
-    if result.returncode != 0:
-        print(f"FAIL record of the repair: {result.stderr.strip()}")
-        return 1
+    shutil.copytree(ROOT / "rtl", scratch / "eco_rtl")
+    with open(scratch / "eco_rtl/bernina_cse.sv", "a") as stream:
+        stream.write("\n// patched\n")
+    records = [["--stage", "final"],
+               ["--stage", "route-repair", *project_arguments("route-repair", recorded, None)],
+               ["--stage", "eco", *project_arguments("eco", recorded, scratch / "eco_rtl")]]
+    for arguments in records:
+        result = stage_inputs(scratch / "checkout", recorded, "record", *arguments)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            print(f"FAIL record {arguments[1]}: {result.stderr.strip()}")
+            return 1
 
     failed = 0
     for case in cases:

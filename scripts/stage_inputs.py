@@ -310,7 +310,7 @@ class Project:
             if not self.rtl.is_dir():
                 raise InputError(f"no RTL folder {self.rtl}")
             for file in tree_files(self.rtl):
-                inputs[repository_name(file)] = file_hash(file)
+                inputs[f"rtl/{file.relative_to(self.rtl).as_posix()}"] = file_hash(file)
         inputs.update(self.tool_versions())
         inputs["OpenROAD-flow-scripts"] = self.flow_home_hash()
         inputs["Makefile ORFS"] = self.makefile_text(r"^ORFS\s*=")
