@@ -65,7 +65,7 @@ PROJECT_TARGETS = {"route-repair": "do-route-repair-stage", "eco": "do-eco-stage
 # The gate-level checks read results and feed nothing back into the flow.
 NOT_FLOW_INPUTS = {"flow/checks.mk"}
 
-# folders and thread counts, which do not change what a stage builds
+# folders, and thread counts, so that a stage built at another count is kept
 IGNORED_SETTINGS = {"NUM_CORES", "ROUTE_CORES", "FLOW_VARIANT", "WORK_HOME", "FLOW_HOME", "DESIGN_CONFIG",
                     "CSE_ROOT", "RESULTS_DIR", "LOG_DIR", "REPORTS_DIR", "OBJECTS_DIR", "TMPDIR"}
 
