@@ -45,7 +45,7 @@ route final:
 place-global:
 	$(STAGE_INPUTS) restamp
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
-	$(STAGE_INPUTS) record --stage floorplan
+	$(STAGE_INPUTS) record --stage place --until results/3_3_place_gp.odb
 
 route-global:
 	$(STAGE_INPUTS) restamp

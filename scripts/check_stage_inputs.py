@@ -27,6 +27,9 @@ CASES = [
     {"name": "sourced_place_script", "change": "flow/scan_ends.tcl", "stop": "place"},
     {"name": "unrecorded_clock_tree", "change": None, "drop_record": "cts", "stop": "cts", "kept": [],
      "redo": "synth", "says": "cts has no record, every date is left to make"},
+    {"name": "placement_in_part", "change": None, "until": "results/3_3_place_gp.odb", "stop": "place",
+     "kept": ["synth", "floorplan", "place"], "redo": "place",
+     "says": "place is built up to results/3_3_place_gp.odb, make goes on from there"},
     {"name": "repair_unchanged", "stage": "route-repair", "change": None, "current": True},
     {"name": "repair_script", "stage": "route-repair", "change": "flow/route_repair.tcl", "current": False},
     {"name": "repair_start", "stage": "route-repair", "change": "start", "current": False},
@@ -140,6 +143,15 @@ def prepare(case, scratch, recorded):
     if case.get("drop_record"):
         variant_path(work, f"results/.inputs/{case['drop_record']}").unlink()
 
+    # a stage built up to a file, as global placement alone leaves it
+    if case.get("until"):
+        names = REQUIRED[case["stop"]]
+        for name in names[names.index(case["until"]) + 1:]:
+            variant_path(work, name).unlink()
+        result = stage_inputs(checkout, work, "record", "--stage", case["stop"], "--until", case["until"])
+        if result.returncode != 0:
+            raise RuntimeError(f"record --until returned {result.returncode}: {result.stderr.strip()}")
+
     # results built on the same day as the checkout, so that make alone sees nothing to redo
     if case.get("built_after_checkout"):
         newest_source = max(path.stat().st_mtime_ns for path in checkout.rglob("*"))
@@ -210,14 +222,14 @@ def run_case(case, scratch, recorded):
     after = dates(work)
     previous = newest_source
     for stage in FLOW_STAGES:
-        stamps = [after[variant_path(work, name)] for name in REQUIRED[stage]]
+        stamps = [after[variant_path(work, name)] for name in REQUIRED[stage] if variant_path(work, name) in after]
         if stage in expected:
             if min(stamps) <= previous:
                 faults.append(f"{stage} is not dated after the sources and the stage ahead of it")
             previous = max(stamps)
         elif stop is not None and (FLOW_STAGES.index(stage) > FLOW_STAGES.index(stop) or not case["change"]):
-            moved = [name for name in REQUIRED[stage] if after[variant_path(work, name)]
-                     != before[variant_path(work, name)]]
+            moved = [name for name in REQUIRED[stage] if variant_path(work, name) in after and
+                     after[variant_path(work, name)] != before[variant_path(work, name)]]
             if moved:
                 faults.append(f"{stage} was touched ({moved[0]})")
 

@@ -377,13 +377,19 @@ class Variant:
         self.records.mkdir(parents=True, exist_ok=True)
         (self.records / stage).write_text(json.dumps(dict(stage=stage, **entry), indent=1, sort_keys=True) + "\n")
 
-    def missing(self, stage):
-        return [name for name in REQUIRED[stage]
-                if not (self.folders[name.split("/")[0]] / name.split("/", 1)[1]).is_file()]
+    def path(self, name):
+        folder, rest = name.split("/", 1)
+        return self.folders[folder] / rest
 
-    def required_times(self, stage):
-        return [(self.folders[name.split("/")[0]] / name.split("/", 1)[1]).stat().st_mtime_ns
-                for name in REQUIRED[stage]]
+    # the files that a stage's record covers, the whole make chain unless it was built in part
+    def required(self, stage, stored=None):
+        return stored.get("built", REQUIRED[stage]) if stored else REQUIRED[stage]
+
+    def missing(self, stage, stored=None):
+        return [name for name in self.required(stage, stored) if not self.path(name).is_file()]
+
+    def required_times(self, stage, stored=None):
+        return [self.path(name).stat().st_mtime_ns for name in self.required(stage, stored)]
 
     # files of each flow stage, in the order of their dates
     def stage_files(self, stages):
@@ -427,13 +433,13 @@ def restamp(project, variant, kind, starts):
     previous_time = None
     for stage in stages:
         stored = variant.record(stage)
-        missing = variant.missing(stage)
+        missing = variant.missing(stage, stored)
         if missing:
             stop = f"{stage} is not built ({missing[0]} is missing), make redoes it"
             break
         # Results built before records were kept are left to make as they stand, since dating the
         # stages ahead of them would make the flow redo them.
-        times = variant.required_times(stage)
+        times = variant.required_times(stage, stored)
         if stored is None:
             if previous_time is None or min(times) >= previous_time:
                 kept = []
@@ -451,6 +457,9 @@ def restamp(project, variant, kind, starts):
             break
         previous_time = max(times)
         kept.append(stage)
+        if "built" in stored:
+            stop = f"{stage} is built up to {stored['built'][-1]}, make goes on from there"
+            break
 
     # strictly increasing dates, stage by stage, each stage's files in their own order
     now = time.time_ns()
@@ -464,19 +473,26 @@ def restamp(project, variant, kind, starts):
     return 0
 
 
-def record(project, variant, kind, starts, through):
+def record(project, variant, kind, starts, through, until):
     stages = KINDS[kind]
     if through not in stages:
         raise InputError(f"{through} is not a stage of a {kind} variant ({', '.join(stages)})")
+    if until is not None and until not in REQUIRED[through]:
+        raise InputError(f"{until} is not a file of {through} ({', '.join(REQUIRED[through])})")
     chain = project.chain(kind, starts, through)
     renewed = False
     for stage in stages[:stages.index(through) + 1]:
-        missing = variant.missing(stage)
+        stored = variant.record(stage)
+        entry = dict(chain[stage])
+        whole = stored is not None and stored["digest"] == entry["digest"] and "built" not in stored \
+            and not variant.missing(stage)
+        if stage == through and until is not None and not whole:
+            entry["built"] = REQUIRED[stage][:REQUIRED[stage].index(until) + 1]
+        missing = variant.missing(stage, entry)
         if missing:
             raise InputError(f"{stage} cannot be recorded, {missing[0]} is missing")
-        stored = variant.record(stage)
         renewed |= stored is None or stored["digest"] != chain[stage]["digest"]
-        variant.write(stage, chain[stage])
+        variant.write(stage, entry)
         print(f"stage inputs: {stage} recorded ({chain[stage]['digest'][:12]})")
     if renewed:
         for stage in stages[stages.index(through) + 1:]:
@@ -514,6 +530,7 @@ def main():
     parser.add_argument("--variant", default="base")
     parser.add_argument("--kind", choices=sorted(KINDS), default="flow")
     parser.add_argument("--stage", help="the stage to record through, or to judge with current")
+    parser.add_argument("--until", help="the last file of a stage that was built in part, to record")
     parser.add_argument("--rtl", default=str(ROOT / "rtl"))
     parser.add_argument("--start", action="append", default=[], help="a database that a project stage reads")
     parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE given to the flow")
@@ -534,7 +551,7 @@ def main():
         if args.stage is None:
             parser.error(f"{args.action} needs --stage")
         if args.action == "record":
-            return record(project, variant, args.kind, args.start, args.stage)
+            return record(project, variant, args.kind, args.start, args.stage, args.until)
         return current(project, variant, args.kind, args.start, args.stage)
     except (InputError, OSError, ValueError) as error:
         print(f"stage inputs: {error}", file=sys.stderr)
