@@ -51,7 +51,7 @@ REQUIRED = {
     "route": ["results/5_2_route.odb", "results/5_3_fillcell.odb", "results/5_route.odb", "results/5_route.sdc"],
     "final": ["results/6_1_fill.odb", "results/6_1_fill.sdc", "results/6_final.sdc", "logs/6_report.log",
               "results/6_final.odb", "results/6_final.v", "results/6_final.def", "results/6_1_merged.gds",
-              "results/6_final.gds", "objects/klayout.lyt", "objects/klayout_tech.lef"],
+              "results/6_final.gds", "objects/klayout_tech.lef", "objects/klayout.lyt"],
     "route-repair": ["results/6_1_fill.odb", "results/6_final.sdc", "logs/6_report.log",
                      "results/6_final.odb", "results/6_final.gds"],
     "eco": ["results/6_1_fill.odb", "results/6_final.sdc", "logs/6_report.log",
