@@ -556,6 +556,8 @@ the stage's hooks with the files that they source and the digest of the stage ah
 of synthesis also covers the RTL, the constraints, ``flow/config.mk``, the flow's settings in the
 ``Makefile``, the tool versions and the flow's own scripts and platform. The repair after routing
 and the ECO are skipped while their digests, which include the databases that they read, match.
+A stage that a target builds in part, such as placement in ``make place-global``, is recorded up
+to its last file, and the flow goes on from there.
 Thread counts are left out of every digest, although results repeat exactly only at the same count.
 Files that a hook reads other than by ``source`` are not followed, and results built before their
 first record are taken as they are.
