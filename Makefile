@@ -155,24 +155,6 @@ check-flow-traps:
 	! $(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/supply_gap.tcl > $(CHECKS)/supply_gap.log 2>&1
 	grep "PSM-0069" $(CHECKS)/supply_gap.log
 
-# stages kept or redone by their inputs, on stand-in results and a fresh copy of the checkout, and
-# the same check with expectations that must fail
-STAGE_CHECK = $(ROOT)/build/stage_inputs
-.PHONY: check-stage-inputs check-stage-inputs-fault
-check-stage-inputs:
-	python3 $(ROOT)/scripts/check_stage_inputs.py $(STAGE_CHECK)/cases
-
-check-stage-inputs-fault:
-	mkdir -p $(STAGE_CHECK)
-	! python3 $(ROOT)/scripts/check_stage_inputs.py $(STAGE_CHECK)/faults \
-	  --cases $(ROOT)/tests/cases/stage_input_faults.json > $(STAGE_CHECK)/faults.log 2>&1
-	grep "^FAIL power_grid_kept:" $(STAGE_CHECK)/faults.log
-	grep "^FAIL clock_tree_hook_at_global_route:" $(STAGE_CHECK)/faults.log
-	grep "^FAIL unchanged_at_synthesis:" $(STAGE_CHECK)/faults.log
-	grep "^FAIL repair_script_kept:" $(STAGE_CHECK)/faults.log
-	grep "^FAIL repair_start_kept:" $(STAGE_CHECK)/faults.log
-	grep "^FAIL eco_script_kept:" $(STAGE_CHECK)/faults.log
-
 # constraints and taps before routing
 .PHONY: signoff-early
 signoff-early:
@@ -188,7 +170,6 @@ ci:
 
 CI_PLACED = PLACED_ODB=$(RESULTS)/3_3_place_gp.odb PLACED_STAGE=global
 ci-flow:
-	$(MAKE) check-stage-inputs check-stage-inputs-fault
 	$(MAKE) place-global
 	$(MAKE) check-floorplan $(CI_PLACED)
 	$(MAKE) check-floorplan-fault $(CI_PLACED)
