@@ -92,12 +92,12 @@ export POST_GLOBAL_ROUTE_TCL = $(CSE_ROOT)/flow/post_global_route.tcl
 # The technology has no antenna rules. With overflow kept, the repair step also left the global
 # routes unreadable for the parasitic estimate after it (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
-# The first pass stops after four iterations of the router (it counts from 0) and leaves their
-# violations to the repair after routing, whose router goes on from them. The router took about
-# 47 GB here in run closure2.
-export DETAILED_ROUTE_END_ITERATION = 3
-# the same limit, with a violation report after each iteration for make drc-png
-export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+# The router runs to the flow's own iteration limit, with a violation report after each
+# iteration for make drc-png. Run closure3 stopped it after four iterations with 795 violations.
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
+
+# rounds of the repair after routing, each with a whole detailed route
+export CSE_REPAIR_ROUNDS ?= 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(CSE_ROOT)/flow/pre_final_report.tcl

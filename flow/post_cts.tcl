@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] clock_spread.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
 
 # clock gates free again for the legalizer

@@ -81,16 +81,10 @@ set block [ord::get_db_block]
 set delay_cells [get_lib_cells HB*]
 define_process_corner -ext_model_index 0 X
 
-# The router's estimate misses its own detours, so each later round repairs what the extraction of
-# the previous round's wires shows.
-# While the global route keeps overflow, the routed database keeps the router's violations, and a
-# further round would repair against shorted wires: one round then, with the router's iteration
-# limit of the main flow (DETAILED_ROUTE_END_ITERATION).
-if {$::env(CSE_ALLOW_OVERFLOW)} {
-  set rounds 1
-} else {
-  set rounds 3
-}
+# The router's estimate misses its own detours, so a later round repairs what the extraction of
+# the previous round's wires shows. Each round routes the whole design again from its first
+# iteration, so the flow gives one round (CSE_REPAIR_ROUNDS).
+set rounds $::env(CSE_REPAIR_ROUNDS)
 for {set round 1} {$round <= $rounds} {incr round} {
   set before [cell_connections]
   global_route -start_incremental
@@ -185,10 +179,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # not touch. That net's wires are removed too and the router runs again. In run closure3 the
   # router stopped so twice, on 2 and then 3 new pins, before a third attempt went past them, so
   # up to six attempts are made.
-  set route_args [list -output_drc $::env(REPORTS_DIR)/route_repair_drc.rpt -verbose 1]
-  if {$::env(CSE_ALLOW_OVERFLOW)} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
+  set route_args [list -output_drc $::env(REPORTS_DIR)/route_repair_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
   set attempts 1
   while {[catch {detailed_route {*}$route_args} message]} {
     set stuck [nets_in_message "$message [pins_without_access]"]
