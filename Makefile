@@ -52,6 +52,13 @@ PATHS_STAGE ?= 3_place
 report-paths:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/report_paths.tcl CSE_PATHS_STAGE=$(PATHS_STAGE)
 
+# cell area and clock buffers by 5 um square, and clock pin slew, after the clock tree
+SPREAD_STAGE ?= 4_cts
+.PHONY: report-clock-spread
+report-clock-spread:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/report_clock_spread.tcl CSE_SPREAD_STAGE=$(SPREAD_STAGE) \
+	  RUN_LOG_NAME_STEM=clock_spread_$(SPREAD_STAGE)
+
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 PLACED_STAGE ?= detailed
 

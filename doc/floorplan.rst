@@ -486,6 +486,20 @@ placed database this took the worst enable slack before repair from -270.7 to -2
 failing enables from 83 to 80. The rest of those paths is logic depth in ``u_drain_ctrl``, which
 timing repair takes up.
 
+The builder puts each buffer at the centre of its loads. Each of the 128 entries of the save
+mover's two buffers has a gate of its own and 24 registers, and since the entries are stored bit by
+bit in columns, every entry's registers spread over most of its region (about 41 um by 72 um). The
+builder gave each such entry a root and two leaf buffers at the same three centres, so 64 trees
+stacked their ``BUFx24`` buffers on three spots in the north-west and three in the north-east. The
+legalizer spread each stack into a column of up to 42 clock buffers in a 5 um square at 90% cell
+area, beside which the router of run ``closure3`` left most of its violations, and the far
+buffers gave their registers up to 113 ps of clock slew at SS on the placement estimate. After the
+tree, every leaf buffer and every buffer driven by a gate is therefore moved beside the most central
+of its loads, two buffers at most to a 2 um spot, with the builder's dummy loads, and legalized
+again (``flow/clock_spread.tcl``). On the placed database of run ``closure3`` this took the 5 um
+squares over 75% of cell area from 74 to 33, the clock buffers in one square from 42 to 20, and the
+worst clock pin slew at SS from 113.3 to 25.6 ps (87 pins over 60 ps to none), with the same skew.
+
 An SRAM tree of its own would be clocked well ahead of the registers the SRAMs exchange data with,
 so the SRAM clock pins (``clk``, and ``rclk`` and ``wclk`` on the staging slices) are taken off the
 clock before the tree is built (``flow/pre_cts.tcl``). Afterwards each is driven by a buffer of its
