@@ -523,9 +523,12 @@ Routing
 
 Signals are routed on M2 to M7. The staging slices block M2 to M4, so M6 is the only horizontal
 layer over the bands, and the global router's margin on M6 is 10% instead of the usual 25%
-(``flow/pre_global_route.tcl``). The same hook takes the clock tree's double-spacing rule off every
-net, since the router otherwise drops it from one net at a time and restarts its iterations. Both
-settings, and ``CSE_ALLOW_OVERFLOW``, which lets the global route and the incremental routes of the
+(``flow/pre_global_route.tcl``). The same hook keeps the clock tree's double-spacing rule on the
+trunk and branches of each clock and takes it off the nets below the clock gates. With the rule on
+every net and the margins either at the platform's 25% or with M6 at 10%, the global route of run
+``closure3``'s tree still overflowed after its 15 iterations and then dropped the rule from one net at
+a time (55 and 114 nets, GRT-0273), restarting its iterations, so both trials were stopped. The
+M6 margin, and ``CSE_ALLOW_OVERFLOW``, which lets the global route and the incremental routes of the
 repairs end with overflow, stay until the bands route clean (Band crossings).
 
 Slew, capacitance, setup and hold are repaired after global routing with the parasitics of the
