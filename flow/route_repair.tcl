@@ -78,6 +78,10 @@ proc destroy_wires {nets} {
 
 remove_fillers
 set block [ord::get_db_block]
+
+# the global router's layer margins and clock rules of the main flow
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 set delay_cells [get_lib_cells HB*]
 define_process_corner -ext_model_index 0 X
 
@@ -168,17 +172,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   utl::info FLW 990 "round $round: [dict size $moved] cells added or resized, [llength $changed_nets] nets routed again"
   destroy_wires $changed_nets
-  set overflow_args [expr {$::env(CSE_ALLOW_OVERFLOW) ? "-allow_congestion" : ""}]
-  global_route -end_incremental {*}$overflow_args \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+
+  # The router, run on the kept wires of the other nets, stopped in run closure3 with DRT-1231 on
+  # flop pins whose neighbours had not moved, seven of them over four attempts and in its third
+  # iteration too. Every signal net's wires are therefore removed, and the whole design is routed
+  # again, first globally for the guides of every net.
+  set signal_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend signal_nets $net
+    }
+  }
+  destroy_wires $signal_nets
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_full.rpt
 
   # checkpoint ahead of the router, which takes most of the stage's time and memory
   write_db $::env(RESULTS_DIR)/6_0_route_repair_grt.odb
 
-  # The router can stop on a pin without an access point (DRT-1231), on a net that the repair did
-  # not touch. That net's wires are removed too and the router runs again. In run closure3 the
-  # router stopped so twice, on 2 and then 3 new pins, before a third attempt went past them, so
-  # up to six attempts are made.
+  # Should the router still stop on a pin without an access point (DRT-1231), that net's wires are
+  # removed and it runs again, up to six times.
   set route_args [list -output_drc $::env(REPORTS_DIR)/route_repair_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
   set attempts 1
