@@ -527,8 +527,10 @@ layer over the bands, and the global router's margin on M6 is 10% instead of the
 trunk and branches of each clock and takes it off the nets below the clock gates. With the rule on
 every net and the margins either at the platform's 25% or with M6 at 10%, the global route of run
 ``closure3``'s tree still overflowed after its 15 iterations and then dropped the rule from one net at
-a time (55 and 114 nets, GRT-0273), restarting its iterations, so both trials were stopped. The
-M6 margin, and ``CSE_ALLOW_OVERFLOW``, which lets the global route and the incremental routes of the
+a time (55 and 114 nets, GRT-0273), restarting its iterations, so both trials were stopped. On the tree of run ``closure4``,
+with the rule kept on the 20 trunk nets only, the global route ended without overflow with M6 at
+10%, and with the platform's 25% on M6 it kept 612 overflowing routing cells after its iterations
+(M4 334, M6 243). The M6 margin, and ``CSE_ALLOW_OVERFLOW``, which lets the global route and the incremental routes of the
 repairs end with overflow, stay until the bands route clean (Band crossings).
 
 Slew, capacitance, setup and hold are repaired after global routing with the parasitics of the
