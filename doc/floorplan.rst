@@ -496,9 +496,10 @@ area, beside which the router of run ``closure3`` left most of its violations, a
 buffers gave their registers up to 113 ps of clock slew at SS on the placement estimate. After the
 tree, every leaf buffer and every buffer driven by a gate is therefore moved beside the most central
 of its loads, two buffers at most to a 2 um spot, with the builder's dummy loads, and legalized
-again (``flow/clock_spread.tcl``). On the placed database of run ``closure3`` this took the 5 um
-squares over 75% of cell area from 74 to 33, the clock buffers in one square from 42 to 20, and the
-worst clock pin slew at SS from 113.3 to 25.6 ps (87 pins over 60 ps to none), with the same skew.
+again (``flow/clock_spread.tcl``). On the clock tree database of run ``closure4``, against that of
+``closure3``, the 5 um squares over 75% of cell area went from 74 to 38, the clock buffers in one
+square from 42 to 20, and the worst clock pin slew at SS on the placement estimate from 113.4 to
+66.9 ps (91 pins over 60 ps to 5), with the hold buffers of both runs in place.
 
 An SRAM tree of its own would be clocked well ahead of the registers the SRAMs exchange data with,
 so the SRAM clock pins (``clk``, and ``rclk`` and ``wclk`` on the staging slices) are taken off the

@@ -1,0 +1,68 @@
+Run closure4: clock buffers spread, router to its limit
+=======================================================
+
+The run started from the placed database of run ``closure3`` (``3_place.odb``), since no input of
+synthesis, floorplan or placement had changed since, and ran the clock tree, global and detailed
+routing and the final steps at commit ``3950df6`` of its branch. It ran at 8 threads up to global
+routing and 12 from detailed routing on. Against ``closure3`` it changes three things.
+
+- After the tree, every leaf buffer and every buffer driven by a clock gate is moved beside the
+  most central of its loads and legalized again (``flow/clock_spread.tcl``).
+- The clock tree's double-spacing rule stays on the 20 trunk nets of the two clocks and comes off
+  the 1,442 nets below the clock gates, where ``closure3`` took it off every net.
+- Detailed routing runs to the flow's iteration limit (64) instead of stopping after four
+  iterations.
+
+Cause of the north-west violations
+----------------------------------
+
+Run ``closure3``'s router left 423 of its 795 violations west of x 50 um and north of y 200 um,
+251 of them between signal nets on M2 to M4. Cell area and clock buffers were counted in 5 um
+squares on its clock tree database (``make report-clock-spread``). The fullest squares held 90 to
+94% of cell area, in a column near x 25 um and another near x 170 um, each with up to 42 clock
+buffers. The save mover's two entry buffers have 64 entries each, every entry with a clock gate and
+24 registers. The entries are stored bit by bit in columns, so the registers of one entry spread
+over about 41 um by 72 um, and the tree builder's H-tree gave each entry a root and two leaf
+``BUFx24`` at the same three centres for all 64 entries (its log: "Max number of sinks is 15" for
+all 724 gated trees, "Leaf buffers 0"). The legalizer spread those stacks into columns, and buffers
+pushed far from their registers gave clock pin slews of up to 113 ps at SS on the placement
+estimate. Other settings of the tree builder (clusters of 10 within 12 um, a sink buffer derate
+of 0.5) left the stacks as they were in a trial of the tree alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree database, ``make report-clock-spread``
+     - ``closure3``
+     - ``closure4``
+   * - 5 um squares over 75% of cell area
+     - 74
+     - 38
+   * - fullest square
+     - 94.1%
+     - 90.2%
+   * - most clock buffers in one square
+     - 42
+     - 20
+   * - worst clock pin slew at SS, placement estimate
+     - 113.4 ps (91 pins over 60 ps)
+     - 66.9 ps (5 pins over 60 ps)
+
+Clock tree and global routing
+-----------------------------
+
+The tree step took 25 minutes. Setup went from -95.8 ps (2,359 endpoints) to +0.5 ps, and hold
+from -109.0 ps (4,024 endpoints) to +10.0 ps with 4,761 hold buffers (``closure3``: 4,675).
+
+Global routing ended without overflow, with M6 at 10% and the rule on the trunk::
+
+   [INFO FLW-0975] non-default rule kept on 20 clock nets and taken off 1442 below the gates
+   [INFO FLW-0977] global route: setup -192.5 ps at the slow corner (4363 endpoints), hold -25.2 ps at the fast corner (295 endpoints), 433 slew and 0 capacitance misses
+   [INFO FLW-0977] global route repaired: setup -1.3 ps at the slow corner (5 endpoints), hold 6.2 ps at the fast corner (0 endpoints), 0 slew and 0 capacitance misses
+
+Three trials of the global route alone judged the clock rule and the M6 margin. On ``closure3``'s
+tree, with the rule on every clock net, both the platform's margins and M6 at 10% still overflowed
+after 15 iterations, and the router then began to drop the rule from one net at a time and start
+its iterations again (114 and 55 nets by GRT-0273 when they were stopped). On ``closure4``'s tree,
+with the rule on the trunk only and the platform's 25% on M6, 612 routing cells overflowed after
+15 iterations (M4 334, M6 243, M2 21, M5 11, M7 3). The M6 margin therefore stays at 10%.
