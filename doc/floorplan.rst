@@ -496,6 +496,21 @@ placed database this took the worst enable slack before repair from -270.7 to -2
 failing enables from 83 to 80. The rest of those paths is logic depth in ``u_drain_ctrl``, which
 timing repair takes up.
 
+The builder puts each buffer at the centre of its loads. Each of the 128 entries of the save
+mover's two buffers has a gate of its own and 24 registers, and since the entries are stored bit by
+bit in columns, every entry's registers spread over most of its region (about 41 um by 72 um). The
+builder gave each such entry a root and two leaf buffers at the same three centres, so 64 trees
+stacked their ``BUFx24`` buffers on three spots in the north-west and three in the north-east. The
+legalizer spread each stack into a column of up to 42 clock buffers in a 5 um square at 90% cell
+area, beside which the router of run ``closure3`` left most of its violations, and the far
+buffers gave their registers up to 113 ps of clock slew at SS on the placement estimate. After the
+tree, every leaf buffer and every buffer driven by a gate is therefore moved beside the most central
+of its loads, two buffers at most to a 2 um spot, with the builder's dummy loads, and legalized
+again (``flow/clock_spread.tcl``). On the clock tree database of run ``closure4``, against that of
+``closure3``, the 5 um squares over 75% of cell area went from 74 to 38, the clock buffers in one
+square from 42 to 20, and the worst clock pin slew at SS on the placement estimate from 113.4 to
+66.9 ps (91 pins over 60 ps to 5), with the hold buffers of both runs in place.
+
 An SRAM tree of its own would be clocked well ahead of the registers the SRAMs exchange data with,
 so the SRAM clock pins (``clk``, and ``rclk`` and ``wclk`` on the staging slices) are taken off the
 clock before the tree is built (``flow/pre_cts.tcl``). Afterwards each is driven by a buffer of its
@@ -519,9 +534,14 @@ Routing
 
 Signals are routed on M2 to M7. The staging slices block M2 to M4, so M6 is the only horizontal
 layer over the bands, and the global router's margin on M6 is 10% instead of the usual 25%
-(``flow/pre_global_route.tcl``). The same hook takes the clock tree's double-spacing rule off every
-net, since the router otherwise drops it from one net at a time and restarts its iterations. Both
-settings, and ``CSE_ALLOW_OVERFLOW``, which lets the global route and the incremental routes of the
+(``flow/pre_global_route.tcl``). The same hook keeps the clock tree's double-spacing rule on the
+trunk and branches of each clock and takes it off the nets below the clock gates. With the rule on
+every net and the margins either at the platform's 25% or with M6 at 10%, the global route of run
+``closure3``'s tree still overflowed after its 15 iterations and then dropped the rule from one net at
+a time (55 and 114 nets, GRT-0273), restarting its iterations, so both trials were stopped. On the tree of run ``closure4``,
+with the rule kept on the 20 trunk nets only, the global route ended without overflow with M6 at
+10%, and with the platform's 25% on M6 it kept 612 overflowing routing cells after its iterations
+(M4 334, M6 243). The M6 margin, and ``CSE_ALLOW_OVERFLOW``, which lets the global route and the incremental routes of the
 repairs end with overflow, stay until the bands route clean (Band crossings).
 
 Slew, capacitance, setup and hold are repaired after global routing with the parasitics of the
