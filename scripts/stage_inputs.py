@@ -72,6 +72,8 @@ IGNORED_SETTINGS = {"NUM_CORES", "ROUTE_CORES", "FLOW_VARIANT", "WORK_HOME", "FL
 FLOW_HOME_PARTS = ["Makefile", "scripts", "util", f"platforms/{PLATFORM}", "platforms/common"]
 TOOLS = {"openroad": ["openroad", "-version"], "yosys": ["yosys", "-V"], "klayout": ["klayout", "-v"]}
 ORFS_FOLDERS = {"SCRIPTS_DIR", "PLATFORM_DIR", "UTILS_DIR"}
+# platform files named by their own variable, inside the platform folder that synthesis covers
+PLATFORM_FILES = {"FASTROUTE_TCL"}
 
 # date given to the files of a stage whose inputs changed, so that make redoes it
 STALE_TIME_NS = 946684800 * 10**9
@@ -209,7 +211,7 @@ class Project:
         match = re.fullmatch(r"\$::env\((\w+)\)(/[\w./-]+)?", argument)
         if match:
             name, rest = match.groups()
-            if name in ORFS_FOLDERS:
+            if name in ORFS_FOLDERS or name in PLATFORM_FILES:
                 return "flow"
             paths = self.config.get(name, [])
             if rest is None and len(paths) == 1:
