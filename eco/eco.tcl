@@ -352,12 +352,6 @@ foreach inst [$block getInsts] {
   dict set frozen_locations [$inst getName] [$inst getLocation]
 }
 
-# routing settings of the flow
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-if {$routed} {
-  global_route -start_incremental
-}
-
 # A pin whose logic reads a new register has changed, however rarely its value differs.
 set reads_new_of {}
 proc reads_new {net} {
@@ -531,6 +525,8 @@ proc realize {eco_net} {
 # changed pins onto their new logic, clock pins aside
 set old_nets {}
 set clock_pins {}
+set frozen_sink_nets {}
+set new_sink_nets {}
 foreach {name pin eco_net} $changed_pins {
   if {$name eq ""} {
     set sink [$block findBTerm $pin]
@@ -552,6 +548,11 @@ foreach {name pin eco_net} $changed_pins {
   set net [realize $eco_net]
   $sink disconnect
   $sink connect $net
+  if {$name eq "" || [$frozen_netlist findInst $name] ne "NULL"} {
+    lappend frozen_sink_nets $net
+  } else {
+    lappend new_sink_nets $net
+  }
 }
 utl::info FLW 1004 "$gate_count gates copied from the ECO netlist"
 dict for {module count} $copied_by_module {
@@ -641,16 +642,137 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# copied gates ahead of a set of nets, back to the first cell that is not new
+proc copied_cone {nets} {
+  set cone {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![dict exists $::new_gates $inst] || [dict exists $cone $inst]} {
+      continue
+    }
+    dict set cone $inst 1
+    foreach iterm [input_iterms $inst] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $cone
+}
+
+set new_gates {}
+set new_leaves {}
+foreach inst $new_cells {
+  if {[is_leaf [$inst getMaster]]} {
+    dict set new_leaves $inst 1
+  } else {
+    dict set new_gates $inst 1
+  }
+}
+set feeds_frozen [copied_cone $frozen_sink_nets]
+set feeds_new [copied_cone $new_sink_nets]
+
 # New cells start at the centre of the area and settle at the mean of what they connect to. The new
 # registers and clock gates, the table among them, stay within the area. Gates may leave it, so that
 # a reduction of frozen signals (the 1,024 live bits of the busy flag) stands beside its sources
 # instead of drawing their wires into the area. Nets of more than 30 pins are left out.
+# Gates that feed only frozen registers and ports, the read path of the table and the lookups, are
+# not drawn by the new registers and settle beside their loads. On closure3's clock tree database
+# the read path had settled between the area and the register block, and the worst path into
+# rsp_rdata crossed that gap three times.
 set position {}
 foreach inst $new_cells {
   dict set position $inst [list [expr {($area_lx + $area_ux) / 2}] [expr {($area_ly + $area_uy) / 2}]]
 }
+set near_loads {}
+dict for {inst flag} $feeds_frozen {
+  if {![dict exists $feeds_new $inst]} {
+    dict set near_loads $inst 1
+  }
+}
+utl::info FLW 1023 "[dict size $near_loads] copied gates feed only frozen registers and ports"
+# A frozen signal that repair buffered on its way to distant loads is taken from the net of its
+# buffer tree with the nearest pin, so that a copied gate does not reach back to the source. The
+# merge into rsp_rdata[4] had read such a signal at its source, 150 um from the register block.
+proc buffer_tree {net} {
+  set tree [list $net]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    foreach iterm [[lindex $tree $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+          ![dict exists $::new_gates $inst]} {
+        set output [[output_iterm $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend tree $output
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+set taps {}
+set trees {}
+foreach inst $new_cells {
+  foreach iterm [input_iterms $inst] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[dict exists $new_gates $driver] || [dict exists $new_leaves $driver]} {
+      continue
+    }
+    if {![dict exists $trees $net]} {
+      dict set trees $net [buffer_tree $net]
+    }
+    if {[llength [dict get $trees $net]] > 1} {
+      lappend taps $inst $iterm [dict get $trees $net]
+    }
+  }
+}
+set taps_of {}
+foreach {inst iterm tree} $taps {
+  dict lappend taps_of $inst $iterm $tree
+}
+utl::info FLW 1024 "[expr {[llength $taps] / 3}] inputs of new cells read frozen signals that repair buffered"
+
+proc nearest_tap {x y tree} {
+  set best ""
+  foreach net $tree {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $::new_gates [$iterm getInst]] || [dict exists $::new_leaves [$iterm getInst]]} {
+        continue
+      }
+      lassign [centre [$iterm getInst]] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $net
+      }
+    }
+  }
+  return $nearest
+}
+
 for {set pass 0} {$pass < 20} {incr pass} {
   foreach inst $new_cells {
+    if {[dict exists $taps_of $inst]} {
+      lassign [dict get $position $inst] here_x here_y
+      foreach {iterm tree} [dict get $taps_of $inst] {
+        set nearest [nearest_tap $here_x $here_y $tree]
+        if {$nearest ne [$iterm getNet]} {
+          $iterm disconnect
+          $iterm connect $nearest
+        }
+      }
+    }
     set x 0.0
     set y 0.0
     set count 0
@@ -661,7 +783,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
       }
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
+        if {$other_inst eq $inst || ([dict exists $near_loads $inst] && [dict exists $new_leaves $other_inst])} {
           continue
         }
         if {[dict exists $position $other_inst]} {
@@ -795,6 +917,10 @@ proc legalize {movable} {
   }
   check_placement -verbose
 }
+
+# the flow's legalization padding, which this session does not inherit, keeps pin access free
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 legalize $new_cells
 set inside 0
@@ -1059,30 +1185,6 @@ proc nets_in_message {message} {
   return [lsort -unique $nets]
 }
 
-# The router can stop on a pin without an access point (DRT-1231), on a net that the change did not
-# touch. That net's wires are removed too and the router runs again.
-if {$routed} {
-  destroy_wires $changed_nets
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
-  if {$::env(CSE_ALLOW_OVERFLOW)} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  set attempts 1
-  while {[catch {detailed_route {*}$route_args} message]} {
-    set stuck [nets_in_message $message]
-    if {$attempts == 3 || [llength $stuck] == 0} {
-      utl::error FLW 1010 "detailed routing stopped: $message"
-    }
-    utl::warn FLW 1011 "detailed routing stopped ($message), wires of [llength $stuck] nets removed"
-    destroy_wires $stuck
-    incr attempts
-  }
-} else {
-  utl::warn FLW 1012 "the start database has no routes, so no net was routed"
-}
-
 # changed instances against the frozen database's placed cells
 set added 0
 set resized 0
@@ -1130,6 +1232,74 @@ foreach point {demand_unit command_unit} {
   }
 }
 timing_summary "ECO"
+
+# The incremental global route is started only after the edits and the repair, because the resizer
+# works on the global routes that it holds. Started ahead of the edits, it made the setup repair stop
+# with GRT-0703 (no route segment at a pin) on closure3's final database. The router then only takes
+# up nets that change once it has started, so every changed net is built again, without its wires.
+proc renew_net {net} {
+  set name [$net getName]
+  set fresh [odb::dbNet_create [ord::get_db_block] "${name}_renewed"]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm connect $fresh
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+}
+
+# The router's error names only its message id (DRT-1231), and the pins without an access point
+# stand in the log lines before it.
+proc pins_without_access {} {
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {![file exists $log]} {
+    return {}
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# The router can stop on a pin without an access point (DRT-1231), on a net that the change did not
+# touch. That net's wires are removed too and the router runs again, up to six times as in the repair
+# after routing.
+if {$routed} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -start_incremental -congestion_iterations 15
+  foreach net $changed_nets {
+    renew_net $net
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+  if {$::env(CSE_ALLOW_OVERFLOW)} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  set attempts 1
+  while {[catch {detailed_route {*}$route_args} message]} {
+    set stuck [nets_in_message "$message [pins_without_access]"]
+    if {$attempts == 6 || [llength $stuck] == 0} {
+      utl::error FLW 1010 "detailed routing stopped: $message"
+    }
+    utl::warn FLW 1011 "detailed routing stopped ($message), wires of [llength $stuck] nets removed"
+    destroy_wires $stuck
+    incr attempts
+  }
+} else {
+  utl::warn FLW 1012 "the start database has no routes, so no net was routed"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
