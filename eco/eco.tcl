@@ -1275,7 +1275,10 @@ proc pins_without_access {} {
 # The router can stop on a pin without an access point (DRT-1231), on a net that the change did not
 # touch. That net's wires are removed too and the router runs again, up to six times as in the repair
 # after routing.
-if {$routed} {
+# CSE_ECO_ROUTE=0 leaves the changed nets without routes, for the count and the equivalence check
+# while the machine has no room for the router.
+set route_changes [expr {$routed && (![info exists ::env(CSE_ECO_ROUTE)] || $::env(CSE_ECO_ROUTE))}]
+if {$route_changes} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental -congestion_iterations 15
   foreach net $changed_nets {
@@ -1298,7 +1301,7 @@ if {$routed} {
     incr attempts
   }
 } else {
-  utl::warn FLW 1012 "the start database has no routes, so no net was routed"
+  utl::warn FLW 1012 "the start database has no routes or CSE_ECO_ROUTE is 0, so no net was routed"
 }
 
 filler_placement $::env(FILL_CELLS)
