@@ -486,17 +486,14 @@ close $report
 set gate_count 0
 set copied_by_module {}
 proc realize {eco_net} {
-  global block carried carried_values new_cells gate_count
+  global block carried new_cells gate_count
   set number [net_number $eco_net]
   if {[dict exists $carried $number]} {
     return [dict get $carried $number]
   }
-  # A net that reads a new register is never taken by its value: the enable of a table entry's clock
-  # gate, !local_rst_n or a rare write, matched !local_rst_n over every pattern.
-  set value [net_value $eco_net]
-  if {[dict exists $carried_values $value] && ![reads_new $eco_net]} {
-    return [dict get $carried_values $value]
-  }
+  # A net is never taken by its value alone. Matched so, a table entry's clock-gate enable took
+  # !local_rst_n, and bits 2 and 5 of the read data took terms that differ only at the gang status
+  # and local register addresses, which the patterns did not reach.
   set driver [$eco_net getFirstOutput]
   if {$driver eq "NULL"} {
     utl::error FLW 1003 "[$eco_net getName] of the ECO netlist has no driver that the database holds"
