@@ -680,9 +680,8 @@ set feeds_new [copied_cone $new_sink_nets]
 # a reduction of frozen signals (the 1,024 live bits of the busy flag) stands beside its sources
 # instead of drawing their wires into the area. Nets of more than 30 pins are left out.
 # Gates that feed only frozen registers and ports, the read path of the table and the lookups, are
-# not drawn by the new registers and settle beside their loads. On closure3's clock tree database
-# the read path had settled between the area and the register block, and the worst path into
-# rsp_rdata crossed that gap three times.
+# not drawn by the new registers and settle beside their loads, so that the read data does not
+# cross from the register block to the area and back.
 set position {}
 foreach inst $new_cells {
   dict set position $inst [list [expr {($area_lx + $area_ux) / 2}] [expr {($area_ly + $area_uy) / 2}]]
@@ -694,6 +693,7 @@ dict for {inst flag} $feeds_frozen {
   }
 }
 utl::info FLW 1023 "[dict size $near_loads] copied gates feed only frozen registers and ports"
+
 # A frozen signal that repair buffered on its way to distant loads is taken from the net of its
 # buffer tree with the nearest pin, so that a copied gate does not reach back to the source. The
 # merge into rsp_rdata[4] had read such a signal at its source, 150 um from the register block.

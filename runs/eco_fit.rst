@@ -1,13 +1,31 @@
 Remap ECO within the instance limit
 ===================================
 
-The remap ECO (``eco/eco.tcl`` with ``eco/remap.patch``, commit ``3e1b382``) was run on two databases
-of run ``closure3`` (RTL ``94c9026``), with that run's synthesized netlist as the frozen netlist: its
-clock tree database (``base/4_cts.odb``) while the routed one was being built, then its final
-database (``base/6_final.odb`` with its SPEF), at 4 threads. The repair after routing of ``closure3``
-failed, so no ``repaired`` database exists, and the final database of ``base`` is the best start on
-this machine. ``make eco-stage`` on it was stopped in its global routing, so the ECO database is placed
-and repaired but not routed (see Not run).
+The remap ECO (``eco/eco.tcl`` with ``eco/remap.patch``) was run on databases of run ``closure3``
+(RTL ``94c9026``), with that run's synthesized netlist as the frozen netlist. The repair after routing
+of ``closure3`` was stopped before it wrote a database, so no ``repaired`` database exists, and the
+final database of ``base`` (``base/6_final.odb`` with its SPEF) is the start. Three rounds ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Script
+     - Start
+     - Outcome
+   * - first
+     - ``3e1b382``
+     - clock tree database, then final database
+     - 1.98% changed, but 246 registers not equivalent; global routing stopped after 48 minutes
+   * - second
+     - ``0b4f6a3``
+     - final database
+     - setup repair stopped with GRT-0703 at -331.2 ps into ``u_regs/rsp_rdata[4]``
+   * - third
+     - ``80c895c``, then ``228a6ee``
+     - final database (``make eco``), then clock tree database
+     - 2.95% changed, repaired, globally routed; 2 registers not equivalent, fixed in ``228a6ee``,
+       which passes the equivalence check on the clock tree database; not detailed routed
 
 The trial of ``eco_remap_trial`` changed 5.2% of the placed instances before its repair, because the
 script copied whole cones of the ECO netlist wherever the frozen synthesis differed from it. The
@@ -42,25 +60,115 @@ Patch
   unit, from queues of all four banks, and reads every unit's free count and map. It catches the
   mutant in the added lookup that the earlier parts let survive (Verification, Late change).
 
-Comparison, repair and placement
---------------------------------
+``signoff run signoff/bernina_cse_eco.toml --only design,bench -j 2`` passed with the patch as it
+stands (``build/signoff/eco_bench``): all twelve runs, 1,000 lines per 1,000 cycles and a latency of
+5 cycles in each direction.
 
-A register pin whose logic reads no new register now keeps its frozen logic whenever its values over
-the 2,048 patterns agree, also where the value is rarely 1 or 0, because the patch changes no function
-of the frozen registers alone. The only pin that this decides is the grant of the resume arbiter, an
-AND over 40 units that synthesis built from other gates. Its copy had taken 316 gates. Sign-off's
-equivalence check is what proves the choice.
+Comparison and copy
+-------------------
+
+A register pin whose logic reads no new register keeps its frozen logic whenever its values over the
+2,048 patterns agree, because the patch changes no function of the frozen registers alone. The only
+pin that this decides is the grant of the resume arbiter, an AND over 40 units that synthesis built
+from other gates. Its copy had taken 316 gates. Sign-off's equivalence check proves the choice, and
+it passed for the grant in every round.
+
+Inside the copied cones, a net was first reused wherever a frozen net had the same value over the
+patterns. The first round's database failed the equivalence check in the 240 table entries and
+``rsp_rdata[5:0]``: each entry's clock-gate enable, ``!local_rst_n`` or a table write, had matched
+``!local_rst_n``. The second round kept that reuse only for nets that read no new register, and the
+third round's database still failed in two registers::
+
+  fail registers: 2 of 28887 registers' next states differ from the synthesised netlist: u_regs.rsp_rdata[2], u_regs.rsp_rdata[5]
+
+A simulation of the layout netlist of that check against the synthesized netlist over 65,536 patterns
+(a scratch script) found ``rsp_rdata[2]`` different in 16 patterns, all with ``held_addr`` between
+0x0100 and 0x012c (the gang status words), and ``rsp_rdata[5]`` in 3 patterns, all at 0x0010. The copy
+had taken terms that differ only at those addresses, which the 2,048 patterns never reached. Since
+commit ``228a6ee`` the copy reuses a frozen net only where its logic matches gate by gate. On the
+clock tree database that copies 3,178 gates instead of 2,804 and sweeps 780 instead of 412.
+
+Placement of the new cells
+--------------------------
+
+In the second round the setup repair started from -369.6 ps at ``u_regs/rsp_rdata[4]``. The same
+script on the clock tree database, stopped after legalization with placement estimates, showed the
+path (coordinates in um)::
+
+  held_addr[4] (121.7, 270.7) ... u_regs/_7892_ OR4x1 (27.4, 67.6)   net u_regs/_3858_
+  eco_gate_1209 AO21x1 (93.2, 167.8)      net eco_net_1209  69.3 um
+  eco_gate_1211 OA21x2 (113.2, 217.2)     net eco_net_1211  70.3 um
+  u_regs/rsp_rdata[4] (128.5, 272.6)      slack -780.5 ps
+
+The copied gate that merges the remap word into the read data took the frozen term ``_3858_`` at
+its source, an OR tree in the south-west, ahead of the two buffers that repair had placed to carry it
+150 um north. It was also drawn toward the table flops in the area beside the banks, and settled at
+the corner of the area. The read data thus crossed the gap between the register block and the area
+three times. On the same database the frozen path into that register ends in one buffer and meets
+setup by +70.7 ps.
+
+Two rules now place the new cells:
+
+* Copied gates that feed only frozen registers and ports, which are the table's read path and the
+  lookups, are not drawn by the new registers and settle beside their loads (2,336 of 2,804 gates).
+* An input that reads a frozen signal that repair buffered is moved, while the cells settle, to the
+  net of the buffer tree with the nearest pin (532 to 575 inputs).
+
+With both, the worst path into ``rsp_rdata[4]`` on the clock tree database was -193.6 ps after the
+logic change and -192.4 ps after ``repair_design``, with the translation points at +143.2 ps
+(``demand_unit``) and +18.6 ps (``command_unit``) before the repair. A third rule was tried and
+dropped: placing each gate at its loads' mean and each input at the nearest pin of its net let copied
+OR chains follow their sources south, and the worst path became -396.1 ps, with both translation
+points negative. The new registers and clock gates still stay within the area, and other gates settle
+at the mean of what they connect to.
+
+Incremental global routing
+--------------------------
+
+The second round's setup repair stopped in its third group of ten iterations::
+
+        20* |       0 |       5 |       26 |      0 |     1 |    +0.0% | -331.156 | ... | u_regs/rsp_rdata\[4\]$_DFF_P_/D
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The script had started ``global_route -start_incremental`` after removing the fillers and before
+the edits, as the ECO round in ``signoff help closing`` does. The global router then held the routes
+that it had read from the frozen database while the edits created nets and moved pins, and the repair
+inserted buffers on those nets while the routes were still open. The repair after routing of the
+frozen design starts the session on an unchanged database and did not meet GRT-0703. The message
+was not reproduced on the platform's ``gcd`` design, where edits and buffers in an open session
+repaired without error.
+
+The session now starts after the edits, the repair and the legalization. The router only takes up nets
+that change after it has started: on ``gcd``, 22 nets created before the start got no route guide, and
+the detailed router stopped with DRT-0206. Each changed net is therefore built again inside the session,
+with its pins moved over and its old wires removed, and every net of ``gcd`` then routed. The
+incremental route is also given 15 congestion iterations, as the flow's global route.
+
+In the third round the setup repair ran without GRT-0703 and the incremental global route of the
+5,531 changed nets ended in about ten minutes, with congestion left (GRT-0115). The first round's
+route of 4,040 nets had been stopped after 48 minutes, partly swapped out.
+
+Repair
+------
 
 The repair works on the change alone. A violating endpoint whose worst path runs through no net that
 the change touched gets a false path for the repair, which is removed after it, and the slew repair
-runs with the untouched nets held. The frozen design's own misses therefore add no cells.
+runs with the untouched nets held. The frozen design's own misses therefore add no cells. New cells
+are legalized with the flow's padding of one site.
 
-Gates of the change settle at the mean of what they connect to, and only the new registers and clock
-gates are held within the area beside the banks. The first run on the clock tree database held every
-new cell there, which drew the 1,024 live bits of the busy flag into the area: 939 of the drain
-controller's inverters were resized and 1,695 slew buffers added. Now 567 of the 2,420 new cells lie in
-the area, the table among them. The lookups stand between the table and the command and demand
-registers.
+Lines of the third round's log (``build/flow/logs/asap7/bernina_cse/eco/6_0_eco.log``, commit
+``80c895c``)::
+
+  [INFO FLW-0977] frozen database: setup -50.4 ps at the slow corner (149 endpoints), hold -8.0 ps at the fast corner (21 endpoints), 327 slew and 0 capacitance misses
+  [INFO FLW-1004] 2804 gates copied from the ECO netlist
+  [INFO FLW-0977] change alone: setup -206.6 ps at the slow corner (58 endpoints), hold -11.2 ps at the fast corner (43 endpoints), 324 slew and 0 capacitance misses
+      final |       3 |     130 |       11 |      0 |     8 |    +0.0% |   -5.026 | ... |      1 | u_regs/rsp_rdata\[4\]$_DFF_P_/D
+  [INFO FLW-1013] 3196 added, 427 removed, 95 resized, 15 moved: 3733 of 126655 placed cells (2.95%, limit 5%)
+  [INFO FLW-0977] ECO: setup -50.4 ps at the slow corner (130 endpoints), hold -8.0 ps at the fast corner (21 endpoints), 407 slew and 0 capacitance misses
+
+After the repair the worst setup and hold slack are the start's, and only ``rsp_rdata[4]`` is left
+of the change's endpoints, at -5.0 ps with placement estimates on its changed nets. The 80 added slew
+misses were not traced.
 
 Results
 -------
@@ -69,39 +177,66 @@ Results
    :header-rows: 1
 
    * - Step
-     - ``eco_remap_trial`` (``route_closure1``, clock tree)
-     - ``closure3`` clock tree, all new cells in the area
-     - ``closure3`` final database
-   * - register, macro and output pins with new logic
-     - 2,179
-     - 687
-     - 687
-   * - new registers (with clock gates)
-     - 293
-     - 293
-     - 293
-   * - gates copied from the ECO netlist
-     - 4,810
-     - 2,122 (``cse_regs`` 610, lookups 1,488, resume arbiter 24)
-     - 2,122, the same
-   * - gates swept
-     - 1,357
-     - 4
-     - 3
-   * - repair
-     - 357 slew buffers, 28 resized, setup repair stopped at -200.1 ps
-     - 1,695 slew buffers, 952 resized, 7 setup and 21 hold buffers
-     - 22 slew buffers, 19 resized, 1 setup buffer and 24 hold cells, 2 buffers removed
-   * - translation points, setup at SS and hold at FF
+     - first round, final database
+     - second round, final database
+     - third round, final database (``80c895c``)
+     - ``228a6ee``, clock tree database
+   * - gates copied, gates swept
+     - 2,122, 3
+     - 2,804, 412
+     - 2,804, 412
+     - 3,178, 780
+   * - new registers with clock gates, leaf buffers
+     - 293, 5
+     - 293, not reached
+     - 293, 7
+     - 293, 5
+   * - change alone before the setup repair (setup at SS)
+     - -58.0 ps
+     - -369.6 ps
+     - -206.6 ps
+     - -221.3 ps
+   * - after the repair
+     - start's slack
+     - GRT-0703 at -331.2 ps
+     - -5.0 ps at ``rsp_rdata[4]``, the rest as the start
+     - +0.05 ps, the rest as the start
+   * - ``demand_unit`` setup at SS, hold at FF
+     - +440.7 ps, +65.8 ps
      - not reached
-     - ``demand_unit`` +328.1 ps, +82.3 ps; ``command_unit`` +167.9 ps, +101.2 ps
-     - ``demand_unit`` +440.7 ps, +65.8 ps; ``command_unit`` +125.3 ps, +115.1 ps
+     - +378.9 ps, +62.9 ps
+     - +392.0 ps, +98.8 ps
+   * - ``command_unit`` setup at SS, hold at FF
+     - +125.3 ps, +115.1 ps
+     - not reached
+     - +208.7 ps, +96.2 ps
+     - +94.3 ps, +101.5 ps
    * - changed instances
-     - 5.2% before repair
-     - 4,155 added, 17 removed, 960 resized, 113 moved: 4.17%
-     - 2,479 added, 17 removed, 16 resized, 1 moved: 2,513 of 126,639, 1.98%
+     - 2,513 of 126,639, 1.98%
+     - not reached
+     - 3,733 of 126,655, 2.95%
+     - 5,160 of 125,790, 4.10%
+   * - equivalence (sign-off ``equiv``)
+     - 246 registers differ
+     - not reached
+     - 2 registers differ
+     - passes
+   * - routing
+     - global route stopped
+     - none
+     - global route done, detailed route stopped
+     - none (the start has no routes)
 
-On the final database the count by class against the 5% limit (6,332 cells) is:
+Slack at the translation points is the script's own report with placement estimates on the changed
+nets and the start's SPEF elsewhere. The clock tree database has no repair at global routing, so its
+slew repair added 533 buffers that the final database does not need (50 there).
+
+Changed instances
+-----------------
+
+The limit is 5% of the frozen design's placed cells, 6,332 cells. The third round's count by class,
+from the script and from a count by name, master and place of its globally routed database against
+the start (a scratch script):
 
 .. list-table::
    :header-rows: 1
@@ -110,64 +245,48 @@ On the final database the count by class against the 5% limit (6,332 cells) is:
      - Cells
    * - table registers, clock gates, busy flag and raw unit registers
      - 293
-   * - gates copied (lookups 1,488, table write, read and busy flag 610, raw write-back 24)
-     - 2,122
+   * - gates copied (lookups 1,488, ``cse_regs`` 1,291, raw write-back 24, drain controller 1)
+     - 2,804
    * - leaf buffers for the new clock pins
-     - 5
-   * - repair buffers (slew 22, setup 1, hold 24)
-     - 47
+     - 7
+   * - repair buffers: slew 50, setup 11, hold 19 (the hold repair reported 5 insertions)
+     - 80
    * - renamed registers, counted as added and as removed
      - 12 and 12
    * - gates swept and buffers removed by the repair
-     - 5
-   * - resized by the setup repair, and moved
-     - 16 and 1
+     - 415
+   * - resized by the repair, and moved
+     - 95 and 15
+   * - total
+     - 3,196 added, 427 removed, 95 resized, 15 moved: 3,733, 2.95%
 
-A count by name, master and place of the written database against the start (a scratch script)
-gave 2,467 added, 5 removed, 16 resized and 13 moved, 1.97%. It sees the twelve new raw registers,
-which carry the old names, as moved, and the renamed ones as added. The hold repair reported 4
-insertions (RSZ-0032), and the database holds 24 new cells named for it.
+The count by name gave 3,183 added, 399 removed, 95 resized and 27 moved, 2.92%. It sees the twelve
+new raw registers, which carry the old names, as moved, and the renamed ones as added. It finds 19
+cells named for the hold repair, which reported 5 insertions (RSZ-0032), and 2,803 copied gates. With the copy
+of ``228a6ee`` the final database would take about 374 more copied and 368 more swept cells, about
+4,475 or 3.5%. That figure is an estimate from the two copies. The clock tree database count of
+``228a6ee``, 4.10%, includes its 533 slew buffers.
 
-Lines of the ECO log (``build/flow/logs/asap7/bernina_cse/eco/6_0_eco.log``)::
+Equivalence
+-----------
 
-  [INFO FLW-0977] frozen database: setup -50.4 ps at the slow corner (149 endpoints), hold -8.0 ps at the fast corner (21 endpoints), 327 slew and 0 capacitance misses
-  [INFO FLW-1002] 687 register, macro and output pins with new logic, 293 new registers, 0 registers removed
-  [INFO FLW-1004] 2122 gates copied from the ECO netlist
-  [INFO FLW-0977] logic changed: setup -58.0 ps at the slow corner (196 endpoints), hold -51.6 ps at the fast corner (105 endpoints), 384 slew and 0 capacitance misses
-  [INFO FLW-1020] 3797 nets touched by the change; 129 setup and 376 hold misses of the frozen design left out of the repair
-  [INFO FLW-0977] change alone: setup -58.0 ps at the slow corner (69 endpoints), hold -13.9 ps at the fast corner (53 endpoints), 327 slew and 0 capacitance misses
+``signoff run signoff/bernina_cse_eco.toml --only equiv`` was run on the third round's globally
+routed database, copied as the ECO's final database (``build/signoff/eco_equiv3``), and failed in
+``u_regs.rsp_rdata[2]`` and ``u_regs.rsp_rdata[5]`` as shown above. Ports, outputs, clocks, resets,
+macro inputs and the other 28,885 registers passed, the 240 table entries among them. The same check
+on the clock tree database ECO of ``228a6ee`` (``build/signoff/eco_equiv_cts``) passes::
 
-After the repair the design reads as the start did, setup -50.4 ps (129 endpoints) and hold -8.0 ps
-(21 endpoints), with 367 slew misses against 327. The changed nets carry placement estimates and the
-rest the start's SPEF. The 40 added slew misses were not traced.
+  PASS  equiv        6 of 6 items passed, 57 s
 
 Not run
 -------
 
-``make eco-stage`` on the final database stopped in ``global_route -end_incremental``, which spent 48
-minutes in maze routing on one thread (part of the process was swapped out while other jobs used
-the memory) and was ended so that the run could be recorded. The count, the translation points and the
-slack above come from a second run of the same script, copied into the build folder with the routing
-steps left out (``eco_count`` variant, ``build/flow/logs/asap7/bernina_cse/eco_count/6_0_eco_count.log``,
-whose FLW-1012 warning says so). No detailed routing, final report, GDS or full sign-off run
-followed, so the routing, DRC, LVS and sign-off timing of the ECO are not known. 
-Equivalence
------------
-
-``signoff run signoff/bernina_cse_eco.toml --only equiv`` on the placed database of the
-``eco_count`` run (copied as the ECO's final database, ``build/signoff/eco_equiv``) fails::
-
-  fail registers 246 of 28887 registers' next states differ from the synthesised netlist: u_regs.g_remap[0].physical[0], ...
-
-Ports, the 1,253 outputs, clocks, resets and the 2,901 macro inputs pass, and so do the translated
-``command_unit`` and ``row_unit``, the demand registers and the grant. The 240 table entries and
-``rsp_rdata[5:0]`` differ. The copy had taken a net by its value where the new logic only adds a rare
-term: the enable of every entry's clock gate, ``!local_rst_n`` or a table write, matched
-``!local_rst_n`` over all 2,048 patterns, and the read data matched the read data without the table.
-The 1.98% above is therefore the count of a database that is not equivalent.
-
-The script now takes no net by its value when the net reads a new register. A second ``eco_count``
-run with that rule copied 2,804 gates (``cse_regs`` 1,291) and swept 412, so the table's read path is
-built anew, which would come to about 2.9%. Its setup repair stopped with GRT-0703 at -331.2 ps into
-``u_regs/rsp_rdata[4]``, whose rebuilt read path runs from the area to the register block. That run
-did not finish, and its count, slack and equivalence are not known.
+The third round's ``make eco`` reached the detailed router, whose first attempt stopped with
+DRT-1231 on two pins of untouched frozen registers
+(``u_save_mover/g_buffer[0].g_entry[48].offset[3]`` and a ``u_restore_ctx`` unit register). The
+script removed those nets' wires and started a second attempt, which was stopped after a few minutes,
+so that the corrected copy could run. The router's memory was then taken by another route, so the
+ECO of ``228a6ee`` was not run on the final database. No ECO database is detailed routed, and no
+final report, GDS or whole sign-off run exists for it. Routing, DRC, LVS, sign-off timing, IR drop
+and the ``frozen`` and ``goals`` checks of the ECO are not known. The ``goals`` check names the
+``repaired`` database as the frozen start, which does not exist.

@@ -211,14 +211,14 @@ area without macros.
      - -
      - -
    * - remap ECO fitted to the limit (``eco_fit``) on the final database of ``closure3``
-     - RTL ``94c9026`` with ``eco/remap.patch`` at ``3e1b382``
-     - ECO logic, placement and repair; global routing stopped, not routed
-     - -50.4 (the start's, changed nets with placement estimates)
+     - RTL ``94c9026`` with ``eco/remap.patch``, script ``3e1b382`` to ``228a6ee``
+     - ECO logic, placement, repair and incremental global route (``80c895c``); detailed route stopped, not routed
+     - -50.4 (the start's; ``rsp_rdata[4]`` -5.0, changed nets with placement estimates)
      - -
      - -8.0 at FF, 21 endpoints (the start's)
+     - congestion left (GRT-0115)
      - -
-     - -
-     - 1.98% of placed cells changed (2,513 of 126,639), but 246 registers not equivalent (table entries, read data); the corrected copy did not finish
+     - 2.95% of placed cells changed (3,733 of 126,655), 2 registers not equivalent (``rsp_rdata[2]``, ``[5]``); with ``228a6ee`` equivalent on the clock tree database (4.10% there), not run on the final database
      - -
    * - cell padding and four router iterations (``closure3``), and sign-off of its final database
      - RTL ``94c9026``, flow ``d32dca6``
