@@ -66,3 +66,24 @@ after 15 iterations, and the router then began to drop the rule from one net at 
 its iterations again (114 and 55 nets by GRT-0273 when they were stopped). On ``closure4``'s tree,
 with the rule on the trunk only and the platform's 25% on M6, 612 routing cells overflowed after
 15 iterations (M4 334, M6 243, M2 21, M5 11, M7 3). The M6 margin therefore stays at 10%.
+
+Repair after routing on closure3
+--------------------------------
+
+``make route-repair`` ran once more on the final database of ``closure3`` (commit ``c6cf690``, 14
+threads, one round, the router limited to four iterations), with six router attempts allowed. Its
+repair was the same as before (307 cells added or resized, 2,277 nets routed again). The router
+stopped with DRT-1231 twice in its first iteration, as in the earlier tries, and its third attempt
+ended its first two iterations (17,515 and 6,583 violations) and then stopped in the third on two
+more flop pins::
+
+   [ERROR DRT-1231] Pin u_drain_ctrl/live\[18\]\[5\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_resume_arb/free_map\[39\]\[3\]$_DFF_P_/SI does not have access point
+
+The fourth attempt was stopped by hand after 1 hour 45 minutes of the stage, since the machine was
+needed for this run's router. The seven flops named over the attempts were compared with the same
+flops in the final database of ``closure3``. None of them had moved, and no cell within 2 um of them
+was new, moved or resized, so the repair's new cells are not the cause, as had been supposed. Each
+flop still had its stored access point. The stage now removes every signal wire after the repair,
+routes the design globally with the main flow's margins and clock rules, and runs the router on the
+whole design, which the main flow's router has always finished. That version has not yet run.
