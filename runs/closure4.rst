@@ -82,7 +82,7 @@ more flop pins::
 
 The fourth attempt was stopped by hand after 1 hour 45 minutes of the stage, since the machine was
 needed for this run's router. The seven flops named over the attempts were compared with the same
-flops in the final database of ``closure3``. None of them had moved, and no cell within 2 um of them
+flops in the final database of ``closure3``. None of them had moved, and no cell in their row within 2 um of them
 was new, moved or resized, so the repair's new cells are not the cause, as had been supposed. Each
 flop still had its stored access point. The stage now removes every signal wire after the repair,
 routes the design globally with the main flow's margins and clock rules, and runs the router on the
