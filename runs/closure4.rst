@@ -87,3 +87,22 @@ was new, moved or resized, so the repair's new cells are not the cause, as had b
 flop still had its stored access point. The stage now removes every signal wire after the repair,
 routes the design globally with the main flow's margins and clock rules, and runs the router on the
 whole design, which the main flow's router has always finished. That version has not yet run.
+
+Detailed routing
+----------------
+
+The router ran at 12 threads to the flow's limit and ended without a violation after eight
+iterations, in 97 minutes, at a peak of 47.7 GB, of which up to about 25 GB stood in swap::
+
+   iteration        0       1       2     3    4    5    6    7
+   violations  52,136  12,467  10,531   548   22    2    2    0
+
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1825462 um.
+   Total number of vias = 1868241.
+
+``closure3`` had 68,747, 13,779, 11,594 and 795 violations after its four iterations, so
+``closure4`` started its fourth iteration with fewer violations and the later iterations cleared
+the rest. The clock spread and the longer router run changed together, and which of them cleared
+the north-west region was not separated. The memory is over the target of about 40 GB without
+swap.
