@@ -121,8 +121,12 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        cells padded by two sites in global placement and one in legalization, run ``closure3``
        routed globally without overflow (M6 margin still 10%, clock rule still off), and its router
        left 795 violations after four iterations, none over the slices and 561 in the north control
-       region. Open: no overflow at the stock M6 margin with the clock rule kept, and the last
-       violations
+       region. Those lay beside columns of clock buffers that the tree builder had stacked for the
+       save mover's 128 entry trees. With each buffer moved beside its most central load and the
+       router run to its limit, run ``closure4`` routed without overflow at global route (M6 at
+       10%, clock rule on the trunk only) and without a violation after eight router iterations.
+       With the platform's 25% on M6 the same tree kept 612 overflowing cells (M4 334, M6 243).
+       Open: no overflow at the stock M6 margin, and sign-off drc and lvs of ``closure4``
    * - DR-11
      - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
      - minor

@@ -106,3 +106,36 @@ iterations, in 97 minutes, at a peak of 47.7 GB, of which up to about 25 GB stoo
 the rest. The clock spread and the longer router run changed together, and which of them cleared
 the north-west region was not separated. The memory is over the target of about 40 GB without
 swap.
+
+Sign-off of the final database
+------------------------------
+
+``make -k -j3 signoff-frozen FINAL_VARIANT=base SIGNOFF_ARGS=--record`` started on the final
+database of ``base`` at 16:00 UTC. The flow's final step had not written the GDS, so the run's drc
+and lvs checks failed on the missing file, and both were started again in a run of their own
+(``--only drc,lvs``) once ``make do-gds`` had written it. The checks that had ended when this record
+was written::
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 288 pins over; worst u_save_mover/_23909_/B2 0.436 ns (at most 0.32)
+   OPEN  slack        31 of 36 items passed
+         fail setup/func/SS: -0.059652 ns (at least 0), u_save_mover/ingress_tag[13]$_DFF_P_/QN to u_save_mover/line_address[27]$_DFF_P_/D; 176 of 59814 endpoints miss, by 2.735 ns in all
+         fail hold/func/TT: -0.003745 ns (at least 0), ... 1 of 59814 endpoints miss
+         fail hold/func/FF: -0.007069 ns (at least 0), ... 9 of 59814 endpoints miss, by 0.02989 ns in all
+
+Size, design, placement, structure, bench, coverage, crossings, equiv, grid, gatesim, mutants,
+macros, rtl, parasitics and corners passed, and the scan shift passed through all 16 chains with
+its faulty chains failing. Slack and slew are those of a database without the repair after
+routing, close to ``closure3``'s (-50.4 ps, 146 endpoints; 311 slew misses). The routing, clocks,
+drc, lvs and ir checks had not ended; their figures are not yet known.
+
+Global route of the wider macro straps
+--------------------------------------
+
+A run ``closure5`` took the current flow, with the 0.312 um macro straps (floorplan chapter, Power
+grid), from synthesis to global routing at 2 threads while this run routed. Its global route kept
+214 overflowing edges after its iterations (M4 132, M6 72, M2 3, M5 6, M7 1), which its congestion
+report places in a handful of routing cells at x 80 to 100 um, y 140 to 180 um, beside save-list
+bank 3 above band 3, and none over the slices. After repair it had setup +0.2 ps, hold -20.2 ps at
+one endpoint and 86 slew misses. Its placement was made at 2 threads and so differs from
+``closure4``'s, and the share of the straps in that overflow is not separated.

@@ -240,3 +240,23 @@ area without macros.
      - -
      - -
      - -
+   * - clock buffers spread, router to its limit (``closure4``), from the placed database of ``closure3``
+     - RTL ``94c9026``, flow ``3950df6`` (branch ``closure4``)
+     - final database of ``base``; sign-off running at the time of writing
+     - -59.7 at SS by sign-off (-1.3 at global route after repair)
+     - -2,735
+     - -7.1 at FF, 9 endpoints; 4,761 hold buffers at the tree
+     - 0 (M6 margin 10%, clock rule on the 20 trunk nets)
+     - 0 router violations after eight iterations; drc and lvs not yet judged
+     - -
+     - -
+   * - wider macro straps to global route (``closure5``)
+     - RTL ``94c9026``, flow ``50c81d3``
+     - global route with repair, 2 threads
+     - +0.2 at global route after repair
+     - -
+     - -20.2 at FF, 1 endpoint
+     - 214 (M4 132, M6 72), beside bank 3
+     - -
+     - -
+     - -
