@@ -12,7 +12,9 @@ The picture is the signal wiring on M4 (blue), M5 (red), M6 (green) and M7 (oran
 of run `closure3` (`make gds-png`). M6 carries the horizontal wiring over the four datapath bands
 of staging slices in the south, and the save-list banks and descriptor table sit in the north. The
 figures below come from run `closure3` at commit `d32dca6` (sign-off of the final database of
-`base`, `runs/closure3.rst`) unless a row names another run. The design is not signed off.
+`base`, `runs/closure3.rst`) unless a row names another run. Run `closure4` (`runs/closure4.rst`)
+routed the same placed design without a router violation, and its sign-off had not ended when
+these figures were written. The design is not signed off.
 
 ## Targets and results
 
@@ -24,18 +26,18 @@ figures below come from run `closure3` at commit `d32dca6` (sign-off of the fina
 | restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
 | gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `94c9026` |
 | cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,542 after synthesis, 127,947 placed, size check passes | `signoff run`, run `closure3` |
-| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -50.4 ps, 146 endpoints missed (-90.4 ps in `closure2`); no repair after routing | `signoff run`, run `closure3`, extracted parasitics |
-| hold at FF | no violation | -8.0 ps, 21 endpoints (-38.7 ps in `closure2`) | `signoff run`, run `closure3` |
+| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -50.4 ps, 146 endpoints missed (-90.4 ps in `closure2`); -59.7 ps, 176 endpoints in `closure4`; no repair after routing in either | `signoff run`, runs `closure3` and `closure4`, extracted parasitics |
+| hold at FF | no violation | -8.0 ps, 21 endpoints (-38.7 ps in `closure2`); -7.1 ps, 9 endpoints in `closure4` | `signoff run`, runs `closure3` and `closure4` |
 | coverage | at least 90% of lines and branches | 99.8% of lines, 99.0% of branches | `signoff run --only coverage`, twelve bench runs |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run`, run `closure3` |
 | SLVT share | at most 32% of cells | 11.6% of 127,947 cells | `make check-vt-share`, run `closure3` |
 | static IR drop | at most 2% per rail | 1.09% on VDD and on VSS | `signoff run`, run `closure3` |
 | clock pin slew at TT | at most 60 ps | 274 of 28,634 pins over, worst 138.2 ps | `signoff run`, run `closure3` |
-| slew at SS | at most 320 ps | 311 pins over, worst 398.7 ps | `signoff run`, run `closure3` |
+| slew at SS | at most 320 ps | 311 pins over, worst 398.7 ps; 288 over, worst 436 ps in `closure4` | `signoff run`, runs `closure3` and `closure4` |
 | power at the workload | reported | 186.7 mW | `signoff run`, run `closure3` |
-| routing | no open or short, DRC clean | no overflow at global route; 716 router violations after four iterations, 69 shorts in LVS, 10 DRC rules failed | `signoff run`, run `closure3` |
+| routing | no open or short, DRC clean | `closure3`: no overflow at global route (M6 margin 10%), 716 router violations after four iterations, 69 shorts in LVS, 10 DRC rules failed. `closure4`: no overflow, no router violation after eight iterations; DRC, LVS and the routing check not yet judged | `signoff run`, run `closure3`; router log, run `closure4` |
 | outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
-| late remap change | at most 5% of placed instances changed | 1.98% on the final database of `closure3` before routing, but not equivalent to the patched RTL (246 registers); the corrected script did not finish; not routed | `runs/eco_fit.rst` |
+| late remap change | at most 5% of placed instances changed | 2.95% (3,733 of 126,655) on the final database of `closure3` before detailed routing, but not equivalent in `rsp_rdata[2]` and `[5]`; the script corrected for that passes equivalence on the clock tree database (4.10% there, with slew buffers that the final database does not need); not routed | `runs/eco_fit.rst` |
 
 Timing and power figures of paths and pins that touch the SRAM macros rest on their typical-only
 views and are estimates.
@@ -49,7 +51,10 @@ to its final database and GDS. Its repair on the routed database stopped with DR
 router, so `signoff run` and the project's own checks judged the final database of `base`, with
 `--record`, which wrote `runs/signoff.csv`. The verdict is SIGNOFF OPEN, with routing, drc, lvs,
 slack, clocks and electrical open. The project's own checks passed on that database. Every miss
-stands in `signoff/pending` with its figure and run.
+stands in `signoff/pending` with its figure and run. Run `closure4` took the placed database of
+`closure3` through the clock tree, routing and the final steps at the commit of its branch
+(`3950df6`), and its sign-off on the final database of `base` was still running when this was
+written (`runs/closure4.rst`).
 
 Closed: the specification and review table (DR-1 to DR-24, with DR-10, DR-20 to DR-22 open); every
 unit and all 21 macros at full size; the testbench and its reference model, written from the
@@ -68,23 +73,31 @@ match flat timing at the ports within 3.3 ps (`runs/views_fix.rst`), and the int
 
 Open:
 
-- Routing. With cells padded for pin access, global routing kept no overflow in `closure3` (M6
-  margin 10%, clock rule taken off), and detailed routing left 795 violations after four iterations
-  (716 by sign-off), which LVS sees as 69 shorts and DRC as 10 failed rules. 408 of them lie in the
-  north-west control region. The stock M6 margin with the clock rule kept is not yet reached.
-- Timing. Setup -50.4 ps at SS (146 endpoints) and hold -8.0 ps at FF (21 endpoints) in `closure3`,
-  with 311 slew misses at SS. The repair on the routed database (`make route-repair`) now gets past
-  its repair and incremental routes but stops in the router with DRT-1231 on pins without an access
-  point; a third retry was going on when it was stopped for time.
-- Clocks. 274 clock pins over 60 ps at TT in `closure3`, where the clock nets are routed without
-  their non-default rule, and one port register (`core_reset_pipe[0]`) 0.8 ps over the port skew
-  bound. Gated and free registers are clocked within 6 ps of each other on average.
-- The late remap change. The script now changes 1.98% of placed instances on `closure3`'s final
-  database, but that database was not equivalent to the patched RTL in 246 registers, the corrected
-  script stopped with GRT-0703 in its setup repair, and nothing is routed or signed off
-  (`runs/eco_fit.rst`).
+- Routing. Run `closure3` left 795 router violations after four iterations (716 by sign-off, 69
+  LVS shorts, 10 failed DRC rules), most of them beside columns of clock buffers that the tree
+  builder had stacked for the save mover's 128 entry trees. Run `closure4` moves each such buffer
+  beside its most central load and lets the router run to its limit, and it routed without overflow
+  and without a router violation. Its sign-off drc, lvs and routing checks had not ended. The global
+  route still needs the M6 margin at 10%: at the platform's 25% it kept 612 overflowing cells.
+  The wider macro straps that remove the M7.W.3 markers (below) have been routed globally only
+  (`closure5`, 214 overflowing edges beside save-list bank 3, placement at another thread count).
+- Timing. Setup -59.7 ps at SS (176 endpoints), hold -7.1 ps at FF (9 endpoints) and 288 slew misses
+  at SS in `closure4` without the repair after routing. That repair stopped again with DRT-1231 in
+  the router on flops whose neighbours had not changed, so it now removes every signal wire after the
+  repair and routes the whole design again; that version has not yet run.
+- Clocks. 274 clock pins over 60 ps at TT in `closure3`, and one port register
+  (`core_reset_pipe[0]`) 0.8 ps over the port skew bound. The spread clock buffers of `closure4`
+  took the worst clock pin slew at SS on the placement estimate from 113.4 to 66.9 ps; its sign-off
+  clocks check had not ended.
+- DRC. The 222 M7.W.3 markers of `closure3` are the 0.192 um M7 pads of the stacks on the 0.216 um
+  macro straps. The straps are now 0.312 um (1.42% of drop in the flow's analysis), which no
+  sign-off has judged yet.
+- The late remap change. 2.95% of placed instances changed on `closure3`'s final database, which
+  failed equivalence in two read-data bits; the corrected script passes equivalence on the clock tree
+  database only, and nothing of the ECO is routed or signed off (`runs/eco_fit.rst`).
 - `make signoff` builds both designs and judges each with the command and the own checks; it has not
-  yet run to its end, since the repair after routing stops.
+  yet run to its end. The flow keeps a stage whose inputs are unchanged in content, so that a whole
+  run can go on from one day's results to the next (`scripts/stage_inputs.py`).
 - Release 1.0 is not made.
 - The cell count is more than twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its
   lowest allowed value. The placed block holds about 28,700 flops, most of them storage that the
