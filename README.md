@@ -6,10 +6,10 @@ queues, 16 waves a queue, 40 compute units, one 64-byte line a cycle in each dir
 block is one flat level, `bernina_cse`, in ASAP7 at 850 MHz, with 21 SRAM macros, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout](runs/final_closure3.png)
+![Routed layout](runs/final_closure4.png)
 
 The picture is the signal wiring on M4 (blue), M5 (red), M6 (green) and M7 (orange) of the final GDS
-of run `closure3` (`make gds-png`). M6 carries the horizontal wiring over the four datapath bands
+of run `closure4` (`make gds-png`), which the router left without a violation. M6 carries the horizontal wiring over the four datapath bands
 of staging slices in the south, and the save-list banks and descriptor table sit in the north. The
 figures below come from run `closure3` at commit `d32dca6` (sign-off of the final database of
 `base`, `runs/closure3.rst`) unless a row names another run. Run `closure4` (`runs/closure4.rst`)
