@@ -126,7 +126,8 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        router run to its limit, run ``closure4`` routed without overflow at global route (M6 at
        10%, clock rule on the trunk only) and without a violation after eight router iterations.
        With the platform's 25% on M6 the same tree kept 612 overflowing cells (M4 334, M6 243).
-       Open: no overflow at the stock M6 margin, and sign-off drc and lvs of ``closure4``
+       Its sign-off LVS found no short, and DRC failed on M7.W.3 at the power stacks alone (DR-20).
+       Open: no overflow at the stock M6 margin
    * - DR-11
      - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
      - minor

@@ -126,8 +126,18 @@ was written::
 Size, design, placement, structure, bench, coverage, crossings, equiv, grid, gatesim, mutants,
 macros, rtl, parasitics and corners passed, and the scan shift passed through all 16 chains with
 its faulty chains failing. Slack and slew are those of a database without the repair after
-routing, close to ``closure3``'s (-50.4 ps, 146 endpoints; 311 slew misses). The routing, clocks,
-drc, lvs and ir checks had not ended; their figures are not yet known.
+routing, close to ``closure3``'s (-50.4 ps, 146 endpoints; 311 slew misses). The ir check passed
+(static, over the supply pins on M9). The separate drc and lvs run gave::
+
+   FAIL  lvs          7 of 8 items passed
+         fail pending/*: nothing fails under the pending row bernina_cse:lvs: remove the row
+   OPEN  drc          3 of 4 items passed
+         fail rule/M7.W.3: 222 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (112.80, 125.77) ...
+
+LVS thus found no short or open (``closure3``: 69 shorts), and the pending row was removed. DRC
+failed on M7.W.3 alone, at the pads of the power stacks that the wider macro straps remove
+(``closure3``: 10 failing rules). The deck ran on 132 of the die's 660 windows, as it does by
+default. The routing and clocks checks had not ended when this record was written.
 
 Global route of the wider macro straps
 --------------------------------------

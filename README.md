@@ -35,7 +35,7 @@ these figures were written. The design is not signed off.
 | clock pin slew at TT | at most 60 ps | 274 of 28,634 pins over, worst 138.2 ps | `signoff run`, run `closure3` |
 | slew at SS | at most 320 ps | 311 pins over, worst 398.7 ps; 288 over, worst 436 ps in `closure4` | `signoff run`, runs `closure3` and `closure4` |
 | power at the workload | reported | 186.7 mW | `signoff run`, run `closure3` |
-| routing | no open or short, DRC clean | `closure3`: no overflow at global route (M6 margin 10%), 716 router violations after four iterations, 69 shorts in LVS, 10 DRC rules failed. `closure4`: no overflow, no router violation after eight iterations; DRC, LVS and the routing check not yet judged | `signoff run`, run `closure3`; router log, run `closure4` |
+| routing | no open or short, DRC clean | `closure3`: no overflow at global route (M6 margin 10%), 716 router violations after four iterations, 69 shorts in LVS, 10 DRC rules failed. `closure4`: no overflow, no router violation after eight iterations, LVS clean, DRC fails on M7.W.3 alone (222 markers at the power stacks), routing check not yet ended | `signoff run`, runs `closure3` and `closure4` |
 | outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
 | late remap change | at most 5% of placed instances changed | 2.95% (3,733 of 126,655) on the final database of `closure3` before detailed routing, but not equivalent in `rsp_rdata[2]` and `[5]`; the script corrected for that passes equivalence on the clock tree database (4.10% there, with slew buffers that the final database does not need); not routed | `runs/eco_fit.rst` |
 
@@ -77,7 +77,7 @@ Open:
   LVS shorts, 10 failed DRC rules), most of them beside columns of clock buffers that the tree
   builder had stacked for the save mover's 128 entry trees. Run `closure4` moves each such buffer
   beside its most central load and lets the router run to its limit, and it routed without overflow
-  and without a router violation. Its sign-off drc, lvs and routing checks had not ended. The global
+  and without a router violation. Its sign-off LVS is clean and its DRC fails on M7.W.3 alone (below); its routing check had not ended. The global
   route still needs the M6 margin at 10%: at the platform's 25% it kept 612 overflowing cells.
   The wider macro straps that remove the M7.W.3 markers (below) have been routed globally only
   (`closure5`, 214 overflowing edges beside save-list bank 3, placement at another thread count).
@@ -89,7 +89,7 @@ Open:
   (`core_reset_pipe[0]`) 0.8 ps over the port skew bound. The spread clock buffers of `closure4`
   took the worst clock pin slew at SS on the placement estimate from 113.4 to 66.9 ps; its sign-off
   clocks check had not ended.
-- DRC. The 222 M7.W.3 markers of `closure3` are the 0.192 um M7 pads of the stacks on the 0.216 um
+- DRC. The 222 M7.W.3 markers of `closure3` and `closure4` are the 0.192 um M7 pads of the stacks on the 0.216 um
   macro straps. The straps are now 0.312 um (1.42% of drop in the flow's analysis), which no
   sign-off has judged yet.
 - The late remap change. 2.95% of placed instances changed on `closure3`'s final database, which
