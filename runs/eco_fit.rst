@@ -290,3 +290,25 @@ ECO of ``228a6ee`` was not run on the final database. No ECO database is detaile
 final report, GDS or whole sign-off run exists for it. Routing, DRC, LVS, sign-off timing, IR drop
 and the ``frozen`` and ``goals`` checks of the ECO are not known. The ``goals`` check names the
 ``repaired`` database as the frozen start, which does not exist.
+
+On the final database of closure4
+---------------------------------
+
+The corrected script (main at ``245394d``, which holds ``228a6ee``) ran once more, on the final
+database of run ``closure4``, without routing the changed nets (``CSE_ECO_ROUTE=0``, 4 threads)::
+
+   [INFO FLW-1013] 3661 added, 794 removed, 22 resized, 7 moved: 4484 of 126927 placed cells (3.53%, limit 5%)
+   [INFO FLW-1014] demand_unit, 24 bits: worst setup slack at the slow corner 415.2 ps
+   [INFO FLW-1014] demand_unit, 24 bits: worst hold slack at the fast corner 82.4 ps
+   [INFO FLW-1014] command_unit, 6 bits: worst setup slack at the slow corner 165.8 ps
+   [INFO FLW-1014] command_unit, 6 bits: worst hold slack at the fast corner 119.3 ps
+   [INFO FLW-0977] ECO: setup -59.7 ps at the slow corner (167 endpoints), hold -7.1 ps at the fast corner (9 endpoints), 368 slew and 1 capacitance misses
+
+The worst setup and hold are the frozen design's own. ``signoff run signoff/bernina_cse_eco.toml
+--only equiv`` on the database that the script wrote passed::
+
+   PASS  equiv        6 of 6 items passed, 68 s
+
+The final report then stopped on a syntax error in the SPEF that the extraction wrote for the
+unrouted nets (STA-1670), so neither report nor GDS exists. The change is not routed, and the other
+checks of the ECO's configuration have not run on it.

@@ -37,7 +37,7 @@ these figures were written. The design is not signed off.
 | power at the workload | reported | 186.7 mW | `signoff run`, run `closure3` |
 | routing | no open or short, DRC clean | `closure3`: no overflow at global route (M6 margin 10%), 716 router violations after four iterations, 69 shorts in LVS, 10 DRC rules failed. `closure4`: no overflow, no router violation after eight iterations, LVS clean, DRC fails on M7.W.3 alone (222 markers at the power stacks), routing check not yet ended | `signoff run`, runs `closure3` and `closure4` |
 | outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
-| late remap change | at most 5% of placed instances changed | 2.95% (3,733 of 126,655) on the final database of `closure3` before detailed routing, but not equivalent in `rsp_rdata[2]` and `[5]`; the script corrected for that passes equivalence on the clock tree database (4.10% there, with slew buffers that the final database does not need); not routed | `runs/eco_fit.rst` |
+| late remap change | at most 5% of placed instances changed | 3.53% (4,484 of 126,927) on the final database of `closure4`, equivalent to the patched RTL by sign-off's equiv check, translation points met by 165.8 ps or more; changed nets not routed | `runs/eco_fit.rst` |
 
 Timing and power figures of paths and pins that touch the SRAM macros rest on their typical-only
 views and are estimates.
@@ -92,9 +92,9 @@ Open:
 - DRC. The 222 M7.W.3 markers of `closure3` and `closure4` are the 0.192 um M7 pads of the stacks on the 0.216 um
   macro straps. The straps are now 0.312 um (1.42% of drop in the flow's analysis), which no
   sign-off has judged yet.
-- The late remap change. 2.95% of placed instances changed on `closure3`'s final database, which
-  failed equivalence in two read-data bits; the corrected script passes equivalence on the clock tree
-  database only, and nothing of the ECO is routed or signed off (`runs/eco_fit.rst`).
+- The late remap change. The script changes 3.53% of placed instances on `closure4`'s final
+  database and passes sign-off's equivalence check there, but its changed nets are not yet routed,
+  and no other check of its configuration has run (`runs/eco_fit.rst`).
 - `make signoff` builds both designs and judges each with the command and the own checks; it has not
   yet run to its end. The flow keeps a stage whose inputs are unchanged in content, so that a whole
   run can go on from one day's results to the next (`scripts/stage_inputs.py`).
