@@ -149,3 +149,10 @@ report places in a handful of routing cells at x 80 to 100 um, y 140 to 180 um, 
 bank 3 above band 3, and none over the slices. After repair it had setup +0.2 ps, hold -20.2 ps at
 one endpoint and 86 slew misses. Its placement was made at 2 threads and so differs from
 ``closure4``'s, and the share of the straps in that overflow is not separated.
+
+Repair after routing
+--------------------
+
+``make route-repair`` in its new form (every signal wire removed after the repair, the design routed
+again globally and in detail) was started on this run's final database at 10 threads at 16:40 UTC,
+beside the sign-off run, and had not ended when this record was written.
