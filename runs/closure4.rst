@@ -155,4 +155,8 @@ Repair after routing
 
 ``make route-repair`` in its new form (every signal wire removed after the repair, the design routed
 again globally and in detail) was started on this run's final database at 10 threads at 16:40 UTC,
-beside the sign-off run, and had not ended when this record was written.
+beside the sign-off run, and had not ended when this record was written. Its reading of the routed
+database equals the sign-off's, and its repair took the same course as on ``closure3``::
+
+   [INFO FLW-0977] routed database: setup -59.7 ps at the slow corner (176 endpoints), hold -7.1 ps at the fast corner (9 endpoints), 296 slew and 0 capacitance misses
+   [INFO FLW-0990] round 1: 294 cells added or resized, 2247 nets routed again
