@@ -111,7 +111,8 @@ Sign-off of the final database
 ------------------------------
 
 ``make -k -j3 signoff-frozen FINAL_VARIANT=base SIGNOFF_ARGS=--record`` started on the final
-database of ``base`` at 16:00 UTC. The flow's final step had not written the GDS, so the run's drc
+database of ``base`` at 16:00 UTC. The final steps had run as ``make do-final``, which in this
+flow leaves out the GDS (``make final`` writes it), so the run's drc
 and lvs checks failed on the missing file, and both were started again in a run of their own
 (``--only drc,lvs``) once ``make do-gds`` had written it. The checks that had ended when this record
 was written::
