@@ -138,7 +138,15 @@ routing, close to ``closure3``'s (-50.4 ps, 146 endpoints; 311 slew misses). The
 LVS thus found no short or open (``closure3``: 69 shorts), and the pending row was removed. DRC
 failed on M7.W.3 alone, at the pads of the power stacks that the wider macro straps remove
 (``closure3``: 10 failing rules). The deck ran on 132 of the die's 660 windows, as it does by
-default. The routing and clocks checks had not ended when this record was written.
+default. The clocks check of the whole run then gave::
+
+   OPEN  clocks       13 of 16 items passed
+         fail port_skew/func/SS/clk: 0.063199 ns (at most 0.0588), core_reset_pipe[0]$_DFF_P_/CLK at 0.3969, mean 0.4601; 1 of 2325 port registers over
+         fail slew/func/TT: 118.4 ps (at most 60), u_save_mover/g_buffer[0].g_entry[19].lines[7]$_DFF_P_/CLK; 249 of 28634 pins over
+
+The routed entry trees still give their far registers more than the limit (``closure3``: 274 pins,
+worst 138.2 ps), so spreading the buffers was not enough for the clock pin slew. Exceptions,
+constrained and sdc passed. The routing check had not ended when this record was written.
 
 Global route of the wider macro straps
 --------------------------------------

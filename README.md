@@ -32,7 +32,7 @@ these figures were written. The design is not signed off.
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run`, run `closure3` |
 | SLVT share | at most 32% of cells | 11.6% of 127,947 cells | `make check-vt-share`, run `closure3` |
 | static IR drop | at most 2% per rail | 1.09% on VDD and on VSS | `signoff run`, run `closure3` |
-| clock pin slew at TT | at most 60 ps | 274 of 28,634 pins over, worst 138.2 ps | `signoff run`, run `closure3` |
+| clock pin slew at TT | at most 60 ps | 249 of 28,634 pins over, worst 118.4 ps (274 and 138.2 ps in `closure3`) | `signoff run`, run `closure4` |
 | slew at SS | at most 320 ps | 311 pins over, worst 398.7 ps; 288 over, worst 436 ps in `closure4` | `signoff run`, runs `closure3` and `closure4` |
 | power at the workload | reported | 186.7 mW | `signoff run`, run `closure3` |
 | routing | no open or short, DRC clean | `closure3`: no overflow at global route (M6 margin 10%), 716 router violations after four iterations, 69 shorts in LVS, 10 DRC rules failed. `closure4`: no overflow, no router violation after eight iterations, LVS clean, DRC fails on M7.W.3 alone (222 markers at the power stacks), routing check not yet ended | `signoff run`, runs `closure3` and `closure4` |
@@ -85,10 +85,9 @@ Open:
   at SS in `closure4` without the repair after routing. That repair stopped again with DRT-1231 in
   the router on flops whose neighbours had not changed, so it now removes every signal wire after the
   repair and routes the whole design again; that version has not yet run.
-- Clocks. 274 clock pins over 60 ps at TT in `closure3`, and one port register
-  (`core_reset_pipe[0]`) 0.8 ps over the port skew bound. The spread clock buffers of `closure4`
-  took the worst clock pin slew at SS on the placement estimate from 113.4 to 66.9 ps; its sign-off
-  clocks check had not ended.
+- Clocks. 249 clock pins over 60 ps at TT in `closure4` (worst 118.4 ps, on the save mover's entry
+  trees; 274 and 138.2 ps in `closure3`), and one port register (`core_reset_pipe[0]`) 4.4 ps over
+  the port skew bound.
 - DRC. The 222 M7.W.3 markers of `closure3` and `closure4` are the 0.192 um M7 pads of the stacks on the 0.216 um
   macro straps. The straps are now 0.312 um (1.42% of drop in the flow's analysis), which no
   sign-off has judged yet.
