@@ -4,6 +4,16 @@
 source [file join [file dirname [info script]] timing_summary.tcl]
 timing_summary "global route"
 
+# Margins of this repair. The sign-off of the routed databases of runs closure3 and closure4, on
+# extracted parasitics, read setup 48 and 58 ps worse than this repair had left it (-2.1 to -50.4 ps,
+# -1.3 to -59.7 ps), hold at FF 13 ps worse (+6.2 to -7.1 ps) and 311 and 288 pins over the slew
+# limit (worst 436 ps, 36% over) where this repair had left none. The repair here therefore aims
+# that far inside each limit. The clock tree step keeps the flow's margins.
+set ::env(SETUP_SLACK_MARGIN) 50
+set ::env(HOLD_SLACK_MARGIN) 25
+set ::env(SLEW_MARGIN) 25
+utl::info FLW 976 "margins at global route: setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps, slew $::env(SLEW_MARGIN)%"
+
 # slew, capacitance and fanout
 repair_design_helper
 global_route -start_incremental
