@@ -545,8 +545,11 @@ with the rule kept on the 20 trunk nets only, the global route ended without ove
 repairs end with overflow, stay until the bands route clean (Band crossings).
 
 Slew, capacitance, setup and hold are repaired after global routing with the parasitics of the
-global routes at both corners (``flow/post_global_route.tcl``). As after the clock tree, hold is
-repaired with a 10 ps margin and may use the HB delay cells. The flow's own repair at this step is left off, because it
+global routes at both corners (``flow/post_global_route.tcl``). The repair here aims 50 ps of
+setup, 25 ps of hold and 25% of the slew limit inside the limits, since the sign-off of the routed
+databases of runs ``closure3`` and ``closure4`` read setup 48 and 58 ps worse, hold at FF 13 ps worse
+and about 300 slew pins over where this repair had left none. As after the clock tree, hold repair
+may use the HB delay cells. The flow's own repair at this step is left off, because it
 would fix hold without the delay cells. Repaired cells are legalized and their nets routed again
 incrementally. Without ``CSE_ALLOW_OVERFLOW`` those routes stop on overflow, so the global route
 itself must then end without it.

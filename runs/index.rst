@@ -242,12 +242,12 @@ area without macros.
      - -
    * - clock buffers spread, router to its limit (``closure4``), from the placed database of ``closure3``
      - RTL ``94c9026``, flow ``3950df6`` (branch ``closure4``)
-     - final database of ``base``; sign-off running at the time of writing
+     - final database of ``base``; sign-off without its routing check's verdict
      - -59.7 at SS by sign-off (-1.3 at global route after repair)
      - -2,735
      - -7.1 at FF, 9 endpoints; 4,761 hold buffers at the tree
      - 0 (M6 margin 10%, clock rule on the 20 trunk nets)
-     - 0 router violations after eight iterations; drc and lvs not yet judged
+     - 0 router violations after eight iterations; LVS clean, DRC fails M7.W.3 alone (222 markers)
      - -
      - -
    * - wider macro straps to global route (``closure5``)
