@@ -39,6 +39,103 @@ proc tree_level {inst} {
   return $level
 }
 
+# Leaves wider than the clusters. The tree builder gave 1,019 of its leaf nets registers that
+# spread wider than its cluster diameter of 20 um (run closure6), most of them under the save mover's
+# entry gates, whose registers spread over about 41 x 72 um; the routed entry leaves of run closure4
+# gave 249 clock pins over the 60 ps slew limit at TT. Such a leaf is halved along its longer side
+# until every part spans at most 20 um, and each part gets a BUFx12 of its own on the leaf's input
+# net, so that the tree keeps its depth. The buffers are placed by the step below.
+set ::leaf_span_um 20.0
+set ::leaf_master BUFx12_ASAP7_75t_L
+
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  return $sinks
+}
+
+proc sinks_span {sinks} {
+  set xs [lmap s $sinks {lindex $s 0}]
+  set ys [lmap s $sinks {lindex $s 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc halve {sinks limit} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  lassign [sinks_span $sinks] dx dy
+  if {$dx <= $limit && $dy <= $limit} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit] [halve [lrange $sorted $half end] $limit]]
+}
+
+proc split_leaves {} {
+  set block [ord::get_db_block]
+  set limit [expr {int($::leaf_span_um * [$block getDbUnitsPerMicron])}]
+  set master [[ord::get_db] findMaster $::leaf_master]
+  set split 0
+  set added 0
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] && [[$inst getMaster] getType] eq "CORE" && [tree_level $inst] == 0} {
+      lappend leaves $inst
+    }
+  }
+  foreach inst $leaves {
+    set net [output_net $inst]
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || $input eq "NULL"} {
+      continue
+    }
+    set sinks [leaf_sinks $net]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set groups [halve $sinks $limit]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr split
+    $inst swapMaster $master
+    foreach group [lrange $groups 1 end] {
+      set index [incr ::leaf_split_count]
+      set buffer [odb::dbInst_create $block $master clkbuf_split_$index]
+      set output [odb::dbNet_create $block clknet_split_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      set first [lindex $group 0]
+      $buffer setLocation [lindex $first 0] [lindex $first 1]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  utl::info FLW 974 "$split leaf clock nets wider than $::leaf_span_um um split, $added buffers added"
+}
+set ::leaf_split_count 0
+split_leaves
+
 set block [ord::get_db_block]
 set buffers {}
 foreach inst [$block getInsts] {
