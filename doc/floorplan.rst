@@ -511,6 +511,19 @@ again (``flow/clock_spread.tcl``). On the clock tree database of run ``closure4`
 square from 42 to 20, and the worst clock pin slew at SS on the placement estimate from 113.4 to
 66.9 ps (91 pins over 60 ps to 5), with the hold buffers of both runs in place.
 
+The routed entry leaves of run ``closure4`` still gave 249 clock pins over the 60 ps limit at TT
+(worst 118.4 ps). The builder keeps each leaf to 20 registers but not to its 20 um diameter: on the
+clock tree database of run ``closure6`` 1,019 of its leaf nets had registers spread wider, most of
+them under the save mover's entry gates, and one leaf of a resume arbiter entry reached from x 72 to
+x 206 um. Before the buffers are moved, each such leaf is therefore halved along its longer side
+until every part spans at most 20 um, and each part gets a ``BUFx12`` of its own on the leaf's input
+net, so that the tree keeps its depth (``flow/clock_spread.tcl``). In the trial ``closure6_split``
+(the placed database of ``closure6``, clock tree at 4 threads) this split 1,020 leaves with 2,531
+buffers. At TT on the placement estimate the worst register clock pin slew went from 130.9 to
+22.9 ps and the pins over 30 ps from 869 to none; the hold buffers of the tree step went from 1,227
+to 2,216 and the spread of the ``clk`` insertion delay at SS from 214.4 to 242.8 ps. Its global
+route kept 20 overflowing edges where ``closure6`` kept 214, with 1.4% less wire.
+
 An SRAM tree of its own would be clocked well ahead of the registers the SRAMs exchange data with,
 so the SRAM clock pins (``clk``, and ``rclk`` and ``wclk`` on the staging slices) are taken off the
 clock before the tree is built (``flow/pre_cts.tcl``). Afterwards each is driven by a buffer of its
