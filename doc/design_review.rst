@@ -127,7 +127,10 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        10%, clock rule on the trunk only) and without a violation after eight router iterations.
        With the platform's 25% on M6 the same tree kept 612 overflowing cells (M4 334, M6 243).
        Its sign-off LVS found no short, and DRC failed on M7.W.3 at the power stacks alone (DR-20).
-       Open: no overflow at the stock M6 margin
+       Run ``closure6`` (0.312 um macro straps, built from an empty folder) kept 214 overflowing
+       edges beside save-list bank 3 at M6 10% and still routed without a violation after eight
+       iterations, with LVS and DRC clean; with leaf clock nets split at 20 um, run
+       ``closure6_split`` kept 20 at global route. Open: no overflow at the stock M6 margin
    * - DR-11
      - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
      - minor
@@ -229,8 +232,9 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        ``closure3``. They lie on the 0.192 um M7 pads of the stacks on the 0.216 um macro straps
        (traced on ``closure3``'s final database), and the straps are now 0.312 um, whose pads are
        0.288 um, at 1.42% of drop in the flow's analysis of ``closure3``'s placed design (floorplan
-       chapter, Power grid). Open: sign-off ``drc`` of a run with the wider straps, and their cost
-       in M5 tracks at global route
+       chapter, Power grid). In run ``closure6``, the first with the wider straps, sign-off ``drc``
+       passed with no failing rule and ``ir`` at 0.89% on VDD and 0.92% on VSS. Open: the straps'
+       share of that run's 214 overflowing edges beside save-list bank 3 at global route
    * - DR-21
      - The derivation of the grid's drop at a slice places the end stacks up to 3.2 um from the
        strap end where the script leaves 4.57 um, which gives about 7.6 mV instead of 6.4 mV

@@ -150,4 +150,41 @@ at 2 threads, and up to 28 GB of swap were in use.
 Sign-off of the final database
 ------------------------------
 
-SIGNOFF_SECTION
+``make -k -j3 signoff-frozen FINAL_VARIANT=base SIGNOFF_ARGS='--record -j 8'`` started on the final
+database of ``base`` (with its GDS, from ``make final``) at 22:07 UTC. The checks that had ended
+when this record was written::
+
+   PASS  lvs          7 of 7 items passed, 609 s
+   OPEN  electrical   7 of 13 items passed, 860 s
+         fail slew/func/SS: 61 pins over; worst u_regs/_6959_/A2 0.4424 ns (at most 0.32)
+         fail slew/func/TT: 16 pins over; worst u_regs/_6959_/A2 0.4379 ns (at most 0.32)
+         fail slew/func/FF: 18 pins over; worst u_regs/_6959_/A2 0.4404 ns (at most 0.32)
+   OPEN  slack        33 of 36 items passed, 867 s
+         fail setup/func/SS: -0.019462 ns (at least 0), u_drain_ctrl/queue_limit[2]$_DFF_P_/QN to u_drain_ctrl/state[3][0]$_DFFE_PP_/D; 5 of 59814 endpoints miss, by 0.04317 ns in all
+         fail hold/func/FF: -0.006311 ns (at least 0), u_drain_ctrl/table_lines[7]$_DFF_P_/QN to u_save_mover/g_buffer[0].g_entry[5].lines[7]$_DFF_P_/D; 14 of 59814 endpoints miss, by 0.02221 ns in all
+   PASS  ir           2 of 2 items passed, 1286 s
+   FAIL  drc          3 of 4 items passed, 1446 s
+         fail pending/*: nothing fails under the pending row bernina_cse:drc: remove the row
+   OPEN  clocks       14 of 16 items passed, 2851 s
+         fail slew/func/TT: 219.37 ps (at most 60), u_save_lists/held_wave[0]$_DFF_P_/CLK; 168 of 28634 pins over
+
+(the shift mode's slew, hold and clock slew items fail alike). Lock, size, placement, structure,
+design, bench, grid, crossings, equiv, coverage, gatesim, macros, parasitics, corners, power,
+mutants, rtl, exceptions, constrained and sdc passed, and the scan shift passed through all 16
+chains with its faulty chains failing.
+
+- DRC is clean: the 222 M7.W.3 markers of ``closure4`` are gone with the 0.312 um macro straps,
+  and no other rule fails. The drc pending row is removed.
+- LVS is clean again.
+- Setup went from -59.7 ps (176 endpoints) in ``closure4`` to -19.5 ps (5 endpoints), and the slew
+  misses at SS from 288 to 61, both from the margins of the repair at global routing and without
+  the repair after routing. Hold is -6.3 ps at FF (14 endpoints; ``closure4`` -7.1 ps, 9).
+- Port skew passes (``closure4``: 63.2 ps against 58.8 ps); the flow's own clock report on the
+  final database gives the port registers of ``clk`` 42.6 ps from their mean at SS.
+- Clock pin slew: 168 pins over 60 ps at TT (``closure4``: 249), but the worst is now 219.4 ps, on
+  the 13 ``held_wave`` registers of the save lists. Their leaf buffer stands at x 95.9 um, y 162.3
+  um, where the global route kept its overflow, and the registers spread over 31 x 27 um, wider
+  than the 20 um cluster diameter, so the leaf split of ``closure6_split`` cuts this leaf too.
+
+The routing check had not ended when this record was written, so there is no routing verdict and
+no ``runs/signoff.csv`` from this run yet.

@@ -260,3 +260,23 @@ area without macros.
      - -
      - -
      - -
+   * - from an empty build folder, wider macro straps, repair margins at global route (``closure6``)
+     - RTL ``94c9026``, flow ``73149b6``
+     - final database of ``base``; sign-off without its routing check's verdict
+     - -19.5 at SS by sign-off, 5 endpoints (-10.0 at global route after repair)
+     - -43
+     - -6.3 at FF, 14 endpoints; 1,227 hold buffers at the tree, 692 at global route
+     - 214 (M4 132, M6 72), beside bank 3; M6 margin 10%
+     - 0 router violations after eight iterations; LVS and DRC clean
+     - -
+     - -
+   * - leaf clock nets split at 20 um (``closure6_split``), from the placed database of ``closure6``
+     - RTL ``94c9026``, flow ``1d49850`` (branch ``clock-split``)
+     - global route with repair; tree at 4 threads, global route at 2
+     - +14.8 at global route after repair
+     - -
+     - +2.6 at FF; 2,216 hold buffers at the tree, 714 at global route
+     - 20 (M6 13, M4 5)
+     - -
+     - -
+     - -

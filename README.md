@@ -6,15 +6,15 @@ queues, 16 waves a queue, 40 compute units, one 64-byte line a cycle in each dir
 block is one flat level, `bernina_cse`, in ASAP7 at 850 MHz, with 21 SRAM macros, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout](runs/final_closure4.png)
+![Routed layout](runs/final_closure6.png)
 
 The picture is the signal wiring on M4 (blue), M5 (red), M6 (green) and M7 (orange) of the final GDS
-of run `closure4` (`make gds-png`), which the router left without a violation. M6 carries the horizontal wiring over the four datapath bands
-of staging slices in the south, and the save-list banks and descriptor table sit in the north. The
-figures below come from run `closure3` at commit `d32dca6` (sign-off of the final database of
-`base`, `runs/closure3.rst`) unless a row names another run. Run `closure4` (`runs/closure4.rst`)
-routed the same placed design without a router violation, and its sign-off had not ended when
-these figures were written. The design is not signed off.
+of run `closure6` (`make gds-png`), which the router left without a violation. M6 carries the
+horizontal wiring over the four datapath bands of staging slices in the south, and the save-list
+banks and descriptor table sit in the north. Run `closure6` built the design from an empty build
+folder at commit `73149b6` (`runs/closure6.rst`), and the figures below come from the sign-off of
+its final database of `base` unless a row names another run. That sign-off's routing check had not
+ended when these figures were written. The design is not signed off.
 
 ## Targets and results
 
@@ -25,18 +25,19 @@ these figures were written. The design is not signed off.
 | save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
 | restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
 | gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `94c9026` |
-| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,542 after synthesis, 127,947 placed, size check passes | `signoff run`, run `closure3` |
-| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -50.4 ps, 146 endpoints missed (-90.4 ps in `closure2`); -59.7 ps, 176 endpoints in `closure4`; no repair after routing in either | `signoff run`, runs `closure3` and `closure4`, extracted parasitics |
-| hold at FF | no violation | -8.0 ps, 21 endpoints (-38.7 ps in `closure2`); -7.1 ps, 9 endpoints in `closure4` | `signoff run`, runs `closure3` and `closure4` |
+| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,542 after synthesis, 129,268 in the final database, size check passes | `signoff run` and `make check-vt-share`, run `closure6` |
+| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -19.5 ps, 5 endpoints missed, TNS -43 ps (-59.7 ps and 176 endpoints in `closure4`); no repair after routing | `signoff run`, run `closure6`, extracted parasitics |
+| hold at FF | no violation | -6.3 ps, 14 endpoints (-7.1 ps, 9 endpoints in `closure4`) | `signoff run`, run `closure6` |
 | coverage | at least 90% of lines and branches | 99.8% of lines, 99.0% of branches | `signoff run --only coverage`, twelve bench runs |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run`, run `closure3` |
-| SLVT share | at most 32% of cells | 11.6% of 127,947 cells | `make check-vt-share`, run `closure3` |
-| static IR drop | at most 2% per rail | 1.09% on VDD and on VSS | `signoff run`, run `closure3` |
-| clock pin slew at TT | at most 60 ps | 249 of 28,634 pins over, worst 118.4 ps (274 and 138.2 ps in `closure3`) | `signoff run`, run `closure4` |
-| slew at SS | at most 320 ps | 311 pins over, worst 398.7 ps; 288 over, worst 436 ps in `closure4` | `signoff run`, runs `closure3` and `closure4` |
+| SLVT share | at most 32% of cells | 11.8% of 129,268 cells | `make check-vt-share`, run `closure6` |
+| static IR drop | at most 2% per rail | 0.89% on VDD, 0.92% on VSS | `signoff run`, run `closure6` |
+| clock pin slew at TT | at most 60 ps | 168 of 28,634 pins over, worst 219.4 ps on one leaf beside the global route's overflow (249 and 118.4 ps in `closure4`) | `signoff run`, run `closure6` |
+| port skew | registers on port paths within 5% of the period (58.8 ps) of the mean | passes (63.2 ps at one register in `closure4`) | `signoff run`, run `closure6` |
+| slew at SS | at most 320 ps | 61 pins over, worst 442.4 ps (288 over, worst 436 ps in `closure4`) | `signoff run`, run `closure6` |
 | power at the workload | reported | 186.7 mW | `signoff run`, run `closure3` |
-| routing | no open or short, DRC clean | `closure3`: no overflow at global route (M6 margin 10%), 716 router violations after four iterations, 69 shorts in LVS, 10 DRC rules failed. `closure4`: no overflow, no router violation after eight iterations, LVS clean, DRC fails on M7.W.3 alone (222 markers at the power stacks), routing check not yet ended | `signoff run`, runs `closure3` and `closure4` |
-| outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed | `doc/floorplan.rst`, run `place_base` |
+| routing | no open or short, DRC clean | `closure6`: 214 overflowing edges at global route beside save-list bank 3 (M6 margin 10%), no router violation after eight iterations, LVS clean, DRC clean; routing check not yet ended. `closure4`: LVS clean, DRC failed M7.W.3 (222 markers) | `signoff run`, runs `closure6` and `closure4` |
+| outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed, 50.2% in the final database | `doc/floorplan.rst`, run `place_base`; `make check-vt-share`, run `closure6` |
 | late remap change | at most 5% of placed instances changed | 3.53% (4,484 of 126,927) on the final database of `closure4`, equivalent to the patched RTL by sign-off's equiv check, translation points met by 165.8 ps or more; changed nets not routed | `runs/eco_fit.rst` |
 
 Timing and power figures of paths and pins that touch the SRAM macros rest on their typical-only
@@ -46,15 +47,16 @@ views and are estimates.
 
 The RTL is frozen at commit `94c9026`, with a die of 211.572 x 295.38 um (62,494 um2) from the 46%
 starting utilization (`doc/floorplan.rst`). The design is not signed off. The last whole run
-(`closure3`, `runs/closure3.rst`) built the design from an empty build folder at commit `d32dca6`
-to its final database and GDS. Its repair on the routed database stopped with DRT-1231 in the
-router, so `signoff run` and the project's own checks judged the final database of `base`, with
-`--record`, which wrote `runs/signoff.csv`. The verdict is SIGNOFF OPEN, with routing, drc, lvs,
-slack, clocks and electrical open. The project's own checks passed on that database. Every miss
-stands in `signoff/pending` with its figure and run. Run `closure4` took the placed database of
-`closure3` through the clock tree, routing and the final steps at the commit of its branch
-(`3950df6`), and its sign-off on the final database of `base` was still running when this was
-written (`runs/closure4.rst`).
+(`closure6`, `runs/closure6.rst`) built the design from an empty build folder at commit `73149b6`
+to its final database and GDS, and `signoff run` with `--record` and the project's own checks were
+run on the final database of `base`, since the repair after routing has not yet run to its end.
+When this was written every check of that run had ended but the routing check: lock, size,
+placement, structure, design, bench, grid, crossings, equiv, coverage, lvs, drc (its pending row
+removed), gatesim, macros, parasitics, corners, power, ir, mutants, rtl, exceptions, constrained
+and sdc pass, and slack, electrical and clocks are open. The project's own checks passed on that
+database. Every miss stands in `signoff/pending` with its figure and run. The flow at the head of
+main also splits leaf clock nets wider than 20 um (`flow/clock_spread.tcl`), which run
+`closure6_split` judged at the clock tree and global routing only.
 
 Closed: the specification and review table (DR-1 to DR-24, with DR-10, DR-20 to DR-22 open); every
 unit and all 21 macros at full size; the testbench and its reference model, written from the
@@ -62,8 +64,8 @@ specification, with twelve runs that pass on the RTL and both netlists, the rese
 domain among their cases, 99.8% of lines and 99.0% of branches covered and 29 of 30 and 19 of 20
 mutants caught; both modes' SDC; full scan with 16 chains, stitched again in clock-leaf order after
 the tree and never ending on a port register; a designed clock tree with placed clock gates; repair
-at global routing; the rtl check (every register pairs, runs `closure2` and `closure3`); the power grid (1.09% on
-each rail at sign-off, runs `closure2` and `closure3`); CI with the sign-off of the sources, the bench's figures and
+at global routing; the rtl check (every register pairs, runs `closure2`, `closure3` and `closure6`); the power grid (0.89% on
+VDD and 0.92% on VSS at sign-off, run `closure6`); DRC and LVS clean (run `closure6`); CI with the sign-off of the sources, the bench's figures and
 the flow through global placement; the late remap change as a patch with its own bench
 (`eco/remap.patch`, its function sign-off passes), the ECO script and its sign-off configuration;
 the hand-off views (`make views`) of `closure3`'s final database with its sign-off SPEF, read with
@@ -73,27 +75,25 @@ match flat timing at the ports within 3.3 ps (`runs/views_fix.rst`), and the int
 
 Open:
 
-- Routing. Run `closure3` left 795 router violations after four iterations (716 by sign-off, 69
-  LVS shorts, 10 failed DRC rules), most of them beside columns of clock buffers that the tree
-  builder had stacked for the save mover's 128 entry trees. Run `closure4` moves each such buffer
-  beside its most central load and lets the router run to its limit, and it routed without overflow
-  and without a router violation. Its sign-off LVS is clean and its DRC fails on M7.W.3 alone (below); its routing check had not ended. The global
-  route still needs the M6 margin at 10%: at the platform's 25% it kept 612 overflowing cells.
-  The wider macro straps that remove the M7.W.3 markers (below) have been routed globally only
-  (`closure5`, 214 overflowing edges beside save-list bank 3, placement at another thread count).
-- Timing. Setup -59.7 ps at SS (176 endpoints), hold -7.1 ps at FF (9 endpoints) and 288 slew misses
-  at SS in `closure4` without the repair after routing. That repair stopped again with DRT-1231 in
-  the router on flops whose neighbours had not changed, so it now removes every signal wire after the
-  repair and routes the whole design again; that version has not yet run.
-- Clocks. 249 clock pins over 60 ps at TT in `closure4` (worst 118.4 ps, on the save mover's entry
-  trees; 274 and 138.2 ps in `closure3`), and one port register (`core_reset_pipe[0]`) 4.4 ps over
-  the port skew bound.
-- DRC. The 222 M7.W.3 markers of `closure3` and `closure4` are the 0.192 um M7 pads of the stacks on the 0.216 um
-  macro straps. The straps are now 0.312 um (1.42% of drop in the flow's analysis), which no
-  sign-off has judged yet.
+- Routing. Run `closure6` routed without a router violation after eight iterations, and its LVS
+  and DRC are clean with the 0.312 um macro straps, which removed `closure4`'s 222 M7.W.3 markers.
+  Its global route kept 214 overflowing edges beside save-list bank 3 with the M6 margin at 10%
+  (design review row DR-10); at the platform's 25% the tree of `closure4` kept 612. With the leaf
+  split, the global route of `closure6_split` kept 20. The router peaked at 47.6 GB, over the target
+  of about 40 GB. The sign-off routing check of `closure6` had not ended when this was written.
+- Timing. Setup -19.5 ps at SS (5 endpoints), hold -6.3 ps at FF (14 endpoints) and 61 slew misses
+  at SS in `closure6`, after a repair at global routing that aims 50 ps, 25 ps and 25% inside the
+  limits (`closure4`: -59.7 ps, 176 endpoints; -7.1 ps; 288). The repair after routing, which
+  removes every signal wire after its repair and routes the whole design again, has not yet run to
+  its end.
+- Clocks. 168 clock pins over 60 ps at TT in `closure6` (worst 219.4 ps, on a leaf of 13 registers
+  spread over 31 x 27 um whose buffer stands where the global route kept its overflow; `closure4`:
+  249 and 118.4 ps). The leaf split now in the flow takes the worst pin at TT on the placement
+  estimate from 130.9 to 22.9 ps (`closure6_split`); it has not been routed. Port skew passes.
 - The late remap change. The script changes 3.53% of placed instances on `closure4`'s final
   database and passes sign-off's equivalence check there, but its changed nets are not yet routed,
-  and no other check of its configuration has run (`runs/eco_fit.rst`).
+  and no other check of its configuration has run (`runs/eco_fit.rst`). It has not been run on the
+  final database of `closure6`.
 - `make signoff` builds both designs and judges each with the command and the own checks; it has not
   yet run to its end. The flow keeps a stage whose inputs are unchanged in content, so that a whole
   run can go on from one day's results to the next (`scripts/stage_inputs.py`).
