@@ -200,7 +200,8 @@ signoff-frozen:
 signoff-eco:
 	$(MAKE) eco
 	$(MAKE) -k signoff-checks FLOW_VARIANT=eco FINAL_VARIANT=eco SCAN_ODB=$(WORK_HOME)/results/asap7/bernina_cse/eco/6_final.odb \
-	  SIGNOFF_CONFIG=signoff/bernina_cse_eco.toml SIGNOFF_DEFINES= SIGNOFF_OUT=build/signoff/eco
+	  SIGNOFF_CONFIG=signoff/bernina_cse_eco.toml SIGNOFF_DEFINES='-D frozen=$(FINAL_VARIANT)' \
+	  SIGNOFF_OUT=build/signoff/eco
 
 signoff-checks: signoff-command check-gates check-four-state-final check-vt-share check-vt-share-fault \
   clock-report
@@ -260,7 +261,7 @@ remap-points:
 # the eco variant, eco/eco.tcl brings its new and changed logic into the frozen database, and the
 # variant then gets its final report and GDS. The frozen design's results are only read.
 ECO_SOURCE ?= $(ROOT)/$(ECO_SRC)
-ECO_START ?= $(WORK_HOME)/results/asap7/bernina_cse/repaired/6_final.odb
+ECO_START ?= $(FINAL_RESULTS)/6_final.odb
 ECO_FROZEN_SYNTH ?= $(WORK_HOME)/results/asap7/bernina_cse/base/1_synth.odb
 ECO_RTL = $(ECO_SOURCE)/rtl/cse_pkg.sv $(filter-out %/cse_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))) \
   $(sort $(wildcard $(ECO_SOURCE)/rtl/macros/*.sv))

@@ -186,5 +186,6 @@ chains with its faulty chains failing.
   um, where the global route kept its overflow, and the registers spread over 31 x 27 um, wider
   than the 20 um cluster diameter, so the leaf split of ``closure6_split`` cuts this leaf too.
 
-The routing check had not ended when this record was written, so there is no routing verdict and
-no ``runs/signoff.csv`` from this run yet.
+The run went on to its end, and ``--record`` wrote ``runs/signoff.csv`` from it (setup -0.019462 ns,
+hold -0.006311 ns, 186.7 mW, 1.848 m of wire), which is committed. The machine that held the run was
+then shut down before its report was read, so the routing check's verdict of this run is not known.

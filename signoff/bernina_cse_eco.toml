@@ -108,9 +108,14 @@ names = ["qs_gang_data[32]", "qs_gang_data[33]", "qs_gang_data[34]", "qs_gang_da
 reason = "reserved bits of the gang request are ignored"
 
 # The ECO starts from the frozen design's routed and repaired database and keeps its ports, pin shapes,
-# pin order and outline.
+# pin order and outline. The flow variant of that database is a setting, so that the ECO can start
+# from the routed database of base while the repaired one is not built (make signoff-eco
+# FINAL_VARIANT=base gives -D frozen=base).
+[vars]
+frozen = "repaired"
+
 [frozen]
-start = "build/flow/results/asap7/bernina_cse/repaired/6_final.odb"
+start = "build/flow/results/asap7/bernina_cse/$frozen/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the late remap change is an ECO on the routed frozen database, which keeps the outline and pins fixed at RTL freeze"
 
