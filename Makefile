@@ -228,11 +228,19 @@ do-route do-5_2_route do-final do-gds:
 do-%:
 	$(ORFS) do-$*
 
-# Repair of the routed database of base with its extracted parasitics, routed again where it
-# changed, into the repaired variant, then its final report and GDS. It does not rebuild base, and
-# it is skipped while its record matches its inputs and the database that it starts from.
+# Repair of the routed database of base with its extracted parasitics, into the repaired variant,
+# then its final report and GDS: threshold-voltage swaps that change no wire, aimed at
+# VT_SETUP_MARGIN and VT_HOLD_MARGIN ps inside the limits, then REPAIR_ROUNDS rounds that add cells
+# and route the whole design again (none by default, since each takes as long as detailed
+# routing). It does not rebuild base, and it is skipped while its record matches its inputs and the
+# database that it starts from.
 REPAIR_START = $(WORK_HOME)/results/asap7/bernina_cse/base
-REPAIR_INPUTS = $(STAGE_INPUTS) --kind route-repair --start $(REPAIR_START)/6_final.odb \
+REPAIR_ROUNDS ?= 0
+VT_SETUP_MARGIN ?= 20
+VT_HOLD_MARGIN ?= 10
+REPAIR_INPUTS = $(STAGE_INPUTS) --kind route-repair --setting REPAIR_ROUNDS=$(REPAIR_ROUNDS) \
+  --setting VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) --setting VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
+  --start $(REPAIR_START)/6_final.odb \
   --start $(REPAIR_START)/6_final.sdc --start $(REPAIR_START)/6_final.spef
 .PHONY: route-repair route-repair-stage do-route-repair-stage
 route-repair:
@@ -244,6 +252,7 @@ route-repair-stage:
 
 do-route-repair-stage:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_repair.tcl CSE_REPAIR_START=$(REPAIR_START) \
+	  CSE_REPAIR_ROUNDS=$(REPAIR_ROUNDS) CSE_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) CSE_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
 	  RUN_LOG_NAME_STEM=6_0_route_repair NUM_CORES=$(ROUTE_CORES)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report

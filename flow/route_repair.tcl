@@ -1,5 +1,6 @@
-# The result is written as the fill stage of its own variant, so that the flow's final report and
-# GDS steps run on it as usual.
+# Repair of the routed database: threshold-voltage swaps, which change no wire, then any rounds of
+# repair that add cells and route the design again. The result is written as the fill stage of its
+# own variant, so that the flow's final report and GDS steps run on it as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] timing_summary.tcl]
@@ -16,6 +17,41 @@ foreach corner {slow fast} {
   read_spef -corner $corner $start/6_final.spef
 }
 timing_summary "routed database"
+
+# Threshold-voltage swaps first, which move no cell and change no wire (flow/vt_repair.tcl), aimed
+# at margins inside the limits since sign-off extracts the wires itself. Each set of swaps is
+# followed by reading the extracted parasitics again, which a swap takes off the cell's nets.
+source [file join [file dirname [info script]] vt_repair.tcl]
+set vt_repair::refresh [list apply {{spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}} $start/6_final.spef]
+set vt_setup_margin $::env(CSE_VT_SETUP_MARGIN)
+set vt_hold_margin $::env(CSE_VT_HOLD_MARGIN)
+utl::info FLW 1032 "threshold-voltage swaps aim at $vt_setup_margin ps of setup and $vt_hold_margin ps of hold"
+vt_repair::setup $vt_setup_margin $vt_hold_margin
+vt_repair::hold $vt_setup_margin $vt_hold_margin
+set channel [open $::env(REPORTS_DIR)/vt_repair.rpt w]
+puts $channel "# threshold-voltage swaps of the repair after routing: instance, old master, new master"
+foreach swap $vt_repair::record {
+  puts $channel [join $swap " "]
+}
+close $channel
+set slvt 0
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set flavour [vt_repair::flavour [[$inst getMaster] getName]]
+  if {$flavour ne ""} {
+    incr cells
+    if {$flavour eq "SL"} {
+      incr slvt
+    }
+  }
+}
+utl::info FLW 1033 [format "%d threshold-voltage swaps kept, %d undone; SLVT %d of %d standard cells (%.1f%%)" \
+  $vt_repair::swaps $vt_repair::undone $slvt $cells [expr {100.0 * $slvt / $cells}]]
+timing_summary "threshold-voltage swaps"
 
 # master and nets of every cell, to find what a round changes
 proc cell_connections {} {
@@ -76,8 +112,11 @@ proc destroy_wires {nets} {
   }
 }
 
-remove_fillers
 set block [ord::get_db_block]
+set rounds $::env(CSE_REPAIR_ROUNDS)
+if {$rounds > 0} {
+  remove_fillers
+}
 
 # the global router's layer margins and clock rules of the main flow
 source $::env(FASTROUTE_TCL)
@@ -85,10 +124,11 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set delay_cells [get_lib_cells HB*]
 define_process_corner -ext_model_index 0 X
 
+# Rounds of repair with new cells and new wires (CSE_REPAIR_ROUNDS, REPAIR_ROUNDS in the Makefile).
 # The router's estimate misses its own detours, so a later round repairs what the extraction of
 # the previous round's wires shows. Each round routes the whole design again from its first
-# iteration, so the flow gives one round (CSE_REPAIR_ROUNDS).
-set rounds $::env(CSE_REPAIR_ROUNDS)
+# iteration, which takes as long as the flow's detailed routing, so the Makefile gives none unless
+# asked, and the repair is then the threshold-voltage swaps above.
 for {set round 1} {$round <= $rounds} {incr round} {
   set before [cell_connections]
   global_route -start_incremental
@@ -220,7 +260,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
-filler_placement $::env(FILL_CELLS)
+if {$rounds > 0} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement -verbose
 
