@@ -117,7 +117,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make cell-count`, `make report-paths` | Cells by unit after synthesis, slack by class of path after placement. |
 | `make cts`, `make route`, `make final` | The clock tree with its repair, routing with repair after global routing, and the final database with its GDS. Routing and the steps after it run at 14 threads (`ROUTE_CORES`), the others at 8. Detailed routing needs about 62 GB of memory. |
 | `make do-cts`, `make do-route`, `make do-final`, `make do-gds` | One stage again on the results already built, whatever their dates and inputs. `make do-route-repair-stage FLOW_VARIANT=repaired` and `make do-eco-stage FLOW_VARIANT=eco` do the same for the repair after routing and the ECO. |
-| `make route-repair` | Repair of the routed database of `base` with its extracted parasitics, then the whole design routed again, globally and in detail, in one round (`CSE_REPAIR_ROUNDS`), into the `repaired` variant, then its final report and GDS. It is skipped while its inputs and the database of `base` are unchanged. |
+| `make route-repair` | Repair of the routed database of `base` with its extracted parasitics into the `repaired` variant: threshold-voltage swaps, which move no cell and change no wire, aimed at 20 ps of setup and 10 ps of hold inside the limits (`VT_SETUP_MARGIN`, `VT_HOLD_MARGIN`, `flow/vt_repair.tcl`), then `REPAIR_ROUNDS` rounds (none by default) that add cells and route the whole design again, then its final report and GDS. It is skipped while its inputs and the database of `base` are unchanged. |
 | `make clock-report`, `make remap-points` | Insertion delay and skew of both clocks at all, port and crossing registers; setup slack at the two translation points of the late remap. `CLOCK_STAGE` names the database (default `6_final`) of `FINAL_VARIANT` (default `repaired`). |
 | `make route-trial`, `make drc-png` | A global route of a placed database without the tree, with its use by layer and a picture, to judge a floorplan; the router's violations of one iteration by layer and region, with a picture. |
 | `make grid-drop` | The grid of `flow/pdn.tcl` built on the placed database, its static drop on both rails before routing, and the M6 and M7 tracks that it takes over each slice (`GRID_PDN=` judges the database's own grid). |
