@@ -75,3 +75,54 @@ The router's own peak was 47.7 GB (DRT-0267), in its first iteration, again over
 40 GB; the later iterations held 38 to 42 GB. A run of the project's CI and trials of the swap
 repair ran beside it at low priority, and up to 25 GB of swap were in use. The wire is 1.805 m
 against 1.848 m in ``closure6``.
+
+Repair after routing: threshold-voltage swaps
+---------------------------------------------
+
+The platform's R, L and SL flavours of a cell have the same outline, pins and routing obstructions
+in their LEF and differ only in their implant layers, so a swap moves no cell and changes no wire.
+``flow/vt_repair.tcl`` takes every cell on the data path of a setup endpoint within 20 ps one
+flavour faster, then every cell on the data path of a hold endpoint within 10 ps one flavour
+slower, and undoes every swap that then lies on a path within the other check's margin. Clock
+network cells, clock gates and macros are left alone. ``make route-repair`` ran it on the final
+database of ``base`` with that database's extracted parasitics, without a round that routes again
+(``REPAIR_ROUNDS`` 0), in 23 minutes with its final report and GDS.
+
+A trial on this run's clock tree database, with placement estimates, first showed the scan
+enable's hold endpoints 130 ps early after the setup swaps of their flops, and estimating the
+parasitics again put them back: a swap takes the parasitics off the nets of the swapped cell,
+through ``replace_cell`` and through the database's ``swapMaster`` alike. The script therefore
+reads the extracted parasitics again after each set of swaps and each set of undone swaps. With
+that, the trial took setup from -44.6 ps (80 endpoints) to +2.2 ps against a 40 ps aim and left
+hold unchanged before its hold swaps.
+
+On the routed database::
+
+   [INFO FLW-0977] routed database: setup -5.1 ps at the slow corner (2 endpoints), hold -5.2 ps at the fast corner (5 endpoints), 63 slew and 0 capacitance misses
+   [INFO FLW-1030] threshold-voltage swaps for setup, round 1: 93 cells faster, 0 undone for hold
+   [INFO FLW-1030] threshold-voltage swaps for setup, round 2: 6 cells faster, 0 undone for hold
+   [INFO FLW-1031] threshold-voltage swaps for hold, round 1: 36 cells slower, 0 undone for setup
+   [INFO FLW-1031] threshold-voltage swaps for hold, round 2: 3 cells slower, 0 undone for setup
+   [INFO FLW-1033] 138 threshold-voltage swaps kept, 0 undone; SLVT 43206 of 410330 standard cells (10.5%)
+   [INFO FLW-0977] threshold-voltage swaps: setup 22.4 ps at the slow corner (0 endpoints), hold -1.7 ps at the fast corner (2 endpoints), 63 slew and 0 capacitance misses
+
+Of the 138 swaps, 56 went from R to L and 43 from L to SL for setup, and 32 from L to R and 7
+from SL to L for hold (``reports/.../repaired/vt_repair.rpt``). The count of the last line takes
+in filler and tap cells, which have flavours too; the project's SLVT check counts its own way.
+
+The flow's figures on the routed database agree with sign-off's. ``signoff run ... -D variant=base
+--only slack,electrical,clocks`` on the final database of ``base`` (``build/signoff/base_timing``)::
+
+   fail setup/func/SS: -0.005066 ns (at least 0), u_save_mover/read_slot1[5]$_DFF_P_/QN to u_save_mover/read_address2[6]$_DFF_P_/D; 2 of 59814 endpoints miss, by 0.008195 ns in all
+   fail hold/func/FF: -0.005213 ns (at least 0), u_save_mover/line_address[35]$_DFF_P_/QN to u_save_mover/g_slot[41].stored[35]$_DFF_P_/D; 5 of 59814 endpoints miss, by 0.009586 ns in all
+   fail slew/func/SS: 61 pins over; worst u_restore_mover/_3837_/A 0.4004 ns (at most 0.32)
+   fail slew/func/TT: 13 pins over; worst u_save_ctx/_14809_/B 0.3771 ns (at most 0.32)
+   fail slew/func/FF: 16 pins over; worst u_save_ctx/_14809_/B 0.3731 ns (at most 0.32)
+
+Its worst hold path is a clock skew of 135 ps between two registers of the save mover: the
+capture register's clock goes through the clock gate of slot 41 and a last buffer,
+``clkbuf_2_2_0_u_save_mover/g_slot[41].slot_clk``, that takes 128.4 ps for three sinks, against
+about 25 ps for the other leaf buffers on the path. On the data path, the hold buffer and the
+inverter are already of the slowest flavour (R); the launching register and a buffer of 60 loads
+are L. The swaps took the flow's hold figure from -5.2 ps to -1.7 ps (2 endpoints); what is left
+needs a delay cell and a route, or that leaf built again.
