@@ -130,7 +130,10 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        Run ``closure6`` (0.312 um macro straps, built from an empty folder) kept 214 overflowing
        edges beside save-list bank 3 at M6 10% and still routed without a violation after eight
        iterations, with LVS and DRC clean; with leaf clock nets split at 20 um, run
-       ``closure6_split`` kept 20 at global route. Open: no overflow at the stock M6 margin
+       ``closure6_split`` kept 20 at global route. Run ``closure7`` (the leaf split, from an empty
+       folder) kept those 20 (M6 13, M4 5), routed without a violation after eight iterations at a
+       peak of 47.7 GB, and its sign-off routing, LVS and DRC checks pass. Open: no overflow at the
+       stock M6 margin, and the router's memory over the target of about 40 GB
    * - DR-11
      - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
      - minor

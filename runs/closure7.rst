@@ -126,3 +126,53 @@ about 25 ps for the other leaf buffers on the path. On the data path, the hold b
 inverter are already of the slowest flavour (R); the launching register and a buffer of 60 loads
 are L. The swaps took the flow's hold figure from -5.2 ps to -1.7 ps (2 endpoints); what is left
 needs a delay cell and a route, or that leaf built again.
+
+A second try of the stage (variant ``repaired2``) let a hold swap leave 5 ps of setup instead of
+20 ps, since the flow's figures matched sign-off's. It kept the same 138 swaps and the same hold
+of -1.7 ps at 2 endpoints, so the setup room was not what held the last misses; it was stopped
+before its final report, and the change was not kept. The launching register of the worst
+remaining hold path, ``u_save_mover/g_slot[85].stored[3]``, is still L after the swaps although R
+would slow it; why the hold swaps left it is not yet found.
+
+Sign-off of the repaired database
+---------------------------------
+
+``make -k -j3 signoff-frozen SIGNOFF_ARGS='--record -j 10'`` ran on the final database of
+``repaired`` (``build/signoff/full``) from 03:54 UTC, with the ECO beside it until its memory was
+needed (see below). Its last lines::
+
+   OPEN  electrical   7 of 13 items passed, 1765 s
+         fail slew/func/SS: 59 pins over; worst u_restore_mover/_3837_/A 0.4004 ns (at most 0.32)
+         fail slew/func/TT: 12 pins over; worst u_save_ctx/_14809_/B 0.3771 ns (at most 0.32)
+         fail slew/func/FF: 16 pins over; worst u_save_ctx/_14809_/B 0.3731 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed, 1774 s
+         fail hold/func/FF: -0.001661 ns (at least 0), u_save_mover/g_slot[85].stored[3]$_DFF_P_/QN to u_save_mover/g_slot[6].stored[16]$_DFF_P_/SI; 2 of 59814 endpoints miss, by 0.003204 ns in all
+   PASS  ir           2 of 2 items passed, 1880 s
+   FAIL  clocks       16 of 17 items passed, 4272 s
+         fail pending/*: nothing fails under the pending row bernina_cse:clocks: remove the row
+   FAIL  routing      6 of 7 items passed, 4581 s
+         fail pending/*: nothing fails under the pending row bernina_cse:routing: remove the row
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF FAIL bernina_cse (not signed off): 24 passed; failed: routing, clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(the shift mode's slew and hold items fail alike). Lock, size, placement, structure, design, bench,
+coverage, equiv, crossings, grid, gatesim, lvs, mutants, rtl, drc, power, macros, parasitics,
+corners, ir, exceptions, constrained, sdc and goals passed, and the project's own checks passed:
+the scan shift through all 16 chains, the four-state run, and the SLVT share of 11.2% of 136,375
+cells at 51.6% utilization, each with its failing case failing.
+
+- Setup is met: +22.4 ps at SS (``closure6``: -19.5 ps), from the swaps after routing.
+- Hold is -1.7 ps at FF at two scan inputs of the save mover, both behind gated leaves whose last
+  buffer is slow (above).
+- Clocks pass with their pending row removed: the worst register clock pin at TT is 32.7 ps
+  (``closure6``: 219.4 ps and 168 pins over 60 ps), and the port registers of ``clk`` lie within
+  41.2 ps of their mean at SS against 58.8 ps. The flow's clock report gives ``clk`` an insertion
+  delay spread of 190.5 ps at SS over all 28,533 registers.
+- Routing passes with its pending row removed: 0 opens, 0 shorts and 0 rule violations over
+  137,971 nets. LVS and DRC pass.
+- 59 pins miss the slew limit at SS (``closure6``: 61). 41 are one scan enable net in the restore
+  mover, ``u_restore_mover/net41154``: the hold buffer ``u_restore_mover/hold41157``, a BUFx2,
+  drives 40 scan enable pins of the stage registers at 378 to 388 ps.
+- IR drop: 0.89% on VDD and 0.92% on VSS. Power 187.0 mW. Wire 1.805 m and 1,922,525 vias.
+
+``--record`` wrote ``runs/signoff.csv`` from this run.

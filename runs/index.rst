@@ -280,3 +280,13 @@ area without macros.
      - -
      - -
      - -
+   * - leaf clock nets split at 20 um, threshold-voltage swaps after routing (``closure7``)
+     - RTL ``94c9026``, flow ``581a6a3``, swaps ``60bfd1c``
+     - final database of ``repaired``; whole sign-off with ``--record``
+     - +22.4 at SS by sign-off after the swaps (-5.1 before them; +14.8 at global route after repair)
+     - 0
+     - -1.7 at FF, 2 endpoints; 2,216 hold buffers at the tree, 714 at global route
+     - 20 (M6 13, M4 5); M6 margin 10%
+     - 0 router violations after eight iterations; routing, LVS and DRC pass
+     - 136,375
+     - 22,519

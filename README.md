@@ -6,15 +6,16 @@ queues, 16 waves a queue, 40 compute units, one 64-byte line a cycle in each dir
 block is one flat level, `bernina_cse`, in ASAP7 at 850 MHz, with 21 SRAM macros, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout](runs/final_closure6.png)
+![Routed layout](runs/final_closure7.png)
 
 The picture is the signal wiring on M4 (blue), M5 (red), M6 (green) and M7 (orange) of the final GDS
-of run `closure6` (`make gds-png`), which the router left without a violation. M6 carries the
-horizontal wiring over the four datapath bands of staging slices in the south, and the save-list
-banks and descriptor table sit in the north. Run `closure6` built the design from an empty build
-folder at commit `73149b6` (`runs/closure6.rst`), and the figures below come from the sign-off of
-its final database of `base` unless a row names another run. That sign-off's routing check had not
-ended when these figures were written. The design is not signed off.
+of run `closure7` after its repair (`make gds-png FLOW_VARIANT=repaired`), which the router left
+without a violation. M6 carries the horizontal wiring over the four datapath bands of staging
+slices in the south, and the save-list banks and descriptor table sit in the north. Run `closure7`
+built the design from an empty build folder at commit `581a6a3`, and its repair after routing, by
+threshold-voltage swaps that change no wire, ran at commit `60bfd1c` (`runs/closure7.rst`). The
+figures below come from the sign-off of its repaired final database (`build/signoff/full`, with
+`--record`) unless a row names another run. The design is not signed off.
 
 ## Targets and results
 
@@ -25,19 +26,19 @@ ended when these figures were written. The design is not signed off.
 | save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
 | restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026` |
 | gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `94c9026` |
-| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,542 after synthesis, 129,268 in the final database, size check passes | `signoff run` and `make check-vt-share`, run `closure6` |
-| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack -19.5 ps, 5 endpoints missed, TNS -43 ps (-59.7 ps and 176 endpoints in `closure4`); no repair after routing | `signoff run`, run `closure6`, extracted parasitics |
-| hold at FF | no violation | -6.3 ps, 14 endpoints (-7.1 ps, 9 endpoints in `closure4`) | `signoff run`, run `closure6` |
+| cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,542 after synthesis, 136,375 in the final database, size check passes | `signoff run` and `make check-vt-share`, run `closure7` |
+| core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack +22.4 ps after the swaps (-5.1 ps at 2 endpoints before them; -19.5 ps in `closure6`) | `signoff run`, run `closure7`, extracted parasitics |
+| hold at FF | no violation | -1.7 ps, 2 endpoints, both scan inputs (-5.2 ps and 5 endpoints before the swaps; -6.3 ps in `closure6`) | `signoff run`, run `closure7` |
 | coverage | at least 90% of lines and branches | 99.8% of lines, 99.0% of branches | `signoff run --only coverage`, twelve bench runs |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run`, run `closure3` |
-| SLVT share | at most 32% of cells | 11.8% of 129,268 cells | `make check-vt-share`, run `closure6` |
-| static IR drop | at most 2% per rail | 0.89% on VDD, 0.92% on VSS | `signoff run`, run `closure6` |
-| clock pin slew at TT | at most 60 ps | 168 of 28,634 pins over, worst 219.4 ps on one leaf beside the global route's overflow (249 and 118.4 ps in `closure4`) | `signoff run`, run `closure6` |
-| port skew | registers on port paths within 5% of the period (58.8 ps) of the mean | passes (63.2 ps at one register in `closure4`) | `signoff run`, run `closure6` |
-| slew at SS | at most 320 ps | 61 pins over, worst 442.4 ps (288 over, worst 436 ps in `closure4`) | `signoff run`, run `closure6` |
-| power at the workload | reported | 186.7 mW | `signoff run`, run `closure3` |
-| routing | no open or short, DRC clean | `closure6`: 214 overflowing edges at global route beside save-list bank 3 (M6 margin 10%), no router violation after eight iterations, LVS clean, DRC clean; routing check not yet ended. `closure4`: LVS clean, DRC failed M7.W.3 (222 markers) | `signoff run`, runs `closure6` and `closure4` |
-| outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed, 50.2% in the final database | `doc/floorplan.rst`, run `place_base`; `make check-vt-share`, run `closure6` |
+| SLVT share | at most 32% of cells | 11.2% of 136,375 cells | `make check-vt-share`, run `closure7` |
+| static IR drop | at most 2% per rail | 0.89% on VDD, 0.92% on VSS | `signoff run`, run `closure7` |
+| clock pin slew at TT | at most 60 ps | worst 32.7 ps, no pin over (168 over and 219.4 ps in `closure6`, before the leaf split) | `signoff run`, run `closure7` |
+| port skew | registers on port paths within 5% of the period (58.8 ps) of the mean | 41.2 ps at SS, no register over | `signoff run`, run `closure7` |
+| slew at SS | at most 320 ps | 59 pins over, worst 400.4 ps, 41 of them on one scan enable net of 40 loads driven by a BUFx2 hold buffer (61 in `closure6`, 288 in `closure4`) | `signoff run`, run `closure7` |
+| power at the workload | reported | 187.0 mW | `signoff run`, run `closure7` |
+| routing | no open or short, DRC clean | `closure7`: 20 overflowing edges at global route (M6 margin 10%), no router violation after eight iterations; routing check passes (0 opens, 0 shorts, 0 rule violations of 137,971 nets), LVS clean, DRC clean | `signoff run`, run `closure7` |
+| outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed, 51.6% in the final database | `doc/floorplan.rst`, run `place_base`; `make check-vt-share`, run `closure7` |
 | late remap change | at most 5% of placed instances changed | 3.53% (4,484 of 126,927) on the final database of `closure4`, equivalent to the patched RTL by sign-off's equiv check, translation points met by 165.8 ps or more; changed nets not routed | `runs/eco_fit.rst` |
 
 Timing and power figures of paths and pins that touch the SRAM macros rest on their typical-only
@@ -47,25 +48,27 @@ views and are estimates.
 
 The RTL is frozen at commit `94c9026`, with a die of 211.572 x 295.38 um (62,494 um2) from the 46%
 starting utilization (`doc/floorplan.rst`). The design is not signed off. The last whole run
-(`closure6`, `runs/closure6.rst`) built the design from an empty build folder at commit `73149b6`
-to its final database and GDS, and `signoff run` with `--record` and the project's own checks were
-run on the final database of `base`, since the repair after routing has not yet run to its end.
-When this was written every check of that run had ended but the routing check: lock, size,
-placement, structure, design, bench, grid, crossings, equiv, coverage, lvs, drc (its pending row
-removed), gatesim, macros, parasitics, corners, power, ir, mutants, rtl, exceptions, constrained
-and sdc pass, and slack, electrical and clocks are open. The project's own checks passed on that
-database. Every miss stands in `signoff/pending` with its figure and run. The flow at the head of
-main also splits leaf clock nets wider than 20 um (`flow/clock_spread.tcl`), which run
-`closure6_split` judged at the clock tree and global routing only.
+(`closure7`, `runs/closure7.rst`) built the design from an empty build folder at commit `581a6a3`
+to its final database and GDS, with every leaf clock net wider than 20 um split; the repair after
+routing (`make route-repair`, threshold-voltage swaps only) made the `repaired` variant, and
+`signoff run` with `--record` and the project's own checks were run on its final database with
+`make signoff-frozen`. Lock, size, placement, structure, design, bench, grid, crossings, equiv,
+coverage, lvs, drc, gatesim, macros, parasitics, corners, power, ir, mutants, rtl, exceptions,
+constrained, sdc, goals, clocks and routing pass; slack (hold alone) and electrical are open. The
+run's verdict was SIGNOFF FAIL only because the pending rows of clocks and routing had nothing left
+to fail under them; those rows are removed, so the same database now reads SIGNOFF OPEN. The
+project's own checks passed on that database. Every miss stands in `signoff/pending` with its
+figure and run.
 
 Closed: the specification and review table (DR-1 to DR-24, with DR-10, DR-20 to DR-22 open); every
 unit and all 21 macros at full size; the testbench and its reference model, written from the
 specification, with twelve runs that pass on the RTL and both netlists, the reset entry of each
 domain among their cases, 99.8% of lines and 99.0% of branches covered and 29 of 30 and 19 of 20
 mutants caught; both modes' SDC; full scan with 16 chains, stitched again in clock-leaf order after
-the tree and never ending on a port register; a designed clock tree with placed clock gates; repair
-at global routing; the rtl check (every register pairs, runs `closure2`, `closure3` and `closure6`); the power grid (0.89% on
-VDD and 0.92% on VSS at sign-off, run `closure6`); DRC and LVS clean (run `closure6`); CI with the sign-off of the sources, the bench's figures and
+the tree and never ending on a port register; a designed clock tree with placed clock gates and split leaves, whose clock pin slew and port skew
+pass at sign-off (run `closure7`); repair at global routing and by threshold-voltage swaps after
+routing, which meets setup (run `closure7`); the rtl check (every register pairs, runs `closure2`, `closure3` and `closure6`); the power grid (ir passes at
+sign-off, runs `closure6` and `closure7`); DRC and LVS clean (runs `closure6` and `closure7`); CI with the sign-off of the sources, the bench's figures and
 the flow through global placement; the late remap change as a patch with its own bench
 (`eco/remap.patch`, its function sign-off passes), the ECO script and its sign-off configuration;
 the hand-off views (`make views`) of `closure3`'s final database with its sign-off SPEF, read with
@@ -75,21 +78,16 @@ match flat timing at the ports within 3.3 ps (`runs/views_fix.rst`), and the int
 
 Open:
 
-- Routing. Run `closure6` routed without a router violation after eight iterations, and its LVS
-  and DRC are clean with the 0.312 um macro straps, which removed `closure4`'s 222 M7.W.3 markers.
-  Its global route kept 214 overflowing edges beside save-list bank 3 with the M6 margin at 10%
-  (design review row DR-10); at the platform's 25% the tree of `closure4` kept 612. With the leaf
-  split, the global route of `closure6_split` kept 20. The router peaked at 47.6 GB, over the target
-  of about 40 GB. The sign-off routing check of `closure6` had not ended when this was written.
-- Timing. Setup -19.5 ps at SS (5 endpoints), hold -6.3 ps at FF (14 endpoints) and 61 slew misses
-  at SS in `closure6`, after a repair at global routing that aims 50 ps, 25 ps and 25% inside the
-  limits (`closure4`: -59.7 ps, 176 endpoints; -7.1 ps; 288). The repair after routing, which
-  removes every signal wire after its repair and routes the whole design again, has not yet run to
-  its end.
-- Clocks. 168 clock pins over 60 ps at TT in `closure6` (worst 219.4 ps, on a leaf of 13 registers
-  spread over 31 x 27 um whose buffer stands where the global route kept its overflow; `closure4`:
-  249 and 118.4 ps). The leaf split now in the flow takes the worst pin at TT on the placement
-  estimate from 130.9 to 22.9 ps (`closure6_split`); it has not been routed. Port skew passes.
+- Routing. Run `closure7` routed without a router violation after eight iterations, and its
+  sign-off routing, LVS and DRC checks pass. Its global route still kept 20 overflowing edges
+  (M6 13, M4 5) with the M6 margin at 10%, below the platform's default (design review row DR-10;
+  `closure6`: 214), and the router peaked at 47.7 GB, over the target of about 40 GB.
+- Timing. Hold -1.7 ps at FF at 2 scan inputs and 59 slew misses at SS in `closure7` after the
+  swaps; setup is met. The worst hold path is a skew of 88 ps between two gated leaves of the save
+  mover, whose capture leaf buffer takes 76.2 ps for three sinks; 41 of the slew misses are one
+  scan enable net of 40 loads driven by a BUFx2 hold buffer. Both need new cells and a route,
+  which the swaps do not make; the repair rounds that route the whole design again
+  (`REPAIR_ROUNDS`) have not run to their end.
 - The late remap change. The script changes 3.53% of placed instances on `closure4`'s final
   database and passes sign-off's equivalence check there, but its changed nets are not yet routed,
   and no other check of its configuration has run (`runs/eco_fit.rst`). It has not been run on the
