@@ -176,3 +176,26 @@ cells at 51.6% utilization, each with its failing case failing.
 - IR drop: 0.89% on VDD and 0.92% on VSS. Power 187.0 mW. Wire 1.805 m and 1,922,525 vias.
 
 ``--record`` wrote ``runs/signoff.csv`` from this run.
+
+The late remap ECO on the repaired database
+-------------------------------------------
+
+``make eco ROUTE_CORES=4`` started at 03:56 UTC on the repaired final database, beside the
+sign-off, with the patched RTL synthesized earlier in the session::
+
+   [INFO FLW-1002] 687 register, macro and output pins with new logic, 293 new registers, 0 registers removed
+   [INFO FLW-1004] 3178 gates copied from the ECO netlist
+   [INFO FLW-1022] 1820 of 3477 new cells lie in the area beside the banks
+   [INFO FLW-1013] 3649 added, 796 removed, 7 resized, 1 moved: 4453 of 135115 placed cells (3.30%, limit 5%)
+   [INFO FLW-1014] demand_unit, 24 bits: worst setup slack at the slow corner 402.4 ps
+   [INFO FLW-1014] demand_unit, 24 bits: worst hold slack at the fast corner 62.7 ps
+   [INFO FLW-1014] command_unit, 6 bits: worst setup slack at the slow corner 136.9 ps
+   [INFO FLW-1014] command_unit, 6 bits: worst hold slack at the fast corner 75.4 ps
+   [INFO FLW-0977] ECO: setup -42.0 ps at the slow corner (154 endpoints), hold -5.2 ps at the fast corner (3 endpoints), 237 slew and 0 capacitance misses
+
+The last line times the changed nets on placement estimates and the others on the frozen
+extraction, before any of them is routed. The incremental global route of the 5,957 changed nets
+ended, and detailed routing at 4 threads then grew to 63 GB (39 GB resident and 23.5 GB in swap)
+within its first iteration, while the sign-off's routing check needed memory too. The ECO was
+stopped at 04:48 and ended at 05:10 without a database, so its changed nets are still not routed,
+and no check of its configuration ran on this run.

@@ -39,7 +39,7 @@ figures below come from the sign-off of its repaired final database (`build/sign
 | power at the workload | reported | 187.0 mW | `signoff run`, run `closure7` |
 | routing | no open or short, DRC clean | `closure7`: 20 overflowing edges at global route (M6 margin 10%), no router violation after eight iterations; routing check passes (0 opens, 0 shorts, 0 rule violations of 137,971 nets), LVS clean, DRC clean | `signoff run`, run `closure7` |
 | outline | 1.4 to 1, 46% starting utilization | die 211.572 x 295.38 um, 46.0% after synthesis, 46.3% placed, 51.6% in the final database | `doc/floorplan.rst`, run `place_base`; `make check-vt-share`, run `closure7` |
-| late remap change | at most 5% of placed instances changed | 3.53% (4,484 of 126,927) on the final database of `closure4`, equivalent to the patched RTL by sign-off's equiv check, translation points met by 165.8 ps or more; changed nets not routed | `runs/eco_fit.rst` |
+| late remap change | at most 5% of placed instances changed | 3.30% (4,453 of 135,115) on the repaired database of `closure7`, translation points met by 136.9 ps or more, changed nets not routed; equivalent to the patched RTL by sign-off's equiv check on `closure4` | `runs/closure7.rst`, `runs/eco_fit.rst` |
 
 Timing and power figures of paths and pins that touch the SRAM macros rest on their typical-only
 views and are estimates.
@@ -56,7 +56,8 @@ routing (`make route-repair`, threshold-voltage swaps only) made the `repaired` 
 coverage, lvs, drc, gatesim, macros, parasitics, corners, power, ir, mutants, rtl, exceptions,
 constrained, sdc, goals, clocks and routing pass; slack (hold alone) and electrical are open. The
 run's verdict was SIGNOFF FAIL only because the pending rows of clocks and routing had nothing left
-to fail under them; those rows are removed, so the same database now reads SIGNOFF OPEN. The
+to fail under them. Those rows are removed, so every check that failed in that run is now on the
+pending list; the command was not run again after the removal. The
 project's own checks passed on that database. Every miss stands in `signoff/pending` with its
 figure and run.
 
@@ -88,10 +89,12 @@ Open:
   scan enable net of 40 loads driven by a BUFx2 hold buffer. Both need new cells and a route,
   which the swaps do not make; the repair rounds that route the whole design again
   (`REPAIR_ROUNDS`) have not run to their end.
-- The late remap change. The script changes 3.53% of placed instances on `closure4`'s final
-  database and passes sign-off's equivalence check there, but its changed nets are not yet routed,
-  and no other check of its configuration has run (`runs/eco_fit.rst`). It has not been run on the
-  final database of `closure6`.
+- The late remap change. On the repaired database of `closure7` the script changes 3.30% of placed
+  instances (4,453 of 135,115) and leaves both translation points 136.9 ps or more inside setup,
+  but its detailed routing, run beside the sign-off at 4 threads, reached 63 GB in its first
+  iteration and was stopped, so its changed nets are still not routed and no check of its
+  configuration ran there (`runs/closure7.rst`). Its equivalence check passed on `closure4`'s
+  database (`runs/eco_fit.rst`).
 - `make signoff` builds both designs and judges each with the command and the own checks; it has not
   yet run to its end. The flow keeps a stage whose inputs are unchanged in content, so that a whole
   run can go on from one day's results to the next (`scripts/stage_inputs.py`).
