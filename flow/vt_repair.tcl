@@ -38,35 +38,35 @@ proc vt_repair::renamed {master flavour} {
   return [regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$flavour"]
 }
 
-# output pins of the cells on the data part of a path. The path's pins run from its endpoint back
-# through the launching register to the clock source, so the clock network's pins are left out.
+# output pins, as database pins, of the cells on the data part of a path. The path's pins run from
+# its endpoint back through the launching register to the clock source, so the clock network's pins
+# are left out. A pin is taken to the database by the timing graph's own map: its printed name
+# escapes the brackets of register names, which the database's name lookup does not find, so that
+# no register was ever swapped in run closure7.
 proc vt_repair::data_outputs {path} {
-  set block [ord::get_db_block]
   set outputs {}
   foreach pin [[$path path] pins] {
     if {[sta::is_clock $pin] || [get_property $pin direction] ne "output"} {
       continue
     }
-    set name [get_full_name $pin]
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
       continue
     }
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock] || [regexp {^ICG} [$master getName]]} {
       continue
     }
-    lappend outputs $name
+    lappend outputs $iterm
   }
   return $outputs
 }
 
-# swaps the cell of an output pin one step in the given direction; returns the old master or ""
-proc vt_repair::step {pin_name direction} {
+# swaps the cell of a database output pin one step in the given direction; returns the old master or ""
+proc vt_repair::step {iterm direction} {
   variable faster
   variable slower
-  set block [ord::get_db_block]
-  set inst [[$block findITerm $pin_name] getInst]
+  set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
   set flavour [flavour $master]
   if {$flavour eq ""} {
@@ -84,8 +84,8 @@ proc vt_repair::step {pin_name direction} {
   return $master
 }
 
-proc vt_repair::undo {pin_name master} {
-  set inst [[[ord::get_db_block] findITerm $pin_name] getInst]
+proc vt_repair::undo {iterm master} {
+  set inst [$iterm getInst]
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
@@ -140,9 +140,8 @@ proc vt_repair::undo_culprits {delay margin changed_name} {
 proc vt_repair::keep {changed} {
   variable swaps
   variable record
-  set block [ord::get_db_block]
   dict for {pin old} $changed {
-    set inst [[$block findITerm $pin] getInst]
+    set inst [$pin getInst]
     lappend record [list [$inst getName] $old [[$inst getMaster] getName]]
     incr swaps
   }
