@@ -127,12 +127,23 @@ inverter are already of the slowest flavour (R); the launching register and a bu
 are L. The swaps took the flow's hold figure from -5.2 ps to -1.7 ps (2 endpoints); what is left
 needs a delay cell and a route, or that leaf built again.
 
-A second try of the stage (variant ``repaired2``) let a hold swap leave 5 ps of setup instead of
-20 ps, since the flow's figures matched sign-off's. It kept the same 138 swaps and the same hold
-of -1.7 ps at 2 endpoints, so the setup room was not what held the last misses; it was stopped
-before its final report, and the change was not kept. The launching register of the worst
-remaining hold path, ``u_save_mover/g_slot[85].stored[3]``, is still L after the swaps although R
-would slow it; why the hold swaps left it is not yet found.
+A second try of the stage let a hold swap leave 5 ps of setup instead of 20 ps, since the flow's
+figures matched sign-off's. It kept the same 138 swaps and the same hold of -1.7 ps at 2
+endpoints, so the setup room was not what held the last misses; it was stopped before its final
+report, and the change was not kept. The launching register of the worst remaining hold path,
+``u_save_mover/g_slot[85].stored[3]``, was still L after the swaps although R would slow it. The
+cause was in the script: it took each path pin to the database by its printed name, which escapes
+the brackets of register names (``g_slot\[85\]``), and the database's lookup by name found no
+such pin, so no register was ever a candidate, for setup or for hold. Commit ``bc70da9`` takes
+each pin to the database by the timing graph's own map. Run again on the same routed database of
+``base`` (variant ``repaired2``)::
+
+   [INFO FLW-1030] threshold-voltage swaps for setup, round 1: 102 cells faster, 0 undone for hold
+   [INFO FLW-1030] threshold-voltage swaps for setup, round 2: 7 cells faster, 0 undone for hold
+   [INFO FLW-1031] threshold-voltage swaps for hold, round 1: 108 cells slower, 0 undone for setup
+   [INFO FLW-1031] threshold-voltage swaps for hold, round 2: 2 cells slower, 0 undone for setup
+   [INFO FLW-1033] 219 threshold-voltage swaps kept, 0 undone; SLVT 43216 of 410330 standard cells (10.5%)
+   [INFO FLW-0977] threshold-voltage swaps: setup 22.4 ps at the slow corner (0 endpoints), hold 5.2 ps at the fast corner (0 endpoints), 63 slew and 0 capacitance misses
 
 Sign-off of the repaired database
 ---------------------------------
@@ -199,3 +210,22 @@ ended, and detailed routing at 4 threads then grew to 63 GB (39 GB resident and 
 within its first iteration, while the sign-off's routing check needed memory too. The ECO was
 stopped at 04:48 and ended at 05:10 without a database, so its changed nets are still not routed,
 and no check of its configuration ran on this run.
+
+Sign-off of the repair with the fixed swaps (``repaired2``)
+------------------------------------------------------------
+
+``signoff run signoff/bernina_cse.toml -D variant=repaired2 --only slack,electrical,lvs -j 12``
+(``build/signoff/repaired2``) on the final database of ``repaired2``, whose swaps were made by the
+script of commit ``bc70da9``::
+
+   OPEN  electrical   7 of 13 items passed, 966 s
+         fail slew/func/SS: 59 pins over; worst u_restore_mover/_3837_/A 0.4004 ns (at most 0.32)
+   FAIL  slack        36 of 37 items passed, 968 s
+         fail pending/*: nothing fails under the pending row bernina_cse:slack: remove the row
+   PASS  lvs          7 of 7 items passed, 1040 s
+
+Setup is +22.4 ps at SS (``u_regs/held_addr[5]`` to ``u_regs/rsp_rdata[12]``) and hold +7.2 ps at
+FF (the same scan hop of the save mover that missed by 1.7 ps before), in both modes, so the slack
+pending row is removed. The swaps change no wire, and LVS passes on the swapped netlist; the other
+checks were not run on this database, and ``runs/signoff.csv`` keeps the whole run on
+``repaired``.

@@ -290,3 +290,13 @@ area without macros.
      - 0 router violations after eight iterations; routing, LVS and DRC pass
      - 136,375
      - 22,519
+   * - the swaps reaching registers (``closure7``, variant ``repaired2``), from the routed database of ``base``
+     - RTL ``94c9026``, flow ``581a6a3``, swaps ``bc70da9``
+     - final database of ``repaired2``; sign-off of slack, electrical and lvs only
+     - +22.4 at SS by sign-off
+     - 0
+     - +7.2 at FF
+     - 20 (M6 13, M4 5); M6 margin 10%
+     - LVS passes; no wire changed
+     - -
+     - -
