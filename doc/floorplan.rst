@@ -213,8 +213,8 @@ Every cell is therefore padded by two sites on each side in global placement and
 legalization (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``, ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``).
 With the padding, run ``closure3`` routed globally without overflow, and detailed routing left 795
 violations after four iterations, none over the slices and 561 in the north control region
-(``runs/route_closure3_drc3.png``). The repair after routing legalizes its new cells with the same
-padding.
+(``runs/route_closure3_drc3.png``). The repair after routing swaps threshold-voltage flavours, which
+moves no cell; its optional rounds that add cells legalize them with the same padding.
 
 Pins
 ----

@@ -212,7 +212,8 @@ output, so a chain inverts at every flop, and the table gives the polarity from 
 must be held at 0 in functional operation.
 
 The chains below are traced on the clock tree database named above (28,634 scan flops). The
-repair after routing adds buffers and no flops, but a rebuilt database is stitched afresh, so the
+repair after routing swaps threshold-voltage flavours and, in its optional rounds, adds buffers,
+but no flops; a rebuilt database is stitched afresh, so the
 lengths must be taken from the routed database that is handed off.
 
 .. list-table::
