@@ -35,9 +35,22 @@ if {[catch {repair_timing_helper -hold -max_passes 2 -max_buffer_percent $::env(
 }
 set_dont_use $delay_cells
 
+# slew, capacitance and fanout again, after the hold repair. In run closure7 the hold repair above
+# left 43 slew misses at this stage's estimate (none before it), and sign-off read 59 at SS on the
+# routed database: 41 were one scan enable net, on which a BUFx2 hold buffer drove 40 scan enable
+# pins of the restore mover. This second pass resizes or buffers such drivers before the routes are
+# made, on the global routes of the hold buffers; it keeps the margin above, and the summary after it
+# shows what it did to hold.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+timing_summary "global route after hold repair"
+repair_design_helper
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
 check_placement -verbose
 
 # guides and estimate of the repaired routes, for the reports that read this stage
