@@ -563,22 +563,31 @@ setup, 25 ps of hold and 25% of the slew limit inside the limits, since the sign
 databases of runs ``closure3`` and ``closure4`` read setup 48 and 58 ps worse, hold at FF 13 ps worse
 and about 300 slew pins over where this repair had left none. As after the clock tree, hold repair
 may use the HB delay cells. The flow's own repair at this step is left off, because it
-would fix hold without the delay cells. Repaired cells are legalized and their nets routed again
-incrementally. Without ``CSE_ALLOW_OVERFLOW`` those routes stop on overflow, so the global route
-itself must then end without it.
+would fix hold without the delay cells. The order is slew, capacitance and fanout, then setup, then
+hold, then slew, capacitance and fanout once more on the global routes of the hold buffers: in run
+``closure7``, which had no second pass, the hold repair left 43 slew misses at this step's
+estimate, and sign-off read 59 at SS on the routed database, 41 of them on one scan enable net on
+which a ``BUFx2`` hold buffer drove 40 loads. Repaired cells are legalized and their nets routed
+again incrementally after each pass. Without ``CSE_ALLOW_OVERFLOW`` those routes stop on overflow,
+so the global route itself must then end without it.
 
 The routed database of ``base`` is repaired once more by ``make route-repair``, which ``make
-signoff`` runs after the flow (``flow/route_repair.tcl``). It reads the parasitics extracted from
-the routed database for both corners and repairs slew and capacitance, then setup, then hold with
-the HB delay cells. A hold endpoint that the repair leaves gets an ``HB1xp67`` cell ahead of it
-where its setup slack is at least 80 ps. New and resized cells are legalized while every other cell
-is locked. Every net on a pin whose connection changed loses its wires and is routed again, globally
-and then in detail with the router's default iteration limit, and a checkpoint
-(``6_0_route_repair_grt.odb``) is written ahead of the router. If the router stops on a pin without
-an access point (DRT-1231), the wires of the nets that its message names are removed too and it
-runs again. The new routes are then extracted and repaired again, for at most three rounds, or
-until nothing misses. The result is the ``repaired`` variant, whose final database sign-off and the
-project's own checks judge. The stage's run time on a route without overflow is not yet known.
+signoff`` runs after the flow (``flow/route_repair.tcl``), with the parasitics extracted from the
+routed database for both corners. It first swaps threshold-voltage flavours
+(``flow/vt_repair.tcl``): every cell on the data path of a setup endpoint within
+``VT_SETUP_MARGIN`` (20 ps) goes one flavour faster, every cell on the data path of a hold endpoint
+within ``VT_HOLD_MARGIN`` (10 ps) one flavour slower, and a swap that then leaves a path within the
+other check's margin is undone. The platform's R, L and SL flavours of a cell share outline, pins
+and routing obstructions, so a swap moves no cell and changes no wire; clock network cells, clock
+gates and macros are left alone. A swap takes the parasitics off the swapped cell's nets, so the
+extracted parasitics are read again after each set of swaps. ``REPAIR_ROUNDS`` (0 by default) adds
+rounds of repair with new cells after the swaps: slew and capacitance, setup, then hold with the HB
+delay cells and an ``HB1xp67`` ahead of each endpoint left where its setup slack is 80 ps or more, new and resized cells legalized with every other cell locked, and every net on a pin
+whose connection changed routed again, globally and in detail (checkpoint
+``6_0_route_repair_grt.odb``); a router stop on a pin without an access point (DRT-1231) removes the
+wires of the nets that its message names and runs it again. Each round takes about as long as
+detailed routing, and none has run to its end on the whole design. The result is the ``repaired``
+variant, whose final database sign-off and the project's own checks judge.
 
 Rebuilds
 --------
