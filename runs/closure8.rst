@@ -1,0 +1,96 @@
+Run closure8: a second slew pass after the hold repair at global route
+======================================================================
+
+The machine that held run ``closure7`` was replaced, so this run again builds the design from an
+empty build folder, with ``make signoff SIGNOFF_ARGS='--record -j 10'`` at commit ``f6cb60e`` (RTL
+``94c9026``) in a clean clone: synthesis, floorplan, placement and the clock tree at 8 threads
+(``NUM_CORES``), global routing with its repair, detailed routing and the final steps at 14
+(``ROUTE_CORES``). Against ``closure7`` it changes one thing, chosen from that run's sign-off: the
+repair at global route (``flow/post_global_route.tcl``) routes the hold buffers incrementally and
+then repairs slew, capacitance and fanout a second time, since the hold repair had left 43 slew
+misses at that stage's estimate and sign-off read 59 slew misses at SS on the routed database, 41
+of them on one scan enable net on which a ``BUFx2`` hold buffer drove 40 loads. The patched RTL of
+the late remap change was synthesized beside the run (``make eco-source eco-synth``).
+
+This machine ran every stage slower than the one of ``closure7`` at the same thread counts (the
+clock tree 2.1 times, the setup repair at global route 2.3 times), so the run did not reach its
+sign-off within the working session. This record holds what it reached; the stages up to global
+routing repeat ``closure7``'s figures, as they should at the same thread counts.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - ``closure7`` (min)
+     - Notes
+   * - synthesis
+     - 8.2
+     - 5.6
+     - beside the ECO's synthesis
+   * - floorplan and placement
+     - 21.2
+     - 13.4
+     - global placement 11.3
+   * - clock tree and repair after it
+     - 52.6
+     - 25.6
+     - 1,020 leaves split with 2,531 buffers, 2,216 hold buffers, as in ``closure7``
+   * - global routing and its repair
+     - 165.9
+     - 104.1
+     - routing 14.8, slew 15.1, setup 58.2, hold to its buffer cap, second slew pass 1.3
+   * - detailed routing
+     - running at the end of the session
+     - 89.7
+     - started 18:44 UTC
+
+Global routing
+--------------
+
+The global route kept the 20 overflowing edges of ``closure7`` (M2 1, M4 5, M6 13, M7 1) with the
+M6 margin at 10%. From the stage log (``logs/asap7/bernina_cse/base/5_1_grt.log``)::
+
+   [INFO FLW-0977] global route: setup -212.8 ps at the slow corner (1403 endpoints), hold -36.3 ps at the fast corner (315 endpoints), 486 slew and 0 capacitance misses
+   [INFO FLW-0976] margins at global route: setup 50 ps, hold 25 ps, slew 25%
+   [INFO RSZ-0038] Inserted 711 buffers in 403 nets.
+   Took 906 seconds: repair_design -verbose -slew_margin 25
+   [INFO RSZ-0051] Resized 804 instances: 113 up, 0 up match, 0 down, 691 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   Took 3493 seconds: repair_timing -setup_margin 50 -hold_margin 25 -repair_tns 100 -setup -verbose
+   [INFO RSZ-0046] Found 22499 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 714 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   [WARNING FLW-0978] hold repair stopped: RSZ-0060
+   [INFO FLW-0977] global route after hold repair: setup 14.8 ps at the slow corner (0 endpoints), hold 2.6 ps at the fast corner (0 endpoints), 43 slew and 0 capacitance misses
+   [INFO RSZ-0038] Inserted 24 buffers in 19 nets.
+   Took 77 seconds: repair_design -verbose -slew_margin 25
+   [INFO FLW-0977] global route repaired: setup 19.6 ps at the slow corner (0 endpoints), hold 2.6 ps at the fast corner (0 endpoints), 0 slew and 0 capacitance misses
+
+The line after the hold repair equals the last line of ``closure7``'s stage. The second pass took
+the 43 slew misses at this estimate to none with 24 buffers in 19 nets, left hold at 2.6 ps and
+raised setup from 14.8 to 19.6 ps; the design holds 136,399 cells after it (136,375 in
+``closure7``). Whether the routed database keeps the slew limit is judged only by the sign-off of
+the next routed run. The 18 slew misses of ``closure7`` off the scan enable net were not traced
+back to this stage's estimate, so some of them may stay.
+
+The hold repair's own iterations show where the 714 buffers went. From about iteration 1,800 to
+its cap it worked on one endpoint, the scan enable of ``u_restore_mover/credits_owed[3]``, whose
+hold slack stayed at 2.4 ps against the 25 ps margin while a buffer was added in each iteration,
+as runs ``route_closure1`` and ``closure2`` had shown at other endpoints. Those buffers lie on the
+scan enable nets of the restore mover, which is where ``closure7``'s ``BUFx2`` hold buffer drove 40
+loads. The second slew pass repairs what they leave; that the hold repair spends about half of its
+buffers on one endpoint within its margin is a weakness of this stage that stays open, with two
+ways to remove it: a hold margin at this stage nearer the 13 ps by which sign-off has read hold
+worse, now that the threshold-voltage swaps after routing take what is left, or scan enable
+endpoints left out of this repair once their hold slack is positive.
+
+What was not run
+----------------
+
+Detailed routing, the final steps, the repair after routing, both sign-off configurations and the
+remap ECO did not run to their end in this session, so no figure of the routed design comes from
+this run. The README's figures remain those of ``closure7``.

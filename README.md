@@ -60,7 +60,10 @@ nothing left to fail under them, and those rows are removed. The swaps of that r
 register through a fault of the script's pin lookup; with the fault fixed (commit `bc70da9`), the
 same stage on the same routed database (variant `repaired2`) meets hold at +7.2 ps and setup at
 +22.4 ps by `signoff run --only slack,electrical,lvs`, so the slack row is removed too. Electrical
-is the one check left open in `signoff/pending`; no whole sign-off has run on `repaired2`. The
+is the one check left open in `signoff/pending`; no whole sign-off has run on `repaired2`. Run
+`closure8` (commit `f6cb60e`, `runs/closure8.rst`) builds the design again from an empty build
+folder with a second slew pass after the hold repair at global route; it reached detailed routing,
+and none of its routed figures is in this README. The
 project's own checks passed on that database. Every miss stands in `signoff/pending` with its
 figure and run.
 
@@ -87,9 +90,14 @@ Open:
   (M6 13, M4 5) with the M6 margin at 10%, below the platform's default (design review row DR-10;
   `closure6`: 214), and the router peaked at 47.7 GB, over the target of about 40 GB.
 - Electrical. 59 slew misses at SS in `closure7`; 41 of them are one scan enable net of 40 loads
-  driven by a BUFx2 hold buffer that a hold repair added after its slew repair. It needs new cells
-  and a route, which the swaps do not make; the repair rounds that route the whole design again
-  (`REPAIR_ROUNDS`) have not run to their end.
+  driven by a BUFx2 hold buffer that a hold repair added after its slew repair. The repair at
+  global route now repairs slew a second time after its hold repair (commit `f6cb60e`): in run
+  `closure8` (`runs/closure8.rst`) that pass took the 43 slew misses of the stage's estimate to
+  none with 24 buffers, with hold unchanged at +2.6 ps and setup from +14.8 to +19.6 ps. That
+  run's detailed routing, repair after routing and sign-off had not ended when this was written,
+  so the routed figure is not yet measured. The same log shows the hold repair there spending
+  its iterations from about the 1,800th to its buffer cap on one scan enable endpoint whose slack
+  stayed at 2.4 ps, inside its 25 ps margin; that weakness is open.
 - Hold. Hold at FF is +7.2 ps only on `repaired2`, judged by a partial sign-off;
   its worst path runs between two gated leaves of the save mover with 88 ps of skew, whose capture
   leaf buffer takes 76.2 ps for three sinks.
