@@ -88,6 +88,15 @@ ways to remove it: a hold margin at this stage nearer the 13 ps by which sign-of
 worse, now that the threshold-voltage swaps after routing take what is left, or scan enable
 endpoints left out of this repair once their hold slack is positive.
 
+Detailed routing
+----------------
+
+Detailed routing started at 18:44 UTC at 14 threads. Its first iteration took 43.4 minutes and
+left 67,375 violations (``closure7``: 66,723), its second 61.9 minutes and 12,630 (12,619); the
+router's peak was 47.7 GB (DRT-0267), as in ``closure7``, on a machine of 48 GB, with 22 to 24 GB of
+swap in use from the first iteration on, which slowed the later iterations. The third iteration was
+running at 20:52 UTC, the last reading taken for this record.
+
 What was not run
 ----------------
 
