@@ -44,9 +44,9 @@ Stage times
      - 104.1
      - routing 14.8, slew 15.1, setup 58.2, hold to its buffer cap, second slew pass 1.3
    * - detailed routing
-     - running at the end of the session
+     - 164.3
      - 89.7
-     - started 18:44 UTC
+     - nine iterations to no violation, peak 47.7 GB with swap in use
 
 Global routing
 --------------
@@ -94,12 +94,23 @@ Detailed routing
 Detailed routing started at 18:44 UTC at 14 threads. Its first iteration took 43.4 minutes and
 left 67,375 violations (``closure7``: 66,723), its second 61.9 minutes and 12,630 (12,619); the
 router's peak was 47.7 GB (DRT-0267), as in ``closure7``, on a machine of 48 GB, with 22 to 24 GB of
-swap in use from the first iteration on, which slowed the later iterations. The third iteration was
-running at 20:52 UTC, the last reading taken for this record.
+swap in use from the first iteration on, which slowed the later iterations. It ended without a
+violation after nine iterations, one more than ``closure7``, in 2 h 44 min (``5_2_route.log``)::
+
+   iteration   0       1       2       3    4   5  6  7  8
+   violations  67,375  12,630  10,142  397  15  8  7  7  0
+
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1804046 um.
+   Total number of vias = 1921471.
+   Elapsed time: 2:44:18[h:]min:sec. CPU time: user 111145.55 sys 3878.29 (1166%). Peak memory: 48812980KB.
+
+The filler, final report and GDS steps followed, and the final database of ``base`` was written at
+21:41 UTC. The repair after routing then started; its figures and the sign-off are not in this
+record.
 
 What was not run
 ----------------
 
-Detailed routing, the final steps, the repair after routing, both sign-off configurations and the
-remap ECO did not run to their end in this session, so no figure of the routed design comes from
-this run. The README's figures remain those of ``closure7``.
+The repair after routing, both sign-off configurations and the remap ECO did not run to their end
+in this session, so no sign-off figure of the routed design comes from this run. The README's figures remain those of ``closure7``.

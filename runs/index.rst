@@ -302,11 +302,11 @@ area without macros.
      - -
    * - second slew pass after the hold repair at global route (``closure8``), from an empty build folder
      - RTL ``94c9026``, flow ``f6cb60e``
-     - global route and its repair; detailed routing running at the end of the session
+     - final database of ``base``; no sign-off yet
      - +19.6 at SS by the stage's estimate after repair (+14.8 before the second pass)
      - 0
      - +2.6 at FF by the estimate; 2,216 hold buffers at the tree, 714 at global route
      - 20 (M6 13, M4 5); M6 margin 10%
-     - -
+     - 0 router violations after nine iterations
      - 136,399 after global route
      - -
