@@ -62,8 +62,9 @@ same stage on the same routed database (variant `repaired2`) meets hold at +7.2 
 +22.4 ps by `signoff run --only slack,electrical,lvs`, so the slack row is removed too. Electrical
 is the one check left open in `signoff/pending`; no whole sign-off has run on `repaired2`. Run
 `closure8` (commit `f6cb60e`, `runs/closure8.rst`) builds the design again from an empty build
-folder with a second slew pass after the hold repair at global route; it reached detailed routing,
-and none of its routed figures is in this README. The
+folder with a second slew pass after the hold repair at global route; it routed without a router
+violation after nine iterations and wrote its final database, but its repair after routing and its
+sign-off had not ended, and none of its sign-off figures is in this README. The
 project's own checks passed on that database. Every miss stands in `signoff/pending` with its
 figure and run.
 
@@ -94,8 +95,8 @@ Open:
   global route now repairs slew a second time after its hold repair (commit `f6cb60e`): in run
   `closure8` (`runs/closure8.rst`) that pass took the 43 slew misses of the stage's estimate to
   none with 24 buffers, with hold unchanged at +2.6 ps and setup from +14.8 to +19.6 ps. That
-  run's detailed routing, repair after routing and sign-off had not ended when this was written,
-  so the routed figure is not yet measured. The same log shows the hold repair there spending
+  run routed without a router violation, but its repair after routing and sign-off had not ended
+  when this was written, so the routed slew figure is not yet measured. The same log shows the hold repair there spending
   its iterations from about the 1,800th to its buffer cap on one scan enable endpoint whose slack
   stayed at 2.4 ps, inside its 25 ps margin; that weakness is open.
 - Hold. Hold at FF is +7.2 ps only on `repaired2`, judged by a partial sign-off;
