@@ -106,8 +106,15 @@ violation after nine iterations, one more than ``closure7``, in 2 h 44 min (``5_
    Elapsed time: 2:44:18[h:]min:sec. CPU time: user 111145.55 sys 3878.29 (1166%). Peak memory: 48812980KB.
 
 The filler, final report and GDS steps followed, and the final database of ``base`` was written at
-21:41 UTC. The repair after routing then started; its figures and the sign-off are not in this
-record.
+21:41 UTC. The repair after routing then started, and its first line gives the flow's timing of
+the routed database with its extracted parasitics, which in ``closure7`` agreed with sign-off's
+(``6_0_route_repair.log`` of variant ``repaired``)::
+
+   [INFO FLW-0977] routed database: setup -9.9 ps at the slow corner (2 endpoints), hold -16.0 ps at the fast corner (8 endpoints), 0 slew and 0 capacitance misses
+
+By this reading the routed design has no slew miss, against 63 at the same point of ``closure7``;
+setup is 4.8 ps and hold 10.8 ps worse than there, before the threshold-voltage swaps. The swaps'
+result and the sign-off are not in this record.
 
 What was not run
 ----------------
