@@ -299,13 +299,23 @@ eco-stage:
 	$(ECO_STAGE_INPUTS) current --stage eco; status=$$?; \
 	  if [ $$status -eq 1 ]; then $(MAKE) do-eco-stage; else exit $$status; fi
 
+# The edits and their global routes (eco/eco.tcl, into 6_0_eco_grt.odb), then the detailed route in
+# a session of its own (eco/eco_route.tcl), which do-eco-route also runs alone on that database.
+.PHONY: do-eco-edit do-eco-route
 do-eco-stage:
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco.tcl CSE_ECO_START=$(ECO_START) CSE_ECO_FROZEN_SYNTH=$(ECO_FROZEN_SYNTH) \
-	  CSE_ECO_MODULES='$(ECO_MODULES)' RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=$(ROUTE_CORES)
+	$(MAKE) do-eco-edit
+	$(MAKE) do-eco-route
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report
 	$(ORFS) do-gds NUM_CORES=$(ROUTE_CORES)
 	$(ECO_STAGE_INPUTS) record --stage eco
+
+do-eco-edit:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco.tcl CSE_ECO_START=$(ECO_START) CSE_ECO_FROZEN_SYNTH=$(ECO_FROZEN_SYNTH) \
+	  CSE_ECO_MODULES='$(ECO_MODULES)' RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=$(ROUTE_CORES)
+
+do-eco-route:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route NUM_CORES=$(ROUTE_CORES)
 
 # Hand-off views of the frozen design and of the ECO, each into build/views/NAME. The SPEF is the
 # sign-off run's own extraction of the same database, and the Liberty models and the SDC are timed

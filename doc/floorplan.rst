@@ -589,6 +589,23 @@ wires of the nets that its message names and runs it again. Each round takes abo
 detailed routing, and none has run to its end on the whole design. The result is the ``repaired``
 variant, whose final database sign-off and the project's own checks judge.
 
+The late remap ECO
+------------------
+
+``make eco`` applies the change to the repaired final database in two sessions. ``eco/eco.tcl``
+copies the patched logic into the database, places the new and resized cells beside the save-list
+banks with every other cell locked, repairs slew, setup and hold on the frozen extraction and the
+placement estimates of the changed nets, counts the changed instances against the frozen database,
+reports both translation points, and routes the changed nets globally and incrementally
+(checkpoint ``6_0_eco_grt.odb``). ``eco/eco_route.tcl`` then removes every signal net's wires and
+routes the whole design in detail from its global routes, which for the unchanged nets are those
+of the frozen design, and places fill. The router run on the kept wires of the unchanged nets grew
+to 63 GB within its first iteration in run ``closure7``, since that iteration works over the whole
+die with the kept wires loaded, while routing from the global routes alone needed 47.7 GB in run
+``closure8``; the repair rounds above route the same way for the pin access stops of run
+``closure3``. ``eco/eco_route.tcl`` stops (FLW-1040) if a signal net with two or more pins has no
+global route, and ``make do-eco-route FLOW_VARIANT=eco`` runs it alone on the checkpoint.
+
 Rebuilds
 --------
 

@@ -1,5 +1,6 @@
-# The result is written as the fill stage of the eco variant, so that the flow's final report and GDS
-# steps run on it as usual.
+# The result, with the global routes of the changed nets, is written as 6_0_eco_grt.odb of the eco
+# variant. eco/eco_route.tcl then routes it in detail and writes the fill stage, so that the flow's
+# final report and GDS steps run on it as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join $::env(CSE_ROOT) flow timing_summary.tcl]
@@ -1152,35 +1153,7 @@ foreach name [lsort -unique $nets] {
   }
 }
 
-proc destroy_wires {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
 utl::info FLW 1009 "[llength $changed_nets] nets with changed connections"
-
-# nets named in a router message, by name or by an instance pin on them
-proc nets_in_message {message} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach word [split $message] {
-    set word [string trim $word "()\{\}.,:;'\""]
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [string first / $word] > 0} {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
-    }
-  }
-  return [lsort -unique $nets]
-}
 
 # changed instances against the frozen database's placed cells
 set added 0
@@ -1252,26 +1225,6 @@ proc renew_net {net} {
   $fresh rename $name
 }
 
-# The router's error names only its message id (DRT-1231), and the pins without an access point
-# stand in the log lines before it.
-proc pins_without_access {} {
-  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  if {![file exists $log]} {
-    return {}
-  }
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  set pins {}
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
-
-# The router can stop on a pin without an access point (DRT-1231), on a net that the change did not
-# touch. That net's wires are removed too and the router runs again, up to six times as in the repair
-# after routing.
 # CSE_ECO_ROUTE=0 leaves the changed nets without routes, for the count and the equivalence check
 # while the machine has no room for the router.
 set route_changes [expr {$routed && (![info exists ::env(CSE_ECO_ROUTE)] || $::env(CSE_ECO_ROUTE))}]
@@ -1282,28 +1235,11 @@ if {$route_changes} {
     renew_net $net
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
-  if {$::env(CSE_ALLOW_OVERFLOW)} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  set attempts 1
-  while {[catch {detailed_route {*}$route_args} message]} {
-    set stuck [nets_in_message "$message [pins_without_access]"]
-    if {$attempts == 6 || [llength $stuck] == 0} {
-      utl::error FLW 1010 "detailed routing stopped: $message"
-    }
-    utl::warn FLW 1011 "detailed routing stopped ($message), wires of [llength $stuck] nets removed"
-    destroy_wires $stuck
-    incr attempts
-  }
 } else {
   utl::warn FLW 1012 "the start database has no routes or CSE_ECO_ROUTE is 0, so no net was routed"
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# The global routes of every net are the guides of eco/eco_route.tcl, which runs the detailed
+# router in a session of its own on this database.
+write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_grt.sdc

@@ -58,9 +58,9 @@ REQUIRED = {
             "results/6_final.odb", "results/6_final.gds"],
 }
 
-# the run script and the Makefile target of each of the project's own stages
-PROJECT_SCRIPTS = {"route-repair": ["flow/route_repair.tcl"], "eco": ["eco/eco.tcl"]}
-PROJECT_TARGETS = {"route-repair": "do-route-repair-stage", "eco": "do-eco-stage"}
+# the run scripts and the Makefile targets of each of the project's own stages
+PROJECT_SCRIPTS = {"route-repair": ["flow/route_repair.tcl"], "eco": ["eco/eco.tcl", "eco/eco_route.tcl"]}
+PROJECT_TARGETS = {"route-repair": ["do-route-repair-stage"], "eco": ["do-eco-stage", "do-eco-edit", "do-eco-route"]}
 
 # The gate-level checks read results and feed nothing back into the flow.
 NOT_FLOW_INPUTS = {"flow/checks.mk"}
@@ -335,8 +335,8 @@ class Project:
     # a start database is named within the build folder, which a checkout reaches through its own link
     def project_inputs(self, stage, starts):
         inputs = self.own_files(stage)
-        inputs["Makefile " + PROJECT_TARGETS[stage]] = self.makefile_text(
-            rf"^([^:=#]*\s)?{re.escape(PROJECT_TARGETS[stage])}(\s[^:=]*)?:(?!=)")
+        for target in PROJECT_TARGETS[stage]:
+            inputs["Makefile " + target] = self.makefile_text(rf"^([^:=#]*\s)?{re.escape(target)}(\s[^:=]*)?:(?!=)")
         for start in starts:
             if not Path(start).is_file():
                 raise InputError(f"start file {start} does not exist")
