@@ -315,7 +315,8 @@ do-eco-edit:
 	  CSE_ECO_MODULES='$(ECO_MODULES)' RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=$(ROUTE_CORES)
 
 do-eco-route:
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route NUM_CORES=$(ROUTE_CORES)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_route.tcl CSE_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) CSE_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
+	  RUN_LOG_NAME_STEM=6_0_eco_route NUM_CORES=$(ROUTE_CORES)
 
 # Hand-off views of the frozen design and of the ECO, each into build/views/NAME. The SPEF is the
 # sign-off run's own extraction of the same database, and the Liberty models and the SDC are timed

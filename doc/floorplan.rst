@@ -599,7 +599,8 @@ placement estimates of the changed nets, counts the changed instances against th
 reports both translation points, and routes the changed nets globally and incrementally
 (checkpoint ``6_0_eco_grt.odb``). ``eco/eco_route.tcl`` then removes every signal net's wires and
 routes the whole design in detail from its global routes, which for the unchanged nets are those
-of the frozen design, and places fill. The router run on the kept wires of the unchanged nets grew
+of the frozen design (checkpoint ``6_0_eco_route.odb``), extracts it and makes the
+threshold-voltage swaps of the repair above with the same margins, and places fill. The router run on the kept wires of the unchanged nets grew
 to 63 GB within its first iteration in run ``closure7``, since that iteration works over the whole
 die with the kept wires loaded, while routing from the global routes alone needed 47.7 GB in run
 ``closure8``; the repair rounds above route the same way for the pin access stops of run
