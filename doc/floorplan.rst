@@ -577,9 +577,16 @@ routed database for both corners. It first swaps threshold-voltage flavours
 (``flow/vt_repair.tcl``): every cell on the data path of a setup endpoint within
 ``VT_SETUP_MARGIN`` (20 ps) goes one flavour faster, every cell on the data path of a hold endpoint
 within ``VT_HOLD_MARGIN`` (10 ps) one flavour slower, and a swap that then leaves a path within the
-other check's margin is undone. The platform's R, L and SL flavours of a cell share outline, pins
-and routing obstructions, so a swap moves no cell and changes no wire; clock network cells, clock
-gates and macros are left alone. A swap takes the parasitics off the swapped cell's nets, so the
+other check's margin is undone. A hold endpoint still below zero after that, whose data path has
+no cell left to slow, gets the buffer that clocks its capturing register one flavour faster, or
+else the buffer that clocks its launching register one flavour slower; since that moves the clock
+of every register on the buffer, the swap is kept only if the hold slack below zero summed over the
+endpoints rises, the worst hold slack does not fall, and the worst setup slack stays at or above the
+smaller of ``VT_SETUP_MARGIN`` and its value before. In run ``closure8`` the data path swaps left
+one endpoint at -0.9 ps, a store of save mover entry 41, whose gated leaf had 295 ps of slew at
+its input at FF. The platform's R, L and SL flavours of a cell share outline, pins and routing
+obstructions, so a swap moves no cell and changes no wire; other clock network cells, clock gates
+and macros are left alone. A swap takes the parasitics off the swapped cell's nets, so the
 extracted parasitics are read again after each set of swaps. ``REPAIR_ROUNDS`` (0 by default) adds
 rounds of repair with new cells after the swaps: slew and capacitance, setup, then hold with the HB
 delay cells and an ``HB1xp67`` ahead of each endpoint left where its setup slack is 80 ps or more, new and resized cells legalized with every other cell locked, and every net on a pin

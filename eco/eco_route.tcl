@@ -67,6 +67,7 @@ set vt_repair::refresh [list apply {{spef} {
 utl::info FLW 1032 "threshold-voltage swaps aim at $::env(CSE_VT_SETUP_MARGIN) ps of setup and $::env(CSE_VT_HOLD_MARGIN) ps of hold"
 vt_repair::setup $::env(CSE_VT_SETUP_MARGIN) $::env(CSE_VT_HOLD_MARGIN)
 vt_repair::hold $::env(CSE_VT_SETUP_MARGIN) $::env(CSE_VT_HOLD_MARGIN)
+vt_repair::hold_leaves $::env(CSE_VT_SETUP_MARGIN)
 set channel [open $::env(REPORTS_DIR)/vt_repair.rpt w]
 puts $channel "# threshold-voltage swaps of the ECO after routing: instance, old master, new master"
 foreach swap $vt_repair::record {

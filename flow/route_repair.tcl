@@ -32,6 +32,9 @@ set vt_hold_margin $::env(CSE_VT_HOLD_MARGIN)
 utl::info FLW 1032 "threshold-voltage swaps aim at $vt_setup_margin ps of setup and $vt_hold_margin ps of hold"
 vt_repair::setup $vt_setup_margin $vt_hold_margin
 vt_repair::hold $vt_setup_margin $vt_hold_margin
+# In run closure8 the data path swaps left one hold endpoint at -0.9 ps whose data path cells were
+# all of the slowest flavour, behind a gated leaf whose input net had 295 ps of slew at FF.
+vt_repair::hold_leaves $vt_setup_margin
 set channel [open $::env(REPORTS_DIR)/vt_repair.rpt w]
 puts $channel "# threshold-voltage swaps of the repair after routing: instance, old master, new master"
 foreach swap $vt_repair::record {

@@ -9,8 +9,14 @@
 # vt_repair::hold: each cell on the data path of a hold endpoint within the margin goes one flavour
 # slower (SL to L, L to R), and every swap that then lies on the path of a setup endpoint within the
 # setup margin is undone.
-# Clock network cells, clock gates and macros are left alone. With both corners loaded, setup is
-# timed at the slow corner and hold at the fast one.
+# vt_repair::hold_leaves: for each hold endpoint still below the target (0 ps in use) once the data
+# path swaps are done, the buffer that clocks the capturing register goes one flavour faster, or
+# else the one that clocks the launching register one flavour slower. Such a swap moves the clock of
+# every register on that buffer, so it is kept only if the sum of the hold slack below the target
+# over the design's endpoints rises, its worst hold slack does not fall, and its worst setup slack stays at or above the smaller of the
+# setup margin and its value before.
+# Other clock network cells, clock gates and macros are left alone. With both corners loaded, setup
+# is timed at the slow corner and hold at the fast one.
 
 namespace eval vt_repair {
   variable faster {R L L SL SL SL}
@@ -206,6 +212,98 @@ proc vt_repair::hold {setup_margin hold_margin {rounds 20}} {
     utl::info FLW 1031 [format "threshold-voltage swaps for hold, round %d: %d cells slower, %d undone for setup" \
       $round [dict size $changed] $back]
     if {[dict size $changed] == 0} {
+      break
+    }
+  }
+}
+
+# the output pin of the buffer that drives a register's clock pin, or "" where none with a flavour
+proc vt_repair::clock_buffer {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^BUF} [$master getName]] && [flavour [$master getName]] ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+# worst slack (ps) of setup at the slow corner or of hold at the fast one
+proc vt_repair::worst {delay} {
+  set corner [expr {$delay eq "max" ? "slow" : "fast"}]
+  return [sta::time_sta_ui [[lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0] slack]]
+}
+
+# hold slack (ps) below the target at the fast corner, summed over the endpoints
+proc vt_repair::hold_total {target} {
+  set total 0.0
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $target \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set total [expr {$total + [sta::time_sta_ui [$path slack]] - $target}]
+  }
+  return $total
+}
+
+proc vt_repair::hold_leaves {setup_margin {target 0} {rounds 5}} {
+  variable undone
+  variable refresh
+  set tried [dict create]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # capturing and launching registers of the hold endpoints below the target, found first, since
+    # a query frees the paths of the one before
+    set pairs {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $target \
+        -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+      set capture [get_cells -quiet -of_objects [get_property $path endpoint]]
+      set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+      if {[llength $capture] == 0} {
+        continue
+      }
+      lappend pairs [list [sta::sta_to_db_inst $capture] \
+        [expr {[llength $launch] ? [sta::sta_to_db_inst $launch] : "NULL"}]]
+    }
+    set kept 0
+    foreach pair [lsort -unique $pairs] {
+      lassign $pair capture launch
+      set candidates [list [clock_buffer $capture] faster]
+      if {$launch ne "NULL"} {
+        lappend candidates [clock_buffer $launch] slower
+      }
+      foreach {iterm direction} $candidates {
+        if {$iterm eq "" || [dict exists $tried $iterm]} {
+          continue
+        }
+        dict set tried $iterm 1
+        set hold [worst min]
+        set setup [worst max]
+        set total [hold_total $target]
+        set old [step $iterm $direction]
+        if {$old eq ""} {
+          continue
+        }
+        uplevel #0 $refresh
+        set new_hold [worst min]
+        set new_setup [worst max]
+        set new_total [hold_total $target]
+        if {$new_total > $total && $new_hold >= $hold && $new_setup >= min($setup_margin, $setup)} {
+          keep [dict create $iterm $old]
+          incr kept
+          utl::info FLW 1034 [format "clock buffer %s one flavour %s for hold: hold %.1f to %.1f ps (total %.1f to %.1f ps), setup %.1f to %.1f ps" \
+            [[$iterm getInst] getName] $direction $hold $new_hold $total $new_total $setup $new_setup]
+          break
+        }
+        undo $iterm $old
+        uplevel #0 $refresh
+        incr undone
+      }
+    }
+    if {$kept == 0} {
       break
     }
   }
