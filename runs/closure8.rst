@@ -113,11 +113,69 @@ the routed database with its extracted parasitics, which in ``closure7`` agreed 
    [INFO FLW-0977] routed database: setup -9.9 ps at the slow corner (2 endpoints), hold -16.0 ps at the fast corner (8 endpoints), 0 slew and 0 capacitance misses
 
 By this reading the routed design has no slew miss, against 63 at the same point of ``closure7``;
-setup is 4.8 ps and hold 10.8 ps worse than there, before the threshold-voltage swaps. The swaps'
-result and the sign-off are not in this record.
+setup is 4.8 ps and hold 10.8 ps worse than there, before the threshold-voltage swaps.
 
-What was not run
-----------------
+Repair after routing, first pass
+--------------------------------
 
-The repair after routing, both sign-off configurations and the remap ECO did not run to their end
-in this session, so no sign-off figure of the routed design comes from this run. The README's figures remain those of ``closure7``.
+``make route-repair`` at commit ``476d983`` (``flow/route_repair.tcl`` as in ``f6cb60e``) swapped
+threshold-voltage flavours on the routed database of ``base`` (``6_0_route_repair.log`` of
+``repaired``)::
+
+   [INFO FLW-1030] threshold-voltage swaps for setup, round 1: 95 cells faster, 0 undone for hold
+   [INFO FLW-1031] threshold-voltage swaps for hold, round 1: 126 cells slower, 0 undone for setup
+   [INFO FLW-1031] threshold-voltage swaps for hold, round 2: 6 cells slower, 0 undone for setup
+   [INFO FLW-1031] threshold-voltage swaps for hold, round 3: 1 cells slower, 0 undone for setup
+   [INFO FLW-1033] 228 threshold-voltage swaps kept, 0 undone; SLVT 43194 of 410353 standard cells (10.5%)
+   [INFO FLW-0977] threshold-voltage swaps: setup 23.5 ps at the slow corner (0 endpoints), hold -0.9 ps at the fast corner (1 endpoints), 0 slew and 0 capacitance misses
+
+``make -k -j3 signoff-frozen SIGNOFF_ARGS='--record -j 10'`` then ran on that database from 23:12
+UTC and was stopped after 42 minutes, once its slack check had ended, so that the repair could be
+run again with the fix below. By then size, design, structure, bench, equiv, coverage, placement,
+crossings, gatesim, lvs, mutants, parasitics, corners, drc, grid and rtl had passed, the project's
+scan shift through all 16 chains, four-state run and SLVT share (11.2% of 136,399 cells) had passed
+with their failing cases failing, and::
+
+   FAIL  electrical   13 of 14 items passed, 1665 s
+         fail pending/*: nothing fails under the pending row bernina_cse:electrical: remove the row
+   FAIL  slack        34 of 36 items passed, 1675 s
+         fail hold/func/FF: -0.000883 ns (at least 0), u_save_mover/line_address[35]$_DFF_P_/QN to u_save_mover/g_slot[41].stored[35]$_DFF_P_/D; 1 of 59814 endpoints miss, by 0.000883 ns in all
+
+So the slew, capacitance and fanout limits hold at every corner in both modes (``closure7``: 59
+slew misses at SS), the second slew pass at global route having removed the cause, and the
+electrical pending row is removed. Setup is met. Hold misses by 0.9 ps at one endpoint in both
+modes, which is the endpoint and the figure that the repair stage read.
+
+The path, timed by a scratch OpenROAD session on the same database and extraction: the launching
+register, an ``HB4xp67`` hold buffer, an ``INVx4`` and a ``BUFx5`` are all of the slowest flavour
+(R), so the data path swaps had nothing left. The capture clock reaches entry 41's store 141 ps
+after the launch clock. Its gated tree's first net, ``clknet_0_u_save_mover/g_slot[41].slot_clk``,
+is driven by one ``BUFx24`` and carries 17 buffers spread over 64 x 78 um: the four leaves that the
+tree builder made and the 13 buffers with which the flow split those leaves wider than 20 um
+(``flow/clock_spread.tcl`` hangs each added leaf buffer on the leaf's input net). It has no
+non-default rule, and at FF its farthest buffer sees 295 ps of slew and 98.6 ps of wire delay::
+
+   BUFx24 clkbuf_0_u_save_mover/g_slot[41].slot_clk/Y   cap 82.4 fF, slew 14.5 ps   270.9 ps
+   BUFx12 clkbuf_2_2_0_u_save_mover/g_slot[41].slot_clk/A  slew 294.9 ps, wire 98.6 ps   369.5 ps
+   BUFx12 clkbuf_2_2_0_u_save_mover/g_slot[41].slot_clk/Y  34.9 ps                       404.4 ps
+
+The sign-off's clock check of ``closure7`` judged register clock pins, which this net does not reach.
+That the leaf split loads its parent net in this way is a weakness of the clock tree stage, open
+for the next run from the tree: the split buffers want a level of their own, or their parent net
+the clock rule and layers.
+
+Repair after routing, second pass
+---------------------------------
+
+``flow/vt_repair.tcl`` now ends with a step for such endpoints (commit ``03bc2cd``): the buffer that
+clocks the capturing register goes one flavour faster, or else the one that clocks the launching
+register one flavour slower, and the swap is kept only if the hold slack below zero summed over the
+endpoints rises, the worst hold does not fall and setup stays at or above its margin. ``make
+route-repair`` ran again at ``03bc2cd`` from 23:55 UTC (33 minutes with the final report and
+GDS)::
+
+   [INFO FLW-1034] clock buffer clkbuf_2_2_0_u_save_mover\/g_slot\[41\].slot_clk one flavour faster for hold: hold -0.9 to 2.8 ps (total -0.9 to 0.0 ps), setup 23.5 to 23.5 ps
+   [INFO FLW-1033] 229 threshold-voltage swaps kept, 0 undone; SLVT 43195 of 410353 standard cells (10.5%)
+   [INFO FLW-0977] threshold-voltage swaps: setup 23.5 ps at the slow corner (0 endpoints), hold 2.8 ps at the fast corner (0 endpoints), 0 slew and 0 capacitance misses
+
+The other 228 swaps are those of the first pass.
