@@ -179,3 +179,39 @@ GDS)::
    [INFO FLW-0977] threshold-voltage swaps: setup 23.5 ps at the slow corner (0 endpoints), hold 2.8 ps at the fast corner (0 endpoints), 0 slew and 0 capacitance misses
 
 The other 228 swaps are those of the first pass.
+
+The late remap ECO on the repaired database
+-------------------------------------------
+
+``make eco`` ran at commit ``77c0f6a`` from 00:39 UTC on the final database of the second repair
+pass, beside its sign-off. The edit session (``eco/eco.tcl``, 44 minutes with its incremental global
+route) gave, before any of its nets was routed in detail (``6_0_eco.log`` of ``eco``)::
+
+   [INFO FLW-1002] 687 register, macro and output pins with new logic, 293 new registers, 0 registers removed
+   [INFO FLW-1004] 3178 gates copied from the ECO netlist
+   [INFO FLW-1022] 1820 of 3477 new cells lie in the area beside the banks
+   [INFO FLW-1013] 3652 added, 796 removed, 8 resized, 1 moved: 4457 of 135139 placed cells (3.30%, limit 5%)
+   [INFO FLW-1014] demand_unit, 24 bits: worst setup slack at the slow corner 400.7 ps
+   [INFO FLW-1014] command_unit, 6 bits: worst setup slack at the slow corner 138.1 ps
+   [INFO FLW-0977] ECO: setup -39.5 ps at the slow corner (128 endpoints), hold -3.9 ps at the fast corner (1 endpoints), 174 slew and 0 capacitance misses
+
+The routing session (``eco/eco_route.tcl``) removed the wires of 134,854 signal nets and started
+detailed routing at 01:24 at 14 threads. Its first iteration took 59.3 minutes and left 209,416
+violations, three times ``base``'s 67,375, with 2,166,781 um of wire against 1,808,200 um, and
+every layer from M2 to M7 more crowded (shorts on M6 5,969 against 127). Beside the sign-off, the
+machine then had 43 of its 56 GB of swap in use, and the second iteration could not end within the
+session, so it was stopped at 02:43. No database of the routed ECO exists, and no check of its
+configuration ran.
+
+The wire comes from the change's placement. A comparison of the global routes of every net in the
+ECO's checkpoint (``6_0_eco_grt.odb``) with those of the frozen final database, by a scratch
+OpenROAD session, gives 2,084,313 guide boxes against 1,755,864 (+19%): 177,733 on the 3,640 new
+nets and 155,239 more on nets that both databases hold. Of the half-perimeters that grow by more than
+20 um, 410 are ``queue_live`` bits (+36.3 mm in all), 206 ``unit_map`` and 179 ``unit_free`` bits
+(+11.0 and +7.8 mm): nets of three pins spanning 4 to 25 um in the frozen design now reach a fourth
+pin about 180 um away. They feed the busy flag of the table's write rule and the status reads that
+the patch forms in ``cse_regs``, whose 1,629 copied gates the script places in the area beside the
+banks with the table, away from the register block. The next step is to place each copied gate of
+the register block beside the frozen pins that it reads, and only the table's own registers and
+lookup beside the banks, and to judge the result at global route by these counts before the router
+runs.
