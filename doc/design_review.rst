@@ -4,7 +4,8 @@ Design review
 Each row is a fault in the plan, shown by a concrete case, with the fix taken into the
 specification and the test or run that covers it. Bench runs are named by their plusargs and are
 described in the verification chapter. A row marked open has no covering result yet. Rows DR-19 to
-DR-24 come from the rework after the first whole sign-off run, DR-20 to DR-24 from a separate review of
+DR-24 come from the rework after the first whole sign-off run, DR-25 from the slack check of run
+``closure8``, DR-20 to DR-24 from a separate review of
 the power grid and clock tree, which worked concrete cases through the floorplan document.
 
 .. list-table::
@@ -132,7 +133,9 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        iterations, with LVS and DRC clean; with leaf clock nets split at 20 um, run
        ``closure6_split`` kept 20 at global route. Run ``closure7`` (the leaf split, from an empty
        folder) kept those 20 (M6 13, M4 5), routed without a violation after eight iterations at a
-       peak of 47.7 GB, and its sign-off routing, LVS and DRC checks pass. Open: no overflow at the
+       peak of 47.7 GB, and its sign-off routing, LVS and DRC checks pass. Run ``closure8`` (from an
+       empty folder) kept the same 20, routed without a violation after nine iterations at a peak
+       of 47.7 GB with 22 to 24 GB of swap in use, and passed sign-off. Open: no overflow at the
        stock M6 margin, and the router's memory over the target of about 40 GB
    * - DR-11
      - A gang whose demand on one unit exceeds its slots is never granted and holds the restore context.
@@ -280,3 +283,17 @@ the power grid and clock tree, which worked concrete cases through the floorplan
        parasitics, the 2,319 ``clk`` port registers spread over 69.9 ps at SS and lie within
        38.0 ps of their mean.
      - sign-off ``clocks``; ``make clock-report``
+   * - DR-25
+     - The clock tree step splits each leaf net wider than 20 um and hangs the added leaf buffers on
+       the leaf's input net (``flow/clock_spread.tcl``). Below a clock gate that net is short in
+       the tree builder's plan, but with the split it carries all the gated branch's buffers: in
+       run ``closure8`` the first net below save mover entry 41's gate drove 17 buffers over 64 x
+       78 um from one ``BUFx24``, with no non-default rule, and its farthest buffer saw 295 ps of
+       slew and 98.6 ps of wire delay at FF. The register behind it missed hold by 0.9 ps.
+     - minor
+     - Open. The repair after routing swaps the clock buffer of such an endpoint one flavour
+       faster where its data path has nothing left to slow (``flow/vt_repair.tcl``), which met
+       hold at +2.8 ps. The cause stays: the split buffers want a level of their own, or their
+       input net the clock rule and layers, in the next run from the clock tree.
+     - sign-off ``slack`` and ``electrical`` of ``closure8``; the path read by a scratch OpenROAD
+       session on its repaired database (run record closure8)

@@ -13,9 +13,10 @@ of them on one scan enable net on which a ``BUFx2`` hold buffer drove 40 loads. 
 the late remap change was synthesized beside the run (``make eco-source eco-synth``).
 
 This machine ran every stage slower than the one of ``closure7`` at the same thread counts (the
-clock tree 2.1 times, the setup repair at global route 2.3 times), so the run did not reach its
-sign-off within the working session. This record holds what it reached; the stages up to global
-routing repeat ``closure7``'s figures, as they should at the same thread counts.
+clock tree 2.1 times, the setup repair at global route 2.3 times), so the run reached its final
+database in one working session and its repair after routing and sign-off in the next, from the
+same build folder, whose stage records matched their inputs. The stages up to global routing repeat
+``closure7``'s figures, as they should at the same thread counts. Its sign-off passed.
 
 Stage times
 -----------
@@ -179,6 +180,66 @@ GDS)::
    [INFO FLW-0977] threshold-voltage swaps: setup 23.5 ps at the slow corner (0 endpoints), hold 2.8 ps at the fast corner (0 endpoints), 0 slew and 0 capacitance misses
 
 The other 228 swaps are those of the first pass.
+
+Sign-off of the repaired database
+---------------------------------
+
+``make -k -j3 signoff-frozen SIGNOFF_ARGS='--record -j 10'`` ran at commit ``77c0f6a`` on the final
+database of ``repaired`` (``build/signoff/full``) from 00:33 UTC, with the ECO beside it (below),
+and ended at 02:58 with::
+
+   PASS  electrical   13 of 13 items passed, 2218 s
+   PASS  slack        36 of 36 items passed, 2226 s
+   PASS  clocks       16 of 16 items passed, 6296 s
+   PASS  ir           2 of 2 items passed, 7248 s
+   PASS  routing      6 of 6 items passed, 7924 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS bernina_cse: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Size, structure, design, bench, equiv, placement, coverage, grid, gatesim, crossings, mutants, lvs,
+drc, rtl, parasitics, corners, macros, exceptions, constrained, sdc and power passed too. The run was
+made in a clone outside the project's folder, where the command found no lock to compare ("there is
+no ../shared/lock, so nothing was compared"); ``signoff lock`` in the project's folder at the same
+commit passed (``LOCK PASS``, and ``signoff run --only lock``: 2 of 2 items). The make target's
+own checks passed, each failing on its faulty case: the scan shift through all 16 chains of 28,634
+scan flops (2,168 cycles), the four-state run of the synthesized and the final netlists (15 control
+outputs known after reset), and the SLVT share, 11.2% of 136,399 cells at 51.6% utilization.
+``--record`` wrote ``runs/signoff.csv``. The figures, each from ``report.json`` of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``closure8``
+     - ``closure7`` (``repaired``)
+   * - setup at SS, both modes
+     - +23.5 ps (``u_qdt/g_member[22].gang[0]`` to ``u_drain_ctrl/state[1][0]``)
+     - +22.4 ps
+   * - hold at FF, both modes
+     - +2.8 ps (a scan hop from entry 33 to entry 41 of the save mover)
+     - -1.7 ps at 2 endpoints
+   * - slew, capacitance at SS, TT and FF
+     - no pin over; worst slew 313.6 ps at SS against 320 ps
+     - 59 slew misses at SS, worst 400.4 ps
+   * - clock pin slew at TT
+     - 32.1 ps, no pin over 60 ps
+     - 32.7 ps
+   * - port skew of ``clk`` at SS (at most 58.8 ps)
+     - 40.8 ps
+     - 41.2 ps
+   * - IR drop
+     - 0.89% on VDD, 0.92% on VSS
+     - 0.89%, 0.92%
+   * - power at the workload (TT)
+     - 187.0 mW, 156.9 mW of it in the macros
+     - 187.0 mW
+   * - routing
+     - 0 opens of 137,995 nets, 0 shorts, 0 rule violations; 1,804,047 um, 1,921,471 vias
+     - 0, 0, 0 of 137,971 nets
+
+The flow's clock report (``make clock-report``) of the same database gives ``clk`` an insertion
+delay of 402.3 to 592.2 ps at SS over its 28,533 registers (spread 189.8 ps), and its 2,324 port
+registers lie within 44.7 ps of their mean by the flow's own extraction.
 
 The late remap ECO on the repaired database
 -------------------------------------------

@@ -302,11 +302,32 @@ area without macros.
      - -
    * - second slew pass after the hold repair at global route (``closure8``), from an empty build folder
      - RTL ``94c9026``, flow ``f6cb60e``
-     - final database of ``base``; no sign-off yet
+     - final database of ``base``; no sign-off of it
      - +19.6 at SS by the stage's estimate after repair (+14.8 before the second pass)
      - 0
      - +2.6 at FF by the estimate; 2,216 hold buffers at the tree, 714 at global route
      - 20 (M6 13, M4 5); M6 margin 10%
      - 0 router violations after nine iterations
      - 136,399 after global route
+     - -
+   * - repair after routing of ``closure8`` with the clock buffer swap for hold (``repaired``, commit
+       ``03bc2cd``), judged by the whole sign-off at ``77c0f6a`` (``runs/closure8.rst``)
+     - RTL ``94c9026``
+     - SIGNOFF PASS
+     - +23.5 at SS
+     - 0
+     - +2.8 at FF (-0.9 before the clock buffer swap)
+     - 20 (M6 13, M4 5); M6 margin 10%
+     - routing, LVS and DRC pass
+     - 136,399
+     - 22,526
+   * - remap ECO on the repaired database of ``closure8`` (``eco``)
+     - patched RTL
+     - first detailed routing iteration, stopped
+     - -39.5 at SS before routing, by estimates
+     - -
+     - -3.9 at FF before routing
+     - congested global route (GRT-0115)
+     - 209,416 router violations after one iteration, 20% more wire than ``base``
+     - 3.30% of placed cells changed
      - -
