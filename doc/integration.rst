@@ -167,8 +167,8 @@ block's own sign-off passes.
 Inside the block each clock has its own tree, and the ``axi_clk`` tree starts with a buffer chain
 that delays it to the mean arrival of the ``clk`` registers it exchanges data with (Floorplan and
 flow, Clock tree). The Liberty models give the insertion delay from each pin to the registers. The
-figures below are those of a rising edge in the models of the final database of run ``closure3``,
-built with its sign-off SPEF (run ``views_fix``).
+figures below are those of a rising edge in the late models of the signed-off repaired database
+of run ``closure8``, built with its sign-off SPEF (run ``views_closure8``).
 
 .. list-table::
    :header-rows: 1
@@ -179,15 +179,15 @@ built with its sign-off SPEF (run ``views_fix``).
      - FF min (ps)
      - FF max (ps)
    * - ``clk``
-     - 375
-     - 510
-     - 248
-     - 339
+     - 345
+     - 541
+     - 230
+     - 376
    * - ``axi_clk``
-     - 458
-     - 471
-     - 269
-     - 277
+     - 454
+     - 467
+     - 267
+     - 275
 
 In scan shift mode both clock ports are driven at 10 ns by the tester.
 
@@ -457,9 +457,15 @@ port. ``make views`` runs both after building the views.
 Status
 ~~~~~~
 
-The views were last built from the final database of ``base`` of run ``closure3``, with the SPEF of
-the sign-off run of that database taken through the hash check of ``make views-spef`` (run
-``views_fix``). Every view of the list above was written: the GDS, LEF, both netlists, the SPEF of
+The views were last built by ``make views-frozen`` from the repaired final database of run
+``closure8``, which passed sign-off, with the SPEF of that sign-off run (run ``views_closure8``):
+every view of the list above was written, both SDC files read back on the netlist (functional mode
+at SS: setup +23.49 ps and hold +19.30 ps), the late and early models lie within 3.1 ps of flat
+timing at SS and 4.3 ps at FF over 50 port slacks, and every faulty input of ``make
+views-check-fault`` failed as it must. No view of the ECO exists, since the ECO has no routed
+database. Before that, the views were built from the final database of ``base`` of run
+``closure3``, with the SPEF of the sign-off run of that database taken through the hash check of
+``make views-spef`` (run ``views_fix``). Every view of the list above was written: the GDS, LEF, both netlists, the SPEF of
 both corners, the late and early models of both corners and the SDC of both modes. Every SPEF name
 was found, every loaded net was annotated, and both SDC files read back on the netlist without a
 warning (functional mode at SS: setup -50.4 ps and hold +2.1 ps). ``make views-check`` passes. The
@@ -470,5 +476,4 @@ Every faulty input of ``make views-check-fault`` failed as it must.
 The models of run ``closure2`` lacked the parasitics of every clock tree net. Their sessions read the
 sign-off SPEF on the database, whose modules split the clock tree names at the ``/``, and reported
 more than 1,000 names that they could not find. Read the same way, the sign-off SPEF of ``closure3``
-left all 2,635 clock tree nets without parasitics. No view of the repaired variant or of the ECO
-exists, and the design itself is not signed off.
+left all 2,635 clock tree nets without parasitics.

@@ -331,3 +331,13 @@ area without macros.
      - 209,416 router violations after one iteration, 20% more wire than ``base``
      - 3.30% of placed cells changed
      - -
+   * - hand-off views of the signed-off frozen design (``views_closure8``)
+     - RTL ``94c9026``
+     - views of the repaired database of ``closure8``; models within 3.1 ps at SS and 4.3 ps at FF
+     - +23.5 at SS by the written SDC
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

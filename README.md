@@ -77,10 +77,10 @@ power grid (ir passes at 0.92%); routing, DRC and LVS clean; the whole sign-off 
 (run `closure8`); CI with the sign-off of the sources, the bench's figures and the flow through
 global placement; the late remap change as a patch with its own bench (`eco/remap.patch`, its
 function sign-off passes), the ECO scripts and their sign-off configuration; the hand-off views
-(`make views`) of `closure3`'s final database with its sign-off SPEF, read with every SPEF name and
-constraint matched, with a late and an early Liberty model for each corner, each written in a
-session of its own, that match flat timing at the ports within 3.3 ps (`runs/views_fix.rst`), and
-the integration notes (`doc/integration.rst`).
+of the signed-off frozen design (`make views-frozen`) with its sign-off SPEF, read with every SPEF
+name and constraint matched, with a late and an early Liberty model for each corner, each written
+in a session of its own, that match flat timing at the ports within 3.1 ps at SS and 4.3 ps at FF
+(`runs/views_closure8.rst`), and the integration notes (`doc/integration.rst`).
 
 Open:
 
@@ -94,8 +94,9 @@ Open:
   (`runs/closure8.rst`). Next: place the copied gates beside the frozen pins that they read, judge
   at global route, then route and sign off with `signoff/bernina_cse_eco.toml`. Its equivalence
   check passed on `closure4`'s database (`runs/eco_fit.rst`).
-- The hand-off views of the signed-off frozen design and of the ECO from one run are not made;
-  those of `closure3` are.
+- The hand-off views of the ECO. Those of the signed-off frozen design are built and checked
+  (`make views-frozen`, models within 3.1 ps at SS and 4.3 ps at FF of flat timing,
+  `runs/views_closure8.rst`), but `make views` of both designs from one run has not run.
 - Release 1.0 is not made, since the ECO is not signed off.
 - Routing margins (design review row DR-10). The global route keeps 20 overflowing edges (M6 13,
   M4 5) with the M6 margin at 10%, below the platform's default, and the router peaked at 47.7 GB
