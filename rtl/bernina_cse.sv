@@ -682,7 +682,7 @@ module bernina_cse #(
     .rst_n             (core_rst_n),
     .port_enable       (core_port_enable),
     .scan_en           (scan_en),
-    .axi_rst_n         (axi_core_rst_n),
+    .axi_port_enable   (axi_port_enable),
     .req_valid         (req_valid),
     .req_write         (req_write),
     .req_addr          (req_addr),

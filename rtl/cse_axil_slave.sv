@@ -66,8 +66,11 @@ module cse_axil_slave (
 
   // AW and W are accepted together, one cycle after both are seen valid. READY is held for that one
   // cycle only, and AXI keeps VALID high until it, so the transfer takes place at the end of the cycle.
+  // port_enable takes the reset pin as well as the pipe, so the state, every READY and VALID and the
+  // request to the register file are reset from the first edge that samples axi_rst_n low, whatever
+  // the pipe and this block held before.
   always_ff @(posedge axi_clk) begin
-    if (!local_rst_n) begin
+    if (!local_rst_n || !port_enable) begin
       state <= STATE_IDLE;
       prefer_write <= 1'b0;
       s_axi_awready <= 1'b0;

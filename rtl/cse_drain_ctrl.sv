@@ -591,13 +591,25 @@ module cse_drain_ctrl #(
 
   assign save_gang_pick = gang_number(save_first);
 
-  // A gang never counts as older than itself, so that one set again in the cycle it is taken is served.
+  // A gang enters the order when it is set while not requesting, or set again in the cycle it is
+  // taken. Its row then names every gang still requesting as older (and, of gangs entering in the
+  // same cycle, those of lower number); a gang never counts as older than itself, so that one set
+  // again in the cycle it is taken is served. Every other row drops the column of an entering gang,
+  // so that a bit left behind when that gang was taken cannot name it older than a gang that waited
+  // before it entered again.
+  logic [GANGS-1:0] save_enter;
+
+  always_comb begin
+    for (int gang = 0; gang < GANGS; gang++)
+      save_enter[gang] = save_set[gang] && (!save_request[gang] || (save_take && pick_first[gang]));
+  end
+
   for (genvar gang = 0; gang < GANGS; gang++) begin : g_save_order
     logic order_clk;
 
     cse_clock_gate u_order_gate (
       .clk         (clk),
-      .enable      (save_set[gang] && (!save_request[gang] || (save_take && pick_first[gang]))),
+      .enable      (save_enter != '0),
       .test_enable (scan_en),
       .gated_clk   (order_clk)
     );
@@ -605,7 +617,10 @@ module cse_drain_ctrl #(
     logic [GANGS-1:0] older;
 
     always_ff @(posedge order_clk) begin
-      older <= (save_request | (save_set & GANGS'((1 << gang) - 1))) & ~GANGS'(1 << gang);
+      if (save_enter[gang])
+        older <= (save_request | (save_set & GANGS'((1 << gang) - 1))) & ~GANGS'(1 << gang);
+      else
+        older <= older & ~save_enter;
     end
 
     assign save_older[gang] = older;
@@ -669,12 +684,16 @@ module cse_drain_ctrl #(
   assign restore_load_saved = (pending_first & was_saved) != '0;
   assign pending_take = restore_load_valid && restore_load_ready;
 
+  // A gang enters the order when it is set. Its row names every gang still pending as older (and, of
+  // gangs set in the same cycle, those of lower number), and every other row drops its column, so
+  // that a bit left behind when it was taken cannot name it older than a gang that waited before it
+  // entered again.
   for (genvar gang = 0; gang < GANGS; gang++) begin : g_pending_order
     logic order_clk;
 
     cse_clock_gate u_order_gate (
       .clk         (clk),
-      .enable      (pending_set[gang]),
+      .enable      (pending_set != '0),
       .test_enable (scan_en),
       .gated_clk   (order_clk)
     );
@@ -682,7 +701,10 @@ module cse_drain_ctrl #(
     logic [GANGS-1:0] older;
 
     always_ff @(posedge order_clk) begin
-      older <= (pending_request | (pending_set & GANGS'((1 << gang) - 1))) & ~GANGS'(1 << gang);
+      if (pending_set[gang])
+        older <= (pending_request | (pending_set & GANGS'((1 << gang) - 1))) & ~GANGS'(1 << gang);
+      else
+        older <= older & ~pending_set;
     end
 
     assign pending_older[gang] = older;

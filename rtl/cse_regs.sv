@@ -7,7 +7,7 @@ module cse_regs #(
   input  logic          scan_en,
 
   // requests from the AXI4-Lite slave (axi_clk side, timed synchronously)
-  input  logic          axi_rst_n,
+  input  logic          axi_port_enable,
   input  logic          req_valid,
   input  logic          req_write,
   input  logic [15:0]   req_addr,
@@ -95,15 +95,19 @@ module cse_regs #(
   // low raises no READY.
   assign core_ready = port_enable && local_rst_n;
 
-  // axi domain reset as seen from clk
-  // A request is taken only after the AXI reset has been released for three clk edges, because the
-  // slave registers its reset once more and may show a request from before the reset until then.
+  // AXI domain reset as seen from clk
+  // axi_port_enable is low while the AXI reset pin or either stage of its pipe is low, and the slave
+  // is held in reset for as long. A request is taken only once it has been high at three clk edges
+  // since this block's own reset, so that no request is taken from power-up state.
   logic [2:0] axi_released;
   logic       axi_in_reset;
   logic       axi_steady;
 
   always_ff @(posedge clk) begin
-    axi_released <= {axi_released[1:0], axi_rst_n};
+    if (!local_rst_n)
+      axi_released <= '0;
+    else
+      axi_released <= {axi_released[1:0], axi_port_enable};
   end
 
   assign axi_in_reset = !axi_released[0];
@@ -388,12 +392,17 @@ module cse_regs #(
         end
       endcase
 
-      // a reset of the AXI domain drops the transaction on this side too
+      // A reset of the AXI domain drops the transaction on this side too. An access returned to idle
+      // raises no table request.
       if (axi_in_reset) begin
         abandon <= 1'b1;
         rsp_valid <= 1'b0;
         if (state == STATE_DECODE || state == STATE_LOCAL || state == STATE_RESPOND)
           state <= STATE_IDLE;
+        if (state == STATE_DECODE) begin
+          qdt_valid <= 1'b0;
+          list_valid <= 1'b0;
+        end
       end
     end
   end
