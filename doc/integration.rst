@@ -124,22 +124,14 @@ table (Floorplan and flow, Power grid).
      - 2% (14 mV)
      - 2% (14 mV)
      - sign-off limits
-   * - present grid, placed design
-     - 1.73%
-     - 1.74%
-     - flow's analysis, run ``trial_gridnarrow``
+   * - drop of the block, routed design with 0.312 um macro straps
+     - 0.89% (6.2 mV)
+     - 0.92% (6.4 mV)
+     - sign-off, run ``closure8``
    * - left for the die under a 2% chip limit
-     - 0.27% (1.9 mV)
-     - 0.26% (1.8 mV)
-     - from the row above
-   * - previous grid, routed design
-     - 7.74%
-     - 7.03%
-     - sign-off, run ``signoff_clean``
-
-Sign-off read 1.09% on each rail for the present grid in run ``closure2``, which leaves 0.91% of a
-2% chip limit to the die. The die's shares in the table above come from the flow's analysis of the
-placed design.
+     - 1.11% (7.8 mV)
+     - 1.08% (7.6 mV)
+     - 2% less the row above
 
 Clocks
 ------

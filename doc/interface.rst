@@ -46,15 +46,16 @@ with SLVERR.
 
 A core reset alone (``rst_n`` low, ``axi_rst_n`` high) returns every gang to idle and clears every live
 bit, saved bit, timer, slot map (all slots free), demand count, held request, error record and credit
-counter, and returns every register to its reset value. Lines in flight inside the block are lost. The descriptor table and the save-list banks keep
-their contents, but every queue counts as disabled until its descriptor is written again. The AXI
-slave answers a transaction that it had accepted and not yet answered with SLVERR, and accepts nothing
-new until the core domain has left reset.
+counter, and returns every register to its reset value. Lines in flight inside the block are lost. The
+descriptor table and the save-list banks keep their contents, but every queue counts as disabled until
+word 3 of its descriptor is written with byte 3 enabled. The AXI slave answers a transaction that it had
+accepted and not yet answered with SLVERR, and accepts nothing new until the core domain has left reset.
 
-An AXI reset alone (``axi_rst_n`` low, ``rst_n`` high) drops a transaction in progress on both sides:
-no response is returned, and a write that was in progress may or may not have taken effect. The core
-domain keeps running. The AXI slave holds every READY low while either reset is asserted and until edge 4
-of the core domain after the core reset.
+An AXI reset alone (``axi_rst_n`` low, ``rst_n`` high) drops a transaction in progress on both sides: no
+response is returned, and a write that was in progress may or may not have taken effect.
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the first ``axi_clk`` edge at which ``axi_rst_n`` is
+sampled low. The core domain keeps running. The AXI slave holds every READY low while either reset is
+asserted and until edge 4 of the core domain after the core reset.
 
 Ports
 -----
@@ -319,10 +320,10 @@ whose saved bit is set. The gang is refused if any of these holds:
    * - ``ERR_DEMAND`` (2)
      - More than 32 waves to start on one unit.
 
-A refused gang returns to the state it had before the resume (idle or saved), the error is recorded,
-and the next pending gang is loaded. Otherwise the gang is granted in the first cycle in which every
-unit has at least its demand in free slots, and the demand is subtracted in that cycle. It then becomes
-restoring.
+A refused gang returns to the state it had before the resume (idle or saved), the error is recorded, and
+the next pending gang is loaded. A refused gang also drops a held suspend. Otherwise the gang is granted
+in the first cycle in which every unit has at least its demand in free slots, and the demand is
+subtracted in that cycle. It then becomes restoring.
 
 For each wave to start, in member order and then wave order, one command is sent on ``se_cmd``: launch
 for an idle gang, restore for a saved gang. The command takes the lowest free slot of its unit, and the
@@ -383,7 +384,9 @@ running or already has a resume held, and a suspend of a gang that is idle, drai
 or already has a suspend held, are dropped with ``ERR_GANG_REQUEST`` (1). A save line whose handle does
 not name a wave with a save command in flight gets ``ERR_SAVE_TAG`` (6), and one whose index is not
 below the wave's state size gets ``ERR_SAVE_INDEX`` (7). Such a line is dropped and its credit is
-returned. Every error is recorded in the error registers and raises ``irq`` while enabled.
+returned. Every error is recorded in the error registers and raises ``irq`` while enabled. Errors of
+one cycle are all counted. ``ERROR_CODE`` and ``ERROR_INFO`` take the first of them in the order gang
+request, slot-free event, refused gang, save line.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -453,7 +456,7 @@ is not idle, is refused.
      - ``DRAIN_TIME_LIMIT``
      - RW
      - 0x010000
-     - Bits 23:0. Cycles after expiry after which draining queues are saved.
+     - Bits 23:0. Cycles after expiry after which draining queues are saved. A value of 0 acts as 1.
    * - 0x0020
      - ``IRQ_STATUS``
      - W1C
@@ -480,7 +483,7 @@ is not idle, is refused.
      - ``ERROR_COUNT``
      - RW
      - 0
-     - Bits 15:0, every error counted, saturating. A write sets it to 0.
+     - Bits 15:0, every error counted, saturating. A write clears the bytes selected by the strobes.
    * - 0x0100 + 4g
      - ``GANG_STATUS[g]``
      - RO
@@ -540,10 +543,13 @@ Descriptor words, held in the descriptor table:
      - priority
    * - 3
      - 24
-     - enable. It reads as 0 after a core reset until word 3 is written again.
+     - enable. It reads as 0 after a core reset until word 3 of its descriptor is written with byte 3
+       enabled.
    * - 4 to 7
      -
-     - reserved, stored as written
+     - reserved
+
+Bits that no field names are stored as written.
 
 Save-list entry words, held in bank q mod 4 at row {q / 4, w}:
 
@@ -600,11 +606,11 @@ above refuses its gang with ``ERR_ENTRY``, as before.
      - Bits 5:0, the unit that commands and the demand use for raw unit u (0 to 39). Bits 31:6 read as
        0 and are ignored on write.
 
-A write to ``UNIT_REMAP`` is accepted only while no wave is live and no gang is pending, restoring,
-draining or saving. Otherwise it gets SLVERR and the table is unchanged. Idle and saved gangs, and
-running gangs without a live wave, do not block a write. A write whose byte 0 is enabled and holds a
-unit of 40 or above also gets SLVERR and changes nothing. A write with byte 0 disabled changes nothing
-and is answered like an accepted one. Reads are answered at any time.
+The table is locked while a wave is live or a gang is pending, restoring, draining or saving. A write to
+``UNIT_REMAP`` while the table is locked gets SLVERR and the table is unchanged. Idle and saved gangs,
+and running gangs without a live wave, do not lock it. A write also gets SLVERR and changes nothing when
+byte 0 is enabled and bits 5:0 name a unit of 40 or above. A write with byte 0 disabled changes nothing.
+It gets SLVERR while the table is locked and OKAY otherwise. Reads are answered at any time.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +635,10 @@ n + 5, and a read data line sampled at the ``mf_rd`` pins at edge n leaves on ``
 The specification's bound is 7 cycles each way. Each direction sustains one line a cycle while the
 other streams too, across wave and gang boundaries, as long as the partners return credits.
 
-Handles are not to be interpreted by the shader engines beyond matching. The block chooses the
-context bit of each gang save and each gang restore, so its value is not specified. A handle is never given to a new command while a line of an earlier
-command with the same handle can still arrive on ``se_sv`` or leave on ``se_rs``. A restore therefore
-waits, before its first command, until the restore two gangs earlier has sent its last line.
+Handles are not to be interpreted by the shader engines beyond matching. The block chooses the context
+bit of each gang save and each gang restore, so its value is not specified. Handles are reused
+separately in each direction. A save handle is not given to a new save command while a line of the
+earlier save with that handle can still arrive on ``se_sv``, and a restore handle is not given to a new
+restore command while a line of the earlier restore with that handle can still leave on ``se_rs``. A
+save and a restore may hold the same handle at once. A restore therefore waits, before its first
+command, until the restore two gangs earlier has sent its last line.

@@ -66,11 +66,14 @@ stages of its pipe, and the register of every ready and credit return takes it (
 ``cse_drain_ctrl``, ``se_sv_credit`` and ``mf_rd_credit`` in the movers, the READY registers of
 ``cse_axil_slave``). A port stops granting at the first edge that samples its reset low, and the AND
 of the three stages keeps it stopped until edge 4 after the release for a reset of any length.
+``cse_axil_slave`` is held in reset while its port enable is low, so its VALID registers and its
+request to ``cse_regs`` are cleared at that edge too.
 
 The register path crosses between ``axi_clk`` and ``clk`` with a four-phase handshake. The two clocks
 are timed together as synchronous clocks, so the crossing has no synchronizer. ``cse_regs`` reports
 ``core_ready`` once the core domain is out of reset, and the slave holds its READY lines low until
-then.
+then. In the other direction ``cse_regs`` samples the AXI port enable on ``clk`` and takes a request
+only once it has been high at three ``clk`` edges since its own reset.
 
 Late change points
 ------------------

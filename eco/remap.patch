@@ -13,29 +13,26 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -47,14 +47,16 @@
- A core reset alone (``rst_n`` low, ``axi_rst_n`` high) returns every gang to idle and clears every live
+@@ -48,13 +48,15 @@
  bit, saved bit, timer, slot map (all slots free), demand count, held request, error record and credit
- counter, and returns every register to its reset value. Lines in flight inside the block are lost. The descriptor table and the save-list banks keep
--their contents, but every queue counts as disabled until its descriptor is written again. The AXI
--slave answers a transaction that it had accepted and not yet answered with SLVERR, and accepts nothing
--new until the core domain has left reset.
-+their contents, but every queue counts as disabled until its descriptor is written again. The
-+compute-unit remap table returns to the identity. The AXI slave answers a transaction that it had
-+accepted and not yet answered with SLVERR, and accepts nothing new until the core domain has left
-+reset.
+ counter, and returns every register to its reset value. Lines in flight inside the block are lost. The
+ descriptor table and the save-list banks keep their contents, but every queue counts as disabled until
+-word 3 of its descriptor is written with byte 3 enabled. The AXI slave answers a transaction that it had
+-accepted and not yet answered with SLVERR, and accepts nothing new until the core domain has left reset.
++word 3 of its descriptor is written with byte 3 enabled. The compute-unit remap table returns to the
++identity. The AXI slave answers a transaction that it had accepted and not yet answered with SLVERR,
++and accepts nothing new until the core domain has left reset.
  
- An AXI reset alone (``axi_rst_n`` low, ``rst_n`` high) drops a transaction in progress on both sides:
- no response is returned, and a write that was in progress may or may not have taken effect. The core
--domain keeps running. The AXI slave holds every READY low while either reset is asserted and until edge 4
--of the core domain after the core reset.
-+domain keeps running, and its commands use the compute-unit remap table as it stands, which the AXI
-+reset leaves unchanged. The AXI slave holds every READY low while either reset is asserted and until
-+edge 4 of the core domain after the core reset.
+ An AXI reset alone (``axi_rst_n`` low, ``rst_n`` high) drops a transaction in progress on both sides: no
+ response is returned, and a write that was in progress may or may not have taken effect.
+ ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the first ``axi_clk`` edge at which ``axi_rst_n`` is
+-sampled low. The core domain keeps running. The AXI slave holds every READY low while either reset is
++sampled low. The core domain keeps running, and its commands use the compute-unit remap table as it
++stands, which the AXI reset leaves unchanged. The AXI slave holds every READY low while either reset is
+ asserted and until edge 4 of the core domain after the core reset.
  
  Ports
- -----
-@@ -407,6 +409,10 @@
+@@ -410,6 +412,10 @@
       - The command is sent. The event then counts as crossing that command.
     * - A register write to a busy queue's descriptor or save-list entry
       - Refused with SLVERR, nothing changes.
@@ -46,18 +43,19 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - A change of a drain limit during a slice
       - Takes effect at the next expiry.
     * - Several gangs expiring in one cycle
-@@ -419,7 +425,9 @@
+@@ -422,7 +428,10 @@
  A write that is refused or names no register gets SLVERR. A read of an address that names no register
  gets SLVERR with data 0. A queue is busy when it is a member of a gang that is not idle. A write to the
  descriptor or a save-list entry of a busy queue, or one that would make a queue a member of a gang that
 -is not idle, is refused.
-+is not idle, is refused. A write to ``UNIT_REMAP`` is refused while a wave is live or a gang is
-+pending, restoring, draining or saving, and when its byte 0 is enabled and holds a unit of 40 or above.
-+A write to ``UNIT_REMAP`` with byte 0 disabled changes nothing and is answered like an accepted one.
++is not idle, is refused. The remap table is locked while a wave is live or a gang is pending,
++restoring, draining or saving. A write to ``UNIT_REMAP`` is refused while the table is locked, and when
++byte 0 is enabled and bits 5:0 name a unit of 40 or above. A write with byte 0 disabled changes nothing.
++It gets SLVERR while the table is locked and OKAY otherwise.
  
  .. list-table::
     :header-rows: 1
-@@ -511,6 +519,11 @@
+@@ -514,6 +523,12 @@
       - RW
       -
       - Word k (0 or 1) of the save-list entry of wave w of queue q.
@@ -65,11 +63,12 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +     - ``UNIT_REMAP[u]``
 +     - RW
 +     - u
-+     - Bits 5:0, the unit that commands and the demand use for raw unit u (0 to 39).
++     - Bits 5:0, the unit that commands and the demand use for raw unit u (0 to 39). Bits 31:6 read as
++       0 and are ignored on write.
  
  Descriptor words, held in the descriptor table:
  
-@@ -569,57 +582,22 @@
+@@ -575,57 +590,22 @@
  The block's own write-backs build the whole entry from its fields, so reserved bits read as 0 after
  one. The contents of the descriptor table and the banks are unknown after power-up.
  
@@ -112,11 +111,11 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 -     - Bits 5:0, the unit that commands and the demand use for raw unit u (0 to 39). Bits 31:6 read as
 -       0 and are ignored on write.
 -
--A write to ``UNIT_REMAP`` is accepted only while no wave is live and no gang is pending, restoring,
--draining or saving. Otherwise it gets SLVERR and the table is unchanged. Idle and saved gangs, and
--running gangs without a live wave, do not block a write. A write whose byte 0 is enabled and holds a
--unit of 40 or above also gets SLVERR and changes nothing. A write with byte 0 disabled changes nothing
--and is answered like an accepted one. Reads are answered at any time.
+-The table is locked while a wave is live or a gang is pending, restoring, draining or saving. A write to
+-``UNIT_REMAP`` while the table is locked gets SLVERR and the table is unchanged. Idle and saved gangs,
+-and running gangs without a live wave, do not lock it. A write also gets SLVERR and changes nothing when
+-byte 0 is enabled and bits 5:0 name a unit of 40 or above. A write with byte 0 disabled changes nothing.
+-It gets SLVERR while the table is locked and OKAY otherwise. Reads are answered at any time.
 -
 -.. list-table::
 -   :header-rows: 1
@@ -143,7 +142,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/units/control.rst b/doc/units/control.rst
 --- a/doc/units/control.rst
 +++ b/doc/units/control.rst
-@@ -213,12 +213,15 @@
+@@ -220,12 +220,15 @@
  Unit translation
  ----------------
  

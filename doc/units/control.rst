@@ -81,7 +81,9 @@ The per-queue live counts and save positions, the timers, the held slices and th
 matrices are registers behind ``cse_clock_gate`` instances, with ``scan_en`` as the test enable. The gate
 of a live count opens for a start or for any event that names its queue, and the outcome of the event
 check enters the count as data, so a failed check leaves it unchanged. The timer gate of a gang is open
-while the gang is running. Both keep the event check and the expiry decision off the gate enables.
+while the gang is running. Both keep the event check and the expiry decision off the gate enables. The
+row gates of an age matrix open in every cycle in which a gang enters that order, because an entering
+gang clears its column in every other row.
 
 Decision at expiry
 ------------------
@@ -105,12 +107,14 @@ and enters the save order again, and its drained queues are saved.
 Save sequencer
 --------------
 
-Gangs to save are served one at a time in order of expiry, kept in a 16 x 16 age matrix. Gangs that
-expire in the same cycle are served in ascending gang order. The save marks of the expiry cycle and of
-the drain timeout are registered once before they enter the age matrix, so that its gate enables come
-from registers. A gang enters the order in the cycle after its decision, and its save counts as open
-from that cycle on. The sequencer starts a gang when
-``u_save_ctx`` is free and the next line-address buffer is idle. It then:
+Gangs to save are served one at a time in order of expiry, kept in a 16 x 16 age matrix. The row of a
+gang names the gangs older than it. A gang that enters the order writes its row with the gangs still
+waiting and clears its column in every other row, so that it is younger than every gang that waits.
+Gangs that expire in the same cycle are served in ascending gang order. The save marks of the expiry
+cycle and of the drain timeout are registered once before they enter the age matrix, so that its gate
+enables come from registers. A gang enters the order in the cycle after its decision, and its save
+counts as open from that cycle on. The sequencer starts a gang when ``u_save_ctx`` is free and the next
+line-address buffer is idle. It then:
 
 #. loads ``u_save_ctx`` with the queues of the gang to save, and sends OPEN for the buffer,
 #. for each wave from the context stream, in member and then wave order, sends MEMBER with the member
@@ -137,6 +141,9 @@ Restore path
 ------------
 
 ``cse_drain_ctrl`` loads ``u_restore_ctx`` with the oldest pending gang whenever the context is free.
+The pending order is a second 16 x 16 age matrix of the same form. A gang that becomes pending writes
+its row with the gangs still pending and clears its column in every other row, and gangs that become
+pending in the same cycle are served in ascending gang order.
 ``cse_resume_arb`` then counts the demand of the waves to start on each unit, checks the load, grants,
 and walks the context.
 

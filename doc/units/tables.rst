@@ -194,7 +194,8 @@ sampled directly. Every handshake signal is held for at least one ``axi_clk`` cy
    * - ``port_enable``
      - in
      - 1
-     - AND of ``axi_rst_n`` at the pin and both stages of its pipe.
+     - AND of ``axi_rst_n`` at the pin and both stages of its pipe. The slave is held in reset while it
+       is low.
    * - ``core_ready``
      - in
      - 1
@@ -218,7 +219,7 @@ reads select the word from the flat status vectors into the response register, s
 status group, and the group is applied last. Descriptor and entry accesses are passed to ``cse_qdt`` and
 ``cse_save_lists`` as 32-bit words with their strobes, and a refusal there becomes SLVERR.
 
-The following behaviour is not fixed by the interface chapter and is set here:
+The register file handles these cases as follows:
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +235,8 @@ The following behaviour is not fixed by the interface chapter and is set here:
    * - Write of ``IRQ_STATUS`` in a cycle with a new event
      - The event wins. An error of that cycle is recorded as the first error.
    * - Several error sources in one cycle
-     - All are counted. The lowest source gives ``ERROR_CODE`` and ``ERROR_INFO``.
+     - Errors of one cycle are all counted. ``ERROR_CODE`` and ``ERROR_INFO`` take the first of them in
+       the order gang request, slot-free event, refused gang, save line.
 
 ``irq`` is registered from ``IRQ_STATUS`` and ``IRQ_ENABLE``, so it follows a status change by one
 cycle.
@@ -246,23 +248,20 @@ Resets
 its pipe) and the local copy in ``cse_regs``. It rises at edge 3 of the core domain and falls at the
 first ``clk`` edge at which ``rst_n`` is sampled low. It is then low at four ``clk`` edges or more, so
 the slave always sees it. The slave raises no READY at an edge at which its ``port_enable`` or
-``core_ready`` is low, so its READY lines are low from the first ``axi_clk`` edge at which
-``axi_rst_n`` is sampled low.
+``core_ready`` is low.
 
 A core reset alone clears ``cse_regs``, the tables' requests and the membership copy. A transaction that
 the slave has accepted and not answered is answered with SLVERR (read data 0) as soon as the slave
 sees ``core_ready`` low. The table contents are kept.
 
-An AXI reset alone resets the slave, which forgets its transaction. ``cse_regs`` samples ``axi_rst_n``
-on ``clk``. While it is low, ``rsp_valid`` is held low and a response in progress is abandoned. A table
-access that is already in flight runs to its end and its result is dropped. After the release,
-``cse_regs`` takes no request until ``axi_rst_n`` has been high for three ``clk`` edges, because the
-slave resets one ``axi_clk`` edge later than the pin copy and may show a request from before the reset
-until then.
-
-The slave follows the AXI reset pin three ``axi_clk`` edges late. A reset shorter than that leaves a
-response that was already on B or R visible until edge 3 after the release. The master ignores it,
-because by the counting rule of the interface chapter nothing is seen before edge 4.
+An AXI reset alone resets the slave, which forgets its transaction. Its state, every READY, RVALID,
+BVALID and ``req_valid`` are reset from the first ``axi_clk`` edge that samples ``axi_rst_n`` low, and
+stay so while ``port_enable`` is low. ``cse_regs`` samples the same port enable on ``clk``. While it is
+low, ``rsp_valid`` is held low, a response in progress is abandoned, and an access that is being
+decoded returns to idle without raising its table request. A table access that is already in flight
+runs to its end and its result is dropped. A request is taken only after the AXI reset has been seen
+released at three ``clk`` edges since the register block's own reset, so that no request is taken from
+the state that the slave and the reset pipe hold at power-up.
 
 Latencies
 ---------
@@ -280,7 +279,19 @@ Latencies
      - Written at the edge that ends t + 2. A read granted from t + 1 on sees it.
    * - Register access of a table, transfer in cycle t
      - ``reg_done`` in t + 4 (``clk``)
-   * - AXI read or write of a local or status register
+   * - AXI read or write of a local or status register, of ``UNIT_REMAP``, or of an address that names
+       no register
      - VALID of the response sampled at the 3rd ``axi_clk`` edge after the address transfer
-   * - AXI read or write of a descriptor or entry word
+   * - AXI read or write of a descriptor or entry word that meets no other requester of its table or
+       bank
      - VALID of the response sampled at the 5th ``axi_clk`` edge after the address transfer
+   * - AXI read or write of a descriptor word that meets a context read
+     - VALID of the response sampled at the 6th ``axi_clk`` edge at the latest
+   * - AXI read or write of an entry word that meets other requesters of its bank
+     - VALID of the response sampled at the 7th ``axi_clk`` edge at the latest
+
+A table access of the register file waits its round-robin turn, so it waits for at most one grant of
+each other requester. That is two ``clk`` cycles at the descriptor table, which has three requesters,
+and four at a save-list bank, which has five. ``cse_regs`` registers the table's answer on ``clk`` and
+the slave samples it on ``axi_clk``, so a wait of one or two ``clk`` cycles moves the response one
+``axi_clk`` edge later, and a wait of three or four moves it two edges later.
