@@ -98,6 +98,12 @@ module bernina_cse #(
   assign core_port_enable = rst_n && core_reset_pipe[0] && core_reset_pipe[1];
   assign axi_port_enable = axi_rst_n && axi_reset_pipe[0] && axi_reset_pipe[1];
 
+  // The register block samples the AXI reset on clk half an axi_clk cycle after launch, so it takes
+  // the pipe without the pin. The pipe falls at the edge at which the slave resets.
+  logic axi_pipe_released;
+
+  assign axi_pipe_released = axi_reset_pipe[0] && axi_reset_pipe[1];
+
   assign scan_out = '0;
 
   // membership copy and gang states
@@ -682,7 +688,7 @@ module bernina_cse #(
     .rst_n             (core_rst_n),
     .port_enable       (core_port_enable),
     .scan_en           (scan_en),
-    .axi_port_enable   (axi_port_enable),
+    .axi_released_in   (axi_pipe_released),
     .req_valid         (req_valid),
     .req_write         (req_write),
     .req_addr          (req_addr),

@@ -7,7 +7,7 @@ module cse_regs #(
   input  logic          scan_en,
 
   // requests from the AXI4-Lite slave (axi_clk side, timed synchronously)
-  input  logic          axi_port_enable,
+  input  logic          axi_released_in,
   input  logic          req_valid,
   input  logic          req_write,
   input  logic [15:0]   req_addr,
@@ -96,9 +96,10 @@ module cse_regs #(
   assign core_ready = port_enable && local_rst_n;
 
   // AXI domain reset as seen from clk
-  // axi_port_enable is low while the AXI reset pin or either stage of its pipe is low, and the slave
-  // is held in reset for as long. A request is taken only once it has been high at three clk edges
-  // since this block's own reset, so that no request is taken from power-up state.
+  // axi_released_in is low while either stage of the AXI reset pipe is low, and it falls at the
+  // first axi_clk edge that samples the pin low, at which the slave resets. A request is taken only
+  // once it has been high at three clk edges since this block's own reset, so that no request is
+  // taken from the state that the slave and the pipe hold at power-up.
   logic [2:0] axi_released;
   logic       axi_in_reset;
   logic       axi_steady;
@@ -107,7 +108,7 @@ module cse_regs #(
     if (!local_rst_n)
       axi_released <= '0;
     else
-      axi_released <= {axi_released[1:0], axi_port_enable};
+      axi_released <= {axi_released[1:0], axi_released_in};
   end
 
   assign axi_in_reset = !axi_released[0];
