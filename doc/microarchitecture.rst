@@ -72,8 +72,8 @@ request to ``cse_regs`` are cleared at that edge too.
 The register path crosses between ``axi_clk`` and ``clk`` with a four-phase handshake. The two clocks
 are timed together as synchronous clocks, so the crossing has no synchronizer. ``cse_regs`` reports
 ``core_ready`` once the core domain is out of reset, and the slave holds its READY lines low until
-then. In the other direction ``cse_regs`` samples the AXI port enable on ``clk`` and takes a request
-only once it has been high at three ``clk`` edges since its own reset.
+then. In the other direction ``cse_regs`` samples both stages of the AXI reset pipe on ``clk`` and
+takes a request only once both have been high at three ``clk`` edges since its own reset.
 
 Late change points
 ------------------

@@ -256,7 +256,9 @@ sees ``core_ready`` low. The table contents are kept.
 
 An AXI reset alone resets the slave, which forgets its transaction. Its state, every READY, RVALID,
 BVALID and ``req_valid`` are reset from the first ``axi_clk`` edge that samples ``axi_rst_n`` low, and
-stay so while ``port_enable`` is low. ``cse_regs`` samples the same port enable on ``clk``. While it is
+stay so while ``port_enable`` is low. ``cse_regs`` samples the AND of both stages of the pipe on
+``clk``, which falls at that same edge. The pin itself is left out, because ``clk`` samples half an
+``axi_clk`` cycle after launch and the pin's input delay leaves too little of it. While the AND is
 low, ``rsp_valid`` is held low, a response in progress is abandoned, and an access that is being
 decoded returns to idle without raising its table request. A table access that is already in flight
 runs to its end and its result is dropped. A request is taken only after the AXI reset has been seen
