@@ -676,17 +676,94 @@ foreach inst $new_cells {
 set feeds_frozen [copied_cone $frozen_sink_nets]
 set feeds_new [copied_cone $new_sink_nets]
 
-# New cells start at the centre of the area and settle at the mean of what they connect to. The new
-# registers and clock gates, the table among them, stay within the area. Gates may leave it, so that
-# a reduction of frozen signals (the 1,024 live bits of the busy flag) stands beside its sources
+# New cells settle at the mean of what they connect to. The new registers and clock gates, the table
+# among them, start at the centre of the area and stay within it. Gates may leave it, so that a
+# reduction of frozen signals (the 1,024 live bits of the busy flag) stands beside its sources
 # instead of drawing their wires into the area. Nets of more than 30 pins are left out.
 # Gates that feed only frozen registers and ports, the read path of the table and the lookups, are
 # not drawn by the new registers and settle beside their loads, so that the read data does not
 # cross from the register block to the area and back.
-set position {}
-foreach inst $new_cells {
-  dict set position $inst [list [expr {($area_lx + $area_ux) / 2}] [expr {($area_ly + $area_uy) / 2}]]
+proc placement_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] <= 30} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
+
+# Gates start at the mean of the frozen cells on their nets, and gates with none at the mean of the
+# gates already started beside them, breadth first. Started in the area, the copied gates of the
+# register block stayed there after the passes below, and 410 live bits and 385 unit map and free
+# bits ran about 180 um to them.
+set position {}
+set area_centre [list [expr {($area_lx + $area_ux) / 2}] [expr {($area_ly + $area_uy) / 2}]]
+set unstarted {}
+foreach inst $new_cells {
+  if {[dict exists $new_leaves $inst]} {
+    dict set position $inst $area_centre
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach net [placement_nets $inst] {
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[dict exists $new_gates $other_inst] || [dict exists $new_leaves $other_inst]} {
+        continue
+      }
+      lassign [centre $other_inst] other_x other_y
+      set x [expr {$x + $other_x}]
+      set y [expr {$y + $other_y}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    dict set position $inst [list [expr {$x / $count}] [expr {$y / $count}]]
+  } else {
+    lappend unstarted $inst
+  }
+}
+utl::info FLW 1043 "[expr {[llength $new_cells] - [llength $unstarted]}] new cells started beside frozen cells or in the area"
+while {[llength $unstarted] > 0} {
+  set started {}
+  set waiting {}
+  foreach inst $unstarted {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach net [placement_nets $inst] {
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst && [dict exists $position $other_inst] && ![dict exists $new_leaves $other_inst]} {
+          lassign [dict get $position $other_inst] other_x other_y
+          set x [expr {$x + $other_x}]
+          set y [expr {$y + $other_y}]
+          incr count
+        }
+      }
+    }
+    if {$count > 0} {
+      lappend started $inst [list [expr {$x / $count}] [expr {$y / $count}]]
+    } else {
+      lappend waiting $inst
+    }
+  }
+  if {[llength $started] == 0} {
+    break
+  }
+  foreach {inst place} $started {
+    dict set position $inst $place
+  }
+  set unstarted $waiting
+}
+foreach inst $unstarted {
+  dict set position $inst $area_centre
+}
+utl::info FLW 1044 "[llength $unstarted] new gates started in the area, with no started gate beside them"
 set near_loads {}
 dict for {inst flag} $feeds_frozen {
   if {![dict exists $feeds_new $inst]} {
