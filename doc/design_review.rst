@@ -6,7 +6,9 @@ specification and the test or run that covers it. Bench runs are named by their 
 described in the verification chapter. A row marked open has no covering result yet. Rows DR-19 to
 DR-24 come from the rework after the first whole sign-off run, DR-25 from the slack check of run
 ``closure8``, DR-20 to DR-24 from a separate review of
-the power grid and clock tree, which worked concrete cases through the floorplan document.
+the power grid and clock tree, which worked concrete cases through the floorplan document. Rows
+DR-26 to DR-28 are faults of the RTL that the sign-off of ``closure8`` did not show; each was mended
+in the RTL and the design laid out again (run ``closure9``).
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +295,45 @@ the power grid and clock tree, which worked concrete cases through the floorplan
      - minor
      - Open. The repair after routing swaps the clock buffer of such an endpoint one flavour
        faster where its data path has nothing left to slow (``flow/vt_repair.tcl``), which met
-       hold at +2.8 ps. The cause stays: the split buffers want a level of their own, or their
-       input net the clock rule and layers, in the next run from the clock tree.
+       hold at +2.8 ps. The cause stays in the clock tree step, which run ``closure9`` runs
+       unchanged: the split buffers want a level of their own, or their input net the clock rule
+       and layers.
      - sign-off ``slack`` and ``electrical`` of ``closure8``; the path read by a scratch OpenROAD
        session on its repaired database (run record closure8)
+   * - DR-26
+     - A gang that enters the pending or the save order again finds its new row naming a gang still
+       waiting as older, while that gang's row still names it as older from its earlier stay, since
+       a row is written only when its own gang enters. No gang is then first: a refused gang resumed
+       again while a later gang is pending makes the block launch gang 0 every few cycles and leave
+       the later gang pending, and a gang that comes back to the save path while another waits for
+       its handle context leaves both saving with no save command.
+     - serious
+     - An entering gang clears its column in every other row of both age matrices
+       (``cse_drain_ctrl``), so a bit left from an earlier stay never names it older.
+     - bench ``test=reentry``: a refused gang resumed again behind a pending gang (refused twice,
+       every other gang launched once), and a gang sent back to the save path by a second suspend
+       and by its drain time-out while a later gang waits (the waiting gang is saved first)
+   * - DR-27
+     - The AXI slave resets its state and its READY and VALID registers only from the pipe, three
+       ``axi_clk`` edges after the pin. A read whose address was taken just before a one-cycle AXI
+       reset keeps RVALID high after the release, and a master with RREADY high takes it as a
+       response, while the interface drops the transaction.
+     - serious
+     - The slave is also held in reset while its port enable (the pin and both pipe stages) is low,
+       so READY, RVALID and BVALID fall at the first ``axi_clk`` edge that samples ``axi_rst_n`` low.
+     - bench ``test=reset_axi_phase``: AXI resets of one to six cycles at every edge of a local, a
+       descriptor and an entry access, with BREADY and RREADY high and low; ``test=reset_axi``
+       checks BVALID and RVALID at every reset entry
+   * - DR-28
+     - At power-up the register block's view of the AXI reset and the reset pipe have no reset, so
+       after a one-cycle core reset the block can take the request that the slave holds from
+       power-up. Its AXI-reset override then returns the decode state to idle with the table request
+       still raised, and the descriptor table is written again and again with whatever the idle state
+       captures.
+     - serious
+     - The register block's synchroniser is cleared by the core reset and samples both pipe stages,
+       which fall at the edge at which the slave resets, and the override drops a table request
+       raised in the decode state.
+     - ``make check-powerup``: the bench with the power-up state placed in the slave, the pipe and
+       the register block, checking that no descriptor word changes; ``make check-powerup-fault``
+       runs it on the RTL without the mend, where it must fail
