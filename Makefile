@@ -162,6 +162,43 @@ check-flow-traps:
 	! $(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/supply_gap.tcl > $(CHECKS)/supply_gap.log 2>&1
 	grep "PSM-0069" $(CHECKS)/supply_gap.log
 
+# The power-up case of the bench needs flops placed inside the design, which the sign-off bench may
+# not do, so it runs here on a bench built with the probes of tb/cse_tb_powerup.sv. The fault check
+# runs it on a copy of the RTL in which the slave resets only from its own reset flop and the register
+# block samples the last pipe stage without a reset of its own and keeps a table request raised at an
+# AXI reset, where it must fail. Any one of these mends alone keeps the case from failing.
+POWERUP_WORK = $(ROOT)/build/checks/powerup
+DESIGN_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(ROOT)/design.json"))["files"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(ROOT)/design.json"))["bench"]["files"])')
+
+# bench of the RTL in folder $(1), built in folder $(2)
+powerup_bench = verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+  --prefix Vbench --top-module bernina_cse_tb -o bench --Mdir $(2) -I$(ROOT)/tb \
+  $(ROOT)/scripts/icg_model.sv $(1)/macros/*.sv $(patsubst rtl/%,$(1)/%,$(DESIGN_FILES)) \
+  $(addprefix $(ROOT)/,$(BENCH_FILES)) $(ROOT)/tb/cse_tb_powerup.sv > $(2).build.log 2>&1 && \
+  $(MAKE) -s -C $(2) -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 >> $(2).build.log 2>&1
+
+.PHONY: check-powerup check-powerup-fault
+check-powerup:
+	rm -rf $(POWERUP_WORK)/pass
+	mkdir -p $(POWERUP_WORK)
+	$(call powerup_bench,$(ROOT)/rtl,$(POWERUP_WORK)/pass)
+	cd $(ROOT) && $(POWERUP_WORK)/pass/bench +test=powerup > $(POWERUP_WORK)/pass.log 2>&1
+	grep -x "BENCH PASS" $(POWERUP_WORK)/pass.log
+	! grep -e "BENCH FAIL" -e "%Error" -e "%Warning" $(POWERUP_WORK)/pass.log
+
+check-powerup-fault:
+	rm -rf $(POWERUP_WORK)/fault $(POWERUP_WORK)/rtl
+	mkdir -p $(POWERUP_WORK)
+	cp -r $(ROOT)/rtl $(POWERUP_WORK)/
+	patch -d $(POWERUP_WORK) -p1 -F 0 -s --no-backup-if-mismatch < $(ROOT)/tests/cases/powerup_fault.patch
+	$(call powerup_bench,$(POWERUP_WORK)/rtl,$(POWERUP_WORK)/fault)
+	cd $(ROOT) && $(POWERUP_WORK)/fault/bench +test=powerup > $(POWERUP_WORK)/fault.log 2>&1
+	grep "^BENCH FAIL cycle .*: descriptor word 4 of queue 0 reads 3" $(POWERUP_WORK)/fault.log
+	grep "^BENCH FAIL cycle .*: queue 5 reads enabled" $(POWERUP_WORK)/fault.log
+	grep "^BENCH FAIL (" $(POWERUP_WORK)/fault.log
+
 # constraints and taps before routing
 .PHONY: signoff-early
 signoff-early:
@@ -172,6 +209,7 @@ signoff-early:
 # The goals include the outline, which only the whole run measures, so CI prints the bench's figures.
 ci:
 	signoff run signoff/bernina_cse.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
+	$(MAKE) check-powerup check-powerup-fault
 	python3 scripts/bench_figures.py build/signoff/ci/report.json
 	$(MAKE) ci-flow
 
@@ -204,7 +242,7 @@ signoff-eco:
 	  SIGNOFF_OUT=build/signoff/eco
 
 signoff-checks: signoff-command check-gates check-four-state-final check-vt-share check-vt-share-fault \
-  clock-report
+  clock-report check-powerup check-powerup-fault
 
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run
 SIGNOFF_ARGS ?=

@@ -32,9 +32,9 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axi +axi_skew_ps=30", "+test=credit_reset",
-                 "+test=errors", "+test=review_save", "+test=review_resume", "+test=cases", "+test=sweep",
+                 "+test=errors", "+test=review_save,review_resume", "+test=cases", "+test=sweep",
                  "+test=random +seed=1", "+test=random +seed=2 +races",
-                 "+test=random +seed=3 +races"]
+                 "+test=random +seed=3 +races", "+test=reentry,reset_axi_phase"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/cse_ref_model.sv",

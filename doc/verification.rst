@@ -4,8 +4,10 @@ Verification
 The testbench ``bernina_cse_tb`` drives one instance of ``bernina_cse`` (``dut``) from its ports alone. Its
 checks come from the interface chapter and the field formats alone. The RTL was read later only to aim
 stimulus at code that no run reached and at mutant survivors. It reads ``GANG_WIDTH``
-from ``CONFIG`` and makes no hierarchical reference into the design. Every run is one entry of the
-``bench`` plusargs in ``design.json`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+from ``CONFIG`` and makes no hierarchical reference into the design. Only the probes of
+``+test=powerup`` do, and they are built into a separate bench (see Power-up state below). Every run
+is one entry of the ``bench`` plusargs in ``design.json`` and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
 
 Structure
 ---------
@@ -26,6 +28,8 @@ Structure
        checks, and the utilities of the tests.
    * - ``tb/cse_tb_tests.svh``
      - The tests, one task for each ``+test`` name.
+   * - ``tb/cse_tb_powerup.sv``
+     - Probes that place power-up state for ``+test=powerup``. Not a file of the sign-off bench.
 
 Every model samples the pins on the rising edge of its clock and drives with non-blocking assignments.
 One process on ``clk`` observes the outputs, then the inputs sampled at the same edge, advances the
@@ -59,7 +63,9 @@ jobs and the handles in flight. From these it predicts and checks:
   tags, bad indices and bad slot-free events, with ``ERROR_CODE``, ``ERROR_INFO``, ``ERROR_COUNT``,
   ``IRQ_STATUS`` and the ``irq`` pin.
 * register reads and write responses for the whole map, including byte strobes, SLVERR for a busy
-  queue and for an address that names no register.
+  queue and for an address that names no register. A write of ``ERROR_COUNT`` clears only the bytes
+  selected by its strobes. A scratch copy of the model that clears the whole count fails
+  ``+test=errors`` with ``read of 0030 gave 00000006, expected 00000000 in bits ffffffff``.
 
 Tables after power-up
 ~~~~~~~~~~~~~~~~~~~~~
@@ -69,8 +75,9 @@ reset keeps them. The model therefore keeps, beside each descriptor and entry wo
 that are known. A register write marks the bytes of its strobes as known. The block's write-back at a
 launch or restore makes entry word 0 known and the reserved bits of word 1 known as 0, and its
 write-back at a save makes both words known. A table write cut by either reset, which may or may not
-have taken effect, makes its bytes unknown again. A read of a table word is compared in its known bits
-only, and bit 24 of descriptor word 3 is known as 0 after a core reset until word 3 is written again.
+have taken effect, makes the bits that it would change unknown again. A read of a table word is compared
+in its known bits only, and bit 24 of descriptor word 3 is known as 0 after a core reset until word 3 is
+written again.
 A field that a prediction needs (enable, gang, wave count, priority, base, area size, unit, state size
 or save offset) must be known, and a run that uses an unknown one fails with a message that names it,
 as a fault of the test. Where a test needs a known value to check something else, it writes the word in
@@ -87,11 +94,12 @@ and both random runs with ``+races`` on reads of words that had never been writt
 
 The same failures come from the RTL when the Verilator build (``--x-initial unique``) is run with
 ``+verilator+rand+reset+2``, which starts the macro models and every flop at random. With the known
-bits tracked, all twelve runs pass in the RTL from random starts (two seeds) and from all ones
-(``+verilator+rand+reset+1``), and sign-off's gate simulation passes all 96 runs: the twelve runs from
+bits tracked, all twelve runs pass in the RTL from random starts (``+verilator+seed+5`` and
+``+verilator+seed+9``) and from all ones (``+verilator+rand+reset+1``), and ``+test=powerup`` passes
+from random starts only (see Not covered). Sign-off's gate simulation passed all 96 runs (each run from
 three random starts and from all ones, on the synthesized netlist and on the netlist after the clock
-tree. Scratch copies of the model, not kept, show each part of the check
-failing:
+tree) while ``+test=reentry`` and ``+test=reset_axi_phase`` were not yet among the runs, and has not
+been run since. Scratch copies of the model, not kept, show each part of the check failing:
 
 .. list-table::
    :header-rows: 1
@@ -116,10 +124,11 @@ failing:
      - ``+test=random +seed=1``, memories at random
      - ``area size of queue 5 is unknown in bits 0000ffff (never written since power-up)``
 
-The bench judges no output before the first clock edge at which ``rst_n`` is sampled high, and no
-AXI4-Lite output before ``axi_rst_n`` is, so the flop contents before reset are not relied on. Every
-other register it reads has a reset value in the interface chapter, except ``CONFIG`` above bit 3 and
-``ERROR_CODE`` and ``ERROR_INFO`` while ``IRQ_STATUS`` bit 0 is clear, which are not compared.
+The bench judges no output before the first clock edge at which ``rst_n`` is sampled high after a
+reset, and no AXI4-Lite output before ``axi_rst_n`` is, so the flop contents before reset are not
+relied on. Every other register it reads has a reset value in the interface chapter, except ``CONFIG``
+above bit 3 and ``ERROR_CODE`` and ``ERROR_INFO`` while ``IRQ_STATUS`` bit 0 is clear, which are not
+compared.
 
 Timing tolerances
 ~~~~~~~~~~~~~~~~~
@@ -224,7 +233,8 @@ Models of the partners
        fails). Returns the lines of each saved wave on ``se_sv`` in random order among waves and lines,
        or in command order in the workload, using the credits counted from ``se_sv_credit`` (depth 128).
        Sends a saved event after the last line of a wave, and ended events at random times, on request
-       of a test, or instead of the lines of a crossing wave. Takes restore lines on a 128-deep link.
+       of a test, or instead of the lines of a crossing wave. A test can hold back the lines of chosen
+       queues. Takes restore lines on a 128-deep link.
    * - Memory fabric
      - Accepts writes and read requests in order on 128-deep credit links. A read takes the latest
        earlier write to its line and returns it after a fixed latency (48 cycles in the workload, 50 to
@@ -234,7 +244,8 @@ Models of the partners
      - Presents requests on ``qs_gang`` in order and holds each until it is taken. In the random runs it
        announces each suspend to the shader engine ahead of time.
    * - AXI4-Lite master
-     - One transaction at a time, AW and W together, BREADY and RREADY at random.
+     - One transaction at a time, AW and W together, BREADY and RREADY at random or held high or low by
+       a test.
 
 Each credit source grants its whole depth from edge 4 after ``rst_n`` and counts the transfers made with
 its credits. A transfer without a credit fails, and so does a count above the partner's depth. At the end
@@ -249,9 +260,9 @@ bench. The ports are registered, so an output that is driven low at entry edge 1
 edge 2, and a handshake seen at entry edge 1 is dropped by both sides, which take the same reset at that
 edge. From entry edge 2 of a core reset, ``qs_gang_ready``, ``se_sv_credit`` and ``mf_rd_credit`` must
 be low until edge 4 after the release, and from entry edge 2 of an AXI reset so must
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``. Each high level fails with its entry edge,
-for example ``qs_gang_ready high at entry edge 2 of the core reset``, and a gang request or an AXI
-address or data taken then fails as taken.
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``. Each
+high level fails with its entry edge, for example ``qs_gang_ready high at entry edge 2 of the core
+reset``, and a gang request or an AXI address or data taken then fails as taken.
 
 Two cases hold every input valid across a reset entry. In the core case the bench drives, from entry
 edge 1 to entry edge 6, ``qs_gang_valid`` (with a request already presented at the two edges before),
@@ -304,6 +315,61 @@ these outputs are driven low at entry edge 1 and that a handshake seen at that e
 sides, and the bench checks from entry edge 2. With that, all sixteen runs pass (lines 99.8%, branches
 99.0%, mutants 29 of 30 and 19 of 20).
 
+Power-up state
+--------------
+
+``+test=powerup`` needs flops at power-up values that no sequence at the ports reaches, an AXI slave
+that is idle and out of its own reset while it still presents a request. Two probe modules in
+``tb/cse_tb_powerup.sv`` place them at time 0. They are bound by module name into
+``cse_axil_slave`` and ``cse_regs`` and act in that run only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Value
+   * - ``axi_reset_pipe`` of ``bernina_cse``
+     - 11
+   * - ``axi_released`` of ``cse_regs``
+     - 111
+   * - ``local_rst_n`` and ``state`` of ``cse_axil_slave``
+     - 1, idle
+   * - ``req_valid``, ``req_write``, ``req_addr``, ``req_wdata`` and ``req_wstrb`` of ``cse_axil_slave``
+     - 1, 1, 0x10AC, 0x01000000, 0xF
+
+Every other flop keeps the simulator's start. Both resets are high at the first edge of both clocks,
+where the bench does not judge the pins, and fall together before the next ``clk`` edge. ``rst_n`` is
+sampled low at that edge only, and ``axi_rst_n`` at the next ten ``axi_clk`` edges. A flop name that
+the RTL no longer has stops the build. A bench built without a probe, or a design without one of the two
+modules, fails the run at time 0 with ``power-up state not placed``.
+
+Sign-off's design check allows no bench to reach inside the design, so ``design.json`` does not list
+``tb/cse_tb_powerup.sv`` and has no ``+test=powerup`` run. The run is made by two targets of the
+Makefile instead, both part of ``make ci`` and of the sign-off checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+     - Passes when
+   * - ``make check-powerup``
+     - Builds the bench of ``design.json`` with the probes and runs ``+test=powerup`` in
+       ``build/checks/powerup``.
+     - The run prints ``BENCH PASS`` and no failure or simulator error.
+   * - ``make check-powerup-fault``
+     - The same on a copy of ``rtl/`` with ``tests/cases/powerup_fault.patch`` applied.
+     - The run fails on word 4 of queue 0 and on the enable of queue 5.
+
+The Verilator options follow those of the sign-off bench. The C++ is compiled at ``-O0``, because the
+power-up run is short and the tests' coroutine alone takes far longer to compile at ``-O1`` than the
+whole build at ``-O0``. Each target takes about three minutes.
+
+The patch reverts four mends together. The slave resets from its own reset flop only, the register
+block samples the last stage of the AXI reset pipe, its ``axi_released`` has no reset, and the override
+at an AXI reset leaves ``qdt_valid`` and ``list_valid`` raised. With any one of them in place the run
+passes, so the check guards them together and cannot tell which one is missing.
+
 Assertions and protocol checks
 ------------------------------
 
@@ -311,21 +377,30 @@ Assertions and protocol checks
   control output is unknown while ``axi_rst_n`` is high.
 * ``qs_gang_ready``, ``se_sv_credit`` and ``mf_rd_credit`` are low from entry edge 1 of a core reset to
   edge 3 after its release.
-* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from entry edge 1 of an AXI reset to
-  ``axi_clk`` edge 3 after its release.
+* ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+  from entry edge 1 of an AXI reset to ``axi_clk`` edge 3 after its release.
 * No AXI4-Lite handshake takes place at core edges 1 to 3 after ``rst_n``, or more than four cycles into
   the core reset.
 * BVALID and RVALID appear only for a transaction that waits for them, and stay with a stable payload
   until taken. A SLVERR read returns data 0.
-* A watchdog ends every run at its cycle limit with ``BENCH FAIL``.
+* A watchdog ends the run with ``BENCH FAIL`` when a test passes its cycle limit, counted from the
+  test's start.
 
 Runs
 ----
 
+Sign-off allows twelve runs, so a run can name a comma-separated list of tests, which then run one after
+another in one simulation (``+test=review_save,review_resume``). Every test after the first starts in a
+core and an AXI reset applied together, as the first starts at power-up, so that it finds the block as it
+would alone, apart from the table contents left by the tests before it. Each test has its own watchdog and
+prints its own count of failed checks, and the run passes only if every test passes. The sign-off runs
+are ``+test=review_save,review_resume``, ``+test=reentry,reset_axi_phase`` and one run for each other
+test below, with the seeds and options shown. ``+test=powerup`` is run by ``make check-powerup`` only.
+
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Test
      - Covers
      - Design-review rows
    * - ``+test=workload``
@@ -356,7 +431,8 @@ Runs
      - DR-7
    * - ``+test=errors``
      - Malformed gang requests, a resume of a running gang, ``IRQ_ENABLE`` masking, ``ERROR_COUNT``
-       clearing, refusals by ``ERR_MEMBERS``, ``ERR_ENTRY`` (wave count 17 and unit 40) and ``ERR_AREA``,
+       clearing by byte (a write without byte 0 keeps the count, one of byte 0 alone clears it),
+       refusals by ``ERR_MEMBERS``, ``ERR_ENTRY`` (wave count 17 and unit 40) and ``ERR_AREA``,
        save lines with a foreign handle and with an index beyond the state size, slot-free events for a
        wave that is not live and of kind saved without a save command, unmapped addresses, byte strobes
        (over words written in full first).
@@ -406,6 +482,32 @@ Runs
    * - ``+test=random +seed=2 +races``, ``+test=random +seed=3 +races``
      - The same mix, with both races of the section above produced on purpose and counted.
      - DR-1, DR-12
+   * - ``+test=reentry``
+     - Gangs that enter the pending or the save order again while an older gang still waits. With the
+       drain limits at 0x3FF and 0x1F, gangs 0 to 3 (16, 2, 16 and 4 waves on units 0 to 37) are resumed
+       two cycles apart. Gang 1 is refused by an area size of one line and resumed again 90 cycles after
+       its first resume, while gang 3 still waits. It must be refused twice (``ERROR_COUNT`` 2) and every
+       other gang launched once, 36 launch commands in all. Then three running gangs expire 5 and 15
+       cycles apart while the shader engine holds back the lines of the first, so that the third waits
+       for its handle context. Once saved, the second is resumed, restored and suspended again, or in a
+       second case (``DRAIN_TIME_LIMIT`` 150, ``QUEUE_DRAIN_LIMIT`` 1) its drained queue of one wave is
+       still live at the limit. When the held lines are released, the save commands of the third gang
+       must come before the second save of the second, and all three gangs must be saved.
+       ``+part=pending``, ``+part=resume`` or ``+part=timeout`` runs one case alone.
+     - DR-11, DR-26
+   * - ``+test=reset_axi_phase``
+     - AXI resets alone of one to six cycles, each placed at one edge of an access, from the edge at which
+       its address is first sampled to two edges past its response. The accesses are a read of ``ID``, a
+       write of ``GANG_DRAIN_LIMIT``, and a read and a write of a descriptor word and of an entry word,
+       every write with the value already held. Every placement is made with BREADY and RREADY held high,
+       then held low. Besides the reset-entry checks, no BVALID or RVALID may appear in the eight
+       ``axi_clk`` cycles after the release, and every word must read back unchanged.
+     - DR-6, DR-19, DR-27
+   * - ``+test=powerup`` (``make check-powerup``)
+     - The power-up state of the section above. Software then writes 3 to ``GANG_DRAIN_LIMIT`` and reads
+       word 4 of the descriptor of queue 0 and word 3 of queue 5. Queue 5 must read disabled, and word 4
+       of queue 0, whose power-up contents are unknown, must not read 3.
+     - DR-6, DR-7, DR-28
 
 Figures
 -------
@@ -441,24 +543,22 @@ The run fails when either window is shorter than 2,000 cycles, misses lines, or 
 Coverage
 --------
 
-``signoff run signoff/bernina_cse.toml --only coverage`` over the twelve runs reaches 99.8% of the RTL's
-lines (1,659 of 1,663) and 99.0% of its branches (586 of 592), with no exclusion and no pragma. While
-the three reset runs fail at entry edge 1, sign-off runs neither coverage nor mutants, so these figures
-and those of the next section come from a scratch copy of the bench that does not judge entry edge 1
-and passes all twelve runs. The places not reached are listed below.
+``signoff run signoff/bernina_cse.toml --only coverage`` over the twelve runs reaches 99.6% of the RTL's
+lines (1,675 of 1,682) and 98.8% of its branches (595 of 602), with no exclusion and no pragma. The power-up
+run of ``make check-powerup`` is not counted. The places not reached are listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Reason
-   * - ``cse_regs.sv`` lines 169 to 172
+   * - ``cse_regs.sv`` lines 174 to 177
      - A register address that is not a multiple of 4. The interface chapter does not say how it is
        answered, so no run sends one.
-   * - ``cse_regs.sv`` line 255, saturation of ``ERROR_COUNT``
+   * - ``cse_regs.sv`` line 260, saturation of ``ERROR_COUNT``
      - Needs 65,536 errors, about 65,000 cycles of bad events, which the time allowed for the runs
        does not cover.
-   * - ``cse_drain_ctrl.sv`` line 938, a refusal at load of a gang that was saved
+   * - ``cse_drain_ctrl.sv`` line 979, a refusal at load of a gang that was saved
      - No legal input reaches it. The descriptors and entries of a saved gang's queues cannot be written,
        no queue can join a saved gang, and its saved waves are a subset of the waves that passed the
        same checks at its launch.
@@ -466,11 +566,17 @@ and passes all twelve runs. The places not reached are listed below.
        stages behind its last line
      - Needs a marker to reach the head of the wave FIFO one or two cycles after the last line ahead of
        it was read, which no run produces.
-   * - ``cse_regs.sv`` line 371, a register access to a table that waits a cycle for its grant
+   * - ``cse_regs.sv`` line 376, a register access to a table that waits a cycle for its grant
      - Needs the access to meet the save and the restore context on the descriptor table, or another
        requester of a save-list bank, with the round-robin turn against it. Only ``+test=random +seed=3
        +races`` reached it, once and by chance, before the random runs also wrote descriptor word 6 at
        configuration. No directed case aims at it yet.
+   * - ``cse_regs.sv`` line 403, an AXI reset seen by the register block while it decodes an access,
+       which drops the table request
+     - Needs the synchronized AXI reset to fall in the one ``clk`` cycle of the decode state.
+       ``+test=reset_axi_phase`` places resets at every ``axi_clk`` edge of a table access without
+       meeting that cycle. The clear is one of the four power-up mends above, and the power-up run is
+       not counted here.
 
 Mutants
 -------
@@ -561,8 +667,16 @@ Not covered
   or slot differs from the wave's.
 * Random starts of the tables in the bench step of sign-off, whose RTL models start at 0. Only gate
   simulation, and RTL runs with ``+verilator+rand+reset+2`` made by hand, start them at random.
-* A table write cut by a reset. The model makes its bytes unknown even when its address had not yet been
-  accepted, and no run cuts one, so this path is untested.
+* A table write cut by a reset with data that differs from the word. ``+test=reset_axi_phase`` cuts
+  descriptor and entry writes only with the value already held, so their outcome is known either way.
+* ``+test=powerup`` from all ones (``+verilator+rand+reset+1``). After its single-cycle core reset,
+  ``se_cmd_valid``, ``se_rs_valid`` and ``mf_wr_valid`` still carry power-up values at core edges 1 to
+  3, which the bench judges from edge 1 while the interface chapter has partners drop transfers before
+  edge 4. The run fails there before it reaches the descriptor checks.
+* ``+test=powerup`` on a netlist, where the probes find no module to bind to.
+* ``+test=powerup`` on the ECO's copy of the sources. ``make check-powerup`` builds the frozen RTL, also
+  where it runs among the sign-off checks of the ECO.
+* Clearing of ``ERROR_COUNT`` bits 15:8, which needs 256 errors before a write of byte 1.
 
 Late change
 -----------
@@ -574,12 +688,12 @@ command and the demand of every load go through it, and a save command must also
 its entry's raw unit. A remap write is refused by the rule of the interface chapter. A write issued less
 than 64 cycles before a change of that rule, as the model sees it, may meet the change on either side in
 the block, so its response decides, as for descriptor writes. A remap write cut by a reset leaves its
-entry unknown, and a command that needs an unknown entry fails the run as a fault of the test.
+entry unknown if it would change it, and a command that needs an unknown entry fails the run as a fault
+of the test.
 
-The bench holds at most twelve runs, so the copy runs ``review_save`` and ``review_resume`` one after
-the other in ``+test=review_save,review_resume``, each with its own watchdog, and adds
-``+test=remap``. Its ``+test=errors`` checks the unmapped address 0x40A0 in place of 0x4000.
-``+test=remap`` covers:
+To stay within twelve runs, the copy's ``design.json`` puts ``remap`` at the head of the list of
+``reentry`` and ``reset_axi_phase`` (``+test=remap,reentry,reset_axi_phase``). Its ``+test=errors``
+checks the unmapped address 0x40A0 in place of 0x4000. ``+test=remap`` covers:
 
 .. list-table::
    :header-rows: 1

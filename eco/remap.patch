@@ -1,15 +1,15 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -32,7 +32,7 @@
-     "data": [],
-     "seconds": 40,
+@@ -34,7 +34,7 @@
      "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axi +axi_skew_ps=30", "+test=credit_reset",
--                 "+test=errors", "+test=review_save", "+test=review_resume", "+test=cases", "+test=sweep",
-+                 "+test=errors", "+test=review_save,review_resume", "+test=remap", "+test=cases", "+test=sweep",
+                  "+test=errors", "+test=review_save,review_resume", "+test=cases", "+test=sweep",
                   "+test=random +seed=1", "+test=random +seed=2 +races",
-                  "+test=random +seed=3 +races"]
+-                 "+test=random +seed=3 +races", "+test=reentry,reset_axi_phase"]
++                 "+test=random +seed=3 +races", "+test=remap,reentry,reset_axi_phase"]
    },
+   "spec": "doc/interface.rst",
+   "model": "tb/cse_ref_model.sv",
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
@@ -445,33 +445,7 @@ diff -ruN a/rtl/cse_unit_remap.sv b/rtl/cse_unit_remap.sv
 diff -ruN a/tb/bernina_cse_tb.sv b/tb/bernina_cse_tb.sv
 --- a/tb/bernina_cse_tb.sv
 +++ b/tb/bernina_cse_tb.sv
-@@ -137,6 +137,8 @@
-     .scan_out(scan_out)
-   );
- 
-+  typedef string string_queue_t[$];
-+
-   // bench state
-   cse_ref_model model;
-   cse_ref_model worlds[$];
-@@ -147,6 +149,7 @@
-   int seed = 1;
-   longint cycle = 0;
-   longint max_cycles = 200000;
-+  longint test_start = 0;
-   int gang_width = 0;
- 
-   // core reset and edge count
-@@ -247,7 +250,7 @@
-     bit entering;
-     cycle++;
-     bench_cycle = cycle;
--    if (cycle > max_cycles) begin
-+    if (cycle - test_start > max_cycles) begin
-       bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
-       dump_state();
-       $display("BENCH FAIL");
-@@ -377,6 +380,8 @@
+@@ -384,6 +384,8 @@
               model.race_events, model.race_outcome.num(), counts[1], counts[0], counts[2], counts[3], counts[4]);
      $display("races: %0d descriptor or entry writes met a change between busy and idle: %0d answered OKAY, %0d SLVERR",
               model.write_races_okay + model.write_races_refused, model.write_races_okay, model.write_races_refused);
@@ -480,67 +454,14 @@ diff -ruN a/tb/bernina_cse_tb.sv b/tb/bernina_cse_tb.sv
    endfunction
  
    task automatic core_step();
-@@ -1046,6 +1051,7 @@
-   `include "cse_tb_tests.svh"
- 
-   initial begin
-+    string_queue_t tests;
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("seed=%d", seed));
-     verbose = $test$plusargs("verbose");
-@@ -1058,22 +1064,39 @@
-     fabric = new();
-     clear_measurement();
-     $display("test %s seed %0d period %0.3f ns axi skew %0.0f ps", test_name, seed, period_ns, axi_skew_ps);
--    case (test_name)
--      "workload": test_workload();
--      "reset_core": test_reset_core();
--      "reset_axi": test_reset_axi();
--      "credit_reset": test_credit_reset();
--      "errors": test_errors();
--      "review_save": test_review_save();
--      "review_resume": test_review_resume();
--      "cases": test_cases();
--      "sweep": test_sweep();
--      "random": test_random();
--      default: bench_fail($sformatf("unknown test %s", test_name));
--    endcase
-+    // a comma-separated list runs its tests one after another, each with its own watchdog
-+    tests = test_list(test_name);
-+    foreach (tests[i]) begin
-+      test_start = cycle;
-+      case (tests[i])
-+        "workload": test_workload();
-+        "reset_core": test_reset_core();
-+        "reset_axi": test_reset_axi();
-+        "credit_reset": test_credit_reset();
-+        "errors": test_errors();
-+        "review_save": test_review_save();
-+        "review_resume": test_review_resume();
-+        "cases": test_cases();
-+        "sweep": test_sweep();
-+        "random": test_random();
+@@ -1136,6 +1138,7 @@
+         "reentry": test_reentry();
+         "reset_axi_phase": test_reset_axi_phase();
+         "powerup": test_powerup();
 +        "remap": test_remap();
-+        default: bench_fail($sformatf("unknown test %s", tests[i]));
-+      endcase
-+    end
-     finish_run();
-   end
- 
-+  function automatic string_queue_t test_list(string names);
-+    string_queue_t list;
-+    int start = 0;
-+    for (int i = 0; i <= names.len(); i++)
-+      if (i == names.len() || names[i] == ",") begin
-+        list.push_back(names.substr(start, i - 1));
-+        start = i + 1;
-+      end
-+    return list;
-+  endfunction
-+
-   task automatic finish_run();
-     settle(20000, 0);
-     foreach (worlds[i]) worlds[i].final_check();
+         default: bench_fail($sformatf("unknown test %s", tests[i]));
+       endcase
+       $display("test %s: %0d failed checks", test_running, bench_failures - failures);
 diff -ruN a/tb/cse_ref_model.sv b/tb/cse_ref_model.sv
 --- a/tb/cse_ref_model.sv
 +++ b/tb/cse_ref_model.sv
@@ -677,16 +598,17 @@ diff -ruN a/tb/cse_ref_model.sv b/tb/cse_ref_model.sv
        if (address == REG_CONFIG) return 32'hF;
        if (address == REG_ERROR_CODE) return irq_status[0] ? 32'hF : 32'h0;
        if (address == REG_ERROR_INFO) return irq_status[0] ? 32'hFFFFFFFF : 32'h0;
-@@ -1168,6 +1215,8 @@
-     // a table write that may or may not have taken effect leaves its bytes unknown
-     function void forget_write(bit [15:0] address, bit [3:0] strobe);
+@@ -1168,6 +1215,9 @@
+     // a table write that may or may not have taken effect leaves unknown the bits that it would change
+     function void forget_write(bit [15:0] address, bit [3:0] strobe, bit [31:0] data);
        if (address[1:0] != 0) return;
-+      if (address >= REG_UNIT_REMAP && address < REG_UNIT_REMAP + 16'd160 && strobe[0])
++      if (address >= REG_UNIT_REMAP && address < REG_UNIT_REMAP + 16'd160 && strobe[0] && data[5:0] < UNITS &&
++          int'(data[5:0]) != remap[int'(address - REG_UNIT_REMAP) / 4])
 +        remap_known[int'(address - REG_UNIT_REMAP) / 4] = 0;
        if (address >= REG_ENTRY && address < REG_ENTRY + 16'h2000) begin
          int offset = int'(address - REG_ENTRY);
-         entry_known[offset / 128][(offset % 128) / 8][(offset % 8) / 4] &= ~byte_mask(strobe);
-@@ -1231,6 +1280,25 @@
+         int q = offset / 128;
+@@ -1234,6 +1284,25 @@
          if (k == 3) enable_cleared[q] = 0;
          return RESP_OKAY;
        end
@@ -723,7 +645,7 @@ diff -ruN a/tb/cse_tb_pkg.sv b/tb/cse_tb_pkg.sv
  
    localparam bit [31:0] ID_VALUE = 32'h42435345;
  
-@@ -142,6 +143,10 @@
+@@ -150,6 +151,10 @@
      return REG_ENTRY + 16'(queue * 128 + wave * 8 + word * 4);
    endfunction
  
@@ -737,7 +659,7 @@ diff -ruN a/tb/cse_tb_pkg.sv b/tb/cse_tb_pkg.sv
 diff -ruN a/tb/cse_tb_tests.svh b/tb/cse_tb_tests.svh
 --- a/tb/cse_tb_tests.svh
 +++ b/tb/cse_tb_tests.svh
-@@ -522,11 +522,11 @@
+@@ -526,11 +526,11 @@
      reg_check(16'h04A0);
      reg_check(16'h0800);
      reg_check(16'h1800);
@@ -751,8 +673,8 @@ diff -ruN a/tb/cse_tb_tests.svh b/tb/cse_tb_tests.svh
      reg_write(REG_GANG_DRAIN_LIMIT, 32'h12345678, 4'b0001);
      reg_check(REG_GANG_DRAIN_LIMIT);
      reg_write(REG_GANG_DRAIN_LIMIT, 32'h0000AB00, 4'b0010);
-@@ -1176,3 +1176,336 @@
-     for (int u = 0; u < 32; u += 3) reg_check(REG_UNIT_FREE + 16'(4 * u));
+@@ -1425,3 +1425,336 @@
+     reg_check(REG_GANG_DRAIN_LIMIT);
      check_errors();
    endtask
 +

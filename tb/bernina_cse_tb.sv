@@ -137,6 +137,8 @@ module bernina_cse_tb;
     .scan_out(scan_out)
   );
 
+  typedef string string_queue_t[$];
+
   // bench state
   cse_ref_model model;
   cse_ref_model worlds[$];
@@ -147,6 +149,8 @@ module bernina_cse_tb;
   int seed = 1;
   longint cycle = 0;
   longint max_cycles = 200000;
+  string test_running = "";
+  longint test_start = 0;
   int gang_width = 0;
 
   // core reset and edge count
@@ -202,6 +206,9 @@ module bernina_cse_tb;
   int cmd_seen = 0;
   bit verbose = 0;
 
+  // pins are not judged before the resets of the power-up run fall
+  bit judge_pins = 1;
+
   // state of the models, printed when a wait times out
   function automatic void dump_state();
     $display("state at cycle %0d: save flights %0d, expected writes %0d, read requests due %0d, restore flights %0d, jobs %0d, pending %0d",
@@ -247,8 +254,8 @@ module bernina_cse_tb;
     bit entering;
     cycle++;
     bench_cycle = cycle;
-    if (cycle > max_cycles) begin
-      bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
+    if (cycle - test_start > max_cycles) begin
+      bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_running, max_cycles));
       dump_state();
       $display("BENCH FAIL");
       $finish;
@@ -289,7 +296,7 @@ module bernina_cse_tb;
       se_cmd_credit <= 0;
       mf_wr_credit <= 0;
       mf_rq_credit <= 0;
-    end else if (model != null) begin
+    end else if (model != null && judge_pins) begin
       core_was_reset = 0;
       core_step();
     end
@@ -614,6 +621,17 @@ module bernina_cse_tb;
   int axi_entry_ready_edges = 0;
   int axi_entry_handshakes = 0;
   int axi_core_reset_handshakes = 0;
+  longint axi_cycle = 0;
+  int axi_ready_level = -1;
+  bit axi_reset_after_run = 0;
+  string axi_trial = "";
+  longint axi_start_cycle;
+  longint axi_finish_cycle;
+
+  // an AXI reset placed by a test in an access, with stage 1 requested, 2 in the reset and 3 watching the
+  // edges after its release
+  int axi_cut_stage = 0;
+  int axi_drop_edges;
   event axi_done;
   localparam bit [31:0] AXI_ENTRY_MARK = 32'h2A5;
 
@@ -627,9 +645,11 @@ module bernina_cse_tb;
     int ce = core_edge_now();
     int core_age = core_reset_age + ((core_stamp != $realtime && clk_rose_at == $realtime && !rst_n) ? 1 : 0);
     bit handshake;
+    axi_cycle++;
     if (!axi_rst_n) begin
       axi_edge = 0;
       axi_reset_age++;
+      axi_reset_after_run = axi_ran;
     end else begin
       axi_edge++;
       axi_reset_age = 0;
@@ -642,7 +662,7 @@ module bernina_cse_tb;
     end
 
     handshake = (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready);
-    if (handshake) begin
+    if (handshake && judge_pins) begin
       if (axi_rst_n && axi_edge < 4)
         bench_fail($sformatf("AXI handshake at axi_clk edge %0d after the AXI reset", axi_edge));
       if (!rst_n && core_age > 4) bench_fail("AXI handshake during the core reset");
@@ -650,13 +670,31 @@ module bernina_cse_tb;
       if (ce >= 1 && ce < 4) bench_fail($sformatf("AXI handshake at core edge %0d after the core reset", ce));
       if (axi_rst_n && axi_entry_hold) axi_entry_taken_before = 1;
     end
-    if (axi_rst_n && axi_edge < 4 && (s_axi_awready || s_axi_wready || s_axi_arready))
-      bench_fail($sformatf("AXI READY high at axi_clk edge %0d after the AXI reset", axi_edge));
+    if (axi_rst_n && judge_pins && axi_edge < 4 && (s_axi_awready || s_axi_wready || s_axi_arready))
+      bench_fail($sformatf("AXI READY high at axi_clk edge %0d after the AXI reset%s", axi_edge, axi_trial));
+    if (axi_rst_n && axi_edge < 4 && axi_reset_after_run && (s_axi_rvalid || s_axi_bvalid))
+      bench_fail($sformatf("%s high at axi_clk edge %0d after the AXI reset%s", s_axi_rvalid ? "RVALID" : "BVALID",
+                           axi_edge, axi_trial));
+
+    // no response for the access dropped by a placed reset
+    if (!axi_rst_n && axi_cut_stage == 1) axi_cut_stage = 2;
+    if (axi_rst_n && axi_cut_stage == 2) begin
+      axi_cut_stage = 3;
+      axi_drop_edges = 8;
+    end
+    if (axi_rst_n && axi_cut_stage == 3) begin
+      if (s_axi_rvalid || s_axi_bvalid)
+        bench_fail($sformatf("%s of the dropped access at axi_clk edge %0d after the AXI reset%s",
+                             s_axi_rvalid ? "RVALID" : "BVALID", axi_edge, axi_trial));
+      axi_drop_edges--;
+      if (axi_drop_edges == 0) axi_cut_stage = 0;
+    end
 
     if (!axi_rst_n) begin
       if (axi_ran) watch_axi_reset();
       if (axi_current >= 0 && axi_reset_age == 1) begin
-        if (axi_active.write) foreach (worlds[i]) worlds[i].forget_write(axi_active.address, axi_active.strobe);
+        if (axi_active.write)
+          foreach (worlds[i]) worlds[i].forget_write(axi_active.address, axi_active.strobe, axi_active.data);
         axi_results[axi_current].aborted = 1;
         axi_results[axi_current].done = 1;
         axi_current = -1;
@@ -670,7 +708,7 @@ module bernina_cse_tb;
       s_axi_bready <= 0;
       s_axi_rready <= 0;
       if (axi_reset_request == 0 && axi_queue.size() > 0) axi_start();
-    end else begin
+    end else if (judge_pins) begin
       axi_monitor();
       axi_step();
     end
@@ -684,12 +722,16 @@ module bernina_cse_tb;
       s_axi_arvalid <= 1;
       s_axi_araddr <= REG_ID;
     end
+    if (axi_ready_level >= 0) begin
+      s_axi_bready <= axi_ready_level[0];
+      s_axi_rready <= axi_ready_level[0];
+    end
     -> axi_done;
   end
 
-  // READY is driven low at the first axi_clk edge at which axi_rst_n is sampled low
+  // READY, BVALID and RVALID are driven low at the first axi_clk edge at which axi_rst_n is sampled low
   function automatic void watch_axi_reset();
-    string where = $sformatf("at entry edge %0d of the AXI reset", axi_reset_age);
+    string where = $sformatf("at entry edge %0d of the AXI reset%s", axi_reset_age, axi_trial);
     if (axi_reset_age < 2) return;
     if (s_axi_awready || s_axi_wready || s_axi_arready) axi_entry_ready_edges++;
     if (s_axi_awvalid && s_axi_awready) axi_entry_handshakes++;
@@ -698,6 +740,8 @@ module bernina_cse_tb;
     if (s_axi_awready) bench_fail({"s_axi_awready high ", where, s_axi_awvalid ? ", write address taken" : ""});
     if (s_axi_wready) bench_fail({"s_axi_wready high ", where, s_axi_wvalid ? ", write data taken" : ""});
     if (s_axi_arready) bench_fail({"s_axi_arready high ", where, s_axi_arvalid ? ", read address taken" : ""});
+    if (s_axi_rvalid) bench_fail({"s_axi_rvalid high ", where, s_axi_rready ? ", response taken" : ""});
+    if (s_axi_bvalid) bench_fail({"s_axi_bvalid high ", where, s_axi_bready ? ", response taken" : ""});
   endfunction
 
   task automatic axi_monitor();
@@ -719,6 +763,7 @@ module bernina_cse_tb;
     axi_active = axi_queue.pop_front();
     axi_current = axi_next_issue++;
     axi_issue_cycle = cycle;
+    axi_start_cycle = axi_cycle;
     axi_address_done = 0;
     axi_data_done = 0;
     axi_cut_by_core = 0;
@@ -786,7 +831,8 @@ module bernina_cse_tb;
     if (axi_cut_by_core) begin
       if (response != RESP_SLVERR && response != RESP_OKAY)
         bench_fail($sformatf("AXI access to %h cut by the core reset answered %0d", axi_active.address, response));
-      if (axi_active.write) foreach (worlds[i]) worlds[i].forget_write(axi_active.address, axi_active.strobe);
+      if (axi_active.write)
+        foreach (worlds[i]) worlds[i].forget_write(axi_active.address, axi_active.strobe, axi_active.data);
     end else if (axi_active.write) begin
       foreach (worlds[i]) begin
         expected = worlds[i].reg_write(axi_active.address, axi_active.data, axi_active.strobe, axi_issue_cycle, response);
@@ -812,6 +858,7 @@ module bernina_cse_tb;
     axi_results[axi_current] = result;
     axi_current = -1;
     axi_phase = 0;
+    axi_finish_cycle = axi_cycle;
   endtask
 
   // register access for the tests
@@ -1046,6 +1093,8 @@ module bernina_cse_tb;
   `include "cse_tb_tests.svh"
 
   initial begin
+    string_queue_t tests;
+    int failures;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
@@ -1058,21 +1107,52 @@ module bernina_cse_tb;
     fabric = new();
     clear_measurement();
     $display("test %s seed %0d period %0.3f ns axi skew %0.0f ps", test_name, seed, period_ns, axi_skew_ps);
-    case (test_name)
-      "workload": test_workload();
-      "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
-      "credit_reset": test_credit_reset();
-      "errors": test_errors();
-      "review_save": test_review_save();
-      "review_resume": test_review_resume();
-      "cases": test_cases();
-      "sweep": test_sweep();
-      "random": test_random();
-      default: bench_fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // A comma-separated list runs its tests one after another, each with its own watchdog. Every test
+    // after the first starts in both resets, as the first does at power-up, so that it finds the block as
+    // it would alone.
+    tests = test_list(test_name);
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        core_reset_request = 12;
+        axi_reset_request = 12;
+        while (rst_n || axi_rst_n || core_edge != 0 || axi_edge != 0) @(core_done);
+      end
+      test_running = tests[i];
+      test_start = cycle;
+      failures = bench_failures;
+      $display("test %s from cycle %0d", test_running, cycle);
+      case (tests[i])
+        "workload": test_workload();
+        "reset_core": test_reset_core();
+        "reset_axi": test_reset_axi();
+        "credit_reset": test_credit_reset();
+        "errors": test_errors();
+        "review_save": test_review_save();
+        "review_resume": test_review_resume();
+        "cases": test_cases();
+        "sweep": test_sweep();
+        "random": test_random();
+        "reentry": test_reentry();
+        "reset_axi_phase": test_reset_axi_phase();
+        "powerup": test_powerup();
+        default: bench_fail($sformatf("unknown test %s", tests[i]));
+      endcase
+      $display("test %s: %0d failed checks", test_running, bench_failures - failures);
+    end
     finish_run();
   end
+
+  function automatic string_queue_t test_list(string names);
+    string_queue_t list;
+    int start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    return list;
+  endfunction
 
   task automatic finish_run();
     settle(20000, 0);

@@ -1165,17 +1165,20 @@ package cse_ref_model_pkg;
       return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
     endfunction
 
-    // a table write that may or may not have taken effect leaves its bytes unknown
-    function void forget_write(bit [15:0] address, bit [3:0] strobe);
+    // a table write that may or may not have taken effect leaves unknown the bits that it would change
+    function void forget_write(bit [15:0] address, bit [3:0] strobe, bit [31:0] data);
       if (address[1:0] != 0) return;
       if (address >= REG_ENTRY && address < REG_ENTRY + 16'h2000) begin
         int offset = int'(address - REG_ENTRY);
-        entry_known[offset / 128][(offset % 128) / 8][(offset % 8) / 4] &= ~byte_mask(strobe);
+        int q = offset / 128;
+        int w = (offset % 128) / 8;
+        int k = (offset % 8) / 4;
+        entry_known[q][w][k] &= ~(byte_mask(strobe) & (data ^ entry[q][w][k]));
       end else if (address >= REG_DESC && address < REG_DESC + 16'h0800) begin
         int offset = int'(address - REG_DESC);
         int q = offset / 32;
         int k = (offset % 32) / 4;
-        desc_known[q][k] &= ~byte_mask(strobe);
+        desc_known[q][k] &= ~(byte_mask(strobe) & (data ^ desc[q][k]));
         if (k == 3 && enable_cleared[q]) begin
           enable_cleared[q] = 0;
           desc_known[q][k][24] = 0;
@@ -1237,7 +1240,7 @@ package cse_ref_model_pkg;
         REG_DRAIN_TIME_LIMIT: drain_time_limit = merge(drain_time_limit, data, strobe) & 32'hFFFFFF;
         REG_IRQ_STATUS: irq_status = irq_status & ~(merge(32'd0, data, strobe) & 32'h7);
         REG_IRQ_ENABLE: irq_enable = merge(irq_enable, data, strobe) & 32'h7;
-        REG_ERROR_COUNT: error_count = 0;
+        REG_ERROR_COUNT: error_count &= ~byte_mask(strobe);
         default: return RESP_SLVERR;
       endcase
       return RESP_OKAY;

@@ -97,6 +97,7 @@ package cse_tb_agents_pkg;
     // behaviour
     bit in_order;
     bit send_enable = 1;
+    bit [QUEUES-1:0] hold_queue = '0;
     int save_rate_percent = 100;
     int saved_delay_max = 4;
     int end_min = 0;
@@ -265,11 +266,18 @@ package cse_tb_agents_pkg;
       end
     endfunction
 
-    // pick the next save line, random among waves and lines unless in order
+    // pick the next save line, random among waves and lines unless in order, and none of a held queue
     function bit next_save_line(output save_line_t line);
       int pick;
+      int free[$];
       if (save_lines.size() == 0) return 0;
-      pick = in_order ? 0 : $urandom_range(save_lines.size() - 1);
+      if (hold_queue == 0) begin
+        pick = in_order ? 0 : $urandom_range(save_lines.size() - 1);
+      end else begin
+        foreach (save_lines[i]) if (!hold_queue[save_lines[i].wave_id / WAVES]) free.push_back(i);
+        if (free.size() == 0) return 0;
+        pick = in_order ? free[0] : free[$urandom_range(free.size() - 1)];
+      end
       line = save_lines[pick];
       save_lines.delete(pick);
       return 1;

@@ -91,6 +91,14 @@ package cse_tb_pkg;
     $display("note cycle %0d: %s", bench_cycle, message);
   endfunction
 
+  // power-up state placed by the probes of +test=powerup, one bit for each probe
+  bit [1:0] powerup_placed = '0;
+
+  function automatic bit powerup_run();
+    string name;
+    return $value$plusargs("test=%s", name) && name == "powerup";
+  endfunction
+
   // field encoders
   function automatic bit [63:0] gang_request(int op, int gang, int slice);
     bit [63:0] data;

@@ -393,6 +393,8 @@
       expect_error(E_GANG_REQUEST, bad[i][31:0]);
     end
     reg_check(REG_ERROR_COUNT);
+    reg_write(REG_ERROR_COUNT, 32'hFFFF_FFFF, 4'b1110);
+    reg_check(REG_ERROR_COUNT);
     reg_write(REG_ERROR_COUNT, 32'h1234);
     reg_check(REG_ERROR_COUNT);
 
@@ -408,6 +410,8 @@
     reg_write(REG_IRQ_STATUS, 32'h1);
     cycles(8);
     check_errors();
+    reg_write(REG_ERROR_COUNT, 32'h0, 4'b0001);
+    reg_check(REG_ERROR_COUNT);
 
     // refusals at resume
     for (int i = 0; i <= gang_width; i++) begin
@@ -1174,5 +1178,250 @@
       foreach (members[g][i]) reg_check(REG_QUEUE_STATUS + 16'(4 * members[g][i]));
     end
     for (int u = 0; u < 32; u += 3) reg_check(REG_UNIT_FREE + 16'(4 * u));
+    check_errors();
+  endtask
+
+  // Gangs that enter the pending order or the save order a second time while an older gang still waits.
+  // +part=pending, +part=resume or +part=timeout runs one case alone.
+  task automatic test_reentry();
+    string part = "all";
+    void'($value$plusargs("part=%s", part));
+    max_cycles = 40000;
+    fabric.latency = 60;
+    fabric.write_credits.return_delay = 0;
+    start_block();
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    if (part == "all" || part == "pending") reentry_pending();
+    if (part == "all" || part == "resume") reentry_save(0);
+    if (part == "all" || part == "timeout") reentry_save(1);
+  endtask
+
+  // Gangs 0 to 3 resumed two cycles apart, gang 1 refused by its area size, and gang 1 resumed again 90
+  // cycles after the first resume, while gang 3 waits for its load. Gang 1 must be refused twice and
+  // every other gang launched once.
+  task automatic reentry_pending();
+    int launched = shader.launched_count;
+    int errors;
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'h3FF);
+    reg_write(REG_QUEUE_DRAIN_LIMIT, 32'h1F);
+    configure_queue(0, area_base(0), 32, 16, 0, 0);
+    configure_queue(1, area_base(1), 1, 2, 1, 1);
+    configure_queue(2, area_base(2), 32, 16, 2, 2);
+    configure_queue(3, area_base(3), 8, 4, 3, 3);
+    for (int w = 0; w < 16; w++) begin
+      configure_wave(0, w, w, 1 + w % 2);
+      configure_wave(2, w, 18 + w, 1 + w % 2);
+    end
+    for (int w = 0; w < 2; w++) configure_wave(1, w, 16 + w, 2 + w);
+    for (int w = 0; w < 4; w++) configure_wave(3, w, 34 + w, 1 + w % 2);
+    errors = model.error_count;
+
+    for (int g = 0; g < 4; g++) begin
+      qs_requests.push_back(gang_request(GANG_RESUME, g, 100000));
+      cycles(2);
+    end
+    cycles(82);
+    bench_note($sformatf("second resume of gang 1, gang 3 in state %0d in the model", model.state[3]));
+    gang(GANG_RESUME, 1, 100000);
+    wait_state(0, ST_RUNNING, 3000);
+    wait_state(2, ST_RUNNING, 3000);
+    wait_state(3, ST_RUNNING, 3000);
+    cycles(200);
+    if (model.error_count - errors != 2)
+      bench_fail($sformatf("gang 1 refused %0d times, expected 2", model.error_count - errors));
+    if (shader.launched_count - launched != 36)
+      bench_fail($sformatf("%0d launch commands, expected 36", shader.launched_count - launched));
+    check_status('{0, 1, 2, 3}, '{0, 1, 2, 3}, '{0, 16, 18, 34});
+  endtask
+
+  // Three running gangs expire in turn: held, whose save lines the shader engine holds back, returning 5
+  // cycles after it and waiting 15 cycles after it. Once the save of returning is done, waiting waits
+  // for the handle context that the lines of held occupy. returning then comes back to the save path: it
+  // is resumed, restored and suspended again, or with timeout set its drained queue is still live at
+  // DRAIN_TIME_LIMIT. The lines of held are released last, and waiting must be saved before the second
+  // save of returning.
+  task automatic reentry_save(bit timeout);
+    int held = timeout ? 8 : 5;
+    int returning = held + 1;
+    int waiting = held + 2;
+    int queue_held = timeout ? 18 : 10;
+    int queue_returning = queue_held - 2;
+    int queue_waiting = queue_held + 2;
+    int queues[$];
+    int waited = 0;
+    queues = '{queue_held, queue_returning, queue_waiting};
+    reg_write(REG_GANG_DRAIN_LIMIT, timeout ? 32'h3FF : 32'h0);
+    reg_write(REG_QUEUE_DRAIN_LIMIT, timeout ? 32'h1 : 32'h0);
+    reg_write(REG_DRAIN_TIME_LIMIT, timeout ? 32'd150 : 32'h010000);
+    configure_gang_queue(queue_held, held, 4, 6, 20, area_base(queue_held));
+    configure_gang_queue(queue_returning, returning, 2, 3, 24, area_base(queue_returning));
+    configure_gang_queue(queue_waiting, waiting, 2, 3, 26, area_base(queue_waiting));
+    if (timeout) begin
+      configure_gang_queue(queue_returning + 1, returning, 1, 3, 28, area_base(queue_returning + 1));
+      queues.push_back(queue_returning + 1);
+    end
+    gang(GANG_RESUME, held, 100000);
+    gang(GANG_RESUME, returning, 100000);
+    gang(GANG_RESUME, waiting, 100000);
+    wait_state(held, ST_RUNNING);
+    wait_state(returning, ST_RUNNING);
+    wait_state(waiting, ST_RUNNING);
+    settle();
+
+    // three expiries
+    shader.hold_queue[queue_held] = 1;
+    qs_requests.push_back(gang_request(GANG_SUSPEND, held, 0));
+    cycles(5);
+    qs_requests.push_back(gang_request(GANG_SUSPEND, returning, 0));
+    cycles(10);
+    gang(GANG_SUSPEND, waiting, 0);
+    while ((model.queue_live(queue_returning) > 0 || model.writes_left[returning] > 0) && waited < 3000) begin
+      @(core_done);
+      waited++;
+    end
+    if (waited >= 3000)
+      bench_fail($sformatf("save of gang %0d not done while the lines of gang %0d are held", returning, held));
+
+    // back on the save path
+    if (timeout) begin
+      waited = 0;
+      while (model.drain_fired[queue_returning + 1] < 0 && waited < 3000) begin
+        @(core_done);
+        waited++;
+      end
+    end else begin
+      gang(GANG_RESUME, returning, 100000);
+      wait_state(returning, ST_RUNNING);
+      gang(GANG_SUSPEND, returning, 0);
+      wait_state(returning, ST_SAVING);
+    end
+    cycles(40);
+    if (model.save_handle[queue_waiting][0] >= 0 || !model.live[queue_waiting][0])
+      bench_fail($sformatf("save of gang %0d not held behind the lines of gang %0d, as the case needs", waiting,
+                           held));
+
+    shader.hold_queue[queue_held] = 0;
+    wait_state(held, ST_SAVED, 3000);
+    wait_state(waiting, ST_SAVED, 3000);
+    wait_state(returning, ST_SAVED, 3000);
+    check_status('{held, returning, waiting}, queues, '{20, 24, 26});
+  endtask
+
+  // AXI resets of one to six cycles placed at every edge of a local and a table access, from the edge
+  // at which the address is first sampled to two edges past the response, with BREADY and RREADY held
+  // high, then low. The writes carry the value already held, so the outcome of a dropped write is known.
+  typedef struct {
+    string name;
+    bit write;
+    bit [15:0] address;
+    bit [31:0] value;
+  } access_t;
+
+  task automatic test_reset_axi_phase();
+    access_t accesses[$];
+    int trials = 0;
+    int dropped = 0;
+    max_cycles = 40000;
+    accesses.push_back('{"ID read", 0, REG_ID, 32'h0});
+    accesses.push_back('{"GANG_DRAIN_LIMIT write", 1, REG_GANG_DRAIN_LIMIT, 32'h0});
+    accesses.push_back('{"descriptor read", 0, desc_address(6, 5), 32'h5A5A_0605});
+    accesses.push_back('{"descriptor write", 1, desc_address(6, 5), 32'h5A5A_0605});
+    accesses.push_back('{"entry read", 0, entry_address(6, 3, 1), 32'h0000_0123});
+    accesses.push_back('{"entry write", 1, entry_address(6, 3, 1), 32'h0000_0123});
+    start_block();
+    reg_write(desc_address(6, 5), 32'h5A5A_0605);
+    reg_write(entry_address(6, 3, 1), 32'h0000_0123);
+
+    foreach (accesses[kind]) begin
+      access_t access = accesses[kind];
+      int id;
+      int length;
+      int placements;
+      longint submitted;
+      axi_result_t result;
+
+      // edges of the access without a reset
+      axi_ready_level = 1;
+      axi_submit(access.write, access.address, access.value, 4'hF, 1, -1, id);
+      axi_wait_result(id, result);
+      length = int'(axi_finish_cycle - axi_start_cycle);
+      $display("%s: response taken at edge %0d of the access", access.name, length);
+
+      // ready level, reset length and entry edge of each placement
+      placements = 2 * 6 * (length + 2);
+      for (int trial = 0; trial < placements; trial++) begin
+        int entry = 1 + trial % (length + 2);
+        int low = 1 + trial / (length + 2) % 6;
+        int level = trial < placements / 2 ? 1 : 0;
+        axi_trial = $sformatf(" (%s, reset of %0d cycles from edge %0d of the access, BREADY and RREADY %s)",
+                              access.name, low, entry, level ? "high" : "low");
+        axi_ready_level = level;
+
+        // The master starts the access at the next edge, where it drives the address. A reset requested
+        // after edge k is first sampled at edge k + 2.
+        @(axi_done);
+        submitted = axi_cycle;
+        axi_submit(access.write, access.address, access.value, 4'hF, 1, -1, id);
+        repeat (entry - 1) @(axi_done);
+        axi_reset_request = low + 1;
+        axi_cut_stage = 1;
+        while (axi_cut_stage != 0) @(axi_done);
+        if (axi_start_cycle != submitted + 1) bench_fail("access not started at the edge after its submission");
+        axi_wait_result(id, result);
+        trials++;
+        if (result.aborted) dropped++;
+      end
+      axi_trial = "";
+    end
+    axi_ready_level = -1;
+    $display("AXI resets placed in %0d accesses, %0d of them dropped", trials, dropped);
+    foreach (accesses[kind]) reg_check(accesses[kind].address);
+    check_errors();
+  endtask
+
+  // Power-up with the state of flops that no reset has reached placed by the probes of
+  // tb/cse_tb_powerup.sv, which only the bench of make check-powerup is built with: the AXI reset pipe
+  // high, the register file's view of the AXI reset released, and the slave idle with a request to write
+  // 0x01000000 to descriptor word 3 of queue 5. Both resets fall after the first edge of both clocks,
+  // rst_n is sampled low at one clk edge only and axi_rst_n at ten axi_clk edges. No descriptor word may
+  // change.
+  task automatic test_powerup();
+    bit [31:0] value;
+    max_cycles = 4000;
+    core_reset_request = 0;
+    axi_reset_request = 0;
+    rst_n = 1;
+    axi_rst_n = 1;
+    judge_pins = 0;
+    #(period_ns * 0.25ns);
+    if (powerup_placed != 2'b11) begin
+      bench_fail($sformatf("power-up state not placed (probes %b), the bench needs tb/cse_tb_powerup.sv", powerup_placed));
+      return;
+    end
+
+    @(posedge axi_clk);
+    #(period_ns * 0.1ns);
+    rst_n = 0;
+    axi_rst_n = 0;
+    judge_pins = 1;
+    @(posedge clk);
+    #(period_ns * 0.1ns);
+    rst_n = 1;
+    repeat (10) @(posedge axi_clk);
+    #(period_ns * 0.1ns);
+    axi_rst_n = 1;
+
+    // The power-up contents of the table are unknown, so word 4 of queue 0 is checked against the data
+    // of the register write that a held request would carry into it.
+    start_block();
+    reg_write(REG_GANG_DRAIN_LIMIT, 32'd3);
+    cycles(40);
+    reg_read(desc_address(0, 4), value);
+    if (value == 32'd3) bench_fail("descriptor word 4 of queue 0 reads 3, the data of the GANG_DRAIN_LIMIT write");
+    reg_read(desc_address(5, 3), value);
+    if (value[24])
+      bench_fail($sformatf("queue 5 reads enabled (descriptor word 3 is %h) though software never wrote it", value));
+    reg_check(desc_address(5, 3));
+    reg_check(REG_GANG_DRAIN_LIMIT);
     check_errors();
   endtask

@@ -11,15 +11,19 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 The picture is the signal wiring on M4 (blue), M5 (red), M6 (green) and M7 (orange) of the final GDS
 of run `closure8` after its repair (`make gds-png FLOW_VARIANT=repaired`), which the router left
 without a violation. M6 carries the horizontal wiring over the four datapath bands of staging
-slices in the south, and the save-list banks and descriptor table sit in the north. Run `closure8`
-built the design from an empty build folder at commit `f6cb60e` to its final database; its repair
-after routing, by threshold-voltage swaps that change no wire, ran at commit `03bc2cd`, and
-`make signoff-frozen` with `--record` judged the repaired database at commit `77c0f6a`
-(`runs/closure8.rst`). The flow's stage records match from `77c0f6a` on, so `make signoff` at the
-current commit keeps those databases. The frozen design is signed off: **SIGNOFF PASS** for
-`signoff/bernina_cse.toml`, with the project's own checks passing. The late remap ECO is not signed
-off (see Status). The figures below come from that sign-off (`build/signoff/full`) unless a row
-names another run.
+slices in the south, and the save-list banks and descriptor table sit in the north.
+
+**The design at the current commit is not signed off.** Run `closure8` signed off the RTL of commit
+`94c9026` (SIGNOFF PASS for `signoff/bernina_cse.toml` with the project's own checks passing, at
+commit `77c0f6a`, `runs/closure8.rst`). That RTL has three faults that its sign-off did not show
+(design review rows DR-26 to DR-28): the pending and save orders could deadlock when a gang entered
+them again, the AXI slave followed `axi_rst_n` three edges late, and at power-up the register block
+could take a request that the slave held from before any reset and write the descriptor table with
+it again and again. The RTL at commit `82352c6` mends all three, and the bench has a run for each
+(`make check-powerup` for the power-up case). Run `closure9` lays the mended RTL out again from an
+empty build folder with the flow of `closure8` (`runs/closure9.rst`); it has not reached its final
+database. The figures below are those of the sign-off of `closure8`, of the RTL before the mends,
+unless a row names another run, and they stand until `closure9` is signed off.
 
 ## Targets and results
 
@@ -50,19 +54,19 @@ views and are estimates.
 
 ## Status
 
-The RTL is frozen at commit `94c9026`, with a die of 211.572 x 295.38 um (62,494 um2) from the 46%
-starting utilization (`doc/floorplan.rst`). The frozen design is signed off. Run `closure8`
-(`runs/closure8.rst`) built it from an empty build folder at commit `f6cb60e` (the flow of
-`closure7` with a second slew pass after the hold repair at global route) to its final database and
-GDS; the repair after routing (`make route-repair`, threshold-voltage swaps only, with the clock
-buffer swap for hold of commit `03bc2cd`) made the `repaired` variant; and `make signoff-frozen`
-with `--record` at commit `77c0f6a` gave SIGNOFF PASS for `signoff/bernina_cse.toml` with the
-project's own checks passing (scan shift through all 16 chains, four-state runs, SLVT share,
-utilization, skew and insertion delay). That run was made in a clone outside the project's folder,
-where the command's lock check had nothing to compare; `signoff lock` in the project's folder at
-the same commit passes. `signoff/pending` is empty, and so removed. The stages ran over two working
-sessions on one build folder, whose stage records match their inputs at the current commit, so
-that `make signoff` here keeps those databases and goes on to the ECO.
+The RTL was frozen at commit `94c9026` and mended at commit `82352c6` (design review rows DR-26 to
+DR-28), with a die of 211.572 x 295.38 um (62,494 um2) from the 46% starting utilization
+(`doc/floorplan.rst`). The mended design is being laid out again in run `closure9` and is not
+signed off. The RTL before the mends was signed off: run `closure8` (`runs/closure8.rst`) built it
+from an empty build folder at commit `f6cb60e` to its final database and GDS, the repair after
+routing (`make route-repair`, threshold-voltage swaps only, with the clock buffer swap for hold of
+commit `03bc2cd`) made the `repaired` variant, and `make signoff-frozen` with `--record` at commit
+`77c0f6a` gave SIGNOFF PASS for `signoff/bernina_cse.toml` with the project's own checks passing
+(scan shift through all 16 chains, four-state runs, SLVT share, utilization, skew and insertion
+delay). That run was made in a clone outside the project's folder, where the command's lock check
+had nothing to compare; `signoff lock` in the project's folder at the same commit passed. Those
+databases are gone with the machine that held them, and the flow's scripts are unchanged since, so
+`make signoff` at the current commit rebuilds the mended design with the same flow.
 
 Closed: the specification and review table (DR-1 to DR-25, with DR-10, DR-20 to DR-22 and DR-25
 open); every unit and all 21 macros at full size; the testbench and its reference model, written
@@ -73,8 +77,9 @@ after the tree and never ending on a port register; a designed clock tree with p
 and split leaves, whose clock pin slew and port skew pass at sign-off; repair at global routing
 with a second slew pass after the hold repair, and threshold-voltage swaps after routing, which
 meet setup, hold, slew and capacitance at sign-off; the rtl check (every register pairs); the
-power grid (ir passes at 0.92%); routing, DRC and LVS clean; the whole sign-off of the frozen design
-(run `closure8`); CI with the sign-off of the sources, the bench's figures and the flow through
+power grid (ir passes at 0.92%); routing, DRC and LVS clean; the whole sign-off of the RTL before
+the mends (run `closure8`); the mends of DR-26 to DR-28 with a bench run for each, each seen to fail
+on the RTL before the mends; CI with the sign-off of the sources, the bench's figures and the flow through
 global placement; the late remap change as a patch with its own bench (`eco/remap.patch`, its
 function sign-off passes), the ECO scripts and their sign-off configuration; the hand-off views
 of the signed-off frozen design (`make views-frozen`) with its sign-off SPEF, read with every SPEF
@@ -84,6 +89,9 @@ in a session of its own, that match flat timing at the ports within 3.1 ps at SS
 
 Open:
 
+- The layout and sign-off of the mended RTL. Run `closure9` (`runs/closure9.rst`) builds it from an
+  empty build folder at commit `82352c6` with the flow of `closure8`; the hand-off views, the ECO and
+  the integration notes' figures then follow from its repaired database.
 - The late remap ECO is not signed off. On the repaired database of `closure8` the edit session
   changes 3.30% of placed instances (4,457 of 135,139) and leaves both translation points 138.1 ps
   or more inside setup before routing, but its detailed route (`eco/eco_route.tcl`, the whole
@@ -91,13 +99,16 @@ Open:
   `base`'s, with 20% more wire, and was stopped within the session. The extra wire comes from the
   register block's copied gates, which the script places beside the banks with the table, so that
   410 live bits and 385 unit map and free bits reach about 180 um across the die
-  (`runs/closure8.rst`). Next: place the copied gates beside the frozen pins that they read, judge
-  at global route, then route and sign off with `signoff/bernina_cse_eco.toml`. Its equivalence
-  check passed on `closure4`'s database (`runs/eco_fit.rst`).
+  (`runs/closure8.rst`). The edit now starts each copied gate at the mean of the frozen cells on
+  its nets, and gates with none beside the gates already started, instead of in the area
+  (`eco/eco.tcl`); this has not yet run on a routed database. Next: run the edit on the repaired
+  database of `closure9`, judge it at global route, then route and sign off with
+  `signoff/bernina_cse_eco.toml`. Its equivalence check passed on `closure4`'s database
+  (`runs/eco_fit.rst`).
 - The hand-off views of the ECO. Those of the signed-off frozen design are built and checked
   (`make views-frozen`, models within 3.1 ps at SS and 4.3 ps at FF of flat timing,
   `runs/views_closure8.rst`), but `make views` of both designs from one run has not run.
-- Release 1.0 is not made, since the ECO is not signed off.
+- Release 1.0 is not made, since neither the mended design nor the ECO is signed off.
 - Routing margins (design review row DR-10). The global route keeps 20 overflowing edges (M6 13,
   M4 5) with the M6 margin at 10%, below the platform's default, and the router peaked at 47.7 GB
   with 22 to 24 GB of swap in use, over the target of about 40 GB.
@@ -121,7 +132,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run` on lock, design, bench, coverage and mutants with the bench's throughput and latency printed, then the flow through global placement with the floorplan and scan check, its failing case, the flow's traps on faulty inputs, and `signoff run --early` on the placed database. `.ci/run` calls it. |
+| `make ci` | The test command: `signoff run` on lock, design, bench, coverage and mutants, the power-up run and its failing case, the bench's throughput and latency printed, then the flow through global placement with the floorplan and scan check, its failing case, the flow's traps on faulty inputs, and `signoff run --early` on the placed database. `.ci/run` calls it. |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into `build/flow`. A stage whose inputs are unchanged in content is kept, whatever the dates of its files. |
 | `make cell-count`, `make report-paths` | Cells by unit after synthesis, slack by class of path after placement. |
 | `make cts`, `make route`, `make final` | The clock tree with its repair, routing with repair after global routing, and the final database with its GDS. Routing and the steps after it run at 14 threads (`ROUTE_CORES`), the others at 8. Detailed routing peaked at 47.7 GB in run `closure8`, with swap in use on a machine of 48 GB. |
@@ -132,6 +143,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make grid-drop` | The grid of `flow/pdn.tcl` built on the placed database, its static drop on both rails before routing, and the M6 and M7 tracks that it takes over each slice (`GRID_PDN=` judges the database's own grid). |
 | `make check-vt-share` | SLVT share (at most 32%) and utilization of `FINAL_ODB` (the repaired final database), with its failing case `check-vt-share-fault`. |
 | `make check-gates` | The scan shift simulation through every chain and the four-state simulation of the netlist, each with its failing case. |
+| `make check-powerup`, `make check-powerup-fault` | The bench's power-up run (`+test=powerup`) on a Verilator build with the probes of `tb/cse_tb_powerup.sv`, which place the power-up state inside the design, so it runs outside the sign-off bench; and the same run on the RTL without the mends of DR-28 (`tests/cases/powerup_fault.patch`), where it must fail. Both are in `make ci` and in the sign-off checks. |
 | `make gds-png`, `make congestion-png` | Pictures of the final GDS's signal wiring and of one layer's use after global routing, into `runs/`. |
 | `make eco-source`, `make eco` | The patched copy of the RTL, bench and documents for the late remap change in `build/eco/src`; the ECO on the frozen routed database (`eco/eco.tcl` for the edits and their global routes, then `eco/eco_route.tcl` for the detailed route, swaps and fill; `make do-eco-route FLOW_VARIANT=eco` runs the second alone) into the `eco` variant, with its final report and GDS, skipped while its inputs and the databases that it reads are unchanged. `signoff/bernina_cse_eco.toml` judges it. |
 | `make views` | The hand-off views of the frozen design and the ECO into `build/views`, then `views-check` (each written SDC read back on the netlist, each corner's late and early Liberty models against flat timing within 5 ps) and its failing cases `views-check-fault` (`doc/integration.rst`). |
