@@ -336,4 +336,6 @@ in the RTL and the design laid out again (run ``closure9``).
        raised in the decode state.
      - ``make check-powerup``: the bench with the power-up state placed in the slave, the pipe and
        the register block, checking that no descriptor word changes; ``make check-powerup-fault``
-       runs it on the RTL without the mend, where it must fail
+       runs it on the RTL with the mends of DR-27 and DR-28 undone, where it must fail. Any one of
+       the four mends alone keeps this case from failing, so the check does not tell which one is
+       missing, and no sign-off run reaches the drop of a table request in the decode state

@@ -581,9 +581,9 @@ run of ``make check-powerup`` is not counted. The places not reached are listed 
 Mutants
 -------
 
-``signoff run signoff/bernina_cse.toml --only design,bench,coverage,mutants -j 4`` caught 29 of the 30
-mutants drawn over all modules and 19 of the 20 drawn in control logic, with the twelve runs taking
-about 16 s together, one after another. Three survivors of the earlier draw are now caught: the clear of wave 14 of queue 16
+``signoff run signoff/bernina_cse.toml --only mutants -j 4`` catches 29 of the 30 mutants drawn over
+all modules and 19 of the 20 drawn in control logic, with the twelve runs taking about 19 s together,
+one after another. Three survivors of the earlier draw are now caught: the clear of wave 14 of queue 16
 in the save-in-flight array and the over-limit snapshot of queue 7 (both by ``+test=sweep``), and the
 tag check of an idle save buffer (by ``+test=errors``). The membership bit of queue 2 at a register
 write, which the random runs had caught only by chance, is caught by ``+test=sweep`` as well. The

@@ -143,7 +143,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make grid-drop` | The grid of `flow/pdn.tcl` built on the placed database, its static drop on both rails before routing, and the M6 and M7 tracks that it takes over each slice (`GRID_PDN=` judges the database's own grid). |
 | `make check-vt-share` | SLVT share (at most 32%) and utilization of `FINAL_ODB` (the repaired final database), with its failing case `check-vt-share-fault`. |
 | `make check-gates` | The scan shift simulation through every chain and the four-state simulation of the netlist, each with its failing case. |
-| `make check-powerup`, `make check-powerup-fault` | The bench's power-up run (`+test=powerup`) on a Verilator build with the probes of `tb/cse_tb_powerup.sv`, which place the power-up state inside the design, so it runs outside the sign-off bench; and the same run on the RTL without the mends of DR-28 (`tests/cases/powerup_fault.patch`), where it must fail. Both are in `make ci` and in the sign-off checks. |
+| `make check-powerup`, `make check-powerup-fault` | The bench's power-up run (`+test=powerup`) on a Verilator build with the probes of `tb/cse_tb_powerup.sv`, which place the power-up state inside the design, so it runs outside the sign-off bench; and the same run on the RTL with the mends of DR-27 and DR-28 undone (`tests/cases/powerup_fault.patch`), where it must fail. Both are in `make ci` and in the sign-off checks. |
 | `make gds-png`, `make congestion-png` | Pictures of the final GDS's signal wiring and of one layer's use after global routing, into `runs/`. |
 | `make eco-source`, `make eco` | The patched copy of the RTL, bench and documents for the late remap change in `build/eco/src`; the ECO on the frozen routed database (`eco/eco.tcl` for the edits and their global routes, then `eco/eco_route.tcl` for the detailed route, swaps and fill; `make do-eco-route FLOW_VARIANT=eco` runs the second alone) into the `eco` variant, with its final report and GDS, skipped while its inputs and the databases that it reads are unchanged. `signoff/bernina_cse_eco.toml` judges it. |
 | `make views` | The hand-off views of the frozen design and the ECO into `build/views`, then `views-check` (each written SDC read back on the netlist, each corner's late and early Liberty models against flat timing within 5 ps) and its failing cases `views-check-fault` (`doc/integration.rst`). |
