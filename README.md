@@ -29,16 +29,16 @@ unless a row names another run, and they stand until `closure9` is signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| save throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `94c9026`, in the sign-off of `closure8` |
-| restore throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `94c9026`, in the sign-off of `closure8` |
-| save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026`, in the sign-off of `closure8` |
-| restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `94c9026`, in the sign-off of `closure8` |
-| gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, in the sign-off of `closure8` |
+| save throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `82352c6`, `make ci` at `1c0efc0` |
+| restore throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `82352c6`, `make ci` at `1c0efc0` |
+| save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `82352c6`, `make ci` at `1c0efc0` |
+| restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `82352c6`, `make ci` at `1c0efc0` |
+| gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `82352c6`, `make ci` at `1c0efc0` |
 | cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,542 after synthesis, 136,399 in the final database, size check passes | `signoff run` and `make check-vt-share`, run `closure8` |
 | core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack +23.5 ps in both modes (-9.9 ps at 2 endpoints before the swaps) | `signoff run`, run `closure8` |
 | hold at FF | no violation | +2.8 ps in both modes (-0.9 ps at one endpoint before the clock buffer swap, design review row DR-25) | `signoff run`, run `closure8` |
-| coverage | at least 90% of lines and branches | 99.8% of lines, 99.0% of branches | `signoff run`, twelve bench runs, run `closure8` |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run`, run `closure8` |
+| coverage | at least 90% of lines and branches | 99.6% of lines, 98.8% of branches | `signoff run`, twelve bench runs, RTL at `82352c6`, `make ci` at `1c0efc0` |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run`, RTL at `82352c6`, `make ci` at `1c0efc0` |
 | SLVT share | at most 32% of cells | 11.2% of 136,399 cells | `make check-vt-share`, run `closure8` |
 | static IR drop | at most 2% per rail | 0.89% on VDD, 0.92% on VSS | `signoff run`, run `closure8` |
 | clock pin slew at TT | at most 60 ps | worst 32.1 ps, no pin over | `signoff run`, run `closure8` |
@@ -70,8 +70,9 @@ databases are gone with the machine that held them, and the flow's scripts are u
 
 Closed: the specification and review table (DR-1 to DR-25, with DR-10, DR-20 to DR-22 and DR-25
 open); every unit and all 21 macros at full size; the testbench and its reference model, written
-from the specification, with twelve runs that pass on the RTL and both netlists, the reset entry of
-each domain among their cases, 99.8% of lines and 99.0% of branches covered and 29 of 30 and 19 of
+from the specification, with twelve runs that pass on the RTL (and passed on both netlists of
+`closure8` before the mends), the reset entry of
+each domain among their cases, 99.6% of lines and 98.8% of branches covered and 29 of 30 and 19 of
 20 mutants caught; both modes' SDC; full scan with 16 chains, stitched again in clock-leaf order
 after the tree and never ending on a port register; a designed clock tree with placed clock gates
 and split leaves, whose clock pin slew and port skew pass at sign-off; repair at global routing
