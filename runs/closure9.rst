@@ -1,0 +1,79 @@
+Run closure9: the mended RTL from an empty build folder
+=======================================================
+
+The RTL of commit ``82352c6`` mends the three faults of design review rows DR-26 to DR-28, and the
+machine that held ``closure8``'s databases was replaced, so this run builds the design again from an
+empty build folder with ``make final`` and then ``make route-repair`` in a clean clone at that
+commit, with the flow of ``closure8`` unchanged: synthesis, floorplan, placement and the clock tree at
+8 threads (``NUM_CORES``), global routing with its repair, detailed routing and the final steps at 14
+(``ROUTE_CORES``).
+
+A first start at commit ``59fde95`` was stopped in the repair after the clock tree. There the worst
+setup endpoint was ``u_regs/axi_released[0]`` at -72.4 ps: the mended register block sampled the AXI
+port enable, whose pin has an input delay of 1,050 ps against ``axi_clk``, on ``clk`` half an
+``axi_clk`` cycle after launch, and no repair can close such a path. Commit ``82352c6`` feeds it from
+both stages of the reset pipe instead, which fall at the edge at which the slave resets, and the run
+started again from synthesis.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - ``closure8`` (min)
+     - Notes
+   * - synthesis
+     - 6.9
+     - 8.2
+     -
+   * - floorplan and placement
+     - 18.1
+     - 21.2
+     - global placement 11.1
+   * - clock tree and repair after it
+     - 50.2
+     - 52.6
+     - 1,008 leaves split with 2,579 buffers (``closure8``: 1,020 and 2,531); hold at FF +5.7 ps after
+       its repair, within the 10 ps margin
+   * - global routing and its repair
+     - running
+     - 165.9
+     - routing 13.0, slew 23.0, setup 59.9; hold repair to its buffer cap
+
+The clock tree step split 1,008 leaves, and its repair took setup at SS to +0.3 ps with placement
+parasitics and hold at FF to +5.7 ps.
+
+Global routing
+--------------
+
+The global route overflows on 9 edges (M4 3, M6 6) with the M6 margin at 10%, against 20 in
+``closure8``. Its first estimate, from the stage log (``logs/asap7/bernina_cse/base/5_1_grt.log``)::
+
+   [INFO FLW-0977] global route: setup -115.4 ps at the slow corner (1817 endpoints), hold -64.9 ps at the fast corner (228 endpoints), 477 slew and 0 capacitance misses
+   Took 1378 seconds: repair_design -verbose -slew_margin 25
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   Took 3593 seconds: repair_timing -setup_margin 50 -hold_margin 25 -repair_tns 100 -setup -verbose
+   [INFO RSZ-0046] Found 22961 endpoints with hold violations.
+
+The hold repair reached -15.2 ps within 50 iterations and stayed there, on the scan input of
+``u_save_mover/g_slot[75].stored[18]`` and one more endpoint (total -30.7 ps), while it went on
+adding buffers at endpoints inside its 25 ps margin. A scratch OpenROAD session read the path on
+the clock tree database with placement parasitics (-4.5 ps at FF there). The launching flop,
+``g_slot[11].stored[13]``, drives the scan input directly, and the capture clock is late: the first
+net below slot 75's clock gate, driven by ``clkbuf_0_u_save_mover/g_slot[75].slot_clk`` (a ``BUFx24``
+with 15 loads), reaches the split buffer ``clkbuf_split_307`` with 118.6 ps of slew and 38.5 ps of
+wire delay. This is the case of design review row DR-25 at another slot of the save mover.
+
+What is open
+------------
+
+At the time of this record the hold repair at global route was still running, and the run's
+detailed routing (164 minutes in ``closure8``) cannot end within the same working session. The
+stages up to the clock tree are recorded, so ``make final`` goes on from there in the same build
+folder. The two hold misses at the scan inputs are left to the repair after
+routing, whose clock buffer swap met the same case at -0.9 ps in ``closure8``; at -15 ps by this
+estimate it may not be enough, and DR-25's cause in the clock tree step then has to be removed and
+the run repeated from the clock tree. Nothing of this run has been signed off.
