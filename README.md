@@ -116,9 +116,12 @@ Open:
 - The clock tree step hangs the buffers of split leaves on the leaf's input net, which below a
   clock gate then carries all the branch's buffers (DR-25): in `closure8` one such net had 295 ps
   of slew at FF at its farthest buffer, and the register behind it met hold only after the repair
-  swapped that buffer to SLVT.
-- The hold repair at global route spends its iterations from about the 1,800th to its buffer cap
-  on one scan enable endpoint whose slack stays at 2.4 ps, inside its 25 ps margin.
+  swapped that buffer to SLVT. In `closure9` the same case at slot 75 of the save mover (118.6 ps
+  of slew at the split buffer) holds two scan inputs at -15.2 ps after the hold repair at global
+  route.
+- The hold repair at global route spends most of its iterations and buffers on endpoints that it
+  cannot change: in `closure8` one scan enable endpoint at 2.4 ps, inside its 25 ps margin, and in
+  `closure9` the two scan inputs of DR-25 at -15.2 ps.
 - The cell count is more than twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its
   lowest allowed value. The placed block holds about 28,700 flops, most of them storage that the
   specification calls for.
