@@ -39,9 +39,9 @@ Stage times
      - 1,008 leaves split with 2,579 buffers (``closure8``: 1,020 and 2,531); hold at FF +5.7 ps after
        its repair, within the 10 ps margin
    * - global routing and its repair
-     - running
+     - 239.0
      - 165.9
-     - routing 13.0, slew 23.0, setup 59.9; hold repair to its buffer cap
+     - routing 13.0, slew 23.0, setup 59.9, hold to its buffer cap (723 buffers), second slew pass 2.8
 
 The clock tree step split 1,008 leaves, and its repair took setup at SS to +0.3 ps with placement
 parasitics and hold at FF to +5.7 ps.
@@ -58,6 +58,11 @@ The global route overflows on 9 edges (M4 3, M6 6) with the M6 margin at 10%, ag
    Took 3593 seconds: repair_timing -setup_margin 50 -hold_margin 25 -repair_tns 100 -setup -verbose
    [INFO RSZ-0046] Found 22961 endpoints with hold violations.
 
+   [ERROR RSZ-0060] Max buffer count reached.
+   [INFO FLW-0977] global route after hold repair: setup 28.0 ps at the slow corner (0 endpoints), hold -15.3 ps at the fast corner (3 endpoints), 102 slew and 0 capacitance misses
+   [INFO RSZ-0038] Inserted 60 buffers in 39 nets.
+   [INFO FLW-0977] global route repaired: setup -51.9 ps at the slow corner (14 endpoints), hold -15.3 ps at the fast corner (3 endpoints), 6 slew and 0 capacitance misses
+
 The hold repair reached -15.2 ps within 50 iterations and stayed there, on the scan input of
 ``u_save_mover/g_slot[75].stored[18]`` and one more endpoint (total -30.7 ps), while it went on
 adding buffers at endpoints inside its 25 ps margin. A scratch OpenROAD session read the path on
@@ -67,13 +72,25 @@ net below slot 75's clock gate, driven by ``clkbuf_0_u_save_mover/g_slot[75].slo
 with 15 loads), reaches the split buffer ``clkbuf_split_307`` with 118.6 ps of slew and 38.5 ps of
 wire delay. This is the case of design review row DR-25 at another slot of the save mover.
 
+The second slew pass took setup from +28.0 to -51.9 ps. A scratch OpenROAD session read the 14
+failing endpoints on this stage's database with global routing parasitics: all are bits of
+``u_regs/rsp_rdata``, the register block's read of its local and status registers, from
+``u_regs/held_addr`` through the address decode. On the worst path the setup repair's clone
+``clone40700`` (a ``BUFx8``) stands at x = 37.8 um beside its 27 loads, and it is fed over about
+100 um from ``wire43601``, a ``BUFx16f`` of ``repair_design`` placed beside the decode at
+x = 137.9 um; the arc into and through the clone takes 290.2 ps at SS. Whether the second pass
+placed that buffer was not traced. This stage's script runs no setup repair after its second slew pass,
+which ``closure8`` did not need (setup rose there from 14.8 to 19.6 ps).
+
 What is open
 ------------
 
-At the time of this record the hold repair at global route was still running, and the run's
-detailed routing (164 minutes in ``closure8``) cannot end within the same working session. The
-stages up to the clock tree are recorded, so ``make final`` goes on from there in the same build
-folder. The two hold misses at the scan inputs are left to the repair after
-routing, whose clock buffer swap met the same case at -0.9 ps in ``closure8``; at -15 ps by this
-estimate it may not be enough, and DR-25's cause in the clock tree step then has to be removed and
-the run repeated from the clock tree. Nothing of this run has been signed off.
+The run was stopped at the start of detailed routing, which (164 minutes in ``closure8``) could not
+end within the working session, and the stages up to global routing are recorded, so ``make final``
+goes on from there in the same build folder. This database is not fit to route as it is: setup is
+-51.9 ps by the estimate, which lay about 30 ps above the routed figure in ``closure8``, and the two
+scan inputs of DR-25 keep -15.2 ps of hold. Removing either cause changes a hook script, and the
+flow then starts again at the stage that reads it: a setup repair after the second slew pass
+(``flow/post_global_route.tcl``) redoes global routing and its repair (four hours here), and
+DR-25's split buffers on a level of their own below a clock gate (``flow/clock_spread.tcl``, read
+after the clock tree) redo the clock tree as well. Nothing of this run has been signed off.

@@ -344,8 +344,8 @@ area without macros.
    * - the mended RTL from an empty build folder with the flow of ``closure8`` (``closure9``,
        ``runs/closure9.rst``)
      - RTL ``82352c6``
-     - global routing with its repair, running
-     - -115.4 at SS by the global route's first estimate, before its repair
+     - global routing with its repair; stopped ahead of detailed routing
+     - -51.9 at SS by the stage's estimate after repair (+28.0 before the second slew pass)
      - -
      - -15.2 at FF at two scan inputs of the save mover after the hold repair (DR-25)
      - 9 (M6 6, M4 3); M6 margin 10%
