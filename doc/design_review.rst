@@ -295,7 +295,10 @@ in the RTL and the design laid out again (run ``closure9``).
      - minor
      - Open. The repair after routing swaps the clock buffer of such an endpoint one flavour
        faster where its data path has nothing left to slow (``flow/vt_repair.tcl``), which met
-       hold at +2.8 ps. The cause stays in the clock tree step, which run ``closure9`` runs
+       hold at +2.8 ps. In run ``closure9`` three scan inputs behind save mover slot 75 kept
+       -15.3 ps after the hold repair at global route, which cannot change them; that stage now
+       puts a delay cell in front of each scan input that still misses hold
+       (``flow/post_global_route.tcl``), which took them to +4.6 ps in a trial on that database. The cause stays in the clock tree step, which run ``closure9`` runs
        unchanged: the split buffers want a level of their own, or their input net the clock rule
        and layers.
      - sign-off ``slack`` and ``electrical`` of ``closure8``; the path read by a scratch OpenROAD

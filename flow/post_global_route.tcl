@@ -51,6 +51,46 @@ repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
+
+# setup again after the second slew pass. In run closure9 that pass took setup from +28.0 to
+# -51.9 ps: the register block's read of its status registers ran through a setup clone fed over
+# 100 um. A setup repair on that database met the margin again in a trial.
+estimate_parasitics -global_routing
+timing_summary "global route after the second slew pass"
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
+
+# A scan input that still misses hold gets a delay cell of its own. Behind a gated branch whose
+# first net carries the split leaf buffers (design review row DR-25) the hold repair above added
+# buffers elsewhere without changing such an endpoint: closure9 kept three scan inputs of save
+# mover slot 75 at -15.3 ps after its buffer cap, and one HB2xp67 in front of each met hold in a
+# trial.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set delay_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
+set scan_delays 0
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  if {![string match */SI [get_full_name $pin]]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set load_net [odb::dbNet_create [ord::get_db_block] "scan_hold_net_$scan_delays"]
+  set cell [odb::dbInst_create [ord::get_db_block] $delay_master "scan_hold_$scan_delays"]
+  [$cell findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $load_net
+  [$cell findITerm Y] connect $load_net
+  $cell setLocation {*}[[$iterm getInst] getLocation]
+  $cell setPlacementStatus PLACED
+  incr scan_delays
+}
+utl::info FLW 987 "$scan_delays scan inputs that missed hold given a delay cell"
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_scan.rpt
 check_placement -verbose
 
 # guides and estimate of the repaired routes, for the reports that read this stage

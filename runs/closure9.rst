@@ -82,15 +82,37 @@ x = 137.9 um; the arc into and through the clone takes 290.2 ps at SS. Whether t
 placed that buffer was not traced. This stage's script runs no setup repair after its second slew pass,
 which ``closure8`` did not need (setup rose there from 14.8 to 19.6 ps).
 
+Trials on this database
+-----------------------
+
+Two scratch OpenROAD sessions on the database of this stage, with global routing parasitics, tried
+what the stage lacked. ``repair_timing -setup`` with the stage's margins took setup from -51.9 to
++50.0 ps (0 endpoints) and slew misses from 6 to 3 in about 10 minutes. An ``HB2xp67`` delay cell in
+front of each of the three scan inputs of slot 75 that still missed hold (-15.3, -9.9 and -4.8 ps)
+took hold to +4.6 ps with setup unchanged. Both in that order, as they now close
+``flow/post_global_route.tcl``, left setup at +50.0 ps, hold at +4.6 ps and 3 slew misses by this
+estimate::
+
+   [INFO FLW-0977] after setup repair: setup 50.0 ps at the slow corner (0 endpoints), hold -15.3 ps at the fast corner (3 endpoints), 3 slew and 0 capacitance misses
+   [INFO FLW-0977] after scan input delay cells: setup 50.0 ps at the slow corner (0 endpoints), hold 4.6 ps at the fast corner (0 endpoints), 3 slew and 0 capacitance misses
+
+The next run therefore redoes global routing and its repair from the recorded clock tree.
+
+The late remap ECO's edit (``make do-eco-edit`` with this database as its start, so without routes)
+ran in 5 minutes as a trial of its new start positions. Against this database its half-perimeter
+wire length rose from 1,540.7 to 1,711.1 mm (+11%): 83.6 mm on the 3,202 nets of copied gates, 32.8
+mm on frozen nets that repair had made, and 19.3, 16.7 and 8.7 mm on the 1,024 live, 1,280 unit map
+and 240 unit free bits, against about 55 mm on the last three in ``closure8``'s ECO. Whether that is
+enough for the detailed route is not known until the ECO routes on a routed database.
+
 What is open
 ------------
 
 The run was stopped at the start of detailed routing, which (164 minutes in ``closure8``) could not
 end within the working session, and the stages up to global routing are recorded, so ``make final``
 goes on from there in the same build folder. This database is not fit to route as it is: setup is
--51.9 ps by the estimate, which lay about 30 ps above the routed figure in ``closure8``, and the two
-scan inputs of DR-25 keep -15.2 ps of hold. Removing either cause changes a hook script, and the
-flow then starts again at the stage that reads it: a setup repair after the second slew pass
-(``flow/post_global_route.tcl``) redoes global routing and its repair (four hours here), and
-DR-25's split buffers on a level of their own below a clock gate (``flow/clock_spread.tcl``, read
-after the clock tree) redo the clock tree as well. Nothing of this run has been signed off.
+-51.9 ps by the estimate, which lay about 30 ps above the routed figure in ``closure8``, and three
+scan inputs of DR-25 keep up to -15.3 ps of hold. The change to ``flow/post_global_route.tcl`` above
+makes the flow start again at global routing (four hours here). DR-25's cause, the split buffers on
+the first net below a clock gate, stays in ``flow/clock_spread.tcl``; removing it would redo the
+clock tree as well. Nothing of this run has been signed off.

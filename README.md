@@ -21,8 +21,9 @@ them again, the AXI slave followed `axi_rst_n` three edges late, and at power-up
 could take a request that the slave held from before any reset and write the descriptor table with
 it again and again. The RTL at commit `82352c6` mends all three, and the bench has a run for each
 (`make check-powerup` for the power-up case). Run `closure9` lays the mended RTL out again from an
-empty build folder with the flow of `closure8` (`runs/closure9.rst`); it has not reached its final
-database. The figures below are those of the sign-off of `closure8`, of the RTL before the mends,
+empty build folder with the flow of `closure8` (`runs/closure9.rst`); it reached global routing,
+whose repair left setup and hold misses that the flow now repairs, and it is to run again from
+there. The figures below are those of the sign-off of `closure8`, of the RTL before the mends,
 unless a row names another run, and they stand until `closure9` is signed off.
 
 ## Targets and results
@@ -65,8 +66,9 @@ commit `03bc2cd`) made the `repaired` variant, and `make signoff-frozen` with `-
 (scan shift through all 16 chains, four-state runs, SLVT share, utilization, skew and insertion
 delay). That run was made in a clone outside the project's folder, where the command's lock check
 had nothing to compare; `signoff lock` in the project's folder at the same commit passed. Those
-databases are gone with the machine that held them, and the flow's scripts are unchanged since, so
-`make signoff` at the current commit rebuilds the mended design with the same flow.
+databases are gone with the machine that held them. `make signoff` at the current commit rebuilds
+the mended design with the same flow, except that global routing's repair now ends with a setup
+repair and delay cells at scan inputs that still miss hold (`runs/closure9.rst`).
 
 Closed: the specification and review table (DR-1 to DR-25, with DR-10, DR-20 to DR-22 and DR-25
 open); every unit and all 21 macros at full size; the testbench and its reference model, written
@@ -90,9 +92,11 @@ in a session of its own, that match flat timing at the ports within 3.1 ps at SS
 
 Open:
 
-- The layout and sign-off of the mended RTL. Run `closure9` (`runs/closure9.rst`) builds it from an
-  empty build folder at commit `82352c6` with the flow of `closure8`; the hand-off views, the ECO and
-  the integration notes' figures then follow from its repaired database.
+- The layout and sign-off of the mended RTL. Run `closure9` (`runs/closure9.rst`) built it from an
+  empty build folder at commit `82352c6` with the flow of `closure8` through global routing, where
+  its repair ended at -51.9 ps of setup and -15.3 ps of hold, so it was stopped ahead of detailed
+  routing; the hand-off views, the ECO and the integration notes' figures then follow from the
+  repaired database of the next run.
 - The late remap ECO is not signed off. On the repaired database of `closure8` the edit session
   changes 3.30% of placed instances (4,457 of 135,139) and leaves both translation points 138.1 ps
   or more inside setup before routing, but its detailed route (`eco/eco_route.tcl`, the whole
@@ -102,7 +106,9 @@ Open:
   410 live bits and 385 unit map and free bits reach about 180 um across the die
   (`runs/closure8.rst`). The edit now starts each copied gate at the mean of the frozen cells on
   its nets, and gates with none beside the gates already started, instead of in the area
-  (`eco/eco.tcl`); this has not yet run on a routed database. Next: run the edit on the repaired
+  (`eco/eco.tcl`); on `closure9`'s global route database, without routes, the edit added 11% of
+  half-perimeter wire (44.7 mm on the live, unit map and unit free bits, against about 55 mm in
+  `closure8`), and it has not yet run on a routed database. Next: run the edit on the repaired
   database of `closure9`, judge it at global route, then route and sign off with
   `signoff/bernina_cse_eco.toml`. Its equivalence check passed on `closure4`'s database
   (`runs/eco_fit.rst`).
@@ -121,7 +127,11 @@ Open:
   route.
 - The hold repair at global route spends most of its iterations and buffers on endpoints that it
   cannot change: in `closure8` one scan enable endpoint at 2.4 ps, inside its 25 ps margin, and in
-  `closure9` the two scan inputs of DR-25 at -15.2 ps.
+  `closure9` three scan inputs of DR-25 at up to -15.3 ps. The stage now ends with a setup repair
+  after its second slew pass (which had taken setup from +28.0 to -51.9 ps in `closure9`) and a
+  delay cell in front of each scan input that still misses hold; on `closure9`'s database the two
+  gave +50.0 ps of setup and +4.6 ps of hold by the stage's estimate, in a trial. The next run
+  starts again at global routing.
 - The cell count is more than twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its
   lowest allowed value. The placed block holds about 28,700 flops, most of them storage that the
   specification calls for.
