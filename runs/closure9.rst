@@ -43,6 +43,10 @@ Stage times
      - 165.9
      - routing 13.0, slew 23.0, setup 59.9, hold to its buffer cap (723 buffers), second slew pass 2.8
 
+The sign-off command's gate-level check (``signoff run --only gatesim``) ran the twelve bench runs on
+this run's synthesis netlist: each passes from all four starting states (three seeds and all ones).
+Its part on the final netlist stopped with an error, since the run has no final database.
+
 The clock tree step split 1,008 leaves, and its repair took setup at SS to +0.3 ps with placement
 parasitics and hold at FF to +5.7 ps.
 

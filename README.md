@@ -72,8 +72,9 @@ repair and delay cells at scan inputs that still miss hold (`runs/closure9.rst`)
 
 Closed: the specification and review table (DR-1 to DR-25, with DR-10, DR-20 to DR-22 and DR-25
 open); every unit and all 21 macros at full size; the testbench and its reference model, written
-from the specification, with twelve runs that pass on the RTL (and passed on both netlists of
-`closure8` before the mends), the reset entry of
+from the specification, with twelve runs that pass on the RTL and on the synthesis netlist of
+`closure9` from four starting states (and passed on both netlists of `closure8` before the mends),
+the reset entry of
 each domain among their cases, 99.6% of lines and 98.8% of branches covered and 29 of 30 and 19 of
 20 mutants caught; both modes' SDC; full scan with 16 chains, stitched again in clock-leaf order
 after the tree and never ending on a port register; a designed clock tree with placed clock gates
