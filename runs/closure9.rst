@@ -45,7 +45,10 @@ Stage times
 
 The sign-off command's gate-level check (``signoff run --only gatesim``) ran the twelve bench runs on
 this run's synthesis netlist: each passes from all four starting states (three seeds and all ones).
-Its part on the final netlist stopped with an error, since the run has no final database.
+Its part on the final netlist stopped with an error, since the run has no final database. ``make
+check-gates`` with the clock tree database as ``SCAN_ODB`` (5 minutes) shifted through all 16 chains
+(28,666 scan flops), and the four-state run of the synthesis netlist left all 15 control outputs
+known after reset; both faulty cases failed as they must.
 
 The clock tree step split 1,008 leaves, and its repair took setup at SS to +0.3 ps with placement
 parasitics and hold at FF to +5.7 ps.
