@@ -57,8 +57,8 @@ views and are estimates.
 
 The RTL was frozen at commit `94c9026` and mended at commit `82352c6` (design review rows DR-26 to
 DR-28), with a die of 211.572 x 295.38 um (62,494 um2) from the 46% starting utilization
-(`doc/floorplan.rst`). The mended design is being laid out again in run `closure9` and is not
-signed off. The RTL before the mends was signed off: run `closure8` (`runs/closure8.rst`) built it
+(`doc/floorplan.rst`). The mended design was laid out again through global routing in run
+`closure9`, which is to run again from there, and it is not signed off. The RTL before the mends was signed off: run `closure8` (`runs/closure8.rst`) built it
 from an empty build folder at commit `f6cb60e` to its final database and GDS, the repair after
 routing (`make route-repair`, threshold-voltage swaps only, with the clock buffer swap for hold of
 commit `03bc2cd`) made the `repaired` variant, and `make signoff-frozen` with `--record` at commit
