@@ -352,3 +352,14 @@ area without macros.
      - -
      - -
      - -
+   * - global routing again with the flow's new ending, from ``closure9``'s clock tree (``closure10``,
+       ``runs/closure10.rst``)
+     - RTL ``82352c6``
+     - global routing with its repair; detailed routing started, no result recorded
+     - +37.6 at SS by the stage's estimate after repair (-51.9 before its last setup repair)
+     - -
+     - +4.6 at FF by the stage's estimate, after delay cells at three scan inputs (DR-25)
+     - 9 (M6 6, M4 3); M6 margin 10%
+     - -
+     - -
+     - -

@@ -20,11 +20,14 @@ commit `77c0f6a`, `runs/closure8.rst`). That RTL has three faults that its sign-
 them again, the AXI slave followed `axi_rst_n` three edges late, and at power-up the register block
 could take a request that the slave held from before any reset and write the descriptor table with
 it again and again. The RTL at commit `82352c6` mends all three, and the bench has a run for each
-(`make check-powerup` for the power-up case). Run `closure9` lays the mended RTL out again from an
-empty build folder with the flow of `closure8` (`runs/closure9.rst`); it reached global routing,
-whose repair left setup and hold misses that the flow now repairs, and it is to run again from
-there. The figures below are those of the sign-off of `closure8`, of the RTL before the mends,
-unless a row names another run, and they stand until `closure9` is signed off.
+(`make check-powerup` for the power-up case). Run `closure9` laid the mended RTL out again from an
+empty build folder with the flow of `closure8` (`runs/closure9.rst`) through global routing, whose
+repair left setup and hold misses that the flow now repairs. Run `closure10` (`runs/closure10.rst`)
+kept its stages through the clock tree and redid global routing with the flow of the current
+commit, which met setup and hold by the stage's estimate; its detailed routing and every step after
+it have no recorded result yet. The figures below are those of the sign-off of `closure8`, of the
+RTL before the mends, unless a row names another run, and they stand until the mended design is
+signed off.
 
 ## Targets and results
 
@@ -57,8 +60,8 @@ views and are estimates.
 
 The RTL was frozen at commit `94c9026` and mended at commit `82352c6` (design review rows DR-26 to
 DR-28), with a die of 211.572 x 295.38 um (62,494 um2) from the 46% starting utilization
-(`doc/floorplan.rst`). The mended design was laid out again through global routing in run
-`closure9`, which is to run again from there, and it is not signed off. The RTL before the mends was signed off: run `closure8` (`runs/closure8.rst`) built it
+(`doc/floorplan.rst`). The mended design was laid out again through global routing in runs
+`closure9` and `closure10`, and it is not signed off. The RTL before the mends was signed off: run `closure8` (`runs/closure8.rst`) built it
 from an empty build folder at commit `f6cb60e` to its final database and GDS, the repair after
 routing (`make route-repair`, threshold-voltage swaps only, with the clock buffer swap for hold of
 commit `03bc2cd`) made the `repaired` variant, and `make signoff-frozen` with `--record` at commit
@@ -68,7 +71,8 @@ delay). That run was made in a clone outside the project's folder, where the com
 had nothing to compare; `signoff lock` in the project's folder at the same commit passed. Those
 databases are gone with the machine that held them. `make signoff` at the current commit rebuilds
 the mended design with the same flow, except that global routing's repair now ends with a setup
-repair and delay cells at scan inputs that still miss hold (`runs/closure9.rst`).
+repair and delay cells at scan inputs that still miss hold (`runs/closure9.rst`,
+`runs/closure10.rst`).
 
 Closed: the specification and review table (DR-1 to DR-25, with DR-10, DR-20 to DR-22 and DR-25
 open); every unit and all 21 macros at full size; the testbench and its reference model, written
@@ -96,8 +100,11 @@ Open:
 - The layout and sign-off of the mended RTL. Run `closure9` (`runs/closure9.rst`) built it from an
   empty build folder at commit `82352c6` with the flow of `closure8` through global routing, where
   its repair ended at -51.9 ps of setup and -15.3 ps of hold, so it was stopped ahead of detailed
-  routing; the hand-off views, the ECO and the integration notes' figures then follow from the
-  repaired database of the next run.
+  routing. Run `closure10` (`runs/closure10.rst`) redid global routing from `closure9`'s clock tree
+  with the flow of the current commit: +37.6 ps of setup and +4.6 ps of hold by the stage's estimate,
+  with 18 pins over the slew limit by that estimate. Its detailed routing, the repair after routing
+  and sign-off have no recorded result; the hand-off views, the ECO and the integration notes'
+  figures then follow from its repaired database.
 - The late remap ECO is not signed off. On the repaired database of `closure8` the edit session
   changes 3.30% of placed instances (4,457 of 135,139) and leaves both translation points 138.1 ps
   or more inside setup before routing, but its detailed route (`eco/eco_route.tcl`, the whole
@@ -110,7 +117,7 @@ Open:
   (`eco/eco.tcl`); on `closure9`'s global route database, without routes, the edit added 11% of
   half-perimeter wire (44.7 mm on the live, unit map and unit free bits, against about 55 mm in
   `closure8`), and it has not yet run on a routed database. Next: run the edit on the repaired
-  database of `closure9`, judge it at global route, then route and sign off with
+  database of `closure10`, judge it at global route, then route and sign off with
   `signoff/bernina_cse_eco.toml`. Its equivalence check passed on `closure4`'s database
   (`runs/eco_fit.rst`).
 - The hand-off views of the ECO. Those of the signed-off frozen design are built and checked
@@ -130,9 +137,9 @@ Open:
   cannot change: in `closure8` one scan enable endpoint at 2.4 ps, inside its 25 ps margin, and in
   `closure9` three scan inputs of DR-25 at up to -15.3 ps. The stage now ends with a setup repair
   after its second slew pass (which had taken setup from +28.0 to -51.9 ps in `closure9`) and a
-  delay cell in front of each scan input that still misses hold; on `closure9`'s database the two
-  gave +50.0 ps of setup and +4.6 ps of hold by the stage's estimate, in a trial. The next run
-  starts again at global routing.
+  delay cell in front of each scan input that still misses hold, which in `closure10` left +37.6 ps
+  of setup and +4.6 ps of hold by the stage's estimate; the hold repair still ran to its buffer cap
+  there, and it and the incremental routes between the repairs took 115 of the stage's 222 minutes.
 - The cell count is more than twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its
   lowest allowed value. The placed block holds about 28,700 flops, most of them storage that the
   specification calls for.
