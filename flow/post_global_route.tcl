@@ -93,6 +93,88 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_scan.rpt
 check_placement -verbose
 
+# Slew again after the last setup repair. In run closure10 that repair added four clones to a net
+# that a BUFx16f beside the register block's read decode drives to loads about 100 um away, which
+# left 490.9 ps at SS (limit 320) and 18 misses in all. A third slew pass took them to 3, all at the
+# far end of that net: at about 130 um it is under the wire length (173 um) at which repair_design
+# places repeaters, and resizing its driver does not mend it. A net that still misses therefore gets
+# a BUFx12f halfway between its driver and the loads more than 50 um from it, which drives those
+# loads; in a trial on closure10's database that left no miss, and the setup repair after it is
+# the stage's last.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew3.rpt
+estimate_parasitics -global_routing
+timing_summary "global route after the third slew pass"
+set block [ord::get_db_block]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set slew_report [sta::redirect_string_end]
+set slew_nets {}
+set slew_pins 0
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 988 "slew miss at $name, which is not an instance pin"
+    }
+    dict set slew_nets [[$iterm getNet] getName] 1
+    incr slew_pins
+  }
+}
+if {$slew_pins != [sta::max_slew_violation_count]} {
+  utl::error FLW 988 "[sta::max_slew_violation_count] slew misses, $slew_pins read from the report"
+}
+global_route -start_incremental
+set repeaters 0
+foreach name [dict keys $slew_nets] {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 50000} {
+      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set x [expr {($driver_x + $sum_x / [llength $far]) / 2000.0}]
+  set y [expr {($driver_y + $sum_y / [llength $far]) / 2000.0}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $far -location [list $x $y] \
+    -buffer_name slew_repeater -net_name slew_repeater_net
+  incr repeaters
+}
+utl::info FLW 989 "[dict size $slew_nets] nets over the slew limit after the third slew pass, $repeaters given a repeater"
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repeaters.rpt
+estimate_parasitics -global_routing
+timing_summary "global route after the repeaters"
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup3.rpt
+check_placement -verbose
+
 # guides and estimate of the repaired routes, for the reports that read this stage
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -50,15 +50,66 @@ routes. The router reached 44.7 GB within its first iteration (70% of it done af
 run's repair session into swap (13 GB in use, 10 MB/s each way), so it was stopped. Detailed routing
 therefore runs alone on this machine, whatever its thread count.
 
+Slew on the repaired global routes
+----------------------------------
+
+The 18 slew misses were read afterwards in a scratch OpenROAD session on this stage's database,
+with global routing parasitics (``report_check_types -max_slew -violators``). They lie on five nets,
+fifteen of them in the register block's read. Seven are the inputs of one net, ``net43598``: ``wire43601``, a ``BUFx16f`` at (137.9, 40.8) um beside the register block's read
+decode, drives seven inputs at x = 32.1 to 65.5 um and y = 64.3 to 70.7 um, about 100 um away, among
+them ``clone40700`` and the four clones that the last setup repair added (``clone43653`` to
+``clone43656``). The far end reads 490.9 ps at SS against the limit of 320 ps (53% over), and the
+wire from ``wire43601`` to ``clone43655`` takes 250.5 ps on the worst setup path of the block's
+status read, which still meets setup by 85.0 ps there. Eight more (up to 476.6 ps) lie on one
+other net of the block's read logic, which was not traced further. The last three are
+``u_restore_mover/wire43642/A`` (401.1 ps, fed over 57 um from another ``BUFx16f``),
+``u_drain_ctrl/_53595_/B2`` (333.5 ps) and ``u_restore_mover/wire43629/A`` (327.0 ps). The repair
+after routing swaps threshold voltages only and cannot mend such a net, and sign-off would read it
+over the limit. Detailed routing, which could not have ended within the working session either,
+was therefore stopped in its third iteration (65,265 and 11,798 violations after the first two,
+against 67,375 and 12,630 in ``closure8``, with the router at 45 to 47 GB resident and 28 GB of swap
+in use), and nothing after global routing was kept.
+
+Two scratch OpenROAD sessions on this stage's database, with global routing parasitics and the
+stage's margins, tried a further slew pass, each followed by a setup repair and incremental routes.
+The flow's own ``repair_design`` (in 33 seconds) took slew misses from 18 to 3 and setup from +37.6
+to +43.5 ps; the setup repair after it (4 minutes) took setup to +50.1 ps with hold at +4.6 ps,
+and left the same 3 misses, all at the far end of ``net43598`` (331.9, 331.9 and 330.5 ps), which
+resizing at the driver does not mend::
+
+   [INFO FLW-0977] after third slew pass: setup 43.5 ps at the slow corner (0 endpoints), hold 4.6 ps at the fast corner (0 endpoints), 3 slew and 0 capacitance misses
+   [INFO FLW-0977] after third setup repair: setup 50.1 ps at the slow corner (0 endpoints), hold 4.6 ps at the fast corner (0 endpoints), 3 slew and 0 capacitance misses
+
+``repair_design`` with ``-max_wire_length 60`` in place of the third pass had not ended after 30
+minutes and was stopped. A repeater, a ``BUFx12f`` placed halfway between the net's driver and the
+centroid of its loads more than 50 um away and driving those seven loads, took the misses after the
+third pass to none with setup at +43.5 ps and hold at +4.6 ps. Those steps, the third slew pass and
+a repeater for each net still over the limit, then a last setup repair, now end
+``flow/post_global_route.tcl``, and a scratch session ran that code as committed on this stage's
+database::
+
+   [INFO FLW-0977] global route after the third slew pass: setup 43.5 ps at the slow corner (0 endpoints), hold 4.6 ps at the fast corner (0 endpoints), 3 slew and 0 capacitance misses
+   [INFO FLW-0989] 1 nets over the slew limit after the third slew pass, 1 given a repeater
+   [INFO FLW-0977] global route after the repeaters: setup 43.5 ps at the slow corner (0 endpoints), hold 4.6 ps at the fast corner (0 endpoints), 0 slew and 0 capacitance misses
+   Took 301 seconds: repair_timing -setup_margin 50 -hold_margin 25 -repair_tns 100 -setup -verbose
+   [INFO FLW-0977] end: setup 50.1 ps at the slow corner (0 endpoints), hold 4.6 ps at the fast corner (0 endpoints), 0 slew and 0 capacitance misses
+
+That session ran the script before its report check was tightened: the committed script stops
+with FLW-0988 unless it reads from the slew report as many pins as the timer counts over the limit.
+On this stage's database that check read 18 pins on 5 nets, and with its pattern broken it stopped
+with "18 slew misses, 0 read from the report", in two further scratch sessions.
+
+The next run therefore starts again at global routing.
+
 What is open
 ------------
 
-Detailed routing started at 14 threads straight after the stage above. Its first two iterations
-left 65,265 and 11,798 violations (``closure8``: 67,375 and 12,630), with the router at 45 to 47 GB
-resident and 28 GB of swap in use, from the part of its log written when this record was made
-(``logs/asap7/bernina_cse/base/5_2_route.tmp.log``). Its end, the final steps, the repair after
-routing (``make route-repair``) and sign-off have no result in this record. The stage records kept
-in the build folder let ``make final`` and ``make route-repair`` go on from the recorded global
-route. DR-25's cause, the split buffers on the first net below a clock gate, stays in
-``flow/clock_spread.tcl``, and the hold repair at global route still runs to its buffer cap on the
-scan inputs that it cannot change. Nothing of this run has been signed off.
+The change to ``flow/post_global_route.tcl`` makes the next run redo global routing (about 3.7 hours
+here) from the recorded clock tree, then detailed routing (about 2.75 hours), the repair after
+routing, sign-off, the hand-off views and the late remap ECO on the repaired database. The new ending
+was tried only in a session that read this stage's database back, and such a session can differ
+from the stage: the previous ending, tried so on ``closure9``'s database, had left 12.4 ps more
+setup and 15 fewer slew misses than it left within this stage. DR-25's cause,
+the split buffers on the first net below a clock gate, stays in ``flow/clock_spread.tcl``, and the
+hold repair at global route still runs to its buffer cap on the scan inputs that it cannot change.
+Nothing of this run has been signed off.

@@ -355,7 +355,8 @@ area without macros.
    * - global routing again with the flow's new ending, from ``closure9``'s clock tree (``closure10``,
        ``runs/closure10.rst``)
      - RTL ``82352c6``
-     - global routing with its repair; detailed routing started, no result recorded
+     - global routing with its repair; detailed routing stopped in its third iteration, as one net
+       of the repaired global routes stood 53% over the slew limit (490.9 ps at SS)
      - +37.6 at SS by the stage's estimate after repair (-51.9 before its last setup repair)
      - -
      - +4.6 at FF by the stage's estimate, after delay cells at three scan inputs (DR-25)

@@ -24,8 +24,8 @@ it again and again. The RTL at commit `82352c6` mends all three, and the bench h
 empty build folder with the flow of `closure8` (`runs/closure9.rst`) through global routing, whose
 repair left setup and hold misses that the flow now repairs. Run `closure10` (`runs/closure10.rst`)
 kept its stages through the clock tree and redid global routing with the flow of the current
-commit, which met setup and hold by the stage's estimate; its detailed routing and every step after
-it have no recorded result yet. The figures below are those of the sign-off of `closure8`, of the
+commit, which met setup and hold by the stage's estimate but left one net 53% over the slew limit,
+so it stopped ahead of a detailed route and runs again from global routing. The figures below are those of the sign-off of `closure8`, of the
 RTL before the mends, unless a row names another run, and they stand until the mended design is
 signed off.
 
@@ -71,8 +71,8 @@ delay). That run was made in a clone outside the project's folder, where the com
 had nothing to compare; `signoff lock` in the project's folder at the same commit passed. Those
 databases are gone with the machine that held them. `make signoff` at the current commit rebuilds
 the mended design with the same flow, except that global routing's repair now ends with a setup
-repair and delay cells at scan inputs that still miss hold (`runs/closure9.rst`,
-`runs/closure10.rst`).
+repair, delay cells at scan inputs that still miss hold, a third slew pass with a repeater on each
+net still over the slew limit, and a last setup repair (`runs/closure9.rst`, `runs/closure10.rst`).
 
 Closed: the specification and review table (DR-1 to DR-25, with DR-10, DR-20 to DR-22 and DR-25
 open); every unit and all 21 macros at full size; the testbench and its reference model, written
@@ -102,9 +102,11 @@ Open:
   its repair ended at -51.9 ps of setup and -15.3 ps of hold, so it was stopped ahead of detailed
   routing. Run `closure10` (`runs/closure10.rst`) redid global routing from `closure9`'s clock tree
   with the flow of the current commit: +37.6 ps of setup and +4.6 ps of hold by the stage's estimate,
-  with 18 pins over the slew limit by that estimate. Its detailed routing, the repair after routing
-  and sign-off have no recorded result; the hand-off views, the ECO and the integration notes'
-  figures then follow from its repaired database.
+  but 18 pins over the slew limit, 15 of them in the register block's read, where a buffer beside
+  its read decode drives seven inputs about 100 um away (490.9 ps at SS against 320). The repair after
+  routing cannot mend that, so its detailed routing was stopped and global routing's ending has to
+  change and run again; the repair after routing, sign-off, the hand-off views, the ECO and the
+  integration notes' figures then follow from the repaired database of that run.
 - The late remap ECO is not signed off. On the repaired database of `closure8` the edit session
   changes 3.30% of placed instances (4,457 of 135,139) and leaves both translation points 138.1 ps
   or more inside setup before routing, but its detailed route (`eco/eco_route.tcl`, the whole
