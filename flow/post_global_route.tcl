@@ -30,7 +30,12 @@ unset_dont_use $delay_cells
 # -max_iterations did not end it. Two passes and a cap on the inserted buffers bound it (in closure2
 # the second pass ended at 662 buffers). The cap stops it with RSZ-0060, which is caught, and what it
 # leaves is reported below and repaired again on the routed database.
-if {[catch {repair_timing_helper -hold -max_passes 2 -max_buffer_percent $::env(CSE_HOLD_BUFFER_PERCENT)} message]} {
+# In run closure10 this repair reached its last worst and total slack (-15.2 and -30.7 ps, three scan
+# inputs of save mover slot 75) by its iteration 300 with 153 buffers, then went on for 2,400 more
+# iterations to the cap of 0.5% without a change, which was most of its time; the delay cells below
+# mend those inputs. Its cap here is 0.2% of the instances, about twice what it used; the flow's
+# CSE_HOLD_BUFFER_PERCENT (0.5) stays the cap of the hold repair on the routed database.
+if {[catch {repair_timing_helper -hold -max_passes 2 -max_buffer_percent 0.2} message]} {
   utl::warn FLW 978 "hold repair stopped: $message"
 }
 set_dont_use $delay_cells
