@@ -67,37 +67,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
-# A scan input that still misses hold gets a delay cell of its own. Behind a gated branch whose
-# first net carries the split leaf buffers (design review row DR-25) the hold repair above added
-# buffers elsewhere without changing such an endpoint: closure9 kept three scan inputs of save
-# mover slot 75 at -15.3 ps after its buffer cap, and one HB2xp67 in front of each met hold in a
-# trial.
-estimate_parasitics -global_routing
-global_route -start_incremental
-set delay_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
-set scan_delays 0
-foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  if {![string match */SI [get_full_name $pin]]} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set load_net [odb::dbNet_create [ord::get_db_block] "scan_hold_net_$scan_delays"]
-  set cell [odb::dbInst_create [ord::get_db_block] $delay_master "scan_hold_$scan_delays"]
-  [$cell findITerm A] connect [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $load_net
-  [$cell findITerm Y] connect $load_net
-  $cell setLocation {*}[[$iterm getInst] getLocation]
-  $cell setPlacementStatus PLACED
-  incr scan_delays
-}
-utl::info FLW 987 "$scan_delays scan inputs that missed hold given a delay cell"
-global_connect
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_scan.rpt
-check_placement -verbose
-
 # Slew again after the last setup repair. In run closure10 that repair added four clones to a net
 # that a BUFx16f beside the register block's read decode drives to loads about 100 um away, which
 # left 490.9 ps at SS (limit 320) and 18 misses in all. A third slew pass took them to 3, all at the
@@ -178,6 +147,40 @@ repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup3.rpt
+check_placement -verbose
+
+# A scan input that still misses hold gets a delay cell of its own. Behind a gated branch whose
+# first net carries the split leaf buffers (design review row DR-25) the hold repair above added
+# buffers elsewhere without changing such an endpoint: closure9 kept three scan inputs of save
+# mover slot 75 at -15.3 ps after its buffer cap, and one HB2xp67 in front of each met hold in a
+# trial. The step edits the database directly, and the repairs of the stage come before it: in run
+# closure11, where it came before the third slew pass, that pass's repair_design stopped at once
+# with EST-0104 (inconsistent parasitics state), while the estimate and timing after it, as below,
+# ran in closure10.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set delay_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
+set scan_delays 0
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  if {![string match */SI [get_full_name $pin]]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set load_net [odb::dbNet_create [ord::get_db_block] "scan_hold_net_$scan_delays"]
+  set cell [odb::dbInst_create [ord::get_db_block] $delay_master "scan_hold_$scan_delays"]
+  [$cell findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $load_net
+  [$cell findITerm Y] connect $load_net
+  $cell setLocation {*}[[$iterm getInst] getLocation]
+  $cell setPlacementStatus PLACED
+  incr scan_delays
+}
+utl::info FLW 987 "$scan_delays scan inputs that missed hold given a delay cell"
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_scan.rpt
 check_placement -verbose
 
 # guides and estimate of the repaired routes, for the reports that read this stage
