@@ -298,7 +298,12 @@ in the RTL and the design laid out again (run ``closure9``).
        hold at +2.8 ps. In run ``closure9`` three scan inputs behind save mover slot 75 kept
        -15.3 ps after the hold repair at global route, which cannot change them; that stage now
        puts a delay cell in front of each scan input that still misses hold
-       (``flow/post_global_route.tcl``), which took them to +4.6 ps in a trial on that database. The cause stays in the clock tree step, which run ``closure9`` runs
+       (``flow/post_global_route.tcl``), which took them to +4.6 ps in a trial on that database.
+       In run ``closure10`` that repair reached its last slack with 153 buffers and added 570 more
+       without a change before its cap stopped it; its cap at global route is now 0.2% of the
+       instances, and in run ``closure11`` it stopped at 289 buffers with the same slack, four
+       scan inputs got delay cells at the end of the stage, and hold stood at +2.6 ps by the
+       stage's estimate. The cause stays in the clock tree step, which run ``closure9`` runs
        unchanged: the split buffers want a level of their own, or their input net the clock rule
        and layers.
      - sign-off ``slack`` and ``electrical`` of ``closure8``; the path read by a scratch OpenROAD

@@ -364,3 +364,15 @@ area without macros.
      - -
      - -
      - -
+   * - global routing again with the third slew pass, the hold repair capped and the delay cells
+       last, from ``closure9``'s clock tree (``closure11``, ``runs/closure11.rst``)
+     - RTL ``82352c6``
+     - global routing with its repair, recorded; detailed routing started and stopped with the
+       working session
+     - +50.2 at SS by the stage's estimate after repair, no slew or capacitance miss
+     - -
+     - +2.6 at FF by the stage's estimate, after delay cells at four scan inputs (DR-25)
+     - 9; M6 margin 10%
+     - -
+     - -
+     - -

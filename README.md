@@ -23,9 +23,11 @@ it again and again. The RTL at commit `82352c6` mends all three, and the bench h
 (`make check-powerup` for the power-up case). Run `closure9` laid the mended RTL out again from an
 empty build folder with the flow of `closure8` (`runs/closure9.rst`) through global routing, whose
 repair left setup and hold misses that the flow now repairs. Run `closure10` (`runs/closure10.rst`)
-kept its stages through the clock tree and redid global routing with the flow of the current
-commit, which met setup and hold by the stage's estimate but left one net 53% over the slew limit,
-so it stopped ahead of a detailed route and runs again from global routing. The figures below are those of the sign-off of `closure8`, of the
+kept its stages through the clock tree and redid global routing, which met setup and hold by the
+stage's estimate but left one net 53% over the slew limit. Run `closure11` (`runs/closure11.rst`)
+redid global routing with the flow of the current commit, which met setup (+50.2 ps) and hold
+(+2.6 ps) with no slew miss by the stage's estimate and was recorded; its detailed routing did not
+end within the working session, and the next run starts from that global route. The figures below are those of the sign-off of `closure8`, of the
 RTL before the mends, unless a row names another run, and they stand until the mended design is
 signed off.
 
@@ -61,7 +63,7 @@ views and are estimates.
 The RTL was frozen at commit `94c9026` and mended at commit `82352c6` (design review rows DR-26 to
 DR-28), with a die of 211.572 x 295.38 um (62,494 um2) from the 46% starting utilization
 (`doc/floorplan.rst`). The mended design was laid out again through global routing in runs
-`closure9` and `closure10`, and it is not signed off. The RTL before the mends was signed off: run `closure8` (`runs/closure8.rst`) built it
+`closure9` to `closure11`, and it is not signed off. The RTL before the mends was signed off: run `closure8` (`runs/closure8.rst`) built it
 from an empty build folder at commit `f6cb60e` to its final database and GDS, the repair after
 routing (`make route-repair`, threshold-voltage swaps only, with the clock buffer swap for hold of
 commit `03bc2cd`) made the `repaired` variant, and `make signoff-frozen` with `--record` at commit
@@ -70,9 +72,10 @@ commit `03bc2cd`) made the `repaired` variant, and `make signoff-frozen` with `-
 delay). That run was made in a clone outside the project's folder, where the command's lock check
 had nothing to compare; `signoff lock` in the project's folder at the same commit passed. Those
 databases are gone with the machine that held them. `make signoff` at the current commit rebuilds
-the mended design with the same flow, except that global routing's repair now ends with a setup
-repair, delay cells at scan inputs that still miss hold, a third slew pass with a repeater on each
-net still over the slew limit, and a last setup repair (`runs/closure9.rst`, `runs/closure10.rst`).
+the mended design with the same flow, except that global routing's repair caps its hold repair at
+0.2% of the instances and ends with a setup repair, a third slew pass with a repeater on each net
+still over the slew limit, a last setup repair and delay cells at scan inputs that still miss hold
+(`runs/closure9.rst` to `runs/closure11.rst`).
 
 Closed: the specification and review table (DR-1 to DR-25, with DR-10, DR-20 to DR-22 and DR-25
 open); every unit and all 21 macros at full size; the testbench and its reference model, written
@@ -101,12 +104,16 @@ Open:
   empty build folder at commit `82352c6` with the flow of `closure8` through global routing, where
   its repair ended at -51.9 ps of setup and -15.3 ps of hold, so it was stopped ahead of detailed
   routing. Run `closure10` (`runs/closure10.rst`) redid global routing from `closure9`'s clock tree
-  with the flow of the current commit: +37.6 ps of setup and +4.6 ps of hold by the stage's estimate,
-  but 18 pins over the slew limit, 15 of them in the register block's read, where a buffer beside
-  its read decode drives seven inputs about 100 um away (490.9 ps at SS against 320). The repair after
-  routing cannot mend that, so its detailed routing was stopped and global routing's ending has to
-  change and run again; the repair after routing, sign-off, the hand-off views, the ECO and the
-  integration notes' figures then follow from the repaired database of that run.
+  with a setup repair and delay cells at its end: +37.6 ps of setup and +4.6 ps of hold by the
+  stage's estimate, but 18 pins over the slew limit, 15 of them in the register block's read, where a
+  buffer beside its read decode drives seven inputs about 100 um away (490.9 ps at SS against 320).
+  The repair after routing cannot mend that, so its detailed routing was stopped. Run `closure11`
+  (`runs/closure11.rst`) redid global routing with the flow of the current commit (a third slew
+  pass, repeaters where needed, a last setup repair, the delay cells last, and the hold repair
+  capped at 0.2%): +50.2 ps of setup, +2.6 ps of hold and no pin over the slew or capacitance limit
+  by the stage's estimate, in 129 minutes. That stage is recorded; its detailed routing (about
+  2.75 hours) did not end within the working session. Detailed routing, the repair after routing,
+  sign-off, the hand-off views, the ECO and the integration notes' figures follow from it.
 - The late remap ECO is not signed off. On the repaired database of `closure8` the edit session
   changes 3.30% of placed instances (4,457 of 135,139) and leaves both translation points 138.1 ps
   or more inside setup before routing, but its detailed route (`eco/eco_route.tcl`, the whole
@@ -119,7 +126,7 @@ Open:
   (`eco/eco.tcl`); on `closure9`'s global route database, without routes, the edit added 11% of
   half-perimeter wire (44.7 mm on the live, unit map and unit free bits, against about 55 mm in
   `closure8`), and it has not yet run on a routed database. Next: run the edit on the repaired
-  database of `closure10`, judge it at global route, then route and sign off with
+  database of the mended design, judge it at global route, then route and sign off with
   `signoff/bernina_cse_eco.toml`. Its equivalence check passed on `closure4`'s database
   (`runs/eco_fit.rst`).
 - The hand-off views of the ECO. Those of the signed-off frozen design are built and checked
@@ -142,6 +149,10 @@ Open:
   delay cell in front of each scan input that still misses hold, which in `closure10` left +37.6 ps
   of setup and +4.6 ps of hold by the stage's estimate; the hold repair still ran to its buffer cap
   there, and it and the incremental routes between the repairs took 115 of the stage's 222 minutes.
+  In `closure10` that repair reached its last slack with 153 buffers and added 570 more without a
+  change; its cap at global route is now 0.2% of the instances, and in `closure11` it stopped at 289
+  buffers with the same slack, and the stage took 129 minutes. The repair still cannot mend those
+  inputs; the delay cells do.
 - The cell count is more than twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its
   lowest allowed value. The placed block holds about 28,700 flops, most of them storage that the
   specification calls for.
