@@ -89,9 +89,13 @@ overflowing edges, as in ``closure9`` and ``closure10``. ``make route-global`` r
 Detailed routing
 ----------------
 
-``make route`` started detailed routing at 10:15 UTC at 14 threads. It needs about 2.75 hours and
-could not end within the working session, which stopped it; nothing after global routing is kept.
-The next run starts from this recorded global route.
+``make route`` started detailed routing at 10:15 UTC at 14 threads. Its first iteration took 22.0
+minutes and left 64,549 violations, its second 34.4 minutes and 11,644 (``closure8``: 67,375 and
+12,630, in 43.4 and 61.9 minutes), with the router at 45 to 47 GB resident and 20 to 28 GB of swap
+in use (``DRT-0199`` and ``DRT-0267`` lines of the stage log). ``closure8`` needed nine iterations
+and 2 h 44 min in all; this route could not end within the working session, which stopped it in
+its third iteration, and nothing after global routing is kept. The next run starts from this
+recorded global route.
 
 What is open
 ------------

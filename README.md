@@ -111,8 +111,9 @@ Open:
   (`runs/closure11.rst`) redid global routing with the flow of the current commit (a third slew
   pass, repeaters where needed, a last setup repair, the delay cells last, and the hold repair
   capped at 0.2%): +50.2 ps of setup, +2.6 ps of hold and no pin over the slew or capacitance limit
-  by the stage's estimate, in 129 minutes. That stage is recorded; its detailed routing (about
-  2.75 hours) did not end within the working session. Detailed routing, the repair after routing,
+  by the stage's estimate, in 129 minutes. That stage is recorded; its detailed routing (64,549 and
+  11,644 violations after its first two iterations, against 67,375 and 12,630 in `closure8`) did
+  not end within the working session. Detailed routing, the repair after routing,
   sign-off, the hand-off views, the ECO and the integration notes' figures follow from it.
 - The late remap ECO is not signed off. On the repaired database of `closure8` the edit session
   changes 3.30% of placed instances (4,457 of 135,139) and leaves both translation points 138.1 ps
