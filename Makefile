@@ -269,11 +269,12 @@ do-%:
 # Repair of the routed database of base with its extracted parasitics, into the repaired variant,
 # then its final report and GDS: threshold-voltage swaps that change no wire, aimed at
 # VT_SETUP_MARGIN and VT_HOLD_MARGIN ps inside the limits, then REPAIR_ROUNDS rounds that add cells
-# and route the whole design again (none by default, since each takes as long as detailed
-# routing). It does not rebuild base, and it is skipped while its record matches its inputs and the
-# database that it starts from.
+# and route the whole design again (each takes as long as detailed routing). One round is the
+# default: in run closure12 the routed database of base had 44 slew misses on one scan enable net
+# and hold misses at the save mover's scan inputs, which swaps cannot mend. It does not rebuild
+# base, and it is skipped while its record matches its inputs and the database that it starts from.
 REPAIR_START = $(WORK_HOME)/results/asap7/bernina_cse/base
-REPAIR_ROUNDS ?= 0
+REPAIR_ROUNDS ?= 1
 VT_SETUP_MARGIN ?= 20
 VT_HOLD_MARGIN ?= 10
 REPAIR_INPUTS = $(STAGE_INPUTS) --kind route-repair --setting REPAIR_ROUNDS=$(REPAIR_ROUNDS) \

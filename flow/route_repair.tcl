@@ -136,7 +136,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set before [cell_connections]
   global_route -start_incremental
 
-  repair_design_helper
+  # The slew repair works on the extracted parasitics, with the margin of the repair at global
+  # routing: in run closure12 one scan enable net of 82 loads, under the limit by that stage's
+  # estimate, stood at 372 ps at SS once routed (limit 320 ps), 117 ps of it in the wire.
+  repair_design -verbose -slew_margin 25
   repair_timing_helper -setup
   unset_dont_use $delay_cells
   if {[catch {repair_timing_helper -hold -max_passes 2 -max_buffer_percent $::env(CSE_HOLD_BUFFER_PERCENT)} message]} {
