@@ -303,8 +303,11 @@ in the RTL and the design laid out again (run ``closure9``).
        without a change before its cap stopped it; its cap at global route is now 0.2% of the
        instances, and in run ``closure11`` it stopped at 289 buffers with the same slack, four
        scan inputs got delay cells at the end of the stage, and hold stood at +2.6 ps by the
-       stage's estimate. The cause stays in the clock tree step, which run ``closure9`` runs
-       unchanged: the split buffers want a level of their own, or their input net the clock rule
+       stage's estimate. On the routed database of run ``closure12`` (the same global route) hold
+       stood at -28.3 ps at 85 endpoints before the swaps and at -15.0 ps behind slot 75 after
+       them, where the clock buffer swap changed nothing; the repair after routing now adds a round
+       of repair with new cells and delay cells. The cause stays in the clock tree step, which run
+       ``closure9`` runs unchanged: the split buffers want a level of their own, or their input net the clock rule
        and layers.
      - sign-off ``slack`` and ``electrical`` of ``closure8``; the path read by a scratch OpenROAD
        session on its repaired database (run record closure8)

@@ -587,10 +587,11 @@ one endpoint at -0.9 ps, a store of save mover entry 41, whose gated leaf had 29
 its input at FF. The platform's R, L and SL flavours of a cell share outline, pins and routing
 obstructions, so a swap moves no cell and changes no wire; other clock network cells, clock gates
 and macros are left alone. A swap takes the parasitics off the swapped cell's nets, so the
-extracted parasitics are read again after each set of swaps. ``REPAIR_ROUNDS`` (0 by default) adds
-rounds of repair with new cells after the swaps: slew and capacitance, setup, then hold with the HB
-delay cells and an ``HB1xp67`` ahead of each endpoint left where its setup slack is 80 ps or more, new and resized cells legalized with every other cell locked, and every net on a pin
-whose connection changed routed again, globally and in detail (checkpoint
+extracted parasitics are read again after each set of swaps. ``REPAIR_ROUNDS`` (1 by default since run
+``closure12``, whose routed database had 44 slew misses on one scan enable net) adds rounds of
+repair with new cells after the swaps: slew and capacitance with a 25% slew margin, setup, then hold with the HB
+delay cells and an ``HB1xp67`` ahead of each endpoint left where its setup slack is 80 ps or more, new and resized cells legalized with every other cell locked, and then every signal
+net's wires removed and the whole design routed again, globally and in detail (checkpoint
 ``6_0_route_repair_grt.odb``); a router stop on a pin without an access point (DRT-1231) removes the
 wires of the nets that its message names and runs it again. Each round takes about as long as
 detailed routing, and none has run to its end on the whole design. The result is the ``repaired``

@@ -25,9 +25,13 @@ empty build folder with the flow of `closure8` (`runs/closure9.rst`) through glo
 repair left setup and hold misses that the flow now repairs. Run `closure10` (`runs/closure10.rst`)
 kept its stages through the clock tree and redid global routing, which met setup and hold by the
 stage's estimate but left one net 53% over the slew limit. Run `closure11` (`runs/closure11.rst`)
-redid global routing with the flow of the current commit, which met setup (+50.2 ps) and hold
-(+2.6 ps) with no slew miss by the stage's estimate and was recorded; its detailed routing did not
-end within the working session, and the next run starts from that global route. The figures below are those of the sign-off of `closure8`, of the
+redid global routing with a new ending, which met setup (+50.2 ps) and hold (+2.6 ps) with no slew
+miss by the stage's estimate. Run `closure12` (`runs/closure12.rst`) built that flow again from an
+empty build folder on a new machine, repeated `closure11`'s global route figure for figure, and
+routed it in detail without a violation; its routed database had +6.1 ps of setup, -28.3 ps of
+hold at 85 endpoints and 44 slew misses on one scan enable net by the flow's extraction, which
+threshold-voltage swaps cannot mend, so the repair after routing now adds a round of repair and a
+new route by default. The figures below are those of the sign-off of `closure8`, of the
 RTL before the mends, unless a row names another run, and they stand until the mended design is
 signed off.
 
@@ -62,8 +66,8 @@ views and are estimates.
 
 The RTL was frozen at commit `94c9026` and mended at commit `82352c6` (design review rows DR-26 to
 DR-28), with a die of 211.572 x 295.38 um (62,494 um2) from the 46% starting utilization
-(`doc/floorplan.rst`). The mended design was laid out again through global routing in runs
-`closure9` to `closure11`, and it is not signed off. The RTL before the mends was signed off: run `closure8` (`runs/closure8.rst`) built it
+(`doc/floorplan.rst`). The mended design was laid out again in runs `closure9` to `closure12`, to a
+routed final database in `closure12`, and it is not signed off. The RTL before the mends was signed off: run `closure8` (`runs/closure8.rst`) built it
 from an empty build folder at commit `f6cb60e` to its final database and GDS, the repair after
 routing (`make route-repair`, threshold-voltage swaps only, with the clock buffer swap for hold of
 commit `03bc2cd`) made the `repaired` variant, and `make signoff-frozen` with `--record` at commit
@@ -111,10 +115,16 @@ Open:
   (`runs/closure11.rst`) redid global routing with the flow of the current commit (a third slew
   pass, repeaters where needed, a last setup repair, the delay cells last, and the hold repair
   capped at 0.2%): +50.2 ps of setup, +2.6 ps of hold and no pin over the slew or capacitance limit
-  by the stage's estimate, in 129 minutes. That stage is recorded; its detailed routing (64,549 and
-  11,644 violations after its first two iterations, against 67,375 and 12,630 in `closure8`) did
-  not end within the working session. Detailed routing, the repair after routing,
-  sign-off, the hand-off views, the ECO and the integration notes' figures follow from it.
+  by the stage's estimate. Run `closure12` (`runs/closure12.rst`) rebuilt it from an empty build
+  folder, with the same global route, and routed it in detail with no violation after eight
+  iterations in 79 minutes. By the flow's extraction the routed database has +6.1 ps of setup,
+  -28.3 ps of hold at 85 endpoints and 44 slew misses, all on one scan enable net of 82 loads
+  (372 ps at SS against 320, 117 ps of it in the wire), which the global route's estimate had held
+  under 240 ps. The swaps of the repair after routing left hold at -15.0 ps behind slot 75 of the
+  save mover (DR-25) and cannot split the net, so `make route-repair` now runs one round of repair
+  with new cells and a new route of the whole design by default; no such round has yet run to its
+  end. The round's result, sign-off, the hand-off views, the ECO and the integration notes' figures
+  follow from it.
 - The late remap ECO is not signed off. On the repaired database of `closure8` the edit session
   changes 3.30% of placed instances (4,457 of 135,139) and leaves both translation points 138.1 ps
   or more inside setup before routing, but its detailed route (`eco/eco_route.tcl`, the whole
@@ -173,7 +183,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make cell-count`, `make report-paths` | Cells by unit after synthesis, slack by class of path after placement. |
 | `make cts`, `make route`, `make final` | The clock tree with its repair, routing with repair after global routing, and the final database with its GDS. Routing and the steps after it run at 14 threads (`ROUTE_CORES`), the others at 8. Detailed routing peaked at 47.7 GB in run `closure8`, with swap in use on a machine of 48 GB. |
 | `make do-cts`, `make do-route`, `make do-final`, `make do-gds` | One stage again on the results already built, whatever their dates and inputs. `make do-route-repair-stage FLOW_VARIANT=repaired` and `make do-eco-stage FLOW_VARIANT=eco` do the same for the repair after routing and the ECO. |
-| `make route-repair` | Repair of the routed database of `base` with its extracted parasitics into the `repaired` variant: threshold-voltage swaps, which move no cell and change no wire, aimed at 20 ps of setup and 10 ps of hold inside the limits (`VT_SETUP_MARGIN`, `VT_HOLD_MARGIN`, `flow/vt_repair.tcl`), then `REPAIR_ROUNDS` rounds (none by default) that add cells and route the whole design again, then its final report and GDS. It is skipped while its inputs and the database of `base` are unchanged. |
+| `make route-repair` | Repair of the routed database of `base` with its extracted parasitics into the `repaired` variant: threshold-voltage swaps, which move no cell and change no wire, aimed at 20 ps of setup and 10 ps of hold inside the limits (`VT_SETUP_MARGIN`, `VT_HOLD_MARGIN`, `flow/vt_repair.tcl`), then `REPAIR_ROUNDS` rounds (one by default) that add cells and route the whole design again, then its final report and GDS. It is skipped while its inputs and the database of `base` are unchanged. |
 | `make clock-report`, `make remap-points` | Insertion delay and skew of both clocks at all, port and crossing registers; setup slack at the two translation points of the late remap. `CLOCK_STAGE` names the database (default `6_final`) of `FINAL_VARIANT` (default `repaired`). |
 | `make route-trial`, `make drc-png` | A global route of a placed database without the tree, with its use by layer and a picture, to judge a floorplan; the router's violations of one iteration by layer and region, with a picture. |
 | `make grid-drop` | The grid of `flow/pdn.tcl` built on the placed database, its static drop on both rails before routing, and the M6 and M7 tracks that it takes over each slice (`GRID_PDN=` judges the database's own grid). |
