@@ -136,7 +136,30 @@ cells around the others and routes the whole design again, globally and in detai
 
 No such round has run to its end in an earlier run: in runs ``closure3`` and ``closure4`` the
 router of the round stopped on pins without an access point or was stopped with its working
-session. This round had not ended when this record was written.
+session. From this round's log (``logs/asap7/bernina_cse/repaired/6_0_route_repair.log``)::
+
+   [INFO FLW-1034] clock buffer clkbuf_leaf_575_clk_regs one flavour faster for hold: hold -15.0 to -11.9 ps (total -20.7 to -17.5 ps), setup 21.9 to 21.9 ps
+   [INFO FLW-1034] clock buffer clkbuf_leaf_199_clk_regs one flavour slower for hold: hold -11.9 to -11.9 ps (total -17.5 to -14.1 ps), setup 21.9 to 21.9 ps
+   [INFO FLW-1033] 1065 threshold-voltage swaps kept, 3 undone; SLVT 41671 of 407959 standard cells (10.2%)
+   [INFO FLW-0977] threshold-voltage swaps: setup 21.9 ps at the slow corner (0 endpoints), hold -11.9 ps at the fast corner (2 endpoints), 44 slew and 0 capacitance misses
+   [INFO RSZ-0034] Found 165 slew violations.
+   [INFO RSZ-0039] Resized 5 instances.
+   [INFO RSZ-0038] Inserted 151 buffers in 160 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 333 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 331 hold buffers.
+   [INFO FLW-0990] round 1: 487 cells added or resized, 6350 nets routed again
+
+Against the swaps of the run's first repair, this session went on to two clock buffer swaps, after
+which setup stood at +21.9 ps and hold at -11.9 ps at two endpoints. The slew repair, with its 25%
+margin, found 165 pins under 240 ps by the extraction and added 151 buffers; the hold repair, with
+the flow's 10 ps margin, took the worst endpoint from -11.9 ps to +10.0 ps with 331 hold buffers
+(by the extraction and the estimate of the changed nets), so no endpoint was left for a delay
+cell. The global route of the whole design kept 20 overflowing edges (M2 4, M4 7, M6 9), against 9 in
+the flow's global route. Detailed routing started at 17:16 UTC from that checkpoint
+(``6_0_route_repair_grt.odb``) at 14 threads, in a session that already held 25 GB before the
+router started (the flow's own detailed routing starts at 6 GB), so more of it stands in swap. The
+round had not ended when this record was written.
 
 What is open
 ------------
