@@ -158,8 +158,9 @@ the flow's 10 ps margin, took the worst endpoint from -11.9 ps to +10.0 ps with 
 cell. The global route of the whole design kept 20 overflowing edges (M2 4, M4 7, M6 9), against 9 in
 the flow's global route. Detailed routing started at 17:16 UTC from that checkpoint
 (``6_0_route_repair_grt.odb``) at 14 threads, in a session that already held 25 GB before the
-router started (the flow's own detailed routing starts at 6 GB), so more of it stands in swap. The
-round had not ended when this record was written.
+router started (the flow's own detailed routing starts at 6 GB), so more of it stands in swap. Its
+first iteration left 66,072 violations in 22.5 minutes (the flow's: 64,549 in 23.4), with up to
+34 GB of swap in use in its second. The round had not ended when this record was written.
 
 What is open
 ------------
