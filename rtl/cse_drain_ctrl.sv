@@ -287,6 +287,7 @@ module cse_drain_ctrl #(
   logic              event_retire;
   logic              event_cancel;
   logic              commit;
+  logic              open_step;
 
   always_comb begin
     event_live_row = '0;
@@ -421,10 +422,13 @@ module cse_drain_ctrl #(
     assign queue_saved[queue*16 +: 16] = saved[queue];
   end
 
-  // save position of each queue, for cancels
-  logic       table_select;
-  logic       queue_buffer [QUEUES];
-  logic [3:0] queue_member [QUEUES];
+  // Save position of each queue, for cancels. A position is current from the queue's commit until the
+  // buffer that it names is opened again, which can happen only once that buffer has nothing
+  // outstanding, so that a later cancel for it must not touch the new save's entries.
+  logic              table_select;
+  logic              queue_buffer [QUEUES];
+  logic [3:0]        queue_member [QUEUES];
+  logic [QUEUES-1:0] queue_current;
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_position
     logic position_clk;
@@ -446,6 +450,15 @@ module cse_drain_ctrl #(
 
     assign queue_buffer[queue] = buffer;
     assign queue_member[queue] = member;
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n)
+        queue_current[queue] <= 1'b0;
+      else if (commit_row[queue])
+        queue_current[queue] <= 1'b1;
+      else if (open_step && table_select == buffer)
+        queue_current[queue] <= 1'b0;
+    end
   end
 
   // cancel of a crossed save command
@@ -454,21 +467,26 @@ module cse_drain_ctrl #(
   logic [7:0] cancel_index;
   logic       event_buffer;
   logic [3:0] event_member;
+  logic       event_current;
 
   always_comb begin
     event_buffer = 1'b0;
     event_member = '0;
+    event_current = 1'b0;
     for (int queue = 0; queue < QUEUES; queue++) begin
       event_buffer = event_buffer | (queue_buffer[queue] && event_row[queue]);
       event_member = event_member | (queue_member[queue] & {4{event_row[queue]}});
+      event_current = event_current | (queue_current[queue] && event_row[queue]);
     end
   end
 
+  // A cancel is sent only while the position is current, and not if its buffer opens in the
+  // event's cycle.
   always_ff @(posedge clk) begin
     if (!local_rst_n)
       cancel_pending <= 1'b0;
     else
-      cancel_pending <= event_cancel;
+      cancel_pending <= event_cancel && event_current && !(open_step && table_select == event_buffer);
   end
 
   always_ff @(posedge clk) begin
@@ -759,7 +777,6 @@ module cse_drain_ctrl #(
   logic        offer_hit;
   logic        member_step;
   logic        close_step;
-  logic        open_step;
 
   // The context wave is taken one cycle after the decision on it, so that the ready is a register.
   assign wave_present = sequencer_active && save_wave_valid && !wave_consumed;
