@@ -220,19 +220,29 @@ for {set round 1} {$round <= $rounds} {incr round} {
   destroy_wires $changed_nets
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
-  # The router, run on the kept wires of the other nets, stopped in run closure3 with DRT-1231 on
-  # flop pins whose neighbours had not moved, seven of them over four attempts and in its third
-  # iteration too. Every signal net's wires are therefore removed, and the whole design is routed
-  # again, first globally for the guides of every net.
+  # Every signal net's wires are removed, and the router works from the global routes: the flow's
+  # for the unchanged nets and the incremental route's for the changed ones. Run on the kept wires of
+  # the other nets, it stopped with DRT-1231 on flop pins whose neighbours had not moved in run
+  # closure3, and grew to 63 GB in its first iteration in run closure7. A global route of the whole
+  # design here, as in run closure12, assigns layers anew and undoes routes that the flow's repairs
+  # were made on: a 51 um net of seven pins took 59.8 fF on M2 and M3 against 26.9 fF on M2 to M7,
+  # and that round's routed database missed setup by 325 ps.
   set signal_nets {}
+  set unrouted 0
   foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      lappend signal_nets $net
+    if {[$net isSpecial]} {
+      continue
+    }
+    lappend signal_nets $net
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      incr unrouted
     }
   }
+  if {$unrouted > 0} {
+    utl::error FLW 995 "round $round: $unrouted signal nets have no global route"
+  }
   destroy_wires $signal_nets
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_full.rpt
+  utl::info FLW 996 "round $round: wires of [llength $signal_nets] signal nets removed; every signal net has a global route"
 
   # checkpoint ahead of the router, which takes most of the stage's time and memory
   write_db $::env(RESULTS_DIR)/6_0_route_repair_grt.odb
