@@ -70,7 +70,11 @@ wave that is not live, or of kind saved without a save in flight, is an error an
 Otherwise the event clears the live and in-flight bits, counts down, sets the saved bit for kind saved,
 and returns the slot one cycle later. An event of kind ended with a save in flight sends a cancel to
 the line-address table, with the buffer and member index that were recorded for the queue at the
-commit.
+commit. The recorded position is current from the commit until its buffer is opened again. A save
+command of no lines adds nothing to the outstanding count, so its buffer can be closed, read idle and
+be opened by a later save before the ended event arrives. Such an event sends no cancel, since the
+entry at its index may then belong to the later save. The bit that marks a position current is an
+ungated register, reset with the block.
 
 The check uses no signal of the save sequencer. Instead, a save command is not committed in a cycle in
 which the event register names its wave. Every command that has left ``se_cmd`` was committed at
