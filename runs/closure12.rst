@@ -160,13 +160,41 @@ the flow's global route. Detailed routing started at 17:16 UTC from that checkpo
 (``6_0_route_repair_grt.odb``) at 14 threads, in a session that already held 25 GB before the
 router started (the flow's own detailed routing starts at 6 GB), so more of it stands in swap. Its
 first iteration left 66,072 violations in 22.5 minutes (the flow's: 64,549 in 23.4), with up to
-34 GB of swap in use in its second. The round had not ended when this record was written.
+34 GB of swap in use in its second. The round's detailed route ended with no violation after eight
+iterations in 83.3 minutes (wire 1.807 m), and the stage ended at 18:48 UTC with its record
+(``route-repair ea1d87fd6b35``).
+
+The round made the design worse. A scratch OpenROAD session on the repaired final database and its
+SPEF, read at both corners as the repair reads them, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Slew misses
+   * - ``base``, routed by the flow
+     - +6.1
+     - -28.3 (85 endpoints)
+     - 44
+   * - ``repaired``, after the round
+     - -325.0 (252 endpoints)
+     - -48.4 (79 endpoints)
+     - 228
+
+The worst path runs through ``net26933`` (driver ``place26936``, ``BUFx5``, seven pins over 51 um),
+which has 59.8 fF of wire on M2 and M3 in the repaired DEF against 26.9 fF on M2 to M7 in ``base``'s.
+The round's global route of the whole design, run after every signal wire was removed, assigned
+layers anew, so paths that the flow's repairs had closed on their global routes lost those routes.
+The sign-off run on this database was stopped. Commit ``825bf22`` drops that global route: the
+round now keeps the global routes of the unchanged nets and the incremental route's for the changed
+ones, checks that every signal net has one, and routes from them (run ``closure13``).
 
 What is open
 ------------
 
-The repair round's result, its sign-off, the hand-off views and the late remap ECO on the repaired
-database. Nothing of the mended design is signed off. The global route's estimate missed the routed
+Sign-off, the hand-off views and the late remap ECO. Nothing of the mended design is signed off. The global route's estimate missed the routed
 database by 44 ps of setup and 31 ps of hold here, more than the stage's 25 ps hold margin, and
 missed the routed wire delay of the 82-load scan enable net; the hold misses behind the split
 buffers of DR-25 remain, and the cause of that row stays in ``flow/clock_spread.tcl``.

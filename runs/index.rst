@@ -379,8 +379,8 @@ area without macros.
    * - the mended RTL from an empty build folder with the flow of ``closure11``, routed
        (``closure12``, ``runs/closure12.rst``)
      - RTL ``82352c6``
-     - detailed routing with no violation after eight iterations, final database; repair after
-       routing with one round started
+     - detailed routing with no violation after eight iterations, final database; one repair
+       round routed without violation, which read -325.0 ps of setup and was not signed off
      - +6.1 at SS on the routed database by the flow's extraction (+50.2 at global route)
      - -
      - -28.3 at FF at 85 endpoints on the routed database, -15.0 at slot 75 of the save mover after
