@@ -161,6 +161,8 @@ check-flow-traps:
 	grep "FLW-0914" $(CHECKS)/macro_overlap.log
 	! $(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/supply_gap.tcl > $(CHECKS)/supply_gap.log 2>&1
 	grep "PSM-0069" $(CHECKS)/supply_gap.log
+	! $(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/missing_guides.tcl > $(CHECKS)/missing_guides.log 2>&1
+	grep "FLW-0995" $(CHECKS)/missing_guides.log
 
 # The power-up case of the bench needs flops placed inside the design, which the sign-off bench may
 # not do, so it runs here on a bench built with the probes of tb/cse_tb_powerup.sv. The fault check

@@ -590,11 +590,16 @@ and macros are left alone. A swap takes the parasitics off the swapped cell's ne
 extracted parasitics are read again after each set of swaps. ``REPAIR_ROUNDS`` (1 by default since run
 ``closure12``, whose routed database had 44 slew misses on one scan enable net) adds rounds of
 repair with new cells after the swaps: slew and capacitance with a 25% slew margin, setup, then hold with the HB
-delay cells and an ``HB1xp67`` ahead of each endpoint left where its setup slack is 80 ps or more, new and resized cells legalized with every other cell locked, and then every signal
-net's wires removed and the whole design routed again, globally and in detail (checkpoint
-``6_0_route_repair_grt.odb``); a router stop on a pin without an access point (DRT-1231) removes the
-wires of the nets that its message names and runs it again. Each round takes about as long as
-detailed routing, and none has run to its end on the whole design. The result is the ``repaired``
+delay cells and an ``HB1xp67`` ahead of each endpoint left where its setup slack is 80 ps or more,
+and new and resized cells legalized with every other cell locked. The nets of changed pins are then
+routed globally and incrementally, and every signal net's wires are removed and the design is routed
+in detail from the global routes, which for the unchanged nets are those of the flow (checkpoint
+``6_0_route_repair_grt.odb``). The round stops (FLW-0995, ``flow/check_guides.tcl``) if a signal net
+with two or more pins has no global route. A global route of the whole design at this point assigns
+layers anew and undoes routes that the flow's repairs were made on, which took a round's routed
+database to -325 ps of setup in run ``closure12``. A router stop on a pin without an access point
+(DRT-1231) removes the wires of the nets that its message names and runs it again. Each round takes
+about as long as detailed routing. The result is the ``repaired``
 variant, whose final database sign-off and the project's own checks judge.
 
 The late remap ECO
@@ -612,8 +617,8 @@ threshold-voltage swaps of the repair above with the same margins, and places fi
 to 63 GB within its first iteration in run ``closure7``, since that iteration works over the whole
 die with the kept wires loaded, while routing from the global routes alone needed 47.7 GB in run
 ``closure8``; the repair rounds above route the same way for the pin access stops of run
-``closure3``. ``eco/eco_route.tcl`` stops (FLW-1040) if a signal net with two or more pins has no
-global route, and ``make do-eco-route FLOW_VARIANT=eco`` runs it alone on the checkpoint.
+``closure3``. ``eco/eco_route.tcl`` stops (FLW-0995, ``flow/check_guides.tcl``) if a signal net with
+two or more pins has no global route, and ``make do-eco-route FLOW_VARIANT=eco`` runs it alone on the checkpoint.
 
 Rebuilds
 --------
@@ -657,7 +662,8 @@ macro keep-outs.
        register, a cut chain and a moved context, which must fail on each
    * - ``check-flow-traps``
      - the flow's stops on a constraint that matches nothing, a port without a delay, overlapping
-       macros and a macro cut off its supply
+       macros, a macro cut off its supply and a detailed route started from a database without
+       global routes
    * - ``signoff-early``
      - the constraints in both modes and the tap distance, by the sign-off command
 

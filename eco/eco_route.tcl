@@ -16,23 +16,13 @@ source [file join $::env(CSE_ROOT) flow timing_summary.tcl]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-set block [ord::get_db_block]
-set unrouted 0
+source [file join $::env(CSE_ROOT) flow check_guides.tcl]
 set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    incr unrouted
-  }
-  if {[$net getWire] ne "NULL"} {
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-}
-if {$unrouted > 0} {
-  utl::error FLW 1040 "$unrouted signal nets have no global route"
 }
 utl::info FLW 1041 "wires of $cleared signal nets removed; every signal net has a global route"
 

@@ -227,19 +227,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # design here, as in run closure12, assigns layers anew and undoes routes that the flow's repairs
   # were made on: a 51 um net of seven pins took 59.8 fF on M2 and M3 against 26.9 fF on M2 to M7,
   # and that round's routed database missed setup by 325 ps.
+  source [file join [file dirname [info script]] check_guides.tcl]
   set signal_nets {}
-  set unrouted 0
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
+    if {![$net isSpecial]} {
+      lappend signal_nets $net
     }
-    lappend signal_nets $net
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-      incr unrouted
-    }
-  }
-  if {$unrouted > 0} {
-    utl::error FLW 995 "round $round: $unrouted signal nets have no global route"
   }
   destroy_wires $signal_nets
   utl::info FLW 996 "round $round: wires of [llength $signal_nets] signal nets removed; every signal net has a global route"
