@@ -31,8 +31,9 @@
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axi +axi_skew_ps=30", "+test=credit_reset",
-                 "+test=errors", "+test=review_save,review_resume", "+test=cases", "+test=sweep",
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axi +axi_skew_ps=30",
+                 "+test=credit_reset,late_cancel", "+test=errors", "+test=review_save,review_resume",
+                 "+test=cases", "+test=sweep",
                  "+test=random +seed=1", "+test=random +seed=2 +races",
                  "+test=random +seed=3 +races", "+test=reentry,reset_axi_phase"]
   },

@@ -53,7 +53,9 @@ jobs and the handles in flight. From these it predicts and checks:
 * save commands only for waves live at expiry, in wave order within each saved queue, one gang at a
   time in the order of expiry. Queues of one gang may interleave, and gangs that expire in the same cycle
   may come in either order. A save command up to 16 cycles after the wave's ended event counts as a
-  crossing and expects no lines.
+  crossing and expects no lines. A handle can be named again by a later save once every line of its
+  save has arrived (at once for a wave of no lines), and a late event of the earlier wave then leaves
+  the later save in flight.
 * every memory write (address and data), predicted from each valid save line at base + offset + index,
   with offsets as running sums of the state sizes over the waves that received a save command. The
   order of writes is not checked.
@@ -234,7 +236,8 @@ Models of the partners
        or in command order in the workload, using the credits counted from ``se_sv_credit`` (depth 128).
        Sends a saved event after the last line of a wave, and ended events at random times, on request
        of a test, or instead of the lines of a crossing wave. A test can hold back the lines of chosen
-       queues. Takes restore lines on a 128-deep link.
+       queues, and can keep a wave in its save, with no line and no event, until it sends the wave's
+       ended event. Takes restore lines on a 128-deep link.
    * - Memory fabric
      - Accepts writes and read requests in order on 128-deep credit links. A read takes the latest
        earlier write to its line and returns it after a fixed latency (48 cycles in the workload, 50 to
@@ -394,8 +397,9 @@ another in one simulation (``+test=review_save,review_resume``). Every test afte
 core and an AXI reset applied together, as the first starts at power-up, so that it finds the block as it
 would alone, apart from the table contents left by the tests before it. Each test has its own watchdog and
 prints its own count of failed checks, and the run passes only if every test passes. The sign-off runs
-are ``+test=review_save,review_resume``, ``+test=reentry,reset_axi_phase`` and one run for each other
-test below, with the seeds and options shown. ``+test=powerup`` is run by ``make check-powerup`` only.
+are ``+test=credit_reset,late_cancel``, ``+test=review_save,review_resume``,
+``+test=reentry,reset_axi_phase`` and one run for each other test below, with the seeds and options
+shown. ``+test=powerup`` is run by ``make check-powerup`` only.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +433,26 @@ test below, with the seeds and options shown. ``+test=powerup`` is run by ``make
        restore line), and only the edge-4 event may raise ``ERR_SLOT_FREE``. A gang request presented at
        edge 3 of a second reset must not be taken before edge 4.
      - DR-7
+   * - ``+test=late_cancel``
+     - Gangs 0, 1 and 2 each have one queue. Queue 0 has a wave of no lines on unit 1 and a wave of one line
+       on unit 2, queue 1 a wave of one line, and queue 2 a wave of two lines on unit 4. The drain limits are
+       0 and the partners return every credit at once. Gang 0 is saved first, and the shader engine keeps its
+       wave of no lines in the save. Gang 1 is saved next, so the save of gang 2 uses the buffer of gang 0
+       again and takes handle 0x000 of that wave. The ended event of the kept wave is placed at every cycle
+       from the suspend of gang 2 to three cycles past its saved event, each placement from a core reset, and
+       the lines of gang 2 are held until 6 cycles after its save command. Both lines of gang 2 must be
+       written, at base and base + 1 of queue 2, no error may be raised, and the gangs, queues, entries, units
+       and error registers must match the model. ``GANG_STATUS`` of gangs 0 and 2 is read in turn until both
+       read saved. Gang 2 must not read saved before both its lines are written, nor gang 0 before the ended
+       event. Because a read takes several cycles, this order is checked only to within the length of one
+       read. The sweep is made with gang 0 saved at expiry, then as a drained queue at ``DRAIN_TIME_LIMIT``
+       (100 cycles), 37 placements each. ``+part=expiry`` or ``+part=timeout`` runs one sweep alone. A scratch
+       copy of the drain controller that sends the cancel of every such event to the position recorded at the
+       commit fails 13 placements of each sweep, at ``GANG_WIDTH`` 4 and 12, from the ended event 4 cycles
+       before the save command of gang 2 to its last line. Its first failure is ``placement 19 at expiry: gang
+       2 reads saved at cycle 11043 with 0 of its 2 lines written and its wave saved``, and ``ERROR_COUNT``
+       then reads 2.
+     - DR-1
    * - ``+test=errors``
      - Malformed gang requests, a resume of a running gang, ``IRQ_ENABLE`` masking, ``ERROR_COUNT``
        clearing by byte (a write without byte 0 keeps the count, one of byte 0 alone clears it),
@@ -544,7 +568,7 @@ Coverage
 --------
 
 ``signoff run signoff/bernina_cse.toml --only coverage`` over the twelve runs reaches 99.6% of the RTL's
-lines (1,675 of 1,682) and 98.8% of its branches (595 of 602), with no exclusion and no pragma. The power-up
+lines (1,685 of 1,692) and 98.8% of its branches (599 of 606), with no exclusion and no pragma. The power-up
 run of ``make check-powerup`` is not counted. The places not reached are listed below.
 
 .. list-table::
@@ -558,7 +582,7 @@ run of ``make check-powerup`` is not counted. The places not reached are listed 
    * - ``cse_regs.sv`` line 260, saturation of ``ERROR_COUNT``
      - Needs 65,536 errors, about 65,000 cycles of bad events, which the time allowed for the runs
        does not cover.
-   * - ``cse_drain_ctrl.sv`` line 979, a refusal at load of a gang that was saved
+   * - ``cse_drain_ctrl.sv`` line 996, a refusal at load of a gang that was saved
      - No legal input reaches it. The descriptors and entries of a saved gang's queues cannot be written,
        no queue can join a saved gang, and its saved waves are a subset of the waves that passed the
        same checks at its launch.
@@ -582,7 +606,7 @@ Mutants
 -------
 
 ``signoff run signoff/bernina_cse.toml --only mutants -j 4`` catches 29 of the 30 mutants drawn over
-all modules and 19 of the 20 drawn in control logic, with the twelve runs taking about 19 s together,
+all modules and 19 of the 20 drawn in control logic, with the twelve runs taking about 23 s together,
 one after another. Three survivors of the earlier draw are now caught: the clear of wave 14 of queue 16
 in the save-in-flight array and the over-limit snapshot of queue 7 (both by ``+test=sweep``), and the
 tag check of an idle save buffer (by ``+test=errors``). The membership bit of queue 2 at a register

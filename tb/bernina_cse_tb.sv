@@ -1127,6 +1127,7 @@ module bernina_cse_tb;
         "reset_core": test_reset_core();
         "reset_axi": test_reset_axi();
         "credit_reset": test_credit_reset();
+        "late_cancel": test_late_cancel();
         "errors": test_errors();
         "review_save": test_review_save();
         "review_resume": test_review_resume();

@@ -828,8 +828,14 @@ package cse_ref_model_pkg;
         last_started_bit = job.context_bit;
       end else if (((command.handle >> 9) & 1) != job.context_bit)
         fail($sformatf("%s: context bit changed within one gang save", what));
-      if (save_flight.exists(command.handle))
-        fail($sformatf("%s reuses save handle %03h while in flight", what, command.handle));
+      // A handle is free again once every line of its save has arrived, even while that wave's event is
+      // still due, so a wave of no lines frees it at once.
+      if (save_flight.exists(command.handle)) begin
+        save_flight_t earlier = save_flight[command.handle];
+        if (earlier.received < earlier.lines)
+          fail($sformatf("%s reuses save handle %03h while %0d of its lines are due", what, command.handle,
+                         earlier.lines - earlier.received));
+      end
       job.last_wave[q] = w;
       entry[q][w][1] = 32'(job.offset[q]);
       entry[q][w][0] = entry_word0(entry_unit(q, w), wave_slot[q][w], entry_lines(q, w));
@@ -871,8 +877,13 @@ package cse_ref_model_pkg;
       end
       if (kind == SF_SAVED) saved[q][w] = 1;
       else ended_at[q][w] = cycle;
+      // The handle may name a later save by now, which the event leaves alone. The flight is read in an
+      // if of its own after exists(), because Verilator adds a missing key on a read.
       if (in_flight) begin
-        save_flight.delete(save_handle[q][w]);
+        if (save_flight.exists(save_handle[q][w])) begin
+          save_flight_t flight = save_flight[save_handle[q][w]];
+          if (flight.queue == q && flight.wave == w) save_flight.delete(save_handle[q][w]);
+        end
         save_handle[q][w] = -1;
       end
     endfunction

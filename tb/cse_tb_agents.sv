@@ -84,6 +84,7 @@ package cse_tb_agents_pkg;
     bit saving[QUEUES*WAVES];
     int lines_to_send[QUEUES*WAVES];
     bit end_on_save[QUEUES*WAVES];
+    bit end_in_save[QUEUES*WAVES];
     longint ended_cycle[QUEUES*WAVES];
     int ended_unit[QUEUES*WAVES];
     int ended_slot[QUEUES*WAVES];
@@ -128,6 +129,7 @@ package cse_tb_agents_pkg;
         lines_to_send[i] = 0;
         end_at[i] = -1;
         end_on_save[i] = 0;
+        end_in_save[i] = 0;
         ended_cycle[i] = -1000;
       end
       restore_handle_wave.delete();
@@ -155,6 +157,20 @@ package cse_tb_agents_pkg;
       int id = q * WAVES + w;
       if (!wave_here[id] || saving[id]) return;
       end_at[id] = -1;
+      schedule_event(now, slot_free_event(SF_ENDED, q, w, wave_unit[id], wave_slot[id]));
+      free_slot(id);
+      ended_cycle[id] = now;
+      ended_count++;
+    endfunction
+
+    // A wave marked in end_in_save takes its save command and sends nothing until the test ends it here.
+    function void end_saving_wave(int q, int w, longint now);
+      int id = q * WAVES + w;
+      if (!wave_here[id] || !saving[id]) begin
+        bench_fail($sformatf("q%0d w%0d has no save command to end", q, w));
+        return;
+      end
+      end_in_save[id] = 0;
       schedule_event(now, slot_free_event(SF_ENDED, q, w, wave_unit[id], wave_slot[id]));
       free_slot(id);
       ended_cycle[id] = now;
@@ -219,6 +235,9 @@ package cse_tb_agents_pkg;
           schedule_event(now, slot_free_event(SF_ENDED, command.queue, command.wave, command.unit, command.slot));
           free_slot(id);
           ended_count++;
+        end else if (end_in_save[id]) begin
+          saving[id] = 1;
+          lines_to_send[id] = 0;
         end else begin
           saving[id] = 1;
           lines_to_send[id] = command.lines;

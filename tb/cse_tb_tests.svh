@@ -1307,6 +1307,184 @@
     check_status('{held, returning, waiting}, queues, '{20, 24, 26});
   endtask
 
+  // Gang 0 saves queue 0, whose wave 0 has no lines and ends only later, and gang 1 saves once, so that
+  // the save of gang 2 opens the buffer of gang 0 again at the same member and wave. The ended event of
+  // that wave is placed at every cycle from the suspend of gang 2 to three cycles past its saved event,
+  // with gang 0 saved at expiry, then at the drain time limit. +part=expiry or +part=timeout runs one
+  // case alone.
+  task automatic test_late_cancel();
+    string part = "all";
+    void'($value$plusargs("part=%s", part));
+    max_cycles = 150000;
+    fabric.write_credits.return_delay = 0;
+    shader.in_order = 1;
+    shader.saved_delay_max = 0;
+    start_block();
+    configure_queue(0, area_base(0), 1, 2, 0, 0);
+    configure_wave(0, 0, 1, 0);
+    configure_wave(0, 1, 2, 1);
+    configure_gang_queue(1, 1, 1, 1, 3, area_base(1));
+    configure_gang_queue(2, 2, 1, 2, 4, area_base(2));
+    if (part == "all" || part == "expiry") late_cancel_sweep(0);
+    if (part == "all" || part == "timeout") late_cancel_sweep(1);
+  endtask
+
+  task automatic late_cancel_sweep(bit timeout);
+    string name = "expiry";
+    bit placed[int];
+    int first;
+    int ended;
+    int lines;
+    int saved;
+    int position = 0;
+    int failed[$];
+    int failures;
+    bit past = 0;
+
+    if (timeout) name = "the drain time limit";
+    while (!past && position < 64) begin
+      failures = bench_failures;
+      late_cancel_case(timeout, position, ended, lines, saved);
+      if (bench_failures != failures) failed.push_back(ended);
+      if (position == 0) first = ended;
+      if (ended < 1000) placed[ended] = 1;
+      past = ended < 1000 && ended >= saved + 3;
+      position++;
+    end
+
+    // Offsets are counted from the save command of gang 2. A cancel before the open of its buffer
+    // delays the open, so offsets below 0 may skip one.
+    $display("late cancel at %s: %0d placements, ended event %0d to %0d cycles after the save command of gang 2, its last line at %0d and its saved event at %0d",
+             name, position, first, ended, lines, saved);
+    if (failed.size() > 0)
+      $display("late cancel at %s: checks failed at %0d placements, the first with the ended event at %0d and the last at %0d",
+               name, failed.size(), failed[0], failed[$]);
+    if (!past) bench_fail($sformatf("ended event never placed 3 cycles past the saved event of gang 2 (%0d placements)", position));
+    if (first > 0) bench_fail($sformatf("first ended event %0d cycles after the save command of gang 2", first));
+    for (int offset = 0; past && offset <= ended; offset++)
+      if (!placed.exists(offset)) bench_fail($sformatf("no ended event placed %0d cycles after the save command of gang 2", offset));
+  endtask
+
+  // One placement, from a core reset. The offsets returned are those of the ended event, the last line
+  // of gang 2 and its saved event from its save command, as sampled at the pins.
+  task automatic late_cancel_case(bit timeout, int position, output int ended, output int lines, output int saved);
+    string where = $sformatf("placement %0d at expiry", position);
+    longint command_at = -1;
+    longint ended_at = -1;
+    longint lines_at = -1;
+    longint saved_at = -1;
+    int writes;
+    int seen;
+    int polled = -1;
+    int next = 0;
+    int id;
+    int step = 0;
+    int waited = 0;
+    bit [1:0] reported = '0;
+    axi_result_t result;
+
+    if (timeout) where = $sformatf("placement %0d at the drain time limit", position);
+
+    // core reset alone, then the queues enabled again
+    core_reset_request = 12;
+    while (rst_n) @(core_done);
+    while (core_edge < 8) @(core_done);
+    for (int q = 0; q < 3; q++) reg_write(desc_address(q, 3), desc_word3(q == 0 ? 2 : 1, q, q, 1));
+    if (timeout) begin
+      reg_write(REG_GANG_DRAIN_LIMIT, 32'h3FF);
+      reg_write(REG_QUEUE_DRAIN_LIMIT, 32'h1F);
+      reg_write(REG_DRAIN_TIME_LIMIT, 32'd100);
+    end
+    qs_requests.push_back(gang_request(GANG_RESUME, 0, 100000));
+    qs_requests.push_back(gang_request(GANG_RESUME, 1, 100000));
+    gang(GANG_RESUME, 2, 100000);
+    for (int g = 0; g < 3; g++) wait_state(g, ST_RUNNING);
+
+    // gang 0 on buffer 0, wave 1 written and wave 0 held in its save
+    shader.end_in_save[0] = 1;
+    gang(GANG_SUSPEND, 0, 0);
+    if (timeout) begin
+      wait_state(0, ST_DRAINING);
+      reg_write(REG_GANG_DRAIN_LIMIT, 32'h0);
+      reg_write(REG_QUEUE_DRAIN_LIMIT, 32'h0);
+    end
+    while ((model.live[0][1] || model.writes_left[0] > 0) && waited < 2000) begin
+      @(core_done);
+      waited++;
+    end
+    if (model.state[0] != ST_SAVING || !model.live[0][0] || timeout != (model.drain_fired[0] >= 0))
+      bench_fail($sformatf("%s: gang 0 not saving with wave 0 of queue 0 live after its save", where));
+
+    // gang 1 on buffer 1
+    gang(GANG_SUSPEND, 1, 0);
+    wait_state(1, ST_SAVED);
+
+    // Gang 2 reopens buffer 0, and its lines are held until 6 cycles after its save command. GANG_STATUS
+    // of gangs 0 and 2 is read in turn until both read saved, so the order against the pins is checked
+    // only to within the latency of a read.
+    shader.hold_queue[2] = 1;
+    writes = write_count[2];
+    seen = model.save_lines_seen;
+    gang(GANG_SUSPEND, 2, 0);
+    while (step <= position || reported != 2'b11) begin
+      if (step == position) shader.end_saving_wave(0, 0, cycle);
+      if (command_at < 0 && model.save_handle[2][0] >= 0) command_at = cycle;
+      if (shader.hold_queue[2] && command_at >= 0 && cycle >= command_at + 6) shader.hold_queue[2] = 0;
+      if (ended_at < 0 && !model.live[0][0]) ended_at = cycle;
+      if (model.save_lines_seen != seen) lines_at = cycle;
+      seen = model.save_lines_seen;
+      if (saved_at < 0 && model.saved[2][0]) saved_at = cycle;
+
+      if (polled >= 0 && axi_results.exists(id) && axi_results[id].done) begin
+        bit [31:0] status = axi_results[id].data;
+        axi_results.delete(id);
+        if (status[3:0] == 4'(ST_SAVED)) begin
+          reported[polled / 2] = 1;
+          if (polled == 2 && (write_count[2] - writes < 2 || saved_at < 0))
+            bench_fail($sformatf("%s: gang 2 reads saved at cycle %0d with %0d of its 2 lines written and its wave %s",
+                                 where, cycle, write_count[2] - writes, saved_at < 0 ? "live" : "saved"));
+          if (polled == 0 && ended_at < 0)
+            bench_fail($sformatf("%s: gang 0 reads saved at cycle %0d before the ended event of its wave 0", where, cycle));
+        end
+        next = polled == 0 ? 2 : 0;
+        polled = -1;
+      end
+      if (polled < 0 && reported != 2'b11) begin
+        polled = reported[0] ? 2 : reported[1] ? 0 : next;
+        axi_submit(0, REG_GANG_STATUS + 16'(4 * polled), 0, 0, 0, -1, id);
+      end
+
+      @(core_done);
+      step++;
+      if (step > position + 600) begin
+        bench_fail($sformatf("%s: gangs 0 and 2 not read as saved (%b) %0d cycles after the suspend of gang 2", where,
+                             reported, step));
+        break;
+      end
+    end
+    if (polled >= 0) axi_wait_result(id, result);
+    shader.hold_queue[2] = 0;
+    if (write_count[2] - writes != 2)
+      bench_fail($sformatf("%s: %0d of the 2 lines of gang 2 written", where, write_count[2] - writes));
+    if (command_at < 0) bench_fail($sformatf("%s: no save command of gang 2", where));
+
+    // the model's view of the three gangs, their queues and units
+    wait_state(0, ST_SAVED, 400);
+    wait_state(2, ST_SAVED, 400);
+    settle(400);
+    for (int q = 0; q < 3; q++) begin
+      reg_check(REG_GANG_STATUS + 16'(4 * q));
+      reg_check(REG_QUEUE_STATUS + 16'(4 * q));
+      for (int w = 0; w < model.wave_count(q); w++) reg_check(entry_address(q, w, 1));
+    end
+    for (int u = 1; u <= 4; u++) reg_check(REG_UNIT_FREE + 16'(4 * u));
+    check_errors();
+
+    ended = command_at >= 0 && ended_at >= 0 ? int'(ended_at - command_at) : 1000;
+    lines = command_at >= 0 && lines_at >= 0 ? int'(lines_at - command_at) : 1000;
+    saved = command_at >= 0 && saved_at >= 0 ? int'(saved_at - command_at) : 1000;
+  endtask
+
   // AXI resets of one to six cycles placed at every edge of a local and a table access, from the edge
   // at which the address is first sampled to two edges past the response, with BREADY and RREADY held
   // high, then low. The writes carry the value already held, so the outcome of a dropped write is known.
