@@ -7,8 +7,8 @@ described in the verification chapter. A row marked open has no covering result 
 DR-24 come from the rework after the first whole sign-off run, DR-25 from the slack check of run
 ``closure8``, DR-20 to DR-24 from a separate review of
 the power grid and clock tree, which worked concrete cases through the floorplan document. Rows
-DR-26 to DR-28 are faults of the RTL that the sign-off of ``closure8`` did not show; each was mended
-in the RTL and the design laid out again (run ``closure9``).
+DR-26 to DR-29 are faults of the RTL that the sign-off of ``closure8`` did not show, each mended in
+the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +350,18 @@ in the RTL and the design laid out again (run ``closure9``).
        runs it on the RTL with the mends of DR-27 and DR-28 undone, where it must fail. Any one of
        the four mends alone keeps this case from failing, so the check does not tell which one is
        missing, and no sign-off run reaches the drop of a table request in the decode state
+   * - DR-29
+     - A wave of state size 0 gets a save command, which adds no line to its buffer's outstanding
+       count, and the shader engine holds back its ended event. The buffer closes once the other
+       lines of that save have left, reads idle, and the save of a later gang opens it again with an
+       entry at the same member and wave index. The late ended event then cancels that entry with the
+       position recorded at the first commit: the later gang's lines fail the table lookup
+       (``ERR_SAVE_TAG``) and are dropped, and the gang is reported saved without them.
+     - serious
+     - Each queue's save position is marked current at its commit and no longer once the buffer that
+       it names is opened again (``cse_drain_ctrl``). An ended event sends a cancel only for a
+       current position whose buffer does not open in the same cycle.
+     - bench ``test=late_cancel``: the case with the ended event placed at every cycle from the
+       later gang's suspend to past its saved event, with the first gang saved at expiry and at the
+       drain time limit. It covers buffer 0 after a core reset, member 0 and wave 0, and one-queue
+       gangs only

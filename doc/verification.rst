@@ -132,6 +132,11 @@ relied on. Every other register it reads has a reset value in the interface chap
 above bit 3 and ``ERROR_CODE`` and ``ERROR_INFO`` while ``IRQ_STATUS`` bit 0 is clear, which are not
 compared.
 
+A few checks of the bench read an associative array in the same condition as its ``exists()`` test
+(``expected_write`` in ``core_step`` and ``observe_write``). Verilator evaluates both operands, so after
+a first real failure such a read can add an empty entry and raise further failures that are only its
+consequence.
+
 Timing tolerances
 ~~~~~~~~~~~~~~~~~
 
@@ -452,7 +457,7 @@ shown. ``+test=powerup`` is run by ``make check-powerup`` only.
        before the save command of gang 2 to its last line. Its first failure is ``placement 19 at expiry: gang
        2 reads saved at cycle 11043 with 0 of its 2 lines written and its wave saved``, and ``ERROR_COUNT``
        then reads 2.
-     - DR-1
+     - DR-29
    * - ``+test=errors``
      - Malformed gang requests, a resume of a running gang, ``IRQ_ENABLE`` masking, ``ERROR_COUNT``
        clearing by byte (a write without byte 0 keeps the count, one of byte 0 alone clears it),
