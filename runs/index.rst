@@ -389,3 +389,13 @@ area without macros.
      - 0 after detailed routing
      - -
      - -
+   * - the RTL with the four mends from an empty build folder (``closure13``, ``runs/closure13.rst``)
+     - RTL ``0a3def8``
+     - clock tree recorded; global routing with its repair running
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -13,42 +13,30 @@ of run `closure8` after its repair (`make gds-png FLOW_VARIANT=repaired`), which
 without a violation. M6 carries the horizontal wiring over the four datapath bands of staging
 slices in the south, and the save-list banks and descriptor table sit in the north.
 
-**The design at the current commit is not signed off.** Run `closure8` signed off the RTL of commit
-`94c9026` (SIGNOFF PASS for `signoff/bernina_cse.toml` with the project's own checks passing, at
-commit `77c0f6a`, `runs/closure8.rst`). That RTL has three faults that its sign-off did not show
-(design review rows DR-26 to DR-28): the pending and save orders could deadlock when a gang entered
-them again, the AXI slave followed `axi_rst_n` three edges late, and at power-up the register block
-could take a request that the slave held from before any reset and write the descriptor table with
-it again and again. The RTL at commit `82352c6` mends all three, and the bench has a run for each
-(`make check-powerup` for the power-up case). Run `closure9` laid the mended RTL out again from an
-empty build folder with the flow of `closure8` (`runs/closure9.rst`) through global routing, whose
-repair left setup and hold misses that the flow now repairs. Run `closure10` (`runs/closure10.rst`)
-kept its stages through the clock tree and redid global routing, which met setup and hold by the
-stage's estimate but left one net 53% over the slew limit. Run `closure11` (`runs/closure11.rst`)
-redid global routing with a new ending, which met setup (+50.2 ps) and hold (+2.6 ps) with no slew
-miss by the stage's estimate. Run `closure12` (`runs/closure12.rst`) built that flow again from an
-empty build folder on a new machine, repeated `closure11`'s global route figure for figure, and
-routed it in detail without a violation; its routed database had +6.1 ps of setup, -28.3 ps of
-hold at 85 endpoints and 44 slew misses on one scan enable net by the flow's extraction, which
-threshold-voltage swaps cannot mend, so the repair after routing now adds a round of repair and a
-new route by default. The figures below are those of the sign-off of `closure8`, of the
-RTL before the mends, unless a row names another run, and they stand until the mended design is
-signed off.
+**The design at the current commit is not signed off.** The last layout that passed sign-off is
+run `closure8` (`runs/closure8.rst`), of the RTL of commit `94c9026`, with SIGNOFF PASS for
+`signoff/bernina_cse.toml` at commit `77c0f6a`. That RTL lacks the four mends of design review rows
+DR-26 to DR-29: the deadlock of the pending and save orders when a gang enters them again, the AXI
+slave that followed `axi_rst_n` three edges late, the power-up request that kept writing the
+descriptor table, and the late cancel that dropped a later gang's save lines. The RTL at the current
+commit has all four, and the bench has a run for each. Run `closure13` (`runs/closure13.rst`) lays it out from an empty build folder, and it has not
+reached sign-off. The figures below are those
+of the sign-off of `closure8` unless a row names another run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| save throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `82352c6`, `make ci` at `1c0efc0` |
-| restore throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `82352c6`, `make ci` at `1c0efc0` |
-| save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `82352c6`, `make ci` at `1c0efc0` |
-| restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `82352c6`, `make ci` at `1c0efc0` |
-| gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `82352c6`, `make ci` at `1c0efc0` |
+| save throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `0a3def8`, `make ci` at `32aad4c` |
+| restore throughput | at least 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, RTL at `0a3def8`, `make ci` at `32aad4c` |
+| save latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `0a3def8`, `make ci` at `32aad4c` |
+| restore latency, pin to pin | at most 7 cycles | 5 | bench `test=workload`, RTL at `0a3def8`, `make ci` at `32aad4c` |
+| gang gap, save and restore | reported | 0 and 0 cycles | bench `test=workload`, RTL at `0a3def8`, `make ci` at `32aad4c` |
 | cells | about 48,000 planned; the size check allows 1.5 x 96,000 | 116,542 after synthesis, 136,399 in the final database, size check passes | `signoff run` and `make check-vt-share`, run `closure8` |
 | core clock at SS with OCV, 35 ps uncertainty | 1.176 ns | worst setup slack +23.5 ps in both modes (-9.9 ps at 2 endpoints before the swaps) | `signoff run`, run `closure8` |
 | hold at FF | no violation | +2.8 ps in both modes (-0.9 ps at one endpoint before the clock buffer swap, design review row DR-25) | `signoff run`, run `closure8` |
-| coverage | at least 90% of lines and branches | 99.6% of lines, 98.8% of branches | `signoff run`, twelve bench runs, RTL at `82352c6`, `make ci` at `1c0efc0` |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run`, RTL at `82352c6`, `make ci` at `1c0efc0` |
+| coverage | at least 90% of lines and branches | 99.6% of lines, 98.8% of branches | `signoff run`, twelve bench runs, RTL at `0a3def8`, `make ci` at `32aad4c` |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | `signoff run`, RTL at `0a3def8`, `make ci` at `32aad4c` |
 | SLVT share | at most 32% of cells | 11.2% of 136,399 cells | `make check-vt-share`, run `closure8` |
 | static IR drop | at most 2% per rail | 0.89% on VDD, 0.92% on VSS | `signoff run`, run `closure8` |
 | clock pin slew at TT | at most 60 ps | worst 32.1 ps, no pin over | `signoff run`, run `closure8` |
@@ -64,37 +52,32 @@ views and are estimates.
 
 ## Status
 
-The RTL was frozen at commit `94c9026` and mended at commit `82352c6` (design review rows DR-26 to
-DR-28), with a die of 211.572 x 295.38 um (62,494 um2) from the 46% starting utilization
-(`doc/floorplan.rst`). The mended design was laid out again in runs `closure9` to `closure12`, to a
-routed final database in `closure12`, and it is not signed off. The RTL before the mends was signed off: run `closure8` (`runs/closure8.rst`) built it
-from an empty build folder at commit `f6cb60e` to its final database and GDS, the repair after
-routing (`make route-repair`, threshold-voltage swaps only, with the clock buffer swap for hold of
-commit `03bc2cd`) made the `repaired` variant, and `make signoff-frozen` with `--record` at commit
-`77c0f6a` gave SIGNOFF PASS for `signoff/bernina_cse.toml` with the project's own checks passing
-(scan shift through all 16 chains, four-state runs, SLVT share, utilization, skew and insertion
-delay). That run was made in a clone outside the project's folder, where the command's lock check
-had nothing to compare; `signoff lock` in the project's folder at the same commit passed. Those
-databases are gone with the machine that held them. `make signoff` at the current commit rebuilds
-the mended design with the same flow, except that global routing's repair caps its hold repair at
-0.2% of the instances and ends with a setup repair, a third slew pass with a repeater on each net
-still over the slew limit, a last setup repair and delay cells at scan inputs that still miss hold
-(`runs/closure9.rst` to `runs/closure11.rst`).
+The RTL was frozen at commit `94c9026` and mended at commits `82352c6` (DR-26 to DR-28) and
+`0a3def8` (DR-29), with a die of 211.572 x 295.38 um (62,494 um2) from the 46% starting utilization
+(`doc/floorplan.rst`). Run `closure8` signed off the RTL before the mends: `make route-repair`
+(threshold-voltage swaps only) made the `repaired` variant, and `make signoff-frozen` with
+`--record` at commit `77c0f6a` gave SIGNOFF PASS with the project's own checks passing (scan shift
+through all 16 chains, four-state runs, SLVT share, utilization, skew and insertion delay). That run
+was made in a clone outside the project's folder, where the command's lock check had nothing to
+compare; `signoff lock` in the project's folder at the same commit passed. Its databases are gone
+with the machine that held them. `make signoff` at the current commit builds the mended design with
+the flow described in `doc/floorplan.rst`, and its repair after routing adds one round of repair
+with new cells and a new detailed route by default.
+Run `closure13` builds the RTL of `0a3def8` with that flow (`runs/closure13.rst`).
 
-Closed: the specification and review table (DR-1 to DR-25, with DR-10, DR-20 to DR-22 and DR-25
+Closed: the specification and review table (DR-1 to DR-29, with DR-10, DR-20 to DR-22 and DR-25
 open); every unit and all 21 macros at full size; the testbench and its reference model, written
-from the specification, with twelve runs that pass on the RTL and on the synthesis netlist of
-`closure9` from four starting states (and passed on both netlists of `closure8` before the mends),
-the reset entry of
-each domain among their cases, 99.6% of lines and 98.8% of branches covered and 29 of 30 and 19 of
+from the specification, with twelve runs that pass on the RTL and on the synthesis netlist of run
+`closure13` from four starting states (`signoff run --only gatesim`, whose run on the final netlist
+waits for the final database), the reset entry of each domain among their cases, 99.6% of lines and 98.8% of branches covered and 29 of 30 and 19 of
 20 mutants caught; both modes' SDC; full scan with 16 chains, stitched again in clock-leaf order
 after the tree and never ending on a port register; a designed clock tree with placed clock gates
 and split leaves, whose clock pin slew and port skew pass at sign-off; repair at global routing
 with a second slew pass after the hold repair, and threshold-voltage swaps after routing, which
 meet setup, hold, slew and capacitance at sign-off; the rtl check (every register pairs); the
 power grid (ir passes at 0.92%); routing, DRC and LVS clean; the whole sign-off of the RTL before
-the mends (run `closure8`); the mends of DR-26 to DR-28 with a bench run for each, each seen to fail
-on the RTL before the mends; CI with the sign-off of the sources, the bench's figures and the flow through
+the mends (run `closure8`); the mends of DR-26 to DR-29 with a bench run for each, each seen to fail
+on the RTL before its mend; CI with the sign-off of the sources, the bench's figures and the flow through
 global placement; the late remap change as a patch with its own bench (`eco/remap.patch`, its
 function sign-off passes), the ECO scripts and their sign-off configuration; the hand-off views
 of the signed-off frozen design (`make views-frozen`) with its sign-off SPEF, read with every SPEF
@@ -104,42 +87,21 @@ in a session of its own, that match flat timing at the ports within 3.1 ps at SS
 
 Open:
 
-- The layout and sign-off of the mended RTL. Run `closure9` (`runs/closure9.rst`) built it from an
-  empty build folder at commit `82352c6` with the flow of `closure8` through global routing, where
-  its repair ended at -51.9 ps of setup and -15.3 ps of hold, so it was stopped ahead of detailed
-  routing. Run `closure10` (`runs/closure10.rst`) redid global routing from `closure9`'s clock tree
-  with a setup repair and delay cells at its end: +37.6 ps of setup and +4.6 ps of hold by the
-  stage's estimate, but 18 pins over the slew limit, 15 of them in the register block's read, where a
-  buffer beside its read decode drives seven inputs about 100 um away (490.9 ps at SS against 320).
-  The repair after routing cannot mend that, so its detailed routing was stopped. Run `closure11`
-  (`runs/closure11.rst`) redid global routing with the flow of the current commit (a third slew
-  pass, repeaters where needed, a last setup repair, the delay cells last, and the hold repair
-  capped at 0.2%): +50.2 ps of setup, +2.6 ps of hold and no pin over the slew or capacitance limit
-  by the stage's estimate. Run `closure12` (`runs/closure12.rst`) rebuilt it from an empty build
-  folder, with the same global route, and routed it in detail with no violation after eight
-  iterations in 79 minutes. By the flow's extraction the routed database has +6.1 ps of setup,
-  -28.3 ps of hold at 85 endpoints and 44 slew misses, all on one scan enable net of 82 loads
-  (372 ps at SS against 320, 117 ps of it in the wire), which the global route's estimate had held
-  under 240 ps. The swaps of the repair after routing left hold at -15.0 ps behind slot 75 of the
-  save mover (DR-25) and cannot split the net, so `make route-repair` now runs one round of repair
-  with new cells and a new route of the whole design by default; no such round has yet run to its
-  end. The round's result, sign-off, the hand-off views, the ECO and the integration notes' figures
-  follow from it.
-- The late remap ECO is not signed off. On the repaired database of `closure8` the edit session
-  changes 3.30% of placed instances (4,457 of 135,139) and leaves both translation points 138.1 ps
-  or more inside setup before routing, but its detailed route (`eco/eco_route.tcl`, the whole
-  design from its global routes) left 209,416 violations after its first iteration, three times
-  `base`'s, with 20% more wire, and was stopped within the session. The extra wire comes from the
-  register block's copied gates, which the script places beside the banks with the table, so that
-  410 live bits and 385 unit map and free bits reach about 180 um across the die
-  (`runs/closure8.rst`). The edit now starts each copied gate at the mean of the frozen cells on
-  its nets, and gates with none beside the gates already started, instead of in the area
-  (`eco/eco.tcl`); on `closure9`'s global route database, without routes, the edit added 11% of
-  half-perimeter wire (44.7 mm on the live, unit map and unit free bits, against about 55 mm in
-  `closure8`), and it has not yet run on a routed database. Next: run the edit on the repaired
-  database of the mended design, judge it at global route, then route and sign off with
-  `signoff/bernina_cse_eco.toml`. Its equivalence check passed on `closure4`'s database
-  (`runs/eco_fit.rst`).
+- The layout and sign-off of the mended RTL. Run `closure13` builds it from an empty build folder,
+  and nothing of it is signed off. The repair round after routing has not yet run to a routed
+  database that was judged good: in run `closure12` (RTL `82352c6`) the round's global route of the
+  whole design assigned layers anew and left -325.0 ps of setup, and the round now routes from the
+  flow's global routes instead (`runs/closure12.rst`). After the repair come sign-off at every
+  corner, the remap ECO carried onto the repaired database with its own sign-off, the hand-off views
+  of both, the integration notes' supply and timing figures and release 1.0.
+- The late remap ECO is not signed off, and its edit has not run on a routed database of the
+  mended design. On the repaired database of `closure8` the edit changed 3.30% of placed instances
+  (4,457 of 135,139) and left both translation points 138.1 ps or more inside setup before routing,
+  but its detailed route left 209,416 violations after its first iteration and was stopped, because
+  the register block's copied gates were placed beside the banks (`runs/closure8.rst`). The edit now
+  starts each copied gate at the mean of the frozen cells on its nets (`eco/eco.tcl`). The ECO is run
+  with `make eco` on the repaired database and judged with `signoff/bernina_cse_eco.toml`; its
+  equivalence check passed on `closure4`'s database (`runs/eco_fit.rst`).
 - The hand-off views of the ECO. Those of the signed-off frozen design are built and checked
   (`make views-frozen`, models within 3.1 ps at SS and 4.3 ps at FF of flat timing,
   `runs/views_closure8.rst`), but `make views` of both designs from one run has not run.
@@ -153,17 +115,9 @@ Open:
   swapped that buffer to SLVT. In `closure9` the same case at slot 75 of the save mover (118.6 ps
   of slew at the split buffer) holds two scan inputs at -15.2 ps after the hold repair at global
   route.
-- The hold repair at global route spends most of its iterations and buffers on endpoints that it
-  cannot change: in `closure8` one scan enable endpoint at 2.4 ps, inside its 25 ps margin, and in
-  `closure9` three scan inputs of DR-25 at up to -15.3 ps. The stage now ends with a setup repair
-  after its second slew pass (which had taken setup from +28.0 to -51.9 ps in `closure9`) and a
-  delay cell in front of each scan input that still misses hold, which in `closure10` left +37.6 ps
-  of setup and +4.6 ps of hold by the stage's estimate; the hold repair still ran to its buffer cap
-  there, and it and the incremental routes between the repairs took 115 of the stage's 222 minutes.
-  In `closure10` that repair reached its last slack with 153 buffers and added 570 more without a
-  change; its cap at global route is now 0.2% of the instances, and in `closure11` it stopped at 289
-  buffers with the same slack, and the stage took 129 minutes. The repair still cannot mend those
-  inputs; the delay cells do.
+- The hold repair at global route cannot change the scan inputs behind the split leaf buffers of
+  DR-25 and runs to its cap of 0.2% of the instances on them; the delay cells at the end of the
+  stage mend those inputs (`runs/closure10.rst`, `runs/closure11.rst`).
 - The cell count is more than twice the plan's estimate of 48,000, although `GANG_WIDTH` is at its
   lowest allowed value. The placed block holds about 28,700 flops, most of them storage that the
   specification calls for.
@@ -183,7 +137,7 @@ signed off), OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`$FLOW_
 | `make cell-count`, `make report-paths` | Cells by unit after synthesis, slack by class of path after placement. |
 | `make cts`, `make route`, `make final` | The clock tree with its repair, routing with repair after global routing, and the final database with its GDS. Routing and the steps after it run at 14 threads (`ROUTE_CORES`), the others at 8. Detailed routing peaked at 47.7 GB in run `closure8`, with swap in use on a machine of 48 GB. |
 | `make do-cts`, `make do-route`, `make do-final`, `make do-gds` | One stage again on the results already built, whatever their dates and inputs. `make do-route-repair-stage FLOW_VARIANT=repaired` and `make do-eco-stage FLOW_VARIANT=eco` do the same for the repair after routing and the ECO. |
-| `make route-repair` | Repair of the routed database of `base` with its extracted parasitics into the `repaired` variant: threshold-voltage swaps, which move no cell and change no wire, aimed at 20 ps of setup and 10 ps of hold inside the limits (`VT_SETUP_MARGIN`, `VT_HOLD_MARGIN`, `flow/vt_repair.tcl`), then `REPAIR_ROUNDS` rounds (one by default) that add cells and route the whole design again, then its final report and GDS. It is skipped while its inputs and the database of `base` are unchanged. |
+| `make route-repair` | Repair of the routed database of `base` with its extracted parasitics into the `repaired` variant: threshold-voltage swaps, which move no cell and change no wire, aimed at 20 ps of setup and 10 ps of hold inside the limits (`VT_SETUP_MARGIN`, `VT_HOLD_MARGIN`, `flow/vt_repair.tcl`), then `REPAIR_ROUNDS` rounds (one by default) that add cells, route the changed nets globally and route the whole design in detail from the global routes, then its final report and GDS. It is skipped while its inputs and the database of `base` are unchanged. |
 | `make clock-report`, `make remap-points` | Insertion delay and skew of both clocks at all, port and crossing registers; setup slack at the two translation points of the late remap. `CLOCK_STAGE` names the database (default `6_final`) of `FINAL_VARIANT` (default `repaired`). |
 | `make route-trial`, `make drc-png` | A global route of a placed database without the tree, with its use by layer and a picture, to judge a floorplan; the router's violations of one iteration by layer and region, with a picture. |
 | `make grid-drop` | The grid of `flow/pdn.tcl` built on the placed database, its static drop on both rails before routing, and the M6 and M7 tracks that it takes over each slice (`GRID_PDN=` judges the database's own grid). |
