@@ -33,6 +33,11 @@ Stage times
      - 32.9
      - 39.4
      - 1,027 leaves split with 2,572 buffers (``closure12``: 1,008)
+   * - global routing and its repair
+     - 140.6
+     - 105.5
+     - routing 19.5, first slew pass 11.4, setup 68.0, hold to its cap; hook 118.8; beside a
+       local run of the test command
 
 The RTL change adds 64 flops and their logic to the drain controller, so placement and everything
 after it differ from ``closure12``. The clock tree step's log::
@@ -40,4 +45,24 @@ after it differ from ``closure12``. The clock tree step's log::
    [INFO FLW-0974] 1027 leaf clock nets wider than 20.0 um split, 2572 buffers added
    [INFO FLW-0983] axi_clk root delayed by 15 stages, 11.3 ps from clk at the crossing registers
 
-Global routing with its repair started at 23:38 UTC.
+Global routing found no overflowing edge (``closure12``: 9). Its repair met every margin but hold's
+by the stage's estimate, with no scan input left for a delay cell. From the stage log
+(``logs/asap7/bernina_cse/base/5_1_grt.log``)::
+
+   [INFO FLW-0977] global route: setup -160.4 ps at the slow corner (2587 endpoints), hold -41.3 ps at the fast corner (341 endpoints), 353 slew and 1 capacitance misses
+   [INFO RSZ-0038] Inserted 685 buffers in 400 nets.
+   [INFO RSZ-0032] Inserted 288 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   [WARNING FLW-0978] hold repair stopped: RSZ-0060
+   [INFO FLW-0977] global route after hold repair: setup 22.1 ps at the slow corner (0 endpoints), hold 0.9 ps at the fast corner (0 endpoints), 0 slew and 0 capacitance misses
+   [INFO FLW-0989] 0 nets over the slew limit after the third slew pass, 0 given a repeater
+   [INFO FLW-0987] 0 scan inputs that missed hold given a delay cell
+   [INFO FLW-0977] global route repaired: setup 32.4 ps at the slow corner (0 endpoints), hold 0.9 ps at the fast corner (0 endpoints), 0 slew and 0 capacitance misses
+
+Against ``closure12``'s +50.2 ps of setup and +2.6 ps of hold, the stage ends 17.8 ps and 1.7 ps
+lower. In ``closure12`` the routed database read 44 ps of setup and 31 ps of hold below the stage's
+estimate, so this one is expected to miss both before the repair after routing. The guide check of
+the repair round (``flow/check_guides.tcl``) passed on this database in a scratch session, and failed
+(FLW-0995, 121,166 nets) on the globally placed database in ``make check-flow-traps``.
+
+Detailed routing started at 02:00 UTC at 14 threads.
