@@ -65,4 +65,27 @@ estimate, so this one is expected to miss both before the repair after routing. 
 the repair round (``flow/check_guides.tcl``) passed on this database in a scratch session, and failed
 (FLW-0995, 121,166 nets) on the globally placed database in ``make check-flow-traps``.
 
-Detailed routing started at 02:00 UTC at 14 threads.
+Detailed routing
+----------------
+
+``make route`` started detailed routing at 02:00 UTC at 14 threads. Its first iteration left
+66,101 violations in 56.3 minutes (``closure12``: 64,549 in 23.4), with 11.5 hours of processor time
+against 4.6. From the stage log (``logs/asap7/bernina_cse/base/5_2_route.tmp.log``)::
+
+   [INFO DRT-0199]   Number of violations = 66101.
+   [INFO DRT-0267] cpu time = 11:29:46, elapsed time = 00:56:15, memory = 45199.75 (MB), peak = 47564.75 (MB)
+
+The router held 44 to 46 GB resident and ran at 10 to 15 cores through the first iteration, with up
+to 13 GB in the compressed swap (about 2.5 to 1) and none on disk, so the iteration was not held up
+by paging as ``closure12``'s was, and the cause of its longer time was not found. The second
+iteration had reached 10% at 03:07 UTC, and the route was still running when this record was
+written. It ends with the working session, so this run has no routed database yet.
+
+What is open
+------------
+
+Detailed routing, the final database, the repair after routing with the round of commit
+``825bf22`` (which has not yet run on a whole design), sign-off at every corner, the late remap ECO
+carried onto the repaired database with its sign-off, and the hand-off views. The stage records up
+to global routing (``synth 4132f2633d81`` to ``grt b229fe2f9714``) are kept in the build folder and
+match the current commit's inputs, so ``make route`` with that folder starts at detailed routing.

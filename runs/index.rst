@@ -391,11 +391,12 @@ area without macros.
      - -
    * - the RTL with the four mends from an empty build folder (``closure13``, ``runs/closure13.rst``)
      - RTL ``0a3def8``
-     - clock tree recorded; global routing with its repair running
+     - global routing with its repair, recorded; detailed routing started (66,101 violations after
+       its first iteration) and stopped with the working session
+     - +32.4 at SS by the stage's estimate after repair, no slew or capacitance miss
      - -
-     - -
-     - -
-     - -
+     - +0.9 at FF by the stage's estimate
+     - 0
      - -
      - -
      - -

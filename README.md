@@ -20,7 +20,8 @@ DR-26 to DR-29: the deadlock of the pending and save orders when a gang enters t
 slave that followed `axi_rst_n` three edges late, the power-up request that kept writing the
 descriptor table, and the late cancel that dropped a later gang's save lines. The RTL at the current
 commit has all four, and the bench has a run for each. Run `closure13` (`runs/closure13.rst`) lays it out from an empty build folder, and it has not
-reached sign-off. The figures below are those
+reached sign-off: its global route has no overflow and meets setup and hold by the stage's
+estimate, and its detailed route stopped with the working session after its first iteration. The figures below are those
 of the sign-off of `closure8` unless a row names another run.
 
 ## Targets and results
@@ -87,8 +88,9 @@ in a session of its own, that match flat timing at the ports within 3.1 ps at SS
 
 Open:
 
-- The layout and sign-off of the mended RTL. Run `closure13` builds it from an empty build folder,
-  and nothing of it is signed off. The repair round after routing has not yet run to a routed
+- The layout and sign-off of the mended RTL. Run `closure13` builds it from an empty build folder
+  to a recorded global route (+32.4 ps of setup and +0.9 ps of hold by the stage's estimate, no
+  overflow), and its detailed route did not finish; nothing of it is signed off. The repair round after routing has not yet run to a routed
   database that was judged good: in run `closure12` (RTL `82352c6`) the round's global route of the
   whole design assigned layers anew and left -325.0 ps of setup, and the round now routes from the
   flow's global routes instead (`runs/closure12.rst`). After the repair come sign-off at every
